@@ -1,0 +1,561 @@
+WRYNECK-IM2C interface
+======================
+
+WRYNECK-IM2C takes receive I/Q samples on an AXI4-Stream input, subtracts the
+second-order intermodulation (IM2) of four transmit carriers and the receive DC
+offset, and sends the corrected samples on an AXI4-Stream output. The IM2 is
+modelled as a linear combination of delayed carrier envelopes. An estimator
+captures 512 receive samples with their envelopes, fits the coefficients by a
+regularised least-squares solution, and loads them into the correction filter.
+Software controls the block over AHB-Lite.
+
+This document gives everything that can be seen at the ports and registers. The
+numbers here are the ones the testbench and the reference model use. ``TAPS``
+is the number of taps per carrier per rail (3 in this build, 2 to 4 accepted),
+and ``R = 4 * TAPS`` is the number of regressors.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - receive clock, 92.16 MHz
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - transmit clock, 92.16 MHz, same reference as ``rx_clk``, unknown phase
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 50 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 25 MHz
+   * - ``rx_tdata``
+     - in
+     - 32
+     - ``rx_clk``
+     - receive sample, Q in bits 31:16, I in bits 15:0, signed
+   * - ``rx_tvalid``, ``rx_tready``
+     - in, out
+     - 1
+     - ``rx_clk``
+     - receive handshake
+   * - ``cor_tdata``
+     - out
+     - 32
+     - ``rx_clk``
+     - corrected sample, same format as ``rx_tdata``
+   * - ``cor_tvalid``, ``cor_tready``
+     - out, in
+     - 1
+     - ``rx_clk``
+     - corrected-out handshake
+   * - ``carN_tdata`` (N = 0 to 3)
+     - in
+     - 32
+     - ``tx_clk``
+     - carrier N baseband sample, Q in bits 31:16, I in bits 15:0, signed
+   * - ``carN_tvalid``
+     - in
+     - 1
+     - ``tx_clk``
+     - carrier N sample valid (no ready)
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``hresetn``
+     - in
+     - 1
+     - asynchronous
+     - AHB bus reset, active low
+   * - ``ref_rst_n``, ``cor_rst_n``, ``est_rst_n``, ``ctl_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - domain resets, active low
+   * - ``ref_stop``, ``cor_stop``, ``est_stop``, ``ctl_stop``
+     - in
+     - 1
+     - asynchronous
+     - domain stop requests, active high
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     - ``scan_clk``
+     - scan chains (``scan_out`` reads 0 in functional mode)
+
+All signed values are two's complement. ``sat16(v)`` clamps ``v`` to
+[-32768, 32767], and ``>>>`` is an arithmetic shift right (rounding toward minus
+infinity).
+
+Domains
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - clock
+     - reset
+     - stop
+     - contents
+   * - reference
+     - ``tx_clk``
+     - ``ref_rst_n``
+     - ``ref_stop``
+     - reference builders, FIFO write sides
+   * - correction
+     - ``rx_clk``
+     - ``cor_rst_n``
+     - ``cor_stop``
+     - FIFO read sides, delay lines, filter, coefficient bank, output buffer, capture
+   * - estimator
+     - ``rx_clk``
+     - ``est_rst_n``
+     - ``est_stop``
+     - Gram accumulator, solver, shadow coefficient set, update sequencer
+   * - control
+     - ``hclk``
+     - ``ctl_rst_n``
+     - ``ctl_stop``
+     - register file
+   * - bus
+     - ``hclk`` (never gated)
+     - ``hresetn``
+     -
+     - AHB address phase and response
+
+Receive and corrected-out streams
+---------------------------------
+
+A receive transfer takes place on a rising ``rx_clk`` edge where ``rx_tvalid``
+and ``rx_tready`` are both high. ``rx_tready`` is high when all of these hold:
+
+- the correction domain is out of reset and running (not stopped, not draining
+  for a stop),
+- no receive transfer took place on the previous edge,
+- the output buffer has room for the new sample and all samples in flight.
+
+So at most one sample is accepted every two cycles. A source that holds
+``rx_tvalid`` high sees its second sample taken one cycle later than its first
+would allow.
+
+Each accepted sample gives exactly one corrected sample, in order. The
+corrected stream is a standard AXI4-Stream master: ``cor_tdata`` is stable while
+``cor_tvalid`` is high and ``cor_tready`` is low. With ``cor_tready`` high, the
+corrected sample transfers exactly 7 rising ``rx_clk`` edges after the edge on
+which its receive sample transferred (latency 7 cycles). The output buffer
+holds 8 samples. Samples in flight count against it, so a ``cor_tready`` stall
+of up to 8 consecutive cycles in a stream of one sample every two cycles is
+absorbed with ``rx_tready`` staying high between accepts. A longer stall lowers
+``rx_tready`` until room is available. No sample is ever dropped.
+
+While the correction domain is in reset or stopped, ``rx_tready`` and
+``cor_tvalid`` are low.
+
+Correction
+----------
+
+For an accepted sample ``x`` (``x_I`` and ``x_Q``), with regressors ``e_j``
+(j = 0 to R-1, defined under *Reference alignment*) and the active coefficient set
+(``c[r][j]`` and ``dc[r]``, r = 0 for I and 1 for Q):
+
+.. code-block:: text
+
+   acc_r = sum over j of c[r][j] * e_j          (c signed 16-bit, e unsigned 16-bit)
+   y_r   = sat16( x_r - ((acc_r + 2^15) >>> 16) - dc[r] )
+   cor_tdata = { y_Q, y_I }
+
+Each corrected sample uses one coefficient set for both its IM2 and its DC
+terms. A sample uses the set that was active on the edge on which it was
+accepted. When the active set is replaced on edge ``Es``, the first sample that
+uses the new set is the first one accepted on or after ``Es``. Its sample index
+is read in ``SWAP_STAMP``.
+
+Sample index
+~~~~~~~~~~~~
+
+The correction domain counts accepted receive samples in a 32-bit sample index,
+which is 0 for the first sample accepted after the correction reset and wraps
+at 2^32. A stop does not change it.
+
+Reference builders
+------------------
+
+Carrier N sends one sample every two ``tx_clk`` cycles while it is active: a
+sample is taken on each rising ``tx_clk`` edge with ``carN_tvalid`` high, and a
+regular stream has ``carN_tvalid`` high on every second edge. For each sample:
+
+.. code-block:: text
+
+   p        = I*I + Q*Q                     (I, Q signed 16-bit, p up to 2^31)
+   envelope = min( (p + 2^14) >> 15, 65535 )   unsigned 16-bit
+
+A sample whose distance from the previous sample of the same carrier is not
+exactly two ``tx_clk`` cycles starts a new run. So does the first sample after
+a reference reset, a reference restart, an overflow, or a correction reset or
+restart. The first envelope of a run carries a run mark through the FIFO.
+
+Reference alignment
+-------------------
+
+The envelopes cross to ``rx_clk`` through one 8-entry FIFO per carrier. The read
+side of each FIFO is in one of two states, priming and primed.
+
+- Priming. The carrier's delay line holds zeros. The read side waits until
+  it sees 4 envelopes in the FIFO, counted from its read pointer.
+- Primed. On the edge on which it first sees the 4th envelope, the read side
+  delivers the envelope at its read pointer into tap 0. From then on it
+  delivers the next envelope every second ``rx_clk`` cycle, on its own
+  cadence, whatever the receive stream does.
+
+Each delivery shifts the carrier's delay line by one: tap 0 takes the delivered
+envelope, and tap ``t`` takes tap ``t-1``. The regressor ``e_j`` with
+``j = N * TAPS + t`` is tap ``t`` of carrier N in the cycle in which a receive
+sample is accepted (its value just before the accept edge).
+
+The read side returns to priming, and clears the carrier's delay line on the
+same edge, when:
+
+- the envelope due for delivery carries a run mark (not the first delivery
+  after priming). The marked envelope is not delivered and stays at the read
+  pointer as the first of the new run.
+- no envelope is visible at a delivery edge (underflow, sticky flag set).
+- the correction domain is in reset or restarts after a stop, and while the
+  reference reset is seen through its synchronizer. The read pointer then takes
+  the synchronized write pointer (flush).
+
+The write side drops a sample when the FIFO is full (overflow, sticky flag set)
+and marks the next envelope. Because deliveries follow a fixed cadence from the
+moment of priming, the latency from carrier pin to delay line is fixed while the
+carrier stays primed. It can differ by one ``rx_clk`` cycle between two
+primings, because the synchronizer's sampling point moves with the phase of
+``tx_clk``.
+
+Cycle timing in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench never lets a ``tx_clk`` edge coincide with an ``rx_clk`` edge.
+Then the crossing behaves exactly as follows, and the reference model follows
+it.
+
+- A carrier sample taken on ``tx_clk`` edge T is written into the FIFO on
+  edge T+4 (input register, two squarer stages, rounding and saturation, write).
+- The read side's two synchronizer stages sample the write pointer on the first
+  and second ``rx_clk`` edges after T+4 (R1 and R2). The read side acts on it
+  on R3: priming completes on R3 if that write is the 4th envelope, and the
+  envelope enters tap 0 on R3.
+- Every delivery, flush and underflow is decided on a correction-domain edge
+  from the synchronized pointer as it stands before that edge.
+- A stop pin is synchronized in two edges of its domain's free clock. A
+  correction stop lowers ``rx_tready`` from the second ``rx_clk`` edge after
+  ``cor_stop`` rises. After ``cor_stop`` falls, the first gated edge, on which
+  the FIFO read sides flush, is the fourth ``rx_clk`` edge.
+- A reset pin is released through two flops, so the domain's first active edge
+  is the third edge of its clock after the pin rises. A reset seen in another
+  domain acts on the second edge of that domain's clock after the pin changes.
+
+Alignment is measured as the number of ``rx_clk`` cycles between the
+``tx_clk`` edge that took a carrier sample and the ``rx_clk`` edge on which its
+envelope enters tap 0. Over any sequence of stops, restarts and resets this
+number takes at most two adjacent values.
+
+Capture
+-------
+
+A capture request (from the update sequencer) makes the correction domain store
+the next 512 consecutive accepted samples. Samples are consecutive when each is
+accepted exactly two cycles after the one before. For block sample ``n``
+(n = 0 to 511) the capture stores ``rx_tdata`` and the tap-0 envelope of each
+carrier. It also keeps the taps 1 to ``TAPS-1`` of sample 0. The block is
+discarded and capture starts again with the next accepted sample when:
+
+- an accepted sample is not consecutive with the one before,
+- the correction domain stops or is reset,
+- a carrier enters or leaves the primed state.
+
+The sample index of block sample 0 is read in ``CAPTURE_STAMP``.
+
+Estimation
+----------
+
+From the captured block, with regressors ``e_j[n]`` and receive ``x_r[n]``
+(N = 512 samples), the estimator forms 48-bit sums:
+
+.. code-block:: text
+
+   G[i][j] = sum e_i[n] * e_j[n]      for i <= j
+   X[r][j] = sum x_r[n] * e_j[n]
+   S[j]    = sum e_j[n]
+   S_r     = sum x_r[n]
+
+Centring and loading (``lambda`` from ``LOADING``):
+
+.. code-block:: text
+
+   C[i][j] = G[i][j] - ((S[i] * S[j] + 256) >>> 9)          for i <= j, C[j][i] = C[i][j]
+   B[r][j] = X[r][j] - ((S_r * S[j] + 256) >>> 9)
+   C[j][j] = C[j][j] + lambda
+
+Scaling. ``m`` is the largest ``C[j][j]``. The shift is ``s = 0`` when ``m`` is
+below 2^30, otherwise ``s = bitlen(m) - 30``, where ``bitlen(m)`` is the
+position of the highest set bit plus one. Then
+
+.. code-block:: text
+
+   A[i][j] = C[i][j] >>> s              (32-bit signed)
+   b[r][j] = B[r][j] >>> s              (48-bit signed)
+   ls      = lambda >>> s
+
+Factorization, A = L D L^T with L unit lower triangular. L is kept in Q27
+(32-bit signed, value times 2^27), U and D as 32-bit signed integers. For
+j = 0 to R-1, in that order:
+
+.. code-block:: text
+
+   for i = j+1 .. R-1:
+       U[i][j] = sat32( A[i][j] - sum over k < j of ((U[i][k] * L[j][k]) >>> 27) )
+   D[j]  = sat32( A[j][j] - sum over k < j of ((U[j][k] * L[j][k]) >>> 27) )
+   thr_j = ls + (A[j][j] >>> 10)
+   if D[j] <= thr_j:
+       regressor j is dropped: PIVOT bit j is set, D[j] = 0,
+       U[i][j] = 0 and L[i][j] = 0 for every i > j
+   else:
+       L[i][j] = sat32( (U[i][j] * 2^27) / D[j] )      for every i > j
+
+Sums are formed in order of increasing ``k``, each term truncated by its own
+shift, in a 64-bit accumulator. Division truncates toward zero. ``sat32`` and
+``sat48`` clamp to the signed range and set the SAT status bit when they clamp.
+
+Solution, for each rail r:
+
+.. code-block:: text
+
+   forward:  z[j] = sat48( b[r][j] - sum over k < j of ((L[j][k] * z[k]) >>> 27) )      j = 0 .. R-1
+   scale:    y[j] = 0 if D[j] == 0, else sat48( (z[j] * 2^20) / D[j] )
+   back:     w[j] = sat48( y[j] - sum over k > j of ((L[k][j] * w[k]) >>> 27) )      j = R-1 .. 0
+             w[j] = 0 for a dropped regressor
+   coefficient: c[r][j] = sat16( (w[j] + 8) >>> 4 )
+
+The back sum runs in order of decreasing ``k``. The DC terms use the saturated
+coefficients:
+
+.. code-block:: text
+
+   dc[r] = sat16( (S_r * 2^16 - sum over j of c[r][j] * S[j] + 2^24) >>> 25 )
+
+The 2R + 2 results go to the shadow set in the order ``c[0][0..R-1]``,
+``c[1][0..R-1]``, ``dc[0]``, ``dc[1]``. The shadow set's complete flag is
+cleared when the first result is written and set after the last, which starts
+the swap.
+
+Updates
+-------
+
+An update is a capture, the estimation above, and a swap. Updates start when
+``CTRL.START`` is written with 1, and in a loop while ``CTRL.AUTO`` is 1. In
+auto mode the next capture is requested as soon as the estimator has read the
+captured block. A request made while an update is in progress is held and
+served when the update ends (one request is held).
+
+The correction domain copies all 2R + 2 shadow values into the active set in
+one cycle when it sees the complete flag set for a set it has not copied yet.
+It copies only while it is running and out of reset. After a correction reset
+the active set is zero, and the shadow set is copied again if its flag is set.
+
+The update time is counted from the edge on which the last block sample was
+accepted to the edge on which the first sample using the new set was accepted.
+With a continuous receive stream it is at most 36,000 ``rx_clk`` cycles at
+``TAPS = 3``.
+
+Register map
+------------
+
+Word registers at byte addresses. Accesses must be 32-bit (``hsize = 2``) and
+word-aligned; any other size gets an ERROR response. Unmapped addresses read 0
+and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x494D_0100 + TAPS
+     - block identifier, version 1, ``TAPS`` in bits 7:0
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``AUTO`` (repeat updates), bit 1 ``START`` (write 1 to request one update, reads 0)
+   * - 0x008
+     - ``LOADING``
+     - RW
+     - 0x0001_0000
+     - diagonal loading ``lambda``, unsigned, in centred Gram units
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``BUSY`` (update in progress), bit 1 ``COMPLETE`` (shadow set complete), bit 2 ``SAT`` (last solution clamped), bit 3 ``DROPPED`` (sticky: a shadow write or swap was refused while busy), bits 27:16 ``PIVOT`` (regressors dropped by the last solution)
+   * - 0x010
+     - ``UPDATES``
+     - RO
+     - 0
+     - number of completed solutions, 16 bits, wraps
+   * - 0x014
+     - ``CAPTURE_STAMP``
+     - RO
+     - 0
+     - sample index of block sample 0 of the last complete capture
+   * - 0x018
+     - ``SWAP_STAMP``
+     - RO
+     - 0
+     - sample index of the first sample that used the current active set
+   * - 0x01C
+     - ``FIFO_STATUS``
+     - RO, W1C
+     - 0
+     - bits 3:0 ``PRIMED`` per carrier (live), bits 7:4 ``OVERFLOW`` (sticky), bits 11:8 ``UNDERFLOW`` (sticky); writing 1 to a sticky bit clears it
+   * - 0x020
+     - ``SWAP``
+     - WO
+     -
+     - write bit 0 = 1 to set the shadow set's complete flag (manual swap)
+   * - 0x100 + 4i
+     - ``SHADOW[i]``
+     - RW
+     - 0
+     - shadow value i (i = 0 to 2R+1), signed 16-bit in bits 15:0, sign-extended on read
+   * - 0x200 + 4i
+     - ``ACTIVE[i]``
+     - RO
+     - 0
+     - active value i, signed 16-bit, sign-extended
+
+Index ``i`` of the shadow and active sets: ``c[0][j]`` at ``i = j``,
+``c[1][j]`` at ``i = R + j``, ``dc[0]`` at ``2R``, ``dc[1]`` at ``2R + 1``.
+
+Bus behaviour
+-------------
+
+Registers ``ID``, ``CTRL``, ``LOADING`` are held in the control domain and
+answer with no wait state. ``STATUS``, ``UPDATES``, ``SHADOW`` (read) are read
+from the estimator, and ``CAPTURE_STAMP``, ``SWAP_STAMP``, ``FIFO_STATUS``,
+``ACTIVE`` from the correction domain, through a request and response
+handshake, with ``hreadyout`` low until the data arrives. Writes to ``CTRL``,
+``LOADING``, ``SWAP`` and ``SHADOW`` are posted to the estimator, and writes of
+``FIFO_STATUS`` to the correction domain, through one command channel per
+domain. A write completes at once when its channel is free, and waits while
+the previous command is still in flight.
+
+An access to a register of a domain that is in reset completes with OKAY, a
+read returns 0 and a write is discarded. A stopped domain still answers,
+because its handshake ends are on the ungated clock, and a write to a stopped
+estimator wakes it for the cycles the write needs.
+
+A transfer whose address phase meets the control domain in reset or stopped
+gets a two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then
+both high) and has no effect. The first transfer after the control domain is
+released or restarted completes normally.
+
+Where two requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Shadow write or ``SWAP`` while an update is in progress: refused, ``DROPPED``
+  is set. The solver's results are never mixed with written values.
+- ``START`` while an update is in progress: held, and served when the update
+  ends.
+- ``LOADING`` written during an update: the solver uses the value it read when
+  the solution started. The new value applies to the next update.
+- ``FIFO_STATUS`` write-1-to-clear in the cycle a sticky bit is set: the bit
+  stays set.
+- Swap against a sample being accepted: the sample uses the set that was
+  active on its accept edge, as above.
+- Capture request while the correction domain is stopped: capture starts
+  after the restart.
+
+Stops
+-----
+
+Each domain stops at a safe point, with its root clock gate closed, while the
+others run:
+
+- reference: at once. Envelopes stop, the FIFO read sides underflow and
+  return to priming, and the delay lines fill with zeros. The first envelope
+  after the restart carries a run mark.
+- correction: ``rx_tready`` falls at once. The gate closes once every sample
+  in flight and in the output buffer has been sent. On restart the FIFO read
+  sides flush and prime again, and any capture starts again.
+- estimator: only while no update is in progress. A request held for later
+  waits until the restart.
+- control: between AHB transfers. A transfer that meets the stopped domain
+  gets ERROR.
+
+Resets
+------
+
+Each reset pin asserts asynchronously in its own domain and is released
+through its own synchronizer. A reset pin reaches another domain only through
+a synchronizer in that domain's clock, where it acts synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - bus logic idle, ``hreadyout`` high, ``hresp`` low
+   * - ``ctl_rst_n``
+     - 8 ``hclk`` cycles
+     - registers to reset values, both command channels cleared at both ends
+   * - ``ref_rst_n``
+     - 16 ``tx_clk`` cycles and 16 ``rx_clk`` cycles
+     - builders empty, FIFO write sides restart (next envelope marked), read sides flush
+   * - ``cor_rst_n``
+     - 16 ``rx_clk`` cycles and 16 ``tx_clk`` cycles
+     - pipeline, output buffer and active set cleared, sample index 0, FIFO read sides flush, capture abandoned, write sides mark the next envelope
+   * - ``est_rst_n``
+     - 16 ``rx_clk`` cycles and 8 ``hclk`` cycles
+     - update abandoned, complete flag cleared, held request dropped, shadow values kept, ``LOADING`` copy and ``AUTO`` taken again from the control domain
+
+A command or read in flight when either end of its channel is reset is
+discarded at both ends. The waiting AHB read then completes with 0.
+
+At power-up all reset pins must be asserted together, and they must be held
+asserted across every change of ``test_mode``.
