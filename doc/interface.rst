@@ -230,7 +230,10 @@ The envelopes cross to ``rx_clk`` through one 8-entry FIFO per carrier. The read
 side of each FIFO is in one of two states, priming and primed.
 
 - Priming. The carrier's delay line holds zeros. The read side waits until
-  it sees 4 envelopes in the FIFO, counted from its read pointer.
+  it sees 4 envelopes of one run in the FIFO, counted from its read pointer.
+  While a run mark is visible among the three entries after the read pointer,
+  the entry at the read pointer belongs to an older run and is discarded, one
+  entry per cycle.
 - Primed. On the edge on which it first sees the 4th envelope, the read side
   delivers the envelope at its read pointer into tap 0. From then on it
   delivers the next envelope every second ``rx_clk`` cycle, on its own
@@ -249,8 +252,14 @@ same edge, when:
   pointer as the first of the new run.
 - no envelope is visible at a delivery edge (underflow, sticky flag set).
 - the correction domain is in reset or restarts after a stop, and while the
-  reference reset is seen through its synchronizer. The read pointer then takes
-  the synchronized write pointer (flush).
+  reference reset is seen through its synchronizer. The FIFO is then flushed:
+  the read pointer steps forward one entry per cycle until it equals the
+  synchronized write pointer, and priming starts in the cycle after that. In
+  its own reset, and while the reference reset is seen, the read pointer takes
+  the synchronized write pointer in one step.
+
+A flush steps the pointer rather than loading it, so the pointer's Gray code
+never changes by more than one bit while the write side compares against it.
 
 The write side drops a sample when the FIFO is full (overflow, sticky flag set)
 and marks the next envelope. Because deliveries follow a fixed cadence from the
@@ -268,6 +277,8 @@ it.
 
 - A carrier sample taken on ``tx_clk`` edge T is written into the FIFO on
   edge T+4 (input register, two squarer stages, rounding and saturation, write).
+  Samples still in the builder when the reference clock stops are dropped on
+  the first edge after the restart.
 - The read side's two synchronizer stages sample the write pointer on the first
   and second ``rx_clk`` edges after T+4 (R1 and R2). The read side acts on it
   on R3: priming completes on R3 if that write is the 4th envelope, and the

@@ -1,0 +1,942 @@
+WRYNECK-IM2C specification
+==========================
+
+WRYNECK-IM2C removes second-order intermodulation (IM2) and DC offset from one
+direct-conversion receive chain. Four transmit carriers are squared into
+envelopes. A block of 512 receive samples is regressed on those envelopes and
+their delayed copies, and the correction filter subtracts the fitted IM2 and
+the DC terms from each receive sample. The block is built in sky130hd for
+92.16 MHz (10.851 ns) at ss_100C_1v60 as one flat hardened level,
+``wryneck_im2c``, which the chip instantiates twice.
+
+We keep the block flat. About 39,000 cells and eight SRAM macros place in
+minutes, and one level keeps the hand-off views, the IR budget and the timing
+model simple. Sign-off timing is then flat timing by construction.
+
+What is seen at the ports and registers, the numerics and the cycle timing that
+the reference model follows are given in the interface document
+(*WRYNECK-IM2C interface*). This document gives the structure behind them, the
+budgets and the floorplan. Numbers that the requirements do not give are our
+planning choices and are marked so. Figures that rest on the SRAMs'
+typical-only timing model are estimates. No run has been made yet, so all
+figures below are planning figures.
+
+Data flow
+---------
+
+Carrier samples enter on the north edge in the reference domain (``tx_clk``).
+Each carrier's envelope crosses to ``rx_clk`` through a small FIFO and
+enters a delay line in the correction domain. Receive samples enter on the west
+edge, pass the correction filter and leave on the east edge. The capture unit
+copies 512 consecutive receive samples and their envelopes into five capture
+memories. The estimator (``rx_clk`` behind its own root gate) reads them,
+accumulates the Gram, cross-correlation and mean sums in the Gram store, and
+solves for the 24 IM2 coefficients and two DC terms. These go to a shadow set,
+and the correction domain copies the whole set into its active set in one
+cycle. Software reaches the block over AHB-Lite on ``hclk``.
+
+Units and pipeline
+------------------
+
+``TAPS`` is the number of taps per carrier per rail (planned 3, accepted 2 to
+4). With ``TAPS = 3`` there are R = 12 regressors, 24 coefficients and 24
+filter multipliers.
+
+.. list-table:: Units, with planned cells at TAPS = 3 (planning figures)
+   :header-rows: 1
+
+   * - unit (module)
+     - domain
+     - job
+     - cells
+   * - ``ref_builder`` x4
+     - reference
+     - input register, I*I + Q*Q in two squarer stages, round and saturate to a 16-bit unsigned envelope
+     - 5,200
+   * - ``env_fifo`` x4
+     - reference, correction
+     - 8-entry asynchronous FIFO of envelopes with run marks, Gray pointers, priming and delivery on a fixed cadence
+     - 1,400
+   * - ``capture_ctrl``
+     - correction
+     - writes one 512-sample block into the capture memories, keeps the TAPS-1 envelopes before the block, stamps the block
+     - 500
+   * - ``corr_filter``
+     - correction
+     - delay lines, 8 x TAPS signed 17x16 multipliers, two adder trees, DC subtraction, rounding and saturation, lane clock gates
+     - 26,000
+   * - ``coef_bank``
+     - correction
+     - active set (24 coefficients, DC terms of the two latest sets), one-cycle copy from the shadow set
+     - 700
+   * - ``out_buffer``
+     - correction
+     - 8-entry corrected-out buffer, output register at the port
+     - 800
+   * - ``gram_acc``
+     - estimator
+     - regressor window, two signed 17x17 multiply-accumulators, Gram read-modify-write, solver access to the Gram store
+     - 3,200
+   * - ``ldl_solver``
+     - estimator
+     - mean removal, LDL factorization, forward and back substitution, DC terms, shadow set with its complete flag, update sequencing
+     - 6,500
+   * - ``ahb_front``, ``ahb_regs``
+     - bus, control
+     - AHB-Lite address phase and response, register file, command channels to the other domains
+     - 2,000
+   * - ``clock_root``, ``reset_sync``, ``stop_ctrl``, ``sync_bit``, ``cdc_handshake``
+     - each
+     - scan clock mux, root gate, reset synchronizer, stop control, crossings
+     - 400
+
+Correction path
+~~~~~~~~~~~~~~~
+
+The correction path has one stage per ``rx_clk`` cycle and never stalls. Edge
+E0 is the edge on which ``rx_tvalid`` and ``rx_tready`` are both high.
+
+.. list-table:: Correction pipeline
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+   * - E0
+     - input register: sample, snapshot of all taps, set-select bit
+   * - E1, E2
+     - two multiplier stages (coefficient times tap, signed 17x16)
+   * - E3, E4
+     - two adder-tree stages, one tree per rail
+   * - E5
+     - rounding, DC subtraction and saturation
+   * - E6
+     - output register of ``out_buffer``, which drives ``cor_tdata`` and ``cor_tvalid``
+   * - E7
+     - transfer on the corrected-out port when ``cor_tready`` is high
+
+The latency is 7 cycles from the receive transfer to the corrected transfer,
+against the specification's limit of 11. The 24 multiplies and the trees fit
+two stages each at ss (a full adder is about 1.2 ns, and about 8 ns of logic
+fit a cycle), so the four spare cycles stay in reserve for timing closure.
+
+The IM2 coefficients enter at the first multiplier stage and the DC terms
+four stages later. A set-select bit travels with each sample, and ``coef_bank``
+keeps the DC terms of the two latest sets, so each output uses one set for both
+terms.
+
+``rx_tready`` is high only while the domain runs and is not stopping, no sample
+was accepted on the previous edge, and ``out_buffer`` has room for the new
+sample and all samples in flight. So at most one sample is accepted every two
+cycles, and a source that holds ``rx_tvalid`` high sees its second sample taken
+one cycle later. The buffer holds 8 samples, in flight ones included, which
+absorbs the longest ``cor_tready`` stall that the interface document states
+(section *Receive and corrected-out streams*) with ``rx_tready`` still high
+between accepts.
+
+Reference path
+~~~~~~~~~~~~~~
+
+A carrier sample taken on ``tx_clk`` edge T passes the input register, two
+squarer stages and the rounding stage, and is written into the FIFO on edge
+T+4. A carrier sends one sample every two ``tx_clk`` cycles while it is active.
+``ref_builder`` flags a sample that does not follow the previous one by
+exactly two cycles, and the write side marks the first envelope of each new
+run as the interface document defines it (section *Reference builders*).
+
+Reference alignment
+~~~~~~~~~~~~~~~~~~~
+
+Alignment is set by time, never by accepted samples. Each FIFO read side is
+priming or primed.
+
+- While priming, the carrier's delay line holds zeros. The read side waits
+  until it sees 4 envelopes from its read pointer.
+- On the edge on which it sees the fourth, it delivers the head envelope into
+  tap 0, and from then on it delivers one envelope every second ``rx_clk``
+  cycle on its own cadence, whether or not a receive sample is accepted.
+- An accepted sample takes the taps as they stand in its accept cycle.
+
+We deliver on a cadence from priming, and not at a fixed delay after each push
+becomes visible, because ``tx_clk`` has unknown phase. Its edge can fall in the
+pointer synchronizer's sampling window, and pushes two cycles apart then become
+visible 3 and 1 cycles apart. Per-push delivery would carry that variation
+into the pairing (the second review, case 1). With a cadence, the FIFO fill of
+about four entries absorbs it, and since both clocks share one reference the
+fill does not drift. The only variation left is where the priming edge falls,
+so the latency from carrier pin to tap 0 is fixed while a carrier stays primed
+and takes one of two adjacent values across primings. That meets the
+requirement that alignment repeats within one ``rx_clk`` cycle after any
+restart.
+
+The read side returns to priming and clears the delay line on the same edge
+when:
+
+- the envelope due for delivery carries a run mark (it stays at the read
+  pointer as the first of the new run),
+- no envelope is visible at a delivery edge (underflow),
+- the correction domain is reset or restarts after a stop, or the reference
+  reset is seen. The read pointer then takes the synchronized write pointer
+  (flush).
+
+Flushing on each correction restart covers short stops, which neither mark
+nor overflow (the second review, case 4). Clearing the delay line on the
+return to priming keeps old envelopes out of the filter during carrier
+shutdown and lets the IM2 lanes flush zeros and close their gates (the second
+review, case 5).
+
+Estimator
+---------
+
+Capture
+~~~~~~~
+
+A capture request makes ``capture_ctrl`` store the next 512 consecutive
+accepted samples, consecutive meaning exactly two cycles apart. For block
+sample n it writes ``rx_tdata`` into ``u_rx_mem`` and the tap-0 envelope of
+each carrier into ``u_ref_mem0..3``. It keeps taps 1 to TAPS-1 of sample 0 in
+registers. Because consecutive samples are two cycles apart and deliveries
+come every two cycles, tap t of sample n equals tap 0 of sample n-t, and the
+estimator rebuilds the regressors that the filter used.
+
+The block is discarded and capture starts again when a sample is not
+consecutive, when the correction domain stops or is reset, and when a carrier
+enters or leaves the primed state (the second review, case 3). Without this,
+a missed slot would give the estimator different regressors from the filter.
+
+Gram accumulation
+~~~~~~~~~~~~~~~~~
+
+Per sample, the accumulator updates the upper triangle of the Gram matrix
+(R(R+1)/2 values), the cross-correlation with I and Q (2R) and the mean sums
+(R + 2). Two 48-bit values share a row of the Gram store, which is the three
+``u_gram_mem`` macros side by side as one 256 x 96 memory.
+
+.. list-table:: Values and rows per sample
+   :header-rows: 1
+
+   * - TAPS
+     - R
+     - values
+     - rows
+     - accumulation cycles (512 x rows)
+   * - 2
+     - 8
+     - 62
+     - 31
+     - 15,872
+   * - 3
+     - 12
+     - 116
+     - 58
+     - 29,696
+   * - 4
+     - 16
+     - 186
+     - 93
+     - 47,616
+
+Row m holds value 2m in bits 47:0 and value 2m+1 in bits 95:48. Values are in
+the order G (upper triangle, row-major), X for I, X for Q, S, S_I, S_Q.
+Envelopes are unsigned and I/Q signed, so both multiply-accumulators are signed
+17x17. All sums stay within 42 bits. The first sample of a block writes
+without adding, and the TAPS-1 envelopes before the block come from the
+registers kept by capture, so each sample has full regressors and N is
+exactly 512.
+
+The schedule follows from two limits that the lecture *More Binding,
+Pipelining* (ECE 5775 High-Level Digital Design Automation, Cornell, fall 2018)
+names under throughput restrictions: the memory port limit (section *Resource
+Limitation*) and the recurrence (sections *Recurrence Restriction* and *Type
+of Recurrences*).
+
+- Ports. The Gram store has one read port (port 1) and one write port
+  (port 0), each one row wide. Each row must be read and written once per
+  sample, so a sample needs at least 58 cycles at TAPS 3, and one row per
+  cycle is the most the ports allow. Two values per row need two
+  multiply-accumulators, one each.
+- Recurrence. Each value at sample n depends on the same value at sample n-1,
+  a loop-carried true dependence of distance one sample. Its circuit runs
+  through the macro. The read address is taken on edge 0, the read data is
+  registered on edge 1 (it arrives after the falling edge), the sum is
+  registered on edge 2, and the write is taken on port 0 on edge 3. A read of
+  the same row on edge 3 would collide with the write, so the next read of a
+  row can come no earlier than edge 4. The recurrence therefore needs a
+  read-after-write distance of four cycles between two reads of one row.
+
+We order the loops with samples outer and rows inner. The row loop then has an
+initiation interval of one cycle (the lecture, section *Loop Pipelining*), and
+a row comes back only after all the others, 58 cycles
+later at TAPS 3 (31 at TAPS 2), well beyond the four that the recurrence
+needs. The iteration period is set by the ports and not by the recurrence,
+so accumulation does not stall. Prihozhy, *Analysis, transformation and
+optimization for high performance parallel computing* (BNTU, 2019), section
+1.5.1, notes that the iteration period cannot fall below the iteration bound
+of the loop's critical circuit, and section 5.2 characterizes a pipeline by its
+latency and data initiation interval under a constraint of resources, of time,
+or both. Here the recurrence bounds the sample loop at 4 cycles per sample and
+the port constraint sets it at 58.
+The opposite order, rows outer, would chain each row's 512 updates back to
+back at one per four cycles and take 118,784 cycles at TAPS 3, far over the
+update budget.
+
+Products are formed in a two-stage multiplier from the regressor window, two
+stages ahead of the read data, so that the product and the read data meet in
+the cycle before edge 2.
+
+Where the loop order does not guarantee the distance, we keep a simpler and
+stricter rule at the macro pins: a row is read no earlier than four edges
+after the edge on which its write was taken. It needs no record of which read
+began an update, and it costs only a few cycles. Accumulation meets it with
+room to spare, since a row is read again 55 edges after its write at TAPS 3
+(28 at TAPS 2). It binds:
+
+- mean removal, which starts right after the last sample,
+- the solver, which works in place through the same ports.
+
+An assertion at the Gram store's pins checks the rule in every run.
+
+Mean removal and solution
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each centred value is G - S_i S_j / 512, formed on the solver's wide
+multiplier. The exact value needs more than 48 bits, so the rounding is fixed
+in the interface document (section *Estimation*), and the reference model
+follows it bit for bit.
+
+The solver factors the centred, loaded 12 x 12 matrix in place as L D L^T,
+solves for both rails, computes the DC terms and writes the 2R + 2 results
+into the shadow set. The loading register resets to a value that is not zero,
+so an idle carrier (rows of zero) gives zero coefficients. A pivot below its
+threshold drops its regressor and sets a status bit, and a clamped solution
+sets another.
+
+Shadow set and swap
+~~~~~~~~~~~~~~~~~~~
+
+The shadow set and its complete flag live in the estimator. The flag is set
+after the last result is written and cleared when a load starts or the
+estimator is reset. ``coef_bank`` takes the flag through a two-flop
+synchronizer and copies all 26 values in one cycle when the synchronized flag
+is set for a set not yet copied, and only while the correction domain runs and
+is out of reset. The solver changes the shadow values only four or more cycles
+after it has cleared the flag, so a copy that starts on the last synchronized
+high level still sees a stable set. The flag is synchronized even though both
+domains run on ``rx_clk``, because the estimator reset clears it
+asynchronously, and an unsynchronized clear would reach the enables of about
+400 copy flops inside their setup window (the second review, case 2).
+
+Update timeline
+~~~~~~~~~~~~~~~
+
+An update is counted from the edge that accepts the last block sample to the
+edge that accepts the first sample using the new set.
+
+.. list-table:: Update timeline at TAPS = 3, rx_clk cycles (planning figures)
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - accumulation, 512 x 58
+     - 29,696
+   * - mean removal
+     - about 300
+   * - solution and DC terms
+     - at most 3,500
+   * - shadow load, flag synchronizer, copy, first sample
+     - about 40
+   * - total
+     - about 33,500
+
+The limit is 36,000, so about 2,500 cycles are spare. The solver's budget is
+the one that must be held. It contains up to 90 divisions (66 for L and 24 for
+the scaled solution), which at one quotient bit per cycle take about 3,300
+cycles alone. So the divider must produce two bits per cycle or overlap the
+multiply-accumulates. Beyond about 5,900 cycles of solution the limit itself
+is missed. Accumulation alone exceeds the limit at TAPS 4, so only
+TAPS 2 and 3 can meet it.
+
+Memories
+--------
+
+Each macro input comes straight from a register, and each macro output is
+registered at the next rising edge with no logic between, because read data
+arrives after the falling edge and the macros have a typical timing model only.
+We expect about 4 ns of slack on these half-cycle paths at ss, an estimate.
+
+.. list-table:: Memory instances
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - port 0 (write)
+     - port 1 (read)
+     - use
+   * - ``u_ref_mem0..3``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - ``capture_ctrl``, correction clock
+     - ``gram_acc``, estimator clock
+     - 512 envelopes of one carrier, two per row
+   * - ``u_rx_mem``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - ``capture_ctrl``, correction clock
+     - ``gram_acc``, estimator clock
+     - 512 receive I/Q words
+   * - ``u_gram_mem0..2``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - ``gram_acc`` and solver, estimator clock
+     - ``gram_acc`` and solver, estimator clock
+     - one 256 x 96 store, two 48-bit values per row
+
+The macros sit behind the wrappers ``sram_256x32`` and ``sram_512x32``. The
+capture memories are written in the correction domain and read in the
+estimator domain. A read is started only after the capture-done toggle has
+passed a synchronizer, so the data itself needs none.
+
+Clocks, resets and domains
+--------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty, setup / hold
+     - mode
+   * - ``rx_clk``
+     - 10.851 ns
+     - 0.3255 / 0.05 ns
+     - func
+   * - ``tx_clk``
+     - 10.851 ns, asynchronous to ``rx_clk``
+     - 0.3255 / 0.05 ns
+     - func
+   * - ``hclk``
+     - 20.0 ns, asynchronous
+     - 0.6 / 0.05 ns
+     - func
+   * - ``scan_clk``
+     - 40.0 ns
+     - 1.2 / 0.05 ns
+     - shift
+
+.. list-table:: Domains
+   :header-rows: 1
+
+   * - domain
+     - clock
+     - root gate closes
+     - reset
+     - stop
+   * - reference
+     - ``tx_clk``
+     - at once on ``ref_stop`` (carrier shutdown)
+     - ``ref_rst_n``
+     - ``ref_stop``
+   * - correction
+     - ``rx_clk``
+     - on ``cor_stop``, once the samples in flight and in ``out_buffer`` have left
+     - ``cor_rst_n``
+     - ``cor_stop``
+   * - estimator
+     - ``rx_clk``
+     - on ``est_stop``, only while no update is in progress
+     - ``est_rst_n``
+     - ``est_stop``
+   * - control
+     - ``hclk``
+     - on ``ctl_stop``, between AHB transfers
+     - ``ctl_rst_n``
+     - ``ctl_stop``
+   * - bus (``ahb_front``)
+     - ``hclk``, never gated
+     -
+     - ``hresetn``
+     -
+
+Honouring ``est_stop`` only between updates keeps a stop from pushing an
+update past 36,000 cycles.
+
+Clock roots
+~~~~~~~~~~~
+
+Each domain root is a scan clock mux (``u_mux``, sky130_fd_sc_hd__mux2_4,
+select ``test_mode``) followed by a root gate (``u_gate``,
+sky130_fd_sc_hd__sdlclkp_4, test enable ``scan_en``), both inside
+``clock_root`` (instances ``u_ref_clock``, ``u_cor_clock``, ``u_est_clock``,
+``u_ctl_clock``). The correction and estimator roots both hang on ``rx_clk``.
+
+Each tree has two branches. The gated branch feeds the domain's flops and
+macro clock pins. The ungated branch leaves the mux ahead of the gate and
+feeds the reset synchronizer, the stop controller and the receiving ends of the
+handshakes, so that they can answer while the domain is stopped. We balance
+the ungated branch with the gated sinks, so that removal holds at ff on reset
+trees of thousands of flops.
+
+The stop controller's enable register is clocked on the ungated branch at
+nearly the full insertion delay and drives the root gate, whose clock arrives
+just after the mux. The gating check therefore loses about 2.5 ns of the
+period, which still leaves ample time for the short path between them.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification limits insertion delay to 3.5 ns from the clock pin, root
+gates included, and skew to 0.6 ns within each domain, both at ss with OCV.
+The estimator and correction trees are the long ones. Their farthest sink is
+about 2.9 to 3.0 mm from the ``rx_clk`` pin (see *Floorplan*).
+
+.. list-table:: Insertion budget for rx_clk at ss (planning figures)
+   :header-rows: 1
+
+   * - part
+     - delay
+   * - root: scan clock mux
+     - 0.55 ns
+   * - root: root gate
+     - 0.54 ns
+   * - trunk: about 3.0 mm of met4 with a wide non-default rule, at 0.47 ns/mm
+     - 1.40 ns
+   * - leaf: last buffer level and local wiring
+     - 0.40 ns
+   * - 5% OCV on the above
+     - 0.14 ns
+   * - branching and balancing
+     - 0.47 ns
+   * - total
+     - 3.50 ns
+
+The lower bound without branching is thus about 3.0 ns. Each IM2 lane gate in
+``corr_filter`` takes the place of one buffer level, so the lane gates add no
+insertion delay. The ``tx_clk`` and ``hclk`` trees are shorter, because the
+reference strip and the control region each lie along their own pin's edge.
+
+Reset rules
+~~~~~~~~~~~
+
+- A reset pin asserts asynchronously only inside its own domain and is
+  released through that domain's synchronizer.
+- Where a reset must clear logic of another domain (FIFO read sides, handshake
+  ends), it is synchronized into that domain's clock and acts there
+  synchronously.
+- A reference or correction reset empties both ends of the carrier FIFOs. A
+  side that is reset alone restarts from the other side's synchronized
+  pointer. Pointer registers are cleared synchronously, so a Gray pointer
+  never jumps at a reset edge.
+- Each handshake is cleared at both ends when either end is reset, so no event
+  is invented or lost. Held data is not reset.
+- ``ahb_front`` runs on ungated ``hclk`` with ``hresetn``. A transfer whose
+  address phase meets the control domain in reset or stopped gets a two-cycle
+  ERROR, and the first transfer after release completes normally.
+- While the correction domain is in reset or stopped, ``rx_tready`` and
+  ``cor_tvalid`` are low.
+
+The effect and minimum length of each reset are given in the interface
+document, section *Resets*.
+
+Crossings
+~~~~~~~~~
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - scheme
+   * - reference, correction
+     - envelope FIFOs
+     - Gray pointers through two-flop synchronizers, FIFO words qualified
+   * - control, estimator and correction
+     - command channels (43 bits forward, 32 bits back)
+     - toggle handshake with held data, receivers on the ungated branch
+   * - estimator, correction
+     - complete flag, capture request and done toggles
+     - two-flop synchronizers, shadow values and capture data qualified
+   * - pins
+     - resets, stops
+     - reset synchronizers, two-flop synchronizers
+   * - each domain, other domains
+     - reset seen by another domain
+     - two-flop synchronizer in the receiving clock
+
+Correction and estimator share ``rx_clk`` and are timed as one clock. Each
+control signal between them still passes a synchronizer, because each asserts
+its reset asynchronously.
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``rx_clk``, ``tx_clk``, ``hclk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` on every flop
+
+In shift mode the root gates and lane gates are open through their test enables,
+and the reset synchronizers pass the pins straight through. Reset pins must be
+held asserted across every change of ``test_mode``, so that no domain leaves
+reset without its synchronizer. Scan capture is not a signed-off mode and has
+no constraints.
+
+Idle power
+----------
+
+The specification limits idle standard-cell power to 15% of full load. Idle
+means the reference domain stopped, the estimator stopped between updates, and
+only DC correction and control clocked. The correction root gate must stay open
+for DC correction, so the saving has to come from inside the correction
+domain.
+
+The IM2 lanes of ``corr_filter`` (per carrier: delay line, products,
+per-lane tree registers and that carrier's 2 x TAPS coefficients) sit behind
+one clock gate each. A lane gate is enabled while its carrier is primed, while
+its lane still holds a value that is not zero, and on the copy cycle. When a
+carrier leaves the primed state its delay line is cleared, zeros flush
+through the products and trees in four cycles, and the gate closes.
+
+.. list-table:: Clocked flops at TAPS = 3 (planning figures)
+   :header-rows: 1
+
+   * - state
+     - correction domain flops
+   * - lanes open (full load)
+     - about 3,100
+   * - lanes closed (idle)
+     - about 600
+
+At full load about 5,900 flop equivalents are clocked across all domains, so
+15% allows about 890. Idle keeps about 600 in the correction domain, which
+leaves about 290 for the control domain and the ungated branches. Without the
+lane gates idle came to about half of full load. The ratio is measured by the
+power-ratio script (see *Signed-off targets*).
+
+Sizing
+------
+
+The planned cell estimate totals about 46,000 at TAPS 3. Multipliers dominate,
+and each tap adds eight of them, about 8,000 cells, so TAPS 2 comes to about
+38,000. The estimate therefore points to TAPS 2, but the first synthesis
+decides.
+
+TAPS is set after the first synthesis to whichever of 2 and 3 gives a count of
+placed standard cells nearest 39,000, with tap, fill and decap cells excluded.
+TAPS 4 is ruled out by the update time. The choice changes ``TAPS`` in the
+package and the ``ID`` register, and the floorplan is recomputed from the
+synthesized area.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The starting utilization of 46% counts standard cells and macros over the
+core, and the core is 1.1 times as wide as it is high. The macros cover
+
+.. code-block:: text
+
+   A_macro = 7 x 479.78 x 397.5 + 683.1 x 416.54 um2 = 1.6195 mm2
+
+For S mm2 of standard cells the core is
+
+.. code-block:: text
+
+   W = sqrt( 1.1 x (A_macro + S) / 0.46 ),   H = W / 1.1
+
+.. list-table:: Core size (planning figures)
+   :header-rows: 1
+
+   * - S (mm2)
+     - core area (mm2)
+     - W x H (um)
+   * - 0.33, smallest that fits the carrier-memory row
+     - 4.238
+     - 2,159 x 1,963
+   * - 0.37
+     - 4.325
+     - 2,181 x 1,983
+   * - 0.45
+     - 4.499
+     - 2,225 x 2,022
+
+The core is recomputed from the first synthesis.
+
+Bands
+~~~~~
+
+Data flows down the die. Envelopes come from the north into the filter and
+the capture memories, capture data goes down to the estimator, and Gram data
+runs through the macros between their two edges. The receive path runs west to
+east.
+
+.. code-block:: text
+
+          north     car0        car1        car2        car3     tx_clk at centre
+         +--------------------------------------------------------------------+
+         | reference strip: builders, FIFO write sides                 140 um |
+         +--------------------------------------------------------------------+
+         | FIFO read sides, delay lines                                       |
+         | [u_rx_mem MX]   correction band: filter, coef_bank,         560 um |
+    rx_* |                 capture_ctrl, out_buffer                           | cor_*
+         +--------------------------------------------------------------------+
+   rx_clk| [ref_mem0 R180] [ref_mem1 MX] [ref_mem2 MX] [ref_mem3 MX] 397.5 um |
+         | 30            60            60            60             30        |
+         +--------------------------------------------------------------------+
+         | estimator channel: gram_acc, ldl_solver                     260 um |
+         +--------------------------------------------------------------------+
+         | [gram_mem0 R0] [gram_mem1 R0] [gram_mem2 R0]  control    397.5 um  |
+         +--------------------------------------------------------------------+
+         | south strip: Gram write registers, synchronizers            120 um |
+         +--------------------------------------------------------------------+
+          south     AHB, hclk, resets, stops, test, scan_clk
+
+The numbers under the carrier-memory row are the channel widths in um.
+
+.. list-table:: Band heights, south to north (planning figures)
+   :header-rows: 1
+
+   * - band
+     - height
+   * - south strip
+     - 120 um
+   * - Gram row
+     - 397.5 um
+   * - estimator channel
+     - 260 um
+   * - carrier-memory row
+     - 397.5 um
+   * - correction band
+     - 560 um
+   * - reference strip
+     - 140 um
+   * - total
+     - 1,875 um
+
+This leaves 88, 108 and 147 um for the three core heights above, which go to
+the bands. Band heights shrink before macro gaps do.
+
+Macro rows and orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin sides of the macros, from their LEF, in R0:
+
+.. list-table:: SRAM pin sides in R0
+   :header-rows: 1
+
+   * - side
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+   * - south
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[0]``, ``clk0``, ``addr1[7:4]``
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``
+   * - west
+     - ``addr0[7:1]``, ``csb0``, ``web0``
+     - ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``
+   * - north
+     - ``dout1``, ``clk1``, ``addr1[0]``
+     - ``dout1``, ``clk1``, ``addr1[1:0]``
+   * - east
+     - ``addr1[3:1]``, ``csb1``
+     - ``addr1[6:2]``, ``csb1``
+
+All four sides carry pins, so each macro needs a channel on each side. The
+macros obstruct met1 to met4, so all signals between the correction band and
+the estimator pass through the gaps of the carrier-memory row.
+
+The carrier-memory row is four macros with three inner gaps of 60 um and two
+outer channels of 30 um:
+
+.. code-block:: text
+
+   4 x 479.78 + 3 x 60 + 2 x 30 = 2,159 um
+
+It fits any core of S = 0.33 mm2 or more. With five 60 um gaps it would need
+2,219 um and S of at least 0.44 mm2, which TAPS 2 would not give. The outer
+channels can be half as wide because the end macros are turned so that the
+side facing the core edge carries only the four port-1 pins ``addr1[3:1]`` and
+``csb1``:
+
+- ``u_ref_mem0`` (west end) is R180, which puts its east side on the west.
+- ``u_ref_mem1..3`` are MX, which keeps east on the east.
+
+R180 and MX both turn port 0 (``din0``, ``wmask0``, ``clk0``) to the north,
+toward ``capture_ctrl`` in the correction band, and port 1 (``dout1``,
+``clk1``) to the south, toward ``gram_acc``. Each read-address register sits at
+the corner nearest its pins. ``u_rx_mem`` is MX at the west end of the
+correction band for the same reason. Its write port faces north and its read
+port faces the carrier-memory row, whose gaps lead down to the estimator.
+
+The Gram row (3 x 479.78 = 1,439 um plus gaps) is R0 and sits west of centre
+under the estimator. Its read port faces north into the estimator channel and
+its write port faces south into the strip that holds the Gram write registers,
+so the read-modify-write runs through the macro from edge to edge. The control
+region takes the rest of that row, above the AHB pins.
+
+Traffic through the carrier-memory row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gaps and outer channels give 240 um of width, about 780 vertical tracks on
+met2 and met4 before the power straps. The signals that must cross are the
+shadow set (416 bits), the ``u_rx_mem`` read port (about 43), the correction
+command channel (about 80), the pre-block taps (128 at TAPS 3), the side pins
+of the carrier memories (52) and a few toggles, about 720 in all. That is too
+close to capacity. The solver writes the shadow set one value at a time over
+a 16-bit bus, and only ``coef_bank`` reads all of it at once. So the shadow
+registers, with the multiplexer that reads them back for the solver and the
+bus, are to be placed in the correction band beside ``coef_bank``, by a
+placement region in the floorplan script. The crossing then drops to about 340
+signals. The shadow registers stay in the estimator domain and on its tree.
+
+Pins
+~~~~
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ``rx_tdata``, ``rx_tvalid``, ``rx_tready``, and ``rx_clk`` at the height of the carrier-memory row
+   * - east
+     - ``cor_tdata``, ``cor_tvalid``, ``cor_tready``
+   * - north
+     - ``car0_*`` to ``car3_*`` in carrier order, ``tx_clk`` at the centre
+   * - south
+     - AHB, ``hclk``, ``hresetn``, domain resets and stops, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``scan_clk``
+
+``rx_clk`` enters at the height of the carrier-memory row, between the two
+``rx_clk`` domains, so that the trunk splits up into the correction band and
+down into the estimator. With the pin about 976 um above the core's south edge,
+the farthest sink is the north-east corner of the correction band, at W plus
+about 760 um, 2.94 mm at S = 0.37 and 2.98 mm at S = 0.45. With the pin in
+the correction band the farthest sink would be about 3.5 mm away, beyond what
+the insertion budget allows. The synchronizers of the correction and
+estimator resets and stops are placed in the west half of the south strip to
+stay within the same distance.
+
+Power grid
+----------
+
+- met1 rails along the standard-cell rows.
+- met4 straps across the core.
+- met5 straps over the whole block, joined to the macros' supply rings.
+- Signals route on met1 to met4, and met5 carries power only.
+
+The block's supply pins are its met5 straps. The chip joins them at the west
+and east edges, so the static IR drop is judged with feed points at the strap
+ends. The specification's limit is 3% per rail (54 mV at the typical
+corner's 1.80 V, where sign-off analyses the drop), with 5 mW taken for each
+active SRAM.
+
+In a hierarchy the IR-drop limit is shared out between the levels, since their
+drops add. The 3% is the block's share, from the strap ends inward, and the
+chip must budget its own drop up to those strap ends separately.
+
+Scan
+----
+
+Scan is stitched after synthesis, and the RTL declares the scan ports with
+``scan_out`` tied low until then. Each chain stays within one domain.
+
+.. list-table:: Scan chains (planned order)
+   :header-rows: 1
+
+   * - chain
+     - domain
+   * - 0
+     - control
+   * - 1
+     - reference
+   * - 2 to 4
+     - correction
+   * - 5 to 7
+     - estimator
+
+Synchronizer first stages (the first flop of each ``sync_bit`` and
+``reset_sync``) stay off the chains. A scan mux ahead of a first stage would
+add delay to its resolution time and give it a second input, and the crossing
+check expects a plain two-flop chain. Resets are held asserted across every
+change of ``test_mode``, so that leaving shift mode always passes through the
+reset synchronizers.
+
+Signed-off targets
+------------------
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - setup, hold, recovery, removal, gating, in func and shift
+     - no negative slack at ss with 5% OCV, hold also at ff
+     - sign-off timing
+   * - port budgets
+     - ``rx_*`` in 4.9 ns, ``car*`` in 6.0 ns, AHB in and out 10 ns, ``cor_*`` out 4.3 ns
+     - sign-off timing
+   * - skew within each domain
+     - 0.6 ns at ss with OCV
+     - skew and insertion script
+   * - insertion delay, root gates included
+     - 3.5 ns at ss with OCV
+     - skew and insertion script
+   * - throughput
+     - 2 cycles per sample
+     - sign-off goal from the workload run
+   * - receive-to-corrected latency
+     - 11 cycles
+     - sign-off goal from the workload run
+   * - update time at TAPS 3
+     - 36,000 cycles
+     - sign-off goal from the workload run
+   * - reference alignment after any restart
+     - within one ``rx_clk`` cycle
+     - testbench assertions, run by sign-off on RTL and netlists
+   * - stop and restart of every domain, up to 100 times in 50,000 cycles
+     - no mismatch against the reference model
+     - sign-off bench and gate-level runs
+   * - idle standard-cell power
+     - 15% of full load
+     - power-ratio script
+   * - starting utilization, aspect ratio
+     - 46%, 1.1
+     - floorplan check
+   * - pin sides, macro orientation, keep-outs, routing layers, scan chains
+     - as above
+     - floorplan check
+   * - static IR drop
+     - 3% per rail, 5 mW per active SRAM
+     - sign-off IR check
+   * - signal layers
+     - met1 to met4, met5 power only
+     - sign-off routing
+   * - slew, capacitance, fanout
+     - Liberty and constraints
+     - sign-off electrical check
+   * - scan shift through all chains
+     - each chain shifts its full length
+     - scan shift simulation
+   * - control outputs after reset
+     - no unknown value
+     - four-state run
+
+The verification plan gives the runs and scripts behind each.
+
+References
+----------
+
+- *More Binding, Pipelining*, lecture of ECE 5775 High-Level Digital Design
+  Automation, Cornell University, fall 2018. Sections *Loop Pipelining*,
+  *Resource Limitation*, *Recurrence Restriction* and *Type of Recurrences*.
+- A. A. Prihozhy, *Analysis, transformation and optimization for high
+  performance parallel computing*, BNTU, Minsk, 2019. Sections 1.5.1
+  (iteration bound) and 5.2 (pipeline parameters and constraints).
