@@ -1,0 +1,134 @@
+// Request and acknowledge handshake between two clocks, with held data both ways.
+module cdc_handshake #(
+  parameter int FORWARD_WIDTH = 43,
+  parameter int RETURN_WIDTH = 32
+) (
+  // SOURCE SIDE
+  input  logic                     src_clk,
+  input  logic                     src_rst_n,
+  input  logic                     src_request_pulse,
+  input  logic [FORWARD_WIDTH-1:0] src_data,
+  output logic                     src_busy,
+  output logic                     src_done_pulse,
+  output logic [RETURN_WIDTH-1:0]  src_return,
+  output logic                     src_far_reset,
+
+  // DESTINATION SIDE
+  input  logic                     dst_clk,
+  input  logic                     dst_rst_n,
+  output logic                     dst_pending,
+  output logic [FORWARD_WIDTH-1:0] dst_data,
+  input  logic                     dst_accept_pulse,
+  input  logic [RETURN_WIDTH-1:0]  dst_return
+);
+
+  // The request and acknowledge are levels that return to zero, and a reset
+  // of either end only ever drives its own level to zero. A reset can then
+  // withdraw a request but never raise one, so no event is invented.
+
+  logic                     request;
+  logic [FORWARD_WIDTH-1:0] held_data;        // qualified by the request level
+  logic                     acknowledge;
+  logic [RETURN_WIDTH-1:0]  held_return;      // qualified by the acknowledge level
+  logic                     request_seen;
+  logic                     acknowledge_seen;
+  logic                     far_alive;
+  logic                     short_answer;
+  logic                     start;
+  logic                     answered;
+  logic                     withdrawn;
+
+  // SOURCE SYNCHRONIZERS
+  sync_bit u_acknowledge_sync (
+    .clk  (src_clk),
+    .rst_n(src_rst_n),
+    .d    (acknowledge),
+    .q    (acknowledge_seen)
+  );
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_far_reset_sync (
+    .clk  (src_clk),
+    .rst_n(src_rst_n),
+    .d    (dst_rst_n),
+    .q    (far_alive)
+  );
+
+  assign src_far_reset = !far_alive;
+  assign src_busy = request || acknowledge_seen || short_answer;
+  assign start = src_request_pulse && !src_busy;
+  assign answered = request && acknowledge_seen;
+  assign withdrawn = request && !acknowledge_seen && !far_alive;
+
+  // SOURCE REQUEST
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      request <= 1'b0;
+    end else if (start && far_alive) begin
+      request <= 1'b1;
+    end else if (answered || withdrawn) begin
+      request <= 1'b0;
+    end
+  end
+
+  // A request made while the far end is in reset is answered at once with zero.
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      short_answer <= 1'b0;
+    end else begin
+      short_answer <= start && !far_alive;
+    end
+  end
+
+  always_ff @(posedge src_clk) begin
+    if (start) begin
+      held_data <= src_data;
+    end
+  end
+
+  // SOURCE ANSWER
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      src_done_pulse <= 1'b0;
+    end else begin
+      src_done_pulse <= answered || withdrawn || short_answer;
+    end
+  end
+
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      src_return <= '0;
+    end else if (answered) begin
+      src_return <= held_return;
+    end else if (withdrawn || short_answer) begin
+      src_return <= '0;
+    end
+  end
+
+  // DESTINATION
+  sync_bit u_request_sync (
+    .clk  (dst_clk),
+    .rst_n(dst_rst_n),
+    .d    (request),
+    .q    (request_seen)
+  );
+
+  assign dst_pending = request_seen && !acknowledge;
+  assign dst_data = held_data;
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      acknowledge <= 1'b0;
+    end else if (dst_accept_pulse && dst_pending) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge dst_clk) begin
+    if (dst_accept_pulse && dst_pending) begin
+      held_return <= dst_return;
+    end
+  end
+
+endmodule
