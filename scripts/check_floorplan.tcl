@@ -1,0 +1,312 @@
+set failures 0
+proc fail {text} {
+  global failures
+  puts "FAIL $text"
+  incr failures
+}
+proc pass {text} {
+  puts "pass $text"
+}
+proc need {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    puts "FAIL setting $name is not given"
+    exit 1
+  }
+  return [string trim $::env($name)]
+}
+
+# TARGETS
+set target_utilization 0.46
+set utilization_tolerance 0.01
+set target_aspect 1.1
+set aspect_tolerance 0.01
+set top_routing_layer met4
+set least_halo 2.0
+set planned_macros {
+  u_ref_mem0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R180
+  u_ref_mem1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
+  u_ref_mem2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
+  u_ref_mem3.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
+  u_rx_mem.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 MX
+  u_gram_mem0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0
+  u_gram_mem1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0
+  u_gram_mem2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0
+}
+set planned_sides {
+  west {rx_tdata* rx_tvalid rx_tready rx_clk}
+  east {cor_tdata* cor_tvalid cor_tready}
+  north {car0_* car1_* car2_* car3_* tx_clk}
+  south {hclk scan_clk hsel hwrite hready haddr* htrans* hsize* hwdata* hrdata* hreadyout hresp
+         hresetn *_rst_n *_stop test_mode scan_en scan_in* scan_out*}
+}
+
+# SETTINGS
+if {[need MAX_ROUTING_LAYER] eq $top_routing_layer} {
+  pass "settings: top routing layer is $top_routing_layer"
+} else {
+  fail "settings: top routing layer is $::env(MAX_ROUTING_LAYER), planned $top_routing_layer"
+}
+if {abs([need FLOORPLAN_UTILIZATION] - $target_utilization) > 1e-6} {
+  fail "settings: utilization is $::env(FLOORPLAN_UTILIZATION), planned $target_utilization"
+}
+if {abs([need FLOORPLAN_ASPECT_RATIO] - $target_aspect) > 1e-6} {
+  fail "settings: aspect ratio is $::env(FLOORPLAN_ASPECT_RATIO), planned $target_aspect"
+}
+set halo [lindex [need MACRO_PLACE_HALO] 0]
+
+# DESIGNS
+foreach name {FLOORPLAN_DEF PLACED_DEF} {
+  if {![file readable [need $name]]} {
+    puts "FAIL $name: [need $name] cannot be read"
+    exit 1
+  }
+}
+foreach lef [concat [need TECH_LEF] [need SC_LEF] [need ADDITIONAL_LEFS]] {
+  if {![file readable $lef]} {
+    puts "FAIL LEF $lef cannot be read"
+    exit 1
+  }
+  read_lef $lef
+}
+
+proc load {def} {
+  set db [ord::get_db]
+  foreach chip [list [$db getChip]] {
+    if {$chip ne "NULL"} { odb::dbChip_destroy $chip }
+  }
+  read_def $def
+  return [ord::get_db_block]
+}
+
+proc microns {block value} {
+  expr {double($value) / [$block getDefUnits]}
+}
+
+proc area {block width height} {
+  expr {[microns $block $width] * [microns $block $height]}
+}
+
+# UTILIZATION AND ASPECT AT THE FLOORPLAN
+# Standard cells and macros over the core, before taps are added.
+set block [load $::env(FLOORPLAN_DEF)]
+set core [$block getCoreArea]
+set used 0.0
+foreach inst [$block getInsts] {
+  set used [expr {$used + [area $block [[$inst getBBox] getDX] [[$inst getBBox] getDY]]}]
+}
+set utilization [expr {$used / [area $block [$core dx] [$core dy]]}]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+set text "utilization [format %.2f [expr {100 * $utilization}]] % at the floorplan, planned [expr {100 * $target_utilization}] %"
+if {abs($utilization - $target_utilization) <= $utilization_tolerance} { pass $text } else { fail $text }
+set text "aspect [format %.3f $aspect] (core [format %.2f [microns $block [$core dx]]] x [format %.2f [microns $block [$core dy]]] um), planned $target_aspect"
+if {abs($aspect - $target_aspect) <= $aspect_tolerance} { pass $text } else { fail $text }
+
+# MACROS IN THE PLACED DESIGN
+set block [load $::env(PLACED_DEF)]
+set core [$block getCoreArea]
+set found {}
+foreach {name master orientation} $planned_macros {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "macro $name is missing"
+    continue
+  }
+  lappend found $name
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] ne $master} {
+    fail "macro $name is a [[$inst getMaster] getName], planned $master"
+  }
+  if {[$inst getOrient] ne $orientation} {
+    fail "macro $name is turned [$inst getOrient], planned $orientation"
+  } else {
+    pass "macro $name is turned $orientation"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+
+  # Keep-out: a hard blockage over the macro and its halo, and no row within the halo
+  set margin [expr {round($least_halo * [$block getDefUnits])}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$area xMin] <= [$box xMin] - $margin && [$area yMin] <= [$box yMin] - $margin
+        && [$area xMax] >= [$box xMax] + $margin && [$area yMax] >= [$box yMax] + $margin} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "macro $name has no keep-out of $least_halo um"
+  }
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMin] < [$box xMax] + $margin && [$area xMax] > [$box xMin] - $margin
+        && [$area yMin] < [$box yMax] + $margin && [$area yMax] > [$box yMin] - $margin} {
+      fail "macro $name has the row [$row getName] within its halo"
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getName] ni $found} {
+    fail "macro [$inst getName] is not in the floorplan plan"
+  }
+}
+
+# Manufacturing grid, flush edges and channel widths
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+foreach name $found {
+  set box [[$block findInst $name] getBBox]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "macro $name is off the manufacturing grid"
+  }
+}
+foreach name {u_rx_mem.u_macro u_gram_mem0.u_macro} {
+  if {$name in $found && [[[$block findInst $name] getBBox] xMin] != [$core xMin]} {
+    fail "macro $name is not flush with the west edge of the core"
+  }
+}
+proc gaps {block core names} {
+  set edges [list [$core xMin]]
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend edges [$box xMin] [$box xMax]
+  }
+  lappend edges [$core xMax]
+  lmap {left right} $edges { microns $block [expr {$right - $left}] }
+}
+set carrier {u_ref_mem0.u_macro u_ref_mem1.u_macro u_ref_mem2.u_macro u_ref_mem3.u_macro}
+set gram {u_gram_mem0.u_macro u_gram_mem1.u_macro u_gram_mem2.u_macro}
+if {[llength [lmap name [concat $carrier $gram] { expr {$name in $found ? $name : [continue]} }]] == 7} {
+  set widths [gaps $block $core $carrier]
+  set text "carrier-memory row channels [lmap width $widths { format %.2f $width }] um, planned 30 or more outside and 60 inside"
+  if {[lindex $widths 0] >= 30 - 0.5 && [lindex $widths end] >= 30 - 0.5
+      && [llength [lmap width [lrange $widths 1 end-1] { expr {abs($width - 60) <= 0.5 ? [continue] : $width }}]] == 0} {
+    pass $text
+  } else {
+    fail $text
+  }
+  set widths [lrange [gaps $block $core $gram] 1 end-1]
+  set text "Gram row gaps [lmap width $widths { format %.2f $width }] um, planned 60"
+  if {[llength [lmap width $widths { expr {abs($width - 60) <= 0.5 ? [continue] : $width }}]] == 0} {
+    pass $text
+  } else {
+    fail $text
+  }
+}
+
+# Soft blockages over the channels of both macro rows
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { incr soft }
+}
+set text "$soft soft blockages over the channels, planned 7"
+if {$soft >= 7} { pass $text } else { fail $text }
+
+# PINS
+set die [$block getDieArea]
+set sides {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    fail "port $name has no pin"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set side [lindex [lsort -integer -index 1 [lmap {key value} $distances { list $key $value }]] 0 0]
+  set planned ""
+  foreach {candidate patterns} $planned_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set planned $candidate }
+    }
+  }
+  if {$planned eq ""} {
+    fail "port $name has no planned side"
+  } elseif {$side ne $planned} {
+    fail "port $name is on the $side side, planned $planned"
+  } else {
+    dict incr sides $side
+  }
+  dict set position $name [list $x $y]
+}
+dict for {side count} $sides {
+  pass "$count ports on the $side side as planned"
+}
+
+# The receive clock enters at the height of the carrier-memory row, tx_clk at the north centre.
+set carrier [[$block findInst u_ref_mem0.u_macro] getBBox]
+lassign [dict get $position rx_clk] x y
+if {$y >= [$carrier yMin] && $y <= [$carrier yMax]} {
+  pass "rx_clk enters beside the carrier-memory row"
+} else {
+  fail "rx_clk enters at y = [format %.1f [microns $block $y]] um, outside the carrier-memory row"
+}
+lassign [dict get $position tx_clk] x y
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+if {abs($x - $centre) <= 0.02 * [$die dx]} {
+  pass "tx_clk enters at the north centre"
+} else {
+  fail "tx_clk enters at x = [format %.1f [microns $block $x]] um, away from the centre"
+}
+
+# Each clock root sits beside its clock pin
+foreach {root pin} {u_cor_clock rx_clk u_est_clock rx_clk u_ref_clock tx_clk u_ctl_clock hclk} {
+  lassign [dict get $position $pin] x y
+  foreach cell {u_mux.u_cell u_gate.u_cell} {
+    set inst [$block findInst $root.$cell]
+    if {$inst eq "NULL"} {
+      fail "clock root $root.$cell is missing"
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [microns $block [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]]
+    set text "clock root $root.$cell lies [format %.0f $distance] um from $pin, planned within 60 um"
+    if {$distance <= 60} { pass $text } else { fail $text }
+  }
+}
+
+# Placement regions hold their registers
+foreach {name least} {rx_synchronizers 8} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    fail "region $name is missing"
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set members 0
+  set outside 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr members
+      set cell [$inst getBBox]
+      if {[$cell xMin] < [$box xMin] || [$cell yMin] < [$box yMin] || [$cell xMax] > [$box xMax] || [$cell yMax] > [$box yMax]} {
+        incr outside
+      }
+    }
+  }
+  set text "region $name holds $members instances, $outside outside it, planned $least or more"
+  if {$members >= $least && !$outside} { pass $text } else { fail $text }
+}
+
+# SCAN CHAINS
+# Chains are stitched at a later stage; until then the check says so rather than passing.
+if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+  fail "scan chains: the chain check is not written yet"
+} else {
+  puts "note scan chains are not inserted yet, so they are not checked"
+}
+
+if {$failures} {
+  puts "FLOORPLAN CHECK FAILED: $failures misses"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
