@@ -1,0 +1,139 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+ROOT := $(CURDIR)
+BUILD_ABS := $(abspath $(BUILD))
+PDK_REF := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+VIEWS := $(BUILD)/views
+SRAM_LIBS := $(foreach sram,$(SRAM_MASTERS),$(VIEWS)/$(sram).lib)
+SRAM_LEFS := $(foreach sram,$(SRAM_MASTERS),$(VIEWS)/$(sram).lef)
+SLOW_LIB := $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+
+# Writes the output of a command to the target only where its content changes, so that later
+# steps see a new time stamp only for new content.
+define write_if_changed
+	@mkdir -p $(@D)
+	@$(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# RUN-TIME SRAM VIEWS
+# Liberty without the 0.04 ns pin transition limit, which stops repair at ss; the constraints set
+# the limit instead. LEF with a gate area on each input pin, which the kit's abstract lacks, so that
+# antenna repair sees the wires into the macros.
+$(VIEWS)/%.lib: $(PDK_REF)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@.new && mv $@.new $@
+
+$(VIEWS)/%.lef: $(PDK_REF)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.new && mv $@.new $@
+
+# SYNTHESIS (gatesyn)
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+FILE_LIST ?= rtl/files.f
+SDC_FUNC := constraints/func.sdc
+RTL_FILES = $(foreach file,$(shell sed -e 's|//.*||' -e '/^ *+/d' $(FILE_LIST) 2>/dev/null),\
+  $(if $(wildcard $(file)),$(file),$(dir $(FILE_LIST))$(file)))
+SYNTH_DONT_USE = $(shell $(ORFS) print-DONT_USE_CELLS 2>/dev/null | sed -n 's/^DONT_USE_CELLS: //p')
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call write_if_changed,sha256sum $(FILE_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SLOW_LIB))
+
+$(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(SYNTH_DIR)/reports
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILE_LIST=$(FILE_LIST) SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR)/reports \
+	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/netlist.v
+	$(call write_if_changed,cat $<)
+
+$(SYNTH_DIR)/cells_by_unit.rpt: $(SYNTH_NETLIST) scripts/count_cells.py
+	$(PYTHON) scripts/count_cells.py $< $@
+
+# LAYOUT (OpenROAD-flow-scripts run by laypnr)
+FLOW_HOME_DIR := $(BUILD_ABS)/flow
+FLOW_RESULTS := $(BUILD)/flow/results/sky130hd/$(DESIGN_NAME)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_HOME_DIR) BLOCK_ROOT=$(ROOT) BLOCK_BUILD=$(BUILD_ABS) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+# Shell lines that export the flow's own values of the named variables
+flow_settings = $(ORFS) $(addprefix print-,$(1)) | sed -n "s/^\([A-Z_0-9]*\): \(.*\)$$/export \1='\2'/p"
+ORFS_OLD = -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+# Core and die from the synthesized cell area
+$(BUILD)/floorplan/core_area.log: $(SYNTH_NETLIST) flow/core_area.tcl flow/config.mk $(SRAM_LEFS)
+	@mkdir -p $(@D)
+	eval "$$($(call flow_settings,FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT_RATIO FLOORPLAN_MARGIN PLACE_SITE \
+	  CARRIER_ROW_WIDTH TECH_LEF SC_LEF ADDITIONAL_LEFS))" && \
+	  DESIGN_NAME=$(DESIGN_NAME) NETLIST=$(SYNTH_NETLIST) CORE_AREA_FILE=$(@D)/core_area.new \
+	  $(LAYPNR) -exit flow/core_area.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
+
+$(BUILD)/floorplan/core_area.mk: $(BUILD)/floorplan/core_area.log
+	$(call write_if_changed,cat $(@D)/core_area.new)
+
+# The flow starts from the netlist and constraints copied in by content, and make's -o keeps it
+# from running its own synthesis; a new netlist removes the flow's first database instead.
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	@if ! cmp -s $< $@; then cp $< $@; rm -f $(FLOW_RESULTS)/1_synth.odb; fi
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@if ! cmp -s $< $@; then cp $< $@; rm -f $(FLOW_RESULTS)/1_synth.odb; fi
+
+# Settings of each stage: a change removes that stage's first database, so it and what follows run again.
+$(BUILD)/stamps/floorplan.sha: FORCE $(BUILD)/floorplan/core_area.mk
+	$(call write_if_changed,sha256sum flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macro_place.tcl flow/regions.tcl \
+	  flow/post_floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(BUILD)/floorplan/core_area.mk)
+	@if [ $@ -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
+
+$(BUILD)/stamps/place.sha: FORCE
+	$(call write_if_changed,sha256sum flow/config.mk flow/padding.tcl flow/clock_roots.tcl)
+	@if [ $@ -nt $(FLOW_RESULTS)/3_3_place_gp.odb ]; then rm -f $(FLOW_RESULTS)/3_3_place_gp.odb; fi
+
+FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(SRAM_LIBS) $(SRAM_LEFS)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS) $(BUILD)/stamps/floorplan.sha FORCE
+	$(ORFS) $(ORFS_OLD) floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(BUILD)/stamps/place.sha FORCE
+	$(ORFS) $(ORFS_OLD) place
+
+# DEF copies for the open tools, which cannot read laypnr's databases
+$(FLOW_RESULTS)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb flow/write_def.tcl
+	DEF_SOURCE=$(FLOW_RESULTS)/2_2_floorplan_macro.odb DEF_OUTPUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1
+
+$(FLOW_RESULTS)/placed.def: $(FLOW_RESULTS)/3_place.odb flow/write_def.tcl
+	DEF_SOURCE=$< DEF_OUTPUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1
+
+# PLACED TIMING AND ROUTING DEMAND
+$(BUILD)/reports/placed_slack.rpt: $(FLOW_RESULTS)/3_place.odb flow/report_placed.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	eval "$$($(call flow_settings,SLOW_LIB_FILES PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	  PRE_GLOBAL_ROUTE_TCL FUNC_SDC_FILE))" && \
+	  PLACED_ODB=$< REPORT_DIR=$(@D) $(LAYPNR) -threads $(THREADS) -exit flow/report_placed.tcl > $(@D)/report_placed.log 2>&1 \
+	  || { tail -20 $(@D)/report_placed.log; exit 1; }
+	@head -12 $@
+
+# FLOORPLAN CHECK (OpenROAD)
+CHECKED_FLOORPLAN ?= $(FLOW_RESULTS)/floorplan.def
+CHECKED_PLACEMENT ?= $(FLOW_RESULTS)/placed.def
+CHECK_FLOORPLAN = eval "$$($(call flow_settings,MAX_ROUTING_LAYER FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT_RATIO \
+  MACRO_PLACE_HALO TECH_LEF SC_LEF ADDITIONAL_LEFS))" && \
+  FLOORPLAN_DEF=$(CHECKED_FLOORPLAN) PLACED_DEF=$(CHECKED_PLACEMENT) \
+  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
