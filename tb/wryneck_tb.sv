@@ -1,0 +1,1688 @@
+`timescale 1ns/1ps
+module wryneck_tb;
+  import im2c_model_pkg::*;
+
+  // REGISTER ADDRESSES
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_LOADING = 12'h008;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam logic [11:0] ADDRESS_UPDATES = 12'h010;
+  localparam logic [11:0] ADDRESS_CAPTURE_STAMP = 12'h014;
+  localparam logic [11:0] ADDRESS_SWAP_STAMP = 12'h018;
+  localparam logic [11:0] ADDRESS_FIFO_STATUS = 12'h01C;
+  localparam logic [11:0] ADDRESS_SWAP = 12'h020;
+  localparam logic [11:0] ADDRESS_SHADOW = 12'h100;
+  localparam logic [11:0] ADDRESS_ACTIVE = 12'h200;
+  localparam logic [31:0] ID_BASE = 32'h494D_0100;
+  localparam logic [31:0] LOADING_RESET = 32'h0001_0000;
+  localparam int UPDATE_LIMIT = 36000;
+
+  // PORTS
+  logic rx_clk;
+  logic tx_clk;
+  logic hclk;
+  logic scan_clk;
+  logic [31:0] rx_tdata;
+  logic rx_tvalid;
+  wire rx_tready;
+  wire [31:0] cor_tdata;
+  wire cor_tvalid;
+  logic cor_tready;
+  logic [CARRIERS-1:0][31:0] car_tdata;
+  logic [CARRIERS-1:0] car_tvalid;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  wire hready;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+  logic hresetn;
+  logic ref_rst_n;
+  logic cor_rst_n;
+  logic est_rst_n;
+  logic ctl_rst_n;
+  logic ref_stop;
+  logic cor_stop;
+  logic est_stop;
+  logic ctl_stop;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  assign hready = hreadyout;
+
+  wryneck_im2c dut (
+    .rx_clk(rx_clk),
+    .tx_clk(tx_clk),
+    .hclk(hclk),
+    .scan_clk(scan_clk),
+    .rx_tdata(rx_tdata),
+    .rx_tvalid(rx_tvalid),
+    .rx_tready(rx_tready),
+    .cor_tdata(cor_tdata),
+    .cor_tvalid(cor_tvalid),
+    .cor_tready(cor_tready),
+    .car0_tdata(car_tdata[0]),
+    .car0_tvalid(car_tvalid[0]),
+    .car1_tdata(car_tdata[1]),
+    .car1_tvalid(car_tvalid[1]),
+    .car2_tdata(car_tdata[2]),
+    .car2_tvalid(car_tvalid[2]),
+    .car3_tdata(car_tdata[3]),
+    .car3_tvalid(car_tvalid[3]),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hresetn(hresetn),
+    .ref_rst_n(ref_rst_n),
+    .cor_rst_n(cor_rst_n),
+    .est_rst_n(est_rst_n),
+    .ctl_rst_n(ctl_rst_n),
+    .ref_stop(ref_stop),
+    .cor_stop(cor_stop),
+    .est_stop(est_stop),
+    .ctl_stop(ctl_stop),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real rx_period;
+  int period_ps;
+  int tx_phase_ps;
+  longint limit_edges;
+  reference_model model;
+  domain_view control_view;
+
+  // CLOCK STATE
+  longint rx_count;
+  longint tx_count;
+  longint hclk_count;
+  realtime rx_rise;
+  realtime tx_rise;
+  realtime hclk_rise;
+  bit clocks_started;
+
+  // STIMULUS STATE
+  int rx_mode;                                 // 0 off, 1 continuous, 2 random
+  int rx_valid_percent;
+  int rx_pause;
+  bit rx_fired;
+  bit rx_correlated;
+  int sink_mode;                               // 0 always ready, 1 random
+  int sink_percent;
+  int sink_stall;
+  int carrier_mode [CARRIERS];                 // 0 off, 1 regular
+  int carrier_skip [CARRIERS];
+  longint carrier_origin [CARRIERS];
+  bit carrier_twin;
+  logic [15:0] recent_envelope [CARRIERS];
+  int receive_gain [2][CARRIERS];
+  int receive_dc [2];
+  bit bus_locked;
+  bit check_regular_accepts;
+  longint last_accept_edge;
+  bit ctl_reset_at [64];
+  int update_worst;
+  int error_limit;
+
+  // CLOCKS
+  // rx_clk and tx_clk share the period, and tx_clk is offset so that their rising edges
+  // never coincide, as the crossing's cycle timing requires.
+  task automatic run_rx_clock();
+    int high_ps;
+    high_ps = period_ps / 2;
+    #(real'(period_ps - high_ps) / 1000.0);
+    forever begin
+      rx_count++;
+      rx_rise = $realtime;
+      rx_clk = 1;
+      #(real'(high_ps) / 1000.0);
+      rx_clk = 0;
+      #(real'(period_ps - high_ps) / 1000.0);
+    end
+  endtask
+
+  task automatic run_tx_clock();
+    int high_ps;
+    high_ps = period_ps / 2;
+    #(real'(period_ps - high_ps + tx_phase_ps) / 1000.0);
+    forever begin
+      tx_count++;
+      tx_rise = $realtime;
+      tx_clk = 1;
+      #(real'(high_ps) / 1000.0);
+      tx_clk = 0;
+      #(real'(period_ps - high_ps) / 1000.0);
+    end
+  endtask
+
+  task automatic run_hclk();
+    #3.137;
+    forever begin
+      hclk_count++;
+      hclk_rise = $realtime;
+      hclk = 1;
+      #10.0;
+      hclk = 0;
+      #10.0;
+    end
+  endtask
+
+  task automatic run_scan_clock();
+    forever begin
+      #20.0;
+      scan_clk = 1;
+      #20.0;
+      scan_clk = 0;
+    end
+  endtask
+
+  function automatic bit far_from(realtime moment, realtime rise, real period);
+    real phase;
+    phase = (moment - rise) - period * $floor((moment - rise) / period);
+    return phase > 0.3 && phase < period - 0.3;
+  endfunction
+
+  function automatic bit quiet_at(realtime moment);
+    real period;
+    period = real'(period_ps) / 1000.0;
+    return far_from(moment, rx_rise, period) && far_from(moment, tx_rise, period) &&
+           far_from(moment, hclk_rise, 20.0);
+  endfunction
+
+  // Asynchronous pins change only away from every functional clock edge, so that the
+  // model's edge counts after a change are exact.
+  task automatic pin_slot();
+    realtime moment;
+    real period;
+    period = real'(period_ps) / 1000.0;
+    forever begin
+      @(posedge rx_clk);
+      for (int k = 2; k < 15; k++) begin
+        moment = $realtime + k * period / 16.0;
+        if (quiet_at(moment)) begin
+          #(moment - $realtime);
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_rx(int cycles);
+    repeat (cycles) @(posedge rx_clk);
+  endtask
+
+  task automatic wait_hclk(int cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // MODEL AND MONITORS
+  always @(posedge tx_clk) begin
+    if (model != null)
+      model.tx_edge(ref_rst_n, ref_stop, car_tvalid, car_tdata);
+  end
+
+  always @(posedge rx_clk) begin
+    if (model != null) begin
+      if (rx_count > 2 && $isunknown({rx_tready, cor_tvalid}))
+        fail("rx_tready or cor_tvalid unknown");
+      if (rx_count > 2 && cor_tvalid === 1'b1 && $isunknown(cor_tdata))
+        fail("cor_tdata unknown while valid");
+      rx_fired = rx_tvalid === 1'b1 && rx_tready === 1'b1;
+      model.rx_edge(cor_rst_n, cor_stop, rx_tvalid, rx_tready === 1'b1, rx_tdata,
+                    cor_tvalid === 1'b1, cor_tready, cor_tdata);
+      if (model.accepted_now) begin
+        if (check_regular_accepts && last_accept_edge > 0 && rx_count - last_accept_edge != 2)
+          fail($sformatf("accept %0d cycles after the one before in a regular stream", rx_count - last_accept_edge));
+        last_accept_edge = rx_count;
+      end
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (model != null) begin
+      control_view.look();
+      ctl_reset_at[hclk_count % 64] = control_view.in_reset;
+      control_view.advance(ctl_rst_n, ctl_stop, 1'b1);
+      if (hclk_count > 2) begin
+        if ($isunknown({hreadyout, hresp}))
+          fail("hreadyout or hresp unknown");
+        if (hresetn === 1'b0 && !(hreadyout === 1'b1 && hresp === 1'b0))
+          fail("bus outputs not idle during hresetn");
+      end
+    end
+  end
+
+  always @(negedge ref_rst_n) begin
+    if (model != null)
+      model.reference_reset_fall();
+  end
+
+  always @(negedge cor_rst_n) begin
+    if (model != null)
+      model.correction_reset_fall(est_rst_n === 1'b1);
+  end
+
+  always @(negedge est_rst_n) begin
+    if (model != null)
+      model.estimator_reset_fall();
+  end
+
+  always @(negedge ctl_rst_n) begin
+    if (control_view != null)
+      control_view.hold_reset();
+  end
+
+  // CARRIER SOURCES
+  function automatic logic [31:0] carrier_sample();
+    int amplitude;
+    logic [15:0] in_phase;
+    logic [15:0] quadrature;
+    amplitude = ($urandom_range(0, 63) == 0) ? 32767 : 12000;
+    in_phase = 16'($signed($urandom_range(0, 2 * amplitude)) - amplitude);
+    quadrature = 16'($signed($urandom_range(0, 2 * amplitude)) - amplitude);
+    if ($urandom_range(0, 255) == 0)
+      in_phase = 16'h8000;
+    return {quadrature, in_phase};
+  endfunction
+
+  always @(negedge tx_clk) begin
+    longint next_edge;
+    logic [31:0] data;
+    bit valid;
+    next_edge = tx_count + 1;
+    for (int c = 0; c < CARRIERS; c++) begin
+      valid = 0;
+      if (carrier_mode[c] == 1 && next_edge >= carrier_origin[c] && (next_edge - carrier_origin[c]) % 2 == 0) begin
+        if (carrier_skip[c] > 0) begin
+          carrier_skip[c]--;
+          if (model.carriers[0].trace)
+            $display("trace carrier %0d skips a sample at rx edge %0d", c, rx_count);
+        end
+        else
+          valid = 1;
+      end
+      data = carrier_sample();
+      if (c == 3 && carrier_twin) begin
+        data = car_tdata[2];
+        valid = car_tvalid[2];
+      end
+      car_tvalid[c] = valid;
+      car_tdata[c] = data;
+      if (valid)
+        recent_envelope[c] = envelope(data);
+    end
+  end
+
+  // RECEIVE SOURCE AND CORRECTED-OUT SINK
+  function automatic logic [31:0] receive_sample();
+    longint rail [2];
+    logic [15:0] bits [2];
+    for (int r = 0; r < 2; r++) begin
+      if (rx_correlated) begin
+        rail[r] = receive_dc[r] + longint'($urandom_range(0, 3000)) - 1500;
+        for (int c = 0; c < CARRIERS; c++)
+          rail[r] += (longint'(receive_gain[r][c]) * longint'(recent_envelope[c])) >>> 16;
+      end else begin
+        rail[r] = longint'($urandom_range(0, 16000)) - 8000;
+        if ($urandom_range(0, 63) == 0)
+          rail[r] = -32768;
+        if ($urandom_range(0, 63) == 0)
+          rail[r] = 32767;
+      end
+      bits[r] = sat16(rail[r]);
+    end
+    return {bits[1], bits[0]};
+  endfunction
+
+  always @(negedge rx_clk) begin
+    if (clocks_started && (rx_tvalid !== 1'b1 || rx_fired)) begin
+      if (rx_pause > 0) begin
+        rx_pause--;
+        rx_tvalid = 0;
+      end else if (rx_mode == 1)
+        rx_tvalid = 1;
+      else if (rx_mode == 2)
+        rx_tvalid = $urandom_range(0, 99) < rx_valid_percent;
+      else
+        rx_tvalid = 0;
+      rx_tdata = receive_sample();
+      rx_fired = 0;
+    end
+    if (clocks_started) begin
+      if (sink_stall > 0) begin
+        sink_stall--;
+        cor_tready = 0;
+      end else if (sink_mode == 0)
+        cor_tready = 1;
+      else
+        cor_tready = $urandom_range(0, 99) < sink_percent;
+    end
+  end
+
+  // AHB-LITE MASTER
+  task automatic bus_acquire();
+    while (bus_locked)
+      @(posedge hclk);
+    bus_locked = 1;
+  endtask
+
+  task automatic bus_release();
+    bus_locked = 0;
+  endtask
+
+  // One single transfer. The address phase is driven from the next falling hclk edge.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data, output bit error,
+                              output longint address_edge);
+    int waits;
+    @(negedge hclk);
+    hsel = 1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (hreadyout === 1'b1)
+        break;
+      waits++;
+      if (waits > 5000) begin
+        fail("hreadyout low before an address phase");
+        break;
+      end
+    end
+    address_edge = hclk_count;
+    #1;
+    hsel = 0;
+    htrans = 2'b00;
+    hwrite = 0;
+    hwdata = data;
+    error = 0;
+    read_data = 0;
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (hresp === 1'b1 && hreadyout === 1'b0) begin
+        @(posedge hclk);
+        if (!(hresp === 1'b1 && hreadyout === 1'b1))
+          fail($sformatf("ERROR response to %h not completed in its second cycle", address));
+        error = 1;
+        break;
+      end
+      if (hreadyout === 1'b1) begin
+        if (hresp !== 1'b0)
+          fail($sformatf("hresp high in the only cycle of a response to %h", address));
+        read_data = hrdata;
+        break;
+      end
+      waits++;
+      if (waits > 5000) begin
+        fail($sformatf("transfer to %h stalled", address));
+        break;
+      end
+    end
+    #1;
+    hwdata = 0;
+  endtask
+
+  task automatic bus_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error);
+    longint address_edge;
+    bus_acquire();
+    ahb_transfer(write, address, data, 3'd2, read_data, error, address_edge);
+    bus_release();
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bus_access(1, address, data, unused, error);
+    if (error)
+      fail($sformatf("write of %h to %h got ERROR", data, address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bus_access(0, address, 0, data, error);
+    if (error)
+      fail($sformatf("read of %h got ERROR", address));
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s at %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // BUILD SIZE
+  function automatic logic [31:0] id_value();
+    return ID_BASE + 32'(tap_count);
+  endfunction
+
+  task automatic learn_taps();
+    logic [31:0] data;
+    reg_read(ADDRESS_ID, data);
+    if (data[31:8] !== ID_BASE[31:8] || data[7:0] < 8'd2 || data[7:0] > 8'(MAX_TAPS))
+      fail($sformatf("ID reads %h", data));
+    else
+      set_tap_count(int'(data[7:0]));
+  endtask
+
+  // COEFFICIENT SETS
+  function automatic logic [31:0] extend(logic [15:0] value);
+    return {{16{value[15]}}, value};
+  endfunction
+
+  function automatic coef_set_t random_set(int im2_range, int dc_range);
+    coef_set_t set;
+    set = '0;
+    for (int i = 0; i < 2 * regressor_count; i++)
+      set[i] = 16'($signed($urandom_range(0, 2 * im2_range)) - im2_range);
+    for (int r = 0; r < 2; r++)
+      set[2 * regressor_count + r] = 16'($signed($urandom_range(0, 2 * dc_range)) - dc_range);
+    return set;
+  endfunction
+
+  // A set that differs from the given one in every value
+  function automatic coef_set_t other_set(coef_set_t base);
+    coef_set_t set;
+    set = random_set(2500, 1500);
+    for (int i = 0; i < set_size; i++)
+      if (set[i] == base[i])
+        set[i] = base[i] + 16'd1;
+    return set;
+  endfunction
+
+  task automatic write_shadow(coef_set_t set);
+    for (int i = 0; i < set_size; i++)
+      reg_write(ADDRESS_SHADOW + 12'(4 * i), extend(set[i]));
+    model.shadow_set = set;
+  endtask
+
+  task automatic load_set(coef_set_t set);
+    write_shadow(set);
+    reg_write(ADDRESS_SWAP, 32'h1);
+    model.shadow_complete = 1;
+    model.begin_pending(set);
+  endtask
+
+  task automatic read_active(output coef_set_t set);
+    logic [31:0] data;
+    set = '0;
+    for (int i = 0; i < set_size; i++) begin
+      reg_read(ADDRESS_ACTIVE + 12'(4 * i), data);
+      if (data !== extend(data[15:0]))
+        fail($sformatf("ACTIVE[%0d] reads %h, not sign-extended", i, data));
+      set[i] = data[15:0];
+    end
+  endtask
+
+  // Reads the active set until it is the pending set or the current one, and resolves the
+  // scoreboard. With may_stay set, the current set is a valid final outcome.
+  task automatic settle_set(int timeout_cycles, bit may_stay);
+    coef_set_t set;
+    logic [31:0] stamp;
+    longint deadline;
+    int mixed;
+    deadline = rx_count + timeout_cycles;
+    mixed = 0;
+    forever begin
+      read_active(set);
+      if (model.has_pending && set == model.pending_set) begin
+        reg_read(ADDRESS_SWAP_STAMP, stamp);
+        model.resolve_swap(longint'(stamp));
+        return;
+      end
+      if (set == model.active_set()) begin
+        mixed = 0;
+        if (!model.has_pending)
+          return;
+        if (may_stay && rx_count >= deadline) begin
+          model.resolve_none();
+          return;
+        end
+      end else begin
+        mixed++;
+        if (mixed >= 2) begin
+          fail("ACTIVE holds a set that is neither the old nor the new one");
+          for (int i = 0; i < set_size; i++)
+            if (set[i] != model.active_set()[i] && !(model.has_pending && set[i] == model.pending_set[i]))
+              $display("  ACTIVE[%0d] = %h, old %h, new %h", i, set[i], model.active_set()[i], model.pending_set[i]);
+          model.resolve_none();
+          return;
+        end
+      end
+      if (rx_count >= deadline && !may_stay) begin
+        fail("the new coefficient set was never installed");
+        model.resolve_none();
+        return;
+      end
+      wait_rx(40);
+    end
+  endtask
+
+  // ESTIMATOR RESULTS
+  task automatic check_solution(solution expected, string what);
+    logic [31:0] data;
+    for (int i = 0; i < set_size; i++) begin
+      reg_read(ADDRESS_SHADOW + 12'(4 * i), data);
+      if (data !== extend(expected.values[i]))
+        fail($sformatf("%s: SHADOW[%0d] reads %h, model %h", what, i, data, extend(expected.values[i])));
+    end
+    reg_read(ADDRESS_STATUS, data);
+    if (data[27:16] !== expected.pivot)
+      fail($sformatf("%s: STATUS.PIVOT %h, model %h", what, data[27:16], expected.pivot));
+    if (data[2] !== expected.saturated)
+      fail($sformatf("%s: STATUS.SAT %0b, model %0b", what, data[2], expected.saturated));
+    $display("%s: block %0d, shift %0d, pivot %h, sat %0b, c[0][0] %0d, dc %0d %0d", what, expected.stamp,
+             expected.shift, expected.pivot, expected.saturated, $signed(expected.values[0]),
+             $signed(expected.values[2 * regressor_count]), $signed(expected.values[2 * regressor_count + 1]));
+  endtask
+
+  // Follows captures, solutions and swaps of running updates until enough swaps are seen.
+  task automatic watch_updates(int swaps_wanted, longint edge_limit, logic [31:0] loading);
+    logic [31:0] value;
+    logic [31:0] updates_seen;
+    logic [31:0] capture_seen;
+    logic [31:0] swap_seen;
+    solution predictions [$];
+    solution result;
+    capture_block block;
+    longint last_edge;
+    longint swap_edge;
+    int swaps;
+    int update_cycles;
+    reg_read(ADDRESS_UPDATES, updates_seen);
+    reg_read(ADDRESS_SWAP_STAMP, swap_seen);
+    capture_seen = 0;
+    swaps = 0;
+    while (swaps < swaps_wanted) begin
+      if (rx_count > edge_limit) begin
+        fail($sformatf("%0d of %0d updates finished in time", swaps, swaps_wanted));
+        return;
+      end
+      wait_rx(200);
+      reg_read(ADDRESS_CAPTURE_STAMP, value);
+      if (value != capture_seen && value != 0) begin
+        capture_seen = value;
+        block = model.capture_at(longint'(value));
+        if (block != null) begin
+          result = estimate(block, loading);
+          predictions.push_back(result);
+          if (!model.has_pending)
+            model.begin_pending(result.values);
+        end
+      end
+      reg_read(ADDRESS_UPDATES, value);
+      if (value[15:0] != updates_seen[15:0]) begin
+        if (value[15:0] != updates_seen[15:0] + 16'd1)
+          fail($sformatf("UPDATES went from %0d to %0d between two reads", updates_seen[15:0], value[15:0]));
+        updates_seen = value;
+        if (predictions.size() == 0)
+          fail("UPDATES rose with no complete capture seen");
+        else
+          check_solution(predictions[0], $sformatf("update %0d", value[15:0]));
+      end
+      reg_read(ADDRESS_SWAP_STAMP, value);
+      if (value != swap_seen) begin
+        swap_seen = value;
+        if (predictions.size() == 0) begin
+          fail("SWAP_STAMP moved with no solution predicted");
+        end else begin
+          result = predictions.pop_front();
+          while (model.next_index <= longint'(value))
+            @(posedge rx_clk);
+          wait_rx(LATENCY + 2);
+          model.resolve_swap(longint'(value));
+          last_edge = model.edge_of(result.stamp + BLOCK_SAMPLES - 1);
+          swap_edge = model.edge_of(longint'(value));
+          update_cycles = int'(swap_edge - last_edge);
+          $display("swap at sample %0d: block %0d, update %0d cycles", value, result.stamp, update_cycles);
+          if (last_edge < 0 || swap_edge < 0)
+            fail("swap or capture outside the samples the model holds");
+          else if (update_cycles > UPDATE_LIMIT)
+            fail($sformatf("update took %0d cycles", update_cycles));
+          if (update_cycles > update_worst)
+            update_worst = update_cycles;
+          swaps++;
+          if (predictions.size() > 0)
+            model.begin_pending(predictions[0].values);
+        end
+      end
+    end
+  endtask
+
+  // RESETS AND STOPS
+  task automatic hold_reset_minimum(int rx_edges, int tx_edges, int hclk_edges);
+    longint rx_start;
+    longint tx_start;
+    longint hclk_start;
+    rx_start = rx_count;
+    tx_start = tx_count;
+    hclk_start = hclk_count;
+    while (rx_count - rx_start < rx_edges || tx_count - tx_start < tx_edges || hclk_count - hclk_start < hclk_edges)
+      #0.5;
+  endtask
+
+  // Asserts one reset pin for its minimum length (0 ref, 1 cor, 2 est, 3 ctl, 4 bus).
+  task automatic pulse_reset(int which, int extra_cycles);
+    pin_slot();
+    if (model.carriers[0].trace)
+      $display("trace reset %0d from rx edge %0d", which, rx_count);
+    case (which)
+      0: ref_rst_n = 0;
+      1: cor_rst_n = 0;
+      2: est_rst_n = 0;
+      3: ctl_rst_n = 0;
+      default: hresetn = 0;
+    endcase
+    case (which)
+      0, 1: hold_reset_minimum(16 + extra_cycles, 16 + extra_cycles, 0);
+      2: hold_reset_minimum(16 + extra_cycles, 0, 8);
+      3: hold_reset_minimum(0, 0, 8 + extra_cycles);
+      default: hold_reset_minimum(0, 0, 4 + extra_cycles);
+    endcase
+    pin_slot();
+    case (which)
+      0: ref_rst_n = 1;
+      1: cor_rst_n = 1;
+      2: est_rst_n = 1;
+      3: ctl_rst_n = 1;
+      default: hresetn = 1;
+    endcase
+  endtask
+
+  task automatic pulse_all_resets();
+    pin_slot();
+    ref_rst_n = 0;
+    cor_rst_n = 0;
+    est_rst_n = 0;
+    ctl_rst_n = 0;
+    hresetn = 0;
+    hold_reset_minimum(16, 16, 8);
+    pin_slot();
+    ref_rst_n = 1;
+    cor_rst_n = 1;
+    est_rst_n = 1;
+    ctl_rst_n = 1;
+    hresetn = 1;
+  endtask
+
+  // Stops the correction domain until its gate has closed, then restarts it.
+  task automatic correction_stop(int closed_cycles);
+    longint deadline;
+    pin_slot();
+    if (model.carriers[0].trace)
+      $display("trace cor_stop from rx edge %0d", rx_count);
+    cor_stop = 1;
+    deadline = rx_count + 3000;
+    while (model.correction.running && rx_count < deadline)
+      @(posedge rx_clk);
+    if (model.correction.running)
+      fail("correction domain never reached its stop");
+    wait_rx(closed_cycles);
+    pin_slot();
+    cor_stop = 0;
+    wait_rx(4);
+  endtask
+
+  task automatic reference_stop(int cycles);
+    pin_slot();
+    if (model.carriers[0].trace)
+      $display("trace ref_stop for %0d cycles from rx edge %0d", cycles, rx_count);
+    ref_stop = 1;
+    wait_rx(cycles);
+    pin_slot();
+    ref_stop = 0;
+  endtask
+
+  task automatic check_fifo_status(string what);
+    logic [31:0] data;
+    logic [11:0] expected;
+    reg_read(ADDRESS_FIFO_STATUS, data);
+    expected = model.fifo_status();
+    if (data[11:0] !== expected)
+      fail($sformatf("%s: FIFO_STATUS %h, model %h", what, data[11:0], expected));
+    reg_write(ADDRESS_FIFO_STATUS, 32'h0000_0FF0);
+    model.clear_sticky(12'hFF0);
+  endtask
+
+  // POWER-UP
+  task automatic power_up(int extra_cycles);
+    hold_reset_minimum(16 + extra_cycles, 16 + extra_cycles, 8 + extra_cycles);
+    pin_slot();
+    hresetn = 1;
+    ctl_rst_n = 1;
+    pin_slot();
+    est_rst_n = 1;
+    ref_rst_n = 1;
+    cor_rst_n = 1;
+    wait_rx(8);
+  endtask
+
+  task automatic start_carriers();
+    for (int c = 0; c < CARRIERS; c++) begin
+      carrier_origin[c] = tx_count + 4 + $urandom_range(0, 1);
+      carrier_mode[c] = 1;
+    end
+  endtask
+
+  task automatic set_receive_correlation();
+    for (int r = 0; r < 2; r++) begin
+      receive_dc[r] = int'($urandom_range(0, 2000)) - 1000;
+      for (int c = 0; c < CARRIERS; c++)
+        receive_gain[r][c] = int'($urandom_range(0, 12000)) - 6000;
+    end
+    rx_correlated = 1;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    logic [31:0] data;
+    real cycles_per_sample;
+    int low;
+    int high;
+    int held;
+    start_carriers();
+    set_receive_correlation();
+    rx_mode = 1;
+    sink_mode = 0;
+    wait_rx(300);
+    expect_read(ADDRESS_ID, id_value(), "ID");
+    reg_write(ADDRESS_CTRL, 32'h1);
+    expect_read(ADDRESS_CTRL, 32'h1, "CTRL with AUTO");
+    model.cadence_from_edge = rx_count + 50;
+    watch_updates(2, rx_count + 2 * 38000 + 4000, LOADING_RESET);
+    wait_rx(100);
+    cycles_per_sample = real'(model.cadence_last_edge - model.cadence_first_edge) / real'(model.cadence_count - 1);
+    $display("FIGURE cycles_per_sample %0.3f", cycles_per_sample);
+    $display("FIGURE latency_cycles %0d", model.latency_worst);
+    $display("FIGURE update_cycles %0d", update_worst);
+    if (cycles_per_sample > 2.0)
+      fail($sformatf("%0.3f receive cycles per sample", cycles_per_sample));
+    if (model.latency_worst > 11)
+      fail($sformatf("latency %0d cycles", model.latency_worst));
+  endtask
+
+  task automatic stop_reference_randomly(int events, longint span);
+    for (int k = 0; k < events; k++) begin
+      wait_rx(int'($urandom_range(20, int'(2 * span / events - 40))));
+      reference_stop(($urandom_range(0, 2) == 0) ? int'($urandom_range(150, 400)) : int'($urandom_range(2, 30)));
+    end
+  endtask
+
+  task automatic stop_correction_randomly(int events, longint span);
+    for (int k = 0; k < events; k++) begin
+      wait_rx(int'($urandom_range(20, int'(2 * span / events - 60))));
+      correction_stop(($urandom_range(0, 2) == 0) ? int'($urandom_range(100, 300)) : int'($urandom_range(1, 12)));
+    end
+  endtask
+
+  task automatic stop_estimator_randomly(int events, longint span);
+    for (int k = 0; k < events; k++) begin
+      wait_rx(int'($urandom_range(20, int'(2 * span / events - 40))));
+      pin_slot();
+      est_stop = 1;
+      wait_rx(int'($urandom_range(5, 400)));
+      pin_slot();
+      est_stop = 0;
+    end
+  endtask
+
+  // The bus is held, so the only transfers are the ones the test makes.
+  task automatic stop_control_randomly(int events, longint span);
+    logic [31:0] data;
+    bit error;
+    longint address_edge;
+    longint fall_edge;
+    for (int k = 0; k < events; k++) begin
+      wait_rx(int'($urandom_range(20, int'(2 * span / events - 80))));
+      bus_acquire();
+      pin_slot();
+      ctl_stop = 1;
+      wait_hclk(6);
+      ahb_transfer(0, ADDRESS_ID, 0, 3'd2, data, error, address_edge);
+      if (!error)
+        fail("read of a stopped control domain completed");
+      wait_hclk(int'($urandom_range(1, 40)));
+      pin_slot();
+      ctl_stop = 0;
+      fall_edge = hclk_count;
+      while (hclk_count < fall_edge + 3)
+        @(posedge hclk);
+      ahb_transfer(0, ADDRESS_ID, 0, 3'd2, data, error, address_edge);
+      if (error || data !== id_value())
+        fail($sformatf("first read after a control restart: error %0b data %h", error, data));
+      bus_release();
+    end
+  endtask
+
+  task automatic test_stops(int events);
+    longint span;
+    span = 50000;
+    start_carriers();
+    rx_mode = 2;
+    rx_valid_percent = 90;
+    sink_mode = 1;
+    sink_percent = 90;
+    wait_rx(200);
+    load_set(random_set(2500, 1500));
+    settle_set(2000, 0);
+    fork
+      stop_reference_randomly(events * 3 / 10, span);
+      stop_correction_randomly(events * 3 / 10, span);
+      stop_estimator_randomly(events * 2 / 10, span);
+      stop_control_randomly(events * 2 / 10, span);
+      begin
+        wait_rx(int'(span / 2));
+        load_set(other_set(model.active_set()));
+        settle_set(6000, 0);
+      end
+    join
+    wait_rx(300);
+    settle_set(1000, 0);
+    check_fifo_status("after the stops");
+  endtask
+
+  // Each reset alone in mid-traffic, then an access in the first cycle after it ends.
+  task automatic single_reset(int which);
+    logic [31:0] data;
+    bit error;
+    longint address_edge;
+    longint rise_edge;
+    case (which)
+      0: begin
+        pulse_reset(0, int'($urandom_range(0, 5)));
+        carrier_origin[0] = tx_count + 3;
+        wait_rx(200);
+      end
+      1: begin
+        pulse_reset(1, int'($urandom_range(0, 5)));
+        wait_rx(200);
+        settle_set(3000, 0);
+      end
+      2: begin
+        bus_acquire();
+        fork
+          pulse_reset(2, int'($urandom_range(0, 5)));
+          begin
+            @(posedge est_rst_n);
+            ahb_transfer(0, ADDRESS_SHADOW, 0, 3'd2, data, error, address_edge);
+            if (error || (data !== 0 && data !== extend(model.shadow_set[0])))
+              fail($sformatf("first read after the estimator reset: error %0b data %h", error, data));
+          end
+        join
+        bus_release();
+        wait_rx(100);
+        for (int i = 0; i < set_size; i++)
+          expect_read(ADDRESS_SHADOW + 12'(4 * i), extend(model.shadow_set[i]), "SHADOW after estimator reset");
+        expect_read(ADDRESS_STATUS, 32'h0, "STATUS after estimator reset");
+      end
+      3, 4: begin
+        bus_acquire();
+        pulse_reset(which, int'($urandom_range(0, 3)));
+        rise_edge = hclk_count;
+        while (hclk_count < rise_edge + 2)
+          @(posedge hclk);
+        ahb_transfer(which == 3, ADDRESS_LOADING, 32'h0000_0123, 3'd2, data, error, address_edge);
+        if (address_edge != rise_edge + 3)
+          fail($sformatf("first transfer after reset placed at edge %0d, not %0d", address_edge - rise_edge, 3));
+        if (error)
+          fail($sformatf("first transfer after reset %0d got ERROR", which));
+        if (which == 4 && data !== LOADING_RESET)
+          fail($sformatf("first read after bus reset: %h", data));
+        bus_release();
+        if (which == 3)
+          expect_read(ADDRESS_LOADING, 32'h0000_0123, "LOADING written in the first cycle after control reset");
+        reg_write(ADDRESS_LOADING, LOADING_RESET);
+        expect_read(ADDRESS_CTRL, 32'h0, "CTRL after reset");
+      end
+    endcase
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit error;
+    longint address_edge;
+    start_carriers();
+    rx_mode = 1;
+    sink_mode = 1;
+    sink_percent = 95;
+    wait_rx(200);
+    load_set(random_set(2500, 1500));
+    settle_set(2000, 0);
+
+    // Each reset alone
+    for (int which = 0; which < 5; which++) begin
+      single_reset(which);
+      wait_rx(150);
+      if (which == 2) begin
+        load_set(other_set(model.active_set()));
+        settle_set(2000, 0);
+      end
+    end
+
+    // Reference and correction resets at each cycle of an envelope crossing
+    for (int k = 0; k < 8; k++) begin
+      while ((tx_count + 1 - carrier_origin[0]) % 2 != 0)
+        @(posedge tx_clk);
+      wait_rx(k);
+      pulse_reset(0, 0);
+      carrier_origin[0] = tx_count + 3;
+      wait_rx(120);
+    end
+    for (int k = 0; k < 8; k++) begin
+      while ((tx_count + 1 - carrier_origin[1]) % 2 != 0)
+        @(posedge tx_clk);
+      wait_rx(k);
+      pulse_reset(1, 0);
+      wait_rx(150);
+      settle_set(3000, 0);
+    end
+
+    // Estimator and control resets at each cycle of a command crossing
+    for (int k = 0; k < 8; k++) begin
+      bus_acquire();
+      fork
+        ahb_transfer(0, ADDRESS_SHADOW + 12'd8, 0, 3'd2, data, error, address_edge);
+        begin
+          wait_hclk(k);
+          pulse_reset(2, 0);
+        end
+      join
+      if (error || (data !== 0 && data !== extend(model.shadow_set[2])))
+        fail($sformatf("SHADOW read across an estimator reset: error %0b data %h", error, data));
+      bus_release();
+      wait_rx(60);
+      expect_read(ADDRESS_SHADOW + 12'd8, extend(model.shadow_set[2]), "SHADOW after a reset in flight");
+    end
+    load_set(other_set(model.active_set()));
+    settle_set(2000, 0);
+    for (int k = 0; k < 8; k++) begin
+      bus_acquire();
+      fork
+        ahb_transfer(0, ADDRESS_ACTIVE + 12'd4, 0, 3'd2, data, error, address_edge);
+        begin
+          wait_hclk(k);
+          pulse_reset(3, 0);
+        end
+      join
+      if (ctl_reset_at[address_edge % 64]) begin
+        if (!error)
+          fail("transfer that met the control reset completed");
+      end else if (error || (data !== 0 && data !== extend(model.active_set()[1])))
+        fail($sformatf("ACTIVE read across a control reset: error %0b data %h", error, data));
+      bus_release();
+      wait_rx(40);
+      expect_read(ADDRESS_ACTIVE + 12'd4, extend(model.active_set()[1]), "ACTIVE after a control reset");
+    end
+
+    // All together at their minimum lengths
+    for (int k = 0; k < 4; k++) begin
+      wait_rx(k);
+      pulse_all_resets();
+      carrier_origin[0] = tx_count + 3;
+      wait_rx(200);
+      settle_set(3000, 0);
+      expect_read(ADDRESS_LOADING, LOADING_RESET, "LOADING after all resets");
+      load_set(other_set(model.active_set()));
+      settle_set(2000, 0);
+    end
+    check_fifo_status("after the resets");
+  endtask
+
+  task automatic test_random_start();
+    logic [31:0] data;
+    start_carriers();
+    rx_mode = 1;
+    sink_mode = 0;
+    expect_read(ADDRESS_ID, id_value(), "ID");
+    expect_read(ADDRESS_LOADING, LOADING_RESET, "LOADING");
+    expect_read(ADDRESS_STATUS, 32'h0, "STATUS");
+    load_set(random_set(2500, 1500));
+    settle_set(2000, 0);
+    wait_rx(600);
+  endtask
+
+  // Alignment of carrier pins to tap 0 over stalls, gaps, short stops and late receive start.
+  task automatic test_alignment();
+    int low;
+    int high;
+    int held;
+    start_carriers();
+    rx_mode = 0;
+    sink_mode = 0;
+    load_set(random_set(2500, 1500));
+    settle_set(2000, 0);
+    wait_rx(int'($urandom_range(300, 700)));
+
+    // Late receive start, with the source holding rx_tvalid high
+    rx_mode = 1;
+    wait_rx(300);
+
+    // Framer stalls the output buffer absorbs
+    check_regular_accepts = 1;
+    last_accept_edge = 0;
+    for (int k = 1; k <= 8; k++) begin
+      @(negedge rx_clk);
+      sink_stall = k;
+      wait_rx(40);
+    end
+    check_regular_accepts = 0;
+
+    // Longer stalls
+    for (int k = 0; k < 6; k++) begin
+      sink_stall = int'($urandom_range(9, 60));
+      wait_rx(100);
+    end
+
+    // Carrier gaps of one to four samples
+    for (int c = 0; c < CARRIERS; c++)
+      for (int gap = 1; gap <= 4; gap++) begin
+        carrier_skip[c] = gap;
+        wait_rx(60);
+      end
+
+    // Short reference stops
+    for (int k = 0; k < 8; k++) begin
+      reference_stop(int'($urandom_range(2, 12)));
+      wait_rx(80);
+    end
+
+    // Short correction stops, restarted with two samples waiting
+    for (int k = 0; k < 6; k++) begin
+      correction_stop(int'($urandom_range(1, 6)));
+      wait_rx(80);
+    end
+    check_fifo_status("after the alignment phases");
+  endtask
+
+  // TRANSFERS AROUND CONTROL RESET AND STOP
+  // Changes a pin between hclk edge base and base + 1.
+  task automatic at_hclk_slot(longint base);
+    realtime moment;
+    while (hclk_count < base)
+      @(posedge hclk);
+    for (int k = 1; k < 16; k++) begin
+      moment = hclk_rise + k * 1.25;
+      if (moment > $realtime && quiet_at(moment)) begin
+        #(moment - $realtime);
+        return;
+      end
+    end
+    fail("no quiet moment in an hclk cycle");
+  endtask
+
+  task automatic control_reset_trial(bit at_release, int offset);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit read_error;
+    longint address_edge;
+    longint base;
+    int edge_after;
+    value = 32'h0005_0000 + 32'(offset + 8) + (at_release ? 32'h100 : 0);
+    bus_acquire();
+    reg_write_locked(ADDRESS_LOADING, 32'h0000_0777);
+    if (at_release) begin
+      pin_slot();
+      ctl_rst_n = 0;
+      wait_hclk(10);
+    end
+    base = hclk_count + 6;
+    fork
+      begin
+        at_hclk_slot(base);
+        ctl_rst_n = at_release;
+      end
+      begin
+        while (hclk_count < base + offset - 1)
+          @(posedge hclk);
+        ahb_transfer(1, ADDRESS_LOADING, value, 3'd2, data, error, address_edge);
+      end
+    join
+    edge_after = int'(address_edge - base);
+    if (!at_release) begin
+      wait_hclk(10);
+      pin_slot();
+      ctl_rst_n = 1;
+    end
+    wait_hclk(4);
+    ahb_transfer(0, ADDRESS_LOADING, 0, 3'd2, data, read_error, address_edge);
+    if (read_error)
+      fail("LOADING read after a control reset got ERROR");
+    if (!at_release) begin
+      if (edge_after >= 1 && !error)
+        fail($sformatf("write at edge %0d after ctl_rst_n fell completed", edge_after));
+      if (edge_after <= -1 && error)
+        fail($sformatf("write at edge %0d before ctl_rst_n fell got ERROR", edge_after));
+      if (data !== LOADING_RESET)
+        fail($sformatf("LOADING %h after a control reset", data));
+    end else begin
+      if (edge_after <= 2 && !error)
+        fail($sformatf("write at edge %0d after ctl_rst_n rose completed", edge_after));
+      if (edge_after >= 3 && error)
+        fail($sformatf("write at edge %0d after ctl_rst_n rose got ERROR", edge_after));
+      if (data !== (error ? LOADING_RESET : value))
+        fail($sformatf("LOADING %h after a write at edge %0d after ctl_rst_n rose (error %0b)", data, edge_after, error));
+    end
+    bus_release();
+  endtask
+
+  task automatic control_stop_trial(bit at_release, int offset);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit read_error;
+    bit landed;
+    longint address_edge;
+    longint base;
+    int edge_after;
+    value = 32'h0006_0000 + 32'(offset + 8) + (at_release ? 32'h100 : 0);
+    bus_acquire();
+    reg_write_locked(ADDRESS_LOADING, 32'h0000_0777);
+    if (at_release) begin
+      wait_hclk(2);
+      pin_slot();
+      ctl_stop = 1;
+      wait_hclk(10);
+    end
+    base = hclk_count + 6;
+    fork
+      begin
+        at_hclk_slot(base);
+        ctl_stop = !at_release;
+      end
+      begin
+        while (hclk_count < base + offset - 1)
+          @(posedge hclk);
+        ahb_transfer(1, ADDRESS_LOADING, value, 3'd2, data, error, address_edge);
+      end
+    join
+    edge_after = int'(address_edge - base);
+    if (!at_release) begin
+      wait_hclk(10);
+      pin_slot();
+      ctl_stop = 0;
+    end
+    wait_hclk(8);
+    ahb_transfer(0, ADDRESS_LOADING, 0, 3'd2, data, read_error, address_edge);
+    if (read_error)
+      fail("LOADING read after a control stop got ERROR");
+    landed = data === value;
+    if (error == landed)
+      fail($sformatf("write at edge %0d around ctl_stop: ERROR %0b but LOADING %h", edge_after, error, data));
+    if (!at_release) begin
+      if (edge_after <= 2 && error)
+        fail($sformatf("write at edge %0d after ctl_stop rose got ERROR", edge_after));
+      if (edge_after >= 4 && !error)
+        fail($sformatf("write at edge %0d after ctl_stop rose completed", edge_after));
+    end else begin
+      if (edge_after <= 2 && !error)
+        fail($sformatf("write at edge %0d after ctl_stop fell completed", edge_after));
+      if (edge_after >= 4 && error)
+        fail($sformatf("write at edge %0d after ctl_stop fell got ERROR", edge_after));
+    end
+    bus_release();
+  endtask
+
+  task automatic reg_write_locked(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    longint address_edge;
+    ahb_transfer(1, address, data, 3'd2, unused, error, address_edge);
+    if (error)
+      fail($sformatf("write of %h to %h got ERROR", data, address));
+  endtask
+
+  // Handshake ends reset after an odd or even count of commands
+  task automatic handshake_trial(int which, int writes, int offset);
+    logic [31:0] data;
+    logic [31:0] value;
+    for (int k = 0; k < writes; k++)
+      reg_write(ADDRESS_SHADOW + 12'd12, 32'(16'h1000 + 16'(k + 16 * offset)));
+    model.shadow_set[3] = 16'(16'h1000 + 16'(writes - 1 + 16 * offset));
+    wait_hclk(offset);
+    pulse_reset(which, 0);
+    if (which == 2)
+      wait_rx(30);
+    else
+      wait_hclk(2);
+    value = 32'(16'h2000 + 16'(writes + 16 * offset));
+    reg_write(ADDRESS_SHADOW + 12'd12, value);
+    model.shadow_set[3] = value[15:0];
+    wait_rx(100);
+    expect_read(ADDRESS_SHADOW + 12'd12, value, $sformatf("SHADOW[3] after reset %0d with %0d commands", which, writes));
+    wait_rx(200);
+    expect_read(ADDRESS_SHADOW + 12'd12, value, "SHADOW[3] later");
+  endtask
+
+  // A write-1-to-clear command held across a control reset must not run again.
+  task automatic replay_trial(int clears);
+    logic [31:0] data;
+    for (int k = 0; k < clears; k++)
+      reg_write(ADDRESS_FIFO_STATUS, 32'h0000_0FF0);
+    wait_rx(50);
+    model.clear_sticky(12'hFF0);
+    reference_stop(200);
+    wait_rx(100);
+    pulse_reset(3, 0);
+    wait_rx(100);
+    check_fifo_status($sformatf("stickies after a control reset with %0d clears before it", clears));
+  endtask
+
+  task automatic test_bus();
+    logic [31:0] data;
+    bit error;
+    start_carriers();
+    rx_mode = 1;
+    sink_mode = 0;
+    wait_rx(200);
+
+    // Reset values and the register map
+    expect_read(ADDRESS_ID, id_value(), "ID");
+    expect_read(ADDRESS_CTRL, 32'h0, "CTRL");
+    expect_read(ADDRESS_LOADING, LOADING_RESET, "LOADING");
+    expect_read(ADDRESS_STATUS, 32'h0, "STATUS");
+    expect_read(ADDRESS_UPDATES, 32'h0, "UPDATES");
+    expect_read(ADDRESS_CAPTURE_STAMP, 32'h0, "CAPTURE_STAMP");
+    expect_read(ADDRESS_SWAP_STAMP, 32'h0, "SWAP_STAMP");
+    for (int i = 0; i < set_size; i++)
+      expect_read(ADDRESS_ACTIVE + 12'(4 * i), 32'h0, "ACTIVE reset");
+
+    // SHADOW has no reset value, so each entry is written before it is read.
+    for (int i = 0; i < set_size; i++) begin
+      model.shadow_set[i] = 16'(16'h8001 + 16'(i) * 16'h0923);
+      reg_write(ADDRESS_SHADOW + 12'(4 * i), extend(model.shadow_set[i]));
+    end
+    for (int i = 0; i < set_size; i++)
+      expect_read(ADDRESS_SHADOW + 12'(4 * i), extend(model.shadow_set[i]), "SHADOW written");
+    check_fifo_status("FIFO_STATUS with carriers running");
+    for (int k = 0; k < 4; k++) begin
+      reg_write(unmapped_address(k), 32'hFFFF_FFFF);
+      expect_read(unmapped_address(k), 32'h0, "unmapped address");
+    end
+    reg_write(ADDRESS_LOADING, 32'hDEAD_BEEF);
+    expect_read(ADDRESS_LOADING, 32'hDEAD_BEEF, "LOADING");
+    reg_write(ADDRESS_LOADING, LOADING_RESET);
+    reg_write(ADDRESS_SHADOW + 12'd4, 32'h1234_8001);
+    expect_read(ADDRESS_SHADOW + 12'd4, 32'hFFFF_8001, "SHADOW sign extension");
+    reg_write(ADDRESS_SHADOW + 12'd4, 32'hFFFF_7FFE);
+    expect_read(ADDRESS_SHADOW + 12'd4, 32'h0000_7FFE, "SHADOW sign extension");
+    model.shadow_set[1] = 16'h7FFE;
+
+    // Sizes other than a word
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      bus_access(1, ADDRESS_LOADING, 32'h0000_5555, data, error);
+      bus_access_size(1, ADDRESS_LOADING, 32'h0000_4444, 3'(size), data, error);
+      if (!error)
+        fail($sformatf("write with hsize %0d completed", size));
+      bus_access_size(0, ADDRESS_LOADING, 0, 3'(size), data, error);
+      if (!error)
+        fail($sformatf("read with hsize %0d completed", size));
+      expect_read(ADDRESS_LOADING, 32'h0000_5555, "LOADING after a refused write");
+    end
+    reg_write(ADDRESS_LOADING, LOADING_RESET);
+
+    // Transfers around control reset and stop
+    for (int offset = -2; offset <= 3; offset++)
+      control_reset_trial(0, offset);
+    for (int offset = -1; offset <= 5; offset++)
+      control_reset_trial(1, offset);
+    for (int offset = -1; offset <= 6; offset++)
+      control_stop_trial(0, offset);
+    for (int offset = -1; offset <= 6; offset++)
+      control_stop_trial(1, offset);
+
+    // Handshake resets
+    for (int offset = 0; offset < 6; offset++) begin
+      handshake_trial(3, 3, offset);
+      handshake_trial(3, 4, offset);
+      handshake_trial(2, 3, offset);
+      handshake_trial(2, 4, offset);
+    end
+    replay_trial(1);
+    replay_trial(2);
+
+    // Writes to a stopped estimator wake it
+    pin_slot();
+    est_stop = 1;
+    wait_rx(20);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(ADDRESS_SHADOW + 12'(4 * i), 32'(16'h0300 + 16'(i)));
+      model.shadow_set[i] = 16'(16'h0300 + 16'(i));
+    end
+    for (int i = 0; i < 4; i++)
+      expect_read(ADDRESS_SHADOW + 12'(4 * i), 32'(16'h0300 + 16'(i)), "SHADOW written while stopped");
+    pin_slot();
+    est_stop = 0;
+  endtask
+
+  function automatic logic [11:0] unmapped_address(int k);
+    case (k)
+      0: return 12'h024;
+      1: return 12'h0FC;
+      2: return 12'h300;
+      default: return 12'hFFC;
+    endcase
+  endfunction
+
+  task automatic bus_access_size(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    longint address_edge;
+    bus_acquire();
+    ahb_transfer(write, address, data, size, read_data, error, address_edge);
+    bus_release();
+  endtask
+
+  // Stops and resets in each cycle of a shadow load and copy
+  task automatic test_swap();
+    start_carriers();
+    rx_mode = 2;
+    rx_valid_percent = 95;
+    sink_mode = 0;
+    wait_rx(200);
+    load_set(random_set(2500, 1500));
+    settle_set(2000, 0);
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= 20; offset += (kind == 0 ? 2 : 1)) begin
+        write_shadow(other_set(model.active_set()));
+        reg_write(ADDRESS_SWAP, 32'h1);
+        model.shadow_complete = 1;
+        model.begin_pending(model.shadow_set);
+        wait_rx(offset);
+        case (kind)
+          0: correction_stop(int'($urandom_range(1, 8)));
+          1: pulse_reset(1, 0);
+          default: pulse_reset(2, 0);
+        endcase
+        wait_rx(100);
+        settle_set(kind == 2 ? 300 : 3000, kind == 2);
+      end
+  endtask
+
+  // Capture restarts, pivot drops and estimator stops on one update, then carrier shutdown
+  task automatic test_capture();
+    logic [31:0] data;
+    start_carriers();
+    carrier_origin[3] = carrier_origin[2];
+    carrier_twin = 1;
+    set_receive_correlation();
+    rx_mode = 1;
+    sink_mode = 0;
+    wait_rx(300);
+    reg_write(ADDRESS_LOADING, 32'h0);
+    reg_write(ADDRESS_CTRL, 32'h2);
+    fork
+      begin
+        for (int k = 0; k < 3; k++) begin
+          wait_rx(300);
+          @(negedge rx_clk);
+          rx_pause = 3;
+        end
+        wait_rx(300);
+        carrier_skip[1] = 2;
+        wait_rx(400);
+        correction_stop(5);
+        wait_rx(3000);
+        reg_write(ADDRESS_SHADOW + 12'd20, 32'h0000_1234);
+        reg_write(ADDRESS_CTRL, 32'h2);
+        for (int k = 0; k < 12; k++) begin
+          wait_rx(int'($urandom_range(200, 1500)));
+          pin_slot();
+          est_stop = 1;
+          wait_rx(int'($urandom_range(50, 800)));
+          pin_slot();
+          est_stop = 0;
+        end
+      end
+      watch_updates(1, rx_count + 42000, 32'h0);
+    join
+    reg_read(ADDRESS_STATUS, data);
+    if (!data[3])
+      fail($sformatf("STATUS %h: DROPPED not set by a shadow write during the update", data));
+    if (!data[0])
+      fail($sformatf("STATUS %h: the START held during the update was not served", data));
+
+    // Carrier shutdown
+    pin_slot();
+    ref_stop = 1;
+    for (int c = 0; c < CARRIERS; c++)
+      carrier_mode[c] = 0;
+    wait_rx(400);
+    check_fifo_status("carrier shutdown");
+    expect_read(ADDRESS_FIFO_STATUS, 32'h0, "FIFO_STATUS after clearing");
+    wait_rx(200);
+  endtask
+
+  task automatic test_idle();
+    coef_set_t set;
+    rx_mode = 1;
+    sink_mode = 0;
+    set = '0;
+    set[2 * regressor_count] = 16'sd321;
+    set[2 * regressor_count + 1] = -16'sd456;
+    pin_slot();
+    ref_stop = 1;
+    est_stop = 1;
+    load_set(set);
+    settle_set(2000, 0);
+    wait_rx(6000);
+  endtask
+
+  // A block made of known gains, solved by the model, must give those gains back.
+  task automatic test_model();
+    capture_block block;
+    solution result;
+    int gain [2][MAX_REGRESSORS];
+    longint rail;
+    int worst;
+    int difference;
+    block = new();
+    block.stamp = 0;
+    for (int r = 0; r < 2; r++)
+      for (int j = 0; j < regressor_count; j++)
+        gain[r][j] = int'($urandom_range(0, 4000)) - 2000;
+    for (int n = 0; n < BLOCK_SAMPLES; n++) begin
+      for (int j = 0; j < regressor_count; j++)
+        block.regressors[n][j] = 16'($urandom_range(0, 9000));
+      for (int r = 0; r < 2; r++) begin
+        rail = 700 - 1400 * r;
+        for (int j = 0; j < regressor_count; j++)
+          rail += (longint'(gain[r][j]) * longint'(block.regressors[n][j])) >>> 16;
+        block.data[n][16 * r +: 16] = sat16(rail);
+      end
+    end
+    result = estimate(block, 32'h100);
+    worst = 0;
+    for (int r = 0; r < 2; r++)
+      for (int j = 0; j < regressor_count; j++)
+      begin
+        difference = int'($signed(result.values[r * regressor_count + j])) - gain[r][j];
+        if (difference < 0)
+          difference = -difference;
+        if (difference > worst)
+          worst = difference;
+      end
+    $display("model solution: shift %0d pivot %h sat %0b worst gain error %0d, dc %0d %0d", result.shift,
+             result.pivot, result.saturated, worst, $signed(result.values[2 * regressor_count]),
+             $signed(result.values[2 * regressor_count + 1]));
+    if (worst > 40 || result.pivot != 0)
+      fail("the model's solver does not recover known gains");
+    for (int n = 0; n < BLOCK_SAMPLES; n++)
+      block.regressors[n][5] = block.regressors[n][4];
+    result = estimate(block, 32'h0);
+    $display("model solution with two equal regressors: pivot %h", result.pivot);
+    if (result.pivot != 12'h020)
+      fail("the model's solver kept a dependent regressor");
+  endtask
+
+  // MAIN
+  initial begin
+    rx_clk = 0;
+    tx_clk = 0;
+    hclk = 0;
+    scan_clk = 0;
+    rx_tdata = 0;
+    rx_tvalid = 0;
+    cor_tready = 0;
+    car_tdata = '0;
+    car_tvalid = '0;
+    hsel = 0;
+    haddr = 0;
+    htrans = 0;
+    hwrite = 0;
+    hsize = 3'd2;
+    hwdata = 0;
+    hresetn = 0;
+    ref_rst_n = 0;
+    cor_rst_n = 0;
+    est_rst_n = 0;
+    ctl_rst_n = 0;
+    ref_stop = 0;
+    cor_stop = 0;
+    est_stop = 0;
+    ctl_stop = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    rx_count = 0;
+    tx_count = 0;
+    hclk_count = 0;
+    rx_rise = 0;
+    tx_rise = 0;
+    hclk_rise = 0;
+    rx_mode = 0;
+    rx_valid_percent = 100;
+    rx_pause = 0;
+    rx_fired = 0;
+    rx_correlated = 0;
+    sink_mode = 0;
+    sink_percent = 100;
+    sink_stall = 0;
+    carrier_twin = 0;
+    bus_locked = 0;
+    check_regular_accepts = 0;
+    last_accept_edge = 0;
+    update_worst = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      carrier_mode[c] = 0;
+      carrier_skip[c] = 0;
+      carrier_origin[c] = 0;
+      recent_envelope[c] = 0;
+    end
+    for (int k = 0; k < 64; k++)
+      ctl_reset_at[k] = 1;
+    for (int r = 0; r < 2; r++) begin
+      receive_dc[r] = 0;
+      for (int c = 0; c < CARRIERS; c++)
+        receive_gain[r][c] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", rx_period))
+      rx_period = 10.851;
+    period_ps = int'(rx_period * 1000.0);
+    void'($urandom(seed));
+    if (!$value$plusargs("tx_phase_ps=%d", tx_phase_ps))
+      tx_phase_ps = int'($urandom_range(period_ps / 8, period_ps * 7 / 8));
+    if (!$value$plusargs("limit_edges=%d", limit_edges))
+      limit_edges = 120000;
+    model = new();
+    control_view = new();
+    if ($value$plusargs("error_limit=%d", error_limit))
+      model.error_limit = error_limit;
+    if ($test$plusargs("trace"))
+      for (int c = 0; c < CARRIERS; c++)
+        model.carriers[c].trace = 1;
+    $display("test %s seed %0d rx period %0d ps tx phase %0d ps", test_name, seed, period_ps, tx_phase_ps);
+
+    fork
+      run_rx_clock();
+      run_tx_clock();
+      run_hclk();
+      run_scan_clock();
+    join_none
+    clocks_started = 1;
+
+    fork
+      begin
+        wait (rx_count >= limit_edges);
+        fail($sformatf("watchdog: run not finished after %0d rx_clk cycles", limit_edges));
+        finish_run();
+      end
+    join_none
+
+    power_up(test_name == "random_start" ? 0 : 4);
+    learn_taps();
+    $display("taps %0d", tap_count);
+    case (test_name)
+      "workload": test_workload();
+      "stops": test_stops(100);
+      "resets": test_resets();
+      "random_start": test_random_start();
+      "alignment": test_alignment();
+      "bus": test_bus();
+      "swap": test_swap();
+      "capture": test_capture();
+      "idle": test_idle();
+      "model": test_model();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int low;
+    int high;
+    int held;
+    wait_rx(40);
+    model.alignment_report(low, high, held);
+    if (high >= 0) begin
+      $display("alignment %0d to %0d rx_clk cycles over the run, %0d envelopes held across a reference stop",
+               low, high, held);
+      if (high - low > 1)
+        fail($sformatf("carrier-pin-to-tap-0 alignment spans %0d to %0d cycles", low, high));
+    end
+    $display("samples accepted %0d, checked %0d, swaps %0d, errors %0d", model.accepted_total,
+             model.output_total, model.swaps_resolved, model.errors);
+    if (model.output_total == 0 && test_name != "bus" && test_name != "model")
+      fail("no corrected sample was checked");
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule
