@@ -178,7 +178,8 @@ absorbed with ``rx_tready`` staying high between accepts. A longer stall lowers
 ``rx_tready`` until room is available. No sample is ever dropped.
 
 While the correction domain is in reset or stopped, ``rx_tready`` and
-``cor_tvalid`` are low.
+``cor_tvalid`` are low. After a correction reset, the first receive transfer
+can take place on the fourth rising ``rx_clk`` edge after ``cor_rst_n`` rises.
 
 Correction
 ----------
@@ -252,21 +253,29 @@ same edge, when:
   pointer as the first of the new run.
 - no envelope is visible at a delivery edge (underflow, sticky flag set).
 - the correction domain is in reset or restarts after a stop, and while the
-  reference reset is seen through its synchronizer. The FIFO is then flushed:
-  the read pointer steps forward one entry per cycle until it equals the
-  synchronized write pointer, and priming starts in the cycle after that. In
+  reference reset is seen through its synchronizer. The FIFO is then flushed.
+  On the restart edge the read side enters the flush without stepping. On each
+  later edge it steps its read pointer forward by one entry while the
+  synchronized write pointer is ahead of it, and the flush ends on the edge on
+  which at most one entry was ahead. Priming can complete from the next edge. In
   its own reset, and while the reference reset is seen, the read pointer takes
-  the synchronized write pointer in one step.
+  the synchronized write pointer in one step. After either, the flush goes on
+  as after a restart.
 
 A flush steps the pointer rather than loading it, so the pointer's Gray code
 never changes by more than one bit while the write side compares against it.
 
 The write side drops a sample when the FIFO is full (overflow, sticky flag set)
-and marks the next envelope. Because deliveries follow a fixed cadence from the
-moment of priming, the latency from carrier pin to delay line is fixed while the
-carrier stays primed. It can differ by one ``rx_clk`` cycle between two
-primings, because the synchronizer's sampling point moves with the phase of
-``tx_clk``.
+and marks the next envelope. It judges fullness from the read pointer as
+synchronized into ``tx_clk`` (two edges), so a sample is dropped when 8
+entries are in the FIFO by that view. On every edge on which the write side
+acts on the correction reset, it drops nothing and marks the next envelope that
+it writes. So every envelope written during the reset carries a run mark, and
+so does the first one after. Because deliveries follow a fixed
+cadence from the moment of priming, the latency from carrier pin to delay line
+is fixed while the carrier stays primed. It can differ by one ``rx_clk`` cycle
+between two primings, because the synchronizer's sampling point moves with the
+phase of ``tx_clk``.
 
 Cycle timing in simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,8 +299,11 @@ it.
   ``cor_stop`` rises. After ``cor_stop`` falls, the first gated edge, on which
   the FIFO read sides flush, is the fourth ``rx_clk`` edge.
 - A reset pin is released through two flops, so the domain's first active edge
-  is the third edge of its clock after the pin rises. A reset seen in another
-  domain acts on the second edge of that domain's clock after the pin changes.
+  is the third edge of its clock after the pin rises.
+- Another domain sees a reset through two flops of its own free clock, which
+  sample the domain's synchronized reset rather than the pin. It acts on the
+  reset from the third edge of its clock after the pin falls, up to and
+  including the second edge after the domain's own reset is released.
 
 Alignment is measured as the number of ``rx_clk`` cycles between the
 ``tx_clk`` edge that took a carrier sample and the ``rx_clk`` edge on which its
@@ -383,9 +395,27 @@ coefficients:
    dc[r] = sat16( (S_r * 2^16 - sum over j of c[r][j] * S[j] + 2^24) >>> 25 )
 
 The 2R + 2 results go to the shadow set in the order ``c[0][0..R-1]``,
-``c[1][0..R-1]``, ``dc[0]``, ``dc[1]``. The shadow set's complete flag is
-cleared when the first result is written and set after the last, which starts
-the swap.
+``c[1][0..R-1]``, ``dc[0]``, ``dc[1]``, one per cycle. The shadow set's
+complete flag is cleared four cycles before the first result is written and
+set after the last, which starts the swap.
+
+Further rules of the solution:
+
+- ``C`` and ``B`` are held as 48-bit values. ``A`` is the low 32 bits of
+  ``C >>> s`` and ``b`` the low 48 bits of ``B >>> s``.
+- ``m`` is the signed maximum of the loaded diagonal, starting from 0, and
+  ``ls`` is ``lambda >> s`` taken as unsigned.
+- ``SAT`` is set by ``sat32`` and ``sat48`` (U, D, L, z, y, w), also where
+  the clamped value belongs to a dropped regressor. The ``sat16`` of a
+  coefficient or DC term does not set it. ``y[j] = 0`` for ``D[j] = 0`` sets
+  nothing.
+- ``LOADING`` is taken when the solution starts, which is when accumulation
+  ends.
+- ``SAT``, ``PIVOT`` and ``UPDATES`` change together when the complete flag
+  is set at the end of a solution. During a solution they show the previous
+  one.
+- The whole solution takes a fixed number of cycles, whatever the data (2,805
+  ``rx_clk`` cycles at ``TAPS = 3`` and 1,431 at ``TAPS = 2``).
 
 Updates
 -------
@@ -410,7 +440,8 @@ Register map
 ------------
 
 Word registers at byte addresses. Accesses must be 32-bit (``hsize = 2``) and
-word-aligned; any other size gets an ERROR response. Unmapped addresses read 0
+word-aligned. Any other size or a misaligned address gets an ERROR response.
+Writes to read-only registers are ignored. Unmapped addresses read 0
 and ignore writes.
 
 .. list-table::
@@ -440,7 +471,7 @@ and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``BUSY`` (update in progress), bit 1 ``COMPLETE`` (shadow set complete), bit 2 ``SAT`` (last solution clamped), bit 3 ``DROPPED`` (sticky: a shadow write or swap was refused while busy), bits 27:16 ``PIVOT`` (regressors dropped by the last solution)
+     - bit 0 ``BUSY`` (update in progress), bit 1 ``COMPLETE`` (shadow set complete), bit 2 ``SAT`` (last solution clamped), bit 3 ``DROPPED`` (sticky until an estimator reset: a shadow write or swap was refused while busy), bits 16 to 15+R ``PIVOT`` (regressors dropped by the last solution)
    * - 0x010
      - ``UPDATES``
      - RO
@@ -469,7 +500,7 @@ and ignore writes.
    * - 0x100 + 4i
      - ``SHADOW[i]``
      - RW
-     - 0
+     - none
      - shadow value i (i = 0 to 2R+1), signed 16-bit in bits 15:0, sign-extended on read
    * - 0x200 + 4i
      - ``ACTIVE[i]``
@@ -477,7 +508,9 @@ and ignore writes.
      - 0
      - active value i, signed 16-bit, sign-extended
 
-Index ``i`` of the shadow and active sets: ``c[0][j]`` at ``i = j``,
+The shadow values have no reset. An estimator reset keeps them, so a copy in
+progress never sees them change, and after power-up they are undefined until
+they are written or solved. Index ``i`` of the shadow and active sets: ``c[0][j]`` at ``i = j``,
 ``c[1][j]`` at ``i = R + j``, ``dc[0]`` at ``2R``, ``dc[1]`` at ``2R + 1``.
 
 Bus behaviour
@@ -501,17 +534,31 @@ estimator wakes it for the cycles the write needs.
 A transfer whose address phase meets the control domain in reset or stopped
 gets a two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then
 both high) and has no effect. The first transfer after the control domain is
-released or restarted completes normally.
+released or restarted completes normally. Counted in rising ``hclk`` edges:
+
+- after ``ctl_rst_n`` rises, the first address phase that completes OKAY is on
+  the third edge,
+- after ``ctl_stop`` falls, it is on the fourth edge,
+- after ``ctl_stop`` rises, address phases on the first three edges still
+  complete OKAY, and from the fourth they get ERROR.
+
+Each channel uses a four-phase handshake, so a reset of either end can
+withdraw a request but never raise one.
 
 Where two requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Shadow write or ``SWAP`` while an update is in progress: refused, ``DROPPED``
   is set. The solver's results are never mixed with written values.
-- ``START`` while an update is in progress: held, and served when the update
-  ends.
-- ``LOADING`` written during an update: the solver uses the value it read when
-  the solution started. The new value applies to the next update.
+- ``START`` while an update is in progress: held, and served by the next
+  update, also one that ``AUTO`` has already requested, so it adds no update
+  of its own. While ``est_stop`` is high no update starts, and the ``AUTO``
+  loop resumes after the restart.
+- ``SWAP`` with bit 0 low, or a shadow write at an index beyond 2R+1: no
+  effect, ``DROPPED`` unchanged.
+- ``LOADING`` written during an update: the estimator's copy changes at once,
+  but the solver uses the value it took when the solution started. The new
+  value applies to the next solution.
 - ``FIFO_STATUS`` write-1-to-clear in the cycle a sticky bit is set: the bit
   stays set.
 - Swap against a sample being accepted: the sample uses the set that was
@@ -526,7 +573,7 @@ Each domain stops at a safe point, with its root clock gate closed, while the
 others run:
 
 - reference: at once. Envelopes stop, the FIFO read sides underflow and
-  return to priming, and the delay lines fill with zeros. The first envelope
+  return to priming, and the delay lines are cleared. The first envelope
   after the restart carries a run mark.
 - correction: ``rx_tready`` falls at once. The gate closes once every sample
   in flight and in the output buffer has been sent. On restart the FIFO read
