@@ -2,6 +2,7 @@
 module env_fifo (
   // REFERENCE SIDE
   input  logic        wr_clk,
+  input  logic        wr_clk_free,
   input  logic        wr_rst_n,
   input  logic        wr_restart_pulse,
   input  logic [15:0] envelope,
@@ -32,6 +33,7 @@ module env_fifo (
 
   env_fifo_write u_write (
     .clk            (wr_clk),
+    .clk_free       (wr_clk_free),
     .rst_n          (wr_rst_n),
     .restart_pulse  (wr_restart_pulse),
     .envelope       (envelope),

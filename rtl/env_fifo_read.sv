@@ -139,11 +139,20 @@ module env_fifo_read (
   logic [3:0] reset_age;             // ones shifted in while in reset
   logic [3:0] read_next;
 
+  // A local copy of the reset keeps the reset tree out of the pointer's data path.
+  logic active;                      // low in reset and up to the first edge after it
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      active <= 1'b0;
+    else
+      active <= 1'b1;
+
   always_ff @(posedge clk)
-    reset_age <= rst_n ? 4'd0 : {reset_age[2:0], 1'b1};
+    reset_age <= active ? 4'd0 : {reset_age[2:0], 1'b1};
 
   always_comb
-    if (!rst_n)
+    if (!active)
       read_next = reset_age[3] ? write_pointer : read_pointer;
     else if (far_seen)
       read_next = write_pointer;

@@ -1,6 +1,7 @@
 // Write side of the envelope FIFO, on the reference clock.
 module env_fifo_write (
   input  logic             clk,
+  input  logic             clk_free,         // ungated reference clock, for the synchronizers
   input  logic             rst_n,
   input  logic             restart_pulse,
   input  logic [15:0]      envelope,
@@ -15,13 +16,14 @@ module env_fifo_write (
 );
 
   // SYNCHRONIZERS
-  // The far reset and pointer synchronizers have no reset, so they work through a reset.
+  // The far reset and pointer synchronizers run on the ungated clock and have no reset, so
+  // what they show is current on the first edge after a stop and through a reset.
   logic       far_seen;
   logic       ack_seen;
   logic [3:0] read_gray_seen;
 
   sync_bit u_far_sync (
-    .clk   (clk),
+    .clk   (clk_free),
     .rst_n (1'b1),
     .d     (far_reset),
     .q     (far_seen)
@@ -36,7 +38,7 @@ module env_fifo_write (
 
   for (genvar b = 0; b < 4; b++) begin : g_read_sync
     sync_bit u_sync (
-      .clk   (clk),
+      .clk   (clk_free),
       .rst_n (1'b1),
       .d     (read_gray[b]),
       .q     (read_gray_seen[b])
@@ -91,8 +93,17 @@ module env_fifo_write (
   logic       clear;
   logic [3:0] write_next;
 
+  // A local copy of the reset keeps the reset tree out of the pointer's data path.
+  logic active;                      // low in reset and up to the first edge after it
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      active <= 1'b0;
+    else
+      active <= 1'b1;
+
   always_ff @(posedge clk)
-    reset_age <= rst_n ? 4'd0 : {reset_age[2:0], 1'b1};
+    reset_age <= active ? 4'd0 : {reset_age[2:0], 1'b1};
 
   assign clear = reset_age[3] && far_seen;
   assign write_next = clear ? 4'd0 : write_pointer + 4'(write);

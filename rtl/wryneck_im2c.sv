@@ -394,6 +394,7 @@ module wryneck_im2c
   // ENVELOPE FIFOS
   env_fifo u_env_fifo0 (
     .wr_clk          (ref_clk),
+    .wr_clk_free     (ref_clk_free),
     .wr_rst_n        (ref_rst),
     .wr_restart_pulse(ref_restart_pulse),
     .envelope        (envelope[0]),
@@ -417,6 +418,7 @@ module wryneck_im2c
 
   env_fifo u_env_fifo1 (
     .wr_clk          (ref_clk),
+    .wr_clk_free     (ref_clk_free),
     .wr_rst_n        (ref_rst),
     .wr_restart_pulse(ref_restart_pulse),
     .envelope        (envelope[1]),
@@ -440,6 +442,7 @@ module wryneck_im2c
 
   env_fifo u_env_fifo2 (
     .wr_clk          (ref_clk),
+    .wr_clk_free     (ref_clk_free),
     .wr_rst_n        (ref_rst),
     .wr_restart_pulse(ref_restart_pulse),
     .envelope        (envelope[2]),
@@ -463,6 +466,7 @@ module wryneck_im2c
 
   env_fifo u_env_fifo3 (
     .wr_clk          (ref_clk),
+    .wr_clk_free     (ref_clk_free),
     .wr_rst_n        (ref_rst),
     .wr_restart_pulse(ref_restart_pulse),
     .envelope        (envelope[3]),

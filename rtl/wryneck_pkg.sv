@@ -2,7 +2,7 @@
 package wryneck_pkg;
 
   // SIZES
-  parameter int TAPS = 3;                      // taps per carrier per rail
+  parameter int TAPS = 2;                      // taps per carrier per rail
   parameter int CARRIERS = 4;
   parameter int REGRESSORS = CARRIERS * TAPS;
   parameter int SET_SIZE = 2 * REGRESSORS + 2; // c[0], c[1], dc[0], dc[1]
