@@ -15,6 +15,22 @@ SLOW_LIB := $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
+# MACHINE TOOLS
+# The tools and the PDK are installed on the machine, not by the project, so CI stops here
+# with their names when one is missing.
+.PHONY: check-tools
+check-tools:
+	@status=0; \
+	for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) poppy $(OPENROAD) verilator $(SIGNOFF); do \
+	  if command -v $$tool > /dev/null; then echo "found $$(command -v $$tool)"; \
+	  else echo "missing tool: $$tool is not on PATH"; status=1; fi; \
+	done; \
+	for path in $(SLOW_LIB) $(PDK_REF)/sky130_sram_macros/lib $(FLOW_HOME)/Makefile $(PLATFORM_DIR)/lef /opt/signoff/sdc.tcl; do \
+	  if [ -e $$path ]; then echo "found $$path"; \
+	  else echo "missing file: $$path (PDK_ROOT is '$(PDK_ROOT)', FLOW_HOME is '$(FLOW_HOME)')"; status=1; fi; \
+	done; \
+	exit $$status
+
 # Writes the output of a command to the target only where its content changes, so that later
 # steps see a new time stamp only for new content.
 define write_if_changed
@@ -54,7 +70,7 @@ $(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/inputs.sha $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p $(SYNTH_DIR)/reports
 	DESIGN_NAME=$(DESIGN_NAME) SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILE_LIST=$(FILE_LIST) SYNTH_SDC=$(SDC_FUNC) \
-	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR)/reports \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }

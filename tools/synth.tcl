@@ -55,7 +55,8 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__mux2_4"]
 
 # BUILD
-synthesize -effort medium
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+synthesize -effort medium -stages [setting SYNTH_STAGES]
 write_netlist -flat -paths $netlist.tmp
 
 # REPORTS

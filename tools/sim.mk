@@ -1,0 +1,73 @@
+SIM_BUILD ?= build/sim
+SIM_THREADS ?= 4
+TEST ?= workload
+SEED ?= 1
+PERIOD_NS ?= 10.851
+SIM_ARGS ?=
+
+SIM_RTL = $(shell cat rtl/files.f)
+SIM_MODELS = $(wildcard tb/models/*.v)
+SIM_BENCH = tb/im2c_model.sv tb/wryneck_tb.sv
+SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+SIM_BINARY = $(SIM_BUILD)/verilator/Vwryneck_tb
+
+# Clock mux and clock gate cells come from the PDK's functional models, read where they lie.
+SIM_CELL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_CELLS = -DFUNCTIONAL -DUNIT_DELAY= $(SIM_CELL_DIR)/primitives.v -v $(SIM_CELL_DIR)/sky130_fd_sc_hd.v
+
+# The bench runs listed in design.json, one per line
+SIM_RUN_LIST = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+.PHONY: sim sim-build sim-all sim-poppy sim-poppy-all sim-xcheck
+
+$(SIM_BINARY): $(SIM_SOURCES) rtl/files.f
+	mkdir -p $(SIM_BUILD)/verilator
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --timescale 1ns/1ps --top-module wryneck_tb -Mdir $(SIM_BUILD)/verilator \
+	  $(SIM_CELLS) $(SIM_SOURCES) > $(SIM_BUILD)/verilator/build.log 2>&1 || (tail -40 $(SIM_BUILD)/verilator/build.log; false)
+
+sim-build: $(SIM_BINARY)
+
+sim: $(SIM_BINARY)
+	$(SIM_BINARY) +test=$(TEST) +seed=$(SEED) $(SIM_ARGS) +period_ns=$(PERIOD_NS) | tee $(SIM_BUILD)/$(TEST)_$(SEED).log
+	grep -E "^BENCH (PASS|FAIL)" $(SIM_BUILD)/$(TEST)_$(SEED).log | tail -1 | grep -q "BENCH PASS"
+
+# Every run of design.json, with its time and verdict
+sim-all: $(SIM_BINARY)
+	@$(SIM_RUN_LIST) | while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+	  start=$$(date +%s.%N); \
+	  $(SIM_BINARY) $$args +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/$$name.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_BUILD)/$$name.log | tail -1); \
+	  printf "%-40s %6.2f s  %s\n" "$$args" $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
+	  grep "^FIGURE" $(SIM_BUILD)/$$name.log || true; \
+	done
+
+$(SIM_BUILD)/poppy/files.f: $(SIM_SOURCES) rtl/files.f
+	mkdir -p $(SIM_BUILD)/poppy
+	printf "%s\n" -DFUNCTIONAL -DUNIT_DELAY= $(SIM_CELL_DIR)/primitives.v -v $(SIM_CELL_DIR)/sky130_fd_sc_hd.v \
+	  $(abspath $(SIM_SOURCES)) > $@
+
+sim-poppy: $(SIM_BUILD)/poppy/files.f
+	cd $(SIM_BUILD)/poppy && poppy sim -f files.f --top wryneck_tb --seed $(SEED) --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  +test=$(TEST) +seed=$(SEED) $(SIM_ARGS) +period_ns=$(PERIOD_NS) | tee $(TEST)_$(SEED).log
+	grep -E "^BENCH (PASS|FAIL)" $(SIM_BUILD)/poppy/$(TEST)_$(SEED).log | tail -1 | grep -q "BENCH PASS"
+
+sim-poppy-all: $(SIM_BUILD)/poppy/files.f
+	@$(SIM_RUN_LIST) | while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+	  (cd $(SIM_BUILD)/poppy && poppy sim -f files.f --top wryneck_tb --seed 1 --timescale 1ns/1ps \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$args +period_ns=$(PERIOD_NS) > $$name.log 2>&1); \
+	  printf "%-40s %s\n" "$$args" "$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/poppy/$$name.log | tail -1)"; \
+	done
+
+# Short four-state run from an unknown start: the bench fails if rx_tready, cor_tvalid,
+# hreadyout or hresp is unknown once reset has acted.
+sim-xcheck: $(SIM_BUILD)/poppy/files.f
+	cd $(SIM_BUILD)/poppy && poppy sim -f files.f --top wryneck_tb --seed 1 --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  +test=random_start +seed=1 +period_ns=$(PERIOD_NS) > xcheck.log 2>&1; \
+	  status=$$?; grep -E "^(ERROR|BENCH)" xcheck.log | tail -5; \
+	  test $$status -eq 0 && grep -E "^BENCH (PASS|FAIL)" xcheck.log | tail -1 | grep -q "BENCH PASS"
