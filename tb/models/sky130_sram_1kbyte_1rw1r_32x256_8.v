@@ -21,8 +21,8 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   timeprecision 1ps;
 
   // Read data is driven 3 ns after the falling edge and is unknown from 1 ns after the rising edge.
-  localparam realtime ACCESS_TIME = 3ns;
-  localparam realtime HOLD_TIME = 1ns;
+  localparam real ACCESS_TIME = 3.0;        // ns
+  localparam real HOLD_TIME = 1.0;          // ns
 
   reg [31:0] array [0:255];
 
