@@ -6,6 +6,7 @@ THREADS ?= 8
 all: place
 
 include tools/flow.mk
+include tools/equivalence.mk
 -include tools/sim.mk
 
 # FLOW
@@ -16,3 +17,54 @@ early-def: $(FLOW_RESULTS)/placed.def
 check-floorplan: $(FLOW_RESULTS)/floorplan.def $(FLOW_RESULTS)/placed.def
 	$(CHECK_FLOORPLAN)
 report-place: $(BUILD)/reports/placed_slack.rpt
+
+# CONSTRAINT CHECK
+# Each mode's SDC on the placed design, at ss with the run-time SRAM views.
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+.PHONY: check-constraints
+check-constraints: $(FLOW_RESULTS)/placed.def $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(BUILD)/reports
+	@status=0; \
+	for sdc in $(MODE_SDCS); do \
+	  log=$(BUILD)/reports/constraints_$$(basename $$sdc .sdc).log; \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" LIBERTY_FILES="$(SLOW_LIB) $(SRAM_LIBS)" \
+	    PLACED_DEF=$(FLOW_RESULTS)/placed.def MODE_SDC=$$sdc \
+	    $(OPENROAD) -no_splash -exit scripts/check_constraints.tcl > $$log 2>&1 || status=1; \
+	  grep -v '^\[INFO' $$log; \
+	  grep -q '^CONSTRAINT CHECK PASSED' $$log || status=1; \
+	done; \
+	exit $$status
+
+# SIGN-OFF
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+FUNCTION_CHECKS := lock,design,bench,mutants
+.PHONY: signoff-function signoff-early
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function
+
+signoff-early: $(FLOW_RESULTS)/placed.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/placed.def --out $(BUILD)/signoff/ci_early
+
+# CI
+# Every step runs, whatever an earlier one gave, and build/ci/results keeps one line for each.
+CI_STEPS := signoff-function placement check-constraints equivalence signoff-early check-floorplan
+.PHONY: ci placement
+placement: synth place early-def
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/results
+	@for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory $$step; echo $$? > $(BUILD)/ci/$$step.status; } 2>&1 | tee $(BUILD)/ci/$$step.log; \
+	  seconds=$$(($$(date +%s) - start)); \
+	  if [ "$$(cat $(BUILD)/ci/$$step.status)" = 0 ]; then verdict=pass; else verdict=FAIL; fi; \
+	  echo "$$verdict $$step $$seconds" >> $(BUILD)/ci/results; \
+	done
+	@echo
+	@awk '{ printf "%-5s %-20s %6d s\n", $$1, $$2, $$3 }' $(BUILD)/ci/results
+	@passed=$$(grep -c '^pass' $(BUILD)/ci/results); failed=$$(grep -c '^FAIL' $(BUILD)/ci/results); \
+	echo "$$passed passed, $$failed failed"; \
+	test "$$failed" -eq 0

@@ -156,6 +156,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Macros clear of each other
+foreach first $found {
+  foreach second [lrange $found [expr {[lsearch $found $first] + 1}] end] {
+    set a [[$block findInst $first] getBBox]
+    set b [[$block findInst $second] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      fail "macros $first and $second overlap"
+    }
+  }
+}
+
 # Manufacturing grid, flush edges and channel widths
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 foreach name $found {
@@ -295,6 +306,31 @@ foreach {name least} {rx_synchronizers 8} {
   }
   set text "region $name holds $members instances, $outside outside it, planned $least or more"
   if {$members >= $least && !$outside} { pass $text } else { fail $text }
+}
+
+# SUPPLY PINS
+# Every power pin must be on VDD and every ground pin on VSS, the cells that placement added too.
+set open 0
+set example ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      incr open
+      if {$example eq ""} {
+        set example "[$inst getName]/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+    }
+  }
+}
+set text "[llength [$block getInsts]] instances with every power pin on VDD and every ground pin on VSS"
+if {$open} {
+  fail "$open supply pins are off their supply, such as $example"
+} else {
+  pass $text
 }
 
 # SCAN CHAINS

@@ -1,0 +1,53 @@
+include = "signoff/wryneck_im2c.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/wryneck_im2c.v"
+def = "build/flow/results/sky130hd/wryneck_im2c/base/6_final.def"
+gds = "build/flow/results/sky130hd/wryneck_im2c/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# PORT BUDGETS OF THE PLANNING CHOICES
+[[timing.port]]
+name = ["rx_tready"]
+modes = ["func"]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = ["cor_tready"]
+modes = ["func"]
+input_ns = [0.0, 4.3]
+
+# The tester drives and samples every port against scan_clk, a fifth of the period outside.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the eight chains, the scan_en tree and the scan port gates are added by the layout flow after synthesis"
