@@ -1,0 +1,47 @@
+Runs
+====
+
+One row per run that decided something. Timing is at ss_100C_1v60 with 5%
+OCV, 10% on the SRAMs' typical-only view and the specification's setup
+uncertainty. Before the clock tree the clocks are ideal, so these figures are
+estimates of the placed design only. Overflow at placement is the router's
+estimate from the placed cells, not a global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - standard cells
+     - cell area (um2)
+   * - r01
+     - TAPS 3, working tree before the first commit of the RTL
+     - detailed placement
+     - -0.054
+     - -0.054
+     - +0.216
+     - 318 (estimate)
+     - not routed
+     - 59,305 placed (48,414 synthesized)
+     - 510,625 synthesized
+   * - r02
+     - TAPS 2, ``rx_tready`` reset term registered
+     - detailed placement
+     - +0.535
+     - 0
+     - +0.209
+     - 119 (estimate)
+     - not routed
+     - 49,133 placed (40,108 synthesized)
+     - 423,248 synthesized
+
+Records:
+
+- ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
+  choice of ``TAPS``.
