@@ -34,6 +34,7 @@ export MACRO_PLACEMENT_TCL = $(BLOCK_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = 4 4
 export POST_MACRO_PLACE_TCL = $(BLOCK_ROOT)/flow/regions.tcl
 export POST_FLOORPLAN_TCL = $(BLOCK_ROOT)/flow/post_floorplan.tcl
+export SCAN_SWAP_TCL = $(BLOCK_ROOT)/flow/scan_swap.tcl
 export TAPCELL_TCL = $(BLOCK_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(BLOCK_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(BLOCK_ROOT)/flow/post_pdn.tcl
@@ -47,7 +48,9 @@ export IO_PLACER_V = met2
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_ROOT)/flow/clock_roots.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_ROOT)/flow/post_global_place.tcl
+export SCAN_STITCH_TCL = $(BLOCK_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAIN_REPORT = $(BLOCK_BUILD)/reports/scan_chains.rpt
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_ROOT)/flow/padding.tcl
 
 # CLOCK TREE

@@ -4,6 +4,11 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_NAME)
 
+# The core is sized for the flops as the floorplan holds them, after the scan swap.
+if {[info exists ::env(SCAN_SWAP_TCL)] && $::env(SCAN_SWAP_TCL) ne ""} {
+  source $::env(SCAN_SWAP_TCL)
+}
+
 # AREAS
 set block [ord::get_db_block]
 set units [$block getDefUnits]

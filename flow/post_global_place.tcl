@@ -1,0 +1,6 @@
+source [file join [file dirname [info script]] clock_roots.tcl]
+
+# SCAN CHAINS
+if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
+  source $::env(SCAN_STITCH_TCL)
+}
