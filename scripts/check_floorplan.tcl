@@ -334,11 +334,237 @@ if {$open} {
 }
 
 # SCAN CHAINS
-# Chains are stitched at a later stage; until then the check says so rather than passing.
-if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
-  fail "scan chains: the chain check is not written yet"
+# The chains are traced in the placed design from each scan_in port to its scan_out port, through
+# any buffer that repair put on the way, and compared with the chain report of the stitching step.
+set planned_chains {
+  0 control u_ctl_clock
+  1 reference u_ref_clock
+  2 correction u_cor_clock
+  3 correction u_cor_clock
+  4 correction u_cor_clock
+  5 estimator u_est_clock
+  6 estimator u_est_clock
+  7 estimator u_est_clock
+}
+set synchronizer_pattern {*.stage\[[01]\]*}
+set enable_fanout 32
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+proc is_buffer {inst} {
+  regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc is_scan_flop {inst} {
+  set master [$inst getMaster]
+  expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL" && [$master findMTerm Q] ne "NULL"}
+}
+
+# Scan inputs and scan_out ports that a net reaches through buffers and through the port gates,
+# which AND the chain with a net of the scan_en tree.
+proc scan_loads {net enable_nets} {
+  set loads {}
+  set front [list $net]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [output_of $inst]
+      if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} {
+        lappend loads [list flop $inst]
+      } elseif {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      } elseif {[is_buffer $inst]} {
+        lappend front [$output getNet]
+      } elseif {[regexp {__and2_[0-9]+$} [[$inst getMaster] getName]]} {
+        set others [lmap it [$inst getITerms] { expr {[$it isInputSignal] && $it ne $iterm ? [$it getNet] : [continue]} }]
+        if {[llength $others] == 1 && [dict exists $enable_nets [lindex $others 0]]} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+proc clock_root {inst roots} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set root [lindex [split [plain [$driver getName]] .] 0]
+    if {$root in $roots} { return $root }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_buffer $driver]} {
+      set net [lindex [lmap it [$driver getITerms] { expr {[$it isInputSignal] ? [$it getNet] : [continue]} }] 0]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
+  set report [need SCAN_CHAIN_REPORT]
+  set reported {}
+  if {![file readable $report]} {
+    fail "scan chains: the chain report $report cannot be read"
+  } else {
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s*(#|$)} $line]} continue
+      lassign $line bit position domain name
+      dict lappend reported $bit $name
+    }
+    close $handle
+  }
+
+  # scan_en reaches every scan enable through buffers, each driving a bounded fanout
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set tree [list $enable_net]
+  set enable_nets [dict create $enable_net 1]
+  set worst 0
+  set direct 0
+  set reached {}
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    set net [lindex $tree $index]
+    set loads [lmap it [$net getITerms] { expr {[$it isInputSignal] ? $it : [continue]} }]
+    set worst [expr {max($worst, [llength $loads])}]
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend tree [[output_of $inst] getNet]
+        dict set enable_nets [[output_of $inst] getNet] 1
+      } else {
+        if {$net eq $enable_net} { incr direct }
+        dict set reached [plain [$inst getName]]/[[$iterm getMTerm] getName] 1
+      }
+    }
+  }
+  set missing 0
+  foreach inst [$block getInsts] {
+    set sce [$inst findITerm SCE]
+    if {$sce ne "NULL" && ![dict exists $reached [plain [$inst getName]]/SCE]} { incr missing }
+  }
+  set text "scan_en: [expr {[llength $tree] - 1}] buffers, fanout at most $worst, $direct loads on the port net, $missing enables not reached"
+  if {!$direct && !$missing && $worst <= $enable_fanout && [llength $tree] > 1} {
+    pass $text
+  } else {
+    fail "$text (planned a buffer tree of fanout $enable_fanout at most)"
+  }
+
+  # Chains from port to port
+  set roots [lsort -unique [lmap {bit domain root} $planned_chains { set root }]]
+  set chained {}
+  set lengths {}
+  foreach {bit domain root} $planned_chains {
+    set in_port [$block findBTerm "scan_in\[$bit\]"]
+    if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+      fail "scan chain $bit: scan_in\[$bit\] drives nothing"
+      continue
+    }
+    set names {}
+    set net [$in_port getNet]
+    set end ""
+    while {1} {
+      set loads [scan_loads $net $enable_nets]
+      if {[llength $loads] != 1} {
+        set end "[llength $loads] scan loads after [expr {[llength $names] ? [lindex $names end] : "scan_in\[$bit\]"}]"
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      if {$kind eq "port"} {
+        if {$object ne "scan_out\[$bit\]"} { set end "it reaches $object" }
+        break
+      }
+      set name [plain [$object getName]]
+      if {[dict exists $chained $name]} {
+        set end "$name is reached twice"
+        break
+      }
+      dict set chained $name $bit
+      lappend names $name
+      set flop_root [clock_root $object $roots]
+      if {$flop_root ne $root} {
+        fail "scan chain $bit ($domain): $name is clocked from [expr {$flop_root eq "" ? "no clock root" : $flop_root}], not $root"
+      }
+      if {[string match $synchronizer_pattern $name]} {
+        fail "scan chain $bit: synchronizer stage $name is on the chain"
+      }
+      set net [[$object findITerm Q] getNet]
+    }
+    if {$end ne ""} {
+      fail "scan chain $bit ($domain) is broken: $end"
+      continue
+    }
+    dict lappend lengths $domain [llength $names]
+    if {![dict exists $reported $bit]} {
+      fail "scan chain $bit is missing from the chain report"
+    } elseif {[dict get $reported $bit] ne $names} {
+      fail "scan chain $bit: the chain report differs from the placed design"
+    } else {
+      pass "scan chain $bit: $domain, [llength $names] flops from scan_in\[$bit\] to scan_out\[$bit\], as reported"
+    }
+  }
+
+  # Chains per domain, balanced within it
+  foreach domain {control reference correction estimator} {
+    set planned [llength [lsearch -all [lmap {bit name root} $planned_chains { set name }] $domain]]
+    set found [expr {[dict exists $lengths $domain] ? [dict get $lengths $domain] : {}}]
+    set text "scan chains: $domain has [llength $found] of $planned planned, lengths [join $found {, }]"
+    if {[llength $found] == $planned && [tcl::mathfunc::max 0 {*}$found] - [tcl::mathfunc::min {*}$found 0x7fffffff] <= 1} {
+      pass $text
+    } else {
+      fail $text
+    }
+  }
+
+  # Every flop but the synchronizer stages is a scan flop on a chain
+  set flops 0
+  set synchronizers 0
+  set off {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL" || [$master isBlock]} continue
+    incr flops
+    set name [plain [$inst getName]]
+    if {[string match $synchronizer_pattern $name]} {
+      incr synchronizers
+      if {[is_scan_flop $inst]} {
+        fail "scan: synchronizer stage $name is a scan flop"
+      }
+    } elseif {![dict exists $chained $name]} {
+      lappend off $name
+    }
+  }
+  set text "scan: $flops flops, [dict size $chained] on chains, $synchronizers synchronizer stages off them"
+  if {![llength $off]} {
+    pass $text
+  } else {
+    fail "$text, [llength $off] others off them (first [lindex $off 0])"
+  }
+
 } else {
-  puts "note scan chains are not inserted yet, so they are not checked"
+  puts "note scan chains are not inserted in this flow, so they are not checked"
 }
 
 if {$failures} {
