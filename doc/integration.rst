@@ -192,9 +192,19 @@ Each instance has eight chains, each within one domain.
 
 In shift mode (``test_mode`` and ``scan_en`` both 1) every flop is clocked by
 ``scan_clk``, the root gates are open and the reset synchronizers pass the pins
-through. Synchronizer first stages are not on the chains. Scan capture is not
-a signed-off mode, so the block's views give no capture timing. ``scan_out``
-reads 0 in functional mode.
+through. Both stages of every synchronizer are plain flops and off the chains.
+Scan capture is not a signed-off mode, so the block's views give no capture
+timing.
+
+Each ``scan_in`` and ``scan_out`` bit passes an AND gate with ``scan_en`` beside
+its pin, so ``scan_out`` reads 0 in functional mode and ``scan_in`` is not
+read. The chain order is written by the flow to ``build/reports/scan_chains.rpt``
+(chain, position from ``scan_in``, domain, instance).
+
+The tester must keep every reset pin asserted while ``test_mode`` changes, and
+release all of them (``hresetn``, ``ref_rst_n``, ``cor_rst_n``, ``est_rst_n``,
+``ctl_rst_n``) before shifting. In shift the pins reach the flops directly, and
+an asserted reset holds its flops instead of letting them shift.
 
 Open items
 ----------

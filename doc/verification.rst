@@ -166,11 +166,13 @@ fails.
      - what it does
      - passes when
    * - scan shift simulation
-     - on the final netlist in shift mode, enters shift with resets held
-       across the ``test_mode`` change, shifts a pattern through all eight
-       chains, and leaves shift the same way
-     - each ``scan_out`` returns the pattern after its chain's
-       length, and no synchronizer first stage is on a chain
+     - ``make scan-sim``, on the placed netlist (the final netlist once
+       routed) in shift mode: enters shift with resets held across the
+       ``test_mode`` change, releases them, shifts a random pattern of twice
+       the longest chain through all eight chains, and leaves shift with the
+       resets asserted again
+     - each ``scan_out`` returns the pattern, with no unknown bit, after
+       exactly its chain's length from the chain report
    * - four-state run
      - a short simulation of the final netlist in four-state mode, from an
        unknown state, with all resets asserted together and released
@@ -189,8 +191,12 @@ fails.
    * - floorplan check
      - in CI, on the placed design and the flow's settings
      - utilization 46% and aspect 1.1 at the floorplan, macro places,
-       orientations and channels, pin sides, eight chains each within one
-       domain, signals on met1 to met4 and met5 for power only
+       orientations and channels, pin sides, signals on met1 to met4 and met5
+       for power only; eight chains traced from port to port as the chain
+       report gives them, each within one domain (control 1, reference 1,
+       correction 3, estimator 3) and balanced within it, every flop on a
+       chain but the synchronizer stages, and ``scan_en`` on a buffer tree of
+       fanout 32 at most
 
 The block is flat, so sign-off's timing is already flat timing and no script
 is needed for it.
@@ -223,7 +229,8 @@ Status
    * - gate-level runs
      - planned, not run (no netlist yet)
    * - scan shift simulation
-     - planned, not run (chains not stitched yet)
+     - passes on the placed netlist; fails on a copy with one link of
+       chain 2 skipping a flop
    * - four-state run
      - planned, not run
    * - skew and insertion script
@@ -231,4 +238,5 @@ Status
    * - power-ratio script
      - planned, not run (no routed netlist yet)
    * - floorplan check
-     - planned, not run (no floorplan yet)
+     - passes on the placed design; its scan part fails on a copy with one
+       link of chain 2 skipping a flop
