@@ -92,10 +92,10 @@ flow_settings = $(ORFS) $(addprefix print-,$(1)) | sed -n "s/^\([A-Z_0-9]*\): \(
 ORFS_OLD = -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
 # Core and die from the synthesized cell area
-$(BUILD)/floorplan/core_area.log: $(SYNTH_NETLIST) flow/core_area.tcl flow/config.mk $(SRAM_LEFS)
+$(BUILD)/floorplan/core_area.log: $(SYNTH_NETLIST) flow/core_area.tcl flow/scan_swap.tcl flow/config.mk $(SRAM_LEFS)
 	@mkdir -p $(@D)
 	eval "$$($(call flow_settings,FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT_RATIO FLOORPLAN_MARGIN PLACE_SITE \
-	  CARRIER_ROW_WIDTH TECH_LEF SC_LEF ADDITIONAL_LEFS))" && \
+	  CARRIER_ROW_WIDTH TECH_LEF SC_LEF ADDITIONAL_LEFS SCAN_SWAP_TCL))" && \
 	  DESIGN_NAME=$(DESIGN_NAME) NETLIST=$(SYNTH_NETLIST) CORE_AREA_FILE=$(@D)/core_area.new \
 	  $(LAYPNR) -exit flow/core_area.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
 
@@ -115,11 +115,12 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
 # Settings of each stage: a change removes that stage's first database, so it and what follows run again.
 $(BUILD)/stamps/floorplan.sha: FORCE $(BUILD)/floorplan/core_area.mk
 	$(call write_if_changed,sha256sum flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macro_place.tcl flow/regions.tcl \
-	  flow/post_floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(BUILD)/floorplan/core_area.mk)
+	  flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(BUILD)/floorplan/core_area.mk)
 	@if [ $@ -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
 
 $(BUILD)/stamps/place.sha: FORCE
-	$(call write_if_changed,sha256sum flow/config.mk flow/padding.tcl flow/clock_roots.tcl)
+	$(call write_if_changed,sha256sum flow/config.mk flow/padding.tcl flow/post_global_place.tcl flow/clock_roots.tcl \
+	  flow/scan_stitch.tcl)
 	@if [ $@ -nt $(FLOW_RESULTS)/3_3_place_gp.odb ]; then rm -f $(FLOW_RESULTS)/3_3_place_gp.odb; fi
 
 FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(SRAM_LIBS) $(SRAM_LEFS)
@@ -137,6 +138,10 @@ $(FLOW_RESULTS)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb flow/write_def.tc
 $(FLOW_RESULTS)/placed.def: $(FLOW_RESULTS)/3_place.odb flow/write_def.tcl
 	DEF_SOURCE=$< DEF_OUTPUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1
 
+# Placed netlist for the scan shift simulation
+$(FLOW_RESULTS)/placed.v: $(FLOW_RESULTS)/3_place.odb flow/write_netlist.tcl
+	NETLIST_SOURCE=$< NETLIST_OUTPUT=$@ $(LAYPNR) -exit flow/write_netlist.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
 # PLACED TIMING AND ROUTING DEMAND
 $(BUILD)/reports/placed_slack.rpt: $(FLOW_RESULTS)/3_place.odb flow/report_placed.tcl $(SDC_FUNC)
 	@mkdir -p $(@D)
@@ -150,6 +155,6 @@ $(BUILD)/reports/placed_slack.rpt: $(FLOW_RESULTS)/3_place.odb flow/report_place
 CHECKED_FLOORPLAN ?= $(FLOW_RESULTS)/floorplan.def
 CHECKED_PLACEMENT ?= $(FLOW_RESULTS)/placed.def
 CHECK_FLOORPLAN = eval "$$($(call flow_settings,MAX_ROUTING_LAYER FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT_RATIO \
-  MACRO_PLACE_HALO TECH_LEF SC_LEF ADDITIONAL_LEFS))" && \
+  MACRO_PLACE_HALO TECH_LEF SC_LEF ADDITIONAL_LEFS SCAN_STITCH_TCL SCAN_CHAIN_REPORT))" && \
   FLOORPLAN_DEF=$(CHECKED_FLOORPLAN) PLACED_DEF=$(CHECKED_PLACEMENT) \
   $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl

@@ -71,3 +71,21 @@ sim-xcheck: $(SIM_BUILD)/poppy/files.f
 	  +test=random_start +seed=1 +period_ns=$(PERIOD_NS) > xcheck.log 2>&1; \
 	  status=$$?; grep -E "^(ERROR|BENCH)" xcheck.log | tail -5; \
 	  test $$status -eq 0 && grep -E "^BENCH (PASS|FAIL)" xcheck.log | tail -1 | grep -q "BENCH PASS"
+
+# SCAN SHIFT ON THE PLACED NETLIST
+# Every chain's length comes from the stitching step's report, and the bench fails unless the
+# pattern leaves each scan_out intact after exactly that many edges.
+SCAN_NETLIST ?= $(FLOW_RESULTS)/placed.v
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.rpt
+SCAN_SIM_DIR = $(SIM_BUILD)/scan
+SCAN_LENGTHS = $(shell awk '!/^\#/ && NF >= 4 { count[$$1]++ } END { for (k in count) printf "+length%d=%d ", k, count[k] }' $(SCAN_CHAINS))
+
+.PHONY: scan-sim
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv $(SIM_MODELS)
+	mkdir -p $(SCAN_SIM_DIR)
+	printf "%s\n" -DFUNCTIONAL -DUNIT_DELAY= $(SIM_CELL_DIR)/primitives.v -v $(SIM_CELL_DIR)/sky130_fd_sc_hd.v \
+	  $(abspath $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv) > $(SCAN_SIM_DIR)/files.f
+	cd $(SCAN_SIM_DIR) && poppy sim -f files.f --top scan_shift_tb --seed $(SEED) --timescale 1ns/1ps -nospecify \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(SCAN_LENGTHS) +seed=$(SEED) > scan_shift.log 2>&1; \
+	  status=$$?; grep -E "^(chain|scan_out|SCAN SHIFT|ERROR|Error)" scan_shift.log | tail -20; \
+	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" scan_shift.log
