@@ -289,6 +289,9 @@ place_at $root $x $y
 
 # CHAIN REPORT
 set report $::env(SCAN_CHAIN_REPORT)
+# SUPPLIES OF THE NEW CELLS
+global_connect
+
 file mkdir [file dirname $report]
 set out [open $report w]
 puts $out "# chain position domain instance"
