@@ -2,7 +2,7 @@ DESIGN_NAME := wryneck_im2c
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all synth floorplan place early-def check-floorplan report-place
+.PHONY: all synth floorplan place early-def check-floorplan report-place layout-image
 all: place
 
 include tools/flow.mk
@@ -68,3 +68,12 @@ ci:
 	@passed=$$(grep -c '^pass' $(BUILD)/ci/results); failed=$$(grep -c '^FAIL' $(BUILD)/ci/results); \
 	echo "$$passed passed, $$failed failed"; \
 	test "$$failed" -eq 0
+
+# LAYOUT PICTURE
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+IMAGE_DEF ?= $(FLOW_RESULTS)/placed.def
+IMAGE_FILE ?= $(BUILD)/reports/placed.png
+layout-image: $(IMAGE_DEF) $(SRAM_LEFS)
+	@mkdir -p $(dir $(IMAGE_FILE))
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(IMAGE_FILE) \
+	IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEFS)" $(KLAYOUT_PYTHON) scripts/layout_image.py

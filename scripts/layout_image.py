@@ -1,0 +1,121 @@
+"""Draws a placed or routed DEF as a PNG, with the cells coloured by unit."""
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# UNITS AND COLOURS
+UNITS = [
+    ("filter", r"^u_filter\.", 0xE8A33D),
+    ("coefficients and output", r"^u_(coef_bank|out_buffer|cor_)", 0xD96C6C),
+    ("reference", r"^u_(ref_builder|env_fifo)", 0x62B36F),
+    ("capture and Gram", r"^u_(capture|gram_acc)", 0x5B8FD9),
+    ("solver", r"^u_solver\.", 0x9B6BD3),
+    ("control", r"^u_(ahb_|ctl_|est_command|bus_)", 0x4FC3C8),
+]
+OTHER_COLOUR = 0x9A9A9A
+MACRO_COLOUR = 0x505050
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def main():
+    def_path = os.environ["IMAGE_DEF"]
+    image = os.environ["IMAGE_FILE"]
+    width = int(os.environ.get("IMAGE_WIDTH", "800"))
+    sizes = lef_sizes(os.environ["IMAGE_LEFS"].split())
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("placed")
+    layers = {name: layout.layer(index + 1, 0) for index, (name, _, _) in enumerate(UNITS)}
+    other = layout.layer(20, 0)
+    macro = layout.layer(21, 0)
+    outline = layout.layer(22, 0)
+    patterns = [(re.compile(pattern), layers[name]) for name, pattern, _ in UNITS]
+
+    # DEF COMPONENTS
+    units = 1000.0
+    in_components = False
+    pending = ""
+    placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    with open(def_path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                die = db.Box(numbers[0], numbers[1], numbers[-2], numbers[-1]) * (1000.0 / units)
+                frame = db.Region(die) - db.Region(die.enlarged(-2000, -2000))
+                top.shapes(outline).insert(frame)
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                pending += line.strip() + " "
+                if not pending.rstrip().endswith(";"):
+                    continue
+                match = placed.match(pending)
+                pending = ""
+                if not match:
+                    continue
+                name, master, x, y, orient = match.groups()
+                if master not in sizes or "tapvpwrvgnd" in master or "fill" in master or "decap" in master:
+                    continue
+                width_um, height_um = sizes[master]
+                if orient in ("E", "W", "FE", "FW"):
+                    width_um, height_um = height_um, width_um
+                x0 = int(int(x) * 1000.0 / units)
+                y0 = int(int(y) * 1000.0 / units)
+                box = db.Box(x0, y0, x0 + int(width_um * 1000), y0 + int(height_um * 1000))
+                if width_um > 100:
+                    top.shapes(macro).insert(box)
+                    continue
+                clean = name.replace("\\", "")
+                layer = next((index for pattern, index in patterns if pattern.search(clean)), other)
+                top.shapes(layer).insert(box)
+
+    # DRAWING
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    index = view.show_layout(layout, False)
+
+    def add(layer, colour, dither):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = dither
+        view.insert_layer(view.end_layers(), properties)
+
+    for name, _, colour in UNITS:
+        add(layers[name], colour, 0)
+    add(other, OTHER_COLOUR, 0)
+    add(macro, MACRO_COLOUR, 2)
+    add(outline, 0x000000, 0)
+    view.max_hier()
+    view.zoom_fit()
+    box = top.dbbox()
+    height = int(width * box.height() / box.width())
+    view.save_image(image, width, height)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
