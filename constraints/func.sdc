@@ -65,7 +65,7 @@ set_output_delay {*}$hclk_reference -max 10.0 $bus_outputs
 set_output_delay {*}$hclk_reference -min 0.0 $bus_outputs
 
 # CROSSINGS BETWEEN ASYNCHRONOUS CLOCKS
-# Every crossing goes through a two-flop synchronizer, as a Gray pointer, a level or a toggle with its
+# Every crossing goes through a two-flop synchronizer, as a Gray pointer, a level or a four-phase handshake with its
 # data held until acknowledged. Each is bounded to one period of the faster clock, so that pointer
 # bits and held words settle within one capture cycle, and hold is not checked between unrelated clocks.
 

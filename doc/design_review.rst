@@ -8,15 +8,27 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. They reasoned on the plan
 alone, since nothing had been built or run.
 
-Each finding that held is listed below with its severity, the fix now in the
-specification, and the test or run that covers it. Rows R1 to R17 come from
-the first review and rows S1 to S6 from the second. The covering runs are
-named as in the verification plan. None of them has run yet, so the table
-records what each case is covered by, not a result.
+Each finding that held is listed below with its severity, the fix in the
+specification, and what covers it. Rows R1 to R17 come from the first review
+and rows S1 to S6 are cases 1 to 6 of the second. Bench runs are named as
+sign-off prints them. The bench runs at commit ``c641a60`` pass on the RTL,
+and none has run on a netlist. Where the table names a check that has not
+run, it says so.
+
+Since the reviews, the build has changed three mechanisms of the plan:
+
+- The command channels are four-phase handshakes with held data instead of
+  toggles, and the capture request and capture done are held levels.
+- The fence that was to place the shadow registers beside ``coef_bank`` was
+  dropped, because it raised the overflow estimate at placement from about
+  100 to 3,198.
+- ``TAPS`` is 2.
+
+These changes have not had a review of their own.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 6 36 8 30 20
+   :widths: 6 32 8 27 27
 
    * - id
      - failing case
@@ -34,8 +46,12 @@ records what each case is covered by, not a result.
        receive stream does, the write side marks the first envelope of each
        run, and the read side primes again on that mark. ``out_buffer``
        absorbs the longest stated framer stall.
-     - ``test=framer``, ``test=carriers``, each asserting that the alignment
-       repeats within one cycle
+     - ``test=alignment,seed=1,tx_phase_ps=25`` and
+       ``test=alignment,seed=2,tx_phase_ps=10826``: late receive start,
+       framer stalls of 1 to 8 cycles with regular accepts checked and
+       longer ones, carrier gaps of 1 to 4 samples, short reference and
+       correction stops. Every run checks that the alignment spans at most
+       two adjacent values.
    * - R2
      - An AHB transfer whose address phase met a control reset or stop
        completed as OKAY on release, so a write was lost and a read returned
@@ -43,27 +59,36 @@ records what each case is covered by, not a result.
      - serious
      - ``ahb_front`` runs on ungated ``hclk`` with ``hresetn`` and answers
        such a transfer with a two-cycle ERROR.
-     - ``test=ahb``, transfers in every cycle around ``ctl_rst_n`` and
-       ``ctl_stop`` and in the first cycle after release
+     - ``test=bus,seed=1``: writes at each edge from before to after
+       ``ctl_rst_n`` and ``ctl_stop`` change, both ways.
+       ``test=resets,seed=1``: the first transfer after ``ctl_rst_n`` and
+       ``hresetn`` rise. ``test=stops,seed=1``: a read of the stopped control
+       domain and the first read after its restart.
    * - R3
      - After an odd number of writes, a control reset alone returned the
        toggle to 0 and the estimator took its held data again. A receiver
        behind a closed root gate could not acknowledge, and the bus stalled.
      - serious
-     - Both ends of a handshake are cleared when either is reset, held data
-       is kept, and receivers sit on the ungated branch.
-     - ``test=handshake``, each end reset alone in each phase, after odd and
-       even write counts
+     - Four-phase handshakes with held data. A reset of either end drives only
+       its own level low, so it can withdraw a request but never raise one,
+       and receivers sit on the ungated branch.
+     - ``test=bus,seed=1``: control and estimator resets after three and four
+       writes at six offsets, a write-1-to-clear held across a control reset,
+       writes to a stopped estimator. ``test=resets,seed=1``: estimator,
+       control and correction resets in each cycle of a command or read
+       crossing.
    * - R4
      - A correction stop or reset during the shadow load dropped part of the
        set while the swap was still requested, so a mixed set stayed active
        for a whole update.
      - serious
      - The shadow set and its complete flag live in the estimator, and
-       ``coef_bank`` copies all 26 values in one cycle only while the flag is
+       ``coef_bank`` copies the whole set in one cycle only while the flag is
        set and the correction domain runs.
-     - ``test=swap``, stops and resets of the correction and estimator
-       domains in every cycle of a load and copy
+     - ``test=swap,seed=1``: correction stops, correction resets and
+       estimator resets at 0 to 20 cycles after a manual swap, checking that
+       the active set is the old or the new one. No run resets a domain in
+       each cycle of the solver's own shadow load.
    * - R5
      - ``ref_rst_n`` cleared the FIFO read side asynchronously in the running
        correction domain, so a multiplier register could take a mix of old
@@ -71,16 +96,18 @@ records what each case is covered by, not a result.
      - serious
      - A reset acts asynchronously only in its own domain and reaches another
        only through a synchronizer in that domain's clock.
-     - ``test=resets`` and ``test=random_start`` at random phases against the
-       other clocks, on RTL and on the routed netlist
+     - ``test=resets,seed=1``: reference and correction resets in each cycle
+       of an envelope crossing, on the RTL. The runs on the synthesized and
+       routed netlists and the sign-off crossing check have not run.
    * - R6
      - IM2 coefficients enter four stages before the DC terms, so two samples
        per update took old IM2 and new DC terms.
      - serious
      - A set-select bit travels with each sample, and the DC terms of the two
        latest sets are kept.
-     - ``test=workload``, model check of the samples around each swap and of
-       ``SWAP_STAMP``
+     - Every run checks each corrected sample against the model.
+       ``test=workload,seed=1`` and ``test=capture,seed=1`` check the samples
+       around each automatic swap and ``SWAP_STAMP``.
    * - R7
      - Four carrier memories with five 60 um gaps need 2,219 um, more than the
        core width once standard cells fall below 0.44 mm2, which TAPS 2 gives.
@@ -88,7 +115,8 @@ records what each case is covered by, not a result.
      - 30 um outer channels with the end macros turned (R180 west, MX east) so
        the outer side holds only four pins, and 60 um inner gaps, 2,159 um in
        all.
-     - floorplan check, recomputed after the first synthesis
+     - Floorplan check in CI (orientations, 60 um inner gaps, outer channels
+       of at least 30 um). At r03 the outer channels are 68.2 um.
    * - R8
      - The correction root gate stays open for DC correction, so about 3,400
        of 5,900 flop equivalents stayed clocked at idle, against about 890
@@ -96,23 +124,30 @@ records what each case is covered by, not a result.
      - serious
      - Lane clock gates on the IM2 path and its coefficients, closed once
        zeros have flushed.
-     - power-ratio script with the ``test=idle`` and ``test=workload``
-       activity
+     - ``test=idle,seed=1`` checks DC correction with the reference domain
+       and the estimator stopped and no carrier active. The power ratio is
+       not covered yet, because the power-ratio script needs a routed netlist
+       and is not written.
    * - R9
      - With ``rx_clk`` in the correction band the farthest sink was 3.5 mm
        away, and the lower bound of insertion at ss was already 3.3 to
        3.5 ns.
      - serious
      - ``rx_clk`` enters on the west edge at the carrier-memory row's height,
-       the Gram row moves west of centre, trunks use met4 with a wide rule,
-       and the budget is split into root, trunk and leaf.
-     - skew and insertion script at the first clock tree, per domain
+       the Gram row moves west, trunks use met4 with a wide rule, and the
+       budget is split into root, trunk and leaf.
+     - Floorplan check in CI (``rx_clk`` beside the carrier-memory row, each
+       clock root within 60 um of its pin). Insertion is not covered yet,
+       since no clock tree has been built.
    * - R10
      - Envelopes are unsigned and I/Q signed, so a 16x16 multiply-accumulate
        read 0xFFFF as -1.
      - minor
      - Signed 17x17 multiply-accumulators and 17x16 filter multipliers.
-     - ``test=workload`` with saturated envelopes and full-scale negative I/Q
+     - ``test=workload,seed=1``: carrier samples at full scale (one in 64,
+       I at -32768 in one in 256), which drive envelopes to saturation, with
+       receive samples of both signs and the coefficients checked bit for
+       bit.
    * - R11
      - The Gram write lands three edges after the read address, not two, so a
        row read too soon after its update returns the old sum.
@@ -120,44 +155,55 @@ records what each case is covered by, not a result.
      - Rows inner in the loop order, products formed two stages ahead, and a
        read-after-write distance of four cycles stated for mean removal and
        the solver.
-     - assertion on the Gram store, active in each run that accumulates
+     - Assertions at the Gram store's ports in ``gram_acc``, in the runs that
+       accumulate (``test=workload,seed=1``, ``test=capture,seed=1``), and the
+       bit-exact coefficients of those runs.
    * - R12
      - Mean removal G - S_i S_j / 512 needs more than 48 bits to be exact.
      - minor
      - The rounding is fixed in the interface document, and the model follows
        it bit for bit.
-     - ``test=workload``, bit-exact comparison of the coefficients
+     - ``test=workload,seed=1`` and ``test=capture,seed=1``: ``SHADOW``,
+       ``PIVOT`` and ``SAT`` of each solution against the model.
    * - R13
      - The plan had some SRAM pin sides wrong (``addr1[7:4]`` on the south,
        ``clk0`` on different sides of the two macros).
      - minor
      - Pin sides taken from the LEF into the floorplan.
-     - floorplan check of macro pin access
+     - Floorplan check in CI (macro orientations). Pin access is not covered
+       until routing.
    * - R14
      - The SRAM address and mask pins allow only 0.04 ns of slew.
      - minor
-     - A clkinv_8 or inv_16 within about 30 um of each pin, tried before any
-       listed exception.
-     - electrical check of sign-off
+     - Planned as a clkinv_8 or inv_16 within about 30 um of each pin. As
+       built, the flow reads a copy of the SRAM Liberty without that limit,
+       and the design's 0.75 ns transition limit applies there.
+     - Not covered yet. The sign-off electrical check has not run.
    * - R15
      - A pivot test against zero missed rank deficiency when the loading was
        0.
      - minor
      - Threshold pivot test, loading register that resets to a value other
        than zero, saturation with a status bit.
-     - ``test=carriers`` with two identical carriers and with ``LOADING`` 0
+     - ``test=capture,seed=1``: two identical carriers with ``LOADING`` 0,
+       ``PIVOT`` against the model.
    * - R16
      - Leaving shift mode with resets released could skip the reset
        synchronizers.
      - minor
      - Resets are held across every change of ``test_mode``, and
-       synchronizer first stages stay off the chains.
-     - scan shift simulation, with its mode changes
+       synchronizer stages stay off the chains.
+     - Scan shift simulation (``make scan-sim``) on the placed netlist, with
+       its mode changes. ``test=scan_clock,seed=1``: every domain on
+       ``scan_clk`` with the resets held across both changes of
+       ``test_mode``. Floorplan check in CI: synchronizer stages off the
+       chains.
    * - R17
      - ``est_stop`` in mid-update could push the update past 36,000 cycles.
      - minor
      - ``est_stop`` is honoured only between updates.
-     - ``test=stops``, which asserts the update time
+     - ``test=capture,seed=1``: twelve estimator stops during an update, with
+       the update time checked against 36,000 cycles.
    * - S1
      - ``tx_clk`` edges near the pointer synchronizer's sampling point make
        pushes two cycles apart visible 3 and 1 cycles apart. Delivery at a
@@ -167,9 +213,11 @@ records what each case is covered by, not a result.
      - Fixed. Delivery on a cadence from priming, with no per-push timing.
        Alignment is fixed while a carrier is primed and varies by at most one
        cycle between primings.
-     - ``test=carriers`` and ``test=stops`` with ``tx_clk`` phases on both
-       sides of the ``rx_clk`` edge, asserting at most two adjacent alignment
-       values
+     - ``test=alignment,seed=1,tx_phase_ps=25``,
+       ``test=alignment,seed=2,tx_phase_ps=10826`` and
+       ``test=stops,seed=2,tx_phase_ps=30``, with ``tx_clk`` 25 or 30 ps
+       after or 25 ps before the ``rx_clk`` edge. Every run checks that the
+       alignment spans at most two adjacent values.
    * - S2
      - ``est_rst_n`` falling just before the copy edge cleared the complete
        flag asynchronously inside the setup window of about 400 copy
@@ -178,8 +226,8 @@ records what each case is covered by, not a result.
      - Fixed. The flag passes a two-flop synchronizer in the correction
        domain, and the shadow data is held four cycles after the flag is
        cleared.
-     - ``test=swap`` (estimator reset during the copy, swap sample), and the
-       crossing listed as a synchronizer in sign-off
+     - ``test=swap,seed=1``: estimator resets at each of 0 to 20 cycles after
+       a manual swap. The sign-off crossing check has not run.
    * - S3
      - A missed sample slot during capture gave the estimator regressors
        rebuilt from the stored envelopes that differ from the filter's
@@ -188,7 +236,9 @@ records what each case is covered by, not a result.
      - Fixed. Capture restarts on any sample that is not consecutive, on a
        correction stop or reset, and when a carrier enters or leaves the
        primed state.
-     - ``test=capture``, a receive gap during capture
+     - ``test=capture,seed=1``: receive gaps, a carrier gap and a correction
+       stop during capture, and a correction reset while the block is read,
+       each followed by a solution checked against the model.
    * - S4
      - A correction stop of a few cycles left extra envelopes in the FIFOs
        with no mark, overflow or underflow, so references arrived four cycles
@@ -196,14 +246,19 @@ records what each case is covered by, not a result.
      - serious
      - Fixed. The read sides flush and prime again on each correction
        restart.
-     - ``test=stops``, short correction stops, asserting the alignment
+     - ``test=alignment`` runs: correction stops of 1 to 6 cycles.
+       ``test=stops`` runs: correction stops of 1 to 12 cycles. Each corrected
+       sample and the alignment span are checked.
    * - S5
      - Carrier shutdown stopped deliveries, so the older taps kept their last
        envelopes and added a false DC offset, and the lane gates never closed.
      - serious
      - Fixed. The delay line is cleared when its carrier returns to priming,
        so the lane flushes zeros and its gate closes.
-     - ``test=carriers`` (carrier shutdown), ``test=idle``, power-ratio script
+     - ``test=capture,seed=1``: carrier shutdown with the receive stream
+       running, each corrected sample against the model, and
+       ``FIFO_STATUS``. That the lane gates close is not covered yet, since
+       the power ratio has not been measured.
    * - S6
      - A source holding ``rx_tvalid`` high after a restart got two samples in
        consecutive cycles, one more than the one-in-two rate that the
@@ -211,4 +266,7 @@ records what each case is covered by, not a result.
      - serious
      - Fixed. ``rx_tready`` is low in the cycle after each accepted sample,
        as the interface document states.
-     - ``test=stream``, a source holding ``rx_tvalid`` high
+     - Every run checks ``rx_tready`` against the model in every cycle.
+       ``test=workload,seed=1`` holds ``rx_tvalid`` high, and the
+       ``test=alignment`` runs start the receive stream late with it held
+       high.

@@ -33,18 +33,23 @@ Views
    * - SDC
      - one file per mode, ``func`` and ``shift``
 
-The Makefile builds all views from a clean checkout. Paths through the SRAMs
-rest on their typical-only timing model, derated by 10% at each corner, so
-those arcs in the timing model are estimates.
+The two SDC files exist (``constraints/func.sdc`` and ``constraints/shift.sdc``).
+The other views do not exist yet. The Makefile builds the block from a clean
+checkout as far as the placed netlist and DEF, and the targets for the views
+come with the clock tree and routing. Paths through the SRAMs rest on their
+typical-only timing model, derated by 10% at each corner, so those arcs in the
+timing model will be estimates.
 
 Placement
 ---------
 
-The block is characterized in R0. The core size follows from the first
-synthesis as the specification derives it, about 2,181 x 1,983 um to 2,225 x
-2,022 um for the planned sizes, and the die adds the core margin. A mirrored
-copy (MY) keeps its timing but swaps the west and east edges, and its pins
-must be checked to land on the chip's routing tracks.
+The block is characterized in R0. The core follows from the synthesized area
+as the specification derives it. At r03 (``TAPS = 2`` with scan, commit
+``c641a60``) the core is 2,235.6 x 2,031.8 um and the die, with margins of
+10.12 um east and west and 10.88 um north and south, is 2,255.84 x 2,053.56 um.
+These sizes change whenever the synthesized area does. A mirrored copy (MY)
+keeps its timing but swaps the west and east edges, and its pins must be
+checked to land on the chip's routing tracks.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -73,11 +78,11 @@ Keep-outs:
 Power
 -----
 
-The block's supply pins are its met5 straps, which run west to east across the
-block (planned names ``VDD`` and ``VSS``). The chip joins each strap at both
-its west and its east end. The block's static IR drop is held to 3% per rail
-from those strap ends inward, with 5 mW taken for each active SRAM (eight per
-instance).
+The block's supply pins are its met5 straps (``VDD`` and ``VSS``), which run
+west to east across the block at a 27.2 um pitch. The chip joins each strap at
+both its west and its east end. The block's static IR drop is to be held to 3%
+per rail from those strap ends inward, with 5 mW taken for each active SRAM
+(eight per instance). The drop has not been analysed yet.
 
 In a hierarchy the IR-drop limit is shared out between the levels, since their
 drops add. The 3% is the block's share only. The chip must budget its own drop
@@ -107,8 +112,9 @@ Clocks
      - shift mode only
 
 The chip must not relate ``rx_clk`` and ``tx_clk`` in its constraints. Inside
-the block, insertion delay is at most 3.5 ns from each clock pin, root gates
-included, and the timing model carries the latency. Each domain stops and
+the block, insertion delay is to be at most 3.5 ns from each clock pin, root
+gates included, and the timing model will carry the latency. No clock tree has
+been built yet, so the insertion delay is a budget. Each domain stops and
 restarts at its own root gate inside the block. The chip keeps all clocks
 running, because the ungated branches must answer AHB requests and release
 resets while a domain is stopped.
@@ -124,8 +130,10 @@ Resets and stops
 - ``ref_stop`` carries the radio's carrier shutdown.
 
 Reset and stop pins are asynchronous. They enter the block through
-synchronizers, and their paths inside the block are bounded by a maximum delay
-of 5.0 ns (a planning choice).
+synchronizers, and each path from a pin to its synchronizer is bounded by a
+maximum delay of 10.851 ns, one period of the fastest clock, with hold not
+checked. The pins are on the south edge and the reference synchronizers about
+2 mm north of them, so a bound of 5 ns could not be met (it missed by 0.5 ns).
 ``test_mode`` and ``scan_en`` are static in each mode.
 
 Port budgets
@@ -163,7 +171,7 @@ arrives inside the block.
    * - ``hrdata``, ``hreadyout``, ``hresp``
      - ``hclk``
      - output delay 10 ns
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``, and every other port in shift mode
      - ``scan_clk``
      - input and output delay 8.0 ns, shift mode only (planning choice)
 
@@ -174,32 +182,42 @@ chip needs a buffer outside the block.
 Scan
 ----
 
-Each instance has eight chains, each within one domain.
+Each instance has eight chains, each within one domain. The lengths below
+are from r03 (commit ``c641a60``). The flow orders the chains by placement,
+so lengths and order can change with every run.
 
-.. list-table:: Scan chains (planned order)
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bit
      - domain
+     - flops
    * - 0
      - control
+     - 221
    * - 1
      - reference
-   * - 2 to 4
+     - 1,474
+   * - 2, 3, 4
      - correction
-   * - 5 to 7
+     - 1,011, 1,011, 1,010
+   * - 5, 6, 7
      - estimator
+     - 881, 880, 880
 
 In shift mode (``test_mode`` and ``scan_en`` both 1) every flop is clocked by
 ``scan_clk``, the root gates are open and the reset synchronizers pass the pins
-through. Both stages of every synchronizer are plain flops and off the chains.
-Scan capture is not a signed-off mode, so the block's views give no capture
-timing.
+through. Both stages of every synchronizer (132 flops) are plain flops and off
+the chains. Scan capture is not a signed-off mode, so the block's views give no
+capture timing.
 
 Each ``scan_in`` and ``scan_out`` bit passes an AND gate with ``scan_en`` beside
 its pin, so ``scan_out`` reads 0 in functional mode and ``scan_in`` is not
-read. The chain order is written by the flow to ``build/reports/scan_chains.rpt``
-(chain, position from ``scan_in``, domain, instance).
+read. ``scan_en`` drives every scan enable through a buffer tree (265 buffers
+at r03), so the tester sees one input load. The chain order is written by the
+flow to ``build/reports/scan_chains.rpt`` (chain, position from ``scan_in``,
+domain, instance). The scan shift simulation (``make scan-sim``) shifts a
+pattern through every chain of the placed netlist and passes.
 
 The tester must keep every reset pin asserted while ``test_mode`` changes, and
 release all of them (``hresetn``, ``ref_rst_n``, ``cor_rst_n``, ``est_rst_n``,
@@ -209,16 +227,13 @@ an asserted reset holds its flops instead of letting them shift.
 Open items
 ----------
 
-This is the first landing. The block is not yet synthesized, placed, routed or
-signed off, and no view exists yet. Each figure in this note is a planning
-figure.
+The block is synthesized and placed with scan stitched (r03, commit
+``c641a60``), with ``TAPS = 2``. Clock trees, routing, GDS, the full sign-off
+and gate-level simulation have not been run, so no view but the SDC exists yet
+and the block is not signed off.
 
-- ``TAPS`` (2 or 3) is set after the first synthesis, and the core size with
-  it.
-- Pin offsets along each edge, pin layers and the die margin come with the
-  first floorplan.
-- The supply net names are planned, not final.
-- The scan port budgets and the maximum delay on the asynchronous pins are
-  planning choices and may still change with the constraints.
-- Insertion delay, skew, IR drop and idle power are budgets until the first
-  routed run measures them.
+- Pins are spread evenly over each side's span, west and east on met3, north
+  and south on met2, so their offsets move with the core size.
+- Insertion delay, skew, static IR drop and the idle power ratio are budgets
+  until a routed run measures them.
+- The timing model, LEF, GDS and SPEF come with routing.

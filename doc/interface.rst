@@ -11,7 +11,7 @@ Software controls the block over AHB-Lite.
 
 This document gives everything that can be seen at the ports and registers. The
 numbers here are the ones the testbench and the reference model use. ``TAPS``
-is the number of taps per carrier per rail (3 in this build, 2 to 4 accepted),
+is the number of taps per carrier per rail (2 in this build, 2 to 4 accepted),
 and ``R = 4 * TAPS`` is the number of regressors.
 
 Ports
@@ -434,7 +434,10 @@ the active set is zero, and the shadow set is copied again if its flag is set.
 The update time is counted from the edge on which the last block sample was
 accepted to the edge on which the first sample using the new set was accepted.
 With a continuous receive stream it is at most 36,000 ``rx_clk`` cycles at
-``TAPS = 3``.
+``TAPS = 3`` and less at ``TAPS = 2``. In the ``AUTO`` loop the next capture
+is taken while the previous solution runs, and its accumulation starts when
+that solution ends, so the update time includes the rest of the previous
+solution.
 
 Register map
 ------------

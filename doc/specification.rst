@@ -9,17 +9,21 @@ the DC terms from each receive sample. The block is built in sky130hd for
 92.16 MHz (10.851 ns) at ss_100C_1v60 as one flat hardened level,
 ``wryneck_im2c``, which the chip instantiates twice.
 
-We keep the block flat. About 39,000 cells and eight SRAM macros place in
-minutes, and one level keeps the hand-off views, the IR budget and the timing
-model simple. Sign-off timing is then flat timing by construction.
+We keep the block flat. About 50,000 standard cells and eight SRAM macros
+(r03) place in minutes, and one level keeps the hand-off views, the IR budget
+and the timing model simple. Sign-off timing is then flat timing by
+construction.
 
 What is seen at the ports and registers, the numerics and the cycle timing that
 the reference model follows are given in the interface document
 (*WRYNECK-IM2C interface*). This document gives the structure behind them, the
 budgets and the floorplan. Numbers that the requirements do not give are our
-planning choices and are marked so. Figures that rest on the SRAMs'
-typical-only timing model are estimates. No run has been made yet, so all
-figures below are planning figures.
+planning choices. A measured figure names its run in the run table or its
+commit, and a figure that no run has measured yet is marked as a planning
+figure. Figures that rest on the SRAMs' typical-only timing model are
+estimates. The layout reaches detailed placement with scan stitched (r03, commit
+``c641a60``). Clock trees, routing, GDS and the full sign-off have not been
+run.
 
 Data flow
 ---------
@@ -31,16 +35,18 @@ edge, pass the correction filter and leave on the east edge. The capture unit
 copies 512 consecutive receive samples and their envelopes into five capture
 memories. The estimator (``rx_clk`` behind its own root gate) reads them,
 accumulates the Gram, cross-correlation and mean sums in the Gram store, and
-solves for the 24 IM2 coefficients and two DC terms. These go to a shadow set,
-and the correction domain copies the whole set into its active set in one
-cycle. Software reaches the block over AHB-Lite on ``hclk``.
+solves for the 2R IM2 coefficients (16 at ``TAPS = 2``) and two DC terms. These
+go to a shadow set, and the correction domain copies the whole set into its
+active set in one cycle. Software reaches the block over AHB-Lite on ``hclk``.
 
 Units and pipeline
 ------------------
 
-``TAPS`` is the number of taps per carrier per rail (planned 3, accepted 2 to
-4). With ``TAPS = 3`` there are R = 12 regressors, 24 coefficients and 24
-filter multipliers.
+``TAPS`` is the number of taps per carrier per rail (accepted 2 to 4). The
+build uses ``TAPS = 2`` (see *Sizing*), which gives R = 8 regressors, 16
+coefficients, 16 filter multipliers and a set of 18 values. The plan was made
+at ``TAPS = 3`` (R = 12, 24 coefficients, 26 values), and its planning figures
+below keep that size.
 
 .. list-table:: Units, with planned cells at TAPS = 3 (planning figures)
    :header-rows: 1
@@ -67,7 +73,7 @@ filter multipliers.
      - 26,000
    * - ``coef_bank``
      - correction
-     - active set (24 coefficients, DC terms of the two latest sets), one-cycle copy from the shadow set
+     - active set (2R coefficients, DC terms of the two latest sets), one-cycle copy from the shadow set
      - 700
    * - ``out_buffer``
      - correction
@@ -89,6 +95,11 @@ filter multipliers.
      - each
      - scan clock mux, root gate, reset synchronizer, stop control, crossings
      - 400
+
+Synthesis at ``TAPS = 3`` gave 48,414 cells (r01), and the record of r01 lists
+them by unit. The solver is the main excess, about 11,500 cells against 6,500,
+because its shared 32 x 48 multiplier alone takes about 4,100. The command
+channels came to 1,309 cells and the bus and register file to only 209.
 
 Correction path
 ~~~~~~~~~~~~~~~
@@ -115,9 +126,10 @@ E0 is the edge on which ``rx_tvalid`` and ``rx_tready`` are both high.
      - transfer on the corrected-out port when ``cor_tready`` is high
 
 The latency is 7 cycles from the receive transfer to the corrected transfer,
-against the specification's limit of 11. The 24 multiplies and the trees fit
-two stages each at ss (a full adder is about 1.2 ns, and about 8 ns of logic
-fit a cycle), so the four spare cycles stay in reserve for timing closure.
+against the specification's limit of 11, and the workload run measures 7
+(commit ``c641a60``). The multiplies and the trees take two stages each. With
+ideal clocks the filter's worst placed path has 0.619 ns of slack at ss (r02),
+so the four spare cycles stay in reserve for timing closure.
 
 The IM2 coefficients enter at the first multiplier stage and the DC terms
 four stages later. A set-select bit travels with each sample, and ``coef_bank``
@@ -128,10 +140,18 @@ terms.
 was accepted on the previous edge, and ``out_buffer`` has room for the new
 sample and all samples in flight. So at most one sample is accepted every two
 cycles, and a source that holds ``rx_tvalid`` high sees its second sample taken
-one cycle later. The buffer holds 8 samples, in flight ones included, which
+one cycle later. The workload run measures 2.000 cycles per sample (commit
+``c641a60``). The buffer holds 8 samples, in flight ones included, which
 absorbs the longest ``cor_tready`` stall that the interface document states
 (section *Receive and corrected-out streams*) with ``rx_tready`` still high
 between accepts.
+
+The reset term of ``rx_tready`` comes from a register in ``corr_filter`` that
+is reset with the domain. In r01 the term came straight from the reset
+synchronizer in the south strip and missed the 4.9 ns output budget at the
+west pin by 0.054 ns. The local register adds one edge before the first
+receive transfer after a correction reset, which the interface document
+states (section *Receive and corrected-out streams*).
 
 Reference path
 ~~~~~~~~~~~~~~
@@ -149,8 +169,11 @@ Reference alignment
 Alignment is set by time, never by accepted samples. Each FIFO read side is
 priming or primed.
 
-- While priming, the carrier's delay line holds zeros. The read side waits
-  until it sees 4 envelopes from its read pointer.
+- While priming, the carrier's delay line holds zeros and does not shift. The
+  read side waits until it sees 4 envelopes of one run from its read pointer.
+  While a run mark is visible among the three entries after the read pointer,
+  the entry at the read pointer belongs to an older run and is discarded, one
+  entry per cycle.
 - On the edge on which it sees the fourth, it delivers the head envelope into
   tap 0, and from then on it delivers one envelope every second ``rx_clk``
   cycle on its own cadence, whether or not a receive sample is accepted.
@@ -171,12 +194,17 @@ restart.
 The read side returns to priming and clears the delay line on the same edge
 when:
 
-- the envelope due for delivery carries a run mark (it stays at the read
-  pointer as the first of the new run),
-- no envelope is visible at a delivery edge (underflow),
-- the correction domain is reset or restarts after a stop, or the reference
-  reset is seen. The read pointer then takes the synchronized write pointer
-  (flush).
+- the envelope due for delivery carries a run mark. There is no flush, and the
+  marked envelope stays at the read pointer as the first of the new run.
+- no envelope is visible at a delivery edge (underflow).
+- the correction domain restarts after a stop, is reset, or sees the reference
+  reset. The FIFO is then flushed. After a restart the read pointer steps
+  forward one entry per cycle until at most one entry is ahead of it. In its
+  own reset, and while the reference reset is seen, it takes the synchronized
+  write pointer in one step.
+
+Stepping during a flush keeps the read pointer's Gray code from changing by
+more than one bit while the write side compares against it.
 
 Flushing on each correction restart covers short stops, which neither mark
 nor overflow (the second review, case 4). Clearing the delay line on the
@@ -293,7 +321,11 @@ room to spare, since a row is read again 55 edges after its write at TAPS 3
 - mean removal, which starts right after the last sample,
 - the solver, which works in place through the same ports.
 
-An assertion at the Gram store's pins checks the rule in every run.
+The solver holds a read while its row has a write in flight or written in the
+last three cycles. Assertions in ``gram_acc`` check at the store's ports that
+no row is read on the edge on which its write is taken, that no accumulator
+read of a row comes within three cycles of the last one, and that the solver
+takes the store only while no accumulation is in flight.
 
 Mean removal and solution
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,7 +335,7 @@ multiplier. The exact value needs more than 48 bits, so the rounding is fixed
 in the interface document (section *Estimation*), and the reference model
 follows it bit for bit.
 
-The solver factors the centred, loaded 12 x 12 matrix in place as L D L^T,
+The solver factors the centred, loaded R x R matrix in place as L D L^T,
 solves for both rails, computes the DC terms and writes the 2R + 2 results
 into the shadow set. The loading register resets to a value that is not zero,
 so an idle carrier (rows of zero) gives zero coefficients. A pivot below its
@@ -316,14 +348,15 @@ Shadow set and swap
 The shadow set and its complete flag live in the estimator. The flag is set
 after the last result is written and cleared when a load starts or the
 estimator is reset. ``coef_bank`` takes the flag through a two-flop
-synchronizer and copies all 26 values in one cycle when the synchronized flag
-is set for a set not yet copied, and only while the correction domain runs and
-is out of reset. The solver changes the shadow values only four or more cycles
+synchronizer and copies all 2R + 2 values (18 at ``TAPS = 2``) in one cycle
+when the synchronized flag is set for a set not yet copied, and only while the
+correction domain runs and is out of reset. The solver changes the shadow values only four or more cycles
 after it has cleared the flag, so a copy that starts on the last synchronized
 high level still sees a stable set. The flag is synchronized even though both
 domains run on ``rx_clk``, because the estimator reset clears it
-asynchronously, and an unsynchronized clear would reach the enables of about
-400 copy flops inside their setup window (the second review, case 2).
+asynchronously, and an unsynchronized clear would reach the enables of the
+copy flops (288 at ``TAPS = 2``) inside their setup window (the second review,
+case 2).
 
 Update timeline
 ~~~~~~~~~~~~~~~
@@ -331,28 +364,30 @@ Update timeline
 An update is counted from the edge that accepts the last block sample to the
 edge that accepts the first sample using the new set.
 
-.. list-table:: Update timeline at TAPS = 3, rx_clk cycles (planning figures)
+.. list-table:: Update time, rx_clk cycles
    :header-rows: 1
 
-   * - step
-     - cycles
-   * - accumulation, 512 x 58
+   * - part
+     - TAPS 3
+     - TAPS 2
+   * - accumulation, 512 x rows
      - 29,696
-   * - mean removal
-     - about 300
-   * - solution and DC terms
-     - at most 3,500
-   * - shadow load, flag synchronizer, copy, first sample
-     - about 40
-   * - total
+     - 15,872
+   * - solution, centring to shadow load, fixed length
+     - 2,805
+     - 1,431
+   * - planned total (planning figure)
      - about 33,500
+     -
+   * - measured by the workload run
+     - 34,342 (commit ``b1304a5`` with ``TAPS`` set to 3)
+     - 17,742 (commit ``c641a60``)
 
-The limit is 36,000, so about 2,500 cycles are spare. The solver's budget is
-the one that must be held. It contains up to 90 divisions (66 for L and 24 for
-the scaled solution), which at one quotient bit per cycle take about 3,300
-cycles alone. So the divider must produce two bits per cycle or overlap the
-multiply-accumulates. Beyond about 5,900 cycles of solution the limit itself
-is missed. Accumulation alone exceeds the limit at TAPS 4, so only
+The limit is 36,000 cycles at TAPS 3, which the TAPS 3 build meets with 1,658
+cycles to spare. The plan allowed the solution at most 3,500 cycles. It
+contains up to 90 divisions at TAPS 3, which at one quotient bit per cycle
+would take about 3,300 cycles alone, so the divider is radix 4 and produces
+two bits per cycle. Accumulation alone exceeds the limit at TAPS 4, so only
 TAPS 2 and 3 can meet it.
 
 Memories
@@ -389,7 +424,7 @@ We expect about 4 ns of slack on these half-cycle paths at ss, an estimate.
 
 The macros sit behind the wrappers ``sram_256x32`` and ``sram_512x32``. The
 capture memories are written in the correction domain and read in the
-estimator domain. A read is started only after the capture-done toggle has
+estimator domain. A read is started only after the capture-done level has
 passed a synchronizer, so the data itself needs none.
 
 Clocks, resets and domains
@@ -468,9 +503,14 @@ sky130_fd_sc_hd__sdlclkp_4, test enable ``scan_en``), both inside
 Each tree has two branches. The gated branch feeds the domain's flops and
 macro clock pins. The ungated branch leaves the mux ahead of the gate and
 feeds the reset synchronizer, the stop controller and the receiving ends of the
-handshakes, so that they can answer while the domain is stopped. We balance
-the ungated branch with the gated sinks, so that removal holds at ff on reset
-trees of thousands of flops.
+handshakes, so that they can answer while the domain is stopped. The clock
+tree is to balance the ungated branch with the gated sinks, so that removal
+holds at ff on reset trees of thousands of flops.
+
+Global placement pulls each root mux toward ``test_mode`` and ``scan_clk`` in
+the south-east, so the functional clock would first cross the die. After
+global placement the flow therefore moves each root's mux and gate beside its
+clock pin, and the floorplan check holds them within 60 um of it.
 
 The stop controller's enable register is clocked on the ungated branch at
 nearly the full insertion delay and drives the root gate, whose clock arrives
@@ -483,7 +523,9 @@ Insertion delay and skew
 The specification limits insertion delay to 3.5 ns from the clock pin, root
 gates included, and skew to 0.6 ns within each domain, both at ss with OCV.
 The estimator and correction trees are the long ones. Their farthest sink is
-about 2.9 to 3.0 mm from the ``rx_clk`` pin (see *Floorplan*).
+about 3.1 mm from the ``rx_clk`` pin in the r03 core (see *Floorplan*), a
+little more than the 3.0 mm of the budget below. No clock tree has been
+built, so neither insertion nor skew is measured yet.
 
 .. list-table:: Insertion budget for rx_clk at ss (planning figures)
    :header-rows: 1
@@ -518,12 +560,14 @@ Reset rules
 - Where a reset must clear logic of another domain (FIFO read sides, handshake
   ends), it is synchronized into that domain's clock and acts there
   synchronously.
-- A reference or correction reset empties both ends of the carrier FIFOs. A
-  side that is reset alone restarts from the other side's synchronized
-  pointer. Pointer registers are cleared synchronously, so a Gray pointer
-  never jumps at a reset edge.
-- Each handshake is cleared at both ends when either end is reset, so no event
-  is invented or lost. Held data is not reset.
+- A reference or correction reset empties the carrier FIFOs. The FIFO
+  pointers have no asynchronous reset, which keeps the reset tree out of their
+  data paths. The write pointer only steps forward
+  and is cleared only while both sides are in reset, and a read side in reset,
+  or seeing the reference reset, takes the synchronized write pointer.
+- A reset of either end of a handshake drives only its own level low, so it
+  can withdraw a request but never raise one. A command in flight is then
+  discarded at both ends. Held data is not reset.
 - ``ahb_front`` runs on ungated ``hclk`` with ``hresetn``. A transfer whose
   address phase meets the control domain in reset or stopped gets a two-cycle
   ERROR, and the first transfer after release completes normally.
@@ -544,13 +588,16 @@ Crossings
      - scheme
    * - reference, correction
      - envelope FIFOs
-     - Gray pointers through two-flop synchronizers, FIFO words qualified
+     - Gray pointers through two-flop synchronizers on the ungated clocks, FIFO words qualified, overflow flag held until acknowledged
    * - control, estimator and correction
      - command channels (43 bits forward, 32 bits back)
-     - toggle handshake with held data, receivers on the ungated branch
+     - four-phase handshake with held data, receivers on the ungated branch
    * - estimator, correction
-     - complete flag, capture request and done toggles
-     - two-flop synchronizers, shadow values and capture data qualified
+     - capture request and capture done
+     - held levels through two-flop synchronizers, capture data qualified by done
+   * - estimator, correction
+     - complete flag
+     - two-flop synchronizer in the correction domain, shadow values qualified
    * - pins
      - resets, stops
      - reset synchronizers, two-flop synchronizers
@@ -558,9 +605,23 @@ Crossings
      - reset seen by another domain
      - two-flop synchronizer in the receiving clock
 
+The capture request is held until the estimator has read the block, and
+capture done is held until the request drops. A reset of either end then
+re-runs or abandons a capture but never invents one. The FIFO pointer and
+reset synchronizers run on the ungated clocks, so what they show is current
+on the first edge after a stop.
+
 Correction and estimator share ``rx_clk`` and are timed as one clock. Each
 control signal between them still passes a synchronizer, because each asserts
 its reset asynchronously.
+
+In the constraints every crossing between asynchronous clocks is bounded by a
+maximum delay of one period of the faster clock (10.851 ns), so that pointer
+bits and held words settle within one capture cycle, and hold is not checked
+between them. The reset and stop pins are bounded by the same 10.851 ns from
+the pin to their synchronizers. The reference synchronizers sit about 2 mm
+north of the south pins, and a bound of 5 ns missed by 0.5 ns. Timing uses 5%
+OCV on cells and nets and 10% on the SRAMs, whose view is typical-only.
 
 Modes
 -----
@@ -616,22 +677,43 @@ through the products and trees in four cycles, and the gate closes.
 At full load about 5,900 flop equivalents are clocked across all domains, so
 15% allows about 890. Idle keeps about 600 in the correction domain, which
 leaves about 290 for the control domain and the ungated branches. Without the
-lane gates idle came to about half of full load. The ratio is measured by the
-power-ratio script (see *Signed-off targets*).
+lane gates idle came to about half of full load. The ratio is to be measured
+by the power-ratio script (see *Signed-off targets*), which needs a routed
+netlist and has not run.
 
 Sizing
 ------
 
-The planned cell estimate totals about 46,000 at TAPS 3. Multipliers dominate,
-and each tap adds eight of them, about 8,000 cells, so TAPS 2 comes to about
-38,000. The estimate therefore points to TAPS 2, but the first synthesis
-decides.
+The planned cell estimate was about 46,000 at TAPS 3 and 38,000 at TAPS 2
+(planning figures). TAPS was to be set after the first synthesis to whichever
+of 2 and 3 gives a count of placed standard cells nearest 39,000, with tap,
+fill and decap cells excluded. TAPS 4 is ruled out by the update time.
 
-TAPS is set after the first synthesis to whichever of 2 and 3 gives a count of
-placed standard cells nearest 39,000, with tap, fill and decap cells excluded.
-TAPS 4 is ruled out by the update time. The choice changes ``TAPS`` in the
-package and the ``ID`` register, and the floorplan is recomputed from the
-synthesized area.
+.. list-table:: Standard cells
+   :header-rows: 1
+
+   * - run
+     - build
+     - synthesized
+     - placed
+   * - r01
+     - TAPS 3
+     - 48,414
+     - 59,305
+   * - r02
+     - TAPS 2
+     - 40,108
+     - 49,133
+   * - r03, commit ``c641a60``
+     - TAPS 2 with scan
+     - 40,497
+     - 50,485
+
+Placement adds about 9,000 buffers and resized cells at either size, mostly
+on high-fanout enables and the reset trees. TAPS 2 comes nearest 39,000, so it
+is the build's value, set in the package and read back in the ``ID`` register.
+Both sizes are well above the plan, and the solver is the main excess (see
+*Units and pipeline*).
 
 Floorplan
 ---------
@@ -652,7 +734,7 @@ For S mm2 of standard cells the core is
 
    W = sqrt( 1.1 x (A_macro + S) / 0.46 ),   H = W / 1.1
 
-.. list-table:: Core size (planning figures)
+.. list-table:: Core size
    :header-rows: 1
 
    * - S (mm2)
@@ -661,14 +743,14 @@ For S mm2 of standard cells the core is
    * - 0.33, smallest that fits the carrier-memory row
      - 4.238
      - 2,159 x 1,963
-   * - 0.37
-     - 4.325
-     - 2,181 x 1,983
-   * - 0.45
-     - 4.499
-     - 2,225 x 2,022
+   * - 0.47, r03 (TAPS 2, scan flops included)
+     - 4.542
+     - 2,235.6 x 2,031.8
 
-The core is recomputed from the first synthesis.
+The flow computes the core from the synthesized cell area after the scan
+swap, so the scan flops are counted, and stops if the core is narrower than
+the carrier-memory row. The floorplan check measures 46.0% and an aspect of
+1.100 at r03.
 
 Bands
 ~~~~~
@@ -699,30 +781,41 @@ east.
          +--------------------------------------------------------------------+
           south     AHB, hclk, resets, stops, test, scan_clk
 
-The numbers under the carrier-memory row are the channel widths in um.
+The picture gives the planned heights, and under the carrier-memory row the
+planned channel widths, in um. The table gives the plan and r03.
 
-.. list-table:: Band heights, south to north (planning figures)
+.. list-table:: Band heights, south to north
    :header-rows: 1
 
    * - band
-     - height
+     - planned
+     - r03
    * - south strip
      - 120 um
+     - 123.7 um
    * - Gram row
+     - 397.5 um
      - 397.5 um
    * - estimator channel
      - 260 um
+     - 264.9 um
    * - carrier-memory row
+     - 397.5 um
      - 397.5 um
    * - correction band
      - 560 um
+     - 703.8 um
    * - reference strip
      - 140 um
+     - 144.4 um
    * - total
      - 1,875 um
+     - 2,031.8 um
 
-This leaves 88, 108 and 147 um for the three core heights above, which go to
-the bands. Band heights shrink before macro gaps do.
+The top edge of each macro row is set about 0.8 um above a boundary of the
+6.9 um global-routing grid, because a macro edge 2.5 to 3.6 um above one
+overflowed that cell. This adds a few um to the strips, and the correction
+band takes the rest of the core height.
 
 Macro rows and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -760,10 +853,10 @@ outer channels of 30 um:
    4 x 479.78 + 3 x 60 + 2 x 30 = 2,159 um
 
 It fits any core of S = 0.33 mm2 or more. With five 60 um gaps it would need
-2,219 um and S of at least 0.44 mm2, which TAPS 2 would not give. The outer
-channels can be half as wide because the end macros are turned so that the
-side facing the core edge carries only the four port-1 pins ``addr1[3:1]`` and
-``csb1``:
+2,219 um and S of at least 0.44 mm2. The outer channels take what the inner
+gaps leave, 68.2 um at r03. They may be as narrow as 30 um because the end
+macros are turned so that the side facing the core edge carries only the four
+port-1 pins ``addr1[3:1]`` and ``csb1``:
 
 - ``u_ref_mem0`` (west end) is R180, which puts its east side on the west.
 - ``u_ref_mem1..3`` are MX, which keeps east on the east.
@@ -775,26 +868,34 @@ the corner nearest its pins. ``u_rx_mem`` is MX at the west end of the
 correction band for the same reason. Its write port faces north and its read
 port faces the carrier-memory row, whose gaps lead down to the estimator.
 
-The Gram row (3 x 479.78 = 1,439 um plus gaps) is R0 and sits west of centre
-under the estimator. Its read port faces north into the estimator channel and
-its write port faces south into the strip that holds the Gram write registers,
-so the read-modify-write runs through the macro from edge to edge. The control
+The Gram row (3 x 479.78 um with two 60 um gaps, 1,559 um) is R0 and sits
+flush with the west edge under the estimator. Its read port faces north into
+the estimator channel and its write port faces south into the strip that
+holds the Gram write registers, so the read-modify-write runs through the
+macro from edge to edge. The control
 region takes the rest of that row, above the AHB pins.
+
+Each macro has a hard blockage of its 4 um halo, and the rows are cut there.
+Each channel of the carrier-memory row and each gap of the Gram row, with 20
+um beyond its ends, carries a soft blockage, because cells placed in the
+channels crowded their mouths and global routing overflowed there.
 
 Traffic through the carrier-memory row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gaps and outer channels give 240 um of width, about 780 vertical tracks on
-met2 and met4 before the power straps. The signals that must cross are the
-shadow set (416 bits), the ``u_rx_mem`` read port (about 43), the correction
-command channel (about 80), the pre-block taps (128 at TAPS 3), the side pins
-of the carrier memories (52) and a few toggles, about 720 in all. That is too
-close to capacity. The solver writes the shadow set one value at a time over
-a 16-bit bus, and only ``coef_bank`` reads all of it at once. So the shadow
-registers, with the multiplexer that reads them back for the solver and the
-bus, are to be placed in the correction band beside ``coef_bank``, by a
-placement region in the floorplan script. The crossing then drops to about 340
-signals. The shadow registers stay in the estimator domain and on its tree.
+The plan counted 240 um of gaps and outer channels, about 780 vertical tracks
+on met2 and met4 before the power straps, against about 720 signals at TAPS 3.
+At r03 the channels give 316 um, about 1,030 tracks. At TAPS 2 the signals
+that must cross are the shadow set (288 bits), the ``u_rx_mem`` read port
+(about 43), the correction command channel (about 80), the pre-block taps
+(64), the side pins of the carrier memories (52) and a few levels, about 530
+in all.
+
+The plan placed the shadow registers beside ``coef_bank`` by a fence, to cut
+the crossing further. We tried that fence at TAPS 2 and dropped it, because
+the overflow estimate at placement rose from about 100 to 3,198 and WNS fell
+from +0.49 to +0.04 ns. The shadow registers are placed with the rest of the
+estimator.
 
 Pins
 ~~~~
@@ -815,21 +916,31 @@ Pins
 
 ``rx_clk`` enters at the height of the carrier-memory row, between the two
 ``rx_clk`` domains, so that the trunk splits up into the correction band and
-down into the estimator. With the pin about 976 um above the core's south edge,
-the farthest sink is the north-east corner of the correction band, at W plus
-about 760 um, 2.94 mm at S = 0.37 and 2.98 mm at S = 0.45. With the pin in
-the correction band the farthest sink would be about 3.5 mm away, beyond what
-the insertion budget allows. The synchronizers of the correction and
-estimator resets and stops are placed in the west half of the south strip to
-stay within the same distance.
+down into the estimator. The plan put the farthest sink, the north-east corner
+of the correction band, 2.9 to 3.0 mm from the pin. In the r03 core the pin is
+985 um above the core's south edge and that corner lies at W plus about 900
+um, about 3.1 mm. With the pin in the correction band the farthest sink would
+be about 3.5 mm away. The synchronizers of the correction and estimator resets
+and stops are fenced in a region of 30 x 15 um in the west half of the south
+strip, on the ungated ``rx_clk`` branch and within the same reach.
+
+The receive pins lie between the carrier-memory row and the receive memory,
+the corrected-out pins across the correction band, and each carrier's pins
+over its own quarter of the north edge. The south pins lie east of the Gram
+row, under the control region. West and east pins are on met3, north and south
+pins on met2.
 
 Power grid
 ----------
 
 - met1 rails along the standard-cell rows.
-- met4 straps across the core.
-- met5 straps over the whole block, joined to the macros' supply rings.
+- met4 straps across the core, 1.6 um wide at a 27.14 um pitch.
+- met5 straps over the whole block, 1.6 um wide at a 27.2 um pitch, joined to
+  the met4 sides of the macros' supply rings.
 - Signals route on met1 to met4, and met5 carries power only.
+
+The supply nets are ``VDD`` and ``VSS``. The flow checks before placement that
+each is one piece. The static IR drop has not been analysed yet.
 
 The block's supply pins are its met5 straps. The chip joins them at the west
 and east edges, so the static IR drop is judged with feed points at the strap
@@ -844,29 +955,44 @@ chip must budget its own drop up to those strap ends separately.
 Scan
 ----
 
-Scan is stitched after synthesis, and the RTL declares the scan ports with
-``scan_out`` tied low until then. Each chain stays within one domain.
+The RTL declares the scan ports with ``scan_out`` tied low. The layout flow
+adds scan in two steps:
 
-.. list-table:: Scan chains (planned order)
+- After the floorplan, every flop takes its scan twin of the same family and
+  drive (``edfxtp`` takes ``sedfxtp``, which keeps the enable inside the cell).
+- After global placement, the flops are grouped by the clock root that drives
+  them, cut into balanced chains and ordered by location. ``scan_en`` reaches
+  every scan enable through a buffer tree of fanout 32 at most, built by
+  location (265 buffers at r03).
+
+Each ``scan_in`` and ``scan_out`` bit passes an AND gate with ``scan_en`` beside
+its pin, so ``scan_out`` reads 0 in functional mode. Scan adds about 11% of
+cell area.
+
+.. list-table:: Scan chains, r03
    :header-rows: 1
 
    * - chain
      - domain
+     - flops
    * - 0
      - control
+     - 221
    * - 1
      - reference
+     - 1,474
    * - 2 to 4
      - correction
+     - 1,011, 1,011, 1,010
    * - 5 to 7
      - estimator
+     - 881, 880, 880
 
-Synchronizer first stages (the first flop of each ``sync_bit`` and
-``reset_sync``) stay off the chains. A scan mux ahead of a first stage would
-add delay to its resolution time and give it a second input, and the crossing
-check expects a plain two-flop chain. Resets are held asserted across every
-change of ``test_mode``, so that leaving shift mode always passes through the
-reset synchronizers.
+Both stages of every synchronizer (132 flops) stay plain and off the chains. A
+scan mux ahead of a first stage would add delay to its resolution time and
+give it a second input, and the crossing check expects a plain two-flop chain.
+Resets are held asserted across every change of ``test_mode``, so that leaving
+shift mode always passes through the reset synchronizers.
 
 Signed-off targets
 ------------------

@@ -3,12 +3,14 @@ WRYNECK-IM2C verification plan
 
 The block is verified against its specification at the ports. A reference
 model predicts each corrected sample, coefficient set and register read, and a
-self-checking testbench compares the design with it. Sign-off runs the
+self-checking testbench compares the design with it. Sign-off is to run the
 testbench on the RTL, on the synthesized netlist and on the routed netlist.
 Project scripts cover the targets that sign-off does not measure.
 
-Nothing has run yet. This is the plan for the first landing, and the status
-table at the end says what has run.
+So far the testbench runs on the RTL, with mutants and coverage, and the
+layout checks run on the placed design. Gate-level runs, clock trees,
+routing and the full sign-off have not been run. The status table at the end
+says what has run.
 
 Reference model
 ---------------
@@ -24,8 +26,10 @@ The model gives, for each accepted receive sample, the corrected sample and
 the set it used, and it gives the coefficient set of each update, the values
 of ``CAPTURE_STAMP`` and ``SWAP_STAMP``, and each register read. The testbench
 never lets a ``tx_clk`` edge coincide with an ``rx_clk`` edge, so the model can
-be exact. The synchronizer's one-cycle variation is exercised by placing the
-``tx_clk`` phase close to either side of the ``rx_clk`` edge.
+be exact. Most runs take a random ``tx_clk`` phase between one eighth and
+seven eighths of the period. The synchronizer's one-cycle variation is
+exercised by runs that place the ``tx_clk`` edge 25 or 30 ps after, or 25 ps
+before, the ``rx_clk`` edge.
 
 Testbench
 ---------
@@ -33,85 +37,91 @@ Testbench
 One self-checking top-level testbench drives all ports. It is written from
 the specification, separately from the RTL. Each run is one plusargs entry
 (``+test=NAME +seed=N``), has a watchdog, and ends with ``BENCH PASS`` or
-``BENCH FAIL``. The twelve runs below are the most that sign-off allows, and
-together they must finish within 40 seconds, since gate-level runs and mutants
-repeat them.
+``BENCH FAIL``. Sign-off allows twelve runs at most, and together they must
+finish within 40 seconds, since gate-level runs and mutants repeat them.
 
-.. list-table:: Runs
+Every run checks each corrected sample and ``rx_tready`` against the model in
+every cycle, fails on an unknown ``rx_tready``, ``cor_tvalid``, ``hreadyout``
+or ``hresp`` after reset, and at its end checks that the alignment from
+carrier pin to tap 0 has taken at most two adjacent values. Alignment is
+measured as the interface document defines it (section *Reference
+alignment*), for each envelope that enters tap 0.
+
+.. list-table:: Runs, named as sign-off prints them
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 24 40 36
 
    * - run
      - stimulus
      - checks
-   * - ``test=workload``
-     - sustained receive stream at one sample every two cycles, four active
-       carriers including saturated envelopes and full-scale negative I/Q,
-       automatic updates, ``cor_tready`` high
-     - each corrected sample, coefficients bit-exact after each update,
-       samples around each swap and ``SWAP_STAMP``, throughput, latency and
-       update time
-   * - ``test=stops``
-     - random stops and restarts of every domain, up to 100 in 50,000 cycles,
-       including correction stops of a few cycles, ``est_stop`` during an
-       update, and ``tx_clk`` phases on both sides of the ``rx_clk`` edge
-     - no sample mismatch, alignment takes at most two adjacent values, update
-       time within 36,000 cycles
-   * - ``test=resets``
-     - each reset alone at its minimum length in mid-traffic, at random phases
-       against the other clocks and in each cycle of a transfer between
-       clocks, then all together
-     - the effect of each reset as specified, no port accepting a transfer
-       while the logic behind it is in reset, an access in the first cycle
-       after each reset ends
-   * - ``test=random_start``
-     - random values on all inputs before and during reset, resets released
-       at minimum length in random order and phase
-     - correct behaviour from the first transfer after release
-   * - ``test=framer``
-     - ``cor_tready`` stalls up to the stated 8 cycles and beyond, receive
-       start late after the carriers
-     - no sample lost or reordered, ``rx_tready`` high between accepts for
-       stalls up to 8 cycles, alignment repeats within one cycle
-   * - ``test=carriers``
-     - carrier gaps of 1 to 4 samples, short reference stops, carrier
-       shutdown, two identical carriers, ``LOADING`` 0
-     - run marks and repriming, zero taps after shutdown, dropped regressors
-       and status bits, alignment
-   * - ``test=ahb``
-     - transfers in every cycle around ``ctl_rst_n`` and ``ctl_stop`` and in
-       the first cycle after release, wrong sizes, write-1-to-clear against a
-       sticky bit being set
-     - two-cycle ERROR responses, no effect of refused transfers, register
-       reset values, the outcomes listed where two requests meet
-   * - ``test=handshake``
-     - each end of each command channel reset alone in each phase of a
-       handshake, after odd and after even counts of earlier writes
-     - no command invented or lost, a read in flight completing with 0
-   * - ``test=swap``
-     - correction stop and reset, and estimator reset, in every cycle of the
-       shadow load and of the copy, manual swaps, shadow writes while busy
-     - never a mixed set, the swap sample, ``DROPPED``
-   * - ``test=capture``
-     - a missed sample slot, ``rx_tvalid`` low, a correction stop and a
-       priming change during capture
-     - capture restarts, ``CAPTURE_STAMP``, coefficients equal to the model's
-   * - ``test=stream``
-     - a source holding ``rx_tvalid`` high, also in the first cycles after a
-       restart
-     - ``rx_tready`` low in the cycle after each accept, no sample lost
-   * - ``test=idle``
-     - carrier shutdown and ``est_stop`` with the receive stream running
-     - DC correction correct, IM2 lanes flushed to zero, gives the idle
-       activity for the power ratio
-
-Alignment is measured as the interface document defines it (section
-*Reference alignment*), for each envelope that enters tap 0.
+   * - ``test=workload,seed=1``
+     - receive stream with ``rx_tvalid`` held high and ``cor_tready`` high,
+       four carriers with samples at full scale in one of 64, receive samples
+       correlated with the envelopes, ``AUTO`` updates until two swaps
+     - coefficients, ``PIVOT`` and ``SAT`` of each update, the samples around
+       each swap and ``SWAP_STAMP``, and the three figures below
+   * - ``test=stops,seed=1``, ``test=stops,seed=2,tx_phase_ps=30``
+     - 100 stops and restarts within 50,000 cycles (30 reference, 30
+       correction, 20 estimator, 20 control), many of the correction stops 1
+       to 12 cycles long, random receive source and sink, a manual swap
+       halfway
+     - no sample mismatch, the stopped control domain answering with ERROR
+       and the first read after its restart, ``FIFO_STATUS``
+   * - ``test=resets,seed=1``
+     - each reset alone at its minimum length in mid-traffic, reference and
+       correction resets in each cycle of an envelope crossing, estimator,
+       control and correction resets in each cycle of a command or read
+       crossing, reads of a domain in reset, all resets together at four
+       offsets
+     - the effect of each reset, no transfer accepted while in reset, the
+       access in the first cycle after each reset ends, reads returning the
+       value or 0
+   * - ``test=random_start,seed=1``
+     - every reset released at its minimum length at power-up. On the RTL the
+       start state is not random, which the gate-level runs are to supply.
+     - register reset values, a manual swap, the corrected stream
+   * - ``test=alignment,seed=1,tx_phase_ps=25``,
+       ``test=alignment,seed=2,tx_phase_ps=10826``
+     - late receive start with ``rx_tvalid`` held high, framer stalls of 1 to
+       8 cycles and longer ones, carrier gaps of 1 to 4 samples, short
+       reference and correction stops, reference stops of 1 to 8 cycles at
+       both phases of the carrier cadence
+     - accepts exactly two cycles apart through stalls of up to 8 cycles,
+       ``FIFO_STATUS`` after each phase
+   * - ``test=bus,seed=1``
+     - register map, unmapped addresses, sizes other than a word, writes at
+       each edge around ``ctl_rst_n`` and ``ctl_stop``, handshake ends reset
+       after three and four writes, a write-1-to-clear held across a control
+       reset, writes to a stopped estimator
+     - reset values, sign extension, two-cycle ERROR responses and no effect
+       of refused transfers, no command invented or lost
+   * - ``test=swap,seed=1``
+     - manual swaps followed, 0 to 20 cycles later, by a correction stop, a
+       correction reset or an estimator reset
+     - the active set is always the old or the new one, never a mix
+   * - ``test=capture,seed=1``
+     - two identical carriers with ``LOADING`` 0, receive gaps, a carrier gap
+       and a correction stop during capture, a shadow write and ``START``
+       during the update, twelve estimator stops, carrier shutdown, then a
+       held update with a correction reset while the block is read
+     - capture restarts, ``PIVOT`` and coefficients against the model,
+       ``DROPPED``, the held ``START``, update time, ``FIFO_STATUS``
+   * - ``test=idle,seed=1``
+     - reference domain and estimator stopped, no carrier, DC-only set,
+       receive stream for 6,000 cycles
+     - DC correction of every sample
+   * - ``test=scan_clock,seed=1``
+     - first, every domain on ``scan_clk`` (``test_mode`` 1,
+       ``scan_en`` 0) with the resets held across both changes of
+       ``test_mode``, AHB transfers, a DC-only swap and 64 corrected samples
+       on ``scan_clk``, then functional traffic
+     - samples corrected on ``scan_clk``, ``FIFO_STATUS`` and ``STATUS``,
+       shadow values kept through the resets that leave the phase
 
 Figures
 ~~~~~~~
 
-The workload run prints the figures that the sign-off goals read:
+The workload run prints the figures that the sign-off goals read.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -119,37 +129,44 @@ The workload run prints the figures that the sign-off goals read:
    * - line printed
      - figure
      - limit
+     - measured, commit ``c641a60``
    * - ``FIGURE cycles_per_sample``
      - ``bench_cycles_per_sample``
      - at most 2.0
+     - 2.000
    * - ``FIGURE latency_cycles``
      - ``bench_latency_cycles``
      - at most 11
+     - 7
    * - ``FIGURE update_cycles``
      - ``bench_update_cycles``
      - at most 36,000
+     - 17,742
 
-The idle run prints the start and end of its idle window in ns, which the
-power-ratio script uses.
+At commit ``b1304a5`` with ``TAPS`` set to 3 the update takes 34,342 cycles.
+The power-ratio script will need the start and end of the idle run's idle
+window, which the run does not print yet.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-runs must catch 26 of the first 30 and 14 of the other 20. This applies from
-the first landing whose testbench passes, and each survivor is answered with a
-better test. From RTL freeze on, all runs together must cover 90% of the RTL's
-lines and 90% of its branches. Each exclusion needs a written reason.
+runs must catch 26 of the first 30 and 14 of the other 20. At commit
+``c641a60`` they catch 22 of 30 and 15 of 20, so the first bar is missed.
+The miss stands in ``tb/pending`` with its survivors, and tests for them are
+being added. All runs together must cover 90% of the RTL's lines and 90% of
+its branches, and they pass both bars at commit ``b1304a5``. Each exclusion
+needs a written reason.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
 
-Sign-off repeats each run on the synthesized netlist and on the final
+Sign-off is to repeat each run on the synthesized netlist and on the final
 netlist, from three random start states and from all ones, with the memories
-filled likewise. The SRAMs use behavioural models kept with the testbench, which
-give read data 3 ns after the falling edge and print nothing. ``scan_en`` is
-held at 0. The stop and restart run on the routed netlist is the one that the
-exit criteria name.
+filled likewise. The SRAMs use behavioural models kept with the testbench,
+which give read data 3 ns after the falling edge and print nothing.
+``test_mode`` and ``scan_en`` are held at 0. The stop and restart run on the
+routed netlist is the one that the exit criteria name. None of these has run.
 
 Project scripts
 ---------------
@@ -174,10 +191,11 @@ fails.
      - each ``scan_out`` returns the pattern, with no unknown bit, after
        exactly its chain's length from the chain report
    * - four-state run
-     - a short simulation of the final netlist in four-state mode, from an
-       unknown state, with all resets asserted together and released
-     - ``rx_tready``, ``cor_tvalid``, ``hreadyout``, ``hresp`` and
-       ``scan_out`` are known after reset
+     - ``make sim-xcheck``, the ``random_start`` run in the four-state
+       simulator from an unknown state, with all resets asserted together
+       and released, on the RTL and later on the final netlist
+     - ``rx_tready``, ``cor_tvalid``, ``hreadyout`` and ``hresp`` are known
+       after reset
    * - skew and insertion
      - on the routed database with extracted parasitics at ss with 5% OCV,
        the latency from each clock pin to each sink of each domain, the
@@ -189,14 +207,21 @@ fails.
        ``test=workload``
      - idle power at most 15% of full-load power
    * - floorplan check
-     - in CI, on the placed design and the flow's settings
+     - ``make check-floorplan``, on the placed DEF and the flow's settings
      - utilization 46% and aspect 1.1 at the floorplan, macro places,
-       orientations and channels, pin sides, signals on met1 to met4 and met5
-       for power only; eight chains traced from port to port as the chain
-       report gives them, each within one domain (control 1, reference 1,
+       orientations, keep-outs and channels, pin sides, the ``rx_clk`` and
+       ``tx_clk`` pins, clock roots within 60 um of their pins, the
+       synchronizer region, every supply pin on its net, top routing layer
+       met4, and eight chains traced from port to port as the chain report
+       gives them, each within one domain (control 1, reference 1,
        correction 3, estimator 3) and balanced within it, every flop on a
-       chain but the synchronizer stages, and ``scan_en`` on a buffer tree of
-       fanout 32 at most
+       chain but the synchronizer stages, and ``scan_en`` on a buffer tree
+       of fanout 32 at most
+   * - constraint check
+     - ``make check-constraints``, each mode's SDC on the placed design at ss
+     - the SDC reads without a warning (a pattern that matches nothing
+       fails), every endpoint and register clock is constrained, and every
+       input that reaches a timing check has an input delay
 
 The block is flat, so sign-off's timing is already flat timing and no script
 is needed for it.
@@ -204,39 +229,54 @@ is needed for it.
 Continuous integration
 ----------------------
 
-Every landing runs ``signoff run --only lock,design,bench`` (with mutants and,
-from RTL freeze, coverage as above), the flow through global placement,
-equivalence checking of the last netlist of that flow against the RTL,
-``signoff run --early`` on the placed database, and the floorplan check. A
-full ``make signoff`` rebuilds the block from a clean checkout to GDS and runs
-sign-off and all project scripts. It runs outside CI, and its failures are
-the next work.
+``make ci``, run through ``.ci/run`` from a clean checkout, takes about seven
+minutes and runs each step whatever an earlier one gave:
+
+- the bench and the mutants through the sign-off command
+  (``signoff run --only lock,design,bench,mutants``),
+- synthesis and the flow through detailed placement, scan included,
+- the constraint check of both modes on the placed design,
+- equivalence checking of the synthesized and the placed netlists against
+  the RTL,
+- ``signoff run --early`` on the placed DEF,
+- the floorplan and scan check.
+
+Equivalence covers functional mode only, with ``test_mode`` and ``scan_en``
+held at 0, because the proof with them free gave no answer in 540 s. Coverage
+joins CI at RTL freeze. A full ``make signoff`` is to rebuild the block from a
+clean checkout to GDS and run sign-off and all project scripts. It runs
+outside CI, does not exist yet, and its failures will be the next work.
 
 Status
 ------
 
-.. list-table:: Status at the first landing
+.. list-table:: Status
    :header-rows: 1
 
    * - item
      - status
-   * - reference model
-     - planned, not run
-   * - testbench runs on RTL
-     - planned, not run
-   * - coverage and mutants
-     - planned, not run
+   * - reference model and testbench runs on RTL
+     - pass at commit ``c641a60``, which has every run but
+       ``test=scan_clock,seed=1``
+   * - mutants
+     - 22 of 30 (bar 26) and 15 of 20 (bar 14) at commit ``c641a60``, listed in ``tb/pending``
+   * - coverage
+     - passes the 90% bars at commit ``b1304a5``
    * - gate-level runs
-     - planned, not run (no netlist yet)
+     - not run
+   * - equivalence, synthesized and placed netlists
+     - in CI, functional mode only
    * - scan shift simulation
-     - passes on the placed netlist; fails on a copy with one link of
+     - passes on the placed netlist, and fails on a copy with one link of
        chain 2 skipping a flop
    * - four-state run
-     - planned, not run
+     - not run on a netlist
    * - skew and insertion script
-     - planned, not run (no clock tree yet)
+     - not written (no clock tree yet)
    * - power-ratio script
-     - planned, not run (no routed netlist yet)
+     - not written (no routed netlist yet)
    * - floorplan check
-     - passes on the placed design; its scan part fails on a copy with one
+     - passes on the placed design, and its scan part fails on a copy with one
        link of chain 2 skipping a flop
+   * - full sign-off
+     - not run

@@ -41,7 +41,19 @@ estimate from the placed cells, not a global route.
      - 49,133 placed (40,108 synthesized)
      - 423,248 synthesized
 
+   * - r03
+     - commit ``c641a60``: scan chains, FIFO resets out of the data path
+     - detailed placement
+     - +0.627
+     - 0
+     - +0.198
+     - 117 (estimate)
+     - not routed
+     - 50,485 placed (40,497 synthesized)
+     - 470,357 synthesized with scan flops
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
   choice of ``TAPS``.
+- ``r03_scan.rst``: scan insertion and the reset term of the FIFO pointers.
