@@ -99,7 +99,8 @@
       "+test=bus +seed=1",
       "+test=swap +seed=1",
       "+test=capture +seed=1",
-      "+test=idle +seed=1"
+      "+test=idle +seed=1",
+      "+test=scan_clock +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,6 +17,7 @@ module wryneck_tb;
   localparam logic [31:0] ID_BASE = 32'h494D_0100;
   localparam logic [31:0] LOADING_RESET = 32'h0001_0000;
   localparam int UPDATE_LIMIT = 36000;
+  localparam int SCAN_SAMPLES = 64;
 
   // PORTS
   logic rx_clk;
@@ -133,15 +134,21 @@ module wryneck_tb;
   int carrier_skip [CARRIERS];
   longint carrier_origin [CARRIERS];
   bit carrier_twin;
+  int carrier_amplitude;                       // full scale of most samples
+  int peak_amplitude;                          // full scale of one sample in 64, and -32768 at 32767
   logic [15:0] recent_envelope [CARRIERS];
   int receive_gain [2][CARRIERS];
   int receive_dc [2];
+  int receive_noise;                           // uniform noise of a correlated sample, each way
   bit bus_locked;
   bit check_regular_accepts;
   longint last_accept_edge;
   bit ctl_reset_at [64];
   int update_worst;
   int error_limit;
+  bit scan_phase;                              // every domain on scan_clk, model idle
+  bit scan_carriers;
+  bit scan_beat;
 
   // CLOCKS
   // rx_clk and tx_clk share the period, and tx_clk is offset so that their rising edges
@@ -240,12 +247,12 @@ module wryneck_tb;
 
   // MODEL AND MONITORS
   always @(posedge tx_clk) begin
-    if (model != null)
+    if (model != null && !scan_phase)
       model.tx_edge(ref_rst_n, ref_stop, car_tvalid, car_tdata);
   end
 
   always @(posedge rx_clk) begin
-    if (model != null) begin
+    if (model != null && !scan_phase) begin
       if (rx_count > 2 && $isunknown({rx_tready, cor_tvalid}))
         fail("rx_tready or cor_tvalid unknown");
       if (rx_count > 2 && cor_tvalid === 1'b1 && $isunknown(cor_tdata))
@@ -262,7 +269,7 @@ module wryneck_tb;
   end
 
   always @(posedge hclk) begin
-    if (model != null) begin
+    if (model != null && !scan_phase) begin
       control_view.look();
       ctl_reset_at[hclk_count % 64] = control_view.in_reset;
       control_view.advance(ctl_rst_n, ctl_stop, 1'b1);
@@ -276,22 +283,22 @@ module wryneck_tb;
   end
 
   always @(negedge ref_rst_n) begin
-    if (model != null)
+    if (model != null && !scan_phase)
       model.reference_reset_fall();
   end
 
   always @(negedge cor_rst_n) begin
-    if (model != null)
+    if (model != null && !scan_phase)
       model.correction_reset_fall(est_rst_n === 1'b1);
   end
 
   always @(negedge est_rst_n) begin
-    if (model != null)
+    if (model != null && !scan_phase)
       model.estimator_reset_fall();
   end
 
   always @(negedge ctl_rst_n) begin
-    if (control_view != null)
+    if (control_view != null && !scan_phase)
       control_view.hold_reset();
   end
 
@@ -300,10 +307,10 @@ module wryneck_tb;
     int amplitude;
     logic [15:0] in_phase;
     logic [15:0] quadrature;
-    amplitude = ($urandom_range(0, 63) == 0) ? 32767 : 12000;
+    amplitude = ($urandom_range(0, 63) == 0) ? peak_amplitude : carrier_amplitude;
     in_phase = 16'($signed($urandom_range(0, 2 * amplitude)) - amplitude);
     quadrature = 16'($signed($urandom_range(0, 2 * amplitude)) - amplitude);
-    if ($urandom_range(0, 255) == 0)
+    if ($urandom_range(0, 255) == 0 && peak_amplitude >= 32767)
       in_phase = 16'h8000;
     return {quadrature, in_phase};
   endfunction
@@ -313,7 +320,7 @@ module wryneck_tb;
     logic [31:0] data;
     bit valid;
     next_edge = tx_count + 1;
-    for (int c = 0; c < CARRIERS; c++) begin
+    for (int c = 0; c < CARRIERS && !scan_phase; c++) begin
       valid = 0;
       if (carrier_mode[c] == 1 && next_edge >= carrier_origin[c] && (next_edge - carrier_origin[c]) % 2 == 0) begin
         if (carrier_skip[c] > 0) begin
@@ -336,13 +343,24 @@ module wryneck_tb;
     end
   end
 
+  // Carriers of the scan clock phase, one sample every second scan_clk edge
+  always @(negedge scan_clk) begin
+    if (scan_phase) begin
+      scan_beat = !scan_beat;
+      for (int c = 0; c < CARRIERS; c++) begin
+        car_tvalid[c] = scan_carriers && scan_beat;
+        car_tdata[c] = carrier_sample();
+      end
+    end
+  end
+
   // RECEIVE SOURCE AND CORRECTED-OUT SINK
   function automatic logic [31:0] receive_sample();
     longint rail [2];
     logic [15:0] bits [2];
     for (int r = 0; r < 2; r++) begin
       if (rx_correlated) begin
-        rail[r] = receive_dc[r] + longint'($urandom_range(0, 3000)) - 1500;
+        rail[r] = receive_dc[r] + longint'($urandom_range(0, 2 * receive_noise)) - receive_noise;
         for (int c = 0; c < CARRIERS; c++)
           rail[r] += (longint'(receive_gain[r][c]) * longint'(recent_envelope[c])) >>> 16;
       end else begin
@@ -358,7 +376,7 @@ module wryneck_tb;
   endfunction
 
   always @(negedge rx_clk) begin
-    if (clocks_started && (rx_tvalid !== 1'b1 || rx_fired)) begin
+    if (clocks_started && !scan_phase && (rx_tvalid !== 1'b1 || rx_fired)) begin
       if (rx_pause > 0) begin
         rx_pause--;
         rx_tvalid = 0;
@@ -371,7 +389,7 @@ module wryneck_tb;
       rx_tdata = receive_sample();
       rx_fired = 0;
     end
-    if (clocks_started) begin
+    if (clocks_started && !scan_phase) begin
       if (sink_stall > 0) begin
         sink_stall--;
         cor_tready = 0;
@@ -610,6 +628,7 @@ module wryneck_tb;
     logic [31:0] updates_seen;
     logic [31:0] capture_seen;
     logic [31:0] swap_seen;
+    logic [31:0] swap_value;
     solution predictions [$];
     solution result;
     capture_block block;
@@ -638,17 +657,22 @@ module wryneck_tb;
             model.begin_pending(result.values);
         end
       end
+      // SWAP_STAMP is read first, so that a solution is always checked before its swap.
+      reg_read(ADDRESS_SWAP_STAMP, swap_value);
       reg_read(ADDRESS_UPDATES, value);
       if (value[15:0] != updates_seen[15:0]) begin
         if (value[15:0] != updates_seen[15:0] + 16'd1)
           fail($sformatf("UPDATES went from %0d to %0d between two reads", updates_seen[15:0], value[15:0]));
         updates_seen = value;
-        if (predictions.size() == 0)
+        if (predictions.size() == 0) begin
           fail("UPDATES rose with no complete capture seen");
-        else
+        end else begin
           check_solution(predictions[0], $sformatf("update %0d", value[15:0]));
+          model.shadow_set = predictions[0].values;
+          model.shadow_complete = 1;
+        end
       end
-      reg_read(ADDRESS_SWAP_STAMP, value);
+      value = swap_value;
       if (value != swap_seen) begin
         swap_seen = value;
         if (predictions.size() == 0) begin
@@ -799,6 +823,161 @@ module wryneck_tb;
         receive_gain[r][c] = int'($urandom_range(0, 12000)) - 6000;
     end
     rx_correlated = 1;
+  endtask
+
+  // SCAN CLOCK PHASE
+  // With test_mode high and scan_en low every domain runs on scan_clk and each reset pin acts
+  // directly. The bench then drives every port on the falling scan_clk edge and samples just
+  // after it, while the model stands by.
+  task automatic scan_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data);
+    int waits;
+    @(negedge scan_clk);
+    hsel = 1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = 3'd2;
+    waits = 0;
+    while (hreadyout !== 1'b1 && waits < 200) begin
+      @(negedge scan_clk);
+      waits++;
+    end
+
+    // Data phase, from the falling edge after the address phase
+    @(negedge scan_clk);
+    hsel = 0;
+    htrans = 2'b00;
+    hwrite = 0;
+    hwdata = data;
+    while (hreadyout !== 1'b1 && hresp !== 1'b1 && waits < 200) begin
+      @(negedge scan_clk);
+      waits++;
+    end
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("transfer to %h on scan_clk: hreadyout %b hresp %b", address, hreadyout, hresp));
+    read_data = hrdata;
+    @(posedge scan_clk);
+  endtask
+
+  task automatic scan_clock_phase();
+    coef_set_t set;
+    logic [31:0] data;
+    logic [31:0] sent [$];
+    logic [31:0] expected;
+    int accepted;
+    int checked;
+    bit taken;
+    bit installed;
+
+    // Enter with every reset held
+    scan_phase = 1;
+    hold_reset_minimum(16, 16, 8);
+    @(negedge scan_clk);
+    test_mode = 1;
+    repeat (8) @(negedge scan_clk);
+    hresetn = 1;
+    ctl_rst_n = 1;
+    est_rst_n = 1;
+    ref_rst_n = 1;
+    cor_rst_n = 1;
+    repeat (4) @(negedge scan_clk);
+
+    scan_transfer(0, ADDRESS_ID, 0, data);
+    if (data[31:8] !== ID_BASE[31:8] || data[7:0] < 8'd2 || data[7:0] > 8'(MAX_TAPS)) begin
+      fail($sformatf("ID reads %h on scan_clk", data));
+      finish_run();
+    end
+    set_tap_count(int'(data[7:0]));
+    scan_carriers = 1;
+
+    // DC-only set, so that the corrected samples do not depend on the crossing timing
+    set = random_set(0, 1500);
+    for (int i = 0; i < set_size; i++)
+      scan_transfer(1, ADDRESS_SHADOW + 12'(4 * i), extend(set[i]), data);
+    scan_transfer(1, ADDRESS_SWAP, 32'h1, data);
+    installed = 0;
+    for (int poll = 0; poll < 20 && !installed; poll++) begin
+      scan_transfer(0, ADDRESS_ACTIVE + 12'(8 * regressor_count), 0, data);
+      installed = data === extend(set[2 * regressor_count]);
+      scan_transfer(0, ADDRESS_ACTIVE + 12'(8 * regressor_count + 4), 0, data);
+      installed = installed && data === extend(set[2 * regressor_count + 1]);
+    end
+    if (!installed)
+      fail("DC terms not installed on scan_clk");
+
+    // Receive stream with a random source and sink
+    accepted = 0;
+    checked = 0;
+    taken = 0;
+    rx_tvalid = 0;
+    for (int cycle = 0; cycle < 20 * SCAN_SAMPLES && checked < SCAN_SAMPLES; cycle++) begin
+      @(negedge scan_clk);
+      if (taken || rx_tvalid !== 1'b1) begin
+        rx_tvalid = accepted < SCAN_SAMPLES && $urandom_range(0, 3) != 0;
+        rx_tdata = receive_sample();
+      end
+      cor_tready = $urandom_range(0, 3) != 0;
+      #1;
+      taken = rx_tvalid === 1'b1 && rx_tready === 1'b1;
+      if (taken) begin
+        sent.push_back(rx_tdata);
+        accepted++;
+      end
+      if (cor_tvalid === 1'b1 && cor_tready === 1'b1) begin
+        if (sent.size() == 0) begin
+          fail($sformatf("corrected sample %h on scan_clk with no receive sample outstanding", cor_tdata));
+        end else begin
+          expected = correct_sample(sent.pop_front(), '0, set);
+          if (cor_tdata !== expected)
+            fail($sformatf("sample %0d on scan_clk: got %h expected %h", checked, cor_tdata, expected));
+          checked++;
+        end
+      end
+    end
+    if (checked < SCAN_SAMPLES)
+      fail($sformatf("%0d of %0d samples corrected on scan_clk (%0d accepted)", checked, SCAN_SAMPLES, accepted));
+
+    // Reference domain and estimator state
+    scan_transfer(0, ADDRESS_FIFO_STATUS, 0, data);
+    if (data[3:0] !== 4'hF)
+      fail($sformatf("FIFO_STATUS %h on scan_clk: a carrier is not primed", data));
+    scan_transfer(0, ADDRESS_STATUS, 0, data);
+    if (data[1:0] !== 2'b10)
+      fail($sformatf("STATUS %h on scan_clk after a manual swap", data));
+
+    // Leave with every reset held
+    scan_carriers = 0;
+    rx_tvalid = 0;
+    cor_tready = 0;
+    repeat (8) @(negedge scan_clk);
+    ref_rst_n = 0;
+    cor_rst_n = 0;
+    est_rst_n = 0;
+    ctl_rst_n = 0;
+    hresetn = 0;
+    repeat (4) @(negedge scan_clk);
+    test_mode = 0;
+    car_tvalid = '0;
+    model.shadow_set = set;
+    scan_phase = 0;
+    $display("scan clock phase: %0d samples corrected, dc %0d %0d", checked,
+             $signed(set[2 * regressor_count]), $signed(set[2 * regressor_count + 1]));
+  endtask
+
+  // The shadow values written on scan_clk survive the resets that leave the phase.
+  task automatic test_scan_clock();
+    for (int i = 0; i < set_size; i++)
+      expect_read(ADDRESS_SHADOW + 12'(4 * i), extend(model.shadow_set[i]), "SHADOW after the scan clock phase");
+    start_carriers();
+    rx_mode = 1;
+    sink_mode = 1;
+    sink_percent = 90;
+    wait_rx(200);
+    load_set(random_set(2500, 1500));
+    settle_set(2000, 0);
+    wait_rx(600);
+    check_fifo_status("after the scan clock phase");
   endtask
 
   // TESTS
@@ -967,6 +1146,7 @@ module wryneck_tb;
 
   task automatic test_resets();
     logic [31:0] data;
+    logic [31:0] expected;
     bit error;
     longint address_edge;
     start_carriers();
@@ -1041,6 +1221,44 @@ module wryneck_tb;
       wait_rx(40);
       expect_read(ADDRESS_ACTIVE + 12'd4, extend(model.active_set()[1]), "ACTIVE after a control reset");
     end
+
+    // Correction reset at each cycle of a read crossing
+    for (int k = 0; k < 8; k++) begin
+      expected = extend(model.active_set()[1]);
+      bus_acquire();
+      fork
+        ahb_transfer(0, ADDRESS_ACTIVE + 12'd4, 0, 3'd2, data, error, address_edge);
+        begin
+          wait_hclk(k);
+          pulse_reset(1, 0);
+        end
+      join
+      if (error || (data !== 0 && data !== expected))
+        fail($sformatf("ACTIVE read across a correction reset: error %0b data %h, set value %h", error, data, expected));
+      bus_release();
+      wait_rx(150);
+      settle_set(3000, 0);
+    end
+
+    // Reads of a domain in reset
+    for (int which = 1; which <= 2; which++) begin
+      bus_acquire();
+      fork
+        pulse_reset(which, 8);
+        begin
+          wait_hclk(6);
+          ahb_transfer(0, which == 1 ? ADDRESS_SWAP_STAMP : ADDRESS_SHADOW + 12'd8, 0, 3'd2, data, error,
+                       address_edge);
+          if (error || data !== 0)
+            fail($sformatf("read during reset %0d: error %0b data %h", which, error, data));
+        end
+      join
+      bus_release();
+      wait_rx(150);
+      settle_set(3000, 0);
+    end
+    load_set(other_set(model.active_set()));
+    settle_set(2000, 0);
 
     // All together at their minimum lengths
     for (int k = 0; k < 4; k++) begin
@@ -1120,6 +1338,20 @@ module wryneck_tb;
       wait_rx(80);
     end
     check_fifo_status("after the alignment phases");
+
+    // Reference stops of one to eight cycles at both phases of the carrier cadence. The
+    // stickies are read after each, because a sample left in the builder over the stop turns
+    // an underflow into a run mark.
+    for (int cycles = 1; cycles <= 8; cycles++)
+      for (int offset = 0; offset < 2; offset++) begin
+        wait_rx(40);
+        while ((tx_count + 1 - carrier_origin[0]) % 2 != 0)
+          @(posedge tx_clk);
+        wait_rx(offset);
+        reference_stop(cycles);
+        wait_rx(80);
+        check_fifo_status($sformatf("after a reference stop of %0d cycles", cycles));
+      end
   endtask
 
   // TRANSFERS AROUND CONTROL RESET AND STOP
@@ -1480,6 +1712,26 @@ module wryneck_tb;
     check_fifo_status("carrier shutdown");
     expect_read(ADDRESS_FIFO_STATUS, 32'h0, "FIFO_STATUS after clearing");
     wait_rx(200);
+
+    // The held update ends on weak carriers and a receive signal without noise, so that the
+    // scale shift is 0 and the centred sums have few bits to lose. The correction reset comes
+    // while the estimator reads a block, either the one captured after the restart or one
+    // captured before the shutdown, and the update goes on with the block after the reset.
+    carrier_amplitude = 600;
+    peak_amplitude = 600;
+    receive_noise = 0;
+    start_carriers();
+    carrier_origin[3] = carrier_origin[2];
+    pin_slot();
+    ref_stop = 0;
+    wait_rx(1600);
+    reg_read(ADDRESS_STATUS, data);
+    if (!data[0])
+      fail($sformatf("STATUS %h: the held update ended early", data));
+    pulse_reset(1, 0);
+    wait_rx(150);
+    settle_set(3000, 0);
+    watch_updates(1, rx_count + 42000, 32'h0);
   endtask
 
   task automatic test_idle();
@@ -1584,10 +1836,16 @@ module wryneck_tb;
     rx_pause = 0;
     rx_fired = 0;
     rx_correlated = 0;
+    receive_noise = 1500;
     sink_mode = 0;
     sink_percent = 100;
     sink_stall = 0;
     carrier_twin = 0;
+    carrier_amplitude = 12000;
+    peak_amplitude = 32767;
+    scan_phase = 0;
+    scan_carriers = 0;
+    scan_beat = 0;
     bus_locked = 0;
     check_regular_accepts = 0;
     last_accept_edge = 0;
@@ -1643,6 +1901,8 @@ module wryneck_tb;
       end
     join_none
 
+    if (test_name == "scan_clock")
+      scan_clock_phase();
     power_up(test_name == "random_start" ? 0 : 4);
     learn_taps();
     $display("taps %0d", tap_count);
@@ -1656,6 +1916,7 @@ module wryneck_tb;
       "swap": test_swap();
       "capture": test_capture();
       "idle": test_idle();
+      "scan_clock": test_scan_clock();
       "model": test_model();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
