@@ -91,6 +91,20 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
 flow_settings = $(ORFS) $(addprefix print-,$(1)) | sed -n "s/^\([A-Z_0-9]*\): \(.*\)$$/export \1='\2'/p"
 ORFS_OLD = -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
+# LAYPNR SETTINGS BY STAGE
+# Crosstalk cures are turned off ahead of timing-driven placement (tools/pnr_parts.tcl).
+PNR_PARTS_TCL := $(ROOT)/tools/pnr_parts.tcl
+ORFS += PRE_GLOBAL_PLACE_TCL=$(PNR_PARTS_TCL)
+
+# The tree builder spends skew on setup unless a bound is given. The bound leaves the tree half of
+# the 0.6 ns that the specification allows within a domain, and routing and OCV the rest. Leaves
+# aim at 0.2 ns of slew at ss, which took 0.2 ns off the rx_clk tree against the libraries' pace
+# and stays within the 150 ps that sign-off allows at typical. Every level but the leaves takes
+# the double spacing of the tree's own rule, since the wires' coupling held about 0.15 ns of the
+# estimator's insertion delay at global routing; double width added load and slowed it.
+TREE_ARGS := -max_skew 0.3 -max_slew 0.2 -apply_ndr full
+ORFS += CTS_ARGS='$(TREE_ARGS)'
+
 # Core and die from the synthesized cell area
 $(BUILD)/floorplan/core_area.log: $(SYNTH_NETLIST) flow/core_area.tcl flow/scan_swap.tcl flow/config.mk $(SRAM_LEFS)
 	@mkdir -p $(@D)
@@ -120,8 +134,36 @@ $(BUILD)/stamps/floorplan.sha: FORCE $(BUILD)/floorplan/core_area.mk
 
 $(BUILD)/stamps/place.sha: FORCE
 	$(call write_if_changed,sha256sum flow/config.mk flow/padding.tcl flow/post_global_place.tcl flow/clock_roots.tcl \
-	  flow/scan_stitch.tcl)
+	  flow/scan_stitch.tcl tools/pnr_parts.tcl)
 	@if [ $@ -nt $(FLOW_RESULTS)/3_3_place_gp.odb ]; then rm -f $(FLOW_RESULTS)/3_3_place_gp.odb; fi
+
+# Later stages hash their scripts and the values that the flow gives their settings, so that an
+# edit elsewhere in the configuration leaves them be.
+stage_inputs = { sha256sum $(1); $(ORFS) $(addprefix print-,$(2)) | grep -v '^make'; }
+CTS_SETTINGS = CORNERS CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FUNC_SDC_FILE
+GRT_SETTINGS = CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR \
+  SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RECOVER_POWER
+ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
+  SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED FILL_CELLS PRE_FILLCELL_TCL
+FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
+
+$(BUILD)/stamps/cts.sha: FORCE
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FUNC),$(CTS_SETTINGS)))
+	@if [ $@ -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi
+
+$(BUILD)/stamps/grt.sha: FORCE
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_global_route.tcl flow/post_global_route.tcl,$(GRT_SETTINGS)))
+	@if [ $@ -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then rm -f $(FLOW_RESULTS)/5_1_grt.odb; fi
+
+$(BUILD)/stamps/route.sha: FORCE
+	$(call write_if_changed,$(call stage_inputs,/dev/null,$(ROUTE_SETTINGS)))
+	@if [ $@ -nt $(FLOW_RESULTS)/5_2_route.odb ]; then rm -f $(FLOW_RESULTS)/5_2_route.odb; fi
+
+$(BUILD)/stamps/final.sha: FORCE
+	$(call write_if_changed,$(call stage_inputs,/dev/null,$(FINAL_SETTINGS)))
+	@if [ $@ -nt $(FLOW_RESULTS)/6_1_fill.odb ]; then rm -f $(FLOW_RESULTS)/6_1_fill.odb; fi
 
 FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(SRAM_LIBS) $(SRAM_LEFS)
 
@@ -130,6 +172,24 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_INPUTS) $(BUILD)/stamps/floorplan.sha FO
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(BUILD)/stamps/place.sha FORCE
 	$(ORFS) $(ORFS_OLD) place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(BUILD)/stamps/cts.sha FORCE
+	$(ORFS) $(ORFS_OLD) cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(BUILD)/stamps/grt.sha FORCE
+	$(ORFS) $(ORFS_OLD) grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(BUILD)/stamps/route.sha FORCE
+	$(ORFS) $(ORFS_OLD) route
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(BUILD)/stamps/final.sha FORCE
+	$(ORFS) $(ORFS_OLD) finish
+
+# The flow's GDS carries each port's shape on the pin datatype alone, which a wire at the chip
+# level can stop short of, so the shapes are copied to the drawing datatype as well.
+$(FLOW_RESULTS)/wryneck_im2c.gds: $(FLOW_RESULTS)/6_final.gds scripts/gds_pins.py
+	klayout -b -r scripts/gds_pins.py -rd input=$< -rd output=$@ > $@.log 2>&1 \
+	  || { rm -f $@; tail -5 $@.log; exit 1; }
 
 # DEF copies for the open tools, which cannot read laypnr's databases
 $(FLOW_RESULTS)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb flow/write_def.tcl
@@ -150,6 +210,24 @@ $(BUILD)/reports/placed_slack.rpt: $(FLOW_RESULTS)/3_place.odb flow/report_place
 	  PLACED_ODB=$< REPORT_DIR=$(@D) $(LAYPNR) -threads $(THREADS) -exit flow/report_placed.tcl > $(@D)/report_placed.log 2>&1 \
 	  || { tail -20 $(@D)/report_placed.log; exit 1; }
 	@head -12 $@
+
+# TIMING OF EACH LATER STAGE
+STAGE_REPORT = eval "$$($(call flow_settings,SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR FUNC_SDC_FILE \
+  PRE_GLOBAL_ROUTE_TCL RCX_RULES))" && \
+  STAGE_ODB=$< STAGE_PARASITICS=$(1) STAGE_REPORT=$@ $(LAYPNR) -threads $(THREADS) -exit flow/report_timing.tcl \
+  > $(@:.rpt=.log) 2>&1 || { tail -20 $(@:.rpt=.log); exit 1; }; head -5 $@
+
+$(BUILD)/reports/cts_slack.rpt: $(FLOW_RESULTS)/4_cts.odb flow/report_timing.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	$(call STAGE_REPORT,placement)
+
+$(BUILD)/reports/grt_slack.rpt: $(FLOW_RESULTS)/5_1_grt.odb flow/report_timing.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	$(call STAGE_REPORT,global_routing)
+
+$(BUILD)/reports/route_slack.rpt: $(FLOW_RESULTS)/5_route.odb flow/report_timing.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	$(call STAGE_REPORT,extraction)
 
 # FLOORPLAN CHECK (OpenROAD)
 CHECKED_FLOORPLAN ?= $(FLOW_RESULTS)/floorplan.def
