@@ -2,7 +2,7 @@ DESIGN_NAME := wryneck_im2c
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all synth floorplan place early-def check-floorplan report-place layout-image
+.PHONY: all synth floorplan place cts grt route final early-def check-floorplan report-place report-cts report-grt report-route clock-report layout-image
 all: place
 
 include tools/flow.mk
@@ -13,10 +13,34 @@ include tools/equivalence.mk
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_unit.rpt
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/floorplan.def $(SYNTH_DIR)/cells_by_unit.rpt
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/wryneck_im2c.gds
 early-def: $(FLOW_RESULTS)/placed.def
 check-floorplan: $(FLOW_RESULTS)/floorplan.def $(FLOW_RESULTS)/placed.def
 	$(CHECK_FLOORPLAN)
 report-place: $(BUILD)/reports/placed_slack.rpt
+report-cts: $(BUILD)/reports/cts_slack.rpt
+report-grt: $(BUILD)/reports/grt_slack.rpt
+report-route: $(BUILD)/reports/route_slack.rpt
+
+# CLOCK SKEW AND INSERTION DELAY (OpenROAD)
+# The limits are the specification's, at ss with OCV. A scratch run may pass a lower one, or
+# another CLOCK_DEF, to see the check fail.
+CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_MAX_SKEW ?= 0.6
+CLOCK_MAX_INSERTION ?= 3.5
+CLOCK_PARASITICS ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+clock-report: $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(BUILD)/reports
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	CLOCK_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" CLOCK_SDC=$(SDC_FUNC) \
+	CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) \
+	CLOCK_REPORT=$(BUILD)/reports/clock_report.rpt \
+	$(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $(BUILD)/reports/clock_report.log 2>&1; \
+	status=$$?; grep -v '^\[' $(BUILD)/reports/clock_report.log | tail -12; exit $$status
 
 # CONSTRAINT CHECK
 # Each mode's SDC on the placed design, at ss with the run-time SRAM views.

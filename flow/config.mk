@@ -56,9 +56,12 @@ export PRE_DETAIL_PLACE_TCL = $(BLOCK_ROOT)/flow/padding.tcl
 # CLOCK TREE
 # Port budgets count from the built tree, so timing repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(BLOCK_ROOT)/flow/padding.tcl
+export PRE_CTS_TCL = $(BLOCK_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(BLOCK_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_ROOT)/flow/post_global_route.tcl
+# Antennas are repaired by the hook above, with a margin that the stock repair lacks.
+export SKIP_ANTENNA_REPAIR = 1

@@ -1,10 +1,14 @@
 include = "signoff/wryneck_im2c.limits.toml"
 design = "design.json"
 
+# A build folder outside the checkout is given with -D build=PATH.
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/wryneck_im2c.v"
-def = "build/flow/results/sky130hd/wryneck_im2c/base/6_final.def"
-gds = "build/flow/results/sky130hd/wryneck_im2c/base/6_final.gds"
+synth = "$build/synth/wryneck_im2c.v"
+def = "$build/flow/results/sky130hd/wryneck_im2c/base/6_final.def"
+gds = "$build/flow/results/sky130hd/wryneck_im2c/base/wryneck_im2c.gds"
 
 [[mode]]
 name = "func"
@@ -14,13 +18,22 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The layout was made with run-time LEFs that give each SRAM input a gate area for antenna repair.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The SRAMs' Liberty limits the transition on their address and mask pins to 0.04 ns, which no
+# cell of the library meets at ss. These pins are held to the constraints' 0.75 ns instead.
+[[timing.macro_pin]]
+name = ["u_*_mem*.u_macro/addr0*", "u_*_mem*.u_macro/addr1*", "u_*_mem*.u_macro/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns of transition, which no sky130_fd_sc_hd cell reaches at ss"
 
 # PORT BUDGETS OF THE PLANNING CHOICES
 [[timing.port]]

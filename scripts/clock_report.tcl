@@ -1,0 +1,291 @@
+# CLOCK SKEW AND INSERTION DELAY BY DOMAIN
+# Run by openroad on a DEF with the slow Liberty, the SRAM run-time views and the functional
+# constraints. Every input is required, and a missing file, clock, root or sink fails the run.
+proc fail {message} {
+  puts "clock report: FAIL: $message"
+  exit 1
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc existing {names} {
+  foreach name $names {
+    if {![file isfile $name]} {
+      fail "no file $name"
+    }
+  }
+  return $names
+}
+
+# INPUTS
+set lefs [existing [setting CLOCK_LEFS]]
+set libs [existing [setting CLOCK_LIBS]]
+set def [existing [setting CLOCK_DEF]]
+set sdc [existing [setting CLOCK_SDC]]
+set parasitics [setting CLOCK_PARASITICS]
+set max_skew [setting CLOCK_MAX_SKEW]
+set max_insertion [setting CLOCK_MAX_INSERTION]
+set report_file [setting CLOCK_REPORT]
+
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_def $def
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# Routed layouts are extracted with the kit's maximum rules, as for sign-off at ss. A placed
+# layout (with parasitics = placement) takes the platform's wire estimates instead.
+if {$parasitics eq "placement"} {
+  source [existing [setting CLOCK_SET_RC]]
+  estimate_parasitics -placement
+} else {
+  define_process_corner -ext_model_index 0 slow
+  extract_parasitics -ext_model_file [existing $parasitics]
+  set spef [file rootname $report_file].spef
+  write_spef $spef
+  read_spef $spef
+}
+
+# A tree driver without parasitics would time its wire as free, so the drivers that lack them are
+# listed here and each tree is checked against the list (unloaded nets are on it too).
+set annotation [file rootname $report_file].annotation
+report_parasitic_annotation -report_unannotated > $annotation
+set channel [open $annotation]
+set lines [split [read $channel] "\n"]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0]]} {
+  fail "no parasitic annotation report"
+}
+foreach line [lrange $lines 1 end] {
+  if {[string trim $line] ne "" && ![string match Found* $line]} {
+    set unannotated([string trim $line]) 1
+  }
+}
+
+# Root, clock and port of each domain. The ungated branch leaves the root mux ahead of the
+# root gate and is counted in its own domain.
+set domains {
+  reference u_ref_clock tx_clk
+  correction u_cor_clock rx_clk
+  estimator u_est_clock rx_clk
+  control u_ctl_clock hclk
+}
+
+# TREE WALK
+# From a driver pin, every load pin is either a register or macro clock pin (a sink) or an
+# input of a tree cell (buffer, inverter or clock gate), whose outputs are walked in turn. Each driver pin is a node,
+# with the node above it as its parent.
+proc walk {driver parent} {
+  upvar 1 sinks sinks parents parents children children
+  set parents($driver) $parent
+  set children($driver) {}
+  set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+  if {$net eq ""} {
+    set net [get_nets -quiet -of_objects [get_ports -quiet $driver]]
+  }
+  if {$net eq ""} {
+    fail "no net at $driver"
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set name [get_full_name $load]
+    if {[get_property $load is_register_clock]} {
+      lappend children($driver) $name
+      set parents($name) $driver
+      lappend sinks $name
+      continue
+    }
+    set cell [get_cells -of_objects $load]
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+      set next [get_full_name $output]
+      # An antenna repair cell has no load on its output.
+      set output_net [get_nets -quiet -of_objects $output]
+      if {$output_net eq "" || ![llength [get_pins -quiet -of_objects $output_net -filter "direction==input"]]} {
+        continue
+      }
+      if {[info exists parents($next)]} {
+        fail "the clock tree at $next is reached twice"
+      }
+      lappend children($driver) $next
+      walk $next $driver
+    }
+  }
+}
+
+# The rising edge reaches a node on the transition with the smaller arrival, since the other
+# one comes from the falling edge of the clock, half a period later.
+proc arrivals {pin} {
+  set object [get_pins -quiet $pin]
+  if {$object eq ""} {
+    set object [sta::get_port_pin [get_ports $pin]]
+  }
+  set late_rise [get_property $object arrival_max_rise]
+  set late_fall [get_property $object arrival_max_fall]
+  if {$late_rise eq "" && $late_fall eq ""} {
+    fail "no clock arrival at $pin"
+  }
+  if {$late_fall eq "" || ($late_rise ne "" && $late_rise <= $late_fall)} {
+    return [list $late_rise [get_property $object arrival_min_rise]]
+  }
+  return [list $late_fall [get_property $object arrival_min_fall]]
+}
+
+# Skew with reconvergence credit: a pair of sinks that part at a node shares the path up to
+# it, so the spread of late over early arrival at that node is taken off their skew.
+proc subtree {node} {
+  upvar 1 children children late late early early worst worst
+  if {![info exists children($node)]} {
+    return [list $late($node) $early($node)]
+  }
+  set branches {}
+  foreach child $children($node) {
+    lappend branches [subtree $child]
+  }
+  set credit [expr {$late($node) - $early($node)}]
+  set latest -1e9
+  set earliest 1e9
+  foreach branch $branches {
+    lassign $branch branch_late branch_early
+    if {$latest > -1e9} {
+      set worst [expr {max($worst, $latest - $branch_early - $credit, $branch_late - $earliest - $credit)}]
+    }
+    set latest [expr {max($latest, $branch_late)}]
+    set earliest [expr {min($earliest, $branch_early)}]
+  }
+  return [list $latest $earliest]
+}
+
+# MEASURE
+set rows {}
+set failed 0
+set covered {}
+foreach {domain root clock} $domains {
+  if {[llength [get_clocks -quiet $clock]] != 1} {
+    fail "no clock $clock in $sdc"
+  }
+  set mux_output [get_pins -quiet $root.u_mux.u_cell/X]
+  set gate [get_pins -quiet $root.u_gate.u_cell/GCLK]
+  if {$mux_output eq "" || $gate eq ""} {
+    fail "no root mux or root gate under $root"
+  }
+  if {[lsearch -exact [lmap found [get_property $mux_output clocks] { get_full_name $found }] $clock] < 0} {
+    fail "clock $clock does not reach $root"
+  }
+
+  # Common path from the port to the root mux
+  array unset parents
+  array unset children
+  set sinks {}
+  set node [get_full_name $mux_output]
+  set path {}
+  set pin [get_pins $root.u_mux.u_cell/A0]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} {
+      break
+    }
+    set path [linsert $path 0 [get_full_name $driver]]
+    set pin [lindex [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"] 0]
+  }
+  set path [linsert $path 0 $clock]
+  set parent ""
+  foreach step $path {
+    set parents($step) $parent
+    set children($step) {}
+    if {$parent ne ""} {
+      lappend children($parent) $step
+    }
+    set parent $step
+  }
+  lappend children($parent) $node
+  walk $node $parent
+
+  if {![llength $sinks]} {
+    fail "$domain has no register or macro clock pin"
+  }
+  foreach name [array names children] {
+    if {[info exists unannotated($name)]} {
+      fail "the clock net driven by $name has no parasitics"
+    }
+  }
+  lappend covered {*}$sinks
+
+  # Arrivals at every node and sink. The clock edge is at the port at time zero, and the
+  # driving cell of the constraints counts into the insertion delay.
+  foreach name [array names parents] {
+    lassign [arrivals $name] late($name) early($name)
+  }
+  set insertion_max -1e9
+  set insertion_min 1e9
+  set latest_sink ""
+  set macros 0
+  foreach sink $sinks {
+    set insertion $late($sink)
+    if {$insertion > $insertion_max} {
+      set insertion_max $insertion
+      set latest_sink $sink
+    }
+    set insertion_min [expr {min($insertion_min, $late($sink))}]
+    if {[string match *u_macro/* $sink]} {
+      incr macros
+    }
+  }
+  set worst 0.0
+  subtree $clock
+
+  set verdict PASS
+  if {$worst > $max_skew || $insertion_max > $max_insertion} {
+    set verdict FAIL
+    set failed 1
+  }
+  lappend rows [list $domain $clock [llength $sinks] $macros $insertion_min $insertion_max $worst $verdict $latest_sink]
+  array unset late
+  array unset early
+}
+
+# Every register must hang on one of the domain trees.
+set stray 0
+foreach pin [get_pins -hierarchical */*] {
+  if {[get_property $pin is_register_clock]} {
+    set all([get_full_name $pin]) 1
+  }
+}
+foreach sink $covered {
+  unset -nocomplain all($sink)
+}
+set stray [array size all]
+if {$stray} {
+  set failed 1
+}
+
+# REPORT
+set out [open $report_file w]
+foreach channel [list stdout $out] {
+  puts $channel "Clock skew and insertion delay at ss with OCV, from the clock pin (limits: skew $max_skew ns, insertion $max_insertion ns)"
+  puts $channel "DEF $def"
+  puts $channel "parasitics $parasitics"
+  puts $channel ""
+  puts $channel [format "%-11s %-7s %6s %6s %10s %10s %8s %-5s %s" domain clock sinks macros "insert min" "insert max" skew check "latest sink"]
+  foreach row $rows {
+    lassign $row domain clock count macros low high skew verdict latest_sink
+    puts $channel [format "%-11s %-7s %6d %6d %10.3f %10.3f %8.3f %-5s %s" $domain $clock $count $macros $low $high $skew $verdict $latest_sink]
+  }
+  puts $channel ""
+  puts $channel "register clock pins outside every domain tree: $stray"
+  if {$stray} {
+    foreach name [lrange [lsort [array names all]] 0 9] {
+      puts $channel "  $name"
+    }
+  }
+  puts $channel [expr {$failed ? "clock report: FAIL" : "clock report: PASS"}]
+}
+close $out
+exit $failed
