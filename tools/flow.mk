@@ -105,6 +105,10 @@ ORFS += PRE_GLOBAL_PLACE_TCL=$(PNR_PARTS_TCL)
 TREE_ARGS := -max_skew 0.3 -max_slew 0.2 -apply_ndr full
 ORFS += CTS_ARGS='$(TREE_ARGS)'
 
+# Repair of the nets under case analysis after the tree and after global routing
+# (tools/case_ports.tcl)
+ORFS += CASE_PORTS_TCL=$(ROOT)/tools/case_ports.tcl
+
 # Core and die from the synthesized cell area
 $(BUILD)/floorplan/core_area.log: $(SYNTH_NETLIST) flow/core_area.tcl flow/scan_swap.tcl flow/config.mk $(SRAM_LEFS)
 	@mkdir -p $(@D)
@@ -140,9 +144,9 @@ $(BUILD)/stamps/place.sha: FORCE
 # Later stages hash their scripts and the values that the flow gives their settings, so that an
 # edit elsewhere in the configuration leaves them be.
 stage_inputs = { sha256sum $(1); $(ORFS) $(addprefix print-,$(2)) | grep -v '^make'; }
-CTS_SETTINGS = CORNERS CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
+CTS_SETTINGS = CORNERS CTS_ARGS CASE_PORTS_TCL SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FUNC_SDC_FILE
-GRT_SETTINGS = CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+GRT_SETTINGS = CORNERS CASE_PORTS_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR \
   SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RECOVER_POWER
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
@@ -150,11 +154,11 @@ ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS 
 FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 
 $(BUILD)/stamps/cts.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FUNC),$(CTS_SETTINGS)))
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl tools/case_ports.tcl $(SDC_FUNC),$(CTS_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi
 
 $(BUILD)/stamps/grt.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_global_route.tcl flow/post_global_route.tcl,$(GRT_SETTINGS)))
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_global_route.tcl flow/post_global_route.tcl tools/case_ports.tcl,$(GRT_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then rm -f $(FLOW_RESULTS)/5_1_grt.odb; fi
 
 $(BUILD)/stamps/route.sha: FORCE
