@@ -2,5 +2,16 @@
 # once the tree exists, and setup and hold are repaired against them.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
+
+# The root cells were held only while the tree was built, and the repairs below may size them
+# and buffer the scan_en and test_mode nets that end at them.
+unset_dont_touch [get_cells {u_*_clock.u_mux.u_cell u_*_clock.u_gate.u_cell}]
+
+# Nets of test_mode and scan_en are constant here but switch in the other mode, so they are
+# repaired for slew as well, by the router's own step where the flow names one.
+if {[info exists ::env(CASE_PORTS_TCL)] && $::env(CASE_PORTS_TCL) ne ""} {
+  source $::env(CASE_PORTS_TCL)
+}
+
 repair_timing_helper
 detailed_placement

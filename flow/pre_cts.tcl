@@ -1,11 +1,49 @@
 source [file join [file dirname [info script]] padding.tcl]
 
-# ROOTS STAY BESIDE THEIR PINS
-# The tree builder moves a root mux and gate that it may touch to the middle of their sinks and
-# drives them from the pin over a long buffered wire, which cost about 0.6 ns of insertion delay
-# on rx_clk. Each root is held where the placement hook put it, so the tree starts at the pin.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set roots [get_cells -quiet {u_*_clock.u_mux.u_cell u_*_clock.u_gate.u_cell}]
 if {[llength $roots] != 8} {
   error "clock roots: found [llength $roots] of the 8 root cells"
 }
+
+# RX_CLK PORT BUFFER
+# rx_clk feeds both of its roots, and a port that meets more than one cell needs a buffer of its
+# own, which sits between the two muxes.
+set x 0.0
+set y 0.0
+foreach root {u_cor_clock u_est_clock} {
+  set box [[$block findInst $root.u_mux.u_cell] getBBox]
+  set x [expr {$x + ([$box xMin] + [$box xMax]) / 4.0 / $dbu}]
+  set y [expr {$y + ([$box yMin] + [$box yMax]) / 4.0 / $dbu}]
+}
+set held [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+  -load_pins [get_pins {u_cor_clock.u_mux.u_cell/A0 u_est_clock.u_mux.u_cell/A0}] \
+  -location [list $x $y] -buffer_name rx_clk_port -net_name rx_clk_roots]
+
+# SCAN_CLK BALANCE IN SHIFT
+# In shift every domain runs on scan_clk through its own root mux, and the tester times its ports
+# against the mean arrival at their registers. The control and reference trees are about 1.4 and
+# 1.2 ns shorter than the rx_clk trees, and scan_clk reaches the control mux 1.7 ns before the
+# others from the south pins, so delay cells of about 0.85 ns each at ss go ahead of those two
+# muxes: three for control, one for reference. Four for control put its registers 0.59 ns after
+# the mean of the port registers (5.58 ns at ss).
+foreach {root count} {u_ctl_clock 3 u_ref_clock 1} {
+  set box [[$block findInst $root.u_mux.u_cell] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend held [insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
+      -load_pins [get_pins $root.u_mux.u_cell/A1] -location $location \
+      -buffer_name ${root}_scan_delay -net_name ${root}_scan]
+  }
+}
+
+# ROOTS STAY BESIDE THEIR PINS
+# The tree builder moves a root mux and gate that it may touch to the middle of their sinks and
+# drives them from the pin over a long buffered wire, which cost about 0.6 ns of insertion delay
+# on rx_clk. Each root is held where the placement hook put it, so the tree starts at the pin,
+# and the cells above are held so that repair keeps them.
 set_dont_touch $roots
+foreach inst $held {
+  set_dont_touch [get_cells [$inst getName]]
+}

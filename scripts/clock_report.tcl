@@ -190,6 +190,7 @@ foreach {domain root clock} $domains {
   while {1} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     if {$driver eq ""} {
+      set first_load [get_full_name $pin]
       break
     }
     set path [linsert $path 0 [get_full_name $driver]]
@@ -218,22 +219,24 @@ foreach {domain root clock} $domains {
   }
   lappend covered {*}$sinks
 
-  # Arrivals at every node and sink. The clock edge is at the port at time zero, and the
-  # driving cell of the constraints counts into the insertion delay.
+  # Arrivals at every node and sink. The driving cell of the constraints stands for the chip's
+  # clock driver outside the pin, so insertion counts from the arrival at the first cell on the
+  # port's net (the wire to it is a few microns long).
   foreach name [array names parents] {
     lassign [arrivals $name] late($name) early($name)
   }
+  set pin_arrival [lindex [arrivals $first_load] 0]
   set insertion_max -1e9
   set insertion_min 1e9
   set latest_sink ""
   set macros 0
   foreach sink $sinks {
-    set insertion $late($sink)
+    set insertion [expr {$late($sink) - $pin_arrival}]
     if {$insertion > $insertion_max} {
       set insertion_max $insertion
       set latest_sink $sink
     }
-    set insertion_min [expr {min($insertion_min, $late($sink))}]
+    set insertion_min [expr {min($insertion_min, $insertion)}]
     if {[string match *u_macro/* $sink]} {
       incr macros
     }
