@@ -1,7 +1,19 @@
+# NETS UNDER CASE ANALYSIS
+# The nets of test_mode and scan_en reach every root gate and scan flop across the die. Their
+# slew at ss came out up to 1.3 ns on routed wires after the repair on placed estimates, so they
+# are repaired again on the global routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[info exists ::env(CASE_PORTS_TCL)] && $::env(CASE_PORTS_TCL) ne ""} {
+  source $::env(CASE_PORTS_TCL)
+}
+
 # DRIVERS OF THE TEST NETS
 # Behind the first buffer or inverter, the scan_en and test_mode nets are constant in this mode
 # and no repair touches them, yet one clkinv_4 drove 1.7 mm of scan_en up to the correction band
-# (1.09 ns of slew at ss). Every buffer and inverter in their fanout takes its largest size.
+# (1.09 ns of slew at ss). Every buffer and inverter in their fanout takes its largest size and
+# is held there, since timing repair sizes down and removes cells that no path needs, which once
+# left a buf_16 driving 2.6 mm to the rx_clk root muxes (1.43 ns).
 proc strongest {master} {
   if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
     return $master
@@ -24,9 +36,12 @@ if {[llength $test_nets] != 2} {
 set pending [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects \
   $test_nets -filter "direction==input"]] -filter "direction==output"]]
 set resized 0
+set test_cone {}
+set test_drivers {}
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  lappend test_cone $net
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
   set cell [get_lib_cells -of_objects $driver]
   if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
@@ -37,6 +52,7 @@ while {[llength $pending]} {
     replace_cell $driver $best
     incr resized
   }
+  lappend test_drivers $driver
   foreach load [get_pins -of_objects $net -filter "direction==input"] {
     set load_cell [get_cells -of_objects $load]
     set master [get_lib_cells -of_objects $load_cell]
@@ -47,19 +63,59 @@ while {[llength $pending]} {
 }
 puts "test nets: $resized drivers at their largest size"
 
-# NETS UNDER CASE ANALYSIS
-# The nets of test_mode and scan_en reach every root gate and scan flop across the die. Their
-# slew at ss came out up to 1.3 ns on routed wires after the repair on placed estimates, so they
-# are repaired again on the global routes. The buffers that this adds on other nets cost up to
-# 1.2 ns of setup, so timing is repaired once more behind it.
-if {[info exists ::env(CASE_PORTS_TCL)] && $::env(CASE_PORTS_TCL) ne ""} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  source $::env(CASE_PORTS_TCL)
-  repair_timing_helper
-  detailed_placement
-  global_route -end_incremental
+# Even a buf_16 gave 1.3 ns of slew over the 2.5 mm from the south-east to the rx_clk root muxes'
+# selects, so loads over 900 um from a test net's driver get a chain of buf_16 repeaters, one
+# every 900 um along the way, the last at their centroid.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc pin_location {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
+set repeaters 0
+foreach net $test_cone {
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [pin_location $driver] x0 y0
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [pin_location $load] x y
+    if {(abs($x - $x0) + abs($y - $y0)) / $dbu > 900.0} {
+      lappend far $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set x1 [expr {$sum_x / [llength $far]}]
+  set y1 [expr {$sum_y / [llength $far]}]
+  set steps [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $dbu / 900.0))}]
+  set loads $far
+  for {set step $steps} {$step >= 1} {incr step -1} {
+    set share [expr {double($step) / $steps}]
+    set location [list [expr {($x0 + $share * ($x1 - $x0)) / $dbu}] [expr {($y0 + $share * ($y1 - $y0)) / $dbu}]]
+    set repeater [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $loads -location $location \
+      -buffer_name test_repeater -net_name test_net]
+    set repeater [get_cells [$repeater getName]]
+    lappend test_drivers $repeater
+    set loads [get_pins -of_objects $repeater -filter "direction==input"]
+    incr repeaters
+  }
+}
+puts "test nets: $repeaters repeaters on long wires"
+set_dont_touch $test_drivers
+
+# The buffers of the repairs above cost up to 1.2 ns of setup, so timing is repaired behind them.
+repair_timing_helper
+detailed_placement
+global_route -end_incremental
 
 # ANTENNAS
 # Nets into the SRAMs get their gate area from the run-time LEF only. They are repaired here with
