@@ -8,6 +8,7 @@ all: place
 include tools/flow.mk
 include tools/equivalence.mk
 -include tools/sim.mk
+include tools/power.mk
 
 # FLOW
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_unit.rpt

@@ -144,8 +144,9 @@ The workload run prints the figures that the sign-off goals read.
      - 17,742
 
 At commit ``b1304a5`` with ``TAPS`` set to 3 the update takes 34,342 cycles.
-The power-ratio script will need the start and end of the idle run's idle
-window, which the run does not print yet.
+The workload and idle runs also print the start and end of their steady
+windows (``FIGURE workload_start_ns``, ``workload_end_ns``, ``idle_start_ns``
+and ``idle_end_ns``), which the power-ratio script reads.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -202,10 +203,11 @@ fails.
        ungated branch and the macro clock pins included
      - insertion at most 3.5 ns and skew at most 0.6 ns in each domain
    * - power ratio
-     - standard-cell power of the final netlist with parasitics, from the
-       gate-level activity of ``test=idle`` (its idle window) and of
-       ``test=workload``
-     - idle power at most 15% of full-load power
+     - ``make power-ratio``, standard-cell power of the final netlist with
+       parasitics at ss, from the gate-level activity of ``test=idle`` and
+       ``test=workload`` over their windows (see *Power ratio*)
+     - idle power at most 15% of full-load power, with activity on at least
+       90% of the pins
    * - floorplan check
      - ``make check-floorplan``, on the placed DEF and the flow's settings
      - utilization 46% and aspect 1.1 at the floorplan, macro places,
@@ -225,6 +227,56 @@ fails.
 
 The block is flat, so sign-off's timing is already flat timing and no script
 is needed for it.
+
+Power ratio
+~~~~~~~~~~~
+
+The script runs the two tests on the routed netlist in Verilator, with the
+PDK's cell models and the SRAM models of the testbench, and records the
+switching activity of every net over each run's window as SAIF.
+
+.. list-table:: Activity windows
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - run
+     - window opens
+     - window closes
+     - length
+   * - ``test=workload,seed=1``
+     - after ``AUTO`` is set, with the four carriers primed and the receive
+       stream at one sample every two cycles
+     - when the second swap has been checked
+     - about 36,100 cycles, two captures and updates
+   * - ``test=idle,seed=1``
+     - once the DC-only set is active, with the reference domain and the
+       estimator stopped and no carrier
+     - 6,000 cycles later
+     - 6,000 cycles
+
+A plain run gives the window, and a traced run of the same netlist, seed and
+start state records it. The traced run must print the same window and pass
+as well. OpenROAD then reads the netlist, the SPEF and the ss Liberty (1.60 V,
+100 C), since the specification states its targets at ss, and reports power
+for each run. Standard-cell power is the sum of the sequential,
+combinational, clock and pad groups, so the SRAM macros are left out. Their
+Liberty is the typical one, which is read only to link the netlist.
+
+The script fails when a run fails or prints no window, when a file is
+missing, when less than 90% of the pins are annotated, when a report line is
+not understood, and when idle power exceeds 15% of full-load power. It also
+lists idle power by unit, with the clock tree and the other cells that the
+layout flow added at the top level on lines of their own.
+
+Note these points:
+
+- The PDK's table primitives let every flop pass its new ``D`` straight
+  through in Verilator, so the cell models run on behavioural primitives
+  (``tools/verilator_primitives.v``).
+- A net that is high when the window opens counts one transition too many.
+  On the idle window that is at most one in 6,000 cycles.
+- The leakage is the same in both runs and weighs most at ss, so the ratio
+  is higher at ss than at the typical corner.
 
 Continuous integration
 ----------------------
@@ -274,7 +326,8 @@ Status
    * - skew and insertion script
      - not written (no clock tree yet)
    * - power-ratio script
-     - not written (no routed netlist yet)
+     - written, not yet run on the final netlist with scan. It fails with
+       the limit set to 1% and with the workload's activity given for idle.
    * - floorplan check
      - passes on the placed design, and its scan part fails on a copy with one
        link of chain 2 skipping a flop

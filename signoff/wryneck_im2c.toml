@@ -64,3 +64,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the eight chains, the scan_en tree and the scan port gates are added by the layout flow after synthesis"
+
+# POWER
+# The workload's steady window: all carriers active, two automatic updates.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -996,7 +996,9 @@ module wryneck_tb;
     reg_write(ADDRESS_CTRL, 32'h1);
     expect_read(ADDRESS_CTRL, 32'h1, "CTRL with AUTO");
     model.cadence_from_edge = rx_count + 50;
+    $display("FIGURE workload_start_ns %0.3f", $realtime);
     watch_updates(2, rx_count + 2 * 38000 + 4000, LOADING_RESET);
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
     wait_rx(100);
     cycles_per_sample = real'(model.cadence_last_edge - model.cadence_first_edge) / real'(model.cadence_count - 1);
     $display("FIGURE cycles_per_sample %0.3f", cycles_per_sample);
@@ -1746,7 +1748,9 @@ module wryneck_tb;
     est_stop = 1;
     load_set(set);
     settle_set(2000, 0);
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
     wait_rx(6000);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
   endtask
 
   // A block made of known gains, solved by the model, must give those gains back.
