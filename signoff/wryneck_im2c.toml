@@ -71,3 +71,57 @@ reason = "scan flops, the eight chains, the scan_en tree and the scan port gates
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite's htrans[0] tells SEQ from NONSEQ, and this slave answers both alike"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ref_stop", "cor_stop", "est_stop", "ctl_stop"]
+reason = "stop requests are outside pins, synchronized in their domain's free clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_env_fifo*.u_write.write_gray", "u_env_fifo*.u_read.read_gray"]
+reason = "Gray-coded FIFO pointers, each changing by at most one bit per edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_env_fifo*.u_write.overflow_flag", "u_env_fifo*.u_read.overflow_ack"]
+reason = "overflow level and its acknowledge, held until the far side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cor_command.request", "u_cor_command.acknowledge", "u_est_command.request", "u_est_command.acknowledge"]
+reason = "four-phase request and acknowledge levels of the command channels"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ref_rst_n", "cor_rst_n", "est_rst_n", "ctl_rst_n", "hresetn"]
+reason = "reset pins assert asynchronously and release through their domain's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_ref_reset.stage[1]", "u_cor_reset.stage[1]", "u_est_reset.stage[1]"]
+reason = "a domain's synchronized reset reaches another domain only through a synchronizer there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_env_fifo*.u_write.entries"]
+reason = "FIFO entries are read only once the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_est_command.held_data", "u_cor_command.held_data"]
+reason = "command words are held from the request until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_est_command.held_return", "u_cor_command.held_return"]
+reason = "returned words are held until the source has seen the acknowledge"
