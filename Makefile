@@ -71,28 +71,58 @@ signoff-function:
 signoff-early: $(FLOW_RESULTS)/placed.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/placed.def --out $(BUILD)/signoff/ci_early
 
+# STEP RUNNER
+# Every step runs, whatever an earlier one gave, and FOLDER/results keeps one line for each.
+define run_steps
+	@mkdir -p $(1)
+	@rm -f $(1)/results
+	@for step in $(2); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory $$step; echo $$? > $(1)/$$step.status; } 2>&1 | tee $(1)/$$step.log; \
+	  seconds=$$(($$(date +%s) - start)); \
+	  if [ "$$(cat $(1)/$$step.status)" = 0 ]; then verdict=pass; else verdict=FAIL; fi; \
+	  echo "$$verdict $$step $$seconds" >> $(1)/results; \
+	done
+	@echo
+	@awk '{ printf "%-5s %-20s %6d s\n", $$1, $$2, $$3 }' $(1)/results
+	@passed=$$(grep -c '^pass' $(1)/results); failed=$$(grep -c '^FAIL' $(1)/results); \
+	echo "$$passed passed, $$failed failed"; \
+	test "$$failed" -eq 0
+endef
+
 # CI
-# Every step runs, whatever an earlier one gave, and build/ci/results keeps one line for each.
 CI_STEPS := signoff-function placement check-constraints equivalence signoff-early check-floorplan
 .PHONY: ci placement
 placement: synth place early-def
 
 ci:
-	@mkdir -p $(BUILD)/ci
-	@rm -f $(BUILD)/ci/results
-	@for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  start=$$(date +%s); \
-	  { $(MAKE) --no-print-directory $$step; echo $$? > $(BUILD)/ci/$$step.status; } 2>&1 | tee $(BUILD)/ci/$$step.log; \
-	  seconds=$$(($$(date +%s) - start)); \
-	  if [ "$$(cat $(BUILD)/ci/$$step.status)" = 0 ]; then verdict=pass; else verdict=FAIL; fi; \
-	  echo "$$verdict $$step $$seconds" >> $(BUILD)/ci/results; \
-	done
-	@echo
-	@awk '{ printf "%-5s %-20s %6d s\n", $$1, $$2, $$3 }' $(BUILD)/ci/results
-	@passed=$$(grep -c '^pass' $(BUILD)/ci/results); failed=$$(grep -c '^FAIL' $(BUILD)/ci/results); \
-	echo "$$passed passed, $$failed failed"; \
-	test "$$failed" -eq 0
+	$(call run_steps,$(BUILD)/ci,$(CI_STEPS))
+
+# FULL SIGN-OFF
+# The layout to GDS, the feed points of the supplies, the sign-off command on every check, and
+# the project's own checks on the final layout and netlist.
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+SIGNOFF_STEPS := final power-sources signoff-full clock-report power-ratio scan-sim-final sim-xcheck \
+  check-floorplan check-constraints
+.PHONY: signoff power-sources signoff-full scan-sim-final
+
+# The committed feed points must be those of the layout just built, since sign-off reads them
+# from the repository.
+power-sources: $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(BUILD)/signoff
+	$(PYTHON) scripts/power_sources.py $< $(BUILD)/signoff/power_sources.toml
+	@cmp -s $(BUILD)/signoff/power_sources.toml signoff/power_sources.toml || \
+	  { echo "signoff/power_sources.toml differs from the layout's straps: copy $(BUILD)/signoff/power_sources.toml over it"; exit 1; }
+
+signoff-full: $(FLOW_RESULTS)/6_final.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/full
+
+scan-sim-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
+
+signoff:
+	$(call run_steps,$(BUILD)/signoff/steps,$(SIGNOFF_STEPS))
 
 # LAYOUT PICTURE
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -1,4 +1,4 @@
-include = "signoff/wryneck_im2c.limits.toml"
+include = ["signoff/wryneck_im2c.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # A build folder outside the checkout is given with -D build=PATH.
@@ -68,7 +68,7 @@ reason = "scan flops, the eight chains, the scan_en tree and the scan port gates
 # POWER
 # The workload's steady window: all carriers active, two automatic updates.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
