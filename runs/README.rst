@@ -52,8 +52,20 @@ estimate from the placed cells, not a global route.
      - 50,485 placed (40,497 synthesized)
      - 470,357 synthesized with scan flops
 
+   * - r04
+     - commit ``33f3436``: clock trees, routing, fill, GDS
+     - GDS, full sign-off
+     - +1.050 (func, ss)
+     - 0
+     - +0.081 (func, ff); -0.629 (shift removal, ss)
+     - 0 (704 edges over the adjusted capacity, all with free tracks)
+     - 0 (router and DRC deck)
+     - 51,833 placed
+     - 566,182 placed
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
   choice of ``TAPS``.
 - ``r03_scan.rst``: scan insertion and the reset term of the FIFO pointers.
+- ``r04_first_signoff.rst``: the first layout to GDS and the first whole sign-off run.
