@@ -4,6 +4,7 @@ module capture_ctrl
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic                                  restart_pulse,
   input  logic                                  accept_pulse,
   input  logic [31:0]                           rx_tdata,
@@ -48,10 +49,19 @@ module capture_ctrl
   );
 
   // SAMPLE INDEX
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (accept_pulse),
+    .test_enable (scan_en),
+    .clk_out     (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n)
       sample_index <= '0;
-    else if (accept_pulse)
+    else
       sample_index <= sample_index + 32'd1;
   end
 
@@ -85,28 +95,46 @@ module capture_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      last_slot <= '0;
       capture_done <= 1'b0;
+    end else begin
+      if (store)
+        active <= (slot != 9'(LAST_SLOT));
+      else if (discard || !wanted)
+        active <= 1'b0;
+
+      if (store && slot == 9'(LAST_SLOT))
+        capture_done <= 1'b1;
+      else if (!request_seen)
+        capture_done <= 1'b0;
+    end
+  end
+
+  // CAPTURE GATE
+  // Every register below changes only on a store, and a store needs a wanted block, so
+  // these registers are clocked only while a capture is pending or running.
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (wanted),
+    .test_enable (scan_en),
+    .clk_out     (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_slot <= '0;
       capture_stamp <= '0;
     end else begin
-      if (store) begin
-        active <= (slot != 9'(LAST_SLOT));
+      if (store)
         last_slot <= slot;
-      end else if (discard || !wanted) begin
-        active <= 1'b0;
-      end
-
-      if (store && slot == 9'(LAST_SLOT)) begin
-        capture_done <= 1'b1;
+      if (store && slot == 9'(LAST_SLOT))
         capture_stamp <= sample_index - 32'(LAST_SLOT);
-      end else if (!request_seen) begin
-        capture_done <= 1'b0;
-      end
     end
   end
 
   // Taps 1 and up of block sample 0 are held data, valid while capture_done is set.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (store && first) begin
       for (int carrier = 0; carrier < CARRIERS; carrier++) begin
         for (int tap = 1; tap < TAPS; tap++)
@@ -131,7 +159,7 @@ module capture_ctrl
   // feeds both halves of a reference memory's data, and the byte mask picks the half.
   logic [CARRIERS-1:0][15:0] envelope_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (store) begin
       rx_mem_addr0 <= slot;
       rx_mem_din0 <= rx_tdata;

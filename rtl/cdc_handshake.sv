@@ -3,6 +3,8 @@ module cdc_handshake #(
   parameter int FORWARD_WIDTH = 43,
   parameter int RETURN_WIDTH = 32
 ) (
+  input  logic                     scan_en,
+
   // SOURCE SIDE
   input  logic                     src_clk,
   input  logic                     src_rst_n,
@@ -79,10 +81,18 @@ module cdc_handshake #(
     end
   end
 
-  always_ff @(posedge src_clk) begin
-    if (start) begin
-      held_data <= src_data;
-    end
+  // The held words change only at the ends of a transfer, so each has its own gate.
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (src_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .clk_out     (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    held_data <= src_data;
   end
 
   // SOURCE ANSWER
@@ -94,12 +104,21 @@ module cdc_handshake #(
     end
   end
 
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (src_clk),
+    .enable      (answered || withdrawn || short_answer),
+    .test_enable (scan_en),
+    .clk_out     (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       src_return <= '0;
     end else if (answered) begin
       src_return <= held_return;
-    end else if (withdrawn || short_answer) begin
+    end else begin
       src_return <= '0;
     end
   end
@@ -125,10 +144,17 @@ module cdc_handshake #(
     end
   end
 
-  always_ff @(posedge dst_clk) begin
-    if (dst_accept_pulse && dst_pending) begin
-      held_return <= dst_return;
-    end
+  logic return_clk;
+
+  clock_gate u_return_gate (
+    .clk         (dst_clk),
+    .enable      (dst_accept_pulse && dst_pending),
+    .test_enable (scan_en),
+    .clk_out     (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    held_return <= dst_return;
   end
 
 endmodule

@@ -71,20 +71,28 @@ module out_buffer (
   end
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      cor_tdata <= '0;
+    if (!rst_n)
       cor_tvalid <= 1'b0;
-    end else if (load) begin
-      if (from_store) begin
-        cor_tdata <= head_entry;
-        cor_tvalid <= 1'b1;
-      end else if (result_valid) begin
-        cor_tdata <= result;
-        cor_tvalid <= 1'b1;
-      end else begin
-        cor_tvalid <= 1'b0;
-      end
-    end
+    else if (load)
+      cor_tvalid <= from_store || result_valid;
+
+  // The data register is clocked only on the edges that load a sample.
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (load && (from_store || result_valid)),
+    .test_enable (scan_en),
+    .clk_out     (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n)
+    if (!rst_n)
+      cor_tdata <= '0;
+    else if (from_store)
+      cor_tdata <= head_entry;
+    else
+      cor_tdata <= result;
 
   // ROOM
   // Room for one more sample after this edge, counting every sample in flight. A sample

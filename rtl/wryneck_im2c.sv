@@ -555,6 +555,7 @@ module wryneck_im2c
   capture_ctrl u_capture (
     .clk            (cor_clk),
     .rst_n          (cor_rst),
+    .scan_en        (scan_en),
     .restart_pulse  (cor_restart_pulse),
     .accept_pulse   (accept_pulse),
     .rx_tdata       (rx_tdata),
@@ -759,6 +760,7 @@ module wryneck_im2c
     .FORWARD_WIDTH(COMMAND_WIDTH),
     .RETURN_WIDTH (RESPONSE_WIDTH)
   ) u_est_command (
+    .scan_en          (scan_en),
     .src_clk          (ctl_clk_free),
     .src_rst_n        (ctl_rst),
     .src_request_pulse(est_request_pulse),
@@ -779,6 +781,7 @@ module wryneck_im2c
     .FORWARD_WIDTH(COMMAND_WIDTH),
     .RETURN_WIDTH (RESPONSE_WIDTH)
   ) u_cor_command (
+    .scan_en          (scan_en),
     .src_clk          (ctl_clk_free),
     .src_rst_n        (ctl_rst),
     .src_request_pulse(cor_request_pulse),
