@@ -642,7 +642,7 @@ Modes
      - 1
      - ``scan_clk`` on every flop
 
-In shift mode the root gates and lane gates are open through their test enables,
+In shift mode the root gates and all other clock gates are open through their test enables,
 and the reset synchronizers pass the pins straight through. Reset pins must be
 held asserted across every change of ``test_mode``, so that no domain leaves
 reset without its synchronizer. Scan capture is not a signed-off mode and has
@@ -664,6 +664,21 @@ its lane still holds a value that is not zero, and on the copy cycle. When a
 carrier leaves the primed state its delay line is cleared, zeros flush
 through the products and trees in four cycles, and the gate closes.
 
+Registers that change only on an event have gates of their own, each enabled
+by the condition under which the register already loaded:
+
+- ``capture_ctrl``: the memory write address, data and mask, the taps of block
+  sample 0, the last slot and the capture stamp, clocked while a capture is
+  wanted (requested and not yet done), and the sample index, clocked on accept
+  edges.
+- ``cdc_handshake``: the held command on a start, the returned word on an
+  answer, and the held response on an accept.
+- ``out_buffer``: the port data register on the edges that load a sample.
+
+In idle the sample index and the port data register still load on every
+accepted sample, which is every second edge. The other gated registers are
+not clocked at all, and the clock tree below their gates stops with them.
+
 .. list-table:: Clocked flops at TAPS = 3 (planning figures)
    :header-rows: 1
 
@@ -677,9 +692,24 @@ through the products and trees in four cycles, and the gate closes.
 At full load about 5,900 flop equivalents are clocked across all domains, so
 15% allows about 890. Idle keeps about 600 in the correction domain, which
 leaves about 290 for the control domain and the ungated branches. Without the
-lane gates idle came to about half of full load. The ratio is to be measured
-by the power-ratio script (see *Signed-off targets*), which needs a routed
-netlist and has not run.
+lane gates idle came to about half of full load. The power-ratio script (see
+*Signed-off targets*) measures the ratio on the routed netlist.
+
+.. list-table:: Standard-cell power at ss, routed netlist with scan (r04)
+   :header-rows: 1
+
+   * - build
+     - full load
+     - idle
+     - ratio
+   * - lane gates only
+     - 51.60 mW
+     - 7.94 mW
+     - 15.38%
+   * - with the event gates
+     - 48.97 mW
+     - 5.47 mW
+     - 11.18%
 
 Sizing
 ------

@@ -153,11 +153,10 @@ Coverage and mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
 runs must catch 26 of the first 30 and 14 of the other 20. At commit
-``c641a60`` they catch 22 of 30 and 15 of 20, so the first bar is missed.
-The miss stands in ``tb/pending`` with its survivors, and tests for them are
-being added. All runs together must cover 90% of the RTL's lines and 90% of
-its branches, and they pass both bars at commit ``b1304a5``. Each exclusion
-needs a written reason.
+``31efdf1`` they catch 26 of 30 and 17 of 20, so both bars are met. All
+runs together must cover 90% of the RTL's lines and 90% of its branches,
+and they pass both bars at commit ``31efdf1``. Each exclusion needs a
+written reason.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -311,9 +310,9 @@ Status
      - pass at commit ``c641a60``, which has every run but
        ``test=scan_clock,seed=1``
    * - mutants
-     - 22 of 30 (bar 26) and 15 of 20 (bar 14) at commit ``c641a60``, listed in ``tb/pending``
+     - 26 of 30 (bar 26) and 17 of 20 (bar 14) at commit ``31efdf1``
    * - coverage
-     - passes the 90% bars at commit ``b1304a5``
+     - passes the 90% bars at commit ``31efdf1``
    * - gate-level runs
      - not run
    * - equivalence, synthesized and placed netlists

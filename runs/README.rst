@@ -69,3 +69,4 @@ Records:
   choice of ``TAPS``.
 - ``r03_scan.rst``: scan insertion and the reset term of the FIFO pointers.
 - ``r04_first_signoff.rst``: the first layout to GDS and the first whole sign-off run.
+- ``r05_idle_power.rst``: the idle-to-full-load power ratio, and clock gates on the registers that only load on events.
