@@ -63,7 +63,7 @@ check-constraints: $(FLOW_RESULTS)/placed.def $(SRAM_LIBS) $(SRAM_LEFS)
 # SIGN-OFF
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 .PHONY: signoff-function signoff-early
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function
