@@ -59,6 +59,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FILE_LIST ?= rtl/files.f
 SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
 RTL_FILES = $(foreach file,$(shell sed -e 's|//.*||' -e '/^ *+/d' $(FILE_LIST) 2>/dev/null),\
   $(if $(wildcard $(file)),$(file),$(dir $(FILE_LIST))$(file)))
 SYNTH_DONT_USE = $(shell $(ORFS) print-DONT_USE_CELLS 2>/dev/null | sed -n 's/^DONT_USE_CELLS: //p')
@@ -138,27 +139,30 @@ $(BUILD)/stamps/floorplan.sha: FORCE $(BUILD)/floorplan/core_area.mk
 
 $(BUILD)/stamps/place.sha: FORCE
 	$(call write_if_changed,sha256sum flow/config.mk flow/padding.tcl flow/post_global_place.tcl flow/clock_roots.tcl \
-	  flow/scan_stitch.tcl tools/pnr_parts.tcl)
+	  flow/scan_stitch.tcl flow/test_nets.tcl tools/pnr_parts.tcl)
 	@if [ $@ -nt $(FLOW_RESULTS)/3_3_place_gp.odb ]; then rm -f $(FLOW_RESULTS)/3_3_place_gp.odb; fi
 
 # Later stages hash their scripts and the values that the flow gives their settings, so that an
 # edit elsewhere in the configuration leaves them be.
 stage_inputs = { sha256sum $(1); $(ORFS) $(addprefix print-,$(2)) | grep -v '^make'; }
 CTS_SETTINGS = CORNERS CTS_ARGS CASE_PORTS_TCL SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
-  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FUNC_SDC_FILE
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FUNC_SDC_FILE SHIFT_SDC_FILE
 GRT_SETTINGS = CORNERS CASE_PORTS_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR \
-  SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RECOVER_POWER
+  SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RECOVER_POWER \
+  FUNC_SDC_FILE SHIFT_SDC_FILE
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
   SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED FILL_CELLS PRE_FILLCELL_TCL
 FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 
 $(BUILD)/stamps/cts.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl tools/case_ports.tcl $(SDC_FUNC),$(CTS_SETTINGS)))
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl \
+	  tools/case_ports.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi
 
 $(BUILD)/stamps/grt.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_global_route.tcl flow/post_global_route.tcl tools/case_ports.tcl,$(GRT_SETTINGS)))
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/test_nets.tcl \
+	  flow/shift_hold.tcl tools/case_ports.tcl $(SDC_FUNC) $(SDC_SHIFT),$(GRT_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then rm -f $(FLOW_RESULTS)/5_1_grt.odb; fi
 
 $(BUILD)/stamps/route.sha: FORCE
