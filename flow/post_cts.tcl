@@ -12,6 +12,7 @@ unset_dont_touch [get_cells {u_*_clock.u_mux.u_cell u_*_clock.u_gate.u_cell}]
 if {[info exists ::env(CASE_PORTS_TCL)] && $::env(CASE_PORTS_TCL) ne ""} {
   source $::env(CASE_PORTS_TCL)
 }
+source [file join [file dirname [info script]] test_nets.tcl]
 
 repair_timing_helper
 detailed_placement

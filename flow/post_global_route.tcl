@@ -7,6 +7,7 @@ global_route -start_incremental
 if {[info exists ::env(CASE_PORTS_TCL)] && $::env(CASE_PORTS_TCL) ne ""} {
   source $::env(CASE_PORTS_TCL)
 }
+source [file join [file dirname [info script]] test_nets.tcl]
 
 # DRIVERS OF THE TEST NETS
 # Behind the first buffer or inverter, the scan_en and test_mode nets are constant in this mode

@@ -134,6 +134,7 @@ foreach {root domain count first} $::scan_domains {
 # scan input and the scan_out port are then held low, as the RTL ties them, so no path starts
 # at scan_in or ends at scan_out in that mode.
 set and_master [$db findMaster sky130_fd_sc_hd__and2_2]
+set port_master [$db findMaster sky130_fd_sc_hd__buf_4]
 set buffer_masters [list [$db findMaster sky130_fd_sc_hd__buf_4] [$db findMaster sky130_fd_sc_hd__buf_8]]
 set root_master [$db findMaster sky130_fd_sc_hd__buf_16]
 
@@ -150,7 +151,11 @@ proc hook {iterm net} {
   $iterm connect $net
 }
 
+# Each port meets a buffer of its own beside the pin, as the flow gives every other port. The
+# flow's port buffering skips these ports, because the port gates hold them constant in the
+# functional mode.
 set gates {}
+set port_buffers {}
 dict for {bit chain} $chains {
   lassign $chain domain flops
   set in_port [$block findBTerm "scan_in\[$bit\]"]
@@ -160,11 +165,17 @@ dict for {bit chain} $chains {
     set in_net [odb::dbNet_create $block "scan_in\[$bit\]"]
     $in_port connect $in_net
   }
+  lassign [port_centre $block "scan_in\[$bit\]"] x y
+  set buffer [odb::dbInst_create $block $port_master "scan_in_buffer_$bit"]
+  set port_net [odb::dbNet_create $block "scan_in_buffered_$bit"]
+  hook [$buffer findITerm A] $in_net
+  hook [$buffer findITerm X] $port_net
+  place_at $buffer $x $y
+  lappend port_buffers $buffer
   set gate [odb::dbInst_create $block $and_master "scan_in_gate_$bit"]
   set net [odb::dbNet_create $block "scan_shift_in_$bit"]
-  hook [$gate findITerm A] $in_net
+  hook [$gate findITerm A] $port_net
   hook [$gate findITerm X] $net
-  lassign [port_centre $block "scan_in\[$bit\]"] x y
   place_at $gate $x $y
   lappend gates [$gate findITerm B]
   foreach flop $flops {
@@ -185,12 +196,18 @@ dict for {bit chain} $chains {
       odb::dbInst_destroy $tie_inst
     }
   }
-  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$bit"]
-  hook [$gate findITerm A] $net
-  hook [$gate findITerm X] $out_net
   lassign [port_centre $block "scan_out\[$bit\]"] x y
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$bit"]
+  set port_net [odb::dbNet_create $block "scan_shift_out_$bit"]
+  hook [$gate findITerm A] $net
+  hook [$gate findITerm X] $port_net
   place_at $gate $x $y
   lappend gates [$gate findITerm B]
+  set buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$bit"]
+  hook [$buffer findITerm A] $port_net
+  hook [$buffer findITerm X] $out_net
+  place_at $buffer $x $y
+  lappend port_buffers $buffer
 }
 
 # SCAN ENABLE TREE
@@ -246,14 +263,17 @@ proc groups {points size} {
   concat [groups [lrange $sorted 0 $half-1] $size] [groups [lrange $sorted $half end] $size]
 }
 
-set fanout 32
+# Leaf buffers take 32 enables each. Higher levels take 8 buffers each, since a group of 32 spread
+# over a sixth of the die gave 1.6 ns of slew at ss on its wire.
+set leaf_fanout 32
+set fanout 8
 set level 0
 set points [lmap iterm $sinks { list $iterm {*}[location $iterm] }]
 while {1} {
   set master [lindex $buffer_masters [expr {min($level, 1)}]]
   set next {}
   set index 0
-  foreach group [groups $points $fanout] {
+  foreach group [groups $points [expr {$level ? $fanout : $leaf_fanout}]] {
     set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
     set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
     hook [$buffer findITerm X] $net
@@ -287,10 +307,16 @@ hook [$root findITerm A] $enable_net
 lassign [port_centre $block scan_en] x y
 place_at $root $x $y
 
-# CHAIN REPORT
-set report $::env(SCAN_CHAIN_REPORT)
+# Port buffers stay as built, since no path of the functional mode passes them.
+foreach buffer $port_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
 # SUPPLIES OF THE NEW CELLS
 global_connect
+
+# CHAIN REPORT
+set report $::env(SCAN_CHAIN_REPORT)
 
 file mkdir [file dirname $report]
 set out [open $report w]
