@@ -44,13 +44,23 @@ set_output_delay {*}$scan_reference -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_reference -min 0.0 [get_ports {scan_out[*]}]
 
 # SCAN_CLK: FUNCTIONAL PORTS
-# Resets bypass their synchronizers in shift and reach the flops straight from the pins, so they are
-# timed as tester inputs, with recovery and removal against scan_clk.
 set tester_inputs [get_ports {rx_tdata[*] rx_tvalid cor_tready car*_tdata[*] car*_tvalid
   hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
-  hresetn ref_rst_n cor_rst_n est_rst_n ctl_rst_n ref_stop cor_stop est_stop ctl_stop}]
+  ref_stop cor_stop est_stop ctl_stop}]
 set tester_outputs [get_ports {rx_tready cor_tdata[*] cor_tvalid hrdata[*] hreadyout hresp}]
 set_input_delay {*}$scan_reference -max 8.0 $tester_inputs
 set_input_delay {*}$scan_reference -min 0.0 $tester_inputs
 set_output_delay {*}$scan_reference -max 8.0 $tester_outputs
 set_output_delay {*}$scan_reference -min 0.0 $tester_outputs
+
+# RESETS
+# Resets bypass their synchronizers in shift and reach the flops straight from the pins. The tester
+# releases every reset pin before the first shift edge and asserts it again only after the last one,
+# so a release never meets a scan_clk edge. The pins are therefore bounded as asynchronous inputs,
+# as in the functional mode, to one scan_clk period, and removal is not checked. They take scan_clk
+# without a reference pin, so that the bound counts from the pin.
+set reset_inputs [get_ports {hresetn ref_rst_n cor_rst_n est_rst_n ctl_rst_n}]
+set_input_delay -clock scan_clk -max 8.0 $reset_inputs
+set_input_delay -clock scan_clk -min 0.0 $reset_inputs
+set_max_delay -ignore_clock_latency -from $reset_inputs 40.0
+set_false_path -hold -from $reset_inputs

@@ -222,7 +222,10 @@ pattern through every chain of the placed netlist and passes.
 The tester must keep every reset pin asserted while ``test_mode`` changes, and
 release all of them (``hresetn``, ``ref_rst_n``, ``cor_rst_n``, ``est_rst_n``,
 ``ctl_rst_n``) before shifting. In shift the pins reach the flops directly, and
-an asserted reset holds its flops instead of letting them shift.
+an asserted reset holds its flops instead of letting them shift. Each release must
+come at least one ``scan_clk`` period (40 ns) before the first shift edge. The
+shift constraints time the reset pins as asynchronous inputs within that
+bound, with no removal check.
 
 Open items
 ----------

@@ -9,6 +9,7 @@ export FLOW_VARIANT = base
 export SYNTH_NETLIST_FILES = $(BLOCK_BUILD)/synth/wryneck_im2c.v
 export SDC_FILE = $(BLOCK_ROOT)/constraints/func.sdc
 export FUNC_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(BLOCK_ROOT)/constraints/shift.sdc
 
 # CORNERS AND VIEWS
 # The SRAMs have a typical view only, so the same run-time copy serves both corners.

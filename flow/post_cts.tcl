@@ -15,4 +15,5 @@ if {[info exists ::env(CASE_PORTS_TCL)] && $::env(CASE_PORTS_TCL) ne ""} {
 source [file join [file dirname [info script]] test_nets.tcl]
 
 repair_timing_helper
+source [file join [file dirname [info script]] shift_hold.tcl]
 detailed_placement

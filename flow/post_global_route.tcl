@@ -115,6 +115,7 @@ set_dont_touch $test_drivers
 
 # The buffers of the repairs above cost up to 1.2 ns of setup, so timing is repaired behind them.
 repair_timing_helper
+source [file join [file dirname [info script]] shift_hold.tcl]
 detailed_placement
 global_route -end_incremental
 
