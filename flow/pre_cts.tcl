@@ -38,6 +38,27 @@ foreach {root count} {u_ctl_clock 3 u_ref_clock 1} {
   }
 }
 
+# ESTIMATOR BRANCH NORTH OF THE CARRIER-MEMORY ROW
+# The shadow set and the receive memory's read port lie north of the carrier-memory row, across it
+# from the estimator's other sinks. Left to the tree builder, their branch climbed the row's middle
+# gap from the estimator channel, padded by detours there, and its sinks came last (3.55 ns). Each
+# estimator root net drives these sinks through a buffer of its own at the west end of the row's
+# north edge, so that their branch runs from the pin along the correction band.
+source [file join [file dirname [info script]] floorplan.tcl]
+foreach {pin name} {u_est_clock.u_gate.u_cell/GCLK est_gated_north u_est_clock.u_mux.u_cell/X est_free_north} {
+  set north {}
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==input"] {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+    if {[$box yMin] > $carrier_top * $dbu} {
+      lappend north $load
+    }
+  }
+  if {[llength $north]} {
+    lappend held [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $north \
+      -location [list [expr {$core_x0 + 30}] [expr {$carrier_top + 10}]] -buffer_name $name -net_name ${name}_clock]
+  }
+}
+
 # ROOTS STAY BESIDE THEIR PINS
 # The tree builder moves a root mux and gate that it may touch to the middle of their sinks and
 # drives them from the pin over a long buffered wire, which cost about 0.6 ns of insertion delay
