@@ -63,6 +63,17 @@ estimate from the placed cells, not a global route.
      - 51,833 placed
      - 566,182 placed
 
+   * - r06
+     - scan_en repair, scan port buffers, shift hold pass, estimator branch (before the event gates)
+     - GDS, sign-off of slack, electrical, clocks and constraints
+     - +0.862 (sign-off)
+     - 0
+     - +0.089 func ff, -0.468 shift ss
+     - 0 (routed)
+     - 0
+     - not counted
+     - not counted
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
@@ -70,3 +81,4 @@ Records:
 - ``r03_scan.rst``: scan insertion and the reset term of the FIFO pointers.
 - ``r04_first_signoff.rst``: the first layout to GDS and the first whole sign-off run.
 - ``r05_idle_power.rst``: the idle-to-full-load power ratio, and clock gates on the registers that only load on events.
+- ``r06_layout_misses.rst``: the layout misses of the first full sign-off, and what closed them.
