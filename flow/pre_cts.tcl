@@ -38,6 +38,31 @@ foreach {root count} {u_ctl_clock 3 u_ref_clock 1} {
   }
 }
 
+# SCAN_CLK TO THE ROOT MUXES
+# In the functional mode scan_clk is a data net, so later repairs resized and loaded its buffers
+# after the shift-mode hold pass had timed against them. Its nets and cells from the port to the
+# four muxes are held from here on, so that the shift balance set above stays as built.
+set scan_nets [get_nets scan_clk]
+set scan_cells {}
+set pending $scan_nets
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $load]
+    set master [get_lib_cells -of_objects $cell]
+    if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+      lappend scan_cells $cell
+      set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+      lappend scan_nets $output
+      lappend pending $output
+    }
+  }
+}
+set_dont_touch $scan_nets
+set_dont_touch $scan_cells
+puts "scan_clk: [llength $scan_nets] nets and [llength $scan_cells] cells held"
+
 # ESTIMATOR BRANCH NORTH OF THE CARRIER-MEMORY ROW
 # The shadow set and the receive memory's read port lie north of the carrier-memory row, across it
 # from the estimator's other sinks. Left to the tree builder, their branch climbed the row's middle
