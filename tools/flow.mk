@@ -103,7 +103,11 @@ ORFS += PRE_GLOBAL_PLACE_TCL=$(PNR_PARTS_TCL)
 # and stays within the 150 ps that sign-off allows at typical. Every level but the leaves takes
 # the double spacing of the tree's own rule, since the wires' coupling held about 0.15 ns of the
 # estimator's insertion delay at global routing; double width added load and slowed it.
-TREE_ARGS := -max_skew 0.3 -max_slew 0.2 -apply_ndr full
+# The tree is built of clock cells of drive 4 and up: it padded early rx_clk branches with buf_1,
+# buf_2 and clkbuf_1, which came out up to 0.2 ns later on routed wires at ss than it planned and
+# held the latest sinks of both rx_clk domains.
+TREE_CELLS := $(addprefix sky130_fd_sc_hd__,clkbuf_4 clkbuf_8 clkbuf_16 clkinv_4 clkinv_8 clkinv_16)
+TREE_ARGS := -max_skew 0.3 -max_slew 0.2 -apply_ndr full -buf_list {$(TREE_CELLS)}
 ORFS += CTS_ARGS='$(TREE_ARGS)'
 
 # Repair of the nets under case analysis after the tree and after global routing
