@@ -74,6 +74,17 @@ estimate from the placed cells, not a global route.
      - not counted
      - not counted
 
+   * - r07
+     - tree of clock cells of drive 4 and up, scan_clk nets held
+     - GDS, sign-off of slack, electrical and clocks
+     - +0.100 (sign-off)
+     - 0
+     - +0.095 func ff, -0.175 shift ss (2 endpoints)
+     - 0 (routed)
+     - not counted
+     - not counted
+     - not counted
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
@@ -82,3 +93,4 @@ Records:
 - ``r04_first_signoff.rst``: the first layout to GDS and the first whole sign-off run.
 - ``r05_idle_power.rst``: the idle-to-full-load power ratio, and clock gates on the registers that only load on events.
 - ``r06_layout_misses.rst``: the layout misses of the first full sign-off, and what closed them.
+- ``r07_rx_clk_padding.rst``: the rx_clk tree's padding cells, and the scan_clk nets held after the tree.
