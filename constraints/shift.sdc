@@ -45,8 +45,7 @@ set_output_delay {*}$scan_reference -min 0.0 [get_ports {scan_out[*]}]
 
 # SCAN_CLK: FUNCTIONAL PORTS
 set tester_inputs [get_ports {rx_tdata[*] rx_tvalid cor_tready car*_tdata[*] car*_tvalid
-  hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
-  ref_stop cor_stop est_stop ctl_stop}]
+  hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set tester_outputs [get_ports {rx_tready cor_tdata[*] cor_tvalid hrdata[*] hreadyout hresp}]
 set_input_delay {*}$scan_reference -max 8.0 $tester_inputs
 set_input_delay {*}$scan_reference -min 0.0 $tester_inputs
@@ -64,3 +63,12 @@ set_input_delay -clock scan_clk -max 8.0 $reset_inputs
 set_input_delay -clock scan_clk -min 0.0 $reset_inputs
 set_max_delay -ignore_clock_latency -from $reset_inputs 40.0
 set_false_path -hold -from $reset_inputs
+
+# STOP REQUESTS
+# The stop pins enter through two-flop synchronizers in shift as in the functional mode, so they are
+# asynchronous inputs here too: bounded to one scan_clk period, with no hold check on the first stage.
+set stop_inputs [get_ports {ref_stop cor_stop est_stop ctl_stop}]
+set_input_delay -clock scan_clk -max 8.0 $stop_inputs
+set_input_delay -clock scan_clk -min 0.0 $stop_inputs
+set_max_delay -ignore_clock_latency -from $stop_inputs 40.0
+set_false_path -hold -from $stop_inputs
