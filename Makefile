@@ -2,7 +2,7 @@ DESIGN_NAME := wryneck_im2c
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all synth floorplan place cts grt route final early-def check-floorplan report-place report-cts report-grt report-route clock-report layout-image
+.PHONY: all synth floorplan place cts grt route final early-def check-floorplan report-place report-cts report-grt report-route clock-report layout-image handoff
 all: place
 
 include tools/flow.mk
@@ -132,3 +132,26 @@ layout-image: $(IMAGE_DEF) $(SRAM_LEFS)
 	@mkdir -p $(dir $(IMAGE_FILE))
 	IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(IMAGE_FILE) \
 	IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEFS)" $(KLAYOUT_PYTHON) scripts/layout_image.py
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SPEF and both modes' constraints as built, and a timing model for each corner
+# written from the functional constraints without their driving cells.
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+.PHONY: handoff
+handoff: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/wryneck_im2c.gds $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/wryneck_im2c.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/model.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	  lef=; [ $$corner = tt_025C_1v80 ] && lef=$(HANDOFF)/wryneck_im2c.lef; \
+	  VIEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+	  VIEW_DEF=$(FLOW_RESULTS)/6_final.def VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(HANDOFF)/model.sdc VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) VIEW_LEF_OUT=$$lef \
+	  $(OPENROAD) -no_splash -exit scripts/handoff_views.tcl > $(HANDOFF)/$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF)/$$corner.log; exit 1; }; \
+	  echo "$(HANDOFF)/wryneck_im2c_$$corner.lib"; \
+	done
