@@ -85,6 +85,17 @@ estimate from the placed cells, not a global route.
      - not counted
      - not counted
 
+   * - r08
+     - commit ``50b6641``: event clock gates, drive-4 clock cells, shift constraints of the stop pins
+     - GDS, full sign-off, SIGNOFF PASS
+     - +0.100 (func, ss)
+     - 0
+     - +0.084 (func, ff); +0.075 (shift, ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 51,198 placed
+     - 559,127 placed
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
@@ -94,3 +105,4 @@ Records:
 - ``r05_idle_power.rst``: the idle-to-full-load power ratio, and clock gates on the registers that only load on events.
 - ``r06_layout_misses.rst``: the layout misses of the first full sign-off, and what closed them.
 - ``r07_rx_clk_padding.rst``: the rx_clk tree's padding cells, and the scan_clk nets held after the tree.
+- ``r08_signoff.rst``: the run that the README's figures come from.
