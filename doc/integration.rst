@@ -33,20 +33,20 @@ Views
    * - SDC
      - one file per mode, ``func`` and ``shift``
 
-The two SDC files exist (``constraints/func.sdc`` and ``constraints/shift.sdc``).
-The other views do not exist yet. The Makefile builds the block from a clean
-checkout as far as the placed netlist and DEF, and the targets for the views
-come with the clock tree and routing. Paths through the SRAMs rest on their
+``make handoff`` writes every view into ``build/handoff`` from the routed
+layout, which is that of r08 (commit ``50b6641``). The views are not yet
+checked against the layout. Paths through the SRAMs rest on their
 typical-only timing model, derated by 10% at each corner, so those arcs in the
-timing model will be estimates.
+timing model are estimates.
 
 Placement
 ---------
 
 The block is characterized in R0. The core follows from the synthesized area
-as the specification derives it. At r03 (``TAPS = 2`` with scan, commit
-``c641a60``) the core is 2,235.6 x 2,031.8 um and the die, with margins of
-10.12 um east and west and 10.88 um north and south, is 2,255.84 x 2,053.56 um.
+as the specification derives it. At r08 (``TAPS = 2`` with scan, commit
+``50b6641``) the core is 2,233.8 x 2,031.8 um and the die, with margins of
+about 10.1 um east and west and 10.9 um north and south, is 2,254.0 x
+2,053.6 um.
 These sizes change whenever the synthesized area does. A mirrored copy (MY)
 keeps its timing but swaps the west and east edges, and its pins must be
 checked to land on the chip's routing tracks.
@@ -82,7 +82,9 @@ The block's supply pins are its met5 straps (``VDD`` and ``VSS``), which run
 west to east across the block at a 27.2 um pitch. The chip joins each strap at
 both its west and its east end. The block's static IR drop is to be held to 3%
 per rail from those strap ends inward, with 5 mW taken for each active SRAM
-(eight per instance). The drop has not been analysed yet.
+(eight per instance). Sign-off measures 0.29% (5.2 mV) at r08 with the
+supplies fed at the strap ends, an estimate because the SRAMs' view is
+typical-only.
 
 In a hierarchy the IR-drop limit is shared out between the levels, since their
 drops add. The 3% is the block's share only. The chip must budget its own drop
@@ -113,8 +115,9 @@ Clocks
 
 The chip must not relate ``rx_clk`` and ``tx_clk`` in its constraints. Inside
 the block, insertion delay is to be at most 3.5 ns from each clock pin, root
-gates included, and the timing model will carry the latency. No clock tree has
-been built yet, so the insertion delay is a budget. Each domain stops and
+gates included, and the timing model carries the latency. At r08 the
+correction domain reaches 3.562 ns, 62 ps over that limit, and the estimator,
+reference and control domains 3.479, 2.425 and 2.164 ns. Each domain stops and
 restarts at its own root gate inside the block. The chip keeps all clocks
 running, because the ungated branches must answer AHB requests and release
 resets while a domain is stopped.
@@ -134,6 +137,7 @@ synchronizers, and each path from a pin to its synchronizer is bounded by a
 maximum delay of 10.851 ns, one period of the fastest clock, with hold not
 checked. The pins are on the south edge and the reference synchronizers about
 2 mm north of them, so a bound of 5 ns could not be met (it missed by 0.5 ns).
+In shift mode the same pins are bounded to one ``scan_clk`` period (40 ns).
 ``test_mode`` and ``scan_en`` are static in each mode.
 
 Port budgets
@@ -216,27 +220,30 @@ its pin, so ``scan_out`` reads 0 in functional mode and ``scan_in`` is not
 read. ``scan_en`` drives every scan enable through a buffer tree (265 buffers
 at r03), so the tester sees one input load. The chain order is written by the
 flow to ``build/reports/scan_chains.rpt`` (chain, position from ``scan_in``,
-domain, instance). The scan shift simulation (``make scan-sim``) shifts a
-pattern through every chain of the placed netlist and passes.
+domain, instance). The scan shift simulation shifts a pattern through every
+chain and passes on the placed netlist (``make scan-sim``) and on the final
+netlist of r08 (``make scan-sim-final``).
 
 The tester must keep every reset pin asserted while ``test_mode`` changes, and
 release all of them (``hresetn``, ``ref_rst_n``, ``cor_rst_n``, ``est_rst_n``,
 ``ctl_rst_n``) before shifting. In shift the pins reach the flops directly, and
 an asserted reset holds its flops instead of letting them shift. Each release must
 come at least one ``scan_clk`` period (40 ns) before the first shift edge. The
-shift constraints time the reset pins as asynchronous inputs within that
-bound, with no removal check.
+shift constraints time the reset and stop pins as asynchronous inputs within
+that bound, with no hold or removal check.
 
 Open items
 ----------
 
-The block is synthesized and placed with scan stitched (r03, commit
-``c641a60``), with ``TAPS = 2``. Clock trees, routing, GDS, the full sign-off
-and gate-level simulation have not been run, so no view but the SDC exists yet
-and the block is not signed off.
+The layout of commit ``50b6641`` (r08, ``TAPS = 2``) is routed to GDS and
+passes the sign-off command, gate-level simulation of the synthesized and
+final netlists included. The RTL is frozen at that commit. The block is not
+signed off, because the correction domain's insertion delay is 3.562 ns
+against the 3.5 ns limit.
 
 - Pins are spread evenly over each side's span, west and east on met3, north
   and south on met2, so their offsets move with the core size.
-- Insertion delay, skew, static IR drop and the idle power ratio are budgets
-  until a routed run measures them.
-- The timing model, LEF, GDS and SPEF come with routing.
+- The hand-off views are written by ``make handoff`` but not checked against
+  the layout.
+- Timing of the SRAM paths rests on their typical-only view, so those figures
+  and the matching arcs of the timing model are estimates.

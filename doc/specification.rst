@@ -21,9 +21,10 @@ budgets and the floorplan. Numbers that the requirements do not give are our
 planning choices. A measured figure names its run in the run table or its
 commit, and a figure that no run has measured yet is marked as a planning
 figure. Figures that rest on the SRAMs' typical-only timing model are
-estimates. The layout reaches detailed placement with scan stitched (r03, commit
-``c641a60``). Clock trees, routing, GDS and the full sign-off have not been
-run.
+estimates. The layout of commit ``50b6641`` is routed to GDS and passes the
+sign-off command (r08). Every project check passes on it except the clock
+report, because the correction domain misses the insertion limit (see
+*Insertion delay and skew*).
 
 Data flow
 ---------
@@ -504,7 +505,7 @@ Each tree has two branches. The gated branch feeds the domain's flops and
 macro clock pins. The ungated branch leaves the mux ahead of the gate and
 feeds the reset synchronizer, the stop controller and the receiving ends of the
 handshakes, so that they can answer while the domain is stopped. The clock
-tree is to balance the ungated branch with the gated sinks, so that removal
+tree balances the ungated branch with the gated sinks, so that removal
 holds at ff on reset trees of thousands of flops.
 
 Global placement pulls each root mux toward ``test_mode`` and ``scan_clk`` in
@@ -524,8 +525,37 @@ The specification limits insertion delay to 3.5 ns from the clock pin, root
 gates included, and skew to 0.6 ns within each domain, both at ss with OCV.
 The estimator and correction trees are the long ones. Their farthest sink is
 about 3.1 mm from the ``rx_clk`` pin in the r03 core (see *Floorplan*), a
-little more than the 3.0 mm of the budget below. No clock tree has been
-built, so neither insertion nor skew is measured yet.
+little more than the 3.0 mm of the budget below. The clock report measures
+the routed trees of r08 as follows.
+
+.. list-table:: Clock trees at ss with OCV, r08
+   :header-rows: 1
+
+   * - domain
+     - clock
+     - insertion (ns)
+     - skew (ns)
+   * - reference
+     - ``tx_clk``
+     - 2.240 to 2.425
+     - 0.364
+   * - correction
+     - ``rx_clk``
+     - 3.316 to 3.562
+     - 0.513
+   * - estimator
+     - ``rx_clk``
+     - 3.237 to 3.479
+     - 0.502
+   * - control
+     - ``hclk``
+     - 2.068 to 2.164
+     - 0.206
+
+The correction domain misses the limit by 62 ps. Its latest sinks are the
+FIFO read sides' pointer synchronizers on the ungated branch, which the tree
+builder delays with detours of 400 to 700 um to match the branch behind the
+root gate (runs r07 and r08). The miss is open.
 
 .. list-table:: Insertion budget for rx_clk at ss (planning figures)
    :header-rows: 1
@@ -620,7 +650,11 @@ maximum delay of one period of the faster clock (10.851 ns), so that pointer
 bits and held words settle within one capture cycle, and hold is not checked
 between them. The reset and stop pins are bounded by the same 10.851 ns from
 the pin to their synchronizers. The reference synchronizers sit about 2 mm
-north of the south pins, and a bound of 5 ns missed by 0.5 ns. Timing uses 5%
+north of the south pins, and a bound of 5 ns missed by 0.5 ns. In shift the
+reset and stop pins are asynchronous inputs as well, bounded to one
+``scan_clk`` period (40 ns) with no hold or removal check. The sign-off
+crossing check passes at r08, with each crossing listed by scheme in the
+sign-off configuration. Timing uses 5%
 OCV on cells and nets and 10% on the SRAMs, whose view is typical-only.
 
 Modes
@@ -695,7 +729,7 @@ leaves about 290 for the control domain and the ungated branches. Without the
 lane gates idle came to about half of full load. The power-ratio script (see
 *Signed-off targets*) measures the ratio on the routed netlist.
 
-.. list-table:: Standard-cell power at ss, routed netlist with scan (r04)
+.. list-table:: Standard-cell power at ss, routed netlist with scan (r05, r08)
    :header-rows: 1
 
    * - build
@@ -710,6 +744,10 @@ lane gates idle came to about half of full load. The power-ratio script (see
      - 48.97 mW
      - 5.47 mW
      - 11.18%
+   * - r08, commit ``50b6641``
+     - 48.30 mW
+     - 5.19 mW
+     - 10.75%
 
 Sizing
 ------
@@ -738,6 +776,10 @@ fill and decap cells excluded. TAPS 4 is ruled out by the update time.
      - TAPS 2 with scan
      - 40,497
      - 50,485
+   * - r08, commit ``50b6641``
+     - TAPS 2 with scan, routed
+     - 39,870
+     - 51,198
 
 Placement adds about 9,000 buffers and resized cells at either size, mostly
 on high-fanout enables and the reset trees. TAPS 2 comes nearest 39,000, so it
@@ -780,7 +822,8 @@ For S mm2 of standard cells the core is
 The flow computes the core from the synthesized cell area after the scan
 swap, so the scan flops are counted, and stops if the core is narrower than
 the carrier-memory row. The floorplan check measures 46.0% and an aspect of
-1.100 at r03.
+1.100 at r03 and at r08. The core of r08 is 2,233.8 x 2,031.8 um, and its
+utilization after routing is 49.1%.
 
 Bands
 ~~~~~
@@ -970,13 +1013,14 @@ Power grid
 - Signals route on met1 to met4, and met5 carries power only.
 
 The supply nets are ``VDD`` and ``VSS``. The flow checks before placement that
-each is one piece. The static IR drop has not been analysed yet.
+each is one piece.
 
 The block's supply pins are its met5 straps. The chip joins them at the west
 and east edges, so the static IR drop is judged with feed points at the strap
 ends. The specification's limit is 3% per rail (54 mV at the typical
 corner's 1.80 V, where sign-off analyses the drop), with 5 mW taken for each
-active SRAM.
+active SRAM. Sign-off measures 0.29% (5.2 mV) at r08, an estimate because
+the SRAMs' view is typical-only.
 
 In a hierarchy the IR-drop limit is shared out between the levels, since their
 drops add. The 3% is the block's share, from the strap ends inward, and the
@@ -1041,10 +1085,10 @@ Signed-off targets
      - sign-off timing
    * - skew within each domain
      - 0.6 ns at ss with OCV
-     - skew and insertion script
+     - clock report
    * - insertion delay, root gates included
      - 3.5 ns at ss with OCV
-     - skew and insertion script
+     - clock report
    * - throughput
      - 2 cycles per sample
      - sign-off goal from the workload run
@@ -1085,6 +1129,7 @@ Signed-off targets
      - no unknown value
      - four-state run
 
+At r08 every target is met except the correction domain's insertion delay.
 The verification plan gives the runs and scripts behind each.
 
 References

@@ -3,14 +3,14 @@ WRYNECK-IM2C verification plan
 
 The block is verified against its specification at the ports. A reference
 model predicts each corrected sample, coefficient set and register read, and a
-self-checking testbench compares the design with it. Sign-off is to run the
+self-checking testbench compares the design with it. Sign-off runs the
 testbench on the RTL, on the synthesized netlist and on the routed netlist.
 Project scripts cover the targets that sign-off does not measure.
 
-So far the testbench runs on the RTL, with mutants and coverage, and the
-layout checks run on the placed design. Gate-level runs, clock trees,
-routing and the full sign-off have not been run. The status table at the end
-says what has run.
+At commit ``50b6641`` (run r08) the full sign-off passes, gate-level runs
+included, and every project script passes except the clock report, which
+fails on the correction domain's insertion delay. The status table at the
+end gives each item.
 
 Reference model
 ---------------
@@ -78,7 +78,7 @@ alignment*), for each envelope that enters tap 0.
        value or 0
    * - ``test=random_start,seed=1``
      - every reset released at its minimum length at power-up. On the RTL the
-       start state is not random, which the gate-level runs are to supply.
+       start state is not random, which the gate-level runs supply.
      - register reset values, a manual swap, the corrected stream
    * - ``test=alignment,seed=1,tx_phase_ps=25``,
        ``test=alignment,seed=2,tx_phase_ps=10826``
@@ -129,7 +129,7 @@ The workload run prints the figures that the sign-off goals read.
    * - line printed
      - figure
      - limit
-     - measured, commit ``c641a60``
+     - measured, commit ``50b6641``
    * - ``FIGURE cycles_per_sample``
      - ``bench_cycles_per_sample``
      - at most 2.0
@@ -153,20 +153,21 @@ Coverage and mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
 runs must catch 26 of the first 30 and 14 of the other 20. At commit
-``31efdf1`` they catch 26 of 30 and 17 of 20, so both bars are met. All
-runs together must cover 90% of the RTL's lines and 90% of its branches,
-and they pass both bars at commit ``31efdf1``. Each exclusion needs a
-written reason.
+``50b6641`` they catch 26 of 30 (86.7%) and 17 of 20 (85.0%), so both bars
+are met. All runs together must cover 90% of the RTL's lines and 90% of its
+branches, and at commit ``50b6641`` they cover 98.9% of the lines and 98.0%
+of the branches. Each exclusion needs a written reason.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
 
-Sign-off is to repeat each run on the synthesized netlist and on the final
+Sign-off repeats each run on the synthesized netlist and on the final
 netlist, from three random start states and from all ones, with the memories
 filled likewise. The SRAMs use behavioural models kept with the testbench,
 which give read data 3 ns after the falling edge and print nothing.
 ``test_mode`` and ``scan_en`` are held at 0. The stop and restart run on the
-routed netlist is the one that the exit criteria name. None of these has run.
+routed netlist is the one that the exit criteria name. Every run passes on
+both netlists at r08.
 
 Project scripts
 ---------------
@@ -183,9 +184,9 @@ fails.
      - what it does
      - passes when
    * - scan shift simulation
-     - ``make scan-sim``, on the placed netlist (the final netlist once
-       routed) in shift mode: enters shift with resets held across the
-       ``test_mode`` change, releases them, shifts a random pattern of twice
+     - ``make scan-sim`` on the placed netlist and ``make scan-sim-final`` on
+       the final netlist, in shift mode: enters shift with resets held across
+       the ``test_mode`` change, releases them, shifts a random pattern of twice
        the longest chain through all eight chains, and leaves shift with the
        resets asserted again
      - each ``scan_out`` returns the pattern, with no unknown bit, after
@@ -196,10 +197,11 @@ fails.
        and released, on the RTL and later on the final netlist
      - ``rx_tready``, ``cor_tvalid``, ``hreadyout`` and ``hresp`` are known
        after reset
-   * - skew and insertion
-     - on the routed database with extracted parasitics at ss with 5% OCV,
-       the latency from each clock pin to each sink of each domain, the
-       ungated branch and the macro clock pins included
+   * - clock report
+     - ``make clock-report``, on the routed database with extracted
+       parasitics at ss with 5% OCV, the latency from each clock pin to each
+       sink of each domain, the ungated branch and the macro clock pins
+       included
      - insertion at most 3.5 ns and skew at most 0.6 ns in each domain
    * - power ratio
      - ``make power-ratio``, standard-cell power of the final netlist with
@@ -280,11 +282,11 @@ Note these points:
 Continuous integration
 ----------------------
 
-``make ci``, run through ``.ci/run`` from a clean checkout, takes about seven
+``make ci``, run through ``.ci/run`` from a clean checkout, takes about eight
 minutes and runs each step whatever an earlier one gave:
 
-- the bench and the mutants through the sign-off command
-  (``signoff run --only lock,design,bench,mutants``),
+- the bench, the mutants and coverage through the sign-off command
+  (``signoff run --only lock,design,bench,mutants,coverage``),
 - synthesis and the flow through detailed placement, scan included,
 - the constraint check of both modes on the placed design,
 - equivalence checking of the synthesized and the placed netlists against
@@ -293,10 +295,10 @@ minutes and runs each step whatever an earlier one gave:
 - the floorplan and scan check.
 
 Equivalence covers functional mode only, with ``test_mode`` and ``scan_en``
-held at 0, because the proof with them free gave no answer in 540 s. Coverage
-joins CI at RTL freeze. A full ``make signoff`` is to rebuild the block from a
-clean checkout to GDS and run sign-off and all project scripts. It runs
-outside CI, does not exist yet, and its failures will be the next work.
+held at 0, because the proof with them free gave no answer in 540 s.
+``make signoff`` rebuilds the block from a clean checkout to GDS, checks the
+supplies' feed points, and runs sign-off and every project script, each step
+whatever an earlier one gave. It runs outside CI.
 
 Status
 ------
@@ -307,28 +309,32 @@ Status
    * - item
      - status
    * - reference model and testbench runs on RTL
-     - pass at commit ``c641a60``, which has every run but
-       ``test=scan_clock,seed=1``
+     - pass at commit ``50b6641``
    * - mutants
-     - 26 of 30 (bar 26) and 17 of 20 (bar 14) at commit ``31efdf1``
+     - 26 of 30 (bar 26) and 17 of 20 (bar 14) at commit ``50b6641``
    * - coverage
-     - passes the 90% bars at commit ``31efdf1``
+     - 98.9% of lines and 98.0% of branches at commit ``50b6641``
    * - gate-level runs
-     - not run
+     - every run passes on the synthesized and final netlists (r08)
    * - equivalence, synthesized and placed netlists
      - in CI, functional mode only
    * - scan shift simulation
-     - passes on the placed netlist, and fails on a copy with one link of
-       chain 2 skipping a flop
+     - passes on the placed netlist and on the final netlist (r08), and fails
+       on a copy with one link of chain 2 skipping a flop
    * - four-state run
-     - not run on a netlist
-   * - skew and insertion script
-     - not written (no clock tree yet)
+     - passes on the RTL (r08), not run on a netlist
+   * - clock report
+     - fails at r08 on the correction domain only, insertion 3.316 to
+       3.562 ns against 3.5 ns, skew 0.513 ns
    * - power-ratio script
-     - written, not yet run on the final netlist with scan. It fails with
-       the limit set to 1% and with the workload's activity given for idle.
+     - 10.75% at ss (5.19 / 48.30 mW) at r08. It fails with the limit set to
+       1% and with the workload's activity given for idle.
    * - floorplan check
-     - passes on the placed design, and its scan part fails on a copy with one
-       link of chain 2 skipping a flop
+     - passes at r08, and its scan part fails on a copy with one link of
+       chain 2 skipping a flop
+   * - constraint check
+     - passes for both modes at r08
    * - full sign-off
-     - not run
+     - SIGNOFF PASS at r08, 29 checks
+   * - hand-off views
+     - written by ``make handoff``, not checked against the layout
