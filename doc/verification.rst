@@ -282,7 +282,7 @@ Note these points:
 Continuous integration
 ----------------------
 
-``make ci``, run through ``.ci/run`` from a clean checkout, takes about eight
+``make ci``, run through ``.ci/run`` from a clean checkout, takes four to seven
 minutes and runs each step whatever an earlier one gave:
 
 - the bench, the mutants and coverage through the sign-off command
