@@ -81,3 +81,9 @@ max = 11
 [[goal]]
 figure = "bench_update_cycles"
 max = 36000
+
+# OUTLINE
+# Fixed at RTL freeze: 46% starting utilization at an aspect of 1.1 gives a die of 2,254.0 x 2,053.6 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4630000
