@@ -819,11 +819,27 @@ For S mm2 of standard cells the core is
      - 4.542
      - 2,235.6 x 2,031.8
 
-The flow computes the core from the synthesized cell area after the scan
-swap, so the scan flops are counted, and stops if the core is narrower than
-the carrier-memory row. The floorplan check measures 46.0% and an aspect of
-1.100 at r03 and at r08. The core of r08 is 2,233.8 x 2,031.8 um, and its
-utilization after routing is 49.1%.
+The outline is fixed since RTL freeze at commit ``50b6641``. Its netlist
+holds 466,924.1 um2 of standard cells after the scan swap and 1,619,526.3 um2
+of macros, so at 46% the core takes 4.5358 mm2. At an aspect of 1.1 that is
+2,233.7 x 2,030.6 um, which we round to whole sites (0.46 um) and rows
+(2.72 um). A margin of 10 um, also rounded to sites and rows, goes around it.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - figure
+     - value (um)
+   * - core
+     - 2,233.76 x 2,031.84, from (10.12, 10.88) to (2,243.88, 2,042.72)
+   * - die
+     - 2,254.0 x 2,053.6, 4,628,814 um2
+
+The flow takes these as fixed figures, and the floorplan check holds the
+floorplan and the placed design to exactly this die and core. A netlist that
+grows after the freeze raises the utilization instead, which the same check
+keeps within a point of 46%. The floorplan check measured 46.0% and an aspect
+of 1.100 at r08, and the utilization after routing was 49.1%.
 
 Bands
 ~~~~~

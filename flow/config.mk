@@ -29,7 +29,9 @@ export FLOORPLAN_ASPECT_RATIO = 1.1
 export FLOORPLAN_MARGIN = 10
 # Four macros, three inner gaps of 60 um and two outer channels of 30 um.
 export CARRIER_ROW_WIDTH = 2159.12
--include $(BLOCK_BUILD)/floorplan/core_area.mk
+# Outline fixed at RTL freeze (derived in the specification, Floorplan, Core size).
+export CORE_AREA = 10.120 10.880 2243.880 2042.720
+export DIE_AREA = 0 0 2254.000 2053.600
 export FOOTPRINT_TCL = $(BLOCK_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO = 4 4

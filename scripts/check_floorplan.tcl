@@ -20,6 +20,8 @@ set target_utilization 0.46
 set utilization_tolerance 0.01
 set target_aspect 1.1
 set aspect_tolerance 0.01
+set planned_die {0 0 2254.000 2053.600}
+set planned_core {10.120 10.880 2243.880 2042.720}
 set top_routing_layer met4
 set least_halo 2.0
 set planned_macros {
@@ -84,6 +86,20 @@ proc microns {block value} {
 
 proc area {block width height} {
   expr {[microns $block $width] * [microns $block $height]}
+}
+
+# OUTLINE
+# Die and core are fixed since RTL freeze, so both designs must have exactly these.
+proc outline {block box} {
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [microns $block $value] }
+}
+foreach name {FLOORPLAN_DEF PLACED_DEF} {
+  set block [load $::env($name)]
+  foreach {kind box planned} [list die [$block getDieArea] $planned_die core [$block getCoreArea] $planned_core] {
+    set built [outline $block $box]
+    set text "$kind of [file tail $::env($name)] is $built um, planned [lmap value $planned { format %.3f $value }]"
+    if {$built eq [lmap value $planned { format %.3f $value }]} { pass $text } else { fail $text }
+  }
 }
 
 # UTILIZATION AND ASPECT AT THE FLOORPLAN
