@@ -114,17 +114,6 @@ ORFS += CTS_ARGS='$(TREE_ARGS)'
 # (tools/case_ports.tcl)
 ORFS += CASE_PORTS_TCL=$(ROOT)/tools/case_ports.tcl
 
-# Core and die from the synthesized cell area
-$(BUILD)/floorplan/core_area.log: $(SYNTH_NETLIST) flow/core_area.tcl flow/scan_swap.tcl flow/config.mk $(SRAM_LEFS)
-	@mkdir -p $(@D)
-	eval "$$($(call flow_settings,FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT_RATIO FLOORPLAN_MARGIN PLACE_SITE \
-	  CARRIER_ROW_WIDTH TECH_LEF SC_LEF ADDITIONAL_LEFS SCAN_SWAP_TCL))" && \
-	  DESIGN_NAME=$(DESIGN_NAME) NETLIST=$(SYNTH_NETLIST) CORE_AREA_FILE=$(@D)/core_area.new \
-	  $(LAYPNR) -exit flow/core_area.tcl > $@ 2>&1 || { tail -5 $@; exit 1; }
-
-$(BUILD)/floorplan/core_area.mk: $(BUILD)/floorplan/core_area.log
-	$(call write_if_changed,cat $(@D)/core_area.new)
-
 # The flow starts from the netlist and constraints copied in by content, and make's -o keeps it
 # from running its own synthesis; a new netlist removes the flow's first database instead.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -136,9 +125,9 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
 	@if ! cmp -s $< $@; then cp $< $@; rm -f $(FLOW_RESULTS)/1_synth.odb; fi
 
 # Settings of each stage: a change removes that stage's first database, so it and what follows run again.
-$(BUILD)/stamps/floorplan.sha: FORCE $(BUILD)/floorplan/core_area.mk
+$(BUILD)/stamps/floorplan.sha: FORCE
 	$(call write_if_changed,sha256sum flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macro_place.tcl flow/regions.tcl \
-	  flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl $(BUILD)/floorplan/core_area.mk)
+	  flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl)
 	@if [ $@ -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
 
 $(BUILD)/stamps/place.sha: FORCE
