@@ -43,6 +43,16 @@ clock-report: $(SRAM_LIBS) $(SRAM_LEFS)
 	$(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $(BUILD)/reports/clock_report.log 2>&1; \
 	status=$$?; grep -v '^\[' $(BUILD)/reports/clock_report.log | tail -12; exit $$status
 
+# CLOCK PATHS
+# Stage by stage, the clock paths of the earliest, latest and farthest sinks of each domain, on the
+# parasitics that the clock report extracted (run make clock-report first).
+.PHONY: clock-paths
+clock-paths: $(SRAM_LIBS) $(SRAM_LEFS)
+	PATHS_DEF=$(CLOCK_DEF) PATHS_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	PATHS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" PATHS_SDC=$(SDC_FUNC) PATHS_SPEF=$(BUILD)/reports/clock_report.spef \
+	$(OPENROAD) -no_splash -exit scripts/clock_paths.tcl > $(BUILD)/reports/clock_paths.log 2>&1; \
+	status=$$?; grep -v '^\[' $(BUILD)/reports/clock_paths.log; exit $$status
+
 # CONSTRAINT CHECK
 # Each mode's SDC on the placed design, at ss with the run-time SRAM views.
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc

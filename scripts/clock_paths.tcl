@@ -1,0 +1,271 @@
+# CLOCK PATHS OF THE EARLIEST AND LATEST SINKS
+# Run by openroad on the routed DEF with the slow Liberty, the functional constraints and the
+# parasitics that the clock report extracted. Prints each stage of the two paths in every domain,
+# with its cell and wire delay, the routed length against the straight distance, and the farthest
+# sink from the clock pin. A missing input, clock, root or arrival fails the run.
+proc fail {message} {
+  puts "clock paths: FAIL: $message"
+  exit 1
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+foreach name {PATHS_LEFS PATHS_LIBS PATHS_DEF PATHS_SDC PATHS_SPEF} {
+  foreach file [setting $name] {
+    if {![file isfile $file]} {
+      fail "no file $file"
+    }
+  }
+}
+
+foreach lef [setting PATHS_LEFS] {
+  read_lef $lef
+}
+foreach lib [setting PATHS_LIBS] {
+  read_liberty $lib
+}
+read_def [setting PATHS_DEF]
+set ::clock_tree_built 1
+read_sdc [setting PATHS_SDC]
+read_spef [setting PATHS_SPEF]
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+
+# The rising edge reaches a node on the transition with the smaller late arrival.
+proc late_arrival {object} {
+  set rise [get_property $object arrival_max_rise]
+  set fall [get_property $object arrival_max_fall]
+  if {$rise eq "" && $fall eq ""} {
+    fail "no clock arrival at [get_full_name $object]"
+  }
+  if {$fall eq "" || ($rise ne "" && $rise <= $fall)} {
+    return $rise
+  }
+  return $fall
+}
+
+proc location {pin} {
+  global block dbu
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+}
+
+proc port_location {name} {
+  global block dbu
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Routed length of a net, as the router reports it.
+proc routed_length {net} {
+  utl::redirectStringBegin
+  report_wire_length -net [[sta::sta_to_db_net $net] getName] -detailed_route
+  set text [utl::redirectStringEnd]
+  if {![regexp {wire length: ([0-9.]+)um} $text -> length]} {
+    fail "no routed length of $net_name"
+  }
+  return $length
+}
+
+# Stages from the clock port to a register clock pin, as input and output pins of each cell.
+proc stages {sink} {
+  set chain {}
+  set pin [get_pins $sink]
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq ""} {
+      set port [get_ports -quiet -of_objects $net]
+      return [linsert $chain 0 [list port [get_full_name $port] [get_full_name $net] $pin]]
+    }
+    set chain [linsert $chain 0 [list cell $driver [get_full_name $net] $pin]]
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    set next ""
+    foreach input $inputs {
+      if {[get_property $input is_clock] || [llength [get_property $input clocks]]} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq ""} {
+      fail "no clock input on [get_full_name $cell]"
+    }
+    set pin $next
+  }
+}
+
+proc show_path {title sink} {
+  set chain [stages $sink]
+  set first [lindex $chain 0]
+  set port [lindex $first 1]
+  set start [late_arrival [lindex $first 3]]
+  set origin [port_location $port]
+  puts "\n$title [get_full_name [get_pins $sink]]"
+  puts [format "  %-62s %-26s %8s %8s %8s %7s %7s" stage cell "in" cell wire route "direct"]
+  set previous [lindex $first 3]
+  set previous_location $origin
+  set cell_total 0.0
+  set wire_total 0.0
+  set tree_cells 0
+  foreach step [lrange $chain 1 end] {
+    lassign $step kind driver net load
+    set cell [get_cells -of_objects $driver]
+    set master [get_full_name [get_lib_cells -of_objects $cell]]
+    set input_arrival [late_arrival $previous]
+    set output_arrival [late_arrival $driver]
+    set load_arrival [late_arrival $load]
+    set cell_delay [expr {$output_arrival - $input_arrival}]
+    set wire_delay [expr {$load_arrival - $output_arrival}]
+    set here [location $driver]
+    set there [location $load]
+    set cell_total [expr {$cell_total + $cell_delay}]
+    set wire_total [expr {$wire_total + $wire_delay}]
+    incr tree_cells
+    puts [format "  %-62s %-26s %8.3f %8.3f %8.3f %7.0f %7.0f" [get_full_name $driver] [string map {sky130_fd_sc_hd__ ""} $master] \
+      [expr {$input_arrival - $start}] $cell_delay $wire_delay [routed_length [get_nets -of_objects $driver]] [distance $here $there]]
+    set previous $load
+  }
+  set total [expr {[late_arrival [get_pins $sink]] - $start}]
+  set first_wire [expr {[late_arrival [lindex $first 3]] - $start}]
+  puts [format "  insertion %.3f ns: %d cells %.3f ns, wires %.3f ns; sink %.0f um from %s" \
+    $total $tree_cells $cell_total [expr {$wire_total + $first_wire}] [distance $origin [location [get_pins $sink]]] $port]
+}
+
+# DOMAINS
+# Each domain's sinks are the register clock pins whose clock path passes its root mux.
+set domains {
+  reference u_ref_clock tx_clk
+  correction u_cor_clock rx_clk
+  estimator u_est_clock rx_clk
+  control u_ctl_clock hclk
+}
+foreach {domain root clock} $domains {
+  set mux [get_full_name [get_pins $root.u_mux.u_cell/X]]
+  set sinks {}
+  set pending [list $mux]
+  while {[llength $pending]} {
+    set driver [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"] {
+      if {[get_property $load is_register_clock]} {
+        lappend sinks [get_full_name $load]
+        continue
+      }
+      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+          lappend pending [get_full_name $output]
+        }
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    fail "$domain has no sinks"
+  }
+  set latest ""
+  set earliest ""
+  set farthest ""
+  set far 0.0
+  set origin [port_location $clock]
+  foreach sink $sinks {
+    set arrival [late_arrival [get_pins $sink]]
+    if {$latest eq "" || $arrival > $latest_arrival} {
+      set latest $sink
+      set latest_arrival $arrival
+    }
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $sink
+      set earliest_arrival $arrival
+    }
+    set reach [distance $origin [location [get_pins $sink]]]
+    if {$reach > $far} {
+      set far $reach
+      set farthest $sink
+    }
+  }
+  puts "\n=== $domain ([llength $sinks] sinks): farthest sink [format %.0f $far] um from $clock ($farthest)"
+
+  # Branches: the sinks behind the root gate, and the free-running rest
+  set start [late_arrival [lindex [lindex [stages $latest] 0] 3]]
+  foreach branch {gated free} {
+    set count($branch) 0
+    set low($branch) 1e9
+    set high($branch) -1e9
+  }
+  foreach sink $sinks {
+    set branch free
+    foreach step [lrange [stages $sink] 1 end] {
+      if {[get_full_name [lindex $step 1]] eq "$root.u_gate.u_cell/GCLK"} {
+        set branch gated
+      }
+    }
+    set insertion [expr {[late_arrival [get_pins $sink]] - $start}]
+    incr count($branch)
+    set low($branch) [expr {min($low($branch), $insertion)}]
+    if {$insertion > $high($branch)} {
+      set high($branch) $insertion
+      set branch_latest($branch) $sink
+    }
+    if {$branch eq "free"} {
+      lappend free_sinks($domain) $sink
+    }
+  }
+  # Free branch: where its sinks lie, and its cells that only delay (one load a few microns away)
+  if {[info exists free_sinks($domain)]} {
+    set xs {}
+    set ys {}
+    set cells {}
+    foreach sink $free_sinks($domain) {
+      lassign [location [get_pins $sink]] x y
+      lappend xs $x
+      lappend ys $y
+      foreach step [lrange [stages $sink] 1 end] {
+        set driver [lindex $step 1]
+        if {[string match "$root.*" [get_full_name $driver]]} continue
+        dict set cells [get_full_name $driver] [list $driver [get_nets -of_objects $driver]]
+      }
+    }
+    set padding 0
+    set padding_delay 0.0
+    dict for {name objects} $cells {
+      lassign $objects pin net
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      if {[llength $loads] == 1 && [routed_length $net] < 30.0} {
+        incr padding
+        set input ""
+        foreach candidate [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
+          if {[llength [get_property $candidate clocks]]} { set input $candidate }
+        }
+        set padding_delay [expr {$padding_delay + [late_arrival $pin] - [late_arrival $input]}]
+      }
+    }
+    puts [format "  free sinks lie in x %.0f - %.0f, y %.0f - %.0f um; %d tree cells, %d of them padding (one load within 30 um, %.3f ns in all)" \
+      [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys] \
+      [dict size $cells] $padding $padding_delay]
+  }
+  foreach branch {gated free} {
+    if {$count($branch)} {
+      puts [format "  %-6s branch %5d sinks, insertion %.3f - %.3f ns" $branch $count($branch) $low($branch) $high($branch)]
+    }
+  }
+  show_path "latest" $latest
+  show_path "earliest" $earliest
+  show_path "farthest" $farthest
+  foreach branch {gated free} {
+    if {$count($branch) && $branch_latest($branch) ne $latest} {
+      show_path "latest of the $branch branch" $branch_latest($branch)
+    }
+  }
+  array unset branch_latest
+}
