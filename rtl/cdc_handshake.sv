@@ -25,20 +25,23 @@ module cdc_handshake #(
 );
 
   // The request and acknowledge are levels that return to zero, and a reset
-  // of either end only ever drives its own level to zero. A reset can then
+  // of either end only ever drives its own levels to zero. A reset can then
   // withdraw a request but never raise one, so no event is invented.
 
   logic                     request;
   logic [FORWARD_WIDTH-1:0] held_data;        // qualified by the request level
   logic                     acknowledge;
+  logic                     engaged;          // a command is held or acknowledged
   logic [RETURN_WIDTH-1:0]  held_return;      // qualified by the acknowledge level
   logic                     request_seen;
   logic                     acknowledge_seen;
+  logic                     engaged_seen;
   logic                     far_alive;
   logic                     short_answer;
   logic                     start;
   logic                     answered;
   logic                     withdrawn;
+  logic                     taken;
 
   // SOURCE SYNCHRONIZERS
   sync_bit u_acknowledge_sync (
@@ -48,6 +51,15 @@ module cdc_handshake #(
     .q    (acknowledge_seen)
   );
 
+  // After a source reset the far end may still hold the withdrawn command, so
+  // this one shows it engaged until it has sampled the real level.
+  sync_bit #(.RESET_VALUE(1'b1)) u_engaged_sync (
+    .clk  (src_clk),
+    .rst_n(src_rst_n),
+    .d    (engaged),
+    .q    (engaged_seen)
+  );
+
   sync_bit #(.RESET_VALUE(1'b1)) u_far_reset_sync (
     .clk  (src_clk),
     .rst_n(src_rst_n),
@@ -55,8 +67,10 @@ module cdc_handshake #(
     .q    (far_alive)
   );
 
+  // A new command waits until the far end is seen idle, so the held word
+  // never changes under a command that the destination still holds.
   assign src_far_reset = !far_alive;
-  assign src_busy = request || acknowledge_seen || short_answer;
+  assign src_busy = request || acknowledge_seen || engaged_seen || short_answer;
   assign start = src_request_pulse && !src_busy;
   assign answered = request && acknowledge_seen;
   assign withdrawn = request && !acknowledge_seen && !far_alive;
@@ -131,16 +145,20 @@ module cdc_handshake #(
     .q    (request_seen)
   );
 
-  assign dst_pending = request_seen && !acknowledge;
+  // The command is held from the edge on which the synchronizer first shows
+  // the request until it is taken, even if the source withdraws the request
+  // meanwhile by its own reset. Only a reset of this end drops it.
+  assign dst_pending = !acknowledge && (engaged || request_seen);
   assign dst_data = held_data;
+  assign taken = dst_pending && dst_accept_pulse;
 
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       acknowledge <= 1'b0;
-    end else if (dst_accept_pulse && dst_pending) begin
-      acknowledge <= 1'b1;
-    end else if (!request_seen) begin
-      acknowledge <= 1'b0;
+      engaged <= 1'b0;
+    end else begin
+      acknowledge <= taken || (acknowledge && request_seen);
+      engaged <= dst_pending || (acknowledge && request_seen);
     end
   end
 
@@ -148,7 +166,7 @@ module cdc_handshake #(
 
   clock_gate u_return_gate (
     .clk         (dst_clk),
-    .enable      (dst_accept_pulse && dst_pending),
+    .enable      (taken),
     .test_enable (scan_en),
     .clk_out     (return_clk)
   );
