@@ -1,7 +1,7 @@
-// AHB-Lite slave address phase and response, on the bus reset and ungated clock.
+// AHB-Lite slave on the bus reset, which passes each transfer to the register file as a command.
 module ahb_front (
   input  logic        clk,               // ungated hclk
-  input  logic        rst_n,             // synchronized hresetn
+  input  logic        rst_n,             // hresetn
 
   // AHB-LITE
   input  logic        hsel,
@@ -9,49 +9,70 @@ module ahb_front (
   input  logic [1:0]  htrans,
   input  logic        hwrite,
   input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
   input  logic        hready,
   output logic [31:0] hrdata,
   output logic        hreadyout,
   output logic        hresp,
 
-  // CONTROL DOMAIN STATE
-  input  logic        ctl_rst_n,
-  input  logic        ctl_running,
+  input  logic        ctl_stop,          // pin
 
-  // REGISTER FILE
-  output logic        address_valid,
-  output logic        address_write,
-  output logic [9:0]  address_word,
-  input  logic        address_ready,
-  input  logic [31:0] address_read_data,
-  output logic        waiting,
-  input  logic        done_pulse,
-  input  logic [31:0] done_data,
-
-  output logic        idle
+  // COMMAND CHANNEL
+  output logic        request_pulse,
+  output logic [42:0] command,           // write, word address, write data
+  input  logic        busy,
+  input  logic        answered,
+  input  logic        refused,
+  input  logic [31:0] answer_data,
+  input  logic        far_reset
 );
 
-  logic transfer;
-  logic legal;
-  logic ctl_ready;
-  logic error_start;
-  logic error_first;
+  logic       stop_seen;
+  logic       transfer;
+  logic       legal;
+  logic       refuse;
+  logic       accept;
+  logic       waiting;
+  logic       error_first;
+  logic       held;                      // the waiting transfer is not issued yet
+  logic       held_write;
+  logic [9:0] held_word;
+
+  sync_bit u_stop_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (ctl_stop),
+    .q    (stop_seen)
+  );
 
   // ADDRESS PHASE
-  assign transfer = hsel && hready && htrans[1];
+  // The decision rests on the bus inputs and on registered or synchronized
+  // state only, never on the control reset or stop as they change.
+  assign transfer = hsel && hready && htrans[1] && !waiting && !error_first;
   assign legal = (hsize == 3'd2) && (haddr[1:0] == 2'b00);
+  assign refuse = !legal || far_reset || stop_seen;
+  assign accept = transfer && !refuse;
 
-  // The control reset is taken at its asynchronous assertion so that a
-  // transfer in the first cycle of the reset already gets ERROR. Only the
-  // response registers below sample it, and its release is synchronous to hclk.
-  assign ctl_ready = ctl_rst_n && ctl_running;
+  // COMMAND ISSUE
+  // A read is issued on its address edge, and a write at the end of the
+  // following cycle, where hwdata is valid. Either one waits while the
+  // channel is still busy.
+  assign request_pulse = (accept && !hwrite) || held;
 
-  assign address_valid = transfer && legal && ctl_ready;
-  assign address_write = hwrite;
-  assign address_word = haddr[11:2];
-  assign error_start = transfer && !(legal && ctl_ready);
+  always_comb begin
+    if (held) begin
+      command = {held_write, held_word, held_write ? hwdata : 32'd0};
+    end else begin
+      command = {1'b0, haddr[11:2], 32'd0};
+    end
+  end
 
-  assign idle = !address_valid && !waiting;
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      held_write <= hwrite;
+      held_word <= haddr[11:2];
+    end
+  end
 
   // RESPONSE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,24 +80,32 @@ module ahb_front (
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       waiting <= 1'b0;
+      held <= 1'b0;
       error_first <= 1'b0;
     end else if (error_first) begin
       hreadyout <= 1'b1;
-      hresp <= 1'b1;
       error_first <= 1'b0;
     end else if (waiting) begin
-      if (done_pulse || !ctl_rst_n) begin
+      if (held && !busy) begin
+        held <= 1'b0;
+      end
+      if (answered) begin
         hreadyout <= 1'b1;
         waiting <= 1'b0;
+      end else if (refused) begin
+        hresp <= 1'b1;
+        waiting <= 1'b0;
+        error_first <= 1'b1;
       end
-    end else if (error_start) begin
+    end else if (transfer && refuse) begin
       hreadyout <= 1'b0;
       hresp <= 1'b1;
       error_first <= 1'b1;
-    end else if (address_valid && !address_ready) begin
+    end else if (accept) begin
       hreadyout <= 1'b0;
       hresp <= 1'b0;
       waiting <= 1'b1;
+      held <= hwrite || busy;
     end else begin
       hreadyout <= 1'b1;
       hresp <= 1'b0;
@@ -84,18 +113,11 @@ module ahb_front (
   end
 
   // READ DATA
-  // A read that loses its control domain while waiting completes with zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hrdata <= '0;
-    end else if (waiting) begin
-      if (done_pulse && ctl_rst_n) begin
-        hrdata <= done_data;
-      end else if (!ctl_rst_n) begin
-        hrdata <= '0;
-      end
-    end else if (address_valid && address_ready && !hwrite) begin
-      hrdata <= address_read_data;
+    end else if (answered) begin
+      hrdata <= answer_data;
     end
   end
 

@@ -1,28 +1,25 @@
-// Control register file and the sources of the two command channels.
+// Control register file, the destination of bus commands and the source of the two command channels.
 module ahb_regs
   import wryneck_pkg::*;
 (
   input  logic                     clk,              // gated hclk
   input  logic                     clk_free,         // ungated hclk
   input  logic                     rst_n,
+  input  logic                     running,          // the gated clock has the next edge
 
-  // BUS FRONT
-  input  logic                     address_valid,
-  input  logic                     address_write,
-  input  logic [9:0]               address_word,
-  output logic                     address_ready,
-  output logic [31:0]              address_read_data,
-  input  logic [31:0]              write_data,
-  input  logic                     front_waiting,
-  output logic                     done_pulse,
-  output logic [31:0]              done_data,
+  // BUS COMMANDS
+  input  logic                     bus_pending,
+  input  logic [COMMAND_WIDTH-1:0] bus_command,
+  output logic                     bus_accept_pulse,
+  output logic [31:0]              bus_return,
   output logic                     idle,
 
   // ESTIMATOR CHANNEL
   output logic                     est_request_pulse,
   output logic [COMMAND_WIDTH-1:0] est_command,
   input  logic                     est_busy,
-  input  logic                     est_done_pulse,
+  input  logic                     est_answered,
+  input  logic                     est_refused,
   input  logic [31:0]              est_return,
   input  logic                     est_in_reset,
 
@@ -30,7 +27,8 @@ module ahb_regs
   output logic                     cor_request_pulse,
   output logic [COMMAND_WIDTH-1:0] cor_command,
   input  logic                     cor_busy,
-  input  logic                     cor_done_pulse,
+  input  logic                     cor_answered,
+  input  logic                     cor_refused,
   input  logic [31:0]              cor_return,
   input  logic                     cor_in_reset
 );
@@ -62,152 +60,126 @@ module ahb_regs
   logic        auto_update;
   logic [31:0] loading;
 
-  // DATA PHASE
-  logic       phase_valid;
-  logic       phase_write;
-  logic [9:0] phase_word;
-  logic       phase_est;
-  logic       phase_cor;
-  logic       phase_wait;
-  logic       est_read_in_flight;
-  logic       cor_read_in_flight;
+  // COMMAND IN PROGRESS
+  logic        command_write;
+  logic [9:0]  command_word;
+  logic [31:0] command_value;
+  logic        target_est;
+  logic        target_cor;
+  logic        forwarding;
+  logic        est_read_in_flight;
+  logic        cor_read_in_flight;
+  logic        est_done;
+  logic        cor_done;
+  logic        bus_est_issue;
+  logic        bus_cor_issue;
+  logic        local_now;
+  logic        write_now;
+  logic [31:0] local_read_data;
 
   // RESEND AFTER RESET
   logic resend_ctrl;
   logic resend_loading;
   logic resend_pending;
   logic resend_issue;
-
-  logic                     target_est;
-  logic                     target_cor;
-  logic                     est_available;
-  logic                     cor_available;
-  logic                     posted_now;
-  logic                     wait_issue;
-  logic                     bus_est_issue;
-  logic                     bus_cor_issue;
-  logic                     local_write_now;
-  logic                     auto_now;
-  logic [31:0]              loading_now;
-  logic [COMMAND_WIDTH-1:0] bus_command;
   logic [COMMAND_WIDTH-1:0] resend_command;
 
+  assign command_write = bus_command[COMMAND_WIDTH-1];
+  assign command_word = bus_command[32 +: WORD_ADDRESS_WIDTH];
+  assign command_value = bus_command[31:0];
+
+  // A domain in reset is answered locally: a read returns 0 and a write is dropped.
+  assign target_est = (command_write ? est_write(command_word) : est_read(command_word)) && !est_in_reset;
+  assign target_cor = (command_write ? cor_write(command_word) : cor_read(command_word)) && !cor_in_reset;
+  assign forwarding = est_read_in_flight || cor_read_in_flight;
+
   // ISSUE TO THE CHANNELS
-  // A write completes with no wait state only when its channel is free and
-  // stays free for the edge at the end of its data phase, where it is issued.
+  // Local work and every issue wait for an edge of the gated clock. The stop
+  // gate is held open while a command is pending, so that edge always comes.
   assign resend_pending = (resend_ctrl || resend_loading) && !est_in_reset;
 
-  assign posted_now = phase_valid && !phase_wait && phase_write;
-  assign wait_issue = phase_wait && !est_read_in_flight && !cor_read_in_flight
-                      && (phase_est ? (!est_busy && !resend_pending) : !cor_busy);
-  assign bus_est_issue = phase_est && (posted_now || wait_issue);
-  assign bus_cor_issue = phase_cor && (posted_now || wait_issue);
+  assign bus_est_issue = bus_pending && running && !forwarding && target_est && !est_busy && !resend_pending;
+  assign bus_cor_issue = bus_pending && running && !forwarding && target_cor && !cor_busy;
+  assign local_now = bus_pending && running && !forwarding && !target_est && !target_cor;
   assign resend_issue = resend_pending && !est_busy && !bus_est_issue;
 
   assign est_request_pulse = bus_est_issue || resend_issue;
   assign cor_request_pulse = bus_cor_issue;
 
-  assign bus_command = {phase_write, phase_word, phase_write ? write_data : 32'd0};
   assign resend_command = resend_ctrl ? {1'b1, ADDR_CTRL, 31'd0, auto_update}
                                       : {1'b1, ADDR_LOADING, loading};
   assign est_command = bus_est_issue ? bus_command : resend_command;
   assign cor_command = bus_command;
 
-  // ADDRESS PHASE CLASSIFICATION
-  assign target_est = (address_write ? est_write(address_word) : est_read(address_word)) && !est_in_reset;
-  assign target_cor = (address_write ? cor_write(address_word) : cor_read(address_word)) && !cor_in_reset;
-  assign est_available = !est_busy && !bus_est_issue && !resend_pending;
-  assign cor_available = !cor_busy && !bus_cor_issue;
+  // Writes are posted: a write is answered on the edge that issues it.
+  assign write_now = command_write && (local_now || bus_est_issue || bus_cor_issue);
 
-  always_comb begin
-    if (address_write) begin
-      address_ready = (!target_est || est_available) && (!target_cor || cor_available);
-    end else begin
-      address_ready = !target_est && !target_cor;
-    end
-  end
-
-  // LOCAL READ WITH WRITE BYPASS
-  assign local_write_now = phase_write && ((phase_valid && !phase_wait) || wait_issue);
-  assign auto_now = (local_write_now && phase_word == ADDR_CTRL) ? write_data[0] : auto_update;
-  assign loading_now = (local_write_now && phase_word == ADDR_LOADING) ? write_data : loading;
-
-  always_comb begin
-    case (address_word)
-      ADDR_ID:      address_read_data = ID_VALUE;
-      ADDR_CTRL:    address_read_data = {31'd0, auto_now};
-      ADDR_LOADING: address_read_data = loading_now;
-      default:      address_read_data = 32'd0;
-    endcase
-  end
-
+  // LOCAL REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       auto_update <= 1'b0;
       loading <= LOADING_RESET;
-    end else begin
-      auto_update <= auto_now;
-      loading <= loading_now;
-    end
-  end
-
-  // TRANSFER STATE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_valid <= 1'b0;
-      phase_write <= 1'b0;
-      phase_word <= '0;
-      phase_est <= 1'b0;
-      phase_cor <= 1'b0;
-    end else begin
-      phase_valid <= address_valid;
-      if (address_valid) begin
-        phase_write <= address_write;
-        phase_word <= address_word;
-        phase_est <= target_est;
-        phase_cor <= target_cor;
+    end else if (write_now) begin
+      if (command_word == ADDR_CTRL) begin
+        auto_update <= command_value[0];
+      end
+      if (command_word == ADDR_LOADING) begin
+        loading <= command_value;
       end
     end
   end
 
-  // A bus reset ends the wait in the front, and the waiting transfer is then
-  // dropped here. A read already in a channel completes there unseen.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_wait <= 1'b0;
-    end else if (address_valid && !address_ready) begin
-      phase_wait <= 1'b1;
-    end else if (!front_waiting || done_pulse || wait_issue) begin
-      phase_wait <= 1'b0;
-    end
+  always_comb begin
+    case (command_word)
+      ADDR_ID:      local_read_data = ID_VALUE;
+      ADDR_CTRL:    local_read_data = {31'd0, auto_update};
+      ADDR_LOADING: local_read_data = loading;
+      default:      local_read_data = 32'd0;
+    endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // READS IN FLIGHT
+  // These run on the ungated clock, as the channel answers do. A refused read
+  // returns 0.
+  assign est_done = est_answered || est_refused;
+  assign cor_done = cor_answered || cor_refused;
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
-      est_read_in_flight <= 1'b0;
-      cor_read_in_flight <= 1'b0;
-    end else if (!front_waiting) begin
       est_read_in_flight <= 1'b0;
       cor_read_in_flight <= 1'b0;
     end else begin
-      if (wait_issue && !phase_write && phase_est) begin
+      if (bus_est_issue && !command_write) begin
         est_read_in_flight <= 1'b1;
-      end else if (est_done_pulse) begin
+      end else if (est_done) begin
         est_read_in_flight <= 1'b0;
       end
-      if (wait_issue && !phase_write && phase_cor) begin
+      if (bus_cor_issue && !command_write) begin
         cor_read_in_flight <= 1'b1;
-      end else if (cor_done_pulse) begin
+      end else if (cor_done) begin
         cor_read_in_flight <= 1'b0;
       end
     end
   end
 
-  // RESPONSE TO THE FRONT
-  assign done_pulse = (wait_issue && phase_write) || (est_read_in_flight && est_done_pulse)
-                      || (cor_read_in_flight && cor_done_pulse);
-  assign done_data = est_read_in_flight ? est_return : cor_return;
-  assign idle = !phase_wait && !est_read_in_flight && !cor_read_in_flight;
+  // ANSWER TO THE BUS
+  assign bus_accept_pulse = write_now || (!command_write && local_now)
+                            || (est_read_in_flight && est_done)
+                            || (cor_read_in_flight && cor_done);
+
+  always_comb begin
+    if (est_read_in_flight) begin
+      bus_return = est_return;
+    end else if (cor_read_in_flight) begin
+      bus_return = cor_return;
+    end else if (command_write) begin
+      bus_return = 32'd0;
+    end else begin
+      bus_return = local_read_data;
+    end
+  end
+
+  assign idle = !forwarding;
 
   // A request never meets a busy channel, where it would be dropped.
   assert property (@(posedge clk_free) disable iff (!rst_n) est_request_pulse |-> !est_busy);

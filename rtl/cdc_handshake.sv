@@ -11,8 +11,9 @@ module cdc_handshake #(
   input  logic                     src_request_pulse,
   input  logic [FORWARD_WIDTH-1:0] src_data,
   output logic                     src_busy,
-  output logic                     src_done_pulse,
-  output logic [RETURN_WIDTH-1:0]  src_return,
+  output logic                     src_answered,     // taken by the destination, on this edge
+  output logic                     src_refused,      // withdrawn or never raised, on this edge
+  output logic [RETURN_WIDTH-1:0]  src_return,       // valid with src_answered
   output logic                     src_far_reset,
 
   // DESTINATION SIDE
@@ -75,6 +76,13 @@ module cdc_handshake #(
   assign answered = request && acknowledge_seen;
   assign withdrawn = request && !acknowledge_seen && !far_alive;
 
+  // SOURCE ANSWER
+  // The source takes its answer on the edge that ends the request. The
+  // returned word is read there from the far end's held register.
+  assign src_answered = answered;
+  assign src_refused = withdrawn || short_answer;
+  assign src_return = answered ? held_return : '0;
+
   // SOURCE REQUEST
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
@@ -86,7 +94,7 @@ module cdc_handshake #(
     end
   end
 
-  // A request made while the far end is in reset is answered at once with zero.
+  // A request made while the far end is in reset is refused on the next edge.
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       short_answer <= 1'b0;
@@ -107,34 +115,6 @@ module cdc_handshake #(
 
   always_ff @(posedge data_clk) begin
     held_data <= src_data;
-  end
-
-  // SOURCE ANSWER
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
-    if (!src_rst_n) begin
-      src_done_pulse <= 1'b0;
-    end else begin
-      src_done_pulse <= answered || withdrawn || short_answer;
-    end
-  end
-
-  logic answer_clk;
-
-  clock_gate u_answer_gate (
-    .clk         (src_clk),
-    .enable      (answered || withdrawn || short_answer),
-    .test_enable (scan_en),
-    .clk_out     (answer_clk)
-  );
-
-  always_ff @(posedge answer_clk or negedge src_rst_n) begin
-    if (!src_rst_n) begin
-      src_return <= '0;
-    end else if (answered) begin
-      src_return <= held_return;
-    end else begin
-      src_return <= '0;
-    end
   end
 
   // DESTINATION

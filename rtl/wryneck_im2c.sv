@@ -93,7 +93,6 @@ module wryneck_im2c
   logic ctl_stopping;
   logic ctl_restart_pulse;
   logic ctl_running;
-  logic bus_rst;
 
   // REFERENCE PATH
   logic [CARRIERS-1:0][15:0] envelope;
@@ -179,7 +178,8 @@ module wryneck_im2c
   logic                     est_request_pulse;
   logic [COMMAND_WIDTH-1:0] est_command;
   logic                     est_busy;
-  logic                     est_done_pulse;
+  logic                     est_answered;
+  logic                     est_refused;
   logic [RESPONSE_WIDTH-1:0] est_return;
   logic                     est_reset_seen;
   logic                     est_pending;
@@ -190,7 +190,8 @@ module wryneck_im2c
   logic                     cor_request_pulse;
   logic [COMMAND_WIDTH-1:0] cor_command;
   logic                     cor_busy;
-  logic                     cor_done_pulse;
+  logic                     cor_answered;
+  logic                     cor_refused;
   logic [RESPONSE_WIDTH-1:0] cor_return;
   logic                     cor_reset_seen;
   logic                     cor_pending;
@@ -198,17 +199,18 @@ module wryneck_im2c
   logic                     cor_accept_pulse;
   logic [RESPONSE_WIDTH-1:0] cor_accept_return;
 
-  // BUS
-  logic        address_valid;
-  logic        address_write;
-  logic [9:0]  address_word;
-  logic        address_ready;
-  logic [31:0] address_read_data;
-  logic        bus_waiting;
-  logic        bus_done_pulse;
-  logic [31:0] bus_done_data;
-  logic        front_idle;
-  logic        regs_idle;
+  logic                      bus_request_pulse;
+  logic [COMMAND_WIDTH-1:0]  bus_command;
+  logic                      bus_busy;
+  logic                      bus_answered;
+  logic                      bus_refused;
+  logic [RESPONSE_WIDTH-1:0] bus_return;
+  logic                      bus_reset_seen;
+  logic                      bus_pending;
+  logic [COMMAND_WIDTH-1:0]  bus_command_data;
+  logic                      bus_accept_pulse;
+  logic [RESPONSE_WIDTH-1:0] bus_accept_return;
+  logic                      regs_idle;
 
   // REFERENCE DOMAIN ROOT
   clock_root u_ref_clock (
@@ -322,20 +324,14 @@ module wryneck_im2c
     .rst_n    (ctl_rst)
   );
 
-  reset_sync u_bus_reset (
-    .clk      (ctl_clk_free),
-    .rst_pin_n(hresetn),
-    .test_mode(test_mode),
-    .rst_n    (bus_rst)
-  );
-
-  // The control gate closes only between bus transfers.
+  // The control gate opens for a bus command that reaches the register file
+  // and closes once no command is pending there or forwarded from it.
   stop_ctrl u_ctl_stop (
     .clk_free     (ctl_clk_free),
     .rst_n        (ctl_rst),
     .stop_pin     (ctl_stop),
-    .safe         (front_idle && regs_idle),
-    .wake         (1'b0),
+    .safe         (regs_idle),
+    .wake         (bus_pending),
     .enable       (ctl_enable),
     .stopping     (ctl_stopping),
     .restart_pulse(ctl_restart_pulse),
@@ -766,7 +762,8 @@ module wryneck_im2c
     .src_request_pulse(est_request_pulse),
     .src_data         (est_command),
     .src_busy         (est_busy),
-    .src_done_pulse   (est_done_pulse),
+    .src_answered     (est_answered),
+    .src_refused      (est_refused),
     .src_return       (est_return),
     .src_far_reset    (est_reset_seen),
     .dst_clk          (est_clk_free),
@@ -787,7 +784,8 @@ module wryneck_im2c
     .src_request_pulse(cor_request_pulse),
     .src_data         (cor_command),
     .src_busy         (cor_busy),
-    .src_done_pulse   (cor_done_pulse),
+    .src_answered     (cor_answered),
+    .src_refused      (cor_refused),
     .src_return       (cor_return),
     .src_far_reset    (cor_reset_seen),
     .dst_clk          (cor_clk_free),
@@ -798,56 +796,76 @@ module wryneck_im2c
     .dst_return       (cor_accept_return)
   );
 
+  // The bus front is on hresetn alone, and the register file on the control
+  // reset. Each sees the other only through this handshake, both ends on ungated hclk.
+  cdc_handshake #(
+    .FORWARD_WIDTH(COMMAND_WIDTH),
+    .RETURN_WIDTH (RESPONSE_WIDTH)
+  ) u_bus_command (
+    .scan_en          (scan_en),
+    .src_clk          (ctl_clk_free),
+    .src_rst_n        (hresetn),
+    .src_request_pulse(bus_request_pulse),
+    .src_data         (bus_command),
+    .src_busy         (bus_busy),
+    .src_answered     (bus_answered),
+    .src_refused      (bus_refused),
+    .src_return       (bus_return),
+    .src_far_reset    (bus_reset_seen),
+    .dst_clk          (ctl_clk_free),
+    .dst_rst_n        (ctl_rst),
+    .dst_pending      (bus_pending),
+    .dst_data         (bus_command_data),
+    .dst_accept_pulse (bus_accept_pulse),
+    .dst_return       (bus_accept_return)
+  );
+
   // BUS
   ahb_front u_ahb_front (
-    .clk              (ctl_clk_free),
-    .rst_n            (bus_rst),
-    .hsel             (hsel),
-    .haddr            (haddr),
-    .htrans           (htrans),
-    .hwrite           (hwrite),
-    .hsize            (hsize),
-    .hready           (hready),
-    .hrdata           (hrdata),
-    .hreadyout        (hreadyout),
-    .hresp            (hresp),
-    .ctl_rst_n        (ctl_rst),
-    .ctl_running      (ctl_running),
-    .address_valid    (address_valid),
-    .address_write    (address_write),
-    .address_word     (address_word),
-    .address_ready    (address_ready),
-    .address_read_data(address_read_data),
-    .waiting          (bus_waiting),
-    .done_pulse       (bus_done_pulse),
-    .done_data        (bus_done_data),
-    .idle             (front_idle)
+    .clk          (ctl_clk_free),
+    .rst_n        (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .ctl_stop     (ctl_stop),
+    .request_pulse(bus_request_pulse),
+    .command      (bus_command),
+    .busy         (bus_busy),
+    .answered     (bus_answered),
+    .refused      (bus_refused),
+    .answer_data  (bus_return),
+    .far_reset    (bus_reset_seen)
   );
 
   ahb_regs u_ahb_regs (
     .clk              (ctl_clk),
     .clk_free         (ctl_clk_free),
     .rst_n            (ctl_rst),
-    .address_valid    (address_valid),
-    .address_write    (address_write),
-    .address_word     (address_word),
-    .address_ready    (address_ready),
-    .address_read_data(address_read_data),
-    .write_data       (hwdata),
-    .front_waiting    (bus_waiting),
-    .done_pulse       (bus_done_pulse),
-    .done_data        (bus_done_data),
+    .running          (ctl_running),
+    .bus_pending      (bus_pending),
+    .bus_command      (bus_command_data),
+    .bus_accept_pulse (bus_accept_pulse),
+    .bus_return       (bus_accept_return),
     .idle             (regs_idle),
     .est_request_pulse(est_request_pulse),
     .est_command      (est_command),
     .est_busy         (est_busy),
-    .est_done_pulse   (est_done_pulse),
+    .est_answered     (est_answered),
+    .est_refused      (est_refused),
     .est_return       (est_return),
     .est_in_reset     (est_reset_seen),
     .cor_request_pulse(cor_request_pulse),
     .cor_command      (cor_command),
     .cor_busy         (cor_busy),
-    .cor_done_pulse   (cor_done_pulse),
+    .cor_answered     (cor_answered),
+    .cor_refused      (cor_refused),
     .cor_return       (cor_return),
     .cor_in_reset     (cor_reset_seen)
   );
