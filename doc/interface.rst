@@ -145,12 +145,12 @@ Domains
      - ``hclk``
      - ``ctl_rst_n``
      - ``ctl_stop``
-     - register file
+     - register file, receiving end of the bus commands, sending ends of the estimator and correction commands
    * - bus
      - ``hclk`` (never gated)
-     - ``hresetn``
+     - ``hresetn``, without a synchronizer
      -
-     - AHB address phase and response
+     - AHB-Lite response, sending end of the bus commands
 
 Receive and corrected-out streams
 ---------------------------------
@@ -299,7 +299,9 @@ it.
   ``cor_stop`` rises. After ``cor_stop`` falls, the first gated edge, on which
   the FIFO read sides flush, is the fourth ``rx_clk`` edge.
 - A reset pin is released through two flops, so the domain's first active edge
-  is the third edge of its clock after the pin rises.
+  is the third edge of its clock after the pin rises. ``hresetn`` has no
+  synchronizer, and the bus front's first active edge is the first ``hclk``
+  edge after it rises.
 - Another domain sees a reset through two flops of its own free clock, which
   sample the domain's synchronized reset rather than the pin. It acts on the
   reset from the third edge of its clock after the pin falls, up to and
@@ -519,34 +521,160 @@ they are written or solved. Index ``i`` of the shadow and active sets: ``c[0][j]
 Bus behaviour
 -------------
 
-Registers ``ID``, ``CTRL``, ``LOADING`` are held in the control domain and
-answer with no wait state. ``STATUS``, ``UPDATES``, ``SHADOW`` (read) are read
-from the estimator, and ``CAPTURE_STAMP``, ``SWAP_STAMP``, ``FIFO_STATUS``,
-``ACTIVE`` from the correction domain, through a request and response
-handshake, with ``hreadyout`` low until the data arrives. Writes to ``CTRL``,
-``LOADING``, ``SWAP`` and ``SHADOW`` are posted to the estimator, and writes of
-``FIFO_STATUS`` to the correction domain, through one command channel per
-domain. A write completes at once when its channel is free, and waits while
-the previous command is still in flight.
+The bus front answers every transfer on ``hclk`` and passes each legal
+transfer to the register file as a command. The front is reset by
+``hresetn`` alone and the register file by ``ctl_rst_n``. The two meet only
+through a four-phase handshake of their own (43 bits forward, 32 bits back),
+so the front never looks at the control reset or stop as they change, only at
+what its own synchronizers show of them.
 
-An access to a register of a domain that is in reset completes with OKAY, a
-read returns 0 and a write is discarded. A stopped domain still answers,
-because its handshake ends are on the ungated clock, and a write to a stopped
-estimator wakes it for the cycles the write needs.
+Edges below are rising ``hclk`` edges. The address phase of a transfer is the
+edge on which ``hsel``, ``hready`` and ``htrans[1]`` are all high.
 
-A transfer whose address phase meets the control domain in reset or stopped
-gets a two-cycle ERROR response (``hresp`` high with ``hreadyout`` low, then
-both high) and has no effect. The first transfer after the control domain is
-released or restarted completes normally. Counted in rising ``hclk`` edges:
+A legal transfer (``hsize = 2``, word-aligned) holds ``hreadyout`` low until
+its command is answered. A read is issued on its address edge. A write is
+issued at the end of the following cycle and carries ``hwdata`` of that
+cycle, which the master holds through the wait states as AHB-Lite requires.
+A command is issued only once the handshake has returned to idle after the
+previous one.
 
-- after ``ctl_rst_n`` rises, the first address phase that completes OKAY is on
-  the third edge,
-- after ``ctl_stop`` falls, it is on the fourth edge,
-- after ``ctl_stop`` rises, address phases on the first three edges still
-  complete OKAY, and from the fourth they get ERROR.
+``ID``, ``CTRL`` and ``LOADING`` are held in the register file. Reads of
+``STATUS``, ``UPDATES`` and ``SHADOW`` are forwarded to the estimator, and
+reads of ``CAPTURE_STAMP``, ``SWAP_STAMP``, ``FIFO_STATUS`` and ``ACTIVE`` to
+the correction domain, each through that domain's command channel, and the
+bus read waits for the answer. Writes to ``CTRL``, ``LOADING``, ``SWAP`` and
+``SHADOW`` go to the estimator, and writes of ``FIFO_STATUS`` to the
+correction domain. These writes are posted. The register file answers a
+write on the edge on which it issues it into its channel, and a write waits
+only while that channel still carries the previous command. ``CTRL.AUTO``
+and ``LOADING`` are also kept in the register file, which is what a read
+returns.
 
-Each channel uses a four-phase handshake, so a reset of either end can
-withdraw a request but never raise one.
+An access to a register of an estimator or correction domain that is in
+reset completes with OKAY, a read returns 0 and a write is discarded. A
+stopped domain still answers, because its handshake ends are on the ungated
+clock, and a write to a stopped estimator wakes it for the cycles the write
+needs.
+
+Wait states
+~~~~~~~~~~~
+
+We measured the wait states (cycles with ``hreadyout`` low in the data
+phase) in simulation of the RTL at commit ``a5d3cef``, with ``hclk`` at
+20 ns, ``rx_clk`` at 10.851 ns and the phase between them swept over one
+``hclk`` period. A single transfer follows an idle bus. Back to back means
+that the next address phase is presented during the wait states and taken on
+the edge that completes the transfer before it. The four-phase handshake
+has to return to idle between two commands, which costs the back-to-back
+transfers five more edges.
+
+.. list-table:: Wait states
+   :header-rows: 1
+
+   * - access
+     - single
+     - back to back
+   * - read of ``ID``, ``CTRL``, ``LOADING`` or an unmapped address
+     - 6
+     - 11
+   * - write, any address
+     - 7
+     - 11
+   * - estimator read
+     - 10 or 11
+     - 15 or 16
+   * - correction read
+     - 10
+     - 15
+   * - refused transfer
+     - 1, then the second ERROR cycle
+     - 1
+
+A few cases add to these. The first transfer after ``hresetn`` rises waits
+two more cycles when its address phase is on the first edge, and one more on
+the second. A transfer served while the control domain is stopping waits one
+more while the root gate opens for it. Reads from a stopped estimator take
+one more. After a control reset the register file first sends ``CTRL.AUTO``
+and ``LOADING`` to the estimator again, and a write to the estimator waits
+for both (20 wait states for a write on the fifth edge after the release).
+
+Responses
+~~~~~~~~~
+
+A transfer gets a two-cycle ERROR response (``hresp`` high with
+``hreadyout`` low, then both high) and has no effect when, at its address
+edge,
+
+- its size or alignment is not legal,
+- the front's synchronizer of the control reset shows the control domain in
+  reset, or
+- the front's own two-flop synchronizer of ``ctl_stop`` shows the stop.
+
+A transfer whose command is withdrawn, because the control domain was reset
+before the register file answered it, also completes with the two-cycle
+ERROR. Every other transfer completes with OKAY, and a read returns the word
+that the register file answered.
+
+The edge rules follow. A pin changes between edges X0 and X1 of the table.
+
+.. list-table:: Transfers around the control reset and stop
+   :header-rows: 1
+
+   * - pin change (edges X0, X1)
+     - outcome
+   * - ``hresetn`` rises (H0, H1)
+     - an address phase on H1 is served
+   * - ``ctl_rst_n`` falls (E0, E1)
+     - address phases on E1 and later get ERROR and have no effect, until the release below
+   * - ``ctl_rst_n`` rises (R0, R1)
+     - address phases up to R4 get ERROR, and the first OKAY is on R5
+   * - ``ctl_stop`` rises (S0, S1)
+     - address phases on S1 and S2 are served, and from S3 on they get ERROR
+   * - ``ctl_stop`` falls (T0, T1)
+     - address phases up to T2 get ERROR, and from T3 on they are served
+
+Behind the ``ctl_rst_n`` rows, ``u_ctl_reset`` releases the register file on
+R2, the front's synchronizer shows the release on R4, and the front decides
+on R5. Address phases on E1 and E2 are still issued, because the front sees
+the reset only on E2, and their commands are withdrawn with ERROR. From E3 on
+the front refuses at once.
+
+A transfer already in progress when ``ctl_rst_n`` falls gets OKAY only if the
+register file had answered it in time for the front's synchronizer, which
+means that its acknowledge was raised on E-1 or earlier. Otherwise it gets
+ERROR. With the bus idle before, that is OKAY for a read whose address phase
+was on E-4 or earlier and for a write on E-5 or earlier. A write that got
+ERROR may still have been carried out, and then the reset clears what it
+wrote. The register file holds nothing that outlives its own reset, except
+what it had already sent on to the estimator or correction domain, which the
+command rule below covers.
+
+While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` low, and a
+transfer in progress is abandoned. Its command follows the command rule.
+
+Commands
+~~~~~~~~
+
+Three channels carry commands: bus front to register file, and register file
+to estimator and to correction domain. Each carries one command at a time,
+and for each the following holds.
+
+- A command that the destination's request synchronizer has shown takes
+  effect exactly once, unless the destination end is reset before taking it,
+  in which case it is discarded.
+- A reset of the source end after that point does not withdraw the command.
+  The destination holds it, word included, from the edge on which its
+  synchronizer first shows the request until it takes it.
+- The source never changes the held command word while the destination may
+  still hold it. After its own reset it issues nothing until it has seen the
+  destination idle, which delays the first command by two edges of its clock.
+- A command that was withdrawn before the destination showed it, or that was
+  issued while the source already saw the destination in reset, has no
+  effect. The source then answers 0 for a read and, at the bus front, ERROR.
+
+At the bus front, both ends run on ``hclk``. A command issued on edge Hi is
+carried out exactly once if ``hresetn`` falls after edge Hi+1, and dropped if
+it falls between Hi and Hi+1.
 
 Where two requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -583,15 +711,22 @@ others run:
   sides flush and prime again, and any capture starts again.
 - estimator: only while no update is in progress. A request held for later
   waits until the restart.
-- control: between AHB transfers. A transfer that meets the stopped domain
-  gets ERROR.
+- control: once no bus command is pending in the register file and no read
+  is forwarded from it. The bus front refuses new transfers from the third
+  edge after ``ctl_stop`` rises (section *Bus behaviour*), and the commands
+  it has already issued are completed, because the root gate opens while a
+  command is pending. The domain therefore stops under continuous traffic.
+  With no transfer in the first two edges, the last gated edge is the third.
 
 Resets
 ------
 
-Each reset pin asserts asynchronously in its own domain and is released
-through its own synchronizer. A reset pin reaches another domain only through
-a synchronizer in that domain's clock, where it acts synchronously.
+Each domain reset pin asserts asynchronously in its own domain and is
+released through its own synchronizer. A reset pin reaches another domain
+only through a synchronizer in that domain's clock, where it acts
+synchronously. ``hresetn`` is the exception. It resets the bus front
+directly, and its release must be synchronous to ``hclk``, as AHB-Lite
+specifies for HRESETn, with the timing of an AHB input.
 
 .. list-table::
    :header-rows: 1
@@ -601,22 +736,29 @@ a synchronizer in that domain's clock, where it acts synchronously.
      - effect
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - bus logic idle, ``hreadyout`` high, ``hresp`` low
+     - bus front idle, ``hreadyout`` high, ``hresp`` low, a transfer in progress abandoned
    * - ``ctl_rst_n``
      - 8 ``hclk`` cycles
-     - registers to reset values, both command channels cleared at both ends
+     - registers to reset values, a bus command pending in the register file dropped, the estimator and correction channels' sending ends cleared
    * - ``ref_rst_n``
      - 16 ``tx_clk`` cycles and 16 ``rx_clk`` cycles
      - builders empty, FIFO write sides restart (next envelope marked), read sides flush
    * - ``cor_rst_n``
      - 16 ``rx_clk`` cycles and 16 ``tx_clk`` cycles
-     - pipeline, output buffer and active set cleared, sample index 0, FIFO read sides flush, capture abandoned, write sides mark the next envelope
+     - pipeline, output buffer and active set cleared, sample index 0, FIFO read sides flush, capture abandoned, write sides mark the next envelope, a command not yet taken dropped
    * - ``est_rst_n``
      - 16 ``rx_clk`` cycles and 8 ``hclk`` cycles
-     - update abandoned, complete flag cleared, held request dropped, shadow values kept, ``LOADING`` copy and ``AUTO`` taken again from the control domain
+     - update abandoned, complete flag cleared, held request dropped, a command not yet taken dropped, shadow values kept, ``LOADING`` copy and ``AUTO`` taken again from the control domain
 
-A command or read in flight when either end of its channel is reset is
-discarded at both ends. The waiting AHB read then completes with 0.
+A command in flight when one end of its channel is reset follows the command
+rule (section *Bus behaviour*). An AHB read forwarded to the estimator or
+correction domain that is reset before it answers completes with 0 and OKAY.
+
+The command handshakes lengthen none of these minimum low times. A source
+end sees its far end's reset and withdraws its request within three edges of
+its own clock, and a destination that had sampled a request just before its
+source was reset shows and holds it within two edges of its own clock. Both
+fit well inside every minimum above.
 
 At power-up all reset pins must be asserted together, and they must be held
 asserted across every change of ``test_mode``.
