@@ -90,7 +90,7 @@ below keep that size.
      - 6,500
    * - ``ahb_front``, ``ahb_regs``
      - bus, control
-     - AHB-Lite address phase and response, register file, command channels to the other domains
+     - AHB-Lite response and bus commands, register file, command channels to the other domains
      - 2,000
    * - ``clock_root``, ``reset_sync``, ``stop_ctrl``, ``sync_bit``, ``cdc_handshake``
      - each
@@ -480,7 +480,7 @@ Clocks, resets and domains
      - ``est_stop``
    * - control
      - ``hclk``
-     - on ``ctl_stop``, between AHB transfers
+     - on ``ctl_stop``, once no bus command is pending or forwarded
      - ``ctl_rst_n``
      - ``ctl_stop``
    * - bus (``ahb_front``)
@@ -586,7 +586,9 @@ Reset rules
 ~~~~~~~~~~~
 
 - A reset pin asserts asynchronously only inside its own domain and is
-  released through that domain's synchronizer.
+  released through that domain's synchronizer. ``hresetn`` is released
+  synchronously to ``hclk`` by the bus master, as AHB-Lite specifies, and
+  reaches the bus front without a synchronizer.
 - Where a reset must clear logic of another domain (FIFO read sides, handshake
   ends), it is synchronized into that domain's clock and acts there
   synchronously.
@@ -595,17 +597,57 @@ Reset rules
   data paths. The write pointer only steps forward
   and is cleared only while both sides are in reset, and a read side in reset,
   or seeing the reference reset, takes the synchronized write pointer.
-- A reset of either end of a handshake drives only its own level low, so it
-  can withdraw a request but never raise one. A command in flight is then
-  discarded at both ends. Held data is not reset.
-- ``ahb_front`` runs on ungated ``hclk`` with ``hresetn``. A transfer whose
-  address phase meets the control domain in reset or stopped gets a two-cycle
-  ERROR, and the first transfer after release completes normally.
+- A reset of either end of a handshake drives only its own levels low, so it
+  can withdraw a request but never raise one. A command that the destination
+  has already shown stays with the destination until it is taken, and only
+  the destination's own reset drops it. Held data is not reset.
+- ``ahb_front`` runs on ungated ``hclk`` with ``hresetn`` and ``ahb_regs`` on
+  the control reset. Nothing passes between them except through
+  ``u_bus_command`` (see *Bus front and register file*).
 - While the correction domain is in reset or stopped, ``rx_tready`` and
   ``cor_tvalid`` are low.
 
 The effect and minimum length of each reset are given in the interface
 document, section *Resets*.
+
+Bus front and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus front and the register file both run on ``hclk``, but they are
+separate reset domains. ``hresetn`` asserts in the front at any time, and
+``ctl_rst_n`` in the register file. A flop of one that sampled the other's
+state could catch a reset's assertion inside its setup window. The front and
+the register file therefore meet only through a ``cdc_handshake``,
+``u_bus_command``, with the front as the source and the register file as the
+destination, both ends on the ungated branch. Its request, acknowledge,
+engaged level and far-end reset each pass a two-flop synchronizer, and its
+command and response words are held under them.
+
+- The front decides ERROR or OKAY from the bus inputs and from registered or
+  synchronized state only: its own two-flop synchronizer of ``ctl_stop``,
+  the handshake's synchronizer of the control reset, and the handshake's
+  answer. It never sees ``ctl_rst_n`` or ``ctl_stop`` as they change.
+- A read is issued on its address edge, and a write at the end of the next
+  cycle together with ``hwdata``. Every legal transfer waits until its
+  command is answered, and the four-phase return to idle adds five edges
+  between two commands. The interface document lists the wait states.
+- ``ahb_regs`` takes a pending command on an edge of its gated clock. It
+  serves ``ID``, ``CTRL`` and ``LOADING`` at once, posts writes into the
+  estimator and correction channels, and answers forwarded reads when their
+  channel answers. A forwarded read that its channel refuses returns 0.
+- The control root gate opens while a bus command is pending and closes once
+  none is pending or forwarded. The front refuses new transfers from the
+  third edge after ``ctl_stop`` rises, so the domain stops under continuous
+  traffic, while the commands already issued still complete.
+
+Each channel keeps the command rule of the interface document (section
+*Bus behaviour*). The destination holds a command from the edge on which its
+synchronizer first shows the request until it accepts it, even when the
+source withdraws the request by its own reset. A command in flight across a
+control reset therefore takes effect exactly once. A level called engaged
+(holding or acknowledged) returns to the source through a third
+synchronizer. It resets to engaged at the source, and a source leaving reset
+waits until it sees the destination idle before it loads a new command word.
 
 Crossings
 ~~~~~~~~~
@@ -619,6 +661,9 @@ Crossings
    * - reference, correction
      - envelope FIFOs
      - Gray pointers through two-flop synchronizers on the ungated clocks, FIFO words qualified, overflow flag held until acknowledged
+   * - bus, control
+     - bus commands (43 bits forward, 32 bits back)
+     - four-phase handshake with held data, both ends on ungated ``hclk``, between the reset domains of ``hresetn`` and ``ctl_rst_n``
    * - control, estimator and correction
      - command channels (43 bits forward, 32 bits back)
      - four-phase handshake with held data, receivers on the ungated branch
@@ -648,8 +693,11 @@ its reset asynchronously.
 In the constraints every crossing between asynchronous clocks is bounded by a
 maximum delay of one period of the faster clock (10.851 ns), so that pointer
 bits and held words settle within one capture cycle, and hold is not checked
-between them. The reset and stop pins are bounded by the same 10.851 ns from
-the pin to their synchronizers. The reference synchronizers sit about 2 mm
+between them. The domain reset pins and the stop pins are bounded by the same
+10.851 ns from the pin to their synchronizers. ``hresetn`` has no
+synchronizer, so its release must be timed against ``hclk`` as an AHB input
+with the 10 ns input delay, for recovery and removal at the bus front's
+flops. The reference synchronizers sit about 2 mm
 north of the south pins, and a bound of 5 ns missed by 0.5 ns. In shift the
 reset and stop pins are asynchronous inputs as well, bounded to one
 ``scan_clk`` period (40 ns) with no hold or removal check. The sign-off
@@ -705,8 +753,8 @@ by the condition under which the register already loaded:
   sample 0, the last slot and the capture stamp, clocked while a capture is
   wanted (requested and not yet done), and the sample index, clocked on accept
   edges.
-- ``cdc_handshake``: the held command on a start, the returned word on an
-  answer, and the held response on an accept.
+- ``cdc_handshake``: the held command on a start and the held response on
+  an accept.
 - ``out_buffer``: the port data register on the edges that load a sample.
 
 In idle the sample index and the port data register still load on every
