@@ -132,10 +132,12 @@ Resets and stops
   each is given in the interface document, section *Resets*.
 - ``ref_stop`` carries the radio's carrier shutdown.
 
-Reset and stop pins are asynchronous. They enter the block through
-synchronizers, and each path from a pin to its synchronizer is bounded by a
-maximum delay of 10.851 ns, one period of the fastest clock, with hold not
-checked. The pins are on the south edge and the reference synchronizers about
+The domain reset pins and the stop pins are asynchronous. They enter the
+block through synchronizers, and each path from a pin to its synchronizer is
+bounded by a maximum delay of 10.851 ns, one period of the fastest clock, with
+hold not checked. ``hresetn`` is different. It reaches the bus front without a
+synchronizer, so the bus master must release it synchronously to ``hclk``, as
+AHB-Lite specifies, and it is timed like the other AHB inputs. The pins are on the south edge and the reference synchronizers about
 2 mm north of them, so a bound of 5 ns could not be met (it missed by 0.5 ns).
 In shift mode the same pins are bounded to one ``scan_clk`` period (40 ns).
 ``test_mode`` and ``scan_en`` are static in each mode.
