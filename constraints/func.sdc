@@ -57,7 +57,9 @@ set_input_delay {*}$tx_reference -min 0.0 $carrier_inputs
 
 # HCLK: AHB-LITE
 set hclk_reference [at_mean_arrival hclk]
-set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+# hresetn is AHB-Lite's HRESETn, released synchronously to hclk by the system, and it resets the
+# bus front's flops directly, so its recovery and removal there are timed as those of a bus input.
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
 set bus_outputs [get_ports {hrdata[*] hreadyout hresp}]
 set_input_delay {*}$hclk_reference -max 10.0 $bus_inputs
 set_input_delay {*}$hclk_reference -min 0.0 $bus_inputs
@@ -94,7 +96,7 @@ set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks hclk]
 # bound counts from the pin.
 set_input_delay -clock tx_clk 0.0 [get_ports {ref_rst_n ref_stop}]
 set_input_delay -clock rx_clk 0.0 [get_ports {cor_rst_n cor_stop est_rst_n est_stop}]
-set_input_delay -clock hclk 0.0 [get_ports {hresetn ctl_rst_n ctl_stop}]
-set async_inputs [get_ports {ref_rst_n ref_stop cor_rst_n cor_stop est_rst_n est_stop hresetn ctl_rst_n ctl_stop}]
+set_input_delay -clock hclk 0.0 [get_ports {ctl_rst_n ctl_stop}]
+set async_inputs [get_ports {ref_rst_n ref_stop cor_rst_n cor_stop est_rst_n est_stop ctl_rst_n ctl_stop}]
 set_max_delay -ignore_clock_latency -from $async_inputs 10.851
 set_false_path -hold -from $async_inputs

@@ -96,13 +96,13 @@ reason = "overflow level and its acknowledge, held until the far side answers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cor_command.request", "u_cor_command.acknowledge", "u_est_command.request", "u_est_command.acknowledge"]
-reason = "four-phase request and acknowledge levels of the command channels"
+from = ["u_cor_command.request", "u_cor_command.acknowledge", "u_cor_command.engaged", "u_est_command.request", "u_est_command.acknowledge", "u_est_command.engaged"]
+reason = "four-phase request and acknowledge levels of the command channels, and the level that holds a taken command at the destination"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["ref_rst_n", "cor_rst_n", "est_rst_n", "ctl_rst_n", "hresetn"]
+from = ["ref_rst_n", "cor_rst_n", "est_rst_n", "ctl_rst_n"]
 reason = "reset pins assert asynchronously and release through their domain's synchronizer"
 
 [[crossing]]
@@ -119,7 +119,7 @@ reason = "FIFO entries are read only once the synchronized write pointer covers 
 [[crossing]]
 scheme = "qualified"
 from = ["u_est_command.held_data", "u_cor_command.held_data"]
-reason = "command words are held from the request until the acknowledge returns"
+reason = "command words are held from the request until the destination has taken them"
 
 [[crossing]]
 scheme = "qualified"
