@@ -21,6 +21,11 @@ set held [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
   -load_pins [get_pins {u_cor_clock.u_mux.u_cell/A0 u_est_clock.u_mux.u_cell/A0}] \
   -location [list $x $y] -buffer_name rx_clk_port -net_name rx_clk_roots]
 
+# Left free, the net to the two muxes got a clkbuf_4 of its own from the tree builder (0.21 ns at
+# ss on the first build of the bus front's handshake), ahead of every rx_clk sink. It is held as
+# inserted, as in r08, where the builder had left it alone.
+set_dont_touch [get_nets -of_objects [get_pins [$held getName]/X]]
+
 # SCAN_CLK BALANCE IN SHIFT
 # In shift every domain runs on scan_clk through its own root mux, and the tester times its ports
 # against the mean arrival at their registers. The control and reference trees are about 1.4 and
