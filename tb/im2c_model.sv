@@ -366,6 +366,111 @@ package im2c_model_pkg;
     endfunction
   endclass
 
+  // COMMAND CROSSINGS
+  // One command sent from the control domain into the estimator or the correction domain.
+  // The bench reports each rise of the destination's request synchronizer output (read
+  // through a probe of the design), each fall of the destination's reset pin and the moment
+  // the source was answered. A command that the synchronizer has shown takes effect exactly
+  // once, unless the destination is reset before taking it. Otherwise it is discarded.
+  typedef enum int {EFFECT_NONE, EFFECT_ONCE, EFFECT_EITHER} effect_t;
+
+  // What a destination reset does to the effect of a command taken before it
+  typedef enum int {EFFECT_KEPT, EFFECT_ERASED, EFFECT_MAY_STAY} reset_outcome_t;
+
+  class command_crossing;
+    string channel;
+    bit watching;
+    bit request_before;
+    int shown;
+    longint show_edge;
+    bit reset_before_show;
+    bit reset_after_show;
+    bit answered;
+    bit answered_before_reset;
+
+    function new(string name);
+      channel = name;
+      request_before = 0;
+      open();
+      close();
+    endfunction
+
+    function void open();
+      watching = 1;
+      shown = 0;
+      show_edge = -1;
+      reset_before_show = 0;
+      reset_after_show = 0;
+      answered = 0;
+      answered_before_reset = 0;
+    endfunction
+
+    function void close();
+      watching = 0;
+    endfunction
+
+    // Called once per destination edge with the synchronizer output after that edge
+    function void destination_edge(longint edge_number, bit request_shown);
+      if (watching && request_shown && !request_before) begin
+        shown++;
+        show_edge = edge_number;
+        reset_after_show = 0;
+      end
+      request_before = request_shown;
+    endfunction
+
+    function void destination_reset();
+      if (!watching)
+        return;
+      if (shown > 0) begin
+        reset_after_show = 1;
+        answered_before_reset = answered;
+      end else
+        reset_before_show = 1;
+    endfunction
+
+    function void source_answered();
+      answered = 1;
+    endfunction
+
+    // A destination reset after the show leaves the effect open while the source has not
+    // been answered, because the take edge is not visible at the ports.
+    function effect_t expected(reset_outcome_t outcome);
+      if (shown == 0)
+        return EFFECT_NONE;
+      if (!reset_after_show)
+        return EFFECT_ONCE;
+      case (outcome)
+        EFFECT_KEPT: return answered_before_reset ? EFFECT_ONCE : EFFECT_EITHER;
+        EFFECT_ERASED: return EFFECT_NONE;
+        default: return EFFECT_EITHER;
+      endcase
+    endfunction
+
+    // Returns an empty string when the observed effect follows the rule.
+    function string check(reset_outcome_t outcome, bit effect_seen, string what);
+      effect_t rule;
+      string detail;
+      rule = expected(outcome);
+      if (shown > 1)
+        return $sformatf("%s: the %s synchronizer showed one command %0d times", what, channel, shown);
+      if (rule == EFFECT_NONE && effect_seen) begin
+        detail = "never showed it";
+        if (shown > 0)
+          detail = "showed it before the destination reset";
+        return $sformatf("%s: took effect, but the %s synchronizer %s", what, channel, detail);
+      end
+      if (rule == EFFECT_ONCE && !effect_seen) begin
+        detail = "";
+        if (reset_after_show)
+          detail = ", and the source was answered before the destination reset";
+        return $sformatf("%s: no effect, but the %s synchronizer showed it at edge %0d%s", what, channel, show_edge,
+                         detail);
+      end
+      return "";
+    endfunction
+  endclass
+
   // CARRIER PATH
   class carrier_path;
     int number;

@@ -17,6 +17,12 @@ module wryneck_tb;
   localparam logic [31:0] ID_BASE = 32'h494D_0100;
   localparam logic [31:0] LOADING_RESET = 32'h0001_0000;
   localparam int UPDATE_LIMIT = 36000;
+  localparam int CONTROL_FIRST_OKAY = 5;       // edges after ctl_rst_n rises
+  localparam int STOP_LAST_OKAY = 2;           // edges after ctl_stop rises
+  localparam int RESTART_FIRST_OKAY = 3;       // edges after ctl_stop falls
+  localparam int VERDICT_OKAY = 0;
+  localparam int VERDICT_EITHER = 1;
+  localparam int VERDICT_ERROR = 2;
   localparam int SCAN_SAMPLES = 64;
 
   // PORTS
@@ -102,6 +108,14 @@ module wryneck_tb;
     .scan_out(scan_out)
   );
 
+  // DESIGN PROBES
+  // These are the bench's only references into the design. The command rule depends on the
+  // edge on which a destination's request synchronizer first shows a command, and a control
+  // stop on the root gate actually closing, and neither is visible at the ports.
+  wire estimator_request_shown = dut.u_est_command.u_request_sync.q;
+  wire correction_request_shown = dut.u_cor_command.u_request_sync.q;
+  wire control_gated_clock = dut.u_ctl_clock.clk_gated;
+
   // RUN SETTINGS
   string test_name;
   int seed;
@@ -143,7 +157,13 @@ module wryneck_tb;
   bit bus_locked;
   bit check_regular_accepts;
   longint last_accept_edge;
-  bit ctl_reset_at [64];
+  longint control_fall_edge;                   // last hclk edge before ctl_rst_n fell
+  longint response_edge;                       // hclk edge that ended the last response
+  bit data_phase_open;
+  bit transfer_abandoned;                      // the last transfer met hresetn
+  longint gated_control_edge;                  // hclk edge of the last control gated clock edge
+  command_crossing estimator_crossing;
+  command_crossing correction_crossing;
   int update_worst;
   int error_limit;
   bit scan_phase;                              // every domain on scan_clk, model idle
@@ -271,14 +291,26 @@ module wryneck_tb;
   always @(posedge hclk) begin
     if (model != null && !scan_phase) begin
       control_view.look();
-      ctl_reset_at[hclk_count % 64] = control_view.in_reset;
       control_view.advance(ctl_rst_n, ctl_stop, 1'b1);
       if (hclk_count > 2) begin
         if ($isunknown({hreadyout, hresp}))
           fail("hreadyout or hresp unknown");
         if (hresetn === 1'b0 && !(hreadyout === 1'b1 && hresp === 1'b0))
           fail("bus outputs not idle during hresetn");
+        if (hresetn === 1'b1 && !data_phase_open && hreadyout !== 1'b1)
+          fail("hreadyout low outside a data phase");
       end
+    end
+  end
+
+  always @(posedge control_gated_clock)
+    gated_control_edge = hclk_count;
+
+  // The request synchronizers are read after the rx_clk edge that moves them.
+  always @(negedge rx_clk) begin
+    if (model != null && !scan_phase) begin
+      estimator_crossing.destination_edge(rx_count, estimator_request_shown === 1'b1);
+      correction_crossing.destination_edge(rx_count, correction_request_shown === 1'b1);
     end
   end
 
@@ -293,11 +325,19 @@ module wryneck_tb;
   end
 
   always @(negedge est_rst_n) begin
-    if (model != null && !scan_phase)
+    if (model != null && !scan_phase) begin
       model.estimator_reset_fall();
+      estimator_crossing.destination_reset();
+    end
+  end
+
+  always @(negedge cor_rst_n) begin
+    if (model != null && !scan_phase)
+      correction_crossing.destination_reset();
   end
 
   always @(negedge ctl_rst_n) begin
+    control_fall_edge = hclk_count;
     if (control_view != null && !scan_phase)
       control_view.hold_reset();
   end
@@ -411,11 +451,13 @@ module wryneck_tb;
     bus_locked = 0;
   endtask
 
-  // One single transfer. The address phase is driven from the next falling hclk edge.
+  // One single transfer. The address phase is driven from the next falling hclk edge. A
+  // transfer that meets hresetn low at an edge is abandoned, as the master is reset too.
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [2:0] size, output logic [31:0] read_data, output bit error,
                               output longint address_edge);
     int waits;
+    transfer_abandoned = 0;
     @(negedge hclk);
     hsel = 1;
     haddr = address;
@@ -425,6 +467,10 @@ module wryneck_tb;
     waits = 0;
     forever begin
       @(posedge hclk);
+      if (hresetn !== 1'b1) begin
+        transfer_abandoned = 1;
+        break;
+      end
       if (hreadyout === 1'b1)
         break;
       waits++;
@@ -434,18 +480,30 @@ module wryneck_tb;
       end
     end
     address_edge = hclk_count;
+    response_edge = hclk_count;
     #1;
     hsel = 0;
     htrans = 2'b00;
     hwrite = 0;
-    hwdata = data;
     error = 0;
     read_data = 0;
+    if (transfer_abandoned)
+      return;
+    hwdata = data;
+    data_phase_open = 1;
     waits = 0;
     forever begin
       @(posedge hclk);
+      if (hresetn !== 1'b1) begin
+        transfer_abandoned = 1;
+        break;
+      end
       if (hresp === 1'b1 && hreadyout === 1'b0) begin
         @(posedge hclk);
+        if (hresetn !== 1'b1) begin
+          transfer_abandoned = 1;
+          break;
+        end
         if (!(hresp === 1'b1 && hreadyout === 1'b1))
           fail($sformatf("ERROR response to %h not completed in its second cycle", address));
         error = 1;
@@ -455,6 +513,8 @@ module wryneck_tb;
         if (hresp !== 1'b0)
           fail($sformatf("hresp high in the only cycle of a response to %h", address));
         read_data = hrdata;
+        if (!write && $isunknown(hrdata))
+          fail($sformatf("hrdata unknown in the response to a read of %h", address));
         break;
       end
       waits++;
@@ -463,7 +523,9 @@ module wryneck_tb;
         break;
       end
     end
+    response_edge = hclk_count;
     #1;
+    data_phase_open = 0;
     hwdata = 0;
   endtask
 
@@ -740,6 +802,26 @@ module wryneck_tb;
       default: hresetn = 1;
     endcase
   endtask
+
+  // Holds hresetn low for its minimum length and releases it at a given time after an hclk edge.
+  task automatic pulse_bus_reset(int extra_cycles, int release_ps);
+    pin_slot();
+    hresetn = 0;
+    hold_reset_minimum(0, 0, 4 + extra_cycles);
+    @(posedge hclk);
+    #(real'(release_ps) / 1000.0);
+    hresetn = 1;
+  endtask
+
+  // Response owed to a transfer against a control reset whose pin fell between hclk edges
+  // fall_edge and fall_edge + 1. A transfer still waiting at the fall may get either.
+  function automatic int control_reset_verdict(longint fall_edge, longint address_edge, longint done_edge);
+    if (address_edge > fall_edge)
+      return VERDICT_ERROR;
+    if (done_edge <= fall_edge)
+      return VERDICT_OKAY;
+    return VERDICT_EITHER;
+  endfunction
 
   task automatic pulse_all_resets();
     pin_slot();
@@ -1096,6 +1178,7 @@ module wryneck_tb;
     bit error;
     longint address_edge;
     longint rise_edge;
+    longint first_edge;
     case (which)
       0: begin
         pulse_reset(0, int'($urandom_range(0, 5)));
@@ -1126,13 +1209,21 @@ module wryneck_tb;
       end
       3, 4: begin
         bus_acquire();
-        pulse_reset(which, int'($urandom_range(0, 3)));
-        rise_edge = hclk_count;
-        while (hclk_count < rise_edge + 2)
+        if (which == 3) begin
+          pulse_reset(3, int'($urandom_range(0, 3)));
+          rise_edge = hclk_count;
+          first_edge = rise_edge + CONTROL_FIRST_OKAY;
+        end else begin
+          pulse_bus_reset(int'($urandom_range(0, 3)), int'($urandom_range(500, 9000)));
+          rise_edge = hclk_count;
+          first_edge = rise_edge + 1;
+        end
+        while (hclk_count < first_edge - 1)
           @(posedge hclk);
         ahb_transfer(which == 3, ADDRESS_LOADING, 32'h0000_0123, 3'd2, data, error, address_edge);
-        if (address_edge != rise_edge + 3)
-          fail($sformatf("first transfer after reset placed at edge %0d, not %0d", address_edge - rise_edge, 3));
+        if (address_edge != first_edge)
+          fail($sformatf("first transfer after reset placed at edge %0d, not %0d", address_edge - rise_edge,
+                         first_edge - rise_edge));
         if (error)
           fail($sformatf("first transfer after reset %0d got ERROR", which));
         if (which == 4 && data !== LOADING_RESET)
@@ -1214,11 +1305,17 @@ module wryneck_tb;
           pulse_reset(3, 0);
         end
       join
-      if (ctl_reset_at[address_edge % 64]) begin
-        if (!error)
-          fail("transfer that met the control reset completed");
-      end else if (error || (data !== 0 && data !== extend(model.active_set()[1])))
-        fail($sformatf("ACTIVE read across a control reset: error %0b data %h", error, data));
+      case (control_reset_verdict(control_fall_edge, address_edge, response_edge))
+        VERDICT_ERROR:
+          if (!error)
+            fail("transfer that met the control reset completed");
+        VERDICT_OKAY:
+          if (error || data !== extend(model.active_set()[1]))
+            fail($sformatf("ACTIVE read before a control reset: error %0b data %h", error, data));
+        default:
+          if (!error && data !== extend(model.active_set()[1]))
+            fail($sformatf("ACTIVE read across a control reset: OKAY with data %h", data));
+      endcase
       bus_release();
       wait_rx(40);
       expect_read(ADDRESS_ACTIVE + 12'd4, extend(model.active_set()[1]), "ACTIVE after a control reset");
@@ -1380,6 +1477,8 @@ module wryneck_tb;
     longint address_edge;
     longint base;
     int edge_after;
+    int done_after;
+    int verdict;
     value = 32'h0005_0000 + 32'(offset + 8) + (at_release ? 32'h100 : 0);
     bus_acquire();
     reg_write_locked(ADDRESS_LOADING, 32'h0000_0777);
@@ -1401,26 +1500,28 @@ module wryneck_tb;
       end
     join
     edge_after = int'(address_edge - base);
+    done_after = int'(response_edge - base);
+    verdict = control_reset_verdict(base, address_edge, response_edge);
     if (!at_release) begin
       wait_hclk(10);
       pin_slot();
       ctl_rst_n = 1;
     end
-    wait_hclk(4);
+    wait_hclk(CONTROL_FIRST_OKAY + 1);
     ahb_transfer(0, ADDRESS_LOADING, 0, 3'd2, data, read_error, address_edge);
     if (read_error)
       fail("LOADING read after a control reset got ERROR");
     if (!at_release) begin
-      if (edge_after >= 1 && !error)
+      if (verdict == VERDICT_ERROR && !error)
         fail($sformatf("write at edge %0d after ctl_rst_n fell completed", edge_after));
-      if (edge_after <= -1 && error)
-        fail($sformatf("write at edge %0d before ctl_rst_n fell got ERROR", edge_after));
+      if (verdict == VERDICT_OKAY && error)
+        fail($sformatf("write answered at edge %0d before ctl_rst_n fell got ERROR", done_after));
       if (data !== LOADING_RESET)
         fail($sformatf("LOADING %h after a control reset", data));
     end else begin
-      if (edge_after <= 2 && !error)
+      if (edge_after < CONTROL_FIRST_OKAY && !error)
         fail($sformatf("write at edge %0d after ctl_rst_n rose completed", edge_after));
-      if (edge_after >= 3 && error)
+      if (edge_after >= CONTROL_FIRST_OKAY && error)
         fail($sformatf("write at edge %0d after ctl_rst_n rose got ERROR", edge_after));
       if (data !== (error ? LOADING_RESET : value))
         fail($sformatf("LOADING %h after a write at edge %0d after ctl_rst_n rose (error %0b)", data, edge_after, error));
@@ -1472,14 +1573,14 @@ module wryneck_tb;
     if (error == landed)
       fail($sformatf("write at edge %0d around ctl_stop: ERROR %0b but LOADING %h", edge_after, error, data));
     if (!at_release) begin
-      if (edge_after <= 2 && error)
+      if (edge_after <= STOP_LAST_OKAY && error)
         fail($sformatf("write at edge %0d after ctl_stop rose got ERROR", edge_after));
-      if (edge_after >= 4 && !error)
+      if (edge_after > STOP_LAST_OKAY && !error)
         fail($sformatf("write at edge %0d after ctl_stop rose completed", edge_after));
     end else begin
-      if (edge_after <= 2 && !error)
+      if (edge_after < RESTART_FIRST_OKAY && !error)
         fail($sformatf("write at edge %0d after ctl_stop fell completed", edge_after));
-      if (edge_after >= 4 && error)
+      if (edge_after >= RESTART_FIRST_OKAY && error)
         fail($sformatf("write at edge %0d after ctl_stop fell got ERROR", edge_after));
     end
     bus_release();
@@ -1530,9 +1631,679 @@ module wryneck_tb;
     check_fifo_status($sformatf("stickies after a control reset with %0d clears before it", clears));
   endtask
 
+  // TRANSFER HELPERS
+  // Moves to the first moment, from the given time after hclk edge base, that is clear of
+  // every functional clock edge.
+  task automatic at_hclk_moment(longint base, int from_ps);
+    realtime moment;
+    while (hclk_count < base)
+      @(posedge hclk);
+    for (int k = 0; k < 40; k++) begin
+      moment = hclk_rise + real'(from_ps) / 1000.0 + k * 0.25;
+      if (moment > $realtime && quiet_at(moment)) begin
+        #(moment - $realtime);
+        return;
+      end
+    end
+    fail("no quiet moment in an hclk cycle");
+  endtask
+
+  // Number of edges from the address phase to the end of the response, without disturbance
+  task automatic measure_transfer(bit write, logic [11:0] address, logic [31:0] data, output int length);
+    logic [31:0] read_data;
+    bit error;
+    longint address_edge;
+    bus_acquire();
+    ahb_transfer(write, address, data, 3'd2, read_data, error, address_edge);
+    bus_release();
+    length = int'(response_edge - address_edge);
+    if (error)
+      fail($sformatf("transfer to %h got ERROR while measuring its length", address));
+  endtask
+
+  task automatic hold_reset_pin(int which);
+    case (which)
+      1: hold_reset_minimum(16, 16, 0);
+      2: hold_reset_minimum(16, 0, 8);
+      default: hold_reset_minimum(0, 0, 8);
+    endcase
+  endtask
+
+  task automatic set_reset_pin(int which, bit value);
+    case (which)
+      1: cor_rst_n = value;
+      2: est_rst_n = value;
+      default: ctl_rst_n = value;
+    endcase
+  endtask
+
+  task automatic abandon_update();
+    pulse_reset(2, 0);
+    wait_rx(20);
+  endtask
+
+  // CASE A: CONTROL RESET AGAINST ONE TRANSFER
+  // Kind 0 writes CTRL.START, kind 1 reads SHADOW[2] from the estimator and kind 2 reads
+  // ACTIVE[1] from the correction domain. ctl_rst_n falls offset_ps after the hclk edge that
+  // opens the given cycle of the transfer, counted from its address phase.
+  function automatic string transfer_name(int kind);
+    case (kind)
+      0: return "write of CTRL.START";
+      1: return "read of SHADOW[2]";
+      default: return "read of ACTIVE[1]";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] transfer_value(int kind);
+    return kind == 1 ? extend(model.shadow_set[2]) : extend(model.active_set()[1]);
+  endfunction
+
+  task automatic control_reset_against(int kind, int cycle, int offset_ps);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] expected;
+    bit error;
+    bit read_error;
+    longint address_edge;
+    longint base;
+    longint fall_edge;
+    longint rise_edge;
+    int verdict;
+    string what;
+    string message;
+    command_crossing crossing;
+    crossing = kind == 2 ? correction_crossing : estimator_crossing;
+    what = $sformatf("%s, ctl_rst_n falling %0d ps into cycle %0d", transfer_name(kind), offset_ps, cycle);
+    expected = transfer_value(kind);
+    bus_acquire();
+    @(posedge hclk);
+    base = hclk_count;
+    crossing.open();
+    fork
+      begin
+        if (kind == 0)
+          ahb_transfer(1, ADDRESS_CTRL, 32'h2, 3'd2, data, error, address_edge);
+        else
+          ahb_transfer(0, kind == 1 ? ADDRESS_SHADOW + 12'd8 : ADDRESS_ACTIVE + 12'd4, 0, 3'd2, data, error,
+                       address_edge);
+        crossing.source_answered();
+      end
+      begin
+        while (hclk_count < base + 1 + cycle)
+          @(posedge hclk);
+        #(hclk_rise + real'(offset_ps) / 1000.0 - $realtime);
+        ctl_rst_n = 0;
+        fall_edge = hclk_count;
+      end
+    join
+    verdict = control_reset_verdict(fall_edge, address_edge, response_edge);
+    hold_reset_minimum(0, 0, int'(fall_edge + 8 - hclk_count));
+    pin_slot();
+    ctl_rst_n = 1;
+    rise_edge = hclk_count;
+    crossing.close();
+
+    // Response
+    if (verdict == VERDICT_ERROR && !error)
+      fail($sformatf("%s: address phase %0d edges after the fall completed", what, address_edge - fall_edge));
+    if (verdict == VERDICT_ERROR && crossing.shown > 0)
+      fail($sformatf("%s: refused at the front, but its command reached the %s domain", what, crossing.channel));
+    if (verdict == VERDICT_OKAY && error)
+      fail($sformatf("%s: answered before the fall but got ERROR", what));
+    if (!error && kind != 0 && data !== expected)
+      fail($sformatf("%s: OKAY with data %h, register holds %h", what, data, expected));
+    if (!error && kind == 0 && crossing.shown == 0)
+      fail($sformatf("%s: OKAY, but its command never reached the estimator", what));
+
+    // First access after the release, and the effect of the write
+    while (hclk_count < rise_edge + CONTROL_FIRST_OKAY - 1)
+      @(posedge hclk);
+    if (kind == 0) begin
+      ahb_transfer(0, ADDRESS_STATUS, 0, 3'd2, status, read_error, address_edge);
+      message = crossing.check(EFFECT_KEPT, status[0] === 1'b1, what);
+      if (message != "")
+        fail(message);
+    end else begin
+      ahb_transfer(0, kind == 1 ? ADDRESS_SHADOW + 12'd8 : ADDRESS_ACTIVE + 12'd4, 0, 3'd2, data, read_error,
+                   address_edge);
+      if (!read_error && data !== expected)
+        fail($sformatf("%s: reads %h after the reset, register holds %h", what, data, expected));
+    end
+    if (read_error)
+      fail($sformatf("%s: first access %0d edges after ctl_rst_n rose got ERROR", what, address_edge - rise_edge));
+    bus_release();
+    if (kind == 0 && status[0] === 1'b1)
+      abandon_update();
+  endtask
+
+  task automatic case_control_reset(int step_ps);
+    int length;
+    coef_set_t set;
+    set = other_set(model.active_set());
+    for (int i = 0; i < set_size; i++)
+      if (set[i] == 0)
+        set[i] = 16'h0101;
+    load_set(set);
+    settle_set(2000, 0);
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind == 0) begin
+        measure_transfer(1, ADDRESS_CTRL, 32'h2, length);
+        abandon_update();
+      end else
+        measure_transfer(0, kind == 1 ? ADDRESS_SHADOW + 12'd8 : ADDRESS_ACTIVE + 12'd4, 0, length);
+      $display("bus: %s takes %0d edges", transfer_name(kind), length);
+      for (int cycle = -1; cycle <= length; cycle++)
+        for (int offset = step_ps / 2; offset < 20000; offset += step_ps)
+          control_reset_against(kind, cycle, offset);
+    end
+  endtask
+
+  // CASE B: BUS RESET
+  // An access whose address phase is on the first edge after hresetn rises. Kind 0 reads ID,
+  // kind 1 writes CTRL.AUTO.
+  task automatic bus_reset_release(int kind, int release_ps);
+    logic [31:0] data;
+    bit error;
+    longint address_edge;
+    longint rise_edge;
+    string what;
+    what = "read of ID";
+    if (kind == 1)
+      what = "write of CTRL";
+    what = $sformatf("%s on the first edge after hresetn rose %0d ps after an edge", what, release_ps);
+    bus_acquire();
+    pulse_bus_reset(0, release_ps);
+    rise_edge = hclk_count;
+    if (kind == 0)
+      ahb_transfer(0, ADDRESS_ID, 0, 3'd2, data, error, address_edge);
+    else
+      ahb_transfer(1, ADDRESS_CTRL, 32'h1, 3'd2, data, error, address_edge);
+    if (address_edge != rise_edge + 1)
+      fail($sformatf("%s: address phase placed %0d edges after the release", what, address_edge - rise_edge));
+    if (error)
+      fail($sformatf("%s: ERROR", what));
+    if (kind == 0 && data !== id_value())
+      fail($sformatf("%s: reads %h", what, data));
+    bus_release();
+    if (kind == 1) begin
+      expect_read(ADDRESS_CTRL, 32'h1, what);
+      reg_write(ADDRESS_CTRL, 32'h0);
+      abandon_update();
+    end
+  endtask
+
+  // hresetn falls in the given cycle of a transfer: kind 0 writes LOADING, kind 1 reads
+  // SHADOW[2], kind 2 reads ACTIVE[1]. An abandoned write may have reached the register file.
+  task automatic bus_reset_during(int kind, int cycle);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit abandoned;
+    longint address_edge;
+    longint base;
+    string what;
+    what = "write of LOADING";
+    if (kind != 0)
+      what = transfer_name(kind);
+    what = $sformatf("%s with hresetn falling in cycle %0d", what, cycle);
+    value = 32'h0007_0000 + 32'(cycle + 8);
+    bus_acquire();
+    @(posedge hclk);
+    base = hclk_count;
+    fork
+      begin
+        if (kind == 0)
+          ahb_transfer(1, ADDRESS_LOADING, value, 3'd2, data, error, address_edge);
+        else
+          ahb_transfer(0, kind == 1 ? ADDRESS_SHADOW + 12'd8 : ADDRESS_ACTIVE + 12'd4, 0, 3'd2, data, error,
+                       address_edge);
+        abandoned = transfer_abandoned;
+      end
+      begin
+        at_hclk_moment(base + 1 + cycle, 2000);
+        hresetn = 0;
+        hold_reset_minimum(0, 0, 4);
+        pin_slot();
+        hresetn = 1;
+      end
+    join
+    if (!abandoned && error)
+      fail($sformatf("%s: ERROR", what));
+    if (!abandoned && kind != 0 && data !== transfer_value(kind))
+      fail($sformatf("%s: completed with %h, register holds %h", what, data, transfer_value(kind)));
+    bus_release();
+
+    // No response of the abandoned transfer may reach a later one.
+    expect_read(ADDRESS_ID, id_value(), $sformatf("ID after %s", what));
+    if (kind == 0) begin
+      reg_read(ADDRESS_LOADING, data);
+      if (data !== value && !(abandoned && data === LOADING_RESET))
+        fail($sformatf("%s: LOADING %h afterwards", what, data));
+      reg_write(ADDRESS_LOADING, LOADING_RESET);
+    end else
+      expect_read(kind == 1 ? ADDRESS_SHADOW + 12'd8 : ADDRESS_ACTIVE + 12'd4, transfer_value(kind), what);
+  endtask
+
+  task automatic case_bus_reset();
+    int length;
+    for (int kind = 0; kind < 2; kind++)
+      for (int release_ps = 500; release_ps < 10000; release_ps += 1000)
+        bus_reset_release(kind, release_ps);
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind == 0)
+        measure_transfer(1, ADDRESS_LOADING, LOADING_RESET, length);
+      else
+        measure_transfer(0, kind == 1 ? ADDRESS_SHADOW + 12'd8 : ADDRESS_ACTIVE + 12'd4, 0, length);
+      for (int cycle = -1; cycle <= length; cycle++)
+        bus_reset_during(kind, cycle);
+    end
+  endtask
+
+  // CASE C: CONTROL STOP UNDER BACK-TO-BACK TRANSFERS
+  function automatic string response_name(bit error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  typedef struct {
+    bit write;
+    logic [31:0] data;
+    longint address_edge;
+    longint response_edge;
+    bit error;
+    logic [31:0] read_data;
+  } bus_transfer_t;
+
+  bus_transfer_t burst [$];
+  bit burst_more;
+
+  // Writes and reads of LOADING in turn, each address phase driven as soon as the one before
+  // it is taken, so that the bus never idles while burst_more is set.
+  task automatic run_back_to_back();
+    int driven;
+    int active;
+    bit error_first;
+    bus_transfer_t item;
+    burst.delete();
+    driven = -1;
+    active = -1;
+    error_first = 0;
+    @(negedge hclk);
+    forever begin
+      if (driven < 0 && burst_more) begin
+        item.write = burst.size() % 2 == 0;
+        item.data = item.write ? 32'h00B0_0000 + 32'(burst.size()) : 32'h0;
+        item.address_edge = -1;
+        item.response_edge = -1;
+        item.error = 0;
+        item.read_data = 0;
+        burst.push_back(item);
+        driven = burst.size() - 1;
+      end
+      hsel = driven >= 0;
+      haddr = ADDRESS_LOADING;
+      htrans = driven >= 0 ? 2'b10 : 2'b00;
+      hwrite = driven >= 0 && burst[driven].write;
+      hsize = 3'd2;
+      if (driven < 0 && active < 0)
+        break;
+      @(posedge hclk);
+      if (active >= 0) begin
+        if (hresp === 1'b1 && hreadyout === 1'b0) begin
+          if (error_first)
+            fail("ERROR response in back-to-back transfers longer than two cycles");
+          error_first = 1;
+        end else if (hreadyout === 1'b1) begin
+          if (hresp === 1'b1 && !error_first)
+            fail("hresp high in the only cycle of a response in back-to-back transfers");
+          if (hresp !== 1'b1 && error_first)
+            fail("ERROR response in back-to-back transfers not completed in its second cycle");
+          burst[active].error = hresp === 1'b1;
+          burst[active].read_data = hrdata;
+          burst[active].response_edge = hclk_count;
+          if (!burst[active].write && hresp !== 1'b1 && $isunknown(hrdata))
+            fail("hrdata unknown in a back-to-back read");
+          active = -1;
+          error_first = 0;
+        end else if (error_first) begin
+          fail("ERROR response in back-to-back transfers not completed in its second cycle");
+          error_first = 0;
+        end
+      end
+      if (driven >= 0 && hreadyout === 1'b1) begin
+        burst[driven].address_edge = hclk_count;
+        active = driven;
+        driven = -1;
+      end
+      #1;
+      data_phase_open = active >= 0;
+      hwdata = active >= 0 && burst[active].write ? burst[active].data : 32'h0;
+    end
+    #1;
+    data_phase_open = 0;
+    hwdata = 0;
+  endtask
+
+  // ctl_stop rises in the given cycle of the traffic and falls after hold_cycles. The gated
+  // control clock must stay quiet for the last quiet_cycles of the stop and run again after.
+  task automatic stop_back_to_back(int rise_cycle, int hold_cycles);
+    logic [31:0] landed;
+    longint base;
+    longint stop_edge;
+    longint restart_edge;
+    longint quiet;
+    int okay_after_stop;
+    int okay_after_restart;
+    int errors_seen;
+    bit expect_error;
+    string what;
+    bus_acquire();
+    reg_write_locked(ADDRESS_LOADING, 32'h0000_0777);
+    what = $sformatf("back-to-back transfers, ctl_stop rising in cycle %0d", rise_cycle);
+    @(posedge hclk);
+    base = hclk_count;
+    burst_more = 1;
+    fork
+      run_back_to_back();
+      begin
+        at_hclk_slot(base + rise_cycle);
+        ctl_stop = 1;
+        stop_edge = hclk_count;
+        while (hclk_count < stop_edge + hold_cycles)
+          @(posedge hclk);
+        quiet = hclk_count - gated_control_edge;
+        if (quiet < 16)
+          fail($sformatf("%s: the control gated clock ran %0d edges before the restart", what, quiet));
+        at_hclk_slot(hclk_count);
+        ctl_stop = 0;
+        restart_edge = hclk_count;
+        while (hclk_count < restart_edge + 12)
+          @(posedge hclk);
+        if (gated_control_edge <= restart_edge)
+          fail($sformatf("%s: the control gated clock did not restart", what));
+        while (hclk_count < restart_edge + 40)
+          @(posedge hclk);
+        burst_more = 0;
+      end
+    join
+
+    // Responses by address phase, and no effect of the refused writes
+    landed = 32'h0000_0777;
+    okay_after_stop = 0;
+    okay_after_restart = 0;
+    errors_seen = 0;
+    foreach (burst[k]) begin
+      if (burst[k].address_edge < 0)
+        continue;
+      expect_error = burst[k].address_edge > stop_edge + STOP_LAST_OKAY &&
+                     burst[k].address_edge < restart_edge + RESTART_FIRST_OKAY;
+      if (burst[k].error != expect_error && errors_seen < 4) begin
+        errors_seen++;
+        fail($sformatf("%s: address phase at S%0d (T%0d) got %s", what, burst[k].address_edge - stop_edge,
+                       burst[k].address_edge - restart_edge, response_name(burst[k].error)));
+      end
+      if (!burst[k].error) begin
+        if (burst[k].write)
+          landed = burst[k].data;
+        else if (burst[k].read_data !== landed)
+          fail($sformatf("%s: LOADING read %h at edge %0d, last write that completed %h", what,
+                         burst[k].read_data, burst[k].address_edge - stop_edge, landed));
+        if (burst[k].address_edge > stop_edge && burst[k].address_edge < restart_edge)
+          okay_after_stop++;
+        if (burst[k].address_edge >= restart_edge)
+          okay_after_restart++;
+      end
+    end
+    if (okay_after_restart == 0)
+      fail($sformatf("%s: no transfer completed after the restart", what));
+    $display("bus: %s, %0d transfers, %0d completed during the stop, %0d after", what, burst.size(),
+             okay_after_stop, okay_after_restart);
+    reg_write_locked(ADDRESS_LOADING, LOADING_RESET);
+    bus_release();
+  endtask
+
+  task automatic case_control_stop();
+    for (int rise_cycle = 1; rise_cycle <= 8; rise_cycle++)
+      stop_back_to_back(rise_cycle, 40);
+  endtask
+
+  // CASE D: COMMANDS ACROSS RESETS
+  // Kind 0 SWAP, 1 CTRL.START, 2 shadow write, 3 FIFO_STATUS write-1-to-clear. The reset
+  // (3 control, 2 estimator, 1 correction) falls at a quiet moment in half cycle step of the
+  // transfer, counted from the edge before its address phase.
+  function automatic string command_name(int kind);
+    case (kind)
+      0: return "SWAP";
+      1: return "START";
+      2: return "shadow write";
+      default: return "FIFO_STATUS clear";
+    endcase
+  endfunction
+
+  function automatic string reset_name(int which);
+    case (which)
+      1: return "correction";
+      2: return "estimator";
+      default: return "control";
+    endcase
+  endfunction
+
+  task automatic expect_fifo_status(string what);
+    logic [31:0] data;
+    reg_read(ADDRESS_FIFO_STATUS, data);
+    if (data[11:0] !== model.fifo_status())
+      fail($sformatf("%s: FIFO_STATUS %h, model %h", what, data[11:0], model.fifo_status()));
+  endtask
+
+  task automatic command_trial(int kind, int which, int step, int index);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [15:0] old_value;
+    logic [11:0] mask;
+    bit error;
+    bit seen;
+    longint address_edge;
+    longint base;
+    longint fall_edge;
+    longint rise_edge;
+    longint issue_index;
+    int verdict;
+    string what;
+    string message;
+    coef_set_t set;
+    command_crossing crossing;
+    reset_outcome_t outcome;
+    crossing = kind == 3 ? correction_crossing : estimator_crossing;
+    what = $sformatf("%s with %s reset in half cycle %0d", command_name(kind), reset_name(which), step);
+
+    // Set-up
+    case (kind)
+      0: begin
+        old_value = model.active_set()[index];
+        set = model.shadow_set;
+        set[index] = old_value ^ 16'h5A5A ^ 16'(step);
+        reg_write(ADDRESS_SHADOW + 12'(4 * index), extend(set[index]));
+        model.shadow_set = set;
+        model.begin_pending(set);
+        address = ADDRESS_SWAP;
+        value = 32'h1;
+      end
+      1: begin
+        address = ADDRESS_CTRL;
+        value = 32'h2;
+      end
+      2: begin
+        old_value = model.shadow_set[index];
+        address = ADDRESS_SHADOW + 12'(4 * index);
+        value = extend(old_value ^ 16'h3C3C ^ 16'(step));
+      end
+      default: begin
+        mask = 12'h100 << index;
+        if ((model.fifo_status() & mask) == 0) begin
+          reference_stop(40);
+          wait_rx(120);
+        end
+        if ((model.fifo_status() & mask) == 0)
+          fail($sformatf("%s: no underflow to clear", what));
+        expect_fifo_status($sformatf("%s, before it", what));
+        address = ADDRESS_FIFO_STATUS;
+        value = 32'(mask);
+      end
+    endcase
+
+    // A posted set-up write must land before the trial starts.
+    wait_rx(20);
+
+    // The command and the reset
+    if ($test$plusargs("trace_commands"))
+      $display("trace %s at rx edge %0d, shadow %h active %h", what, rx_count, model.shadow_set, model.active_set());
+    bus_acquire();
+    @(posedge hclk);
+    base = hclk_count;
+    issue_index = model.next_index;
+    crossing.open();
+    fork
+      begin
+        ahb_transfer(1, address, value, 3'd2, data, error, address_edge);
+        crossing.source_answered();
+      end
+      begin
+        at_hclk_moment(base + step / 2, step % 2 == 0 ? 600 : 10600);
+        set_reset_pin(which, 0);
+        fall_edge = hclk_count;
+        hold_reset_pin(which);
+        pin_slot();
+        set_reset_pin(which, 1);
+        rise_edge = hclk_count;
+      end
+    join
+    wait_rx(4);
+    crossing.close();
+    if (which == 3) begin
+      verdict = control_reset_verdict(fall_edge, address_edge, response_edge);
+      if (verdict == VERDICT_ERROR && !error)
+        fail($sformatf("%s: address phase %0d edges after the fall completed", what, address_edge - fall_edge));
+      if (verdict == VERDICT_ERROR && crossing.shown > 0)
+        fail($sformatf("%s: refused at the front, but its command reached the %s domain", what, crossing.channel));
+      if (verdict == VERDICT_OKAY && error)
+        fail($sformatf("%s: answered before the fall but got ERROR", what));
+      if (!error && crossing.shown == 0)
+        fail($sformatf("%s: OKAY, but its command never reached the %s domain", what, crossing.channel));
+      while (hclk_count < rise_edge + CONTROL_FIRST_OKAY - 1)
+        @(posedge hclk);
+    end else if (error)
+      fail($sformatf("%s: ERROR, though the control domain was not reset", what));
+    bus_release();
+    wait_rx(40);
+
+    // Effect, and no second effect later
+    case (kind)
+      0: begin
+        outcome = which == 2 ? EFFECT_MAY_STAY : EFFECT_KEPT;
+        reg_read(ADDRESS_ACTIVE + 12'(4 * index), data);
+        seen = data === extend(set[index]);
+        if (!seen && data !== extend(old_value))
+          fail($sformatf("%s: ACTIVE[%0d] %h is neither the old %h nor the new %h", what, index, data, old_value,
+                         set[index]));
+        if (seen) begin
+          reg_read(ADDRESS_SWAP_STAMP, data);
+          if (longint'(data) < issue_index)
+            fail($sformatf("%s: SWAP_STAMP %0d before the command was sent at sample %0d", what, data,
+                           issue_index));
+          model.resolve_swap(longint'(data));
+          model.shadow_complete = !(which == 2 && crossing.reset_after_show);
+        end else
+          model.resolve_none();
+        reg_read(ADDRESS_STATUS, status);
+        if (status[1] !== model.shadow_complete)
+          fail($sformatf("%s: STATUS.COMPLETE %0b, expected %0b", what, status[1], model.shadow_complete));
+      end
+      1: begin
+        outcome = which == 2 ? EFFECT_ERASED : EFFECT_KEPT;
+        reg_read(ADDRESS_STATUS, status);
+        seen = status[0] === 1'b1;
+        if (seen)
+          abandon_update();
+        wait_rx(100);
+        reg_read(ADDRESS_STATUS, status);
+        if (status[0] !== 1'b0)
+          fail($sformatf("%s: an update started again after the first was abandoned", what));
+      end
+      2: begin
+        outcome = EFFECT_KEPT;
+        reg_read(address, data);
+        seen = data === value;
+        if (!seen && data !== extend(old_value))
+          fail($sformatf("%s: SHADOW[%0d] %h is neither the old %h nor the new %h", what, index, data, old_value,
+                         value[15:0]));
+        model.shadow_set[index] = data[15:0];
+        value = extend(data[15:0] ^ 16'h0F0F);
+        reg_write(address, value);
+        model.shadow_set[index] = value[15:0];
+        wait_rx(100);
+        expect_read(address, value, $sformatf("%s, later write", what));
+      end
+      default: begin
+        outcome = which == 1 ? EFFECT_ERASED : EFFECT_KEPT;
+        wait_rx(110);
+        reg_read(ADDRESS_FIFO_STATUS, data);
+        seen = which != 1 && (data[11:0] & mask) == 0;
+        if (seen)
+          model.clear_sticky(mask);
+        if (data[11:0] !== model.fifo_status())
+          fail($sformatf("%s: FIFO_STATUS %h, model %h", what, data[11:0], model.fifo_status()));
+        if (which == 1 || seen) begin
+          reference_stop(40);
+          wait_rx(150);
+          expect_fifo_status($sformatf("%s, underflow after it", what));
+        end
+      end
+    endcase
+    message = crossing.check(outcome, seen, what);
+    if (message != "")
+      fail(message);
+  endtask
+
+  task automatic case_commands();
+    int length;
+    logic [31:0] data;
+    int steps;
+    for (int i = 0; i < set_size; i++)
+      reg_write(ADDRESS_SHADOW + 12'(4 * i), extend(model.shadow_set[i]));
+    measure_transfer(1, ADDRESS_SHADOW, extend(model.shadow_set[0]), length);
+    $display("bus: shadow write takes %0d edges", length);
+    steps = 2 * (length + 3);
+    for (int kind = 0; kind < 4; kind++) begin
+      // The complete flag is cleared first, so that a correction reset leaves the active set at zero.
+      if (kind == 3) begin
+        abandon_update();
+        expect_read(ADDRESS_STATUS, 32'h0, "STATUS after an estimator reset");
+      end
+      for (int step = 0; step < steps; step += 2)
+        command_trial(kind, 3, step, kind == 3 ? (step / 2) % CARRIERS : (step / 2) % set_size);
+      for (int step = 0; step < steps; step++)
+        command_trial(kind, kind == 3 ? 1 : 2, step, kind == 3 ? step % CARRIERS : step % set_size);
+    end
+    for (int i = 0; i < set_size; i++)
+      expect_read(ADDRESS_SHADOW + 12'(4 * i), extend(model.shadow_set[i]), "SHADOW after the command trials");
+    settle_set(200, 1);
+  endtask
+
   task automatic test_bus();
     logic [31:0] data;
     bit error;
+    string selection;
+    int step_ps;
+    int errors_before;
+    bit all_cases;
+    all_cases = !$value$plusargs("bus_case=%s", selection);
+    if (all_cases)
+      selection = "abcd";
+    if (!$value$plusargs("bus_step_ps=%d", step_ps))
+      step_ps = 1000;
     start_carriers();
     rx_mode = 1;
     sink_mode = 0;
@@ -1584,11 +2355,28 @@ module wryneck_tb;
       expect_read(ADDRESS_LOADING, 32'h0000_5555, "LOADING after a refused write");
     end
     reg_write(ADDRESS_LOADING, LOADING_RESET);
+    if (all_cases)
+      register_trials();
 
-    // Transfers around control reset and stop
+    // Resets and stops against transfers and commands
+    for (int k = 0; k < selection.len(); k++) begin
+      errors_before = model.errors;
+      case (selection[k])
+        "a": case_control_reset(step_ps);
+        "b": case_bus_reset();
+        "c": case_control_stop();
+        "d": case_commands();
+        default: fail($sformatf("unknown bus case %s", selection.substr(k, k)));
+      endcase
+      $display("bus case %s: %0d errors", selection.substr(k, k), model.errors - errors_before);
+    end
+  endtask
+
+  // Transfers around control reset and stop, handshake resets and a stopped estimator
+  task automatic register_trials();
     for (int offset = -2; offset <= 3; offset++)
       control_reset_trial(0, offset);
-    for (int offset = -1; offset <= 5; offset++)
+    for (int offset = -1; offset <= CONTROL_FIRST_OKAY + 2; offset++)
       control_reset_trial(1, offset);
     for (int offset = -1; offset <= 6; offset++)
       control_stop_trial(0, offset);
@@ -1860,8 +2648,11 @@ module wryneck_tb;
       carrier_origin[c] = 0;
       recent_envelope[c] = 0;
     end
-    for (int k = 0; k < 64; k++)
-      ctl_reset_at[k] = 1;
+    control_fall_edge = -1;
+    response_edge = 0;
+    data_phase_open = 0;
+    transfer_abandoned = 0;
+    gated_control_edge = 0;
     for (int r = 0; r < 2; r++) begin
       receive_dc[r] = 0;
       for (int c = 0; c < CARRIERS; c++)
@@ -1882,6 +2673,8 @@ module wryneck_tb;
       limit_edges = 120000;
     model = new();
     control_view = new();
+    estimator_crossing = new("estimator");
+    correction_crossing = new("correction");
     if ($value$plusargs("error_limit=%d", error_limit))
       model.error_limit = error_limit;
     if ($test$plusargs("trace"))
