@@ -92,9 +92,11 @@ alignment*), for each envelope that enters tap 0.
      - register map, unmapped addresses, sizes other than a word, writes at
        each edge around ``ctl_rst_n`` and ``ctl_stop``, handshake ends reset
        after three and four writes, a write-1-to-clear held across a control
-       reset, writes to a stopped estimator
+       reset, writes to a stopped estimator, then the cases of *Bus front and
+       command cases* below
      - reset values, sign extension, two-cycle ERROR responses and no effect
-       of refused transfers, no command invented or lost
+       of refused transfers, no command invented or lost, and the checks of
+       those cases
    * - ``test=swap,seed=1``
      - manual swaps followed, 0 to 20 cycles later, by a correction stop, a
        correction reset or an estimator reset
@@ -117,6 +119,150 @@ alignment*), for each envelope that enters tap 0.
        on ``scan_clk``, then functional traffic
      - samples corrected on ``scan_clk``, ``FIFO_STATUS`` and ``STATUS``,
        shadow values kept through the resets that leave the phase
+
+Bus front and command cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus front answers from registered and synchronized state only, and every
+command between the control domain and another domain obeys one rule: a
+command that the destination's request synchronizer has shown takes effect
+exactly once, unless the destination is reset before taking it, and is
+otherwise discarded. ``test=bus`` checks the edge rules of the interface
+document (section *Bus behaviour*) and this rule in four groups of directed
+cases. ``+bus_case=`` with some of the letters ``abcd`` runs only those groups
+after the register map, and each run prints the errors of every group
+(``bus case a: 0 errors``). Edges are rising ``hclk`` edges, counted as in the
+interface document (E after ``ctl_rst_n`` falls, R after it rises, H after
+``hresetn`` rises, S and T after ``ctl_stop`` rises and falls).
+
+.. list-table:: Bus cases in ``test=bus``
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - case
+     - stimulus
+     - checks
+     - rule
+   * - a
+     - ``ctl_rst_n`` falls 0.5, 1.5 and so on to 19.5 ns after the edge of
+       each ``hclk`` cycle, from the cycle before the address phase to the
+       cycle after the response, against a write of ``CTRL.START``, a read of
+       ``SHADOW[2]`` (estimator) and a read of ``ACTIVE[1]`` (correction).
+       The reset is held 8 cycles and the next access is on R5.
+     - an address phase on E1 or later gets a two-cycle ERROR and sends no
+       command, a transfer answered before the fall gets OKAY, one in
+       progress gets ERROR or OKAY with the register's value or, for the
+       write, with its command shown at the estimator, an update runs after
+       the reset exactly when the command was shown, the access on R5
+       completes with the value
+     - ERROR from E1, OKAY to a transfer in progress only when answered,
+       first OKAY on R5, command rule
+   * - b
+     - ``hresetn`` low for 4 cycles and released 0.5 to 9.5 ns after an
+       edge, then a read of ``ID`` or a write of ``CTRL.AUTO`` on H1.
+       ``hresetn`` falling in each cycle of a ``LOADING`` write, a
+       ``SHADOW[2]`` read and an ``ACTIVE[1]`` read.
+     - the access on H1 is served (``ID`` value, ``CTRL`` reads back),
+       ``hreadyout`` high and ``hresp`` low while in reset, an abandoned
+       write leaves ``LOADING`` old or new, and the next reads return their
+       own registers
+     - first address phase after ``hresetn`` rises served, transfer in
+       progress abandoned
+   * - c
+     - back-to-back writes and reads of ``LOADING``, each address phase
+       driven as soon as the one before is taken, with ``ctl_stop`` rising
+       in cycle 1 to 8 of the traffic, held 40 cycles, then falling
+     - OKAY up to S2, two-cycle ERROR from S3 to T2, OKAY from T3, reads
+       return the last write that got OKAY, the control gated clock is quiet
+       for the last 16 cycles of the stop and runs again within 12 cycles
+       of the restart
+     - control stop edges, the domain stops under continuous traffic
+   * - d
+     - a control reset in each ``hclk`` cycle, and an estimator or
+       correction reset in each half cycle, from the cycle before the
+       address phase to three cycles after a shadow write would answer, of a
+       ``SWAP``, ``START``, shadow write and ``FIFO_STATUS``
+       write-1-to-clear. The estimator reset meets the first three, the
+       correction reset the last.
+     - the bus response as in case a for a control reset and OKAY
+       otherwise, the effect (active set and ``SWAP_STAMP``,
+       ``STATUS.BUSY``, the ``SHADOW`` entry, the ``OVERFLOW`` or
+       ``UNDERFLOW`` bit) against the model's command rule,
+       ``STATUS.COMPLETE``, no second effect later, and the whole shadow and
+       active sets at the end
+     - command rule
+
+Every case also checks that ``hreadyout``, ``hresp`` and the ``hrdata`` of a
+completed read are known, that ``hreadyout`` is low only in a data phase,
+that an ERROR response is exactly two cycles, and that every corrected
+sample matches the model.
+
+The model applies the command rule in its class ``command_crossing``, one for
+the estimator channel and one for the correction channel. Two facts that no
+port shows decide the outcome, so the testbench reads them in the design
+through hierarchical references, its only ones:
+
+- the output of the destination's request synchronizer
+  (``dut.u_est_command.u_request_sync.q`` and
+  ``dut.u_cor_command.u_request_sync.q``), sampled after each ``rx_clk``
+  edge. A rise while the trial is open counts as the command shown.
+- the control domain's gated clock (``dut.u_ctl_clock.clk_gated``), whose
+  edges show that the root gate has closed and opened again.
+
+The model expects no effect from a command that was never shown and exactly
+one from a command shown with no reset of the destination after it. A
+destination reset after the show leaves the take edge unknown at the ports,
+so the model then expects:
+
+- no effect where the reset clears it anyway (the update of ``START``, the
+  sticky bits after a correction reset),
+- one effect for a shadow write whose bus transfer was answered before the
+  reset, and either outcome for one that was not,
+- either outcome for ``SWAP``, because the estimator reset clears the
+  complete flag whether or not the correction domain had copied the set.
+
+A command shown twice fails, as does an effect that comes back after a later
+write. We read the rule for the other ends in this way: an access whose
+estimator or correction end is reset completes with OKAY (a read returns 0
+and a write is discarded), and only a control reset or stop gives ERROR.
+
+Before the fixed front and channels were merged, we ran the cases on the
+RTL of commit ``ba935cd``. Every group failed, in both simulators, with the
+same counts.
+
+.. list-table:: Cases on the RTL of commit ``ba935cd``
+   :header-rows: 1
+   :widths: 6 10 84
+
+   * - case
+     - errors
+     - what failed
+   * - a
+     - 283
+     - A read in progress at the fall completed OKAY with 0 (243). A
+       ``CTRL.START`` write completed OKAY with its command never shown at
+       the estimator, a lost write (25), and a command shown at the
+       estimator had no effect (15).
+   * - b
+     - 55
+     - Reads of ``ID`` on H1 returned 0 and writes of ``CTRL`` on H1 were
+       lost, because the front left reset two edges after ``hresetn``. The
+       read of ``ID`` after each mid-transfer reset failed the same way.
+   * - c
+     - 40
+     - Address phases from S3 on completed OKAY (32), and the control gated
+       clock never stopped under back-to-back traffic (8).
+   * - d
+     - 12
+     - ``SWAP``, ``START``, shadow writes and ``FIFO_STATUS`` clears
+       completed OKAY with their command never shown (posted and then
+       withdrawn by the control reset), a shown shadow write was lost, and
+       four shadow writes answered before an estimator reset were lost.
+
+In the same run the updated edge counts of the single-transfer trials failed
+three times (OKAY on R3 and R4, OKAY on S3, ERROR on T3), and
+``test=resets`` failed seven times, on the first read after ``hresetn`` (H1)
+and on reads in progress at a control reset that completed OKAY with 0.
 
 Figures
 ~~~~~~~
@@ -310,6 +456,9 @@ Status
      - status
    * - reference model and testbench runs on RTL
      - pass at commit ``50b6641``
+   * - bus front and command cases
+     - fail on the RTL of ``ba935cd`` in every group (a 283, b 55, c 40,
+       d 12 errors), as expected
    * - mutants
      - 26 of 30 (bar 26) and 17 of 20 (bar 14) at commit ``50b6641``
    * - coverage
