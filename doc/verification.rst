@@ -260,7 +260,7 @@ same counts.
        four shadow writes answered before an estimator reset were lost.
 
 In the same run the updated edge counts of the single-transfer trials failed
-three times (OKAY on R3 and R4, OKAY on S3, ERROR on T3), and
+four times (OKAY on R3 and R4, OKAY on S3, ERROR on T3), and
 ``test=resets`` failed seven times, on the first read after ``hresetn`` (H1)
 and on reads in progress at a control reset that completed OKAY with 0.
 
