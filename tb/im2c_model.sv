@@ -366,12 +366,21 @@ package im2c_model_pkg;
     endfunction
   endclass
 
+  // DESIGN PROBES
+  // Written by the probe module that the project's own RTL runs bind into the testbench. The
+  // sign-off build has no probe module, so probes_bound stays 0 there and the bench keeps to
+  // the checks that the ports allow.
+  bit probes_bound;
+  bit estimator_request_shown;                 // request synchronizer output at the estimator end
+  bit correction_request_shown;                // and at the correction end
+  longint control_gated_edges;                 // rising edges of the control domain's gated clock
+
   // COMMAND CROSSINGS
-  // One command sent from the control domain into the estimator or the correction domain.
-  // The bench reports each rise of the destination's request synchronizer output (read
-  // through a probe of the design), each fall of the destination's reset pin and the moment
-  // the source was answered. A command that the synchronizer has shown takes effect exactly
-  // once, unless the destination is reset before taking it. Otherwise it is discarded.
+  // One command sent from the control domain into the estimator or the correction domain. A
+  // command that the destination's request synchronizer has shown takes effect exactly once,
+  // unless the destination is reset before taking it. Otherwise it is discarded. With the
+  // probes the bench reports each rise of the synchronizer output. Without them the outcome
+  // is judged from the bus response alone: a write that got OKAY was shown.
   typedef enum int {EFFECT_NONE, EFFECT_ONCE, EFFECT_EITHER} effect_t;
 
   // What a destination reset does to the effect of a command taken before it
@@ -379,13 +388,15 @@ package im2c_model_pkg;
 
   class command_crossing;
     string channel;
+    bit probed;
     bit watching;
     bit request_before;
     int shown;
     longint show_edge;
-    bit reset_before_show;
+    bit reset_fell;
     bit reset_after_show;
     bit answered;
+    bit answered_okay;
     bit answered_before_reset;
 
     function new(string name);
@@ -396,12 +407,14 @@ package im2c_model_pkg;
     endfunction
 
     function void open();
+      probed = probes_bound;
       watching = 1;
       shown = 0;
       show_edge = -1;
-      reset_before_show = 0;
+      reset_fell = 0;
       reset_after_show = 0;
       answered = 0;
+      answered_okay = 0;
       answered_before_reset = 0;
     endfunction
 
@@ -422,24 +435,30 @@ package im2c_model_pkg;
     function void destination_reset();
       if (!watching)
         return;
-      if (shown > 0) begin
-        reset_after_show = 1;
-        answered_before_reset = answered;
-      end else
-        reset_before_show = 1;
+      reset_fell = 1;
+      reset_after_show = shown > 0;
+      answered_before_reset = answered;
     endfunction
 
-    function void source_answered();
+    function void source_answered(bit okay);
       answered = 1;
+      answered_okay = okay;
     endfunction
 
     // A destination reset after the show leaves the effect open while the source has not
     // been answered, because the take edge is not visible at the ports.
     function effect_t expected(reset_outcome_t outcome);
-      if (shown == 0)
-        return EFFECT_NONE;
-      if (!reset_after_show)
-        return EFFECT_ONCE;
+      if (!probed) begin
+        if (!reset_fell)
+          return answered_okay ? EFFECT_ONCE : EFFECT_EITHER;
+        if (!answered_before_reset)
+          return EFFECT_EITHER;
+      end else begin
+        if (shown == 0)
+          return EFFECT_NONE;
+        if (!reset_after_show)
+          return EFFECT_ONCE;
+      end
       case (outcome)
         EFFECT_KEPT: return answered_before_reset ? EFFECT_ONCE : EFFECT_EITHER;
         EFFECT_ERASED: return EFFECT_NONE;
@@ -455,17 +474,18 @@ package im2c_model_pkg;
       if (shown > 1)
         return $sformatf("%s: the %s synchronizer showed one command %0d times", what, channel, shown);
       if (rule == EFFECT_NONE && effect_seen) begin
-        detail = "never showed it";
-        if (shown > 0)
-          detail = "showed it before the destination reset";
-        return $sformatf("%s: took effect, but the %s synchronizer %s", what, channel, detail);
+        detail = "its destination was reset after taking it";
+        if (probed && shown == 0)
+          detail = "the synchronizer never showed it";
+        return $sformatf("%s: took effect in the %s domain, but %s", what, channel, detail);
       end
       if (rule == EFFECT_ONCE && !effect_seen) begin
-        detail = "";
-        if (reset_after_show)
-          detail = ", and the source was answered before the destination reset";
-        return $sformatf("%s: no effect, but the %s synchronizer showed it at edge %0d%s", what, channel, show_edge,
-                         detail);
+        detail = "its write got OKAY";
+        if (probed)
+          detail = $sformatf("the synchronizer showed it at edge %0d", show_edge);
+        if (reset_after_show || (!probed && reset_fell))
+          detail = {detail, ", and the source was answered before the destination reset"};
+        return $sformatf("%s: no effect in the %s domain, but %s", what, channel, detail);
       end
       return "";
     endfunction

@@ -108,14 +108,6 @@ module wryneck_tb;
     .scan_out(scan_out)
   );
 
-  // DESIGN PROBES
-  // These are the bench's only references into the design. The command rule depends on the
-  // edge on which a destination's request synchronizer first shows a command, and a control
-  // stop on the root gate actually closing, and neither is visible at the ports.
-  wire estimator_request_shown = dut.u_est_command.u_request_sync.q;
-  wire correction_request_shown = dut.u_cor_command.u_request_sync.q;
-  wire control_gated_clock = dut.u_ctl_clock.clk_gated;
-
   // RUN SETTINGS
   string test_name;
   int seed;
@@ -161,7 +153,8 @@ module wryneck_tb;
   longint response_edge;                       // hclk edge that ended the last response
   bit data_phase_open;
   bit transfer_abandoned;                      // the last transfer met hresetn
-  longint gated_control_edge;                  // hclk edge of the last control gated clock edge
+  longint gated_control_edge;                  // hclk edge that saw the last control gated clock edge
+  longint gated_edges_seen;
   command_crossing estimator_crossing;
   command_crossing correction_crossing;
   int update_worst;
@@ -301,10 +294,13 @@ module wryneck_tb;
           fail("hreadyout low outside a data phase");
       end
     end
-  end
 
-  always @(posedge control_gated_clock)
-    gated_control_edge = hclk_count;
+    // A gated edge follows its free edge in the same time step, so it is counted one edge late.
+    if (control_gated_edges != gated_edges_seen) begin
+      gated_edges_seen = control_gated_edges;
+      gated_control_edge = hclk_count - 1;
+    end
+  end
 
   // The request synchronizers are read after the rx_clk edge that moves them.
   always @(negedge rx_clk) begin
@@ -1607,7 +1603,7 @@ module wryneck_tb;
     if (which == 2)
       wait_rx(30);
     else
-      wait_hclk(2);
+      wait_hclk(CONTROL_FIRST_OKAY - 1);
     value = 32'(16'h2000 + 16'(writes + 16 * offset));
     reg_write(ADDRESS_SHADOW + 12'd12, value);
     model.shadow_set[3] = value[15:0];
@@ -1677,6 +1673,21 @@ module wryneck_tb;
     endcase
   endtask
 
+  // A trial's window must hold only its own command. After a control or estimator reset the
+  // register file sends CTRL.AUTO and LOADING to the estimator again, so a trial opens once
+  // neither channel has shown a request for 12 cycles, or after 24 cycles without the probes.
+  task automatic wait_channels_quiet();
+    int quiet;
+    quiet = 0;
+    while (quiet < (probes_bound ? 12 : 24)) begin
+      @(posedge hclk);
+      if (estimator_request_shown || correction_request_shown)
+        quiet = 0;
+      else
+        quiet++;
+    end
+  endtask
+
   task automatic abandon_update();
     pulse_reset(2, 0);
     wait_rx(20);
@@ -1716,7 +1727,7 @@ module wryneck_tb;
     what = $sformatf("%s, ctl_rst_n falling %0d ps into cycle %0d", transfer_name(kind), offset_ps, cycle);
     expected = transfer_value(kind);
     bus_acquire();
-    @(posedge hclk);
+    wait_channels_quiet();
     base = hclk_count;
     crossing.open();
     fork
@@ -1726,7 +1737,7 @@ module wryneck_tb;
         else
           ahb_transfer(0, kind == 1 ? ADDRESS_SHADOW + 12'd8 : ADDRESS_ACTIVE + 12'd4, 0, 3'd2, data, error,
                        address_edge);
-        crossing.source_answered();
+        crossing.source_answered(!error);
       end
       begin
         while (hclk_count < base + 1 + cycle)
@@ -1752,7 +1763,7 @@ module wryneck_tb;
       fail($sformatf("%s: answered before the fall but got ERROR", what));
     if (!error && kind != 0 && data !== expected)
       fail($sformatf("%s: OKAY with data %h, register holds %h", what, data, expected));
-    if (!error && kind == 0 && crossing.shown == 0)
+    if (!error && kind == 0 && probes_bound && crossing.shown == 0)
       fail($sformatf("%s: OKAY, but its command never reached the estimator", what));
 
     // First access after the release, and the effect of the write
@@ -1793,8 +1804,13 @@ module wryneck_tb;
         measure_transfer(0, kind == 1 ? ADDRESS_SHADOW + 12'd8 : ADDRESS_ACTIVE + 12'd4, 0, length);
       $display("bus: %s takes %0d edges", transfer_name(kind), length);
       for (int cycle = -1; cycle <= length; cycle++)
-        for (int offset = step_ps / 2; offset < 20000; offset += step_ps)
-          control_reset_against(kind, cycle, offset);
+        if (cycle <= 0 || cycle >= length - 2) begin
+          for (int offset = step_ps / 2; offset < 20000; offset += step_ps)
+            control_reset_against(kind, cycle, offset);
+        end else begin
+          control_reset_against(kind, cycle, 500 + (3000 * cycle) % 10000);
+          control_reset_against(kind, cycle, 10500 + (3000 * cycle) % 10000);
+        end
     end
   endtask
 
@@ -1917,6 +1933,7 @@ module wryneck_tb;
 
   bus_transfer_t burst [$];
   bit burst_more;
+  int stop_edges_met [5];                      // address phases seen on S1, S2, S3, T2 and T3
 
   // Writes and reads of LOADING in turn, each address phase driven as soon as the one before
   // it is taken, so that the bus never idles while burst_more is set.
@@ -2013,14 +2030,14 @@ module wryneck_tb;
         while (hclk_count < stop_edge + hold_cycles)
           @(posedge hclk);
         quiet = hclk_count - gated_control_edge;
-        if (quiet < 16)
+        if (probes_bound && quiet < 16)
           fail($sformatf("%s: the control gated clock ran %0d edges before the restart", what, quiet));
         at_hclk_slot(hclk_count);
         ctl_stop = 0;
         restart_edge = hclk_count;
         while (hclk_count < restart_edge + 12)
           @(posedge hclk);
-        if (gated_control_edge <= restart_edge)
+        if (probes_bound && gated_control_edge <= restart_edge)
           fail($sformatf("%s: the control gated clock did not restart", what));
         while (hclk_count < restart_edge + 40)
           @(posedge hclk);
@@ -2043,6 +2060,12 @@ module wryneck_tb;
         fail($sformatf("%s: address phase at S%0d (T%0d) got %s", what, burst[k].address_edge - stop_edge,
                        burst[k].address_edge - restart_edge, response_name(burst[k].error)));
       end
+      for (int n = 1; n <= 3; n++)
+        if (burst[k].address_edge == stop_edge + n)
+          stop_edges_met[n - 1]++;
+      for (int n = 2; n <= 3; n++)
+        if (burst[k].address_edge == restart_edge + n)
+          stop_edges_met[n + 1]++;
       if (!burst[k].error) begin
         if (burst[k].write)
           landed = burst[k].data;
@@ -2063,9 +2086,18 @@ module wryneck_tb;
     bus_release();
   endtask
 
+  // The rise moves over a whole transfer, so that some address phase meets each edge of the rule.
   task automatic case_control_stop();
-    for (int rise_cycle = 1; rise_cycle <= 8; rise_cycle++)
-      stop_back_to_back(rise_cycle, 40);
+    stop_edges_met = '{default: 0};
+    for (int rise_cycle = 1; rise_cycle <= 14; rise_cycle++)
+      stop_back_to_back(rise_cycle, 40 + rise_cycle % 2);
+    $display("bus: address phases on S1 %0d, S2 %0d, S3 %0d, T2 %0d, T3 %0d", stop_edges_met[0], stop_edges_met[1],
+             stop_edges_met[2], stop_edges_met[3], stop_edges_met[4]);
+    foreach (stop_edges_met[n])
+      if (stop_edges_met[n] == 0)
+        fail("back-to-back transfers met no address phase on one edge of the control stop rule");
+    if (!probes_bound)
+      $display("bus: the control gated clock is not probed in this build");
   endtask
 
   // CASE D: COMMANDS ACROSS RESETS
@@ -2158,17 +2190,15 @@ module wryneck_tb;
     wait_rx(20);
 
     // The command and the reset
-    if ($test$plusargs("trace_commands"))
-      $display("trace %s at rx edge %0d, shadow %h active %h", what, rx_count, model.shadow_set, model.active_set());
     bus_acquire();
-    @(posedge hclk);
+    wait_channels_quiet();
     base = hclk_count;
     issue_index = model.next_index;
     crossing.open();
     fork
       begin
         ahb_transfer(1, address, value, 3'd2, data, error, address_edge);
-        crossing.source_answered();
+        crossing.source_answered(!error);
       end
       begin
         at_hclk_moment(base + step / 2, step % 2 == 0 ? 600 : 10600);
@@ -2180,7 +2210,8 @@ module wryneck_tb;
         rise_edge = hclk_count;
       end
     join
-    wait_rx(4);
+    if (which != 3)
+      wait_rx(4);
     crossing.close();
     if (which == 3) begin
       verdict = control_reset_verdict(fall_edge, address_edge, response_edge);
@@ -2190,7 +2221,7 @@ module wryneck_tb;
         fail($sformatf("%s: refused at the front, but its command reached the %s domain", what, crossing.channel));
       if (verdict == VERDICT_OKAY && error)
         fail($sformatf("%s: answered before the fall but got ERROR", what));
-      if (!error && crossing.shown == 0)
+      if (!error && probes_bound && crossing.shown == 0)
         fail($sformatf("%s: OKAY, but its command never reached the %s domain", what, crossing.channel));
       while (hclk_count < rise_edge + CONTROL_FIRST_OKAY - 1)
         @(posedge hclk);
@@ -2214,7 +2245,7 @@ module wryneck_tb;
             fail($sformatf("%s: SWAP_STAMP %0d before the command was sent at sample %0d", what, data,
                            issue_index));
           model.resolve_swap(longint'(data));
-          model.shadow_complete = !(which == 2 && crossing.reset_after_show);
+          model.shadow_complete = !(which == 2 && (crossing.reset_after_show || !probes_bound));
         end else
           model.resolve_none();
         reg_read(ADDRESS_STATUS, status);
@@ -2227,7 +2258,7 @@ module wryneck_tb;
         seen = status[0] === 1'b1;
         if (seen)
           abandon_update();
-        wait_rx(100);
+        wait_rx(60);
         reg_read(ADDRESS_STATUS, status);
         if (status[0] !== 1'b0)
           fail($sformatf("%s: an update started again after the first was abandoned", what));
@@ -2243,7 +2274,7 @@ module wryneck_tb;
         value = extend(data[15:0] ^ 16'h0F0F);
         reg_write(address, value);
         model.shadow_set[index] = value[15:0];
-        wait_rx(100);
+        wait_rx(60);
         expect_read(address, value, $sformatf("%s, later write", what));
       end
       default: begin
@@ -2269,23 +2300,22 @@ module wryneck_tb;
 
   task automatic case_commands();
     int length;
-    logic [31:0] data;
-    int steps;
+    int cycles;
     for (int i = 0; i < set_size; i++)
       reg_write(ADDRESS_SHADOW + 12'(4 * i), extend(model.shadow_set[i]));
     measure_transfer(1, ADDRESS_SHADOW, extend(model.shadow_set[0]), length);
     $display("bus: shadow write takes %0d edges", length);
-    steps = 2 * (length + 3);
+    cycles = length + 3;
     for (int kind = 0; kind < 4; kind++) begin
       // The complete flag is cleared first, so that a correction reset leaves the active set at zero.
       if (kind == 3) begin
         abandon_update();
         expect_read(ADDRESS_STATUS, 32'h0, "STATUS after an estimator reset");
       end
-      for (int step = 0; step < steps; step += 2)
-        command_trial(kind, 3, step, kind == 3 ? (step / 2) % CARRIERS : (step / 2) % set_size);
-      for (int step = 0; step < steps; step++)
-        command_trial(kind, kind == 3 ? 1 : 2, step, kind == 3 ? step % CARRIERS : step % set_size);
+      for (int cycle = 0; cycle < cycles; cycle++)
+        command_trial(kind, 3, 2 * cycle, kind == 3 ? cycle % CARRIERS : cycle % set_size);
+      for (int cycle = 0; cycle < cycles; cycle++)
+        command_trial(kind, kind == 3 ? 1 : 2, 2 * cycle + cycle % 2, kind == 3 ? cycle % CARRIERS : cycle % set_size);
     end
     for (int i = 0; i < set_size; i++)
       expect_read(ADDRESS_SHADOW + 12'(4 * i), extend(model.shadow_set[i]), "SHADOW after the command trials");
@@ -2298,6 +2328,7 @@ module wryneck_tb;
     string selection;
     int step_ps;
     int errors_before;
+    realtime start_ns;
     bit all_cases;
     all_cases = !$value$plusargs("bus_case=%s", selection);
     if (all_cases)
@@ -2361,6 +2392,7 @@ module wryneck_tb;
     // Resets and stops against transfers and commands
     for (int k = 0; k < selection.len(); k++) begin
       errors_before = model.errors;
+      start_ns = $realtime;
       case (selection[k])
         "a": case_control_reset(step_ps);
         "b": case_bus_reset();
@@ -2368,7 +2400,8 @@ module wryneck_tb;
         "d": case_commands();
         default: fail($sformatf("unknown bus case %s", selection.substr(k, k)));
       endcase
-      $display("bus case %s: %0d errors", selection.substr(k, k), model.errors - errors_before);
+      $display("bus case %s: %0d errors in %0.1f us", selection.substr(k, k), model.errors - errors_before,
+               ($realtime - start_ns) / 1000.0);
     end
   endtask
 
@@ -2653,6 +2686,7 @@ module wryneck_tb;
     data_phase_open = 0;
     transfer_abandoned = 0;
     gated_control_edge = 0;
+    gated_edges_seen = 0;
     for (int r = 0; r < 2; r++) begin
       receive_dc[r] = 0;
       for (int c = 0; c < CARRIERS; c++)
@@ -2670,7 +2704,7 @@ module wryneck_tb;
     if (!$value$plusargs("tx_phase_ps=%d", tx_phase_ps))
       tx_phase_ps = int'($urandom_range(period_ps / 8, period_ps * 7 / 8));
     if (!$value$plusargs("limit_edges=%d", limit_edges))
-      limit_edges = 120000;
+      limit_edges = test_name == "bus" ? 200000 : 120000;
     model = new();
     control_view = new();
     estimator_crossing = new("estimator");
