@@ -7,7 +7,9 @@ SIM_ARGS ?=
 
 SIM_RTL = $(shell cat rtl/files.f)
 SIM_MODELS = $(wildcard tb/models/*.v)
-SIM_BENCH = tb/im2c_model.sv tb/wryneck_tb.sv
+# The design probes are bound in only for the project's own runs, because the sign-off bench
+# may not reach inside the design.
+SIM_BENCH = tb/im2c_model.sv tb/wryneck_tb.sv tb/design_probes.sv
 SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_BINARY = $(SIM_BUILD)/verilator/Vwryneck_tb
 
