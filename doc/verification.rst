@@ -124,16 +124,20 @@ Bus front and command cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bus front answers from registered and synchronized state only, and every
-command between the control domain and another domain obeys one rule: a
-command that the destination's request synchronizer has shown takes effect
-exactly once, unless the destination is reset before taking it, and is
-otherwise discarded. ``test=bus`` checks the edge rules of the interface
-document (section *Bus behaviour*) and this rule in four groups of directed
-cases. ``+bus_case=`` with some of the letters ``abcd`` runs only those groups
-after the register map, and each run prints the errors of every group
-(``bus case a: 0 errors``). Edges are rising ``hclk`` edges, counted as in the
-interface document (E after ``ctl_rst_n`` falls, R after it rises, H after
-``hresetn`` rises, S and T after ``ctl_stop`` rises and falls).
+command between the front, the register file and the other domains obeys
+one rule: a command that the destination's request synchronizer has shown
+takes effect exactly once, unless the destination is reset before taking it,
+and is otherwise discarded. ``test=bus`` checks the edge rules and the
+command rule of the interface document (section *Bus behaviour*) in four
+groups of directed cases. ``+bus_case=`` with some of the letters ``abcd``
+runs only those groups after the register map, and each run prints the
+errors and simulated time of every group (``bus case a: 0 errors in 444.0
+us``). Edges are rising ``hclk`` edges, named as in the interface document
+(E after ``ctl_rst_n`` falls, R after it rises, H after ``hresetn`` rises, S
+and T after ``ctl_stop`` rises and falls). A trial starts only once neither
+command channel has shown a request for 12 cycles, because the register file
+sends ``CTRL.AUTO`` and ``LOADING`` to the estimator again after a control or
+estimator reset.
 
 .. list-table:: Bus cases in ``test=bus``
    :header-rows: 1
@@ -144,17 +148,20 @@ interface document (E after ``ctl_rst_n`` falls, R after it rises, H after
      - checks
      - rule
    * - a
-     - ``ctl_rst_n`` falls 0.5, 1.5 and so on to 19.5 ns after the edge of
-       each ``hclk`` cycle, from the cycle before the address phase to the
-       cycle after the response, against a write of ``CTRL.START``, a read of
-       ``SHADOW[2]`` (estimator) and a read of ``ACTIVE[1]`` (correction).
-       The reset is held 8 cycles and the next access is on R5.
+     - ``ctl_rst_n`` falls in every cycle from the one before the address
+       phase to the one after the response, against a write of
+       ``CTRL.START``, a read of ``SHADOW[2]`` (estimator) and a read of
+       ``ACTIVE[1]`` (correction). In the cycle before the address phase,
+       the address cycle and the last three cycles it falls 0.5, 1.5 and so
+       on to 19.5 ns after the edge, and in the other cycles at two offsets
+       10 ns apart that move by 3 ns from cycle to cycle. The reset is held
+       8 cycles and the next access is on R5.
      - an address phase on E1 or later gets a two-cycle ERROR and sends no
        command, a transfer answered before the fall gets OKAY, one in
-       progress gets ERROR or OKAY with the register's value or, for the
-       write, with its command shown at the estimator, an update runs after
-       the reset exactly when the command was shown, the access on R5
-       completes with the value
+       progress gets ERROR, or OKAY with the register's value for a read
+       and with its command shown at the estimator for the write, an update
+       runs after the reset exactly when the command was shown, the access
+       on R5 completes with the value
      - ERROR from E1, OKAY to a transfer in progress only when answered,
        first OKAY on R5, command rule
    * - b
@@ -171,25 +178,25 @@ interface document (E after ``ctl_rst_n`` falls, R after it rises, H after
    * - c
      - back-to-back writes and reads of ``LOADING``, each address phase
        driven as soon as the one before is taken, with ``ctl_stop`` rising
-       in cycle 1 to 8 of the traffic, held 40 cycles, then falling
+       in cycle 1 to 14 of the traffic, so over a whole transfer, held 40
+       or 41 cycles, then falling
      - OKAY up to S2, two-cycle ERROR from S3 to T2, OKAY from T3, reads
-       return the last write that got OKAY, the control gated clock is quiet
-       for the last 16 cycles of the stop and runs again within 12 cycles
-       of the restart
+       return the last write that got OKAY, address phases met on S1, S2,
+       S3, T2 and T3, the control gated clock quiet for the last 16 cycles
+       of the stop and running again within 12 cycles of the restart
      - control stop edges, the domain stops under continuous traffic
    * - d
-     - a control reset in each ``hclk`` cycle, and an estimator or
-       correction reset in each half cycle, from the cycle before the
-       address phase to three cycles after a shadow write would answer, of a
-       ``SWAP``, ``START``, shadow write and ``FIFO_STATUS``
-       write-1-to-clear. The estimator reset meets the first three, the
-       correction reset the last.
+     - a control reset, and separately the destination's own reset, in each
+       ``hclk`` cycle from the one before the address phase to three cycles
+       after a shadow write's response, of a ``SWAP``, ``START``, shadow
+       write and ``FIFO_STATUS`` write-1-to-clear. The estimator reset meets
+       the first three and the correction reset the last, in the first or
+       the second half of the cycle in turn.
      - the bus response as in case a for a control reset and OKAY
-       otherwise, the effect (active set and ``SWAP_STAMP``,
-       ``STATUS.BUSY``, the ``SHADOW`` entry, the ``OVERFLOW`` or
-       ``UNDERFLOW`` bit) against the model's command rule,
-       ``STATUS.COMPLETE``, no second effect later, and the whole shadow and
-       active sets at the end
+       otherwise, the effect (``ACTIVE`` entry and ``SWAP_STAMP``,
+       ``STATUS.BUSY``, the ``SHADOW`` entry, the ``UNDERFLOW`` bit) against
+       the model's command rule, ``STATUS.COMPLETE``, no second effect later,
+       and the whole shadow and active sets at the end
      - command rule
 
 Every case also checks that ``hreadyout``, ``hresp`` and the ``hrdata`` of a
@@ -197,22 +204,33 @@ completed read are known, that ``hreadyout`` is low only in a data phase,
 that an ERROR response is exactly two cycles, and that every corrected
 sample matches the model.
 
+Only the position against the ``rx_clk`` edges differs between two offsets of
+one ``hclk`` cycle in simulation, and that position moves by 1.7 ns from one
+``hclk`` cycle to the next, so the sparse cycles of case a still meet the
+estimator and correction synchronizers at every phase.
+
+Command rule and design probes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The model applies the command rule in its class ``command_crossing``, one for
 the estimator channel and one for the correction channel. Two facts that no
-port shows decide the outcome, so the testbench reads them in the design
-through hierarchical references, its only ones:
+port shows decide the outcome exactly:
 
 - the output of the destination's request synchronizer
-  (``dut.u_est_command.u_request_sync.q`` and
-  ``dut.u_cor_command.u_request_sync.q``), sampled after each ``rx_clk``
-  edge. A rise while the trial is open counts as the command shown.
-- the control domain's gated clock (``dut.u_ctl_clock.clk_gated``), whose
-  edges show that the root gate has closed and opened again.
+  (``u_est_command.u_request_sync.q`` and ``u_cor_command.u_request_sync.q``),
+  sampled after each ``rx_clk`` edge. A rise while the trial is open counts
+  as the command shown.
+- the control domain's gated clock (``u_ctl_clock.clk_gated``), whose edges
+  show that the root gate has closed and opened again.
 
-The model expects no effect from a command that was never shown and exactly
-one from a command shown with no reset of the destination after it. A
-destination reset after the show leaves the take edge unknown at the ports,
-so the model then expects:
+Sign-off does not let the bench reach inside the design, and its gate-level
+runs would not find these names, so the module ``design_probes``
+(``tb/design_probes.sv``) reads them and is bound into the bench only by the
+project's own runs (``make sim``, ``make sim-all`` and the four-state
+targets). With the probes the model expects no effect from a command that
+was never shown and exactly one from a command shown with no reset of the
+destination after it. A destination reset after the show leaves the take
+edge unknown at the ports, so the model then expects:
 
 - no effect where the reset clears it anyway (the update of ``START``, the
   sticky bits after a correction reset),
@@ -221,48 +239,67 @@ so the model then expects:
 - either outcome for ``SWAP``, because the estimator reset clears the
   complete flag whether or not the correction domain had copied the set.
 
-A command shown twice fails, as does an effect that comes back after a later
-write. We read the rule for the other ends in this way: an access whose
-estimator or correction end is reset completes with OKAY (a read returns 0
-and a write is discarded), and only a control reset or stop gives ERROR.
+Without the probes, in the sign-off runs, the model judges from the bus
+response alone: a write that got OKAY must take effect, one that got ERROR
+may or may not, and a destination reset is handled as above with the answer
+standing in for the show. The gate check of case c is then left out, and
+the run prints so. A command shown twice fails, as does an effect that comes
+back after a later write.
+
+A write that got OKAY must take effect even though the register file posts
+writes to the estimator and correction domain. It answers a write on the
+edge on which it issues it, and the front completes the transfer two edges
+later, by which time the destination's synchronizer has sampled the
+request. A control reset after that can no longer withdraw it.
+
+Results against the unfixed RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Before the fixed front and channels were merged, we ran the cases on the
-RTL of commit ``ba935cd``. Every group failed, in both simulators, with the
-same counts.
+RTL of commit ``ba935cd``, in both simulators with the same counts (a 283,
+b 55, c 40, d 12 errors). The cases were then fitted to the wait states of
+the new front, and we ran the final bench once more on the files of
+``ba935cd``, copied into a scratch folder outside the checkout, in the
+four-state simulator. Every group fails in both builds.
 
-.. list-table:: Cases on the RTL of commit ``ba935cd``
+.. list-table:: Final cases on the RTL of commit ``ba935cd``
    :header-rows: 1
-   :widths: 6 10 84
+   :widths: 6 8 8 78
 
    * - case
-     - errors
+     - with probes
+     - without
      - what failed
    * - a
-     - 283
-     - A read in progress at the fall completed OKAY with 0 (243). A
+     - 124
+     - 141
+     - A read in progress at the fall completed OKAY with 0 (84). A
        ``CTRL.START`` write completed OKAY with its command never shown at
        the estimator, a lost write (25), and a command shown at the
        estimator had no effect (15).
    * - b
-     - 55
+     - 53
+     - 53
      - Reads of ``ID`` on H1 returned 0 and writes of ``CTRL`` on H1 were
        lost, because the front left reset two edges after ``hresetn``. The
        read of ``ID`` after each mid-transfer reset failed the same way.
    * - c
-     - 40
-     - Address phases from S3 on completed OKAY (32), and the control gated
-       clock never stopped under back-to-back traffic (8).
+     - 70
+     - 56
+     - Address phases from S3 on completed OKAY (56), and the control gated
+       clock never stopped under back-to-back traffic (14).
    * - d
-     - 12
+     - 11
+     - 10
      - ``SWAP``, ``START``, shadow writes and ``FIFO_STATUS`` clears
        completed OKAY with their command never shown (posted and then
-       withdrawn by the control reset), a shown shadow write was lost, and
-       four shadow writes answered before an estimator reset were lost.
+       withdrawn by the control reset), and shadow writes answered before an
+       estimator reset were lost.
 
-In the same run the updated edge counts of the single-transfer trials failed
-four times (OKAY on R3 and R4, OKAY on S3, ERROR on T3), and
-``test=resets`` failed seven times, on the first read after ``hresetn`` (H1)
-and on reads in progress at a control reset that completed OKAY with 0.
+In the same runs the edge counts of the single-transfer trials failed four
+times (OKAY on R3 and R4, OKAY on S3, ERROR on T3), and ``test=resets``
+failed seven times, on the first read after ``hresetn`` (H1) and on reads in
+progress at a control reset that completed OKAY with 0.
 
 Figures
 ~~~~~~~
@@ -457,8 +494,15 @@ Status
    * - reference model and testbench runs on RTL
      - pass at commit ``50b6641``
    * - bus front and command cases
-     - fail on the RTL of ``ba935cd`` in every group (a 283, b 55, c 40,
-       d 12 errors), as expected
+     - every group fails on the RTL of ``ba935cd``, as expected, and passes
+       with the front and channels of ``dfa0448`` merged. All twelve runs
+       then pass in Verilator (14.6 s together, ``test=bus`` 3.4 s) and in
+       the four-state simulator.
+   * - design probes in sign-off runs
+     - not run. Sign-off's bench has no probes, so it checks the command
+       rule from the bus response only and leaves out the control gate
+       check of case c. Both run with the probes in ``make sim-all`` and
+       ``make sim-poppy-all``.
    * - mutants
      - 26 of 30 (bar 26) and 17 of 20 (bar 14) at commit ``50b6641``
    * - coverage
