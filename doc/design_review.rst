@@ -24,7 +24,12 @@ Since the reviews, the build has changed three mechanisms of the plan:
   100 to 3,198.
 - ``TAPS`` is 2.
 
-These changes have not had a review of their own.
+These changes were later reviewed by reading against the requirements and the
+specification, with the resets worked through the bus front on the way. That
+review found no fault in the dropped fence or in ``TAPS`` 2, and four cases in
+the bus front and the command channels, which are rows T1 to T4 at the end of
+the table. Each was run as a directed case of ``test=bus`` on the design as it
+stood (commit ``ba935cd``), where all four failed, and again after the fix.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -275,3 +280,52 @@ These changes have not had a review of their own.
        ``test=workload,seed=1`` holds ``rx_tvalid`` high, and the
        ``test=alignment`` runs start the receive stream late with it held
        high.
+   * - T1
+     - The bus front ran on the bus reset but took the control reset's
+       asynchronous assertion into the D inputs of ``hreadyout``, ``hresp``
+       and ``hrdata`` with no synchronizer. A reset falling in the setup and
+       hold window of an address phase could give OKAY with the write lost,
+       a stray ERROR or a metastable bus output.
+     - serious
+     - Fixed. The front and the register file meet only through a
+       four-phase handshake (``u_bus_command``), and the front decides OKAY
+       or ERROR from its own registers and synchronizers. An address phase on
+       the first edge after ``ctl_rst_n`` falls or later gets ERROR, and a
+       transfer in progress gets OKAY only if the register file had answered
+       it.
+     - ``test=bus`` case a: the reset falls at 0.5 ns steps through every
+       cycle of a write, an estimator read and a correction read.
+   * - T2
+     - The front left reset two ``hclk`` edges after ``hresetn`` rose, so the
+       first two transfers were taken by the register file while the front
+       still answered from reset (a read of ``ID`` returned 0).
+     - serious
+     - Fixed. The front is reset by ``hresetn`` directly, whose release
+       AHB-Lite makes synchronous to ``hclk``, and its recovery and removal
+       are timed as those of a bus input. An address phase on the first edge
+       after the release is served.
+     - ``test=bus`` case b: a read of ``ID`` and a write of ``CTRL`` on the
+       first edge after releases at 0.5 ns steps, and ``hresetn`` falling in
+       each cycle of three transfers.
+   * - T3
+     - The control gate could close only after a cycle with no address
+       phase, so back-to-back transfers kept the domain running and got OKAY
+       after the stop.
+     - serious
+     - Fixed. The front refuses new transfers from its own synchronizer of
+       ``ctl_stop`` (ERROR from the third edge after it rises), and the gate
+       closes once the register file and its channel are idle.
+     - ``test=bus`` case c: continuous traffic with the stop rising in each
+       of eight cycles, the gated control clock checked quiet during the stop.
+   * - T4
+     - A control reset cleared a command's request after the destination's
+       synchronizer had shown it, and the command could still take effect
+       with no acknowledge, against the rule that it was discarded.
+     - minor
+     - Fixed. A command that the destination's synchronizer has shown is
+       held there and takes effect exactly once, unless the destination
+       itself is reset first; the interface document states the rule.
+     - ``test=bus`` case d: a control reset in each cycle, and an estimator
+       or correction reset in each half cycle, of a ``SWAP``, ``START``,
+       shadow write and ``FIFO_STATUS`` write-1-to-clear, against the
+       model's command rule.
