@@ -12,6 +12,7 @@ VIEWS := $(BUILD)/views
 SRAM_LIBS := $(foreach sram,$(SRAM_MASTERS),$(VIEWS)/$(sram).lib)
 SRAM_LEFS := $(foreach sram,$(SRAM_MASTERS),$(VIEWS)/$(sram).lef)
 SLOW_LIB := $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(PDK_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 
@@ -25,7 +26,7 @@ check-tools:
 	  if command -v $$tool > /dev/null; then echo "found $$(command -v $$tool)"; \
 	  else echo "missing tool: $$tool is not on PATH"; status=1; fi; \
 	done; \
-	for path in $(SLOW_LIB) $(PDK_REF)/sky130_sram_macros/lib $(FLOW_HOME)/Makefile $(PLATFORM_DIR)/lef /opt/signoff/sdc.tcl; do \
+	for path in $(SLOW_LIB) $(FAST_LIB) $(PDK_REF)/sky130_sram_macros/lib $(FLOW_HOME)/Makefile $(PLATFORM_DIR)/lef /opt/signoff/sdc.tcl; do \
 	  if [ -e $$path ]; then echo "found $$path"; \
 	  else echo "missing file: $$path (PDK_ROOT is '$(PDK_ROOT)', FLOW_HOME is '$(FLOW_HOME)')"; status=1; fi; \
 	done; \
