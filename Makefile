@@ -2,7 +2,7 @@ DESIGN_NAME := wryneck_im2c
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all synth floorplan place cts grt route final early-def check-floorplan report-place report-cts report-grt report-route clock-report layout-image handoff
+.PHONY: all synth floorplan place cts grt route final early-def check-floorplan report-place report-cts report-grt report-route clock-report timing-classes layout-image handoff
 all: place
 
 include tools/flow.mk
@@ -42,6 +42,51 @@ clock-report: $(SRAM_LIBS) $(SRAM_LEFS)
 	CLOCK_REPORT=$(BUILD)/reports/clock_report.rpt \
 	$(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $(BUILD)/reports/clock_report.log 2>&1; \
 	status=$$?; grep -v '^\[' $(BUILD)/reports/clock_report.log | tail -12; exit $$status
+
+# TIMING BY PATH CLASS
+# The worst path of each class with its slack: setup and recovery at ss, hold and removal at ff,
+# in both modes. Each corner and mode runs in a session of its own with one Liberty corner
+# loaded, two sessions at a time on one thread each. The parasitics are extracted with the kit's
+# rules for the corner, as sign-off does, unless a .spef is given. A scratch run may pass another
+# SDC to see the check fail.
+CLASS_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLASS_FUNC_SDC ?= $(SDC_FUNC)
+CLASS_SHIFT_SDC ?= $(SDC_SHIFT)
+CLASS_SS_PARASITICS ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CLASS_FF_PARASITICS ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+CLASS_DIR := $(BUILD)/reports/timing_classes
+CLASS_REPORT := $(BUILD)/reports/timing_classes.rpt
+.PHONY: timing-classes
+timing-classes: $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(CLASS_DIR)
+	@rm -f $(CLASS_DIR)/*.rows $(CLASS_REPORT)
+	@session() { \
+	  CLASS_MODE=$$1 CLASS_SDC=$$2 CLASS_CORNER=$$3 CLASS_CHECK=$$4 CLASS_LIBS="$$5 $(SRAM_LIBS)" \
+	  CLASS_PARASITICS=$$6 CLASS_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" CLASS_DEF=$(CLASS_DEF) \
+	  CLASS_ROWS=$(CLASS_DIR)/$$1_$$3.rows CLASS_PATHS=$(CLASS_DIR)/$$1_$$3.paths \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/timing_classes.tcl > $(CLASS_DIR)/$$1_$$3.log 2>&1; \
+	}; \
+	status=0; \
+	session func $(CLASS_FUNC_SDC) ss_100C_1v60 setup $(SLOW_LIB) $(CLASS_SS_PARASITICS) & func=$$!; \
+	session shift $(CLASS_SHIFT_SDC) ss_100C_1v60 setup $(SLOW_LIB) $(CLASS_SS_PARASITICS) & shift=$$!; \
+	wait $$func || status=1; wait $$shift || status=1; \
+	session func $(CLASS_FUNC_SDC) ff_n40C_1v95 hold $(FAST_LIB) $(CLASS_FF_PARASITICS) & func=$$!; \
+	session shift $(CLASS_SHIFT_SDC) ff_n40C_1v95 hold $(FAST_LIB) $(CLASS_FF_PARASITICS) & shift=$$!; \
+	wait $$func || status=1; wait $$shift || status=1; \
+	{ echo "Worst path of each class, DEF $(CLASS_DEF)"; \
+	  echo "SDC $(CLASS_FUNC_SDC) and $(CLASS_SHIFT_SDC), parasitics at ss $(notdir $(CLASS_SS_PARASITICS)), at ff $(notdir $(CLASS_FF_PARASITICS))"; \
+	  echo "skew: capture clock arrival less launch clock arrival, before the reconvergence credit (ns)"; \
+	  echo; \
+	  printf "%-5s %-37s %-5s %-13s %-14s %8s %7s  %s\n" check class mode corner type slack skew "startpoint -> endpoint"; \
+	  for run in func_ss_100C_1v60 shift_ss_100C_1v60 func_ff_n40C_1v95 shift_ff_n40C_1v95; do \
+	    if [ -f $(CLASS_DIR)/$$run.rows ]; then cat $(CLASS_DIR)/$$run.rows; \
+	    else echo "FAIL  session $$run wrote no rows: $$(grep -v '^\[' $(CLASS_DIR)/$$run.log | tail -1)"; status=1; fi; \
+	  done; \
+	  echo; \
+	  if [ $$status = 0 ]; then echo "timing classes: PASS"; else echo "timing classes: FAIL"; fi; \
+	} > $(CLASS_REPORT); \
+	cat $(CLASS_REPORT); \
+	exit $$status
 
 # CONSTRAINT CHECK
 # Each mode's SDC on the placed design, at ss with the run-time SRAM views.
