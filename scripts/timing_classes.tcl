@@ -45,8 +45,8 @@ read_def $def
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# A SPEF is read as it stands. A rules file is extracted with, the maximum rules at ss and the
-# minimum at ff as sign-off does.
+# A SPEF is read as it stands. With a rules file the layout is extracted here, with the kit's
+# maximum rules at ss and its minimum rules at ff as sign-off does.
 if {[file extension $parasitics] eq ".spef"} {
   read_spef $parasitics
 } else {
