@@ -113,6 +113,45 @@ foreach net $test_cone {
 puts "test nets: $repeaters repeaters on long wires"
 set_dont_touch $test_drivers
 
+# PORT BUFFERS
+# Setup repair after the clock tree takes out buffers on paths with slack, and on the first
+# layouts of the bus front's handshake it took out the input buffers of up to 13 ports, which
+# sign-off wants at every port. Holding them through that repair kept them at drive 1 and broke
+# slew and setup on rx_tdata and rx_tvalid, so an input that meets logic here (a gate or an
+# inverter, not a buffer, delay cell or diode) gets a buf_4 beside its pin, and keeps it. The clock
+# pins keep their own roots.
+set block [ord::get_db_block]
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[$bterm getName] in {rx_clk tx_clk hclk scan_clk}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|diode)} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set dbu [$block getDefUnits]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [string map {\[ \\[ \] \\]} [$net getName]]] \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_buffered]
+  $buffer setDoNotTouch 1
+  incr rebuffered
+}
+puts "port buffers: $rebuffered ports given a buffer again"
+
 # The buffers of the repairs above cost up to 1.2 ns of setup, so timing is repaired behind them.
 repair_timing_helper
 source [file join [file dirname [info script]] shift_hold.tcl]
@@ -125,3 +164,13 @@ global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# LONG WIRES AFTER THE REPAIRS
+# The repairs above add and move cells after the last slew repair, the antenna repair among them.
+# On one layout a buffer south of the receive SRAM drove data pins on its north edge round the
+# macro (1.45 mm, 0.82 ns at ss), so slew is repaired once more on the final global routes.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+detailed_placement
+global_route -end_incremental
