@@ -68,3 +68,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_ROOT)/flow/post_global_route.tcl
 # Antennas are repaired by the hook above, with a margin that the stock repair lacks.
 export SKIP_ANTENNA_REPAIR = 1
+# After detailed routing the hook repairs them with bridges and diodes only.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(BLOCK_ROOT)/flow/post_detail_route.tcl
+# Slow-corner wire values for the repair on routed wires, as sign-off reads them at ss
+export ROUTE_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
