@@ -115,6 +115,9 @@ ORFS += CTS_ARGS='$(TREE_ARGS)'
 # (tools/case_ports.tcl)
 ORFS += CASE_PORTS_TCL=$(ROOT)/tools/case_ports.tcl
 
+# Repair on extracted wires after detailed routing (tools/routed_repair.tcl)
+ORFS += ROUTED_REPAIR_TCL=$(ROOT)/tools/routed_repair.tcl
+
 # The flow starts from the netlist and constraints copied in by content, and make's -o keeps it
 # from running its own synthesis; a new netlist removes the flow's first database instead.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -146,7 +149,8 @@ GRT_SETTINGS = CORNERS CASE_PORTS_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CL
   SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RECOVER_POWER \
   FUNC_SDC_FILE SHIFT_SDC_FILE
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
-  SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED FILL_CELLS PRE_FILLCELL_TCL
+  SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED FILL_CELLS PRE_FILLCELL_TCL \
+  FUNC_SDC_FILE SHIFT_SDC_FILE ROUTE_RC_RULES ROUTED_REPAIR_TCL
 FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 
 $(BUILD)/stamps/cts.sha: FORCE
@@ -160,7 +164,7 @@ $(BUILD)/stamps/grt.sha: FORCE
 	@if [ $@ -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then rm -f $(FLOW_RESULTS)/5_1_grt.odb; fi
 
 $(BUILD)/stamps/route.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,/dev/null,$(ROUTE_SETTINGS)))
+	$(call write_if_changed,$(call stage_inputs,flow/post_detail_route.tcl tools/routed_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/5_2_route.odb ]; then rm -f $(FLOW_RESULTS)/5_2_route.odb; fi
 
 $(BUILD)/stamps/final.sha: FORCE

@@ -1,0 +1,26 @@
+# laypnr repairs on extracted wires and routes again. Shift comes first, because its hold across
+# domains is invisible to the functional repair. The cells it adds are then held, since the
+# functional repair sees no need for them and would size them down. Run the other way round, a
+# shift repair after the functional one left the held_data to loading_value crossing at -0.55 ns
+# of functional setup on one layout.
+define_process_corner -ext_model_index 0 X
+set extraction [list -ext_model_file $::env(ROUTE_RC_RULES)]
+
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
+source $::env(SHIFT_SDC_FILE)
+repair_routed_timing -extract_args $extraction -route_args $::all_args -hold_margin 0.02 -skip_design
+delete_clock [get_clocks scan_clk]
+source $::env(FUNC_SDC_FILE)
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "routed shift repair: $held cells added and held"
+
+repair_routed_timing -extract_args $extraction -route_args $::all_args -hold_margin 0.05
