@@ -1339,6 +1339,13 @@ module wryneck_tb;
       correction_stop(int'($urandom_range(1, 6)));
       wait_rx(80);
     end
+
+    // Correction resets with every carrier primed
+    for (int k = 0; k < 2; k++) begin
+      pulse_reset(1, k);
+      wait_rx(150);
+      settle_set(3000, 0);
+    end
     check_fifo_status("after the alignment phases");
 
     // Reference stops of one to eight cycles at both phases of the carrier cadence. The
