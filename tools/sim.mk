@@ -8,7 +8,8 @@ SIM_ARGS ?=
 SIM_RTL = $(shell cat rtl/files.f)
 SIM_MODELS = $(wildcard tb/models/*.v)
 SIM_BENCH = tb/im2c_model.sv tb/wryneck_tb.sv
-SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+SIM_CHECKS = tb/design_checks.sv
+SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_CHECKS)
 SIM_BINARY = $(SIM_BUILD)/verilator/Vwryneck_tb
 
 # Clock mux and clock gate cells come from the PDK's functional models, read where they lie.
@@ -32,17 +33,24 @@ sim: $(SIM_BINARY)
 	$(SIM_BINARY) +test=$(TEST) +seed=$(SEED) $(SIM_ARGS) +period_ns=$(PERIOD_NS) | tee $(SIM_BUILD)/$(TEST)_$(SEED).log
 	grep -E "^BENCH (PASS|FAIL)" $(SIM_BUILD)/$(TEST)_$(SEED).log | tail -1 | grep -q "BENCH PASS"
 
-# Every run of design.json, with its time and verdict
+# Every run of design.json with the design checks, its time and verdict. A run fails on a
+# failed design check or without BENCH PASS as its verdict.
 sim-all: $(SIM_BINARY)
-	@$(SIM_RUN_LIST) | while read -r args; do \
+	@failed=0; \
+	$(SIM_RUN_LIST) > $(SIM_BUILD)/runs.txt; \
+	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
 	  start=$$(date +%s.%N); \
 	  $(SIM_BINARY) $$args +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/$$name.log 2>&1; \
+	  status=$$?; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_BUILD)/$$name.log | tail -1); \
 	  printf "%-40s %6.2f s  %s\n" "$$args" $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
-	  grep "^FIGURE" $(SIM_BUILD)/$$name.log || true; \
-	done
+	  grep -E "^FIGURE|DESIGN CHECK" $(SIM_BUILD)/$$name.log || true; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS" || failed=$$((failed + 1)); \
+	done < $(SIM_BUILD)/runs.txt; \
+	echo "$$failed runs failed"; \
+	test $$failed -eq 0
 
 $(SIM_BUILD)/poppy/files.f: $(SIM_SOURCES) rtl/files.f
 	mkdir -p $(SIM_BUILD)/poppy
