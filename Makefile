@@ -92,7 +92,7 @@ define run_steps
 endef
 
 # CI
-CI_STEPS := signoff-function placement check-constraints equivalence signoff-early check-floorplan
+CI_STEPS := signoff-function sim-all placement check-constraints equivalence signoff-early check-floorplan
 .PHONY: ci placement
 placement: synth place early-def
 
