@@ -80,6 +80,23 @@ sim-xcheck: $(SIM_BUILD)/poppy/files.f
 	  status=$$?; grep -E "^(ERROR|BENCH)" xcheck.log | tail -5; \
 	  test $$status -eq 0 && grep -E "^BENCH (PASS|FAIL)" xcheck.log | tail -1 | grep -q "BENCH PASS"
 
+# FOUR-STATE RUN ON THE FINAL NETLIST
+# The run of sim-xcheck on the routed netlist, with the PDK's cell models and no timing checks.
+# The bench goes in without the design checks, which name the RTL's hierarchy.
+XCHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+XCHECK_DIR ?= $(SIM_BUILD)/xcheck_final
+
+.PHONY: sim-xcheck-final
+sim-xcheck-final: $(XCHECK_NETLIST) $(SIM_MODELS) $(SIM_BENCH)
+	mkdir -p $(XCHECK_DIR)
+	printf "%s\n" -DFUNCTIONAL -DUNIT_DELAY= $(SIM_CELL_DIR)/primitives.v -v $(SIM_CELL_DIR)/sky130_fd_sc_hd.v \
+	  $(abspath $(SIM_MODELS) $(XCHECK_NETLIST) $(SIM_BENCH)) > $(XCHECK_DIR)/files.f
+	cd $(XCHECK_DIR) && poppy sim -f files.f --top wryneck_tb --seed 1 --timescale 1ns/1ps -nospecify \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  +test=random_start +seed=1 +period_ns=$(PERIOD_NS) > xcheck.log 2>&1; \
+	  status=$$?; grep -E "^(ERROR|BENCH)" xcheck.log | tail -5; \
+	  test $$status -eq 0 && grep -E "^BENCH (PASS|FAIL)" xcheck.log | tail -1 | grep -q "BENCH PASS"
+
 # SCAN SHIFT ON THE PLACED NETLIST
 # Every chain's length comes from the stitching step's report, and the bench fails unless the
 # pattern leaves each scan_out intact after exactly that many edges.
