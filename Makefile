@@ -104,7 +104,7 @@ ci:
 # the project's own checks on the final layout and netlist.
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 SIGNOFF_STEPS := final power-sources signoff-full clock-report power-ratio scan-sim-final sim-xcheck \
-  check-floorplan check-constraints
+  sim-xcheck-final check-floorplan check-constraints
 .PHONY: signoff power-sources signoff-full scan-sim-final
 
 # The committed feed points must be those of the layout just built, since sign-off reads them
