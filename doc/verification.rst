@@ -84,8 +84,9 @@ alignment*), for each envelope that enters tap 0.
        ``test=alignment,seed=2,tx_phase_ps=10826``
      - late receive start with ``rx_tvalid`` held high, framer stalls of 1 to
        8 cycles and longer ones, carrier gaps of 1 to 4 samples, short
-       reference and correction stops, reference stops of 1 to 8 cycles at
-       both phases of the carrier cadence
+       reference and correction stops, two correction resets with every
+       carrier primed, reference stops of 1 to 8 cycles at both phases of the
+       carrier cadence
      - accepts exactly two cycles apart through stalls of up to 8 cycles,
        ``FIFO_STATUS`` after each phase
    * - ``test=bus,seed=1``
@@ -148,6 +149,47 @@ The workload and idle runs also print the start and end of their steady
 windows (``FIGURE workload_start_ns``, ``workload_end_ns``, ``idle_start_ns``
 and ``idle_end_ns``), which the power-ratio script reads.
 
+Design checks
+~~~~~~~~~~~~~
+
+Some rules of the specification concern clock gates, clock pins and pointers
+that no port shows. ``tb/design_checks.sv`` checks them in every run, bound
+into the block by the project's own simulations (``make sim-all`` and
+``make sim-xcheck``). The sign-off bench leaves the file out, because the
+sign-off command's bench may not reach inside the design, and its mutant and
+gate-level runs work on flat netlists. A failed check ends the run with an
+error. The checks refer only to the signals in the table, and the twelve runs
+take about 11 s with or without them.
+
+.. list-table:: Design checks
+   :header-rows: 1
+   :widths: 16 40 22 22
+
+   * - check
+     - rule
+     - defined in
+     - signals
+   * - lane gates
+     - a lane gate is closed once its carrier is not primed, its delay line
+       holds zeros and more than four gated correction edges have passed,
+       except on a copy cycle
+     - *WRYNECK-IM2C specification*, section *Idle power*
+     - enables of the four lane gates, ``primed``, the taps, the copy pulse,
+       the correction root gate and reset synchronizer
+   * - memory clocks
+     - port 0 of each capture memory follows the correction domain's gated
+       clock, and port 1 and both ports of each Gram memory the estimator's
+     - *WRYNECK-IM2C specification*, sections *Clock roots* and *Memories*
+     - clock pins of the eight macros, the two root gates
+   * - FIFO read pointers
+     - a read pointer moves by one entry at a time, except while the
+       reference domain is in reset or the write side sees the correction
+       reset
+     - *WRYNECK-IM2C interface*, section *Reference alignment*, and
+       *WRYNECK-IM2C specification*, section *Reset rules*
+     - ``read_gray`` of each read side, the write side's synchronizer of the
+       correction reset, the reference reset synchronizer
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -157,6 +199,90 @@ runs must catch 26 of the first 30 and 14 of the other 20. At commit
 are met. All runs together must cover 90% of the RTL's lines and 90% of its
 branches, and at commit ``50b6641`` they cover 98.9% of the lines and 98.0%
 of the branches. Each exclusion needs a written reason.
+
+The draw at commit ``ba935cd`` leaves the same seven survivors as at
+``50b6641``. The table keys them by module and change, because the numbers
+follow the draw and move when other RTL changes. Three are now caught by the
+design checks. We saw each fail on a copy of the RTL with the mutation applied
+by hand, outside the repository, while the unchanged RTL passed all twelve
+runs. The sign-off count stays at 26 of 30 and 17 of 20, since the sign-off
+bench runs without the design checks.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 18 18 34 30
+
+   * - module (instance)
+     - change (number at ``ba935cd``)
+     - effect
+     - caught by, or why nothing can catch it
+   * - ``corr_lane`` (``u_filter.g_lane[1].u_lane``)
+     - ``nonzero`` inverted (15)
+     - lane 1's gate stays open while its delay line holds zeros, so the lane
+       is clocked in idle. Only power changes.
+     - lane gate check, fails in all twelve runs
+   * - ``sram_256x32`` (``u_ref_mem3``)
+     - clock pin ``clk0`` of the macro inverted (21)
+     - carrier 3's capture writes land on the falling edge with the address
+       and data of the rising edge before, half a cycle early. Without
+       delays no output changes.
+     - memory clock check, fails in all twelve runs
+   * - ``env_fifo_read`` (``u_env_fifo2.u_read``)
+     - bit 2 of the constant 0 in ``active ? 4'd0 : ...`` of ``reset_age``
+       (29)
+     - in a correction reset the read pointer takes the write pointer on the
+       second edge instead of the fifth. Where the ``tx_clk`` edge follows the
+       ``rx_clk`` edge closely, that is before the write side sees the reset,
+       so the Gray code jumps while the write side compares against it. A
+       simulation without delays samples the jump cleanly.
+     - FIFO pointer check, with the correction resets added to the alignment
+       run. Fails in ``test=alignment,seed=1,tx_phase_ps=25``
+       (pointer 2 to 6). At the other phases the write side sees the reset
+       first.
+   * - ``stop_ctrl`` (``u_ref_stop``)
+     - ``restart_pulse`` never reset (16)
+     - the pulse keeps its value from the assertion of ``ref_rst_n`` to the
+       next ``tx_clk`` edge, which clears it because the enable is held high
+       in reset
+     - none. Its only readers, the builders and the FIFO write sides, are
+       held by the same reset, which lasts at least 16 ``tx_clk`` cycles.
+       All runs pass with the mutation applied.
+   * - ``solver_core`` (``u_solver.u_core``)
+     - ``product_valid`` never reset (107)
+     - the three valid bits of the multiplier drain within three edges of an
+       estimator reset instead of at once
+     - none. Their readers are either reset with them or data registers
+       loaded again before use, and the reset lasts at least 16 cycles. All
+       runs pass with the mutation applied.
+   * - ``solver_core`` (``u_solver.u_core``)
+     - ``post_tag.post != POST_DC`` inverted in ``row_pending`` (110)
+     - the post stage's term of the read hazard is dropped for results that
+       are written and added for DC results, which are never written
+     - none. Wherever the term matches a read, the item order or the write,
+       hold and divider terms hold that read as well. A count over all twelve
+       runs found no cycle whose issue would change (12 matches in each of
+       the workload and capture runs), and the solution lengths stay the
+       same.
+   * - ``solver_core`` (``u_solver.u_core``)
+     - ``wait_count == 5'd4`` stuck at 1 before the first read (90)
+     - the solution starts reading four cycles earlier, with the same
+       results, and ends four cycles earlier
+     - none yet. The documents give no solution length that the RTL has,
+       see below.
+
+The interface document states that a solution takes a fixed number of
+cycles whatever the data, 1,431 at ``TAPS = 2`` (section *Estimation*). The
+RTL does not. Counted in estimator cycles from the edge that enters the
+solution to the edge that sets the complete flag, it takes 1,427 cycles at a
+shift of 4 with no regressor dropped (``test=workload``), and 1,380 and 1,377
+cycles at shifts of 3 and 0 with two regressors dropped (``test=capture``).
+The length follows the shift one cycle per step and falls with each dropped
+regressor. With mutant 90 the same solutions take 1,423, 1,376 and 1,373
+cycles. A cycle check needs the length as the documents define it, so none is
+written yet. Once the interface document gives the length as a function of
+the shift and the dropped regressors, or the RTL takes a fixed length, a check
+of each solution's length against the model's shift and ``PIVOT`` will catch
+this mutant.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -192,11 +318,11 @@ fails.
      - each ``scan_out`` returns the pattern, with no unknown bit, after
        exactly its chain's length from the chain report
    * - four-state run
-     - ``make sim-xcheck``, the ``random_start`` run in the four-state
-       simulator from an unknown state, with all resets asserted together
-       and released, on the RTL and later on the final netlist
-     - ``rx_tready``, ``cor_tvalid``, ``hreadyout`` and ``hresp`` are known
-       after reset
+     - ``make sim-xcheck`` on the RTL and ``make sim-xcheck-final`` on the
+       final netlist, the ``random_start`` run in the four-state simulator
+       from an unknown state, with all resets asserted together and released
+     - the run passes, and ``rx_tready``, ``cor_tvalid``, ``hreadyout`` and
+       ``hresp`` are known after reset
    * - clock report
      - ``make clock-report``, on the routed database with extracted
        parasitics at ss with 5% OCV, the latency from each clock pin to each
@@ -228,6 +354,20 @@ fails.
 
 The block is flat, so sign-off's timing is already flat timing and no script
 is needed for it.
+
+Four-state run on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-xcheck-final`` runs ``test=random_start,seed=1`` on ``6_final.v``
+with the PDK's functional cell models, the testbench's SRAM models and
+``-nospecify``. Every flop starts unknown, and the bench goes in without the
+design checks, which name the RTL's hierarchy. On the routed netlist that
+``make final`` built from commit ``ba935cd`` it passes in about 3 s, with 617
+samples accepted, 614 checked, one swap and no unknown control output. We saw
+it fail on a copy of that netlist with one reset net of ``out_buffer`` tied
+high (``net15779``, which resets seven flops, that of ``cor_tvalid`` among
+them). The bench then reports ``rx_tready or cor_tvalid unknown`` from the
+second ``rx_clk`` edge and ends with ``BENCH FAIL``.
 
 Power ratio
 ~~~~~~~~~~~
@@ -282,11 +422,14 @@ Note these points:
 Continuous integration
 ----------------------
 
-``make ci``, run through ``.ci/run`` from a clean checkout, takes four to seven
-minutes and runs each step whatever an earlier one gave:
+``make ci``, run through ``.ci/run`` from a clean checkout, took four to seven
+minutes before the bench runs with the design checks joined it. Those take
+4 min 32 s on three threads, most of it the simulator's build, and have not
+yet been timed inside CI. It runs each step whatever an earlier one gave:
 
 - the bench, the mutants and coverage through the sign-off command
   (``signoff run --only lock,design,bench,mutants,coverage``),
+- every bench run with the design checks (``make sim-all``),
 - synthesis and the flow through detailed placement, scan included,
 - the constraint check of both modes on the placed design,
 - equivalence checking of the synthesized and the placed netlists against
@@ -311,7 +454,12 @@ Status
    * - reference model and testbench runs on RTL
      - pass at commit ``50b6641``
    * - mutants
-     - 26 of 30 (bar 26) and 17 of 20 (bar 14) at commit ``50b6641``
+     - 26 of 30 (bar 26) and 17 of 20 (bar 14) at commits ``50b6641`` and
+       ``ba935cd``. Of the seven survivors, three fail the design checks,
+       three change nothing that can be seen and one waits for the solution
+       length to be specified.
+   * - design checks
+     - pass in all twelve runs, and fail on the three survivors they target
    * - coverage
      - 98.9% of lines and 98.0% of branches at commit ``50b6641``
    * - gate-level runs
@@ -322,7 +470,8 @@ Status
      - passes on the placed netlist and on the final netlist (r08), and fails
        on a copy with one link of chain 2 skipping a flop
    * - four-state run
-     - passes on the RTL (r08), not run on a netlist
+     - passes on the RTL (r08) and on the final netlist built from
+       ``ba935cd``. It fails on a netlist with one reset net tied high.
    * - clock report
      - fails at r08 on the correction domain only, insertion 3.316 to
        3.562 ns against 3.5 ns, skew 0.513 ns
