@@ -7,10 +7,11 @@ SIM_ARGS ?=
 
 SIM_RTL = $(shell cat rtl/files.f)
 SIM_MODELS = $(wildcard tb/models/*.v)
-# The design probes are bound in only for the project's own runs, because the sign-off bench
-# may not reach inside the design.
-SIM_BENCH = tb/im2c_model.sv tb/wryneck_tb.sv tb/design_probes.sv
-SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+# The design probes and checks are bound in only for the project's own RTL runs, because the
+# sign-off bench may not reach inside the design and the netlists keep no hierarchy.
+SIM_BENCH = tb/im2c_model.sv tb/wryneck_tb.sv
+SIM_BOUND = tb/design_probes.sv tb/design_checks.sv
+SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_BOUND)
 SIM_BINARY = $(SIM_BUILD)/verilator/Vwryneck_tb
 
 # Clock mux and clock gate cells come from the PDK's functional models, read where they lie.
@@ -34,17 +35,24 @@ sim: $(SIM_BINARY)
 	$(SIM_BINARY) +test=$(TEST) +seed=$(SEED) $(SIM_ARGS) +period_ns=$(PERIOD_NS) | tee $(SIM_BUILD)/$(TEST)_$(SEED).log
 	grep -E "^BENCH (PASS|FAIL)" $(SIM_BUILD)/$(TEST)_$(SEED).log | tail -1 | grep -q "BENCH PASS"
 
-# Every run of design.json, with its time and verdict
+# Every run of design.json with the design checks, its time and verdict. A run fails on a
+# failed design check or without BENCH PASS as its verdict.
 sim-all: $(SIM_BINARY)
-	@$(SIM_RUN_LIST) | while read -r args; do \
+	@failed=0; \
+	$(SIM_RUN_LIST) > $(SIM_BUILD)/runs.txt; \
+	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
 	  start=$$(date +%s.%N); \
 	  $(SIM_BINARY) $$args +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/$$name.log 2>&1; \
+	  status=$$?; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_BUILD)/$$name.log | tail -1); \
 	  printf "%-40s %6.2f s  %s\n" "$$args" $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
-	  grep "^FIGURE" $(SIM_BUILD)/$$name.log || true; \
-	done
+	  grep -E "^FIGURE|DESIGN CHECK" $(SIM_BUILD)/$$name.log || true; \
+	  test $$status -eq 0 && test "$$verdict" = "BENCH PASS" || failed=$$((failed + 1)); \
+	done < $(SIM_BUILD)/runs.txt; \
+	echo "$$failed runs failed"; \
+	test $$failed -eq 0
 
 $(SIM_BUILD)/poppy/files.f: $(SIM_SOURCES) rtl/files.f
 	mkdir -p $(SIM_BUILD)/poppy
@@ -69,6 +77,23 @@ sim-poppy-all: $(SIM_BUILD)/poppy/files.f
 # hreadyout or hresp is unknown once reset has acted.
 sim-xcheck: $(SIM_BUILD)/poppy/files.f
 	cd $(SIM_BUILD)/poppy && poppy sim -f files.f --top wryneck_tb --seed 1 --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  +test=random_start +seed=1 +period_ns=$(PERIOD_NS) > xcheck.log 2>&1; \
+	  status=$$?; grep -E "^(ERROR|BENCH)" xcheck.log | tail -5; \
+	  test $$status -eq 0 && grep -E "^BENCH (PASS|FAIL)" xcheck.log | tail -1 | grep -q "BENCH PASS"
+
+# FOUR-STATE RUN ON THE FINAL NETLIST
+# The run of sim-xcheck on the routed netlist, with the PDK's cell models and no timing checks.
+# The bench goes in without the design checks, which name the RTL's hierarchy.
+XCHECK_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+XCHECK_DIR ?= $(SIM_BUILD)/xcheck_final
+
+.PHONY: sim-xcheck-final
+sim-xcheck-final: $(XCHECK_NETLIST) $(SIM_MODELS) $(SIM_BENCH)
+	mkdir -p $(XCHECK_DIR)
+	printf "%s\n" -DFUNCTIONAL -DUNIT_DELAY= $(SIM_CELL_DIR)/primitives.v -v $(SIM_CELL_DIR)/sky130_fd_sc_hd.v \
+	  $(abspath $(SIM_MODELS) $(XCHECK_NETLIST) $(SIM_BENCH)) > $(XCHECK_DIR)/files.f
+	cd $(XCHECK_DIR) && poppy sim -f files.f --top wryneck_tb --seed 1 --timescale 1ns/1ps -nospecify \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	  +test=random_start +seed=1 +period_ns=$(PERIOD_NS) > xcheck.log 2>&1; \
 	  status=$$?; grep -E "^(ERROR|BENCH)" xcheck.log | tail -5; \
