@@ -134,24 +134,72 @@ layout-image: $(IMAGE_DEF) $(SRAM_LEFS)
 	IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEFS)" $(KLAYOUT_PYTHON) scripts/layout_image.py
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist, SPEF and both modes' constraints as built, and a timing model for each corner
-# written from the functional constraints without their driving cells.
+# GDS, LEF, the final and logic netlists, SPEF at each corner, both modes' constraints as plain SDC,
+# and a timing model for each mode and corner. Each model is written in an OpenROAD session of its
+# own with one corner loaded, and from the plain SDC without its driving cells.
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SLOW_CORNER := ss_100C_1v60
+FAST_CORNER := ff_n40C_1v95
+VIEW_MODES := func shift
+VIEW_DEF := $(FLOW_RESULTS)/6_final.def
+VIEW_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-.PHONY: handoff
-handoff: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/wryneck_im2c.gds $(SRAM_LIBS) $(SRAM_LEFS)
-	@mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/wryneck_im2c.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/model.sdc
-	@for corner in $(VIEW_CORNERS); do \
-	  lef=; [ $$corner = tt_025C_1v80 ] && lef=$(HANDOFF)/wryneck_im2c.lef; \
-	  VIEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	  VIEW_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
-	  VIEW_DEF=$(FLOW_RESULTS)/6_final.def VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	  VIEW_SDC=$(HANDOFF)/model.sdc VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) VIEW_LEF_OUT=$$lef \
-	  $(OPENROAD) -no_splash -exit scripts/handoff_views.tcl > $(HANDOFF)/$$corner.log 2>&1 \
-	    || { tail -5 $(HANDOFF)/$$corner.log; exit 1; }; \
-	  echo "$(HANDOFF)/wryneck_im2c_$$corner.lib"; \
-	done
+view_libs = $(SC_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)
+
+# Extraction rules of each corner: maximum RC at ss and minimum at ff, as sign-off takes them. The
+# tt model takes a nominal extraction, which is not handed off.
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RC_ss_100C_1v60 := max
+RC_tt_025C_1v80 := nom
+RC_ff_n40C_1v95 := min
+
+HANDOFF_VIEWS := $(HANDOFF)/wryneck_im2c.gds $(HANDOFF)/wryneck_im2c.lef \
+  $(HANDOFF)/wryneck_im2c.v $(HANDOFF)/wryneck_im2c_logic.v \
+  $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(HANDOFF)/wryneck_im2c_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(mode).sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/wryneck_im2c_$(mode)_$(corner).lib))
+
+# Runs an OpenROAD script with its log in the hand-off folder, and shows the log's end on a failure
+define view_session
+	@mkdir -p $(HANDOFF)/logs
+	$(1) $(OPENROAD) -no_splash -exit $(2) > $(HANDOFF)/logs/$(3).log 2>&1 \
+	  || { tail -5 $(HANDOFF)/logs/$(3).log; exit 1; }
+endef
+
+.PHONY: handoff handoff-views
+handoff: $(VIEW_DEF) $(FLOW_RESULTS)/wryneck_im2c.gds $(SRAM_LIBS) $(SRAM_LEFS)
+	@$(MAKE) --no-print-directory -j $(THREADS) handoff-views
+	@ls $(HANDOFF_VIEWS)
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/wryneck_im2c.gds: $(FLOW_RESULTS)/wryneck_im2c.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/wryneck_im2c.lef $(HANDOFF)/wryneck_im2c.v $(HANDOFF)/wryneck_im2c_logic.v &: $(VIEW_DEF) \
+  scripts/handoff_layout.tcl
+	$(call view_session,VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_DEF) VIEW_DIR=$(HANDOFF),scripts/handoff_layout.tcl,layout)
+
+$(HANDOFF)/wryneck_im2c_%.spef: $(VIEW_DEF) scripts/handoff_extract.tcl
+	$(call view_session,VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_DEF) VIEW_RULES=$(RC_RULES).$(RC_$*).calibre \
+	  VIEW_SPEF=$@,scripts/handoff_extract.tcl,extract_$*)
+
+# Clock arrival at the port registers, with the project's constraints, for the plain SDC
+define mode_corner_views
+$(HANDOFF)/model/$(1)_$(2).arrivals: $(HANDOFF)/wryneck_im2c_$(2).spef constraints/$(1).sdc scripts/handoff_arrivals.tcl
+	@mkdir -p $$(@D)
+	$$(call view_session,VIEW_LIBS="$$(call view_libs,$(2))" VIEW_LEFS="$$(VIEW_LEFS)" VIEW_DEF=$$(VIEW_DEF) \
+	  VIEW_SPEF=$$< VIEW_SDC=constraints/$(1).sdc VIEW_ARRIVALS=$$@,scripts/handoff_arrivals.tcl,arrivals_$(1)_$(2))
+
+$(HANDOFF)/wryneck_im2c_$(1)_$(2).lib: $(HANDOFF)/wryneck_im2c_$(2).spef $(HANDOFF)/$(1).sdc scripts/handoff_views.tcl
+	$$(call view_session,VIEW_LIBS="$$(call view_libs,$(2))" VIEW_LEFS="$$(VIEW_LEFS)" VIEW_DEF=$$(VIEW_DEF) \
+	  VIEW_SPEF=$$< VIEW_SDC=$(HANDOFF)/$(1).sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF),scripts/handoff_views.tcl,model_$(1)_$(2))
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode_corner_views,$(mode),$(corner)))))
+
+$(HANDOFF)/%.sdc: constraints/%.sdc $(HANDOFF)/model/%_$(SLOW_CORNER).arrivals $(HANDOFF)/model/%_$(FAST_CORNER).arrivals \
+  scripts/handoff_sdc.tcl
+	$(call view_session,VIEW_SDC=$< VIEW_MODE=$* VIEW_SLOW_ARRIVALS=$(word 2,$^) VIEW_FAST_ARRIVALS=$(word 3,$^) \
+	  VIEW_OUTPUT=$@,scripts/handoff_sdc.tcl,sdc_$*)
