@@ -134,21 +134,20 @@ layout-image: $(IMAGE_DEF) $(SRAM_LEFS)
 	IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEFS)" $(KLAYOUT_PYTHON) scripts/layout_image.py
 
 # HAND-OFF VIEWS
-# GDS, LEF, the final and logic netlists, SPEF at each corner, both modes' constraints as plain SDC,
-# and a timing model for each mode and corner. Each model is written in an OpenROAD session of its
-# own with one corner loaded, and from the plain SDC without its driving cells.
+# GDS, LEF, the final and logic netlists, SPEF at each corner, and for each mode and corner the
+# constraints as plain SDC and a timing model. The clock arrival at the port registers differs by
+# about 2 ns between ss and ff, so each corner has its own SDC. Each model is written in an OpenROAD
+# session of its own with one corner loaded, from its corner's SDC without the driving cells.
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-SLOW_CORNER := ss_100C_1v60
-FAST_CORNER := ff_n40C_1v95
 VIEW_MODES := func shift
 VIEW_DEF := $(FLOW_RESULTS)/6_final.def
 VIEW_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 view_libs = $(SC_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)
 
-# Extraction rules of each corner: maximum RC at ss and minimum at ff, as sign-off takes them. The
-# tt model takes a nominal extraction, which is not handed off.
+# Extraction rules of each corner: maximum RC at ss and minimum at ff, as sign-off takes them, and
+# nominal at tt
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 RC_ss_100C_1v60 := max
 RC_tt_025C_1v80 := nom
@@ -156,9 +155,9 @@ RC_ff_n40C_1v95 := min
 
 HANDOFF_VIEWS := $(HANDOFF)/wryneck_im2c.gds $(HANDOFF)/wryneck_im2c.lef \
   $(HANDOFF)/wryneck_im2c.v $(HANDOFF)/wryneck_im2c_logic.v \
-  $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(HANDOFF)/wryneck_im2c_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(mode).sdc \
-    $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/wryneck_im2c_$(mode)_$(corner).lib))
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/wryneck_im2c_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(HANDOFF)/$(mode)_$(corner).sdc $(HANDOFF)/wryneck_im2c_$(mode)_$(corner).lib))
 
 # Runs an OpenROAD script with its log in the hand-off folder, and shows the log's end on a failure
 define view_session
@@ -186,20 +185,20 @@ $(HANDOFF)/wryneck_im2c_%.spef: $(VIEW_DEF) scripts/handoff_extract.tcl
 	$(call view_session,VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_DEF) VIEW_RULES=$(RC_RULES).$(RC_$*).calibre \
 	  VIEW_SPEF=$@,scripts/handoff_extract.tcl,extract_$*)
 
-# Clock arrival at the port registers, with the project's constraints, for the plain SDC
+# Each mode and corner: the clock arrival at the port registers under the project's constraints, the
+# plain SDC written from it, and the timing model
 define mode_corner_views
 $(HANDOFF)/model/$(1)_$(2).arrivals: $(HANDOFF)/wryneck_im2c_$(2).spef constraints/$(1).sdc scripts/handoff_arrivals.tcl
 	@mkdir -p $$(@D)
 	$$(call view_session,VIEW_LIBS="$$(call view_libs,$(2))" VIEW_LEFS="$$(VIEW_LEFS)" VIEW_DEF=$$(VIEW_DEF) \
 	  VIEW_SPEF=$$< VIEW_SDC=constraints/$(1).sdc VIEW_ARRIVALS=$$@,scripts/handoff_arrivals.tcl,arrivals_$(1)_$(2))
 
-$(HANDOFF)/wryneck_im2c_$(1)_$(2).lib: $(HANDOFF)/wryneck_im2c_$(2).spef $(HANDOFF)/$(1).sdc scripts/handoff_views.tcl
+$(HANDOFF)/$(1)_$(2).sdc: constraints/$(1).sdc $(HANDOFF)/model/$(1)_$(2).arrivals scripts/handoff_sdc.tcl
+	$$(call view_session,VIEW_SDC=$$< VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_ARRIVALS=$$(word 2,$$^) \
+	  VIEW_OUTPUT=$$@,scripts/handoff_sdc.tcl,sdc_$(1)_$(2))
+
+$(HANDOFF)/wryneck_im2c_$(1)_$(2).lib: $(HANDOFF)/wryneck_im2c_$(2).spef $(HANDOFF)/$(1)_$(2).sdc scripts/handoff_views.tcl
 	$$(call view_session,VIEW_LIBS="$$(call view_libs,$(2))" VIEW_LEFS="$$(VIEW_LEFS)" VIEW_DEF=$$(VIEW_DEF) \
-	  VIEW_SPEF=$$< VIEW_SDC=$(HANDOFF)/$(1).sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF),scripts/handoff_views.tcl,model_$(1)_$(2))
+	  VIEW_SPEF=$$< VIEW_SDC=$(HANDOFF)/$(1)_$(2).sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF),scripts/handoff_views.tcl,model_$(1)_$(2))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode_corner_views,$(mode),$(corner)))))
-
-$(HANDOFF)/%.sdc: constraints/%.sdc $(HANDOFF)/model/%_$(SLOW_CORNER).arrivals $(HANDOFF)/model/%_$(FAST_CORNER).arrivals \
-  scripts/handoff_sdc.tcl
-	$(call view_session,VIEW_SDC=$< VIEW_MODE=$* VIEW_SLOW_ARRIVALS=$(word 2,$^) VIEW_FAST_ARRIVALS=$(word 3,$^) \
-	  VIEW_OUTPUT=$@,scripts/handoff_sdc.tcl,sdc_$*)
