@@ -100,11 +100,12 @@ ci:
 	$(call run_steps,$(BUILD)/ci,$(CI_STEPS))
 
 # FULL SIGN-OFF
-# The layout to GDS, the feed points of the supplies, the sign-off command on every check, and
-# the project's own checks on the final layout and netlist.
+# The layout to GDS, the feed points of the supplies, the hand-off views, the sign-off command on
+# every check, and the project's own checks on the final layout, netlist and views. The views come
+# before the sign-off command, which compares the committed ones with them.
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
-SIGNOFF_STEPS := final power-sources signoff-full clock-report power-ratio scan-sim-final sim-xcheck \
-  check-floorplan check-constraints
+SIGNOFF_STEPS := final power-sources handoff signoff-full clock-report power-ratio scan-sim-final sim-xcheck \
+  check-floorplan check-constraints handoff-check
 .PHONY: signoff power-sources signoff-full scan-sim-final
 
 # The committed feed points must be those of the layout just built, since sign-off reads them
@@ -157,7 +158,8 @@ HANDOFF_VIEWS := $(HANDOFF)/wryneck_im2c.gds $(HANDOFF)/wryneck_im2c.lef \
   $(HANDOFF)/wryneck_im2c.v $(HANDOFF)/wryneck_im2c_logic.v \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/wryneck_im2c_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-    $(HANDOFF)/$(mode)_$(corner).sdc $(HANDOFF)/wryneck_im2c_$(mode)_$(corner).lib))
+    $(HANDOFF)/$(mode)_$(corner).sdc $(HANDOFF)/wryneck_im2c_$(mode)_$(corner).lib \
+    $(HANDOFF)/wryneck_im2c_$(mode)_$(corner)_early.lib))
 
 # Runs an OpenROAD script with its log in the hand-off folder, and shows the log's end on a failure
 define view_session
@@ -197,8 +199,68 @@ $(HANDOFF)/$(1)_$(2).sdc: constraints/$(1).sdc $(HANDOFF)/model/$(1)_$(2).arriva
 	$$(call view_session,VIEW_SDC=$$< VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_ARRIVALS=$$(word 2,$$^) \
 	  VIEW_OUTPUT=$$@,scripts/handoff_sdc.tcl,sdc_$(1)_$(2))
 
-$(HANDOFF)/wryneck_im2c_$(1)_$(2).lib: $(HANDOFF)/wryneck_im2c_$(2).spef $(HANDOFF)/$(1)_$(2).sdc scripts/handoff_views.tcl
+$(HANDOFF)/wryneck_im2c_$(1)_$(2).lib $(HANDOFF)/wryneck_im2c_$(1)_$(2)_early.lib &: $(HANDOFF)/wryneck_im2c_$(2).spef \
+  $(HANDOFF)/$(1)_$(2).sdc scripts/handoff_views.tcl
 	$$(call view_session,VIEW_LIBS="$$(call view_libs,$(2))" VIEW_LEFS="$$(VIEW_LEFS)" VIEW_DEF=$$(VIEW_DEF) \
 	  VIEW_SPEF=$$< VIEW_SDC=$(HANDOFF)/$(1)_$(2).sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF),scripts/handoff_views.tcl,model_$(1)_$(2))
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode_corner_views,$(mode),$(corner)))))
+
+# HAND-OFF CHECKS
+# The LEF against the GDS, each timing model against STA of the routed block on its SPEF at ss and
+# ff, and a chip's read of the LEF and each mode's models with the block placed twice. The model
+# and the block are timed with the same hand-off SDC, and their slacks must agree within the
+# tolerance; the tables go to $(HANDOFF)/check.
+HANDOFF_CHECK := $(HANDOFF)/check
+MODEL_TOLERANCE_NS ?= 0.010
+CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+MODEL_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_CHECK)/model_$(mode)_$(corner).rpt))
+.PHONY: handoff-check check-lef-gds check-models check-chip-read
+handoff-check: handoff
+	@mkdir -p $(HANDOFF_CHECK)
+	@$(MAKE) --no-print-directory -k -j $(THREADS) check-lef-gds check-models check-chip-read > $(HANDOFF_CHECK)/checks.log 2>&1; \
+	status=$$?; cd $(HANDOFF_CHECK) && grep -h '^FAIL\|CHECK PASSED\|CHECK FAILED\|CHIP READ\|figures compared' \
+	  lef_gds.log model_*.log chip_*.log; exit $$status
+
+check-lef-gds: $(HANDOFF)/wryneck_im2c.lef $(HANDOFF)/wryneck_im2c.gds
+	@mkdir -p $(HANDOFF_CHECK)
+	$(KLAYOUT_PYTHON) scripts/check_lef_gds.py $^ > $(HANDOFF_CHECK)/lef_gds.log 2>&1 \
+	  || { cat $(HANDOFF_CHECK)/lef_gds.log; exit 1; }
+
+check-models: $(MODEL_CHECKS)
+
+define model_check
+$(HANDOFF_CHECK)/block_$(1)_$(2).txt: $(HANDOFF)/wryneck_im2c_$(2).spef $(HANDOFF)/$(1)_$(2).sdc $(VIEW_DEF) \
+  scripts/check_model.tcl scripts/block_ports.tcl
+	@mkdir -p $$(@D)
+	CHECK_SIDE=block CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$$(call view_libs,$(2))" CHECK_LEFS="$$(VIEW_LEFS)" \
+	  CHECK_DEF=$$(VIEW_DEF) CHECK_SPEF=$$< CHECK_SDC=$(HANDOFF)/$(1)_$(2).sdc CHECK_FIGURES=$$@.new \
+	  $$(OPENROAD) -no_splash -exit scripts/check_model.tcl > $$(@:.txt=.log) 2>&1 \
+	  || { tail -5 $$(@:.txt=.log); exit 1; }
+	mv $$@.new $$@
+
+$(HANDOFF_CHECK)/model_$(1)_$(2).rpt: $(HANDOFF_CHECK)/block_$(1)_$(2).txt $(HANDOFF)/wryneck_im2c_$(1)_$(2).lib \
+  $(HANDOFF)/wryneck_im2c_$(1)_$(2)_early.lib \
+  $(HANDOFF)/wryneck_im2c.lef $(HANDOFF)/wryneck_im2c_logic.v FORCE
+	CHECK_SIDE=model CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_MODEL=$(HANDOFF)/wryneck_im2c_$(1)_$(2).lib \
+	  CHECK_EARLY_MODEL=$(HANDOFF)/wryneck_im2c_$(1)_$(2)_early.lib \
+	  CHECK_LEFS="$(TECH_LEF) $(HANDOFF)/wryneck_im2c.lef" \
+	  CHECK_NETLIST=$(HANDOFF)/wryneck_im2c_logic.v CHECK_HOLDER=$(HANDOFF_CHECK)/holder_$(1)_$(2).v \
+	  CHECK_SDC=$(HANDOFF)/$(1)_$(2).sdc CHECK_FIGURES=$(HANDOFF_CHECK)/figures_$(1)_$(2).txt \
+	  CHECK_BLOCK_FIGURES=$$< CHECK_TOLERANCE_NS=$(MODEL_TOLERANCE_NS) CHECK_TABLE=$$@ \
+	  $$(OPENROAD) -no_splash -exit scripts/check_model.tcl > $(HANDOFF_CHECK)/model_$(1)_$(2).log 2>&1 \
+	  || { grep -v '^\[' $(HANDOFF_CHECK)/model_$(1)_$(2).log | tail -12; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
+
+check-chip-read: $(foreach mode,$(VIEW_MODES),$(HANDOFF_CHECK)/chip_$(mode).log)
+
+$(HANDOFF_CHECK)/chip_%.log: $(HANDOFF)/wryneck_im2c.lef $(HANDOFF)/wryneck_im2c_logic.v \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/wryneck_im2c_%_$(corner).lib $(HANDOFF)/wryneck_im2c_%_$(corner)_early.lib) FORCE
+	@mkdir -p $(@D)
+	CHIP_MODE=$* CHIP_CORNERS="$(VIEW_CORNERS)" \
+	  CHIP_MODELS="$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/wryneck_im2c_$*_$(corner).lib)" \
+	  CHIP_EARLY_MODELS="$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/wryneck_im2c_$*_$(corner)_early.lib)" \
+	  CHIP_TECH_LEF=$(TECH_LEF) CHIP_LEF=$< CHIP_NETLIST=$(word 2,$^) CHIP_TOP=$(HANDOFF_CHECK)/chip_top_$*.v \
+	  $(OPENROAD) -no_splash -exit scripts/check_chip_read.tcl > $@.new 2>&1; \
+	  status=$$?; mv $@.new $@; grep -v '^\[INFO' $@; exit $$status

@@ -125,3 +125,13 @@ reason = "command words are held from the request until the acknowledge returns"
 scheme = "qualified"
 from = ["u_est_command.held_return", "u_cor_command.held_return"]
 reason = "returned words are held until the source has seen the acknowledge"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models must be those that make handoff writes from this layout.
+[[rebuilt]]
+committed = "views/wryneck_im2c.lef"
+built = "$build/handoff/wryneck_im2c.lef"
+
+[[rebuilt]]
+committed = "views/wryneck_im2c_*.lib"
+built = "$build/handoff/wryneck_im2c_*.lib"
