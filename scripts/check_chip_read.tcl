@@ -123,7 +123,14 @@ foreach mterm [$master getMTerms] {
 
 set cells {}
 foreach {corner model} $views {
-  set cell [lindex [get_lib_cells -quiet [file rootname [file tail $model]]/wryneck_im2c] 0]
+  set channel [open $model r]
+  set head [read $channel 4096]
+  close $channel
+  if {![regexp {library\s*\(\s*(\S+?)\s*\)} $head -> library]} {
+    puts "FAIL $model names no library"
+    exit 1
+  }
+  set cell [lindex [get_lib_cells -quiet $library/wryneck_im2c] 0]
   if {$cell eq ""} {
     puts "FAIL $model has no cell wryneck_im2c"
     exit 1
