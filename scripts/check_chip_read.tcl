@@ -38,8 +38,12 @@ if {![dict exists $static_pins $mode]} {
   exit 1
 }
 set static_pins [dict get $static_pins $mode]
-# Reset and stop pins are timed to their synchronizers without a hold check.
-set async_pins {hresetn *_rst_n *_stop}
+# Reset and stop pins are timed to their synchronizers without a hold check. hresetn is an AHB
+# input with setup and hold in the functional mode.
+set async_pins {*_rst_n *_stop}
+if {$mode ne "func"} {
+  lappend async_pins hresetn
+}
 
 proc matches {name patterns} {
   foreach pattern $patterns {

@@ -62,9 +62,15 @@ write_timing_model -library_name $library -cell_name wryneck_im2c $raw
 # each such pin that path from the pin, with its check, so that a chip bound of the same kind reads
 # the block's share. The tool's own arc counts the clock latency, which would hide most of the path
 # from such a bound.
+# In the functional mode hresetn is released synchronously to hclk and timed as an AHB input, so
+# the tool's setup and hold arcs stand for it there.
 unset_timing_derate
 set async_arcs {}
-foreach port [get_ports {hresetn *_rst_n *_stop}] {
+set async_ports [get_ports {*_rst_n *_stop}]
+if {$mode ne "func"} {
+  lappend async_ports {*}[get_ports hresetn]
+}
+foreach port $async_ports {
   set name [get_full_name $port]
   foreach edge {rise fall} {
     set worst ""
