@@ -416,8 +416,60 @@ Further rules of the solution:
 - ``SAT``, ``PIVOT`` and ``UPDATES`` change together when the complete flag
   is set at the end of a solution. During a solution they show the previous
   one.
-- The whole solution takes a fixed number of cycles, whatever the data (2,805
-  ``rx_clk`` cycles at ``TAPS = 3`` and 1,431 at ``TAPS = 2``).
+
+Solution length
+~~~~~~~~~~~~~~~
+
+The estimator clock runs without a stop through a solution, so its cycles
+are ``rx_clk`` cycles. A solution starts on the edge on which accumulation
+ends and ``LOADING`` is taken, and ends on the edge that sets the complete
+flag. Between the two edges it takes
+
+.. code-block:: text
+
+   cycles = base + s - sum over j in PIVOT of saving[j]
+
+estimator cycles, with ``s`` the scale shift and the sum over the regressors
+that the solution dropped. Nothing else in the data changes the length.
+
+.. list-table:: Solution length in estimator cycles
+   :header-rows: 1
+   :widths: 8 10 62 20
+
+   * - TAPS
+     - base
+     - saving[j], j = 0 to R-1
+     - longest (s = 10)
+   * - 2
+     - 1,423
+     - 89, 63, 42, 27, 16, 12, 20, 26
+     - 1,433
+   * - 3
+     - 2,797
+     - 125, 91, 62, 39, 20, 10, 6, 3, 1, 0, 10, 24
+     - 2,807
+   * - 4
+     - 4,859
+     - 161, 119, 82, 51, 24, 10, 6, 3, 1, 0, 0, 0, 0, 0, 6, 24
+     - 4,869
+
+The order of the steps and the waits for rows still being written are fixed,
+so the data acts at two points only:
+
+- Scaling shifts ``lambda`` and the initial scale by one place per cycle,
+  which takes ``s`` cycles.
+- Items whose result is divided are issued one at a time. A division takes
+  19 cycles for an L value and 27 for a y value, start and release included,
+  and 3 when the divisor is zero. A dropped regressor has ``D[j] = 0``, so
+  the R-1-j divisions of its column and the y divisions of both rails are
+  short. ``saving[j]`` is the part of that time that the issue of the next
+  item does not cover. It is largest for the first regressors, whose items
+  are short, and for the last ones, whose divisions end a phase.
+
+The savings of several dropped regressors add up. A kept regressor has
+``D[j]`` above a threshold that is never negative, so ``D[j] = 0`` only for
+a dropped one. Each loaded diagonal is at most 512 x 65535^2 / 4 +
+``lambda``, below 2^40, so ``s`` is at most 10.
 
 Updates
 -------

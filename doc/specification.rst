@@ -374,9 +374,9 @@ edge that accepts the first sample using the new set.
    * - accumulation, 512 x rows
      - 29,696
      - 15,872
-   * - solution, centring to shadow load, fixed length
-     - 2,805
-     - 1,431
+   * - solution, centring to shadow load, longest
+     - 2,807
+     - 1,433
    * - planned total (planning figure)
      - about 33,500
      -
@@ -384,8 +384,13 @@ edge that accepts the first sample using the new set.
      - 34,342 (commit ``b1304a5`` with ``TAPS`` set to 3)
      - 17,742 (commit ``c641a60``)
 
-The limit is 36,000 cycles at TAPS 3, which the TAPS 3 build meets with 1,658
-cycles to spare. The plan allowed the solution at most 3,500 cycles. It
+The solution's length follows the scale shift and the dropped regressors, as
+the interface document gives it (section *Estimation*), and the table shows
+its longest value, with a shift of 10 and no regressor dropped. The limit is
+36,000 cycles at TAPS 3, which the TAPS 3 build meets with 1,658 cycles to
+spare. A larger shift than in that run adds at most 10 cycles to each of the
+two solutions that an update can include. The plan allowed the solution at
+most 3,500 cycles, and the longest one takes 2,807. A solution
 contains up to 90 divisions at TAPS 3, which at one quotient bit per cycle
 would take about 3,300 cycles alone, so the divider is radix 4 and produces
 two bits per cycle. Accumulation alone exceeds the limit at TAPS 4, so only
