@@ -14,6 +14,24 @@ module design_probes;
   always @(posedge wryneck_tb.dut.u_ctl_clock.clk_gated)
     control_gated_edges++;
 
+  // SOLUTION LENGTH
+  // Cycles with the solver busy, counted between estimator edges. A solution counts only when
+  // the complete flag is set as the solver leaves, so one abandoned by a reset is dropped.
+  int solving_cycles;
+
+  always @(negedge wryneck_tb.dut.est_clk) begin
+    if (wryneck_tb.dut.u_solver.solver_busy === 1'b1) begin
+      solving_cycles++;
+    end else begin
+      if (solving_cycles > 0 && wryneck_tb.dut.u_solver.complete_flag === 1'b1)
+        solution_length[int'(wryneck_tb.dut.u_solver.update_count)] = solving_cycles;
+      solving_cycles = 0;
+    end
+  end
+
+  always @(negedge wryneck_tb.est_rst_n)
+    solving_cycles = 0;
+
 endmodule
 
 bind wryneck_tb design_probes u_design_probes ();

@@ -124,7 +124,35 @@ package im2c_model_pkg;
     bit saturated;
     longint stamp;
     int shift;
+    int cycles;
   endclass
+
+  // SOLUTION LENGTH
+  // Estimator cycles from the edge that ends accumulation to the edge that sets the complete
+  // flag. A tap count without a table gives -1, which no measured length can match.
+  function automatic int solution_cycles(int shift, logic [MAX_REGRESSORS-1:0] pivot);
+    int base;
+    int saving [MAX_REGRESSORS];
+    case (tap_count)
+      2: begin
+        base = 1423;
+        saving = '{89, 63, 42, 27, 16, 12, 20, 26, 0, 0, 0, 0, 0, 0, 0, 0};
+      end
+      3: begin
+        base = 2797;
+        saving = '{125, 91, 62, 39, 20, 10, 6, 3, 1, 0, 10, 24, 0, 0, 0, 0};
+      end
+      4: begin
+        base = 4859;
+        saving = '{161, 119, 82, 51, 24, 10, 6, 3, 1, 0, 0, 0, 0, 0, 6, 24};
+      end
+      default: return -1;
+    endcase
+    solution_cycles = base + shift;
+    for (int j = 0; j < regressor_count; j++)
+      if (pivot[j])
+        solution_cycles -= saving[j];
+  endfunction
 
   function automatic solution estimate(capture_block block, logic [31:0] loading);
     solution result;
@@ -280,6 +308,7 @@ package im2c_model_pkg;
     end
 
     result.saturated = saturated;
+    result.cycles = solution_cycles(s, result.pivot);
     return result;
   endfunction
 
@@ -374,6 +403,7 @@ package im2c_model_pkg;
   bit estimator_request_shown;                 // request synchronizer output at the estimator end
   bit correction_request_shown;                // and at the correction end
   longint control_gated_edges;                 // rising edges of the control domain's gated clock
+  int solution_length [int];                   // estimator cycles of each solution, by UPDATES value
 
   // COMMAND CROSSINGS
   // One command sent from the control domain into the estimator or the correction domain. A

@@ -663,8 +663,11 @@ module wryneck_tb;
   endtask
 
   // ESTIMATOR RESULTS
-  task automatic check_solution(solution expected, string what);
+  task automatic check_solution(solution expected, int update_number);
     logic [31:0] data;
+    string what;
+    string length;
+    what = $sformatf("update %0d", update_number);
     for (int i = 0; i < set_size; i++) begin
       reg_read(ADDRESS_SHADOW + 12'(4 * i), data);
       if (data !== extend(expected.values[i]))
@@ -675,9 +678,24 @@ module wryneck_tb;
       fail($sformatf("%s: STATUS.PIVOT %h, model %h", what, data[27:16], expected.pivot));
     if (data[2] !== expected.saturated)
       fail($sformatf("%s: STATUS.SAT %0b, model %0b", what, data[2], expected.saturated));
-    $display("%s: block %0d, shift %0d, pivot %h, sat %0b, c[0][0] %0d, dc %0d %0d", what, expected.stamp,
-             expected.shift, expected.pivot, expected.saturated, $signed(expected.values[0]),
-             $signed(expected.values[2 * regressor_count]), $signed(expected.values[2 * regressor_count + 1]));
+
+    // The solver's start is not seen at the ports, so the length is checked only where the
+    // probes are bound.
+    if (!probes_bound) begin
+      length = "not probed";
+    end else if (!solution_length.exists(update_number)) begin
+      length = "not seen";
+      fail($sformatf("%s: no solution length probed", what));
+    end else begin
+      length = $sformatf("%0d cycles", solution_length[update_number]);
+      if (solution_length[update_number] != expected.cycles)
+        fail($sformatf("%s: solution took %0d cycles, model %0d", what, solution_length[update_number],
+                       expected.cycles));
+    end
+    $display("%s: block %0d, shift %0d, pivot %h, sat %0b, c[0][0] %0d, dc %0d %0d, solution %s", what,
+             expected.stamp, expected.shift, expected.pivot, expected.saturated, $signed(expected.values[0]),
+             $signed(expected.values[2 * regressor_count]), $signed(expected.values[2 * regressor_count + 1]),
+             length);
   endtask
 
   // Follows captures, solutions and swaps of running updates until enough swaps are seen.
@@ -725,7 +743,7 @@ module wryneck_tb;
         if (predictions.size() == 0) begin
           fail("UPDATES rose with no complete capture seen");
         end else begin
-          check_solution(predictions[0], $sformatf("update %0d", value[15:0]));
+          check_solution(predictions[0], int'(value[15:0]));
           model.shadow_set = predictions[0].values;
           model.shadow_complete = 1;
         end
