@@ -116,3 +116,25 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/scan_shift_tb.sv $(SIM_MODEL
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(SCAN_LENGTHS) +seed=$(SEED) > scan_shift.log 2>&1; \
 	  status=$$?; grep -E "^(chain|scan_out|SCAN SHIFT|ERROR|Error)" scan_shift.log | tail -20; \
 	  test $$status -eq 0 && grep -q "^SCAN SHIFT PASS" scan_shift.log
+
+# SOLVER LENGTH SWEEP
+# The solver alone over every set of dropped regressors (random sets past 12 regressors), each
+# solution's length against the model's. SOLVER_TAPS builds it from a copy of the package with
+# another tap count.
+SOLVER_TAPS ?=
+SOLVER_DIR = $(SIM_BUILD)/solver_length$(SOLVER_TAPS)
+SOLVER_PACKAGE = $(if $(SOLVER_TAPS),$(SOLVER_DIR)/wryneck_pkg.sv,rtl/wryneck_pkg.sv)
+SOLVER_SOURCES = rtl/sync_bit.sv rtl/gram_acc.sv rtl/sram_256x32.sv rtl/solver_multiplier.sv \
+  rtl/solver_divider.sv rtl/solver_core.sv tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+  tb/im2c_model.sv tb/solver_length_tb.sv
+
+.PHONY: sim-solver-length
+sim-solver-length: $(SOLVER_SOURCES) rtl/wryneck_pkg.sv
+	mkdir -p $(SOLVER_DIR)
+	$(if $(SOLVER_TAPS),sed 's/parameter int TAPS = [0-9]*;/parameter int TAPS = $(SOLVER_TAPS);/' rtl/wryneck_pkg.sv > $(SOLVER_PACKAGE))
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --timescale 1ns/1ps --top-module solver_length_tb -Mdir $(SOLVER_DIR)/verilator \
+	  $(SOLVER_PACKAGE) $(SOLVER_SOURCES) > $(SOLVER_DIR)/build.log 2>&1 || (tail -40 $(SOLVER_DIR)/build.log; false)
+	$(SOLVER_DIR)/verilator/Vsolver_length_tb +seed=$(SEED) $(SIM_ARGS) > $(SOLVER_DIR)/run.log 2>&1; \
+	  status=$$?; grep -E "^(trial|taps|ERROR)" $(SOLVER_DIR)/run.log | head -40; \
+	  test $$status -eq 0 && tail -20 $(SOLVER_DIR)/run.log | grep -q "^SOLVER LENGTH PASS"
