@@ -507,61 +507,73 @@ and ignore writes.
    * - address
      - name
      - access
+     - served by
      - reset
      - fields
    * - 0x000
      - ``ID``
      - RO
+     - register file
      - 0x494D_0100 + TAPS
      - block identifier, version 1, ``TAPS`` in bits 7:0
    * - 0x004
      - ``CTRL``
      - RW
+     - register file, writes also estimator
      - 0
      - bit 0 ``AUTO`` (repeat updates), bit 1 ``START`` (write 1 to request one update, reads 0)
    * - 0x008
      - ``LOADING``
      - RW
+     - register file, writes also estimator
      - 0x0001_0000
      - diagonal loading ``lambda``, unsigned, in centred Gram units
    * - 0x00C
      - ``STATUS``
      - RO
+     - estimator
      - 0
      - bit 0 ``BUSY`` (update in progress), bit 1 ``COMPLETE`` (shadow set complete), bit 2 ``SAT`` (last solution clamped), bit 3 ``DROPPED`` (sticky until an estimator reset: a shadow write or swap was refused while busy), bits 16 to 15+R ``PIVOT`` (regressors dropped by the last solution)
    * - 0x010
      - ``UPDATES``
      - RO
+     - estimator
      - 0
      - number of completed solutions, 16 bits, wraps
    * - 0x014
      - ``CAPTURE_STAMP``
      - RO
+     - correction
      - 0
      - sample index of block sample 0 of the last complete capture
    * - 0x018
      - ``SWAP_STAMP``
      - RO
+     - correction
      - 0
      - sample index of the first sample that used the current active set
    * - 0x01C
      - ``FIFO_STATUS``
      - RO, W1C
+     - correction
      - 0
      - bits 3:0 ``PRIMED`` per carrier (live), bits 7:4 ``OVERFLOW`` (sticky), bits 11:8 ``UNDERFLOW`` (sticky); writing 1 to a sticky bit clears it
    * - 0x020
      - ``SWAP``
      - WO
+     - estimator
      -
      - write bit 0 = 1 to set the shadow set's complete flag (manual swap)
    * - 0x100 + 4i
      - ``SHADOW[i]``
      - RW
+     - estimator
      - none
      - shadow value i (i = 0 to 2R+1), signed 16-bit in bits 15:0, sign-extended on read
    * - 0x200 + 4i
      - ``ACTIVE[i]``
      - RO
+     - correction
      - 0
      - active value i, signed 16-bit, sign-extended
 
@@ -590,23 +602,67 @@ cycle, which the master holds through the wait states as AHB-Lite requires.
 A command is issued only once the handshake has returned to idle after the
 previous one.
 
-``ID``, ``CTRL`` and ``LOADING`` are held in the register file. Reads of
-``STATUS``, ``UPDATES`` and ``SHADOW`` are forwarded to the estimator, and
-reads of ``CAPTURE_STAMP``, ``SWAP_STAMP``, ``FIFO_STATUS`` and ``ACTIVE`` to
-the correction domain, each through that domain's command channel, and the
-bus read waits for the answer. Writes to ``CTRL``, ``LOADING``, ``SWAP`` and
-``SHADOW`` go to the estimator, and writes of ``FIFO_STATUS`` to the
-correction domain. These writes are posted. The register file answers a
-write on the edge on which it issues it into its channel, and a write waits
-only while that channel still carries the previous command. ``CTRL.AUTO``
-and ``LOADING`` are also kept in the register file, which is what a read
-returns.
+The register file serves ``ID`` and the reads of ``CTRL`` and ``LOADING``,
+and keeps ``CTRL.AUTO`` and ``LOADING`` for those reads. Every other read and
+write goes to the domain that the register map names, through that domain's
+command channel, and a read waits for the domain's answer. Writes to
+read-only registers and to unmapped addresses stay in the register file and
+have no effect.
 
-An access to a register of an estimator or correction domain that is in
-reset completes with OKAY, a read returns 0 and a write is discarded. A
-stopped domain still answers, because its handshake ends are on the ungated
-clock, and a write to a stopped estimator wakes it for the cycles the write
-needs.
+The register file answers a write on the edge on which it issues the write
+into the destination's channel, before the destination has taken it, and the
+bus transfer completes four edges later. The table gives the edges of a write
+that follows an idle bus, counted from its address phase A0, with ``hclk``
+at 50 MHz and ``rx_clk`` at 92.16 MHz.
+
+.. list-table:: Edges of a single write
+   :header-rows: 1
+   :widths: 30 30 22 18
+
+   * - write to
+     - register file, edge A4
+     - shown at the destination
+     - response
+   * - read-only register or unmapped address
+     - answers, sends nothing
+     -
+     - OKAY, completes on A8
+   * - ``CTRL``, ``LOADING``
+     - writes its own copy, issues to the estimator and answers
+     - after A4, before A6
+     - OKAY, completes on A8
+   * - ``SWAP``, ``SHADOW``
+     - issues to the estimator and answers
+     - after A4, before A6
+     - OKAY, completes on A8
+   * - ``FIFO_STATUS``
+     - issues to the correction domain and answers
+     - after A4, before A6
+     - OKAY, completes on A8
+
+A write that has been shown at its destination takes effect exactly once
+unless the destination is reset before taking it (section *Commands*). The
+destination takes it on its next edge, a stopped estimator once its root gate
+has opened and a shadow write after the four cycles of the one before. In
+simulation every write was taken on or after A5 and before A7.
+
+The register file issues a write only once the destination's channel has
+returned to idle after its previous command. A second write whose address
+phase falls on the edge that completes the first is therefore never refused
+or dropped because the first is still crossing. It waits and completes with
+OKAY like the first. Back to back, the return to idle of the bus front's own
+handshake sets the pace, and the estimator and correction channels are idle
+again before it ends, so they add no wait state. They add some only after a
+control or estimator reset, while the register file sends ``CTRL.AUTO`` and
+``LOADING`` to the estimator again.
+
+A write to a domain that the register file sees in reset is answered on A4
+with nothing sent, and completes with OKAY. It has no effect, except that the
+register file's copy of ``CTRL.AUTO`` or ``LOADING`` is written and sent to
+the estimator after its reset. A read of such a domain completes with OKAY
+and returns 0. A stopped domain still answers, because its handshake ends are
+on the ungated clock, and a write to a stopped estimator wakes it for the
+cycles the write needs. ERROR responses follow section *Responses*.
 
 Wait states
 ~~~~~~~~~~~
@@ -618,7 +674,8 @@ phase) in simulation of the RTL at commit ``a5d3cef``, with ``hclk`` at
 that the next address phase is presented during the wait states and taken on
 the edge that completes the transfer before it. The four-phase handshake
 has to return to idle between two commands, which costs the back-to-back
-transfers five more edges.
+transfers five more edges. The write row holds for every register class,
+alone and back to back.
 
 .. list-table:: Wait states
    :header-rows: 1

@@ -634,12 +634,15 @@ command and response words are held under them.
   answer. It never sees ``ctl_rst_n`` or ``ctl_stop`` as they change.
 - A read is issued on its address edge, and a write at the end of the next
   cycle together with ``hwdata``. Every legal transfer waits until its
-  command is answered, and the four-phase return to idle adds five edges
-  between two commands. The interface document lists the wait states.
+  command is answered, and the four-phase return to idle adds edges between
+  two commands.
 - ``ahb_regs`` takes a pending command on an edge of its gated clock. It
-  serves ``ID``, ``CTRL`` and ``LOADING`` at once, posts writes into the
-  estimator and correction channels, and answers forwarded reads when their
-  channel answers. A forwarded read that its channel refuses returns 0.
+  serves ``ID``, ``CTRL`` and ``LOADING`` at once and answers a write to the
+  estimator or the correction domain on the edge on which it issues the write
+  into that domain's channel, once the channel is idle. It answers a forwarded
+  read when the channel answers, and with 0 when the channel refuses it. The
+  interface document gives the edges of each class of write and the wait
+  states (section *Bus behaviour*).
 - The control root gate opens while a bus command is pending and closes once
   none is pending or forwarded. The front refuses new transfers from the
   third edge after ``ctl_stop`` rises, so the domain stops under continuous
