@@ -2463,6 +2463,108 @@ module wryneck_tb;
       expect_read(ADDRESS_SHADOW + 12'(4 * i), 32'(16'h0300 + 16'(i)), "SHADOW written while stopped");
     pin_slot();
     est_stop = 0;
+    write_classes();
+  endtask
+
+  // WRITE CLASSES
+  // Writes of each class alone and back to back, against the wait states of the interface
+  // document. With the probes, a write to the estimator or the correction domain must also
+  // have been shown at its destination before its transfer completes.
+  localparam int WRITE_WAITS = 7;
+  localparam int BACK_TO_BACK_WAITS = 11;
+
+  task automatic write_sequence(logic [11:0] address [2], logic [31:0] data [2], int count, int channel [2],
+                                string what);
+    int driven;
+    int active;
+    int next;
+    int waits;
+    longint address_edge [2];
+    longint shown_edge [2];
+    bit shown;
+    bit shown_before;
+    bus_acquire();
+    driven = -1;
+    active = -1;
+    next = 0;
+    shown_edge[0] = -1;
+    shown_edge[1] = -1;
+    shown_before = 0;
+    @(negedge hclk);
+    forever begin
+      if (driven < 0 && next < count) begin
+        driven = next;
+        next++;
+      end
+      hsel = driven >= 0;
+      haddr = driven >= 0 ? address[driven] : 12'h0;
+      htrans = driven >= 0 ? 2'b10 : 2'b00;
+      hwrite = driven >= 0;
+      hsize = 3'd2;
+      if (driven < 0 && active < 0)
+        break;
+      @(posedge hclk);
+      if (active >= 0) begin
+        shown = channel[active] == 1 ? estimator_request_shown : correction_request_shown;
+        if (shown && !shown_before && shown_edge[active] < 0)
+          shown_edge[active] = hclk_count;
+        shown_before = shown;
+        if (hreadyout === 1'b1) begin
+          waits = int'(hclk_count - address_edge[active]) - 1;
+          if (hresp !== 1'b0)
+            fail($sformatf("%s: write %0d got ERROR", what, active));
+          else if (waits != (active == 0 ? WRITE_WAITS : BACK_TO_BACK_WAITS))
+            fail($sformatf("%s: write %0d with %0d wait states", what, active, waits));
+          if (probes_bound && channel[active] != 0 && shown_edge[active] < 0)
+            fail($sformatf("%s: write %0d completed before its destination showed it", what, active));
+          active = -1;
+        end
+      end
+      if (driven >= 0 && hreadyout === 1'b1) begin
+        address_edge[driven] = hclk_count;
+        active = driven;
+        driven = -1;
+        shown_before = channel[active] == 1 ? estimator_request_shown : correction_request_shown;
+      end
+      #1;
+      data_phase_open = active >= 0;
+      hwdata = active >= 0 ? data[active] : 32'h0;
+    end
+    #1;
+    data_phase_open = 0;
+    hwdata = 0;
+    bus_release();
+  endtask
+
+  // Channel 0 is none, 1 the estimator and 2 the correction domain.
+  task automatic write_classes();
+    logic [11:0] address [7];
+    logic [31:0] data [7];
+    int channel [7];
+    string name [7];
+    int pairs [5][2];
+    address = '{unmapped_address(0), ADDRESS_ID, ADDRESS_CTRL, ADDRESS_LOADING, ADDRESS_SWAP, ADDRESS_SHADOW,
+                ADDRESS_FIFO_STATUS};
+    data = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, LOADING_RESET, 32'h0, 32'h0, 32'h0};
+    data[5] = extend(model.shadow_set[0]);
+    channel = '{0, 0, 1, 1, 1, 1, 2};
+    name = '{"unmapped", "ID", "CTRL", "LOADING", "SWAP", "SHADOW", "FIFO_STATUS"};
+    pairs = '{'{0, 0}, '{3, 5}, '{5, 5}, '{6, 6}, '{3, 6}};
+    for (int k = 0; k < 7; k++) begin
+      wait_channels_quiet();
+      write_sequence('{address[k], 12'h0}, '{data[k], 32'h0}, 1, '{channel[k], 0}, $sformatf("%s write", name[k]));
+    end
+    foreach (pairs[p]) begin
+      wait_channels_quiet();
+      write_sequence('{address[pairs[p][0]], address[pairs[p][1]]}, '{data[pairs[p][0]], data[pairs[p][1]]}, 2,
+                     '{channel[pairs[p][0]], channel[pairs[p][1]]},
+                     $sformatf("%s then %s", name[pairs[p][0]], name[pairs[p][1]]));
+    end
+
+    // A shadow write clears the complete flag.
+    model.shadow_complete = 0;
+    expect_read(ADDRESS_LOADING, LOADING_RESET, "LOADING after the write classes");
+    expect_read(ADDRESS_SHADOW, extend(model.shadow_set[0]), "SHADOW after the write classes");
   endtask
 
   function automatic logic [11:0] unmapped_address(int k);
