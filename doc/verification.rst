@@ -58,8 +58,9 @@ alignment*), for each envelope that enters tap 0.
      - receive stream with ``rx_tvalid`` held high and ``cor_tready`` high,
        four carriers with samples at full scale in one of 64, receive samples
        correlated with the envelopes, ``AUTO`` updates until two swaps
-     - coefficients, ``PIVOT`` and ``SAT`` of each update, the samples around
-       each swap and ``SWAP_STAMP``, and the three figures below
+     - coefficients, ``PIVOT`` and ``SAT`` of each update, the length of each
+       solution, the samples around each swap and ``SWAP_STAMP``, and the
+       three figures below
    * - ``test=stops,seed=1``, ``test=stops,seed=2,tx_phase_ps=30``
      - 100 stops and restarts within 50,000 cycles (30 reference, 30
        correction, 20 estimator, 20 control), many of the correction stops 1
@@ -93,11 +94,12 @@ alignment*), for each envelope that enters tap 0.
      - register map, unmapped addresses, sizes other than a word, writes at
        each edge around ``ctl_rst_n`` and ``ctl_stop``, handshake ends reset
        after three and four writes, a write-1-to-clear held across a control
-       reset, writes to a stopped estimator, then the cases of *Bus front and
-       command cases* below
+       reset, writes to a stopped estimator, writes of every register class
+       alone and back to back, then the cases of *Bus front and command
+       cases* below
      - reset values, sign extension, two-cycle ERROR responses and no effect
-       of refused transfers, no command invented or lost, and the checks of
-       those cases
+       of refused transfers, no command invented or lost, the wait states and
+       show edge of each class of write, and the checks of those cases
    * - ``test=swap,seed=1``
      - manual swaps followed, 0 to 20 cycles later, by a correction stop, a
        correction reset or an estimator reset
@@ -107,8 +109,9 @@ alignment*), for each envelope that enters tap 0.
        and a correction stop during capture, a shadow write and ``START``
        during the update, twelve estimator stops, carrier shutdown, then a
        held update with a correction reset while the block is read
-     - capture restarts, ``PIVOT`` and coefficients against the model,
-       ``DROPPED``, the held ``START``, update time, ``FIFO_STATUS``
+     - capture restarts, ``PIVOT``, coefficients and solution length against
+       the model, ``DROPPED``, the held ``START``, update time,
+       ``FIFO_STATUS``
    * - ``test=idle,seed=1``
      - reference domain and estimator stopped, no carrier, DC-only set,
        receive stream for 6,000 cycles
@@ -247,11 +250,16 @@ standing in for the show. The gate check of case c is then left out, and
 the run prints so. A command shown twice fails, as does an effect that comes
 back after a later write.
 
-A write that got OKAY must take effect even though the register file posts
-writes to the estimator and correction domain. It answers a write on the
-edge on which it issues it, and the front completes the transfer two edges
-later, by which time the destination's synchronizer has sampled the
-request. A control reset after that can no longer withdraw it.
+A write that got OKAY must take effect even though the register file answers
+it before the destination has taken it. The register file answers on the
+edge on which it issues the write into the channel, and the front completes
+the transfer four edges later. The destination's synchronizer shows the
+request within two ``rx_clk`` edges, so before the transfer completes, and a
+control reset after that can no longer withdraw it. The bus run checks the
+show against the response of every class of write (interface document,
+section *Bus behaviour*). With ``rx_clk`` slowed to 45 ns that check fails,
+and the back-to-back writes to the estimator and correction domain wait 16
+to 19 cycles instead of 11.
 
 Results against the unfixed RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,6 +340,60 @@ The workload and idle runs also print the start and end of their steady
 windows (``FIGURE workload_start_ns``, ``workload_end_ns``, ``idle_start_ns``
 and ``idle_end_ns``), which the power-ratio script reads.
 
+Solution length
+~~~~~~~~~~~~~~~
+
+The interface document gives the length of each solution as a rule of the
+scale shift and the dropped regressors (section *Estimation*), and the model
+computes it from its own shift and ``PIVOT``. The ports do not show the
+solver's start. A ``STATUS`` read takes more than ten ``hclk`` cycles, and
+the swap follows an accumulation whose start the documents do not fix to the
+cycle. The length is therefore measured through the design probes, which
+count the estimator cycles with ``u_solver.solver_busy`` high and keep the
+count of each solution that ends with the complete flag set, by its
+``UPDATES`` value. The bench compares it with the model's length whenever it
+checks a solution. The sign-off bench has no probes and prints the length as
+not probed.
+
+In ``make sim-all`` at commit ``f550df0`` the two solutions of
+``test=workload`` take 1,427 cycles each (shift 4, nothing dropped), and
+those of ``test=capture`` take 1,380 and 1,377 (shifts 3 and 0, regressors
+6 and 7 dropped), as the model predicts.
+
+We derived the rule from the solver's schedule and checked it with a sweep
+of the solver alone, ``make sim-solver-length`` (``tb/solver_length_tb.sv``).
+The sweep loads the Gram store from blocks whose dropped regressors are zero
+or copies of a kept one, with loadings and amplitudes that give every shift
+from 0 to 10, and compares the length and the dropped set of each solution
+with the model. At commit ``46bb143`` it gives:
+
+.. list-table:: Solver length sweep
+   :header-rows: 1
+
+   * - TAPS
+     - solutions
+     - drop sets
+     - cycles
+     - errors
+   * - 2
+     - 265
+     - all 256
+     - 1,128 to 1,433
+     - 0
+   * - 3 (``SOLVER_TAPS=3``)
+     - 4,109
+     - all 4,096
+     - 2,406 to 2,807
+     - 0
+   * - 4 (``SOLVER_TAPS=4``)
+     - 2,017
+     - 1,535 at random
+     - 4,372 to 4,869
+     - 0
+
+The sweep is not part of ``make sim-all`` or CI. Once built it runs in about
+a second at TAPS 2, and a run at TAPS 3 takes about 30 s with its build.
+
 Design checks
 ~~~~~~~~~~~~~
 
@@ -342,7 +404,7 @@ into the block by the project's own simulations (``make sim-all`` and
 sign-off command's bench may not reach inside the design, and its mutant and
 gate-level runs work on flat netlists. A failed check ends the run with an
 error. The checks refer only to the signals in the table, and the twelve runs
-take about 11 s with or without them.
+took 12.3 s at commit ``f550df0`` with them and the probes.
 
 .. list-table:: Design checks
    :header-rows: 1
@@ -385,11 +447,13 @@ of the branches. Each exclusion needs a written reason.
 
 The draw at commit ``ba935cd`` leaves the same seven survivors as at
 ``50b6641``. The table keys them by module and change, because the numbers
-follow the draw and move when other RTL changes. Three are now caught by the
-design checks. We saw each fail on a copy of the RTL with the mutation applied
-by hand, outside the repository, while the unchanged RTL passed all twelve
-runs. The sign-off count stays at 26 of 30 and 17 of 20, since the sign-off
-bench runs without the design checks.
+follow the draw and move when other RTL changes. Four are now caught by
+checks that only the project's own runs carry, three by the design checks
+and one by the solution length check. We saw each fail on a copy of the RTL
+with the mutation applied by hand, outside the repository, while the
+unchanged RTL passed all twelve runs. The sign-off count stays at 26 of 30
+and 17 of 20, since the sign-off bench runs without the design checks and
+the probes.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -450,22 +514,35 @@ bench runs without the design checks.
      - ``wait_count == 5'd4`` stuck at 1 before the first read (90)
      - the solution starts reading four cycles earlier, with the same
        results, and ends four cycles earlier
-     - none yet. The documents give no solution length that the RTL has,
-       see below.
+     - solution length check, fails in ``test=workload,seed=1`` and
+       ``test=capture,seed=1`` (see below), and in the solver sweep
 
-The interface document states that a solution takes a fixed number of
-cycles whatever the data, 1,431 at ``TAPS = 2`` (section *Estimation*). The
-RTL does not. Counted in estimator cycles from the edge that enters the
-solution to the edge that sets the complete flag, it takes 1,427 cycles at a
-shift of 4 with no regressor dropped (``test=workload``), and 1,380 and 1,377
-cycles at shifts of 3 and 0 with two regressors dropped (``test=capture``).
-The length follows the shift one cycle per step and falls with each dropped
-regressor. With mutant 90 the same solutions take 1,423, 1,376 and 1,373
-cycles. A cycle check needs the length as the documents define it, so none is
-written yet. Once the interface document gives the length as a function of
-the shift and the dropped regressors, or the RTL takes a fixed length, a check
-of each solution's length against the model's shift and ``PIVOT`` will catch
-this mutant.
+Mutant 90 leaves every result as it was and only moves the solution's end.
+With it applied to a copy of the RTL outside the repository, the solution
+length check fails on every solution that the bench checks, and the other
+ten runs pass:
+
+.. list-table:: Solution lengths with mutant 90
+   :header-rows: 1
+
+   * - run
+     - shift, dropped
+     - measured
+     - model
+   * - ``test=workload,seed=1``, updates 1 and 2
+     - 4, none
+     - 1,423
+     - 1,427
+   * - ``test=capture,seed=1``, update 1
+     - 3, regressors 6 and 7
+     - 1,376
+     - 1,380
+   * - ``test=capture,seed=1``, update 2
+     - 0, regressors 6 and 7
+     - 1,373
+     - 1,377
+
+The solver sweep fails on all 265 of its solutions with the same mutation.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -626,6 +703,28 @@ held at 0, because the proof with them free gave no answer in 540 s.
 supplies' feed points, and runs sign-off and every project script, each step
 whatever an earlier one gave. It runs outside CI.
 
+Open points
+-----------
+
+- A transfer to a register of an estimator or correction domain that is in
+  reset completes with OKAY. A read returns 0 and a write has no effect, apart
+  from the register file's copies of ``CTRL.AUTO`` and ``LOADING``
+  (interface document, section *Bus behaviour*). The requirements say that no
+  port accepts a transfer while the logic behind it is in reset. The bus
+  front and the register file are out of reset and answer, but the
+  register's own domain is not, so under that reading the block does not meet
+  the requirement. A write that got OKAY is also lost when its destination is
+  reset after showing it and before taking it, as the command rule allows.
+  The RTL is frozen and behaves so. Refusing these transfers with ERROR would
+  need an RTL change.
+- The solution length check needs the probes, so it runs only in the
+  project's own RTL runs. Sign-off's bench and mutant runs do not carry it,
+  and sign-off still counts mutant 90 as a survivor.
+- The edges of a write in the interface document hold at the specified
+  clocks. The destination shows a write before its transfer completes only
+  while two ``rx_clk`` edges take less than about four ``hclk`` cycles, and
+  with ``rx_clk`` at 45 ns it does not.
+
 Status
 ------
 
@@ -635,7 +734,8 @@ Status
    * - item
      - status
    * - reference model and testbench runs on RTL
-     - pass at commit ``50b6641``
+     - pass at commit ``f550df0``, 12.3 s together in Verilator with the
+       design checks and probes, ``test=bus`` the longest at 3.6 s
    * - bus front and command cases
      - every group fails on the RTL of ``ba935cd``, as expected, and passes
        with the front and channels of ``dfa0448`` merged. All twelve runs
@@ -648,11 +748,17 @@ Status
        ``make sim-poppy-all``.
    * - mutants
      - 26 of 30 (bar 26) and 17 of 20 (bar 14) at commits ``50b6641`` and
-       ``ba935cd``. Of the seven survivors, three fail the design checks,
-       three change nothing that can be seen and one waits for the solution
-       length to be specified.
+       ``ba935cd``. Of the seven survivors, three fail the design checks, one
+       fails the solution length check and three change nothing that can be
+       seen.
    * - design checks
      - pass in all twelve runs, and fail on the three survivors they target
+   * - solution length
+     - the check passes in all twelve runs at ``f550df0`` and fails with
+       mutant 90 in the workload and capture runs. The solver sweep passes
+       at TAPS 2, 3 and 4 (``46bb143``) and fails with mutant 90.
+   * - write classes on the bus
+     - pass in ``test=bus`` at ``f550df0``, fail with ``rx_clk`` at 45 ns
    * - coverage
      - 98.9% of lines and 98.0% of branches at commit ``50b6641``
    * - gate-level runs
