@@ -374,9 +374,9 @@ edge that accepts the first sample using the new set.
    * - accumulation, 512 x rows
      - 29,696
      - 15,872
-   * - solution, centring to shadow load, fixed length
-     - 2,805
-     - 1,431
+   * - solution, centring to shadow load, longest
+     - 2,807
+     - 1,433
    * - planned total (planning figure)
      - about 33,500
      -
@@ -384,8 +384,13 @@ edge that accepts the first sample using the new set.
      - 34,342 (commit ``b1304a5`` with ``TAPS`` set to 3)
      - 17,742 (commit ``c641a60``)
 
-The limit is 36,000 cycles at TAPS 3, which the TAPS 3 build meets with 1,658
-cycles to spare. The plan allowed the solution at most 3,500 cycles. It
+The solution's length follows the scale shift and the dropped regressors, as
+the interface document gives it (section *Estimation*), and the table shows
+its longest value, with a shift of 10 and no regressor dropped. The limit is
+36,000 cycles at TAPS 3, which the TAPS 3 build meets with 1,658 cycles to
+spare. A larger shift than in that run adds at most 10 cycles to each of the
+two solutions that an update can include. The plan allowed the solution at
+most 3,500 cycles, and the longest one takes 2,807. A solution
 contains up to 90 divisions at TAPS 3, which at one quotient bit per cycle
 would take about 3,300 cycles alone, so the divider is radix 4 and produces
 two bits per cycle. Accumulation alone exceeds the limit at TAPS 4, so only
@@ -629,12 +634,15 @@ command and response words are held under them.
   answer. It never sees ``ctl_rst_n`` or ``ctl_stop`` as they change.
 - A read is issued on its address edge, and a write at the end of the next
   cycle together with ``hwdata``. Every legal transfer waits until its
-  command is answered, and the four-phase return to idle adds five edges
-  between two commands. The interface document lists the wait states.
+  command is answered, and the four-phase return to idle adds edges between
+  two commands.
 - ``ahb_regs`` takes a pending command on an edge of its gated clock. It
-  serves ``ID``, ``CTRL`` and ``LOADING`` at once, posts writes into the
-  estimator and correction channels, and answers forwarded reads when their
-  channel answers. A forwarded read that its channel refuses returns 0.
+  serves ``ID``, ``CTRL`` and ``LOADING`` at once and answers a write to the
+  estimator or the correction domain on the edge on which it issues the write
+  into that domain's channel, once the channel is idle. It answers a forwarded
+  read when the channel answers, and with 0 when the channel refuses it. The
+  interface document gives the edges of each class of write and the wait
+  states (section *Bus behaviour*).
 - The control root gate opens while a bus command is pending and closes once
   none is pending or forwarded. The front refuses new transfers from the
   third edge after ``ctl_stop`` rises, so the domain stops under continuous
