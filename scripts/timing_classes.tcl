@@ -196,13 +196,21 @@ foreach macro [lsort [dict keys $macro_clocks]] {
 }
 
 set stop_pins [ports {ref_stop cor_stop est_stop ctl_stop}]
-set reset_pins [ports {ref_rst_n cor_rst_n est_rst_n ctl_rst_n hresetn}]
+# hresetn is an AHB input in the functional mode, released synchronously to hclk, and an
+# asynchronous reset pin in shift.
+set reset_pins [ports {ref_rst_n cor_rst_n est_rst_n ctl_rst_n}]
+set ahb_pins [ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+if {$mode eq "func"} {
+  lappend ahb_pins {*}[ports hresetn]
+} else {
+  lappend reset_pins {*}[ports hresetn]
+}
 class "input rx stream" {setup hold} -from [ports {rx_tdata[*] rx_tvalid}] -to $checked
 class "input corrected ready" {setup hold} -from [ports cor_tready] -to $checked
 foreach carrier {0 1 2 3} {
   class "input carrier $carrier" {setup hold} -from [ports "car${carrier}_tdata\[*\] car${carrier}_tvalid"] -to $checked
 }
-class "input ahb" {setup hold} -from [ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}] -to $checked
+class "input ahb" {setup hold} -from $ahb_pins -to $checked
 class "input stops" {setup} -from $stop_pins -to $checked
 class "input resets" {setup} -from $reset_pins -to $checked
 class "output corrected stream" {setup hold} -to [ports {cor_tdata[*] cor_tvalid}]
@@ -219,11 +227,15 @@ if {$mode eq "func"} {
   }
 }
 
-# Each reset tree starts at its pin and, in the functional mode, at its synchronizer.
+# Each reset tree starts at its pin and, in the functional mode, at its synchronizer. The bus
+# front takes hresetn straight from its pin.
 foreach {tree pin} {ref ref_rst_n cor cor_rst_n est est_rst_n ctl ctl_rst_n bus hresetn} {
-  set synchronizer [get_pins -quiet u_${tree}_reset.stage*/CLK]
-  if {[llength $synchronizer] != 2} {
-    fail "no two-stage synchronizer under u_${tree}_reset"
+  set synchronizer {}
+  if {$tree ne "bus"} {
+    set synchronizer [get_pins -quiet u_${tree}_reset.stage*/CLK]
+    if {[llength $synchronizer] != 2} {
+      fail "no two-stage synchronizer under u_${tree}_reset"
+    }
   }
   set sources [concat [get_ports $pin] $synchronizer]
   set removal [expr {$mode eq "func" ? {setup hold} : {setup}}]
