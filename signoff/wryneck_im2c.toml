@@ -46,6 +46,13 @@ name = ["cor_tready"]
 modes = ["func"]
 input_ns = [0.0, 4.3]
 
+# hresetn is AHB-Lite's HRESETn, released synchronously to hclk by the system and timed into the
+# bus front's reset pins as a bus input, so it takes the other AHB inputs' budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
 # The tester drives and samples every port against scan_clk, a fifth of the period outside.
 [[timing.port]]
 name = ["*"]
