@@ -178,6 +178,59 @@ foreach line [split [string trim [read_text [need_file [need CHECK_BLOCK_FIGURES
   dict set block [lrange $line 0 2] [lrange $line 3 4]
 }
 set failures 0
+
+# EARLY MODEL AGAINST THE LATE ONE
+# The session above takes setup from the late model and hold from the early one, while a chip that
+# reads one model takes both from it. So the early model must equal the late one line by line,
+# apart from its name, its comment and the clock-to-output tables of the outputs.
+proc model_lines {path} {
+  set lines {}
+  foreach line [split [string trimright [read_text $path] "\n"] "\n"] {
+    if {[string match "/\\**" [string trimleft $line]]} continue
+    if {[regexp {^library \((\S+?)(_early)?\) \{$} $line -> name]} {
+      set line "library ($name) \{"
+    }
+    lappend lines $line
+  }
+  return $lines
+}
+set late_lines [model_lines [need CHECK_MODEL]]
+set early_lines [model_lines [need CHECK_EARLY_MODEL]]
+set unequal {}
+set shifted 0
+if {[llength $late_lines] != [llength $early_lines]} {
+  lappend unequal "the early model has [llength $early_lines] lines and the late one [llength $late_lines]"
+} else {
+  set pin library
+  set direction ""
+  set table ""
+  foreach late $late_lines early $early_lines {
+    if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $late -> pin]} {
+      set direction ""
+      set table ""
+    }
+    regexp {^\s*direction\s*:\s*(\w+)} $late -> direction
+    if {[regexp {^\s*(cell_rise|cell_fall)\(} $late]} {
+      set table clock-to-output
+    } elseif {[regexp {^\s*(timing\(\)|rise_transition\(|fall_transition\()} $late]} {
+      set table ""
+    }
+    if {$late eq $early} continue
+    if {$direction eq "output" && $table ne "" && [regexp {^\s*values\(} $late] && [regexp {^\s*values\(} $early]} {
+      incr shifted
+      continue
+    }
+    lappend unequal "$pin differs in the early model outside the clock-to-output tables: late \"[string trim $late]\", early \"[string trim $early]\""
+  }
+}
+foreach text [lrange $unequal 0 9] {
+  puts "FAIL $text"
+}
+if {![llength $unequal]} {
+  puts "early model equal to the late one apart from $shifted clock-to-output tables"
+}
+incr failures [llength $unequal]
+
 set rows {}
 dict for {key slack} $nominal {
   if {![dict exists $block $key]} {
