@@ -164,11 +164,13 @@ def main(lef_path, gds_path):
 
     # PIN NAMES
     named = {}
+    misplaced = 0
     for layer, text, point in labels:
         owners = [name for (shape_layer, box), name in lef_shapes.items()
                   if shape_layer == layer and box[0] <= point.x <= box[2] and box[1] <= point.y <= box[3]]
         if owners != [text]:
             fail(f"GDS label {text} on {layer} lies on the LEF pins {owners or 'none'}")
+            misplaced += 1
         named[text] = layer
     missing = sorted(set(macro["pins"]) - set(named))
     extra = sorted(set(named) - set(macro["pins"]))
@@ -176,7 +178,7 @@ def main(lef_path, gds_path):
         fail(f"{len(missing)} LEF pins have no GDS label: {' '.join(missing[:10])}")
     if extra:
         fail(f"{len(extra)} GDS labels name no LEF pin: {' '.join(extra[:10])}")
-    if not missing and not extra:
+    if not missing and not extra and not misplaced:
         passed(f"{len(named)} pin names label their own shapes in both views")
 
     # LAYERS AND SIDES
