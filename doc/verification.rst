@@ -679,6 +679,75 @@ Note these points:
 - The leakage is the same in both runs and weighs most at ss, so the ratio
   is higher at ss than at the typical corner.
 
+Hand-off checks
+~~~~~~~~~~~~~~~
+
+``make handoff-check`` holds the views that ``make handoff`` writes to the
+routed layout they came from. It runs three scripts:
+
+- ``scripts/check_lef_gds.py`` compares the LEF with the GDS: outline, pin
+  shapes layer by layer, pin labels, the planned side and layer of every pin,
+  met1 to met4 obstructed over the whole block and met5 left free.
+- ``scripts/check_model.tcl`` times the routed block on its SPEF and the
+  timing model in a holder netlist, both with the hand-off SDC of the mode
+  and corner, in func and shift at ss and ff. Every port check,
+  clock-to-output and insertion delay must agree within 10 ps, and a figure
+  that only one side has fails. The early model must equal the late one
+  outside the outputs' clock-to-output tables.
+- ``scripts/check_chip_read.tcl`` reads the LEF and one mode's models at all
+  three corners as a chip would, with the block placed twice. Pins must
+  match in netlist, LEF and Liberty, every pin must have its arcs, and both
+  instances must be fully connected.
+
+Each was seen to fail on the bad inputs below, made from copies of the r10
+views in a scratch folder outside the checkout. None of them was committed.
+
+.. list-table:: Hand-off check probes
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - check
+     - bad input
+     - result
+   * - LEF against GDS
+     - the pin of ``rx_tvalid`` moved up by one met3 track (0.68 um)
+     - 3 failures, first ``LEF pin rx_tvalid on met3 at (0, 1460830, 1000,
+       1461130) has no equal GDS pin shape``
+   * - LEF against GDS
+     - ``cor_tready`` renamed ``cor_ready`` in the LEF
+     - 4 failures, first ``GDS label cor_tready on met3 lies on the LEF pins
+       ['cor_ready']``
+   * - model against STA
+     - func at ss, the setup arc of ``rx_tvalid`` (rise) raised by 50 ps in
+       the late model
+     - ``rx_tvalid setup rise: block 1.4656 ns, model 1.4156 ns``
+   * - model against STA
+     - func at ss, the hold arc of ``rx_tvalid`` (rise) raised by 50 ps in
+       the late model only
+     - passed at first (1170 figures, 0 failures), since hold is read from
+       the early model. After the fix: ``rx_tvalid differs in the early model
+       outside the clock-to-output tables``
+   * - model against STA
+     - the same hold change in the early model
+     - ``rx_tvalid hold rise: block 1.5751 ns, model 1.5251 ns``
+   * - chip read
+     - the logic netlist without the declaration of ``cor_tready``, so both
+       instances leave that pin unconnected
+     - 8 failures: ``cor_tready (netlist, LEF)`` unmatched at every corner,
+       and ``u_chain0: 317 pins, unconnected cor_tready``
+   * - chip read
+     - func, the tt late model without the setup arc of ``rx_tvalid``
+     - ``tt_025C_1v80 late: 1 pins lack arcs: rx_tvalid (setup or
+       recovery)``
+
+The model check took setup from the late model and hold from the early one,
+so a hold arc of the late model was never compared, although a chip that
+reads one model per corner takes its hold checks from it. It now holds the
+two models to each other line by line. The moved pin also showed that the
+LEF check printed its pass line for the pin names beside a failed label.
+It now prints it only when every label lies on its own pin. With both fixes
+the unchanged r10 views pass every check again.
+
 Continuous integration
 ----------------------
 
@@ -785,4 +854,6 @@ Status
    * - full sign-off
      - SIGNOFF PASS at r08, 29 checks
    * - hand-off views
-     - written by ``make handoff``, not checked against the layout
+     - checked at r10 by ``make handoff-check``: the LEF matches the GDS, the
+       four model checks pass (largest difference 5.7 ps against 10 ps), and
+       both chip reads pass. Each check fails on its bad inputs.
