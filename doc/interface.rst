@@ -88,8 +88,8 @@ Ports
    * - ``hresetn``
      - in
      - 1
-     - asynchronous
-     - AHB bus reset, active low
+     - ``hclk``
+     - AHB bus reset, active low, asserted asynchronously and released synchronously to ``hclk``
    * - ``ref_rst_n``, ``cor_rst_n``, ``est_rst_n``, ``ctl_rst_n``
      - in
      - 1
