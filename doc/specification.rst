@@ -21,9 +21,9 @@ budgets and the floorplan. Numbers that the requirements do not give are our
 planning choices. A measured figure names its run in the run table or its
 commit, and a figure that no run has measured yet is marked as a planning
 figure. Figures that rest on the SRAMs' typical-only timing model are
-estimates. The layout of commit ``50b6641`` is routed to GDS and passes the
-sign-off command (r08). Every project check passes on it except the clock
-report, because the correction domain misses the insertion limit (see
+estimates. The layout of commit ``510cb4f`` is routed to GDS and checked by
+the sign-off command and the project's own checks (run r10). The clock report
+fails on it, because both rx_clk domains miss the insertion limit (see
 *Insertion delay and skew*).
 
 Data flow
@@ -531,9 +531,9 @@ gates included, and skew to 0.6 ns within each domain, both at ss with OCV.
 The estimator and correction trees are the long ones. Their farthest sink is
 about 3.1 mm from the ``rx_clk`` pin in the r03 core (see *Floorplan*), a
 little more than the 3.0 mm of the budget below. The clock report measures
-the routed trees of r08 as follows.
+the routed trees of r10 as follows.
 
-.. list-table:: Clock trees at ss with OCV, r08
+.. list-table:: Clock trees at ss with OCV, r10
    :header-rows: 1
 
    * - domain
@@ -542,25 +542,27 @@ the routed trees of r08 as follows.
      - skew (ns)
    * - reference
      - ``tx_clk``
-     - 2.240 to 2.425
-     - 0.364
+     - 2.177 to 2.430
+     - 0.425
    * - correction
      - ``rx_clk``
-     - 3.316 to 3.562
-     - 0.513
+     - 3.420 to 3.782
+     - 0.526
    * - estimator
      - ``rx_clk``
-     - 3.237 to 3.479
-     - 0.502
+     - 3.537 to 3.771
+     - 0.504
    * - control
      - ``hclk``
-     - 2.068 to 2.164
-     - 0.206
+     - 2.271 to 2.452
+     - 0.317
 
-The correction domain misses the limit by 62 ps. Its latest sinks are the
-FIFO read sides' pointer synchronizers on the ungated branch, which the tree
-builder delays with detours of 400 to 700 um to match the branch behind the
-root gate (runs r07 and r08). The miss is open.
+Both rx_clk domains miss the limit, by 282 and 271 ps. The tree reaches 2.4 to
+2.5 mm from the pin on the west edge through 9 to 12 cells of 0.2 to 0.7 ns at
+ss, and wire adds under 0.1 ns on every path (runs r09 and r10). The best
+layout was r08 (3.562 ns, on the RTL before the bus front fix), whose latest
+sinks were the FIFO read sides' synchronizers on the ungated branch. The miss
+is open and listed.
 
 .. list-table:: Insertion budget for rx_clk at ss (planning figures)
    :header-rows: 1
@@ -709,7 +711,7 @@ flops. The reference synchronizers sit about 2 mm
 north of the south pins, and a bound of 5 ns missed by 0.5 ns. In shift the
 reset and stop pins are asynchronous inputs as well, bounded to one
 ``scan_clk`` period (40 ns) with no hold or removal check. The sign-off
-crossing check passes at r08, with each crossing listed by scheme in the
+crossing check passes at r10, with each crossing listed by scheme in the
 sign-off configuration. Timing uses 5%
 OCV on cells and nets and 10% on the SRAMs, whose view is typical-only.
 
@@ -785,7 +787,7 @@ leaves about 290 for the control domain and the ungated branches. Without the
 lane gates idle came to about half of full load. The power-ratio script (see
 *Signed-off targets*) measures the ratio on the routed netlist.
 
-.. list-table:: Standard-cell power at ss, routed netlist with scan (r05, r08)
+.. list-table:: Standard-cell power at ss, routed netlist with scan (r05, r08, r10)
    :header-rows: 1
 
    * - build
@@ -804,6 +806,10 @@ lane gates idle came to about half of full load. The power-ratio script (see
      - 48.30 mW
      - 5.19 mW
      - 10.75%
+   * - r10, commit ``510cb4f``
+     - 48.40 mW
+     - 5.67 mW
+     - 11.72%
 
 Sizing
 ------
@@ -836,6 +842,10 @@ fill and decap cells excluded. TAPS 4 is ruled out by the update time.
      - TAPS 2 with scan, routed
      - 39,870
      - 51,198
+   * - r10, commit ``510cb4f``
+     - bus front fix, routed
+     - 39,869
+     - 51,805
 
 Placement adds about 9,000 buffers and resized cells at either size, mostly
 on high-fanout enables and the reset trees. TAPS 2 comes nearest 39,000, so it
@@ -895,7 +905,7 @@ The flow takes these as fixed figures, and the floorplan check holds the
 floorplan and the placed design to exactly this die and core. A netlist that
 grows after the freeze raises the utilization instead, which the same check
 keeps within a point of 46%. The floorplan check measured 46.0% and an aspect
-of 1.100 at r08, and the utilization after routing was 49.1%.
+of 1.100 at r08, and the utilization after routing was 49.1% (49.4% at r10).
 
 Bands
 ~~~~~
@@ -1091,7 +1101,7 @@ The block's supply pins are its met5 straps. The chip joins them at the west
 and east edges, so the static IR drop is judged with feed points at the strap
 ends. The specification's limit is 3% per rail (54 mV at the typical
 corner's 1.80 V, where sign-off analyses the drop), with 5 mW taken for each
-active SRAM. Sign-off measures 0.29% (5.2 mV) at r08, an estimate because
+active SRAM. Sign-off measures 0.29% (5.2 mV) at r08 and r10, an estimate because
 the SRAMs' view is typical-only.
 
 In a hierarchy the IR-drop limit is shared out between the levels, since their
@@ -1201,7 +1211,7 @@ Signed-off targets
      - no unknown value
      - four-state run
 
-At r08 every target is met except the correction domain's insertion delay.
+At r10 every target is met except the rx_clk domains' insertion delay.
 The verification plan gives the runs and scripts behind each.
 
 References

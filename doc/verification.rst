@@ -455,6 +455,15 @@ unchanged RTL passed all twelve runs. The sign-off count stays at 26 of 30
 and 17 of 20, since the sign-off bench runs without the design checks and
 the probes.
 
+The closing run r10 (commit ``510cb4f``, after the bus front fix) draws anew
+and catches 26 of 30 (86.7%) and 16 of 20 (80.0%), with 99.1% of the lines and
+98.0% of the branches covered. Its eight survivors are the seven of the table
+below under new numbers (16, 22, 29 and 90 caught by the project's own
+checks, 17, 106 and 110 indistinguishable) and one new one, 104
+(``command_address == ADDR_LOADING`` inverted in the write decode of
+``loading_value`` in ``ldl_solver``). The project's ``test=capture`` catches it (see *Open
+points*).
+
 .. list-table:: Surviving mutants
    :header-rows: 1
    :widths: 18 18 34 30
@@ -793,6 +802,13 @@ Open points
   clocks. The destination shows a write before its transfer completes only
   while two ``rx_clk`` edges take less than about four ``hclk`` cycles, and
   with ``rx_clk`` at 45 ns it does not.
+
+- Mutant 104 of the r10 draw survives the sign-off command's mutant runs.
+  Applied by hand to a copy of the RTL outside the repository, it fails the
+  project's ``test=capture,seed=1`` (``SHADOW[10]`` reads ``000003ac``
+  against the model's ``000003ad`` at ``rx_clk`` edge 42,218), and the other
+  eleven runs pass. Why the sign-off draw does not count it caught was not
+  examined.
 
 Status
 ------

@@ -96,6 +96,28 @@ estimate from the placed cells, not a global route.
      - 51,198 placed
      - 559,127 placed
 
+   * - r09
+     - commits ``ba935cd`` to ``4449d97``: reading of the rx_clk tree, attempts A1 to A6
+     - GDS, clock report and sign-off slack, electrical and clocks
+     - see the record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+   * - r10
+     - commit ``510cb4f``: bus front fix, repair on routed wires, hand-off views
+     - GDS, full sign-off, SIGNOFF PASS; clock report fails
+     - +0.871 (func, ss)
+     - 0
+     - +0.090 (func, ff); +0.049 (shift, ff)
+     - 0
+     - 0 (router and DRC deck)
+     - 51,805 placed
+     - 573,748 placed
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
@@ -105,4 +127,7 @@ Records:
 - ``r05_idle_power.rst``: the idle-to-full-load power ratio, and clock gates on the registers that only load on events.
 - ``r06_layout_misses.rst``: the layout misses of the first full sign-off, and what closed them.
 - ``r07_rx_clk_padding.rst``: the rx_clk tree's padding cells, and the scan_clk nets held after the tree.
-- ``r08_signoff.rst``: the run that the README's figures come from.
+- ``r08_signoff.rst``: the first SIGNOFF PASS, at RTL freeze.
+- ``r09_clock_tree.rst``: the rx_clk tree read stage by stage, and six attempts at its insertion delay.
+- ``r10_signoff.rst``: the closing run, the layout misses on the way to it, and the worst path of each timing class. The README's figures come from it.
+- ``r10_handoff_views.rst``: the hand-off views checked against the same layout.

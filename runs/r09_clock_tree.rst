@@ -165,3 +165,11 @@ or by one branch. What is left to try is in the floorplan (a core that keeps
 the solver and the lanes within about 1.8 mm of the pin, which the estimator
 channel of this outline does not), and the outline is fixed. The row stays in
 ``signoff/pending``.
+
+The closing layout (r10, commit ``510cb4f``) keeps A6 and changes only the
+repairs around the tree. Its clock report gives 3.420 to 3.782 ns for the
+correction domain (skew 0.526 ns) and 3.537 to 3.771 ns for the estimator
+(skew 0.504 ns). A trial that moved the receive memory 10 um in from the west
+edge (r09l in the r10 record) gave 3.360 to 3.674 ns and 3.220 to 3.643 ns, but
+the estimator's skew rose to 0.681 ns, over its limit, and the trial was not
+kept. Both domains stay over the limit by about 0.28 ns.
