@@ -829,13 +829,14 @@ Status
    * - design probes in sign-off runs
      - not run. Sign-off's bench has no probes, so it checks the command
        rule from the bus response only and leaves out the control gate
-       check of case c. Both run with the probes in ``make sim-all`` and
-       ``make sim-poppy-all``.
+       check of case c. Both run with the probes in ``make sim-all`` and in
+       the four-state simulator's runs of ``tools/sim.mk``.
    * - mutants
      - 26 of 30 (bar 26) and 17 of 20 (bar 14) at commits ``50b6641`` and
        ``ba935cd``. Of the seven survivors, three fail the design checks, one
        fails the solution length check and three change nothing that can be
-       seen.
+       seen. At r10 (``510cb4f``) 26 of 30 and 16 of 20, with one new
+       survivor (104) that the project's ``test=capture`` catches.
    * - design checks
      - pass in all twelve runs, and fail on the three survivors they target
    * - solution length
