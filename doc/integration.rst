@@ -11,7 +11,8 @@ The behaviour at the ports is specified in the interface document
 (*WRYNECK-IM2C interface*), and the structure, floorplan and budgets in the
 specification (*WRYNECK-IM2C specification*). These notes give what the chip
 receives and what it must provide. Every figure below is from run r10, the
-layout of commit ``3eba570``, unless another run is named.
+layout of release 1.0 (commit ``510cb4f``, built alike at ``3eba570`` for the
+hand-off record), unless another run is named.
 
 Views
 -----
@@ -154,9 +155,8 @@ sources at exactly these points.
 
 The block's static IR drop is to be held to 3% per rail from those strap ends
 inward (54 mV at the typical corner's 1.80 V), with 5 mW taken for each active
-SRAM (eight per instance). Sign-off measured 0.29% (5.2 mV) at r08, an
-estimate because the SRAMs' view is typical-only. The drop of the r10 layout
-is not given here.
+SRAM (eight per instance). Sign-off measured 0.29% (5.22 mV on VDD, 5.20 mV
+on VSS) at r10, an estimate because the SRAMs' view is typical-only.
 
 In a hierarchy the IR-drop limit is shared out between the levels, since their
 drops add. The 3% is the block's share only. The chip must budget its own drop
@@ -510,8 +510,8 @@ them shift. Each release must come at least one ``scan_clk`` period (40 ns)
 before the first shift edge.
 
 The scan shift simulation shifts a pattern through every chain and passes on
-the placed netlist (``make scan-sim``) and on the final netlist of r08
-(``make scan-sim-final``). It was not run on the r10 netlist for these notes.
+the placed netlist (``make scan-sim``) and on the final netlist of r10
+(``make scan-sim-final``, all eight chains).
 
 Figures on the SRAMs' typical-only model
 ----------------------------------------
