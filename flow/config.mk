@@ -32,10 +32,20 @@ export CARRIER_ROW_WIDTH = 2159.12
 # Outline fixed at RTL freeze (derived in the specification, Floorplan, Core size).
 export CORE_AREA = 10.120 10.880 2243.880 2042.720
 export DIE_AREA = 0 0 2254.000 2053.600
+export MACRO_PLACE_HALO = 4 4
+# Release 1.0 keeps the banded floorplan. Revision 1.1 names one of the macro arrangements in
+# flow/arrangements, which share their placement scripts.
+FLOORPLAN ?= banded
+ifeq ($(FLOORPLAN),banded)
 export FOOTPRINT_TCL = $(BLOCK_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_ROOT)/flow/macro_place.tcl
-export MACRO_PLACE_HALO = 4 4
 export POST_MACRO_PLACE_TCL = $(BLOCK_ROOT)/flow/regions.tcl
+else
+export ARRANGEMENT_TCL = $(BLOCK_ROOT)/flow/arrangements/$(FLOORPLAN).tcl
+export FOOTPRINT_TCL = $(BLOCK_ROOT)/flow/cluster_pins.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_ROOT)/flow/cluster_macros.tcl
+export POST_MACRO_PLACE_TCL = $(BLOCK_ROOT)/flow/cluster_regions.tcl
+endif
 export POST_FLOORPLAN_TCL = $(BLOCK_ROOT)/flow/post_floorplan.tcl
 export SCAN_SWAP_TCL = $(BLOCK_ROOT)/flow/scan_swap.tcl
 export TAPCELL_TCL = $(BLOCK_ROOT)/flow/tapcell.tcl
@@ -60,6 +70,11 @@ export PRE_DETAIL_PLACE_TCL = $(BLOCK_ROOT)/flow/padding.tcl
 # Port budgets count from the built tree, so timing repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_ROOT)/flow/pre_cts.tcl
+# The designed top of the rx_clk trees, for the floorplans of revision 1.1
+CLOCK_TOP ?= builder
+ifeq ($(CLOCK_TOP),designed)
+export CLOCK_TOP_TCL = $(BLOCK_ROOT)/flow/clock_top.tcl
+endif
 export POST_CTS_TCL = $(BLOCK_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -33,7 +33,11 @@ set_dont_touch [get_nets -of_objects [get_pins [$held getName]/X]]
 # others from the south pins, so delay cells of about 0.85 ns each at ss go ahead of those two
 # muxes: three for control, one for reference. Four for control put its registers 0.59 ns after
 # the mean of the port registers (5.58 ns at ss).
-foreach {root count} {u_ctl_clock 3 u_ref_clock 1} {
+set scan_delays {u_ctl_clock 3 u_ref_clock 1}
+if {[info exists ::env(ARRANGEMENT_TCL)]} {
+  source [file join [file dirname [info script]] cluster_floorplan.tcl]
+}
+foreach {root count} $scan_delays {
   set box [[$block findInst $root.u_mux.u_cell] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   for {set index 0} {$index < $count} {incr index} {
@@ -68,24 +72,28 @@ set_dont_touch $scan_nets
 set_dont_touch $scan_cells
 puts "scan_clk: [llength $scan_nets] nets and [llength $scan_cells] cells held"
 
-# ESTIMATOR BRANCH NORTH OF THE CARRIER-MEMORY ROW
-# The shadow set and the receive memory's read port lie north of the carrier-memory row, across it
-# from the estimator's other sinks. Left to the tree builder, their branch climbed the row's middle
-# gap from the estimator channel, padded by detours there, and its sinks came last (3.55 ns). Each
-# estimator root net drives these sinks through a buffer of its own at the west end of the row's
-# north edge, so that their branch runs from the pin along the correction band.
-source [file join [file dirname [info script]] floorplan.tcl]
-foreach {pin name} {u_est_clock.u_gate.u_cell/GCLK est_gated_north u_est_clock.u_mux.u_cell/X est_free_north} {
-  set north {}
-  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==input"] {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
-    if {[$box yMin] > $carrier_top * $dbu} {
-      lappend north $load
+if {[info exists ::env(CLOCK_TOP_TCL)] && $::env(CLOCK_TOP_TCL) ne ""} {
+  source $::env(CLOCK_TOP_TCL)
+} elseif {![info exists ::env(ARRANGEMENT_TCL)]} {
+  # ESTIMATOR BRANCH NORTH OF THE CARRIER-MEMORY ROW
+  # The shadow set and the receive memory's read port lie north of the carrier-memory row, across it
+  # from the estimator's other sinks. Left to the tree builder, their branch climbed the row's middle
+  # gap from the estimator channel, padded by detours there, and its sinks came last (3.55 ns). Each
+  # estimator root net drives these sinks through a buffer of its own at the west end of the row's
+  # north edge, so that their branch runs from the pin along the correction band.
+  source [file join [file dirname [info script]] floorplan.tcl]
+  foreach {pin name} {u_est_clock.u_gate.u_cell/GCLK est_gated_north u_est_clock.u_mux.u_cell/X est_free_north} {
+    set north {}
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==input"] {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
+      if {[$box yMin] > $carrier_top * $dbu} {
+        lappend north $load
+      }
     }
-  }
-  if {[llength $north]} {
-    lappend held [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $north \
-      -location [list [expr {$core_x0 + 30}] [expr {$carrier_top + 10}]] -buffer_name $name -net_name ${name}_clock]
+    if {[llength $north]} {
+      lappend held [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $north \
+        -location [list [expr {$core_x0 + 30}] [expr {$carrier_top + 10}]] -buffer_name $name -net_name ${name}_clock]
+    }
   }
 }
 
