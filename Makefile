@@ -1,8 +1,13 @@
 DESIGN_NAME := wryneck_im2c
 BUILD ?= build
 THREADS ?= 8
+# A build folder keeps the floorplan and clock top that it was first made with.
+FLOORPLAN ?= $(or $(shell cat $(BUILD)/floorplan.setting 2>/dev/null),banded)
+CLOCK_TOP ?= $(or $(shell cat $(BUILD)/clock_top.setting 2>/dev/null),builder)
+export FLOORPLAN CLOCK_TOP
+$(shell mkdir -p $(BUILD) && echo $(FLOORPLAN) > $(BUILD)/floorplan.setting && echo $(CLOCK_TOP) > $(BUILD)/clock_top.setting)
 
-.PHONY: all synth floorplan place cts grt route final early-def check-floorplan report-place report-cts report-grt report-route clock-report timing-classes layout-image handoff
+.PHONY: all synth floorplan place cts grt grt-def route final early-def check-floorplan report-place report-cts report-grt report-route clock-report timing-classes layout-image handoff
 all: place
 
 include tools/flow.mk
@@ -18,6 +23,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/wryneck_im2c.gds
+grt-def: $(FLOW_RESULTS)/grt.def
 early-def: $(FLOW_RESULTS)/placed.def
 check-floorplan: $(FLOW_RESULTS)/floorplan.def $(FLOW_RESULTS)/placed.def
 	$(CHECK_FLOORPLAN)
@@ -45,13 +51,29 @@ clock-report: $(SRAM_LIBS) $(SRAM_LEFS)
 
 # CLOCK PATHS
 # Stage by stage, the clock paths of the earliest, latest and farthest sinks of each domain, on the
-# parasitics that the clock report extracted (run make clock-report first).
+# parasitics that the clock report extracted (run make clock-report first), or on placement
+# estimates with PATHS_SPEF=placement.
+PATHS_SPEF ?= $(BUILD)/reports/clock_report.spef
 .PHONY: clock-paths
 clock-paths: $(SRAM_LIBS) $(SRAM_LEFS)
 	PATHS_DEF=$(CLOCK_DEF) PATHS_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	PATHS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" PATHS_SDC=$(SDC_FUNC) PATHS_SPEF=$(BUILD)/reports/clock_report.spef \
+	PATHS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" PATHS_SDC=$(SDC_FUNC) PATHS_SPEF=$(PATHS_SPEF) PATHS_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
 	$(OPENROAD) -no_splash -exit scripts/clock_paths.tcl > $(BUILD)/reports/clock_paths.log 2>&1; \
 	status=$$?; grep -v '^\[' $(BUILD)/reports/clock_paths.log; exit $$status
+
+# RX_CLK TREE GEOMETRY
+# Sink boxes, reach from the pin and path depth of each rx_clk domain and local gate, on the
+# parasitics that the clock report extracted, or on placement estimates with GEOMETRY_PARASITICS=placement.
+GEOMETRY_PARASITICS ?= $(BUILD)/reports/clock_report.spef
+GEOMETRY_REPORT ?= $(BUILD)/reports/clock_geometry.rpt
+.PHONY: clock-geometry
+clock-geometry: $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(dir $(GEOMETRY_REPORT))
+	GEOMETRY_DEF=$(CLOCK_DEF) GEOMETRY_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	GEOMETRY_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" GEOMETRY_SDC=$(SDC_FUNC) GEOMETRY_PARASITICS=$(GEOMETRY_PARASITICS) \
+	GEOMETRY_SET_RC=$(PLATFORM_DIR)/setRC.tcl GEOMETRY_REPORT=$(GEOMETRY_REPORT) \
+	$(OPENROAD) -no_splash -exit scripts/clock_geometry.tcl > $(GEOMETRY_REPORT:.rpt=.log) 2>&1; \
+	status=$$?; grep -v '^\[' $(GEOMETRY_REPORT:.rpt=.log); exit $$status
 
 # TIMING BY PATH CLASS
 # The worst path of each class with its slack: setup and recovery at ss, hold and removal at ff,

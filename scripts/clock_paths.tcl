@@ -15,7 +15,7 @@ proc setting {name} {
   return $::env($name)
 }
 
-foreach name {PATHS_LEFS PATHS_LIBS PATHS_DEF PATHS_SDC PATHS_SPEF} {
+foreach name {PATHS_LEFS PATHS_LIBS PATHS_DEF PATHS_SDC} {
   foreach file [setting $name] {
     if {![file isfile $file]} {
       fail "no file $file"
@@ -32,7 +32,15 @@ foreach lib [setting PATHS_LIBS] {
 read_def [setting PATHS_DEF]
 set ::clock_tree_built 1
 read_sdc [setting PATHS_SDC]
-read_spef [setting PATHS_SPEF]
+# A placed layout (PATHS_SPEF=placement) takes the platform's wire estimates.
+if {[setting PATHS_SPEF] eq "placement"} {
+  source [setting PATHS_SET_RC]
+  estimate_parasitics -placement
+} elseif {[file isfile [setting PATHS_SPEF]]} {
+  read_spef [setting PATHS_SPEF]
+} else {
+  fail "no file [setting PATHS_SPEF]"
+}
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
@@ -68,11 +76,14 @@ proc distance {a b} {
 
 # Routed length of a net, as the router reports it.
 proc routed_length {net} {
+  if {[setting PATHS_SPEF] eq "placement"} {
+    return 0
+  }
   utl::redirectStringBegin
   report_wire_length -net [[sta::sta_to_db_net $net] getName] -detailed_route
   set text [utl::redirectStringEnd]
   if {![regexp {wire length: ([0-9.]+)um} $text -> length]} {
-    fail "no routed length of $net_name"
+    fail "no routed length of [get_full_name $net]"
   }
   return $length
 }
