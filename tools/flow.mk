@@ -130,8 +130,9 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
 
 # Settings of each stage: a change removes that stage's first database, so it and what follows run again.
 $(BUILD)/stamps/floorplan.sha: FORCE
-	$(call write_if_changed,sha256sum flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macro_place.tcl flow/regions.tcl \
-	  flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/post_pdn.tcl)
+	$(call write_if_changed,{ sha256sum flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_sides.tcl flow/macro_place.tcl \
+	  flow/regions.tcl flow/cluster_*.tcl flow/arrangements/*.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl \
+	  flow/pdn.tcl flow/post_pdn.tcl; echo FLOORPLAN=$(FLOORPLAN); })
 	@if [ $@ -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
 
 $(BUILD)/stamps/place.sha: FORCE
@@ -142,7 +143,7 @@ $(BUILD)/stamps/place.sha: FORCE
 # Later stages hash their scripts and the values that the flow gives their settings, so that an
 # edit elsewhere in the configuration leaves them be.
 stage_inputs = { sha256sum $(1); $(ORFS) $(addprefix print-,$(2)) | grep -v '^make'; }
-CTS_SETTINGS = CORNERS CTS_ARGS CASE_PORTS_TCL SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
+CTS_SETTINGS = CORNERS CTS_ARGS CLOCK_TOP_TCL CASE_PORTS_TCL SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FUNC_SDC_FILE SHIFT_SDC_FILE
 GRT_SETTINGS = CORNERS CASE_PORTS_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR \
@@ -154,7 +155,7 @@ ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS 
 FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 
 $(BUILD)/stamps/cts.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl \
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/clock_top.tcl flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl \
 	  tools/case_ports.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi
 
@@ -202,6 +203,9 @@ $(FLOW_RESULTS)/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb flow/write_def.tc
 	DEF_SOURCE=$(FLOW_RESULTS)/2_2_floorplan_macro.odb DEF_OUTPUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1
 
 $(FLOW_RESULTS)/placed.def: $(FLOW_RESULTS)/3_place.odb flow/write_def.tcl
+	DEF_SOURCE=$< DEF_OUTPUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1
+
+$(FLOW_RESULTS)/grt.def: $(FLOW_RESULTS)/5_1_grt.odb flow/write_def.tcl
 	DEF_SOURCE=$< DEF_OUTPUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1
 
 # Placed netlist for the scan shift simulation
