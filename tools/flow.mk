@@ -155,7 +155,7 @@ ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS 
 FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 
 $(BUILD)/stamps/cts.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/clock_top.tcl flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl \
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl $(wildcard flow/clock_top.tcl) flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl \
 	  tools/case_ports.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi
 
