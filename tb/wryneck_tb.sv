@@ -16,6 +16,7 @@ module wryneck_tb;
   localparam logic [11:0] ADDRESS_ACTIVE = 12'h200;
   localparam logic [31:0] ID_BASE = 32'h494D_0100;
   localparam logic [31:0] LOADING_RESET = 32'h0001_0000;
+  localparam logic [31:0] HELD_LOADING = 32'h0000_1000;  // held update of test=capture
   localparam int UPDATE_LIMIT = 36000;
   localparam int CONTROL_FIRST_OKAY = 5;       // edges after ctl_rst_n rises
   localparam int STOP_LAST_OKAY = 2;           // edges after ctl_stop rises
@@ -2653,6 +2654,11 @@ module wryneck_tb;
     if (!data[0])
       fail($sformatf("STATUS %h: the START held during the update was not served", data));
 
+    // Give the held update a loading that moves every coefficient at shift 0, so that a LOADING
+    // write that never reaches the solver is seen. Loading 0 gives nearly the solution of the
+    // small values that the other estimator commands carry.
+    reg_write(ADDRESS_LOADING, HELD_LOADING);
+
     // Carrier shutdown
     pin_slot();
     ref_stop = 1;
@@ -2681,7 +2687,7 @@ module wryneck_tb;
     pulse_reset(1, 0);
     wait_rx(150);
     settle_set(3000, 0);
-    watch_updates(1, rx_count + 42000, 32'h0);
+    watch_updates(1, rx_count + 42000, HELD_LOADING);
   endtask
 
   task automatic test_idle();
