@@ -108,7 +108,8 @@ alignment*), for each envelope that enters tap 0.
      - two identical carriers with ``LOADING`` 0, receive gaps, a carrier gap
        and a correction stop during capture, a shadow write and ``START``
        during the update, twelve estimator stops, carrier shutdown, then a
-       held update with a correction reset while the block is read
+       held update with ``LOADING`` 0x1000 and a correction reset while the
+       block is read
      - capture restarts, ``PIVOT``, coefficients and solution length against
        the model, ``DROPPED``, the held ``START``, update time,
        ``FIFO_STATUS``
@@ -461,8 +462,25 @@ and catches 26 of 30 (86.7%) and 16 of 20 (80.0%), with 99.1% of the lines and
 below under new numbers (16, 22, 29 and 90 caught by the project's own
 checks, 17, 106 and 110 indistinguishable) and one new one, 104
 (``command_address == ADDR_LOADING`` inverted in the write decode of
-``loading_value`` in ``ldl_solver``). The project's ``test=capture`` catches it (see *Open
-points*).
+``loading_value`` in ``ldl_solver``).
+
+Mutant 104 survived on the stimulus, not for want of a run. Sign-off gave it
+all twelve runs in full, with their listed seeds, but from an all-ones start
+(``+verilator+rand+reset+1``), which draws other carrier and receive samples
+than a start of zeros. The mutation drops every ``LOADING`` write and lets the
+value of any other estimator command through, so the solver used 2, from the
+last ``CTRL`` write, where ``test=capture`` had written 0. From the all-ones
+start that left both solutions as they were, and from zeros one coefficient
+moved by 1 LSB, which is what the project's own run caught. ``test=capture``
+now writes ``LOADING`` 0x1000 before the held update, whose shift is 0, so
+every coefficient moves and the twin regressors are no longer dropped. The
+first update keeps ``LOADING`` 0 for the pivot test. Sign-off's mutant step
+on commit ``f97f65b`` (``signoff run --only mutants -j 4``, 300 s) draws the
+same 50 mutants as r10 and fails 104 in ``test=capture,seed=1`` on 16 of the
+18 shadow values and on ``PIVOT``. It catches 26 of 30 (86.7%) and 17 of 20
+(85.0%), against 26 and 16 before. All twelve runs pass on the unchanged RTL
+(``signoff run --only design,bench``, 6.7 s of simulation), and coverage
+stays at 99.1% of the lines and 98.0% of the branches.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -803,12 +821,12 @@ Open points
   while two ``rx_clk`` edges take less than about four ``hclk`` cycles, and
   with ``rx_clk`` at 45 ns it does not.
 
-- Mutant 104 of the r10 draw survives the sign-off command's mutant runs.
-  Applied by hand to a copy of the RTL outside the repository, it fails the
-  project's ``test=capture,seed=1`` (``SHADOW[10]`` reads ``000003ac``
-  against the model's ``000003ad`` at ``rx_clk`` edge 42,218), and the other
-  eleven runs pass. Why the sign-off draw does not count it caught was not
-  examined.
+- ``test=capture,seed=1`` fails on the unchanged RTL when it starts from
+  random values with ``+verilator+seed+3 +verilator+rand+reset+2`` (a read
+  of ``CAPTURE_STAMP`` at ``rx_clk`` edge 664 names samples that the model
+  has not seen), before and after ``f97f65b``. With ``+verilator+seed`` 1,
+  2, 4 and 5 it passes. Sign-off's gate-level runs passed at r10, and the
+  cause was not examined.
 
 Status
 ------
@@ -836,7 +854,8 @@ Status
        ``ba935cd``. Of the seven survivors, three fail the design checks, one
        fails the solution length check and three change nothing that can be
        seen. At r10 (``510cb4f``) 26 of 30 and 16 of 20, with one new
-       survivor (104) that the project's ``test=capture`` catches.
+       survivor (104). With ``LOADING`` 0x1000 in ``test=capture``
+       (``f97f65b``) 26 of 30 and 17 of 20, and 104 is caught.
    * - design checks
      - pass in all twelve runs, and fail on the three survivors they target
    * - solution length
