@@ -614,7 +614,13 @@ fails.
        gives them, each within one domain (control 1, reference 1,
        correction 3, estimator 3) and balanced within it, every flop on a
        chain but the synchronizer stages, and ``scan_en`` on a buffer tree
-       of fanout 32 at most
+       of fanout 32 at most. Macros, channels, ``rx_clk`` and regions are
+       held to the floorplan that the build folder was made with. The banded
+       one keeps its two rows and ``rx_clk`` beside the carrier-memory row.
+       ``side_columns`` keeps both columns 40 um from the core edge with
+       channels of 50 um or more under soft blockages, ``rx_clk`` within 2%
+       of the south centre, and all cells of the synchronizers and of each
+       reference builder in their regions.
    * - constraint check
      - ``make check-constraints``, each mode's SDC on the placed design at ss
      - the SDC reads without a warning (a pattern that matches nothing
@@ -865,7 +871,9 @@ Status
        1% and with the workload's activity given for idle.
    * - floorplan check
      - passes at r08, and its scan part fails on a copy with one link of
-       chain 2 skipping a flop
+       chain 2 skipping a flop. A ``side_columns`` placement passes, and fails
+       on a copy with ``u_gram_mem1`` turned R0 and on one with ``rx_clk``
+       moved 100 um west of the centre.
    * - constraint check
      - passes for both modes at r08
    * - full sign-off

@@ -24,22 +24,63 @@ set planned_die {0 0 2254.000 2053.600}
 set planned_core {10.120 10.880 2243.880 2042.720}
 set top_routing_layer met4
 set least_halo 2.0
-set planned_macros {
-  u_ref_mem0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R180
-  u_ref_mem1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
-  u_ref_mem2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
-  u_ref_mem3.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
-  u_rx_mem.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 MX
-  u_gram_mem0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0
-  u_gram_mem1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0
-  u_gram_mem2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0
-}
 set planned_sides {
-  west {rx_tdata* rx_tvalid rx_tready rx_clk}
+  west {rx_tdata* rx_tvalid rx_tready}
   east {cor_tdata* cor_tvalid cor_tready}
   north {car0_* car1_* car2_* car3_* tx_clk}
   south {hclk scan_clk hsel hwrite hready haddr* htrans* hsize* hwdata* hrdata* hreadyout hresp
          hresetn *_rst_n *_stop test_mode scan_en scan_in* scan_out*}
+}
+
+# FLOORPLAN TARGETS
+# The values of each floorplan are typed in here, not read from its scripts, since the check
+# holds those scripts' result to the plan.
+set floorplan [need FLOORPLAN]
+switch -- $floorplan {
+  banded {
+    set planned_macros {
+      u_ref_mem0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R180
+      u_ref_mem1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
+      u_ref_mem2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
+      u_ref_mem3.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
+      u_rx_mem.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 MX
+      u_gram_mem0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0
+      u_gram_mem1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0
+      u_gram_mem2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0
+    }
+    lappend planned_sides west rx_clk
+    set planned_regions {rx_synchronizers 8 {}}
+  }
+  side_columns {
+    set planned_macros {
+      u_ref_mem0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R180
+      u_ref_mem1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R180
+      u_ref_mem2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R180
+      u_ref_mem3.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R180
+      u_rx_mem.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 R0
+      u_gram_mem0.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
+      u_gram_mem1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
+      u_gram_mem2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 MX
+    }
+    set planned_columns {
+      west {u_ref_mem0.u_macro u_ref_mem1.u_macro u_ref_mem2.u_macro u_ref_mem3.u_macro}
+      east {u_rx_mem.u_macro u_gram_mem0.u_macro u_gram_mem1.u_macro u_gram_mem2.u_macro}
+    }
+    set edge_channel 40.0   ;# from the die-side core edge to each column
+    set least_channel 50.0  ;# between macros, and between the columns
+    lappend planned_sides south rx_clk
+    set planned_regions {
+      rx_synchronizers 8 {u_cor_reset.* u_est_reset.* u_cor_stop.u_stop_sync.* u_est_stop.u_stop_sync.*}
+      reference_builder0 1 u_ref_builder0.*
+      reference_builder1 1 u_ref_builder1.*
+      reference_builder2 1 u_ref_builder2.*
+      reference_builder3 1 u_ref_builder3.*
+    }
+  }
+  default {
+    puts "FAIL floorplan $floorplan has no planned values in this check"
+    exit 1
+  }
 }
 
 # SETTINGS
@@ -183,7 +224,7 @@ foreach first $found {
   }
 }
 
-# Manufacturing grid, flush edges and channel widths
+# Manufacturing grid
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
 foreach name $found {
   set box [[$block findInst $name] getBBox]
@@ -191,11 +232,8 @@ foreach name $found {
     fail "macro $name is off the manufacturing grid"
   }
 }
-foreach name {u_rx_mem.u_macro u_gram_mem0.u_macro} {
-  if {$name in $found && [[[$block findInst $name] getBBox] xMin] != [$core xMin]} {
-    fail "macro $name is not flush with the west edge of the core"
-  }
-}
+
+# Banded rows: flush west ends and the channel widths of both rows
 proc gaps {block core names} {
   set edges [list [$core xMin]]
   foreach name $names {
@@ -205,33 +243,88 @@ proc gaps {block core names} {
   lappend edges [$core xMax]
   lmap {left right} $edges { microns $block [expr {$right - $left}] }
 }
-set carrier {u_ref_mem0.u_macro u_ref_mem1.u_macro u_ref_mem2.u_macro u_ref_mem3.u_macro}
-set gram {u_gram_mem0.u_macro u_gram_mem1.u_macro u_gram_mem2.u_macro}
-if {[llength [lmap name [concat $carrier $gram] { expr {$name in $found ? $name : [continue]} }]] == 7} {
-  set widths [gaps $block $core $carrier]
-  set text "carrier-memory row channels [lmap width $widths { format %.2f $width }] um, planned 30 or more outside and 60 inside"
-  if {[lindex $widths 0] >= 30 - 0.5 && [lindex $widths end] >= 30 - 0.5
-      && [llength [lmap width [lrange $widths 1 end-1] { expr {abs($width - 60) <= 0.5 ? [continue] : $width }}]] == 0} {
-    pass $text
-  } else {
-    fail $text
+if {$floorplan eq "banded"} {
+  foreach name {u_rx_mem.u_macro u_gram_mem0.u_macro} {
+    if {$name in $found && [[[$block findInst $name] getBBox] xMin] != [$core xMin]} {
+      fail "macro $name is not flush with the west edge of the core"
+    }
   }
-  set widths [lrange [gaps $block $core $gram] 1 end-1]
-  set text "Gram row gaps [lmap width $widths { format %.2f $width }] um, planned 60"
-  if {[llength [lmap width $widths { expr {abs($width - 60) <= 0.5 ? [continue] : $width }}]] == 0} {
-    pass $text
-  } else {
-    fail $text
+  set carrier {u_ref_mem0.u_macro u_ref_mem1.u_macro u_ref_mem2.u_macro u_ref_mem3.u_macro}
+  set gram {u_gram_mem0.u_macro u_gram_mem1.u_macro u_gram_mem2.u_macro}
+  if {[llength [lmap name [concat $carrier $gram] { expr {$name in $found ? $name : [continue]} }]] == 7} {
+    set widths [gaps $block $core $carrier]
+    set text "carrier-memory row channels [lmap width $widths { format %.2f $width }] um, planned 30 or more outside and 60 inside"
+    if {[lindex $widths 0] >= 30 - 0.5 && [lindex $widths end] >= 30 - 0.5
+        && [llength [lmap width [lrange $widths 1 end-1] { expr {abs($width - 60) <= 0.5 ? [continue] : $width }}]] == 0} {
+      pass $text
+    } else {
+      fail $text
+    }
+    set widths [lrange [gaps $block $core $gram] 1 end-1]
+    set text "Gram row gaps [lmap width $widths { format %.2f $width }] um, planned 60"
+    if {[llength [lmap width $widths { expr {abs($width - 60) <= 0.5 ? [continue] : $width }}]] == 0} {
+      pass $text
+    } else {
+      fail $text
+    }
   }
+
+  # Soft blockages over the channels of both macro rows
+  set soft 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} { incr soft }
+  }
+  set text "$soft soft blockages over the channels, planned 7"
+  if {$soft >= 7} { pass $text } else { fail $text }
 }
 
-# Soft blockages over the channels of both macro rows
-set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} { incr soft }
+# Side columns: the channel at the die edge, the channels within each column from the bottom up
+# with their soft blockages, and the space between the columns
+proc soft_covers {block x0 y0 x1 y1} {
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$blockage isSoft] && [$area xMin] <= $x0 && [$area yMin] <= $y0 && [$area xMax] >= $x1 && [$area yMax] >= $y1} {
+      return 1
+    }
+  }
+  return 0
 }
-set text "$soft soft blockages over the channels, planned 7"
-if {$soft >= 7} { pass $text } else { fail $text }
+if {$floorplan eq "side_columns"} {
+  set spans {}
+  foreach {side names} $planned_columns {
+    if {[llength [lmap name $names { expr {$name in $found ? $name : [continue]} }]] < [llength $names]} continue
+    set boxes [lmap name $names { [$block findInst $name] getBBox }]
+    set edges [lmap box $boxes { microns $block [expr {$side eq "west" ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}] }]
+    set text "$side column lies [lmap edge $edges { format %.2f $edge }] um from the core edge, planned $edge_channel"
+    if {[llength [lmap edge $edges { expr {abs($edge - $edge_channel) <= 0.5 ? [continue] : $edge }}]] == 0} {
+      pass $text
+    } else {
+      fail $text
+    }
+
+    set widths {}
+    set covered 0
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+      lappend widths [microns $block [expr {[$upper yMin] - [$lower yMax]}]]
+      incr covered [soft_covers $block [expr {max([$lower xMin], [$upper xMin])}] [$lower yMax] \
+        [expr {min([$lower xMax], [$upper xMax])}] [$upper yMin]]
+    }
+    set text "$side column channels [lmap width $widths { format %.2f $width }] um from the bottom, planned $least_channel or more"
+    if {[llength [lmap width $widths { expr {$width >= $least_channel - 0.5 ? [continue] : $width }}]] == 0} {
+      pass $text
+    } else {
+      fail $text
+    }
+    set text "$side column has $covered of [llength $widths] channels under soft blockages"
+    if {$covered == [llength $widths]} { pass $text } else { fail $text }
+    dict set spans $side [list [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]]
+  }
+  if {[dict size $spans] == 2} {
+    set width [microns $block [expr {[lindex [dict get $spans east] 0] - [lindex [dict get $spans west] 1]}]]
+    set text "columns [format %.2f $width] um apart, planned $least_channel or more"
+    if {$width >= $least_channel} { pass $text } else { fail $text }
+  }
+}
 
 # PINS
 set die [$block getDieArea]
@@ -269,16 +362,23 @@ dict for {side count} $sides {
   pass "$count ports on the $side side as planned"
 }
 
-# The receive clock enters at the height of the carrier-memory row, tx_clk at the north centre.
-set carrier [[$block findInst u_ref_mem0.u_macro] getBBox]
+# The receive clock enters at the height of the carrier-memory row in the banded floorplan and at
+# the south centre in the side columns, tx_clk at the north centre in both.
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 lassign [dict get $position rx_clk] x y
-if {$y >= [$carrier yMin] && $y <= [$carrier yMax]} {
-  pass "rx_clk enters beside the carrier-memory row"
+if {$floorplan eq "banded"} {
+  set carrier [[$block findInst u_ref_mem0.u_macro] getBBox]
+  if {$y >= [$carrier yMin] && $y <= [$carrier yMax]} {
+    pass "rx_clk enters beside the carrier-memory row"
+  } else {
+    fail "rx_clk enters at y = [format %.1f [microns $block $y]] um, outside the carrier-memory row"
+  }
+} elseif {abs($x - $centre) <= 0.02 * [$die dx]} {
+  pass "rx_clk enters at the south centre"
 } else {
-  fail "rx_clk enters at y = [format %.1f [microns $block $y]] um, outside the carrier-memory row"
+  fail "rx_clk enters at x = [format %.1f [microns $block $x]] um, away from the centre"
 }
 lassign [dict get $position tx_clk] x y
-set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 if {abs($x - $centre) <= 0.02 * [$die dx]} {
   pass "tx_clk enters at the north centre"
 } else {
@@ -301,27 +401,37 @@ foreach {root pin} {u_cor_clock rx_clk u_est_clock rx_clk u_ref_clock tx_clk u_c
   }
 }
 
-# Placement regions hold their registers
-foreach {name least} {rx_synchronizers 8} {
+# Placement regions hold their registers, and where the plan names their units, every cell of them
+foreach {name least units} $planned_regions {
   set region [$block findRegion $name]
   if {$region eq "NULL"} {
     fail "region $name is missing"
     continue
   }
   set box [lindex [$region getBoundaries] 0]
-  set members 0
+  set members {}
   set outside 0
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
-      incr members
+      dict set members [$inst getName] 1
       set cell [$inst getBBox]
       if {[$cell xMin] < [$box xMin] || [$cell yMin] < [$box yMin] || [$cell xMax] > [$box xMax] || [$cell yMax] > [$box yMax]} {
         incr outside
       }
     }
   }
-  set text "region $name holds $members instances, $outside outside it, planned $least or more"
-  if {$members >= $least && !$outside} { pass $text } else { fail $text }
+  set text "region $name holds [dict size $members] instances, $outside outside it, planned $least or more"
+  set left 0
+  if {[llength $units]} {
+    foreach inst [$block getInsts] {
+      set cell [$inst getName]
+      if {![dict exists $members $cell] && [llength [lmap unit $units { expr {[string match $unit $cell] ? 1 : [continue]} }]]} {
+        incr left
+      }
+    }
+    append text ", with $left cells of [join $units {, }] left out"
+  }
+  if {[dict size $members] >= $least && !$outside && !$left} { pass $text } else { fail $text }
 }
 
 # SUPPLY PINS
