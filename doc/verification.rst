@@ -635,8 +635,8 @@ fails.
        of fanout 32 at most. Macros, channels, ``rx_clk`` and regions are
        held to the floorplan that the build folder was made with. The banded
        one keeps its two rows and ``rx_clk`` beside the carrier-memory row.
-       ``side_columns`` keeps both columns 40 um from the core edge with
-       channels of 50 um or more under soft blockages, ``rx_clk`` within 2%
+       ``side_columns`` keeps both columns 40 um from the west, east and
+       south core edges with channels of 50 um or more under soft blockages, ``rx_clk`` within 2%
        of the south centre, and all cells of the synchronizers and of each
        reference builder in their regions.
    * - constraint check
@@ -891,8 +891,9 @@ Status
    * - floorplan check
      - passes at r08, and its scan part fails on a copy with one link of
        chain 2 skipping a flop. A ``side_columns`` placement passes, and fails
-       on a copy with ``u_gram_mem1`` turned R0 and on one with ``rx_clk``
-       moved 100 um west of the centre.
+       on a copy with ``u_gram_mem1`` turned R0, on one with ``rx_clk``
+       moved 100 um west of the centre, and on one with ``u_ref_mem0``
+       lowered onto the south core edge.
    * - constraint check
      - passes for both modes at r08
    * - full sign-off

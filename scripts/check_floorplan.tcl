@@ -278,7 +278,7 @@ if {$floorplan eq "banded"} {
   if {$soft >= 7} { pass $text } else { fail $text }
 }
 
-# Side columns: the channel at the die edge, the channels within each column from the bottom up
+# Side columns: the channels at the die edges, the channels within each column from the bottom up
 # with their soft blockages, and the space between the columns
 proc soft_covers {block x0 y0 x1 y1} {
   foreach blockage [$block getBlockages] {
@@ -301,6 +301,10 @@ if {$floorplan eq "side_columns"} {
     } else {
       fail $text
     }
+
+    set bottom [microns $block [expr {[[lindex $boxes 0] yMin] - [$core yMin]}]]
+    set text "$side column stands [format %.2f $bottom] um above the south core edge, planned $edge_channel"
+    if {abs($bottom - $edge_channel) <= 0.5} { pass $text } else { fail $text }
 
     set widths {}
     set covered 0

@@ -3,19 +3,21 @@
 # half, the correction logic west of the pin and the estimator east of it, within about 1.5 mm of
 # the pin. The capture memories stand in a column at the west edge, the receive memory and the
 # Gram memories in one at the east edge, each turned so that its nearer clock pin faces the pin.
-# Both columns keep a channel at the die edge for the port-1 address pins there.
+# Both columns keep a channel at the die edges for the port pins there, so that repair can
+# buffer the read data of the lowest capture memory, whose port-1 edge faces the south edge.
 set channel 50.0
 set edge_channel 40.0
 set west_x [expr {$core_x0 + $edge_channel}]
 set east_x [expr {$core_x1 - $edge_channel - $small_sram_width}]
 set large_x [expr {$core_x1 - $edge_channel - $large_sram_width}]
 
-set west_rows [list $core_y0]
+set bottom_y [expr {$core_y0 + $edge_channel}]
+set west_rows [list $bottom_y]
 for {set index 1} {$index < 4} {incr index} {
   lappend west_rows [row_above [expr {[lindex $west_rows end] + $small_sram_height}] $channel $small_sram_height]
 }
-set east_rows [list $core_y0]
-lappend east_rows [row_above [expr {$core_y0 + $large_sram_height}] 60.0 $small_sram_height]
+set east_rows [list $bottom_y]
+lappend east_rows [row_above [expr {$bottom_y + $large_sram_height}] 60.0 $small_sram_height]
 for {set index 2} {$index < 4} {incr index} {
   lappend east_rows [row_above [expr {[lindex $east_rows end] + $small_sram_height}] $channel $small_sram_height]
 }
