@@ -165,6 +165,7 @@ proc subtree {node} {
 
 # MEASURE
 set rows {}
+set branch_lines {}
 set failed 0
 set covered {}
 foreach {domain root clock} $domains {
@@ -250,6 +251,38 @@ foreach {domain root clock} $domains {
     set failed 1
   }
   lappend rows [list $domain $clock [llength $sinks] $macros $insertion_min $insertion_max $worst $verdict $latest_sink]
+
+  # Ungated branch: the sinks whose path leaves the mux ahead of the root gate, with the domain's
+  # mean arrival over its registers
+  set gate_node [get_full_name $gate]
+  set free {}
+  set total 0.0
+  set registers 0
+  foreach sink $sinks {
+    set node $parents($sink)
+    while {$node ne "" && $node ne $gate_node} {
+      set node $parents($node)
+    }
+    if {$node eq ""} {
+      lappend free $sink
+    }
+    if {![string match *u_macro/* $sink]} {
+      set total [expr {$total + $late($sink) - $pin_arrival}]
+      incr registers
+    }
+  }
+  set branch_line [format "%-11s mean %.3f ns over %d registers" $domain [expr {$total / max(1, $registers)}] $registers]
+  if {[llength $free]} {
+    set first [lindex $free 0]
+    set last $first
+    foreach sink $free {
+      if {$late($sink) < $late($first)} { set first $sink }
+      if {$late($sink) > $late($last)} { set last $sink }
+    }
+    append branch_line [format "; ungated branch %d sinks, earliest %.3f ns (%s), latest %.3f ns (%s)" [llength $free] \
+      [expr {$late($first) - $pin_arrival}] $first [expr {$late($last) - $pin_arrival}] $last]
+  }
+  lappend branch_lines $branch_line
   array unset late
   array unset early
 }
@@ -280,6 +313,10 @@ foreach channel [list stdout $out] {
   foreach row $rows {
     lassign $row domain clock count macros low high skew verdict latest_sink
     puts $channel [format "%-11s %-7s %6d %6d %10.3f %10.3f %8.3f %-5s %s" $domain $clock $count $macros $low $high $skew $verdict $latest_sink]
+  }
+  puts $channel ""
+  foreach line $branch_lines {
+    puts $channel $line
   }
   puts $channel ""
   puts $channel "register clock pins outside every domain tree: $stray"
