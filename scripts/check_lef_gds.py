@@ -1,5 +1,6 @@
 """Holds the block's LEF abstract to its GDS: outline, pin names, pin layers and pin shapes."""
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -13,13 +14,16 @@ BOUNDARY = (235, 4)
 
 # Pin sides and layers of the specification (Floorplan, Pins)
 SIDES = {
-    "west": ["rx_tdata*", "rx_tvalid", "rx_tready", "rx_clk"],
+    "west": ["rx_tdata*", "rx_tvalid", "rx_tready"],
     "east": ["cor_tdata*", "cor_tvalid", "cor_tready"],
     "north": ["car0_*", "car1_*", "car2_*", "car3_*", "tx_clk"],
     "south": ["hclk", "scan_clk", "hsel", "hwrite", "hready", "haddr*", "htrans*", "hsize*", "hwdata*",
               "hrdata*", "hreadyout", "hresp", "hresetn", "*_rst_n", "*_stop", "test_mode", "scan_en",
               "scan_in*", "scan_out*"],
 }
+# The banded floorplan of release 1.0 brings rx_clk in on the west edge, the side columns of
+# revision 1.1 at the south centre.
+RX_CLK_SIDES = {"banded": "west", "side_columns": "south"}
 SIDE_LAYERS = {"west": "met3", "east": "met3", "north": "met2", "south": "met2"}
 SUPPLY_LAYER = "met5"
 OBSTRUCTED = ["met1", "met2", "met3", "met4"]
@@ -85,6 +89,8 @@ def side_of(box, width, height):
 
 
 def planned_side(name):
+    if name == "rx_clk":
+        return RX_CLK_SIDES.get(os.environ.get("FLOORPLAN", "banded"))
     for side, patterns in SIDES.items():
         if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
             return side
