@@ -878,7 +878,7 @@ For S mm2 of standard cells the core is
    * - S (mm2)
      - core area (mm2)
      - W x H (um)
-   * - 0.33, smallest that fits the carrier-memory row
+   * - 0.33, smallest that fits the carrier-memory row of release 1.0
      - 4.238
      - 2,159 x 1,963
    * - 0.47, r03 (TAPS 2, scan flops included)
@@ -907,73 +907,147 @@ grows after the freeze raises the utilization instead, which the same check
 keeps within a point of 46%. The floorplan check measured 46.0% and an aspect
 of 1.100 at r08, and the utilization after routing was 49.1% (49.4% at r10).
 
-Bands
-~~~~~
+Arrangement
+~~~~~~~~~~~
 
-Data flows down the die. Envelopes come from the north into the filter and
-the capture memories, capture data goes down to the estimator, and Gram data
-runs through the macros between their two edges. The receive path runs west to
-east.
+Revision 1.1 places the eight macros in two columns at the west and east
+edges, with the logic between them, and is built with
+``FLOORPLAN=side_columns``. ``rx_clk`` enters at the middle of the south edge.
+The ``rx_clk`` logic fills the middle of the south half, the correction logic
+west of the pin and the estimator east of it. The four capture memories stand
+in the west column. The east column holds ``u_rx_mem`` at the bottom and the
+three Gram memories above it. The reference builders are fenced in the north
+strip, each under its carrier's quarter of the north edge.
 
 .. code-block:: text
 
-          north     car0        car1        car2        car3     tx_clk at centre
+          north  car0             car1    tx_clk   car2             car3
          +--------------------------------------------------------------------+
-         | reference strip: builders, FIFO write sides                 140 um |
+         |   [builder 0]      [builder 1]      [builder 2]      [builder 3]   |
+         |                                                                    |
+         | [u_ref_mem3 R180]                                 [u_gram_mem2 MX] |
+         |                                                                    |
+         | [u_ref_mem2 R180]                                 [u_gram_mem1 MX] |
+         |                                                                    |
+         | [u_ref_mem1 R180]                                 [u_gram_mem0 MX] |
+    rx_* |  50                 correction      estimator       60             | cor_*
+         | [u_ref_mem0 R180]     logic           logic  [u_rx_mem R0        ] |
+         |  40                                [sync]                    40    |
          +--------------------------------------------------------------------+
-         | FIFO read sides, delay lines                                       |
-         | [u_rx_mem MX]   correction band: filter, coef_bank,         560 um |
-    rx_* |                 capture_ctrl, out_buffer                           | cor_*
-         +--------------------------------------------------------------------+
-   rx_clk| [ref_mem0 R180] [ref_mem1 MX] [ref_mem2 MX] [ref_mem3 MX] 397.5 um |
-         | 30            60            60            60             30        |
-         +--------------------------------------------------------------------+
-         | estimator channel: gram_acc, ldl_solver                     260 um |
-         +--------------------------------------------------------------------+
-         | [gram_mem0 R0] [gram_mem1 R0] [gram_mem2 R0]  control    397.5 um  |
-         +--------------------------------------------------------------------+
-         | south strip: Gram write registers, synchronizers            120 um |
-         +--------------------------------------------------------------------+
-          south     AHB, hclk, resets, stops, test, scan_clk
+          south    AHB, hclk, hresetn,    rx_clk   cor and est resets and
+                   ctl and ref resets and          stops, scan_clk, test
+                   stops
 
-The picture gives the planned heights, and under the carrier-memory row the
-planned channel widths, in um. The table gives the plan and r03.
+The numbers in the picture are the nominal channel widths in um.
 
-.. list-table:: Band heights, south to north
+Release 1.0 missed the insertion limit in both ``rx_clk`` domains because each
+gate's sinks spanned the die. The tree builder roots every tree at the middle
+of its sinks, so even a sink near the pin was reached through the middle of
+the die (see *Insertion delay and skew*). In the side columns we keep the
+``rx_clk`` logic within about 1.5 mm of the pin, with the macros out of its
+way, and the pin is the edge point nearest the middle of both domains' sinks.
+The routed layout of run r11 at ss with OCV gives the following.
+
+.. list-table:: rx_clk sinks, side columns (r11) against release 1.0
    :header-rows: 1
 
-   * - band
-     - planned
-     - r03
-   * - south strip
-     - 120 um
-     - 123.7 um
-   * - Gram row
-     - 397.5 um
-     - 397.5 um
-   * - estimator channel
-     - 260 um
-     - 264.9 um
-   * - carrier-memory row
-     - 397.5 um
-     - 397.5 um
-   * - correction band
-     - 560 um
-     - 703.8 um
-   * - reference strip
-     - 140 um
-     - 144.4 um
-   * - total
-     - 1,875 um
-     - 2,031.8 um
+   * - domain
+     - sink box, r11 (um)
+     - farthest sink from the pin, r11
+     - farthest sink from the pin, release 1.0
+   * - correction
+     - x 451 to 1,521, y 37 to 1,807
+     - 2,483 um
+     - 2,411 um
+   * - estimator
+     - x 25 to 2,221, y 34 to 1,837
+     - 2,670 um
+     - 2,463 um
 
-The top edge of each macro row is set about 0.8 um above a boundary of the
-6.9 um global-routing grid, because a macro edge 2.5 to 3.6 um above one
-overflowed that cell. This adds a few um to the strips, and the correction
-band takes the rest of the core height.
+The logic stays in the middle, but the sink boxes still span nearly the core
+height, because the macro clock pins stand up to the top of the columns and
+registers are placed beside the macros that they serve. The farthest
+estimator sinks are the Gram accumulator's address registers beside the Gram
+memories. The farthest sinks therefore lie a little farther from the pin
+than in release 1.0. Each lane gate's sinks fit a box of about 320 to 490 um by 320 to
+980 um. Global routing after the tree reports an overflow of 53, and the
+worst setup slack at ss is +0.96 ns.
 
-Macro rows and orientation
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+The macro places follow from the core box. Each column stands 40 um inside
+the west or east core edge and 40 um above the south edge. Each macro above
+the lowest in its column takes the lowest place that leaves at least the
+nominal channel below it (50 um, and 60 um above ``u_rx_mem``) and puts its
+top edge 0.8 um above a boundary of the 6.9 um global-routing grid, because a
+macro edge 2.5 to 3.6 um above a boundary overflowed that cell. The x
+coordinate is then snapped to the 0.46 um site grid from the core's west
+edge.
+
+.. list-table:: Macro places, lower-left corner
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - orientation
+     - x (um)
+     - y (um)
+   * - ``u_ref_mem0``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - R180
+     - 50.14
+     - 50.88
+   * - ``u_ref_mem1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - R180
+     - 50.14
+     - 500.30
+   * - ``u_ref_mem2``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - R180
+     - 50.14
+     - 948.80
+   * - ``u_ref_mem3``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - R180
+     - 50.14
+     - 1,397.30
+   * - ``u_rx_mem``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - R0
+     - 1,520.76
+     - 50.88
+   * - ``u_gram_mem0``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - MX
+     - 1,724.08
+     - 527.90
+   * - ``u_gram_mem1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - MX
+     - 1,724.08
+     - 976.40
+   * - ``u_gram_mem2``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - MX
+     - 1,724.08
+     - 1,424.90
+
+The west column reaches up to 1,794.8 um and the east column to 1,822.4 um.
+The logic between them is 990.8 um wide beside ``u_rx_mem`` and 1,194.2 um
+wide above it.
+
+Each reference builder is fenced in its carrier's quarter of the north edge,
+60 um in from the quarter's ends, from 20 um above the higher column top
+(y = 1,842.4 um) to 10 um below the core's north edge. The FIFO write sides
+would otherwise pull the builders into the ``rx_clk`` logic, 1.5 mm from their
+ports.
+
+Release 1.0 (commit ``510cb4f``) arranged the die in bands from north to
+south, with the four capture memories in one row across the width, the Gram
+memories in a row under the estimator and ``rx_clk`` on the west edge at
+(0, 996) beside the carrier-memory row. ``FLOORPLAN=banded`` still builds it.
+
+Macro columns and orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pin sides of the macros, from their LEF, in R0:
 
@@ -996,61 +1070,106 @@ The pin sides of the macros, from their LEF, in R0:
      - ``addr1[3:1]``, ``csb1``
      - ``addr1[6:2]``, ``csb1``
 
-All four sides carry pins, so each macro needs a channel on each side. The
-macros obstruct met1 to met4, so all signals between the correction band and
-the estimator pass through the gaps of the carrier-memory row.
+All four sides carry pins, so each macro needs a channel on each side. As
+placed, the orientations turn the sides as follows.
 
-The carrier-memory row is four macros with three inner gaps of 60 um and two
-outer channels of 30 um:
+.. list-table:: SRAM pin sides as placed
+   :header-rows: 1
 
-.. code-block:: text
+   * - side
+     - ``u_ref_mem0..3``, R180
+     - ``u_rx_mem``, R0
+     - ``u_gram_mem0..2``, MX
+   * - south
+     - ``dout1``, ``clk1``, ``addr1[0]``
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``
+     - ``dout1``, ``clk1``, ``addr1[0]``
+   * - west
+     - ``addr1[3:1]``, ``csb1``
+     - ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``
+     - ``addr0[7:1]``, ``csb0``, ``web0``
+   * - north
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[0]``, ``clk0``, ``addr1[7:4]``
+     - ``dout1``, ``clk1``, ``addr1[1:0]``
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[0]``, ``clk0``, ``addr1[7:4]``
+   * - east
+     - ``addr0[7:1]``, ``csb0``, ``web0``
+     - ``addr1[6:2]``, ``csb1``
+     - ``addr1[3:1]``, ``csb1``
 
-   4 x 479.78 + 3 x 60 + 2 x 30 = 2,159 um
+- The capture memories are R180. Port 0's address, ``csb0`` and ``web0`` face
+  east towards the capture logic, and ``clk0`` (correction) sits at the
+  north-east corner, on the column's inner side towards the pin. Port 1's
+  read data leaves on the south edge, and ``addr1[3:1]`` and ``csb1`` lie in
+  the 40 um channel at the die edge. This is a weakness of the
+  arrangement. Port 1 faces away from the Gram accumulator, and its read data
+  and read address must run along the channels to and from the middle.
+- ``u_rx_mem`` is R0. Port 0's address, ``csb0``, ``web0`` and ``clk0`` face
+  west towards the capture logic, with ``clk0`` at the south-west corner,
+  about 490 um from the ``rx_clk`` pin. Its write data lies in the 40 um
+  south channel and its read port on the north edge.
+- The Gram memories are MX. Port 0's address, ``csb0`` and ``web0`` face west
+  towards the Gram accumulator. The read port lies on the south edge and the
+  write data on the north edge. The read port of ``u_gram_mem0`` thus shares
+  the 60 um channel above ``u_rx_mem`` with the read port of ``u_rx_mem``. As in
+  the west column, ``addr1[3:1]`` and ``csb1`` face the die edge.
 
-It fits any core of S = 0.33 mm2 or more. With five 60 um gaps it would need
-2,219 um and S of at least 0.44 mm2. The outer channels take what the inner
-gaps leave, 68.2 um at r03. They may be as narrow as 30 um because the end
-macros are turned so that the side facing the core edge carries only the four
-port-1 pins ``addr1[3:1]`` and ``csb1``:
+On each capture memory ``clk0`` and ``clk1`` sit at opposite corners, 818 um
+apart on the 1 KB macro and 1,028 um on the 2 KB macro in any orientation, and
+the two domains' macro clock pins cannot be brought together. Each domain's
+clock corners are grouped by column side instead. Every capture memory has
+``clk0`` (correction) on the inner side of its column and ``clk1``
+(estimator) on the die-edge side. The Gram memories carry only the estimator
+clock, on both sides.
 
-- ``u_ref_mem0`` (west end) is R180, which puts its east side on the west.
-- ``u_ref_mem1..3`` are MX, which keeps east on the east.
+Port 1's read address also has pins on the port-0 edge (``addr1[7:4]`` on the
+1 KB macro, ``addr1[8:7]`` on the 2 KB macro), so that edge keeps a channel
+for the read-address register's wires. For every macro but the top two it
+faces a channel between macros or the south channel. Over ``u_ref_mem3`` it
+faces 47.6 um of free space below the north strip, and over ``u_gram_mem2``
+20 um.
 
-R180 and MX both turn port 0 (``din0``, ``wmask0``, ``clk0``) to the north,
-toward ``capture_ctrl`` in the correction band, and port 1 (``dout1``,
-``clk1``) to the south, toward ``gram_acc``. Each read-address register sits at
-the corner nearest its pins. ``u_rx_mem`` is MX at the west end of the
-correction band for the same reason. Its write port faces north and its read
-port faces the carrier-memory row, whose gaps lead down to the estimator.
+.. list-table:: Channels
+   :header-rows: 1
 
-The Gram row (3 x 479.78 um with two 60 um gaps, 1,559 um) is R0 and sits
-flush with the west edge under the estimator. Its read port faces north into
-the estimator channel and its write port faces south into the strip that
-holds the Gram write registers, so the read-modify-write runs through the
-macro from edge to edge. The control
-region takes the rest of that row, above the AHB pins.
+   * - channel
+     - width (um)
+     - soft blockage
+   * - west, east and south core edges to the columns
+     - 40.0
+     - none of its own
+   * - ``u_ref_mem0`` to ``u_ref_mem1``
+     - 51.92
+     - yes
+   * - ``u_ref_mem1`` to ``u_ref_mem2``, ``u_ref_mem2`` to ``u_ref_mem3``
+     - 51.00
+     - yes
+   * - ``u_rx_mem`` to ``u_gram_mem0``
+     - 60.48
+     - yes
+   * - ``u_gram_mem0`` to ``u_gram_mem1``, ``u_gram_mem1`` to ``u_gram_mem2``
+     - 51.00
+     - yes
+   * - between the columns
+     - 990.8 beside ``u_rx_mem``, 1,194.2 above it
+     - none
 
 Each macro has a hard blockage of its 4 um halo, and the rows are cut there.
-Each channel of the carrier-memory row and each gap of the Gram row, with 20
-um beyond its ends, carries a soft blockage, because cells placed in the
-channels crowded their mouths and global routing overflowed there.
+Each channel between two macros that is narrower than 100 um carries a soft
+blockage reaching 20 um beyond its ends, because cells placed in the channels crowded
+their mouths and global routing overflowed there. The soft blockage keeps
+placement out and leaves room for buffers.
 
-Traffic through the carrier-memory row
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Traffic between columns and logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The plan counted 240 um of gaps and outer channels, about 780 vertical tracks
-on met2 and met4 before the power straps, against about 720 signals at TAPS 3.
-At r03 the channels give 316 um, about 1,030 tracks. At TAPS 2 the signals
-that must cross are the shadow set (288 bits), the ``u_rx_mem`` read port
-(about 43), the correction command channel (about 80), the pre-block taps
-(64), the side pins of the carrier memories (52) and a few levels, about 530
-in all.
-
-The plan placed the shadow registers beside ``coef_bank`` by a fence, to cut
-the crossing further. We tried that fence at TAPS 2 and dropped it, because
-the overflow estimate at placement rose from about 100 to 3,198 and WNS fell
-from +0.49 to +0.04 ns. The shadow registers are placed with the rest of the
-estimator.
+No macro lies between two logic units. The signals that crossed the
+carrier-memory row of release 1.0 (about 530 at TAPS 2, the shadow set among
+them) now run through the open middle of the die, and the channels carry only
+the macros' own pins and the port nets. The read data of each capture memory
+leaves its south edge into the channel below it and runs east to the Gram
+accumulator. For ``u_ref_mem0`` that is the 40 um south channel, which gives
+repair room to buffer it.
 
 Pins
 ~~~~
@@ -1060,30 +1179,71 @@ Pins
 
    * - edge
      - pins
+     - span along the edge (um)
    * - west
-     - ``rx_tdata``, ``rx_tvalid``, ``rx_tready``, and ``rx_clk`` at the height of the carrier-memory row
+     - ``rx_tdata``, ``rx_tvalid``, ``rx_tready``
+     - y 450.4 to 498.3, in the channel between ``u_ref_mem0`` and ``u_ref_mem1``
    * - east
      - ``cor_tdata``, ``cor_tvalid``, ``cor_tready``
+     - y 469.4 to 525.9, in the channel above ``u_rx_mem``
    * - north
-     - ``car0_*`` to ``car3_*`` in carrier order, ``tx_clk`` at the centre
+     - ``car0_*`` to ``car3_*``, each over its own quarter of the edge
+     - each quarter less 20 um at either end
+   * - north
+     - ``tx_clk``
+     - x 1,127, the centre
+   * - south, west of ``rx_clk``
+     - ``hclk``, AHB, ``hresetn``, ``ctl_rst_n``, ``ctl_stop``, ``ref_rst_n``, ``ref_stop``
+     - x 549.9 to 1,097.0
    * - south
-     - AHB, ``hclk``, ``hresetn``, domain resets and stops, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``scan_clk``
+     - ``rx_clk``
+     - x 1,127, the centre
+   * - south, east of ``rx_clk``
+     - ``cor_rst_n``, ``cor_stop``, ``est_rst_n``, ``est_stop``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - x 1,157.0 to 1,500.8
 
-``rx_clk`` enters at the height of the carrier-memory row, between the two
-``rx_clk`` domains, so that the trunk splits up into the correction band and
-down into the estimator. The plan put the farthest sink, the north-east corner
-of the correction band, 2.9 to 3.0 mm from the pin. In the r03 core the pin is
-985 um above the core's south edge and that corner lies at W plus about 900
-um, about 3.1 mm. With the pin in the correction band the farthest sink would
-be about 3.5 mm away. The synchronizers of the correction and estimator resets
-and stops are fenced in a region of 30 x 15 um in the west half of the south
-strip, on the ungated ``rx_clk`` branch and within the same reach.
+The south pins lie between the columns, 20 um in from each. West and east pins
+are on met3, north and south pins on met2.
 
-The receive pins lie between the carrier-memory row and the receive memory,
-the corrected-out pins across the correction band, and each carrier's pins
-over its own quarter of the north edge. The south pins lie east of the Gram
-row, under the control region. West and east pins are on met3, north and south
-pins on met2.
+.. list-table:: Clock pins
+   :header-rows: 1
+
+   * - clock
+     - place
+     - reason
+   * - ``rx_clk``
+     - south edge, centre
+     - The edge point nearest the middle of the sinks of both its domains.
+       The port buffer, both root muxes and both root gates are placed
+       beside it.
+   * - ``tx_clk``
+     - north edge, centre
+     - Over the reference builders in the north strip. The reference root is
+       placed beside it.
+   * - ``hclk``
+     - south edge, west end of the AHB group (x 552.7)
+     - With the AHB pins that it times. The control root is placed beside it.
+   * - ``scan_clk``
+     - south edge, in the group east of ``rx_clk`` (x 1,224.3)
+     - It stays on the south edge with the test ports, as in release 1.0.
+
+``scan_clk`` enters beside the ``rx_clk`` roots and about 2 mm from the
+reference root at the north edge. In shift, delay cells of about 0.85 ns each
+at ss go ahead of the muxes to balance the domains: one for each ``rx_clk``
+domain, two for the control domain and none for the reference domain.
+
+The receive pins enter in the lowest channel of the west column and the
+corrected-out pins in the channel above ``u_rx_mem``, so that their nets reach
+the logic between the macros. Each carrier's pins lie over its own quarter of
+the north edge, above its reference builder. The port registers may stand
+back from their edges with buffered port nets. The receive and corrected-out
+registers lie in the logic, 0.4 to 1 mm from their pins.
+
+The ``rx_clk`` reset and stop synchronizers (``u_cor_reset``,
+``u_est_reset`` and the synchronizers of ``u_cor_stop`` and ``u_est_stop``)
+are fenced in a region of 40 x 20 um beside the pin, on the ungated
+``rx_clk`` branch. It lies 40 to 80 um east of the pin and 20 to 40 um above
+the core's south edge.
 
 Power grid
 ----------
