@@ -33,9 +33,9 @@ export CARRIER_ROW_WIDTH = 2159.12
 export CORE_AREA = 10.120 10.880 2243.880 2042.720
 export DIE_AREA = 0 0 2254.000 2053.600
 export MACRO_PLACE_HALO = 4 4
-# Release 1.0 keeps the banded floorplan. Revision 1.1 names one of the macro arrangements in
-# flow/arrangements, which share their placement scripts.
-FLOORPLAN ?= banded
+# Revision 1.1 builds the side columns, one of the macro arrangements in flow/arrangements,
+# which share their placement scripts. FLOORPLAN=banded builds the floorplan of release 1.0.
+FLOORPLAN ?= side_columns
 ifeq ($(FLOORPLAN),banded)
 export FOOTPRINT_TCL = $(BLOCK_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BLOCK_ROOT)/flow/macro_place.tcl

@@ -3,6 +3,13 @@
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 
+# The side columns' correction tree came out with its latest sinks 0.27 ns above its mean, behind
+# a trunk that runs out to the middle of its sinks and back, so the router's own step evens it out
+# before the repairs.
+if {[info exists ::env(ARRANGEMENT_TCL)] && [info exists ::env(CLOCK_REPAIR_TCL)] && $::env(CLOCK_REPAIR_TCL) ne ""} {
+  source $::env(CLOCK_REPAIR_TCL)
+}
+
 # The root cells were held only while the tree was built, and the repairs below may size them
 # and buffer the scan_en and test_mode nets that end at them.
 unset_dont_touch [get_cells {u_*_clock.u_mux.u_cell u_*_clock.u_gate.u_cell}]
