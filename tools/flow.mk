@@ -111,6 +111,9 @@ TREE_CELLS := $(addprefix sky130_fd_sc_hd__,clkbuf_4 clkbuf_8 clkbuf_16 clkinv_4
 TREE_ARGS := -max_skew 0.3 -max_slew 0.2 -apply_ndr full -buf_list {$(TREE_CELLS)}
 ORFS += CTS_ARGS='$(TREE_ARGS)'
 
+# Evening out of the tree after it is built (tools/clock_repair.tcl)
+ORFS += CLOCK_REPAIR_TCL=$(ROOT)/tools/clock_repair.tcl
+
 # Repair of the nets under case analysis after the tree and after global routing
 # (tools/case_ports.tcl)
 ORFS += CASE_PORTS_TCL=$(ROOT)/tools/case_ports.tcl
@@ -143,7 +146,7 @@ $(BUILD)/stamps/place.sha: FORCE
 # Later stages hash their scripts and the values that the flow gives their settings, so that an
 # edit elsewhere in the configuration leaves them be.
 stage_inputs = { sha256sum $(1); $(ORFS) $(addprefix print-,$(2)) | grep -v '^make'; }
-CTS_SETTINGS = CORNERS CTS_ARGS CLOCK_TOP_TCL CASE_PORTS_TCL SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
+CTS_SETTINGS = CORNERS CTS_ARGS CLOCK_TOP_TCL CLOCK_REPAIR_TCL CASE_PORTS_TCL SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FUNC_SDC_FILE SHIFT_SDC_FILE
 GRT_SETTINGS = CORNERS CASE_PORTS_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR \
@@ -156,7 +159,7 @@ FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_
 
 $(BUILD)/stamps/cts.sha: FORCE
 	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl $(wildcard flow/clock_top.tcl) flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl \
-	  tools/case_ports.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS)))
+	  tools/case_ports.tcl tools/clock_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi
 
 $(BUILD)/stamps/grt.sha: FORCE
