@@ -31,6 +31,12 @@ the bus front and the command channels, which are rows T1 to T4 at the end of
 the table. Each was run as a directed case of ``test=bus`` on the design as it
 stood (commit ``ba935cd``), where all four failed, and again after the fix.
 
+Revision 1.1 (floorplan and the top of the rx_clk tree) was reviewed the same
+way, by reading the requirements, the plan with its revision, the run records
+of r09 and r10, the flow scripts, the constraints and the SRAM abstracts. Its
+findings are rows D1 to D6. The revision was built as run r11, and the rows
+give what the routed layout of r11 shows.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 32 8 27 27
@@ -329,3 +335,62 @@ stood (commit ``ba935cd``), where all four failed, and again after the fix.
        or correction reset in each half cycle, of a ``SWAP``, ``START``,
        shadow write and ``FIFO_STATUS`` write-1-to-clear, against the
        model's command rule.
+   * - D1
+     - A held top built to the revision's depth list would put the estimator,
+       which has no local gates, about 0.5 ns ahead of the correction domain.
+       The common mean that the port budgets count from would then fall 0.23
+       ns below the correction domain, and its port registers, the
+       coefficient copy and the shift balance would lose that margin.
+     - serious
+     - Already handled. The held tops were dropped (run r11) and the tree
+       builder balances every rx_clk sink together. The domain means are
+       3.308 and 3.230 ns, 0.078 ns apart, and the port registers lie 0.004
+       to 0.059 ns after the common mean of 3.272 ns.
+     - ``make clock-report`` (each domain's mean) and ``make clock-geometry``
+       (port registers against the common mean) on r11; sign-off's clocks
+       check and ``make timing-classes`` at ss and ff in both modes in the
+       release run.
+   * - D2
+     - A top held from the root gates down leaves the net below the mux to
+       the builder. The ungated branch then either arrives about 1.6 ns early
+       and releases resets early at ff, or is padded with chains of
+       single-load cells as in r08.
+     - serious
+     - Still open in part. The ungated branch arrives within its domain's
+       range (3.232 to 3.356 ns correction, 3.286 to 3.319 ns estimator, r11),
+       but still through the builder's padding (five to ten single-load cells
+       of about 0.2 ns). Two held delay cells in place of the gate stages
+       (attempt v3) did not stop the padding and put the branch at 4.10 ns.
+     - The clock report names each domain's ungated earliest and latest sink;
+       removal at ff in ``make timing-classes``.
+   * - D3
+     - The 3.30 ns aim is 0.2 ns under the limit, while single builder runs
+       moved by up to 0.3 ns, so arrangements compared once each cannot be
+       ranked finely.
+     - minor
+     - Already handled in part. The arrangements were compared at one thread
+       count to global routing and routed. The chosen one came out the same
+       at four and eight threads, but small floorplan changes moved the
+       correction domain from 3.41 to 3.84 ns. The aim is missed (3.497 ns).
+     - runs r11 (a2d at four and eight threads, a2e, a2h, a2i).
+   * - D4
+     - A capture memory's ``clk0`` and ``clk1`` sit at opposite corners (818
+       um apart on the 1 KB macro, 1,028 um on the 2 KB), so they cannot be
+       brought together.
+     - minor
+     - Fixed. The side columns group the correction clock pins on the inner
+       side of the west column and turn the east column's memories so that
+       their nearer clock corners face the pin.
+     - floorplan check (orientations); ``make clock-geometry``.
+   * - D5
+     - Port 1's read address has pins on the port-0 edge (``addr1[7:4]`` on
+       the 1 KB macro), so that edge needs a channel.
+     - minor
+     - Fixed. Every macro edge has a channel: 40 um at the die edges, 50 um
+       or more between macros, with soft blockages over the inner ones.
+     - floorplan check (channels), sign-off's routing and electrical checks.
+   * - D6
+     - The revision both kept the test ports' side and moved ``scan_clk``.
+     - minor
+     - Fixed. ``scan_clk`` stays on the south edge with the test ports.
+     - floorplan check (pin sides).

@@ -528,66 +528,81 @@ Insertion delay and skew
 
 The specification limits insertion delay to 3.5 ns from the clock pin, root
 gates included, and skew to 0.6 ns within each domain, both at ss with OCV.
-The estimator and correction trees are the long ones. Their farthest sink is
-about 3.1 mm from the ``rx_clk`` pin in the r03 core (see *Floorplan*), a
-little more than the 3.0 mm of the budget below. The clock report measures
-the routed trees of r10 as follows.
+The estimator and correction trees are the long ones. In release 1.0 they
+reached 2.4 to 2.5 mm from a pin on the west edge through 9 to 12 cells of 0.2
+to 0.7 ns, and both missed the limit (3.782 and 3.771 ns, run r10). Revision
+1.1 moves ``rx_clk`` to the south centre with the rx_clk logic on either side
+of it (see *Floorplan*), and the clock report measures the routed trees of
+run r11 as follows.
 
-.. list-table:: Clock trees at ss with OCV, r10
+.. list-table:: Clock trees at ss with OCV, r11
    :header-rows: 1
 
    * - domain
      - clock
      - insertion (ns)
      - skew (ns)
+     - mean over registers (ns)
    * - reference
      - ``tx_clk``
-     - 2.177 to 2.430
-     - 0.425
+     - 2.291 to 2.625
+     - 0.524
+     - 2.345
    * - correction
      - ``rx_clk``
-     - 3.420 to 3.782
-     - 0.526
+     - 3.232 to 3.497
+     - 0.524
+     - 3.308
    * - estimator
      - ``rx_clk``
-     - 3.537 to 3.771
-     - 0.504
+     - 3.130 to 3.319
+     - 0.437
+     - 3.230
    * - control
      - ``hclk``
-     - 2.271 to 2.452
-     - 0.317
+     - 1.995 to 2.142
+     - 0.261
+     - 2.048
 
-Both rx_clk domains miss the limit, by 282 and 271 ps. The tree reaches 2.4 to
-2.5 mm from the pin on the west edge through 9 to 12 cells of 0.2 to 0.7 ns at
-ss, and wire adds under 0.1 ns on every path (runs r09 and r10). The best
-layout was r08 (3.562 ns, on the RTL before the bus front fix), whose latest
-sinks were the FIFO read sides' synchronizers on the ungated branch. The miss
-is open and listed.
+Both rx_clk domains meet the limit, the correction domain by 3 ps. Its
+latest sinks are the 40 sum registers behind the filter's total gate, which
+the tree reaches through a trunk that runs out to the middle of the domain's
+sinks and back (run r11). All other correction sinks arrive by 3.41 ns. The
+plan's aim of 3.30 ns, which would leave room for the tree builder's run to run
+variation, is not met. The tree is the builder's, evened out once after it is
+built. Three held tops were tried and each came out later (run r11).
+
+Both rx_clk domains share one latency. The builder balances all rx_clk sinks
+together, so the two domains' means lie 0.078 ns apart, and the 161 port
+registers of the receive and corrected-out ports lie 0.004 to 0.059 ns after
+the common mean. The ungated branch (reset and stop synchronizers, handshake
+receivers, FIFO read sides) arrives within its domain's range: 3.232 to 3.356
+ns in the correction domain and 3.286 to 3.319 ns in the estimator.
 
 .. list-table:: Insertion budget for rx_clk at ss (planning figures)
    :header-rows: 1
 
    * - part
      - delay
+   * - root: port buffer
+     - 0.23 ns
    * - root: scan clock mux
-     - 0.55 ns
+     - 0.31 ns
    * - root: root gate
-     - 0.54 ns
-   * - trunk: about 3.0 mm of met4 with a wide non-default rule, at 0.47 ns/mm
-     - 1.40 ns
-   * - leaf: last buffer level and local wiring
-     - 0.40 ns
-   * - 5% OCV on the above
-     - 0.14 ns
-   * - branching and balancing
-     - 0.47 ns
-   * - total
-     - 3.50 ns
+     - 0.35 to 0.46 ns
+   * - trunk: three to four cells of 0.25 to 0.55 ns over 1 to 1.8 mm each
+     - 1.3 to 1.8 ns
+   * - local gate
+     - 0.38 to 0.56 ns
+   * - leaves: two levels
+     - 0.4 to 0.5 ns
+   * - total, with wire under 0.1 ns
+     - 3.1 to 3.5 ns
 
-The lower bound without branching is thus about 3.0 ns. Each IM2 lane gate in
-``corr_filter`` takes the place of one buffer level, so the lane gates add no
-insertion delay. The ``tx_clk`` and ``hclk`` trees are shorter, because the
-reference strip and the control region each lie along their own pin's edge.
+The figures are read from the routed trees of r11. The port buffer is there
+because ``rx_clk`` meets two root muxes, and sign-off wants a buffer at a port
+that meets more than one cell. One root mux feeding both root gates would save
+it (0.23 ns), at the cost of an RTL change that revision 1.1 does not make.
 
 Reset rules
 ~~~~~~~~~~~

@@ -118,6 +118,17 @@ estimate from the placed cells, not a global route.
      - 51,805 placed
      - 573,748 placed
 
+   * - r11
+     - commits ``ff24a65`` to ``99873fc``: macro arrangements, held tops, side columns
+     - GDS, clock report, stage reports, sign-off subsets
+     - +0.963 (func, ss, stage report)
+     - 0
+     - +0.113 (func, ff, stage report)
+     - 44
+     - not run (sign-off routing passes)
+     - see the record
+     - see the record
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
@@ -131,3 +142,5 @@ Records:
 - ``r09_clock_tree.rst``: the rx_clk tree read stage by stage, and six attempts at its insertion delay.
 - ``r10_signoff.rst``: the closing run, the layout misses on the way to it, and the worst path of each timing class. The README's figures come from it.
 - ``r10_handoff_views.rst``: the hand-off views checked against the same layout.
+- ``r11_floorplan.rst``: the tree geometry of release 1.0, three macro arrangements, three held
+  tops, and the side columns chosen for revision 1.1.
