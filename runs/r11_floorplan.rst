@@ -96,8 +96,9 @@ Pictures: ``doc/images/arrangement_east_block.png``,
   accumulator, and the Gram read path (data after the falling edge) missed
   setup by 4.9 ns through a chain of repair buffers. The logic band beside the
   block overflowed.
-- North cluster: the whole rx_clk logic in one 600 um band could not be
-  routed.
+- North cluster: the placer put the solver in the north-east corner beside
+  the Gram memories and the rest of the rx_clk logic in the 600 um band under
+  the cluster, which could not be routed.
 - Side columns: the correction and estimator logic sit either side of the pin.
   The farthest sinks are the Gram accumulator's address registers beside the
   top Gram memory and the capture registers beside the top capture memory.
