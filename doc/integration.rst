@@ -10,16 +10,28 @@ on its north edge and is controlled over AHB-Lite from the south.
 The behaviour at the ports is specified in the interface document
 (*WRYNECK-IM2C interface*), and the structure, floorplan and budgets in the
 specification (*WRYNECK-IM2C specification*). These notes give what the chip
-receives and what it must provide. Every figure below is from run r10, the
-layout of release 1.0 (commit ``510cb4f``, built alike at ``3eba570`` for the
-hand-off record), unless another run is named.
+receives and what it must provide.
+
+Revision 1.1 places the macros in two columns at the west and east edges
+(specification, section *Floorplan*) to shorten the ``rx_clk`` trees.
+``rx_clk`` now enters at the middle of the south edge, the receive pins sit
+in the lowest channel of the west column and the corrected-out pins in the
+east channel above the receive memory. The outline, the north pins, the
+supply straps and the obstructions are as in release 1.0. Every other pin
+has moved, so the views of release 1.0 and revision 1.1 cannot be swapped at
+the chip.
+
+Every figure below is from run r11, the routed layout of revision 1.1, its
+hand-off views and its sign-off, unless another run is named. Figures still
+taken from r10, the layout of release 1.0 (commit ``510cb4f``), say so, and
+so do the r10 figures given for comparison.
 
 Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff`` from the routed
-layout, and ``make handoff-check`` holds them to it (run r10 in the run
-records).
+layout, and ``make handoff-check`` holds them to it (runs r10 and r11 in the
+run records).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -43,21 +55,25 @@ records).
    * - SDC
      - one file for each mode and corner, standing alone
 
-At r10 the LEF matches the GDS, each model agrees with STA of the routed
-block within 5.7 ps (func and shift, ss and ff), and a chip netlist with two
-instances reads the LEF and each mode's models at all three corners with
-every pin connected and timed. The tt models are read but not compared
-with STA.
+At r11 the LEF matches the GDS (outline, 466 pin shapes, 319 pin names, pin
+sides and obstructions), and each model agrees with STA of the routed block
+within 6.7 ps against a tolerance of 10 ps (func and shift at ss, 6.2 ps at
+ff, 1,170 figures in func and 1,225 in shift at each corner). A chip netlist
+with two instances reads the LEF and each mode's models at all three corners
+with all 317 signal pins connected and timed. In func 297 pins have their
+arcs and in shift 311, as at r10. The tt models are read but not compared
+with STA. At r10 the largest difference was 5.7 ps.
 
 Outline and placement
 ---------------------
 
-The block is 2,254.0 x 2,053.6 um (LEF, r10), with its core from (10.12,
-10.88) to (2,243.88, 2,042.72) um. The outline has been fixed since RTL
-freeze. Pins lie on the die edge, 0.28 x 1.0 um on met2 (north and south)
-and 1.0 x 0.3 um on met3 (west and east).
+The block is 2,254.0 x 2,053.6 um (LEF, r11, as at r10), with its core from
+(10.12, 10.88) to (2,243.88, 2,042.72) um. The outline has been fixed since
+RTL freeze. Pins lie on the die edge, 0.28 x 1.0 um on met2 (north and south)
+and 1.0 x 0.3 um on met3 (west and east). The positions below are pin
+centres, from the LEF of r11.
 
-.. list-table:: Pin sides at r10
+.. list-table:: Pin sides at r11
    :header-rows: 1
 
    * - edge
@@ -65,39 +81,62 @@ and 1.0 x 0.3 um on met3 (west and east).
      - layer
      - span along the edge (um)
    * - west
-     - ``rx_tdata``, ``rx_tvalid``, ``rx_tready``, ``rx_clk`` (at 995.9)
+     - ``rx_tdata``, ``rx_tvalid``, ``rx_tready``, in the channel between
+       ``u_ref_mem0`` and ``u_ref_mem1``
      - met3
-     - 995.9 to 1,467.8, 35 pins
+     - 451.2 to 497.4, 34 pins
    * - east
-     - ``cor_tdata``, ``cor_tvalid``, ``cor_tready``
+     - ``cor_tdata``, ``cor_tvalid``, ``cor_tready``, in the channel above
+       ``u_rx_mem``
      - met3
-     - 1,214.8 to 1,892.8, 34 pins
+     - 470.2 to 525.3, 34 pins
    * - north
-     - ``car0_*`` to ``car3_*`` in carrier order, ``tx_clk`` (at 1,127.2)
+     - ``car0_*`` to ``car3_*``, each over its own quarter (38.0 to 540.7,
+       596.4 to 1,099.2, 1,154.8 to 1,657.6 and 1,713.3 to 2,216.1),
+       ``tx_clk`` (at 1,127.2)
      - met2
-     - 38.0 to 2,216.1, 133 pins
+     - 38.0 to 2,216.1, 133 pins, unchanged from r10
    * - south
-     - AHB-Lite, ``hclk`` (at 1,592.3), ``hresetn``, domain resets and
-       stops, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
-       ``scan_clk`` (at 2,121.8)
+     - ``hclk`` (at 552.7), AHB-Lite, ``hresetn``, ``ctl_rst_n``,
+       ``ctl_stop``, ``ref_rst_n``, ``ref_stop``
      - met2
-     - 1,592.3 to 2,221.1, 115 pins
+     - 552.7 to 1,094.1, 92 pins
+   * - south
+     - ``rx_clk``
+     - met2
+     - 1,127.2, the centre
+   * - south
+     - ``cor_rst_n``, ``cor_stop``, ``est_rst_n``, ``est_stop``,
+       ``scan_clk`` (at 1,224.3), ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - met2
+     - 1,164.5 to 1,493.4, 23 pins
+
+The south edge thus carries 116 pins from 552.7 to 1,493.4 um, between the
+two macro columns, and the west edge 34. At r10 ``rx_clk`` was the lowest
+west pin (at 995.9 um), the receive pins ran up to 1,467.8 um, the
+corrected-out pins lay from 1,214.8 to 1,892.8 um and the south pins from
+1,592.3 to 2,221.1 um.
 
 Orientation:
 
 - R0 keeps every pin side as planned and is the orientation to use.
 - MX (mirrored about the x axis) keeps receive in on the west and corrected
-  out on the east, but puts the carriers on the south edge and AHB on the
-  north. It can serve if the chip wants the two north edges, or the two
-  south edges, to face one channel.
+  out on the east, but puts the carriers on the south edge and AHB and
+  ``rx_clk`` on the north. The receive pins then lie from 1,556.2 to
+  1,602.4 um and the corrected-out pins from 1,528.3 to 1,583.4 um. It can
+  serve if the chip wants the two north edges, or the two south edges, to
+  face one channel.
 - MY and R180 swap west and east, against the direction of the receive
   chain.
 
 The block's width is 4,900 met2 pitches (0.46 um) and its height 3,020 met3
 pitches (0.68 um) and 755 rows (2.72 um). An origin on the 0.46 x 2.72 um
 site grid therefore keeps the pins on the routing tracks in R0 and in either
-mirror. This follows from the LEF and the kit's track pitches, and the chip
-must check it against its own track offsets.
+mirror. Every signal pin centre of r11 lies on a met2 track (0.23 um plus a
+multiple of 0.46 um) or a met3 track (0.34 um plus a multiple of 0.68 um)
+of the block. This follows from the LEF and the kit's track pitches, and the
+chip must check it against its own track offsets.
 
 Spacing and halo are planning figures, since no chip was placed or routed
 with the block:
@@ -108,10 +147,14 @@ with the block:
   a macro without taps. Leave at least 14 um between the block and another
   macro or the core edge, or keep rows out of the gap.
 - Stacked in R0, the channel between the two instances carries the upper
-  one's 115 south pins and the lower one's 133 north pins. If all 248 nets
+  one's 116 south pins and the lower one's 133 north pins. If all 249 nets
   leave the channel along met3 with half its tracks free, it needs about
-  248 x 0.68 / 0.5 = 340 um. Nets that cross the channel straight need
+  249 x 0.68 / 0.5 = 339 um. Nets that cross the channel straight need
   less.
+- In that stack the upper instance's ``rx_clk`` also arrives through the
+  channel, at the middle of its south edge. The lower instance's
+  ``rx_clk`` arrives at its own south edge, in the channel below the
+  stack.
 
 Over the block
 --------------
@@ -126,7 +169,8 @@ joins those ends.
 Supplies
 --------
 
-The block's supply pins are its met5 straps (run r10, LEF):
+The block's supply pins are its met5 straps (LEF, r11, the same shapes as
+at r10):
 
 .. list-table:: Supply straps
    :header-rows: 1
@@ -155,8 +199,11 @@ sources at exactly these points.
 
 The block's static IR drop is to be held to 3% per rail from those strap ends
 inward (54 mV at the typical corner's 1.80 V), with 5 mW taken for each active
-SRAM (eight per instance). Sign-off measured 0.29% (5.22 mV on VDD, 5.20 mV
-on VSS) at r10, an estimate because the SRAMs' view is typical-only.
+SRAM (eight per instance). Sign-off measured 0.22% (3.99 mV on VDD, 3.96 mV
+on VSS) on the r11 layout, against 0.29% at r10, an estimate because the
+SRAMs' view is typical-only. Its power analysis gives 132.1 mW per instance
+at tt on the workload test, 70.0 mW of it in the SRAMs, an estimate for the
+same reason.
 
 In a hierarchy the IR-drop limit is shared out between the levels, since their
 drops add. The 3% is the block's share only. The chip must budget its own drop
@@ -166,71 +213,114 @@ keep the sum within the chip's total.
 Clocks
 ------
 
-.. list-table:: Clock insertion delay in the timing model, r10 (ns, rising edge, no OCV)
+.. list-table:: Clock pins, r11
    :header-rows: 1
 
    * - clock
      - frequency
+     - place (um)
+     - reason
+   * - ``rx_clk``
+     - 92.16 MHz
+     - south edge, centre (x 1,127.2)
+     - The edge point nearest the middle of the sinks of both its domains.
+       The port buffer, both root muxes and both root gates are placed
+       beside it.
+   * - ``tx_clk``
+     - 92.16 MHz
+     - north edge, centre (x 1,127.2)
+     - Over the reference builders in the north strip. The reference root
+       is placed beside it.
+   * - ``hclk``
+     - 50 MHz
+     - south edge, west end of the AHB group (x 552.7)
+     - With the AHB pins that it times. The control root is placed beside
+       it.
+   * - ``scan_clk``
+     - 25 MHz
+     - south edge, in the group east of ``rx_clk`` (x 1,224.3)
+     - With the test ports on the south edge, as in release 1.0.
+
+.. list-table:: Clock insertion delay in the timing model, r11 (ns, rising edge, no OCV)
+   :header-rows: 1
+
+   * - clock
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``rx_clk``
-     - 92.16 MHz
-     - 3.209 to 3.557
-     - 1.732 to 1.947
-     - 1.147 to 1.306
+     - 2.932 to 3.284
+     - 1.616 to 1.752
+     - 1.081 to 1.161
    * - ``tx_clk``
-     - 92.16 MHz
-     - 2.045 to 2.288
-     - 1.106 to 1.247
-     - 0.743 to 0.816
+     - 2.154 to 2.475
+     - 1.166 to 1.351
+     - 0.782 to 0.902
    * - ``hclk``
-     - 50 MHz
-     - 2.133 to 2.309
-     - 1.153 to 1.247
-     - 0.771 to 0.832
+     - 1.863 to 2.006
+     - 0.984 to 1.059
+     - 0.652 to 0.700
    * - ``scan_clk`` (shift)
-     - 25 MHz
-     - 5.654 to 6.908
-     - 3.101 to 3.726
-     - 2.029 to 2.399
+     - 4.261 to 4.997
+     - 2.344 to 2.697
+     - 1.558 to 1.769
 
 These are the earliest and latest arrivals at the block's registers and
 macro clock pins, written into each model as its min and max clock tree
-path. The top balances its own tree against them.
+path. The top balances its own tree against them. At r10 the ``rx_clk``
+arrivals were 3.209 to 3.557 ns at ss. ``scan_clk`` now enters beside the
+``rx_clk`` roots, and its arrivals at ss are 4.261 to 4.997 ns against 5.654
+to 6.908 ns at r10.
 
-The specification limits insertion delay to 3.5 ns at ss with 5% OCV. The
-clock report of r10 measures it with OCV and finds the two ``rx_clk``
-domains over the limit. This is a listed miss of the block:
+The specification limits insertion delay to 3.5 ns at ss with 5% OCV, and
+revision 1.1 aimed at 3.30 ns for both ``rx_clk`` domains. The clock report
+of r11 measures the routed trees with OCV. Every domain is within the limit,
+the correction domain by 3 ps, and both ``rx_clk`` domains miss the aim
+(3.497 ns correction, 3.319 ns estimator).
 
-.. list-table:: Clock report, r10, ss with OCV
+.. list-table:: Clock report, r11, ss with OCV (ns)
    :header-rows: 1
 
    * - domain
      - clock
-     - insertion (ns)
-     - skew (ns)
+     - insertion
+     - skew
+     - mean
+     - ungated branch
      - limit
    * - reference
      - ``tx_clk``
-     - 2.177 to 2.430
-     - 0.425
+     - 2.291 to 2.625
+     - 0.524
+     - 2.345
+     - 2.515 to 2.625
      - pass
    * - correction
      - ``rx_clk``
-     - 3.420 to 3.782
-     - 0.526
-     - fails, 3.5 ns
+     - 3.232 to 3.497
+     - 0.524
+     - 3.308
+     - 3.232 to 3.356
+     - pass, 3 ps under 3.5 ns
    * - estimator
      - ``rx_clk``
-     - 3.537 to 3.771
-     - 0.504
-     - fails, 3.5 ns
+     - 3.130 to 3.319
+     - 0.437
+     - 3.230
+     - 3.286 to 3.319
+     - pass
    * - control
      - ``hclk``
-     - 2.271 to 2.452
-     - 0.317
+     - 1.995 to 2.142
+     - 0.261
+     - 2.048
+     - 1.995 to 2.142
      - pass
+
+The mean is taken over the domain's registers, and the ungated branch holds
+the synchronizers and handshake ends that run while the domain is stopped.
+At r10 the correction domain reached 3.782 ns and the estimator 3.771 ns,
+both over the limit.
 
 ``rx_clk``, ``tx_clk`` and ``hclk`` are asynchronous to each other inside the
 block, so the chip need hold no skew between the clock pins of one
@@ -241,11 +331,12 @@ between the two instances in functional mode.
 What the chip must hold is the skew between each clock pin and its own
 registers on that interface. The port budgets below count from the clock's
 arrival at the block's port registers. Sign-off puts the mean of that
-arrival at 3.551 ns for ``rx_clk``, 2.169 ns for ``tx_clk`` and 2.271 ns for
-``hclk`` at ss, with every port register within 0.089 ns of it (r10). A
-chip register on an interface should see its clock at about the same time,
-so the clock reaches the block pin that much earlier than the chip's own
-flops.
+arrival at 3.196 ns for ``rx_clk`` (411 port registers), 2.273 ns for
+``tx_clk`` (140) and 2.007 ns for ``hclk`` (100) at ss, with every port
+register within 0.129 ns of it (r11, against 3.551, 2.169 and 2.271 ns and
+0.089 ns at r10). A chip register on an interface should see its clock at
+about the same time, so the clock reaches the block pin that much earlier
+than the chip's own flops.
 
 Each domain stops and restarts at its own root gate inside the block. The
 chip keeps all clocks running, because the ungated branches must answer AHB
@@ -294,7 +385,7 @@ value is the block's part of that path from the pin. A chip that bounds its
 own reset and stop nets in the same way, with the clock latency ignored,
 thus reads the whole path. Hold and removal are not checked on these pins.
 
-.. list-table:: Block's share of the reset and stop paths, r10 (ns, rise / fall)
+.. list-table:: Block's share of the reset and stop paths, r11 (ns, rise / fall)
    :header-rows: 1
 
    * - pins
@@ -303,20 +394,20 @@ thus reads the whole path. Hold and removal are not checked on these pins.
      - ff_n40C_1v95
    * - ``ref_rst_n``, ``ref_stop``
      - ``tx_clk``
-     - 1.18 / 1.27, 2.17 / 2.32
-     - 0.41 / 0.42, 0.73 / 0.78
+     - 0.25 / 0.28, 1.06 / 1.28
+     - 0.10 / 0.10, 0.35 / 0.43
    * - ``cor_rst_n``, ``cor_stop``
      - ``rx_clk``
-     - 0.96 / 0.94, 0.80 / 1.01
-     - 0.36 / 0.34, 0.28 / 0.34
+     - 0.28 / 0.23, 0.30 / 0.43
+     - 0.12 / 0.08, 0.09 / 0.12
    * - ``est_rst_n``, ``est_stop``
      - ``rx_clk``
-     - 1.04 / 1.00, 0.81 / 1.05
-     - 0.38 / 0.36, 0.29 / 0.35
+     - 0.30 / 0.24, 0.28 / 0.42
+     - 0.12 / 0.08, 0.09 / 0.12
    * - ``ctl_rst_n``, ``ctl_stop``
      - ``hclk``
-     - 0.91 / 0.91, 1.03 / 1.11
-     - 0.32 / 0.32, 0.35 / 0.34
+     - 0.26 / 0.22, 0.35 / 0.46
+     - 0.11 / 0.08, 0.11 / 0.14
 
 ``hresetn`` is different. It reaches the bus front without a synchronizer,
 so the bus master must release it synchronously to ``hclk``, as AHB-Lite
@@ -324,8 +415,13 @@ specifies, and it is timed like the other AHB inputs. In the functional
 models it has setup and hold arcs against ``hclk``. In shift mode it is
 bounded like the domain resets.
 
-The pins are on the south edge and the reference synchronizers about 2 mm
-north of them. ``ref_stop`` has the longest share, 2.32 ns at ss.
+The pins are on the south edge. The ``rx_clk`` reset and stop synchronizers
+are fenced beside the ``rx_clk`` pin and the control reset synchronizer
+stands about 40 um from its pin. The reference reset synchronizer is placed
+about 0.2 mm north of its pin, and the reference stop synchronizer about
+1.1 mm north, in the middle of the die (DEF, r11). ``ref_stop`` therefore
+has the longest share, 1.28 ns at ss, against 2.32 ns at r10, when the
+reference synchronizers lay about 2 mm from the pins.
 
 Port budgets
 ------------
@@ -341,13 +437,13 @@ chip can read directly:
 - output delay -max = budget - late arrival,
 - output delay -min = -(early arrival).
 
-The arrivals are taken at the port register nearest the mean clock arrival,
+The arrivals are taken at the register nearest the mean clock arrival,
 early and late with the constraints' derates, so each corner has its own
 SDC. Its header lists the arrivals. Everything else in it (clocks,
 uncertainty, case analysis, drivers, loads, derates, exceptions) is as in
 the block's constraints.
 
-.. list-table:: Port budgets and the hand-off SDC, func at ss_100C_1v60, r10
+.. list-table:: Port budgets and the hand-off SDC, func at ss_100C_1v60, r11
    :header-rows: 1
 
    * - ports
@@ -357,33 +453,33 @@ the block's constraints.
    * - ``rx_tdata``, ``rx_tvalid``
      - ``rx_clk``
      - input 4.9 ns
-     - 8.625 / 3.367
+     - 8.252 / 3.031
    * - ``rx_tready``
      - ``rx_clk``
      - output 4.9 ns (planning choice)
-     - 1.175 / -3.367
+     - 1.548 / -3.031
    * - ``cor_tdata``, ``cor_tvalid``
      - ``rx_clk``
      - output 4.3 ns
-     - 0.575 / -3.367
+     - 0.948 / -3.031
    * - ``cor_tready``
      - ``rx_clk``
      - input 4.3 ns (planning choice)
-     - 8.025 / 3.367
+     - 7.652 / 3.031
    * - ``car0_*`` to ``car3_*``
      - ``tx_clk``
      - input 6.0 ns (the sources sit across the die)
-     - 8.276 / 2.057
+     - 8.377 / 2.147
    * - AHB inputs, ``hresetn`` included
      - ``hclk``
      - input 10 ns
-     - 12.384 / 2.153
+     - 12.121 / 1.915
    * - ``hrdata``, ``hreadyout``, ``hresp``
      - ``hclk``
      - output 10 ns
-     - 7.616 / -2.153
+     - 7.879 / -1.915
 
-.. list-table:: Clock arrival at the port registers in the hand-off SDC, r10 (ns, early / late)
+.. list-table:: Clock arrival at the reference register in the hand-off SDC headers, r11 (ns, early / late)
    :header-rows: 1
 
    * - clock
@@ -391,21 +487,27 @@ the block's constraints.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``rx_clk``
-     - 3.367 / 3.725
-     - 1.831 / 2.025
-     - 1.220 / 1.349
+     - 3.031 / 3.352
+     - 1.654 / 1.829
+     - 1.109 / 1.227
    * - ``tx_clk``
-     - 2.057 / 2.276
-     - 1.112 / 1.229
-     - 0.745 / 0.824
+     - 2.147 / 2.377
+     - 1.172 / 1.296
+     - 0.788 / 0.871
    * - ``hclk``
-     - 2.153 / 2.384
-     - 1.152 / 1.274
-     - 0.769 / 0.850
+     - 1.915 / 2.121
+     - 1.013 / 1.120
+     - 0.673 / 0.744
    * - ``scan_clk`` (shift)
-     - 6.517 / 7.207
-     - 3.482 / 3.850
-     - 2.213 / 2.446
+     - 4.320 / 4.777
+     - 2.350 / 2.598
+     - 1.554 / 1.718
+
+Against r10, the late ``rx_clk`` arrival at ss is 0.37 ns earlier (3.352
+against 3.725 ns) and the early one 0.34 ns earlier, so the ``rx_clk`` input
+delays are smaller and the output delays larger by about that much.
+``tx_clk`` arrives about 0.1 ns later, ``hclk`` about 0.25 ns earlier and
+``scan_clk`` 2.2 to 2.4 ns earlier.
 
 Read as a chip constraint, an input must not change before the early arrival
 after the clock edge at the pin. That is the hold side of a chip register
@@ -414,7 +516,7 @@ chip's tree must be balanced against the insertion delay above.
 
 In shift mode every data port is timed against ``scan_clk`` with an input
 and output delay of 8.0 ns against the port registers (planning choice),
-written out in the same way (15.207 / 6.517 ns and 0.793 / -6.517 ns at ss).
+written out in the same way (12.777 / 4.320 ns and 3.223 / -4.320 ns at ss).
 The reset and stop pins are bounded to one ``scan_clk`` period (40 ns).
 
 Each input is taken as driven by sky130_fd_sc_hd__buf_2 and each output as
@@ -456,7 +558,7 @@ chains by placement, so lengths and order can change with every run. It
 writes the order to ``build/reports/scan_chains.rpt`` (chain, position from
 ``scan_in``, domain, instance).
 
-.. list-table:: Scan chains, r10
+.. list-table:: Scan chains, r11 (as at r10)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bit
@@ -494,12 +596,12 @@ Both instances can be hooked up for test in two ways:
   two sets of outputs compared.
 - In series, ``scan_out[i]`` of one instance into ``scan_in[i]`` of the
   other (8 chip chains, 2,948 flops the longest). From the shift models,
-  the earliest ``scan_out`` at ff comes 2.934 ns after the ``scan_clk``
-  edge at the pin, and ``scan_in`` needs 1.808 ns of hold. The second
+  the earliest ``scan_out`` at ff comes 2.132 ns after the ``scan_clk``
+  edge at the pin, and ``scan_in`` needs 1.197 ns of hold. The second
   instance's ``scan_clk`` pin may therefore trail the first one's by up to
-  1.13 ns at ff, less the chip's hold uncertainty and plus the wire delay
-  between them. At ss the margin is 3.42 ns. These are derived from the r10
-  models, not from a chip timing run.
+  0.93 ns at ff, less the chip's hold uncertainty and plus the wire delay
+  between them. At ss the margin is 2.78 ns. These are derived from the r11
+  models, not from a chip timing run (1.13 and 3.42 ns at r10).
 
 ``test_mode``, ``scan_en`` and ``scan_clk`` can be shared by both instances.
 The tester must keep every reset pin asserted while ``test_mode`` changes,
@@ -511,7 +613,8 @@ before the first shift edge.
 
 The scan shift simulation shifts a pattern through every chain and passes on
 the placed netlist (``make scan-sim``) and on the final netlist of r10
-(``make scan-sim-final``, all eight chains).
+(``make scan-sim-final``, all eight chains). It has not yet been run on the
+final netlist of r11.
 
 Figures on the SRAMs' typical-only model
 ----------------------------------------
@@ -525,18 +628,26 @@ are estimates:
 - the load of the SRAMs' clock pins in the insertion delays above,
 - the IR drop, which takes 5 mW for each active SRAM.
 
-No port path of the model passes an SRAM pin (traced for func at ss on r10),
-so the setup, hold and clock-to-output arcs do not rest on that view.
+No port path of the model starts or ends at an SRAM pin (traced for func at
+ss on r10 and again on r11), so the setup, hold and clock-to-output arcs do
+not rest on that view.
 
 Open items
 ----------
 
-- The block is not signed off. The two ``rx_clk`` domains' insertion delay
-  is 3.782 ns (correction) and 3.771 ns (estimator) at ss with OCV (clock
-  report, r10), against the specification's 3.5 ns.
-- Full sign-off of the r10 layout is not given in these notes. Its slack,
-  clock and electrical checks pass (sign-off ``--only``, r10).
+- Sign-off of the r11 layout passes (30 checks, with IR drop, power and
+  the port-register arrivals above taken from it). The release sign-off run
+  of revision 1.1 (r12) has not been run yet, and these notes quote none of
+  its figures.
+- The clock report of r11 passes, but the correction domain's 3.497 ns is
+  only 3 ps under the specification's 3.5 ns, and both ``rx_clk`` domains
+  miss revision 1.1's aim of 3.30 ns (3.497 ns correction, 3.319 ns
+  estimator, ss with OCV).
+- Release 1.0's layout is rebuilt from commit ``510cb4f``. Its views (r10)
+  are not kept beside those of revision 1.1, and a chip that still uses
+  them must not mix them with these.
 - No chip was built with the views. The spacing, halo, track alignment and
   scan hookup margins above are planning figures.
-- Pins are spread evenly over each side's span, so their offsets move if the
-  spans change.
+- Pins are spread evenly over the span of each group (each carrier's
+  quarter, the two south groups either side of ``rx_clk``, the west and east
+  channels), so their offsets move if the spans change.
