@@ -21,10 +21,10 @@ budgets and the floorplan. Numbers that the requirements do not give are our
 planning choices. A measured figure names its run in the run table or its
 commit, and a figure that no run has measured yet is marked as a planning
 figure. Figures that rest on the SRAMs' typical-only timing model are
-estimates. The layout of commit ``510cb4f`` is routed to GDS and checked by
-the sign-off command and the project's own checks (run r10). The clock report
-fails on it, because both rx_clk domains miss the insertion limit (see
-*Insertion delay and skew*).
+estimates. Release 1.1 (run r12) is routed to GDS and checked by the sign-off
+command and the project's own checks, and every check passes. Release 1.0
+(commit ``510cb4f``, run r10) had the banded floorplan, on which both rx_clk
+domains missed the insertion limit (see *Insertion delay and skew*).
 
 Data flow
 ---------
@@ -802,7 +802,7 @@ leaves about 290 for the control domain and the ungated branches. Without the
 lane gates idle came to about half of full load. The power-ratio script (see
 *Signed-off targets*) measures the ratio on the routed netlist.
 
-.. list-table:: Standard-cell power at ss, routed netlist with scan (r05, r08, r10)
+.. list-table:: Standard-cell power at ss, routed netlist with scan (r05, r08, r10, r11)
    :header-rows: 1
 
    * - build
@@ -825,6 +825,10 @@ lane gates idle came to about half of full load. The power-ratio script (see
      - 48.40 mW
      - 5.67 mW
      - 11.72%
+   * - r11, side columns (commit ``d2a8bb4``)
+     - 48.51 mW
+     - 5.10 mW
+     - 10.51%
 
 Sizing
 ------
@@ -1276,8 +1280,8 @@ The block's supply pins are its met5 straps. The chip joins them at the west
 and east edges, so the static IR drop is judged with feed points at the strap
 ends. The specification's limit is 3% per rail (54 mV at the typical
 corner's 1.80 V, where sign-off analyses the drop), with 5 mW taken for each
-active SRAM. Sign-off measures 0.29% (5.2 mV) at r08 and r10, an estimate because
-the SRAMs' view is typical-only.
+active SRAM. Sign-off measures 0.29% (5.2 mV) at r08 and r10 and 0.22% (4.0 mV)
+on the side columns (r11), an estimate because the SRAMs' view is typical-only.
 
 In a hierarchy the IR-drop limit is shared out between the levels, since their
 drops add. The 3% is the block's share, from the strap ends inward, and the
@@ -1386,7 +1390,8 @@ Signed-off targets
      - no unknown value
      - four-state run
 
-At r10 every target is met except the rx_clk domains' insertion delay.
+At r12 (release 1.1) every target is met, the rx_clk insertion delay by 3 ps
+in the correction domain. Release 1.0 (r10) missed that one.
 The verification plan gives the runs and scripts behind each.
 
 References
