@@ -190,13 +190,29 @@ Held tops of the tree
      - 3.10 - 4.10 routed
      - the builder still padded the ungated branch, now on top of the delay
        cells
+   * - v4
+     - on the side columns, sixteen builds: a clkbuf_16 beside each root
+       gate, feeds of clkbuf_16 to clusters within 250 um, a half-way cell
+       for clusters over 700 um away, clkinv_16 pairs to the four filter lanes
+       and the capture gate, gates of 32 sinks or fewer moved beside their
+       sinks behind a delay cell, the estimator on a held inverter tree of
+       five levels to hubs over 500 um clusters, delay cells on the ungated
+       branches and on the memory clock pins by distance
+     - correction 2.873 - 3.339, skew 0.692; estimator 2.527 - 3.071, skew
+       0.622; domain means 0.36 ns apart
+     - every sink under the limit, but both rx_clk domains over the skew
+       limit. The latest correction sinks are filter lane 2's own subtree
+       (one gate of 450 sinks over 411 x 974 um, 3.13 to 3.34 ns), and the
+       builder's subtrees under the estimator's hubs differ by about 0.4 ns
+       and moved by 0.3 ns between builds with the same held top. Not kept.
 
-The paths explain why no held top has beaten the builder yet. A clkbuf_16 at
+The paths explain why no held top has beaten the builder. A clkbuf_16 at
 ss takes about 0.3 ns on 1 mm of wire, and a star from one cell to clusters
 spread over 2 mm carries several times that. A held trunk has to be a tree of
 its own, with its branches balanced by hand against leaf trees of one to
-three levels, and every trial so far has left either an overloaded net or a
-skew over the limit. The builder's own tree on the side columns is therefore
+three levels, and every trial left either an overloaded net or a skew over
+the limit. v4 shows that a held top can take the latest sink to 3.34 ns, but
+not with both domains balanced within 0.6 ns and their means together. The builder's own tree on the side columns is therefore
 kept. The revision's other items were derived again for it:
 
 - scan_clk delay cells ahead of the root muxes (above), set in the
@@ -280,6 +296,5 @@ repairs, made the placement-time figures agree but the routed tree 0.1 ns
 later elsewhere (3.600 ns), and was dropped. The aim of 3.30 ns is missed, and
 the correction domain meets the limit by 3 ps.
 
-Not run here: the held top is still being tried (attempts on the side
-columns, none yet under 3.5 ns), and the RTL option of one rx_clk root mux,
+Not run here: the RTL option of one rx_clk root mux,
 which would save the port buffer's 0.23 ns on every rx_clk sink, was not made.
