@@ -861,7 +861,8 @@ Status
        fails the solution length check and three change nothing that can be
        seen. At r10 (``510cb4f``) 26 of 30 and 16 of 20, with one new
        survivor (104). With ``LOADING`` 0x1000 in ``test=capture``
-       (``f97f65b``) 26 of 30 and 17 of 20, and 104 is caught.
+       (``f97f65b``) 26 of 30 and 17 of 20, and 104 is caught. The same at
+       r12 (``f26bf2a``).
    * - design checks
      - pass in all twelve runs, and fail on the three survivors they target
    * - solution length
@@ -873,32 +874,38 @@ Status
    * - coverage
      - 98.9% of lines and 98.0% of branches at commit ``50b6641``
    * - gate-level runs
-     - every run passes on the synthesized and final netlists (r08)
+     - every run passes on the synthesized and final netlists (r08, r12)
    * - equivalence, synthesized and placed netlists
      - in CI, functional mode only
    * - scan shift simulation
-     - passes on the placed netlist and on the final netlist (r08), and fails
+     - passes on the placed netlist and on the final netlist (r08, r12), and fails
        on a copy with one link of chain 2 skipping a flop
    * - four-state run
-     - passes on the RTL (r08) and on the final netlist built from
-       ``ba935cd``. It fails on a netlist with one reset net tied high.
+     - passes on the RTL (r08, r12) and on the final netlists built from
+       ``ba935cd`` and at r12. It fails on a netlist with one reset net tied
+       high.
    * - clock report
      - fails at r08 on the correction domain only, insertion 3.316 to
-       3.562 ns against 3.5 ns, skew 0.513 ns
+       3.562 ns against 3.5 ns, skew 0.513 ns, and at r10 on both rx_clk
+       domains. Passes at r12 (correction 3.497 ns, estimator 3.319 ns,
+       skew 0.524 ns worst), where it also gives each domain's mean and
+       ungated branch
    * - power-ratio script
-     - 10.75% at ss (5.19 / 48.30 mW) at r08. It fails with the limit set to
+     - 10.75% at ss (5.19 / 48.30 mW) at r08, 10.51% at r12. It fails with the limit set to
        1% and with the workload's activity given for idle.
    * - floorplan check
-     - passes at r08, and its scan part fails on a copy with one link of
+     - passes at r08 and r12, and its scan part fails on a copy with one link of
        chain 2 skipping a flop. A ``side_columns`` placement passes, and fails
        on a copy with ``u_gram_mem1`` turned R0, on one with ``rx_clk``
        moved 100 um west of the centre, and on one with ``u_ref_mem0``
        lowered onto the south core edge.
    * - constraint check
-     - passes for both modes at r08
+     - passes for both modes at r08 and r12
    * - full sign-off
-     - SIGNOFF PASS at r08, 29 checks
+     - SIGNOFF PASS at r08 (29 checks), r10 and r12 (30 checks each)
    * - hand-off views
-     - checked at r10 by ``make handoff-check``: the LEF matches the GDS, the
-       four model checks pass (largest difference 5.7 ps against 10 ps), and
-       both chip reads pass. Each check fails on its bad inputs.
+     - checked at r10 and r12 by ``make handoff-check``: the LEF matches the
+       GDS, the four model checks pass (largest difference 5.7 ps at r10 and
+       6.7 ps at r12, against 10 ps), and both chip reads pass. Each check
+       fails on its bad inputs, and the LEF check fails on the side-columns
+       LEF checked as banded.

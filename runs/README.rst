@@ -125,9 +125,20 @@ estimate from the placed cells, not a global route.
      - 0
      - +0.113 (func, ff, stage report)
      - 44
-     - not run (sign-off routing passes)
-     - see the record
-     - see the record
+     - 0 (router and DRC deck, ``--record`` run)
+     - 50,723 placed
+     - 575,140 placed
+
+   * - r12
+     - commit ``f26bf2a``: release 1.1, side columns
+     - GDS, full sign-off, SIGNOFF PASS, ``--release`` passes; every project check passes
+     - +0.979 (func, ss)
+     - 0
+     - +0.111 (func, ff); +0.059 (shift, ff)
+     - 44
+     - 0 (router and DRC deck)
+     - 50,723 placed
+     - 575,140 placed
 
 Records:
 
@@ -140,7 +151,8 @@ Records:
 - ``r07_rx_clk_padding.rst``: the rx_clk tree's padding cells, and the scan_clk nets held after the tree.
 - ``r08_signoff.rst``: the first SIGNOFF PASS, at RTL freeze.
 - ``r09_clock_tree.rst``: the rx_clk tree read stage by stage, and six attempts at its insertion delay.
-- ``r10_signoff.rst``: the closing run, the layout misses on the way to it, and the worst path of each timing class. The README's figures come from it.
+- ``r10_signoff.rst``: the closing run, the layout misses on the way to it, and the worst path of each timing class.
 - ``r10_handoff_views.rst``: the hand-off views checked against the same layout.
 - ``r11_floorplan.rst``: the tree geometry of release 1.0, three macro arrangements, three held
   tops, and the side columns chosen for revision 1.1.
+- ``r12_release.rst``: the sign-off of release 1.1. The README's figures come from it.
