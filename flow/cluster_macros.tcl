@@ -1,34 +1,13 @@
 source [file join [file dirname [info script]] cluster_floorplan.tcl]
+source [file join [file dirname [info script]] macro_common.tcl]
 
 # MACROS
-set placed {}
+set placements {}
 foreach {name master orientation x y} $macros {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "macro placement: no instance $name"
-  }
-  if {[[$inst getMaster] getName] ne $master} {
-    error "macro placement: $name is a [[$inst getMaster] getName], not a $master"
-  }
-  place_macro -macro_name $name -location [list [on_site_grid $x $core_x0 $site_width] $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
-  lappend placed $name
+  lappend placements $name $master $orientation [on_site_grid $x $core_x0 $site_width] $y
 }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getName] ni $placed} {
-    error "macro placement: [$inst getName] has no place in the floorplan"
-  }
-}
-
-# KEEP-OUTS
-# A hard blockage around each macro keeps cells off its pins, and the tap step cuts the rows there.
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-foreach name $placed {
-  set box [[$block findInst $name] getBBox]
-  set margin [expr {round($halo * $dbu)}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-}
+set placed [place_listed_macros $placements]
+macro_keepouts $placed
 
 # CHANNELS
 # Cells placed in the channels between macros crowd their mouths and global routing overflows

@@ -1,29 +1,17 @@
 source [file join [file dirname [info script]] cluster_floorplan.tcl]
 
-# PLACEMENT REGIONS
-# Exclusive regions hold a group of registers in a set place; other cells stay outside them.
-proc fence {name box patterns} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set members {}
-  foreach pattern $patterns {
-    set found [lmap inst [$block getInsts] { expr {[string match $pattern [$inst getName]] ? $inst : [continue]} }]
-    if {![llength $found]} {
-      error "regions: no instance matches $pattern"
-    }
-    lappend members {*}$found
-  }
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts "region $name: [llength $members] instances"
-}
+source [file join [file dirname [info script]] fence.tcl]
 
 foreach {name box patterns} $fences {
   fence $name $box $patterns
+}
+
+# Where an arrangement gives the north strip's lower edge, each reference builder is fenced there
+# under its carriers' quarter of the north edge.
+if {[info exists builder_strip_y0]} {
+  set quarter [expr {$core_width / 4}]
+  for {set carrier 0} {$carrier < 4} {incr carrier} {
+    fence reference_builder$carrier [list [expr {$core_x0 + $carrier * $quarter + 60}] $builder_strip_y0 \
+      [expr {$core_x0 + ($carrier + 1) * $quarter - 60}] [expr {$core_y1 - 10}]] [list u_ref_builder$carrier.*]
+  }
 }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] floorplan.tcl]
+source [file join [file dirname [info script]] macro_common.tcl]
 
 # Each macro by instance name, master and orientation, with its lower-left corner
 set placements [list \
@@ -11,35 +12,8 @@ set placements [list \
   u_gram_mem1.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0 [lindex $gram_x 1] $gram_y \
   u_gram_mem2.u_macro sky130_sram_1kbyte_1rw1r_32x256_8 R0 [lindex $gram_x 2] $gram_y]
 
-set placed {}
-foreach {name master orientation x y} $placements {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "macro placement: no instance $name"
-  }
-  if {[[$inst getMaster] getName] ne $master} {
-    error "macro placement: $name is a [[$inst getMaster] getName], not a $master"
-  }
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
-  lappend placed $name
-}
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [$inst getName] ni $placed} {
-    error "macro placement: [$inst getName] has no place in the floorplan"
-  }
-}
-
-# KEEP-OUTS
-# A hard blockage around each macro keeps cells off its pins, and the tap step cuts the rows there.
-set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-foreach name $placed {
-  set box [[$block findInst $name] getBBox]
-  set margin [expr {round($halo * $dbu)}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-}
+set placed [place_listed_macros $placements]
+macro_keepouts $placed
 
 # CHANNELS
 # Cells placed in the channels between macros crowd their mouths and global routing overflows

@@ -45,18 +45,7 @@ if {$parasitics eq "placement"} {
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 
-# The rising edge reaches a node on the transition with the smaller late arrival.
-proc late_arrival {object} {
-  set rise [get_property $object arrival_max_rise]
-  set fall [get_property $object arrival_max_fall]
-  if {$rise eq "" && $fall eq ""} {
-    fail "no clock arrival at [get_full_name $object]"
-  }
-  if {$fall eq "" || ($rise ne "" && $rise <= $fall)} {
-    return $rise
-  }
-  return $fall
-}
+source [file join [file dirname [info script]] clock_common.tcl]
 
 # A pin's own place, so that a macro's clock pin counts at its corner, not at the macro's centre
 proc location {pin} {
@@ -69,16 +58,6 @@ proc location {pin} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   list [expr {$x / $dbu}] [expr {$y / $dbu}]
-}
-
-proc port_location {name} {
-  global block dbu
-  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
-  list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-}
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
 proc is_gate {cell} {

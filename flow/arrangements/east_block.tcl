@@ -31,13 +31,6 @@ set pins [list \
   west rx_clk [expr {$rx_clk_y - 5}] [expr {$rx_clk_y + 5}] \
   west {rx_tdata[*] rx_tvalid rx_tready} [expr {$rx_clk_y + 40}] [expr {$rx_clk_y + 440}] \
   east {cor_tdata[*] cor_tvalid cor_tready} [expr {$block_top + 20}] [expr {$core_y1 - 10}]]
-set quarter [expr {$core_width / 4}]
-for {set carrier 0} {$carrier < 4} {incr carrier} {
-  lappend pins north [list car${carrier}_tdata\[*\] car${carrier}_tvalid] \
-    [expr {$core_x0 + $carrier * $quarter + 20}] [expr {$core_x0 + ($carrier + 1) * $quarter - 20}]
-}
-set centre [expr {$core_x0 + $core_width / 2}]
-lappend pins north tx_clk [expr {$centre - 5}] [expr {$centre + 5}]
 lappend pins south {hclk hsel htrans[*] hwrite hsize[*] haddr[*] hwdata[*] hready hreadyout hresp hrdata[*]
   hresetn ctl_rst_n ctl_stop ref_rst_n ref_stop cor_rst_n cor_stop est_rst_n est_stop
   scan_clk test_mode scan_en scan_in[*] scan_out[*]} [expr {$core_x0 + 20}] [expr {$large_x - 40}]

@@ -42,12 +42,6 @@ set pins [list \
   south rx_clk [expr {$centre - 5}] [expr {$centre + 5}] \
   west {rx_tdata[*] rx_tvalid rx_tready} [expr {$rx_low + 2}] [expr {[lindex $west_rows 1] - 2}] \
   east {cor_tdata[*] cor_tvalid cor_tready} [expr {$cor_low + 2}] [expr {[lindex $east_rows 1] - 2}]]
-set quarter [expr {$core_width / 4}]
-for {set carrier 0} {$carrier < 4} {incr carrier} {
-  lappend pins north [list car${carrier}_tdata\[*\] car${carrier}_tvalid] \
-    [expr {$core_x0 + $carrier * $quarter + 20}] [expr {$core_x0 + ($carrier + 1) * $quarter - 20}]
-}
-lappend pins north tx_clk [expr {$centre - 5}] [expr {$centre + 5}]
 lappend pins south {hclk hsel htrans[*] hwrite hsize[*] haddr[*] hwdata[*] hready hreadyout hresp hrdata[*]
   hresetn ctl_rst_n ctl_stop ref_rst_n ref_stop} [expr {$west_x + $small_sram_width + 20}] [expr {$centre - 30}]
 lappend pins south {cor_rst_n cor_stop est_rst_n est_stop scan_clk test_mode scan_en scan_in[*] scan_out[*]} \
@@ -60,12 +54,7 @@ lappend pins south {cor_rst_n cor_stop est_rst_n est_stop scan_clk test_mode sca
 set fences [list \
   rx_synchronizers [list [expr {$centre + 40}] [expr {$core_y0 + 20}] [expr {$centre + 80}] [expr {$core_y0 + 40}]] \
     {u_cor_reset.* u_est_reset.* u_cor_stop.u_stop_sync.* u_est_stop.u_stop_sync.*}]
-set strip_y0 [expr {max([lindex $west_rows 3] + $small_sram_height, [lindex $east_rows 3] + $small_sram_height) + 20}]
-for {set carrier 0} {$carrier < 4} {incr carrier} {
-  lappend fences reference_builder$carrier \
-    [list [expr {$core_x0 + $carrier * $quarter + 60}] $strip_y0 [expr {$core_x0 + ($carrier + 1) * $quarter - 60}] [expr {$core_y1 - 10}]] \
-    [list u_ref_builder$carrier.*]
-}
+set builder_strip_y0 [expr {max([lindex $west_rows 3] + $small_sram_height, [lindex $east_rows 3] + $small_sram_height) + 20}]
 
 # SCAN_CLK BALANCE IN SHIFT
 # scan_clk enters beside the rx_clk roots, so in shift the rx_clk trees came 1.5 ns before the
