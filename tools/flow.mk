@@ -133,7 +133,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
 
 # Settings of each stage: a change removes that stage's first database, so it and what follows run again.
 $(BUILD)/stamps/floorplan.sha: FORCE
-	$(call write_if_changed,{ sha256sum flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pin_sides.tcl flow/macro_place.tcl \
+	$(call write_if_changed,{ sha256sum flow/config.mk flow/floorplan.tcl flow/floorplan_grid.tcl flow/pins.tcl flow/pin_sides.tcl flow/macro_place.tcl \
+	  flow/macro_common.tcl flow/fence.tcl \
 	  flow/regions.tcl flow/cluster_*.tcl $(wildcard flow/arrangements/$(FLOORPLAN).tcl) flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl \
 	  flow/pdn.tcl flow/post_pdn.tcl; echo FLOORPLAN=$(FLOORPLAN); })
 	@if [ $@ -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
