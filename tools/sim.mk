@@ -5,12 +5,16 @@ SEED ?= 1
 PERIOD_NS ?= 10.851
 SIM_ARGS ?=
 
-SIM_RTL = $(shell cat rtl/files.f)
-SIM_MODELS = $(wildcard tb/models/*.v)
+# Root of the RTL and bench sources, so that a patched copy of the tree can be simulated
+SIM_ROOT ?= .
+SIM_SOURCE = $(if $(filter .,$(SIM_ROOT)),,$(SIM_ROOT)/)
+
+SIM_RTL = $(addprefix $(SIM_SOURCE),$(shell cat $(SIM_SOURCE)rtl/files.f))
+SIM_MODELS = $(wildcard $(SIM_SOURCE)tb/models/*.v)
 # The design probes and checks are bound in only for the project's own RTL runs, because the
 # sign-off bench may not reach inside the design and the netlists keep no hierarchy.
-SIM_BENCH = tb/im2c_model.sv tb/wryneck_tb.sv
-SIM_BOUND = tb/design_probes.sv tb/design_checks.sv
+SIM_BENCH = $(SIM_SOURCE)tb/im2c_model.sv $(SIM_SOURCE)tb/wryneck_tb.sv
+SIM_BOUND = $(SIM_SOURCE)tb/design_probes.sv $(SIM_SOURCE)tb/design_checks.sv
 SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_BOUND)
 SIM_BINARY = $(SIM_BUILD)/verilator/Vwryneck_tb
 
@@ -19,11 +23,15 @@ SIM_CELL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_CELLS = -DFUNCTIONAL -DUNIT_DELAY= $(SIM_CELL_DIR)/primitives.v -v $(SIM_CELL_DIR)/sky130_fd_sc_hd.v
 
 # The bench runs listed in design.json, one per line
-SIM_RUN_LIST = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+SIM_RUN_LIST = python3 -c 'import json; print("\n".join(json.load(open("$(SIM_SOURCE)design.json"))["bench"]["plusargs"]))'
 
-.PHONY: sim sim-build sim-all sim-poppy sim-poppy-all sim-xcheck
+.PHONY: sim sim-build sim-all sim-random sim-poppy sim-poppy-all sim-xcheck
 
-$(SIM_BINARY): $(SIM_SOURCES) rtl/files.f
+# A source copy older than the binary would not rebuild it, so the root is a prerequisite too.
+$(SIM_BUILD)/verilator/root.setting: FORCE
+	$(call write_if_changed,echo $(abspath $(SIM_ROOT)))
+
+$(SIM_BINARY): $(SIM_SOURCES) $(SIM_SOURCE)rtl/files.f $(SIM_BUILD)/verilator/root.setting
 	mkdir -p $(SIM_BUILD)/verilator
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
 	  --timescale 1ns/1ps --top-module wryneck_tb -Mdir $(SIM_BUILD)/verilator \
@@ -54,7 +62,66 @@ sim-all: $(SIM_BINARY)
 	echo "$$failed runs failed"; \
 	test $$failed -eq 0
 
-$(SIM_BUILD)/poppy/files.f: $(SIM_SOURCES) rtl/files.f
+# RANDOM START STATES
+# Every run of design.json from a start of zeros and from each random start of SIM_STARTS,
+# SIM_JOBS at a time, each job pinned to one CPU of SIM_CPUS. A run fails on a failed design
+# check, a crash, a time-out or a verdict other than BENCH PASS.
+SIM_STARTS ?= 1 2 3 4 5 6 7 8
+SIM_JOBS ?= 4
+SIM_CPUS ?= $(shell python3 -c 'import os; print(*sorted(os.sched_getaffinity(0))[:$(SIM_JOBS)])')
+SIM_RUN_TIMEOUT ?= 300
+SIM_RANDOM_DIR = $(SIM_BUILD)/random
+
+define sim_random_job
+set -- $$1
+index=$$1
+start=$$2
+shift 2
+args="$$*"
+name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-')_$$start
+log=$(SIM_RANDOM_DIR)/$$name.log
+case $$start in
+  zeros) extra= ;;
+  *) extra="+verilator+seed+$$start +verilator+rand+reset+2" ;;
+esac
+set -- $(SIM_CPUS)
+shift $$SIM_SLOT
+begin=$$(date +%s.%N)
+timeout $(SIM_RUN_TIMEOUT) taskset -c $$1 $(abspath $(SIM_BINARY)) $$args $$extra +period_ns=$(PERIOD_NS) > $$log 2>&1
+status=$$?
+end=$$(date +%s.%N)
+verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1)
+if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then
+  result=pass
+elif [ $$status -eq 124 ]; then
+  result="FAIL time-out"
+else
+  result="FAIL $$(grep -m1 -E "ERROR|Error|DESIGN CHECK" $$log | sed 's/.*DESIGN CHECK/DESIGN CHECK/' | cut -c1-100)"
+fi
+printf "%-44s %-6s %6.2f s  %s\n" "$$args" $$start $$(echo "$$end - $$begin" | bc) "$$result" > $(SIM_RANDOM_DIR)/$$index.result
+endef
+
+sim-random: $(SIM_BINARY)
+	$(file >$(SIM_BUILD)/random_job.sh,$(sim_random_job))
+	@rm -rf $(SIM_RANDOM_DIR); mkdir -p $(SIM_RANDOM_DIR); \
+	$(SIM_RUN_LIST) > $(SIM_RANDOM_DIR)/runs.txt || exit 1; \
+	index=0; \
+	while read -r args; do \
+	  for start in zeros $(SIM_STARTS); do \
+	    index=$$((index + 1)); printf "%03d %s %s\n" $$index $$start "$$args"; \
+	  done; \
+	done < $(SIM_RANDOM_DIR)/runs.txt > $(SIM_RANDOM_DIR)/jobs.txt; \
+	xargs -d '\n' -n 1 -P $(SIM_JOBS) --process-slot-var=SIM_SLOT sh $(SIM_BUILD)/random_job.sh \
+	  < $(SIM_RANDOM_DIR)/jobs.txt; \
+	printf "%-44s %-6s %8s  %s\n" run start time verdict; \
+	cat $(SIM_RANDOM_DIR)/*.result 2>/dev/null; \
+	runs=$$(wc -l < $(SIM_RANDOM_DIR)/jobs.txt); \
+	results=$$(cat $(SIM_RANDOM_DIR)/*.result 2>/dev/null | wc -l); \
+	failed=$$(cat $(SIM_RANDOM_DIR)/*.result 2>/dev/null | grep -c " FAIL"); \
+	echo "$$failed of $$runs runs failed, $$((runs - results)) gave no result"; \
+	test $$runs -gt 0 && test $$failed -eq 0 && test $$results -eq $$runs
+
+$(SIM_BUILD)/poppy/files.f: $(SIM_SOURCES) $(SIM_SOURCE)rtl/files.f
 	mkdir -p $(SIM_BUILD)/poppy
 	printf "%s\n" -DFUNCTIONAL -DUNIT_DELAY= $(SIM_CELL_DIR)/primitives.v -v $(SIM_CELL_DIR)/sky130_fd_sc_hd.v \
 	  $(abspath $(SIM_SOURCES)) > $@
