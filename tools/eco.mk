@@ -1,0 +1,180 @@
+# RELEASE 1.2 ECO (gatesyn, laypnr)
+# The patch in eco/ is applied to a copy of the sources, the patched RTL is synthesized in a build
+# folder of its own, and release 1.1's routed database takes on the changed cones by laypnr's
+# update_netlist. Each later stage reads the database of the one before and writes its own, under
+# the flow's variant eco, whose final report and GDS come from the flow itself.
+ECO_PATCH := eco/release_1_2.patch
+ECO_DIR := $(BUILD)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_RESULTS := $(BUILD)/flow/results/sky130hd/$(DESIGN_NAME)/eco
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_START := $(FLOW_RESULTS)/6_final.odb
+ECO_COPIED := rtl tb tests doc design.json
+ECO_SYNTH := $(ECO_DIR)/synth/$(DESIGN_NAME).v
+ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
+ECO_FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
+ECO_GDS := $(ECO_RESULTS)/$(DESIGN_NAME).gds
+ECO_CHAINS := $(ECO_REPORTS)/scan_chains.rpt
+ECO_HANDOFF := $(ECO_DIR)/handoff
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
+# A domain of the ECO's clock report may differ from the release's by this much at any figure.
+ECO_CLOCK_TOLERANCE_NS ?= 0.005
+ECO_FILL_CELLS := $(addprefix sky130_fd_sc_hd__,fill_1 fill_2 fill_4 fill_8)
+
+ECO_SESSION = ECO_LOAD_TCL=$(ROOT)/eco/load.tcl ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+  ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)"
+# Runs an ECO stage, and shows the end of its log on a failure
+define eco_stage
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)/logs
+	$(ECO_SESSION) $(1) $(LAYPNR) -no_splash -threads $(THREADS) -exit $(2) > $(ECO_REPORTS)/logs/$(3).log 2>&1 \
+	  || { grep -v '^\[\|^read\|GRT-0250' $(ECO_REPORTS)/logs/$(3).log | tail -8; exit 1; }
+	@grep '^eco \|^clock hold' $(ECO_REPORTS)/logs/$(3).log || true
+endef
+
+.PHONY: eco eco-source eco-synth eco-clock-check eco-sim-random eco-handoff eco-handoff-check eco-signoff
+
+# PATCHED SOURCES
+# A copy of the release's sources with the patch applied, a file list and a design.json that name
+# the copy, redone when the patch or a copied file changes.
+$(ECO_DIR)/source.sha: FORCE
+	$(call write_if_changed,{ sha256sum $(ECO_PATCH) eco/source_paths.py; find $(ECO_COPIED) -type f | sort | xargs sha256sum; })
+
+$(ECO_SOURCE)/applied: $(ECO_DIR)/source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	cd $(ECO_SOURCE) && patch -p1 --quiet --no-backup-if-mismatch < $(ROOT)/$(ECO_PATCH)
+	$(PYTHON) eco/source_paths.py $(ECO_SOURCE)
+	touch $@
+
+eco-source: $(ECO_SOURCE)/applied
+
+# PATCHED SYNTHESIS
+# The same synthesis as the release's, in the ECO's own build folder
+$(ECO_SYNTH): $(ECO_SOURCE)/applied FORCE
+	@$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR) FILE_LIST=$(ECO_SOURCE)/files.f
+
+eco-synth: $(ECO_SYNTH)
+
+# NETLIST MIRROR
+# The patched netlist with the scan chains, port cells and register masters of the release's
+# routed database, so that only the RTL change differs between them
+$(ECO_DIR)/scan_map.tsv: $(ECO_START) eco/scan_map.tcl eco/load.tcl
+	@mkdir -p $(ECO_REPORTS)/logs
+	$(ECO_SESSION) ECO_START_ODB=$(ECO_START) SCAN_MAP=$@.new $(LAYPNR) -no_splash -exit eco/scan_map.tcl \
+	  > $(ECO_REPORTS)/logs/scan_map.log 2>&1 || { tail -5 $(ECO_REPORTS)/logs/scan_map.log; exit 1; }
+	mv $@.new $@
+
+$(ECO_DIR)/mirror.v $(ECO_DIR)/mirror.rpt &: $(ECO_SYNTH) $(ECO_DIR)/scan_map.tsv eco/scan_mirror.py
+	$(PYTHON) eco/scan_mirror.py $(ECO_SYNTH) $(ECO_DIR)/scan_map.tsv $(ECO_DIR)/mirror.v $(ECO_DIR)/mirror.rpt
+
+# STAGES
+$(ECO_RESULTS)/1_netlist.odb $(ECO_REPORTS)/changes.tsv &: $(ECO_START) $(ECO_DIR)/mirror.v tools/eco_netlist.tcl eco/load.tcl
+	$(call eco_stage,ECO_START_ODB=$(ECO_START) ECO_MIRROR=$(ECO_DIR)/mirror.v ECO_CHANGES=$(ECO_REPORTS)/changes.tsv \
+	  ECO_OUTPUT=$(ECO_RESULTS)/1_netlist.odb,tools/eco_netlist.tcl,1_netlist)
+
+$(ECO_RESULTS)/2_place.odb $(ECO_REPORTS)/fill_changes.tsv &: $(ECO_RESULTS)/1_netlist.odb eco/place.tcl
+	$(call eco_stage,ECO_INPUT=$< ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_FILL_CHANGES=$(ECO_REPORTS)/fill_changes.tsv \
+	  ECO_OUTPUT=$(ECO_RESULTS)/2_place.odb,eco/place.tcl,2_place)
+
+$(ECO_RESULTS)/3_route.odb: $(ECO_RESULTS)/2_place.odb eco/route.tcl eco/clock_hold.tcl tools/eco_net_layers.tcl flow/pre_global_route.tcl
+	$(call eco_stage,ECO_INPUT=$< ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_OUTPUT=$@ \
+	  ECO_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pre_global_route.tcl ECO_NET_LAYERS_TCL=$(ROOT)/tools/eco_net_layers.tcl \
+	  ECO_DRC_REPORT=$(ECO_REPORTS)/3_route_drc.rpt,eco/route.tcl,3_route)
+
+$(ECO_RESULTS)/3_route.def: $(ECO_RESULTS)/3_route.odb flow/write_def.tcl
+	DEF_SOURCE=$< DEF_OUTPUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+# CLOCK CHECK BEFORE FILL
+# The ECO stops here when a domain's insertion, skew or mean has moved from the release's by more
+# than the tolerance, or the clock report fails its own limits. ECO_CLOCK_GATE=0 lets it go on to
+# fill and GDS with the miss on record, and eco-clock-check still fails on it.
+ECO_CLOCK_GATE ?= 1
+$(ECO_REPORTS)/clock_check.rpt: $(ECO_RESULTS)/3_route.def $(FLOW_RESULTS)/6_final.def scripts/clock_report.tcl eco/clock_compare.py
+	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FLOW_RESULTS)/6_final.def \
+	  BUILD=$(ECO_DIR)/release_clock > /dev/null 2>&1 || true
+	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/3_route.def BUILD=$(ECO_DIR)/routed_clock || true
+	$(PYTHON) eco/clock_compare.py $(ECO_DIR)/release_clock/reports/clock_report.rpt \
+	  $(ECO_DIR)/routed_clock/reports/clock_report.rpt $(ECO_CLOCK_TOLERANCE_NS) > $@.new; \
+	  status=$$?; cat $@.new; mv $@.new $@; if [ $(ECO_CLOCK_GATE) = 1 ]; then exit $$status; fi
+
+eco-clock-check: $(ECO_REPORTS)/clock_check.rpt
+	@cat $<
+	@grep -q '^clock compare: PASS' $<
+
+$(ECO_RESULTS)/4_fill.odb: $(ECO_RESULTS)/3_route.odb $(ECO_REPORTS)/clock_check.rpt eco/fill.tcl
+	$(call eco_stage,ECO_INPUT=$< ECO_OUTPUT=$@ ECO_FILL_CELLS="$(ECO_FILL_CELLS)",eco/fill.tcl,4_fill)
+
+# FINAL REPORT AND GDS
+# The filled database becomes the variant's 6_1_fill.odb, with the release's constraints, and the
+# flow writes the final database, DEF, netlist, SPEF and merged GDS from it.
+$(ECO_FINAL_DEF) $(ECO_RESULTS)/6_final.gds $(ECO_FINAL_NETLIST) &: $(ECO_RESULTS)/4_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/4_fill.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_REPORTS)/logs/6_final.log 2>&1 \
+	  || { tail -8 $(ECO_REPORTS)/logs/6_final.log; exit 1; }
+
+$(ECO_GDS): $(ECO_RESULTS)/6_final.gds scripts/gds_pins.py
+	klayout -b -r scripts/gds_pins.py -rd input=$< -rd output=$@ > $@.log 2>&1 \
+	  || { rm -f $@; tail -5 $@.log; exit 1; }
+
+# CHAIN REPORT
+# The release's chains with the ECO's new flops behind their neighbours and its removed ones taken
+# out. The floorplan check traces the chains in the layout against it.
+$(ECO_CHAINS): $(BUILD)/reports/scan_chains.rpt $(ECO_DIR)/mirror.rpt eco/chain_report.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/chain_report.py $(BUILD)/reports/scan_chains.rpt $(ECO_DIR)/mirror.rpt > $@.new && mv $@.new $@
+
+eco: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_CHAINS)
+	@cat $(ECO_REPORTS)/changes.tsv $(ECO_REPORTS)/fill_changes.tsv | cut -f1 | sort | uniq -c
+
+# HAND-OFF VIEWS AND CHECKS OF THE ECO
+# The release's recipes, on the ECO's layout and into the ECO's own folder
+ECO_VIEW_ARGS = HANDOFF=$(ECO_HANDOFF) VIEW_DEF=$(ECO_FINAL_DEF) VIEW_GDS=$(ECO_GDS)
+eco-handoff: $(ECO_FINAL_DEF) $(ECO_GDS)
+	@$(MAKE) --no-print-directory handoff $(ECO_VIEW_ARGS)
+
+eco-handoff-check: eco-handoff
+	@$(MAKE) --no-print-directory handoff-check $(ECO_VIEW_ARGS)
+
+eco-signoff: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_SOURCE)/applied
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/eco
+
+# The project's checks of release 1.1, on the ECO's layout, netlist and patched sources
+ECO_SIM = SIM_ROOT=$(ECO_SOURCE) SIM_BUILD=$(ECO_DIR)/sim
+.PHONY: eco-clock-report eco-clock-paths eco-timing-classes eco-power-ratio eco-scan-sim eco-sim-all eco-xcheck \
+  eco-xcheck-final eco-check-floorplan eco-check-constraints eco-handoff-check
+
+eco-clock-report: $(ECO_FINAL_DEF)
+	@$(MAKE) --no-print-directory clock-report BUILD=$(ECO_DIR) CLOCK_DEF=$(ECO_FINAL_DEF)
+
+eco-clock-paths: $(ECO_FINAL_DEF)
+	@$(MAKE) --no-print-directory clock-paths BUILD=$(ECO_DIR) CLOCK_DEF=$(ECO_FINAL_DEF)
+
+eco-timing-classes: $(ECO_FINAL_DEF)
+	@$(MAKE) --no-print-directory timing-classes BUILD=$(ECO_DIR) CLASS_DEF=$(ECO_FINAL_DEF)
+
+eco-power-ratio: $(ECO_FINAL_NETLIST) $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory power-ratio BUILD=$(ECO_DIR) $(ECO_SIM) POWER_NETLIST=$(ECO_FINAL_NETLIST) \
+	  POWER_SPEF=$(ECO_RESULTS)/6_final.spef
+
+eco-scan-sim: $(ECO_FINAL_NETLIST) $(ECO_CHAINS)
+	@$(MAKE) --no-print-directory scan-sim BUILD=$(ECO_DIR) $(ECO_SIM) SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_CHAINS)
+
+eco-sim-all: $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory sim-all $(ECO_SIM)
+
+eco-sim-random: $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory sim-random $(ECO_SIM)
+
+eco-xcheck: $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory sim-xcheck $(ECO_SIM)
+
+eco-xcheck-final: $(ECO_FINAL_NETLIST) $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory sim-xcheck-final $(ECO_SIM) XCHECK_NETLIST=$(ECO_FINAL_NETLIST)
+
+eco-check-floorplan: $(ECO_FINAL_DEF) $(ECO_CHAINS) $(FLOW_RESULTS)/floorplan.def
+	@$(MAKE) --no-print-directory check-floorplan CHECKED_PLACEMENT=$(ECO_FINAL_DEF) CHECKED_CHAINS=$(ECO_CHAINS)
+
+eco-check-constraints: $(ECO_FINAL_DEF)
+	@$(MAKE) --no-print-directory check-constraints CONSTRAINT_DEF=$(ECO_FINAL_DEF)
