@@ -14,6 +14,7 @@ include tools/flow.mk
 include tools/equivalence.mk
 -include tools/sim.mk
 include tools/power.mk
+include tools/eco.mk
 
 # FLOW
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_unit.rpt
@@ -124,13 +125,14 @@ timing-classes: $(SRAM_LIBS) $(SRAM_LEFS)
 # Each mode's SDC on the placed design, at ss with the run-time SRAM views.
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 .PHONY: check-constraints
-check-constraints: $(FLOW_RESULTS)/placed.def $(SRAM_LIBS) $(SRAM_LEFS)
+CONSTRAINT_DEF ?= $(FLOW_RESULTS)/placed.def
+check-constraints: $(CONSTRAINT_DEF) $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p $(BUILD)/reports
 	@status=0; \
 	for sdc in $(MODE_SDCS); do \
 	  log=$(BUILD)/reports/constraints_$$(basename $$sdc .sdc).log; \
 	  LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" LIBERTY_FILES="$(SLOW_LIB) $(SRAM_LIBS)" \
-	    PLACED_DEF=$(FLOW_RESULTS)/placed.def MODE_SDC=$$sdc \
+	    PLACED_DEF=$(CONSTRAINT_DEF) MODE_SDC=$$sdc \
 	    $(OPENROAD) -no_splash -exit scripts/check_constraints.tcl > $$log 2>&1 || status=1; \
 	  grep -v '^\[INFO' $$log; \
 	  grep -q '^CONSTRAINT CHECK PASSED' $$log || status=1; \
@@ -199,8 +201,13 @@ signoff-full: $(FLOW_RESULTS)/6_final.def
 scan-sim-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
 
+# Release 1.1's steps, then the ECO of release 1.2 and the same checks on its layout. The ECO goes
+# on past its clock check, which is a step of its own.
+ECO_SIGNOFF_STEPS := eco eco-handoff eco-signoff eco-clock-check eco-clock-report eco-clock-paths eco-timing-classes \
+  eco-power-ratio eco-scan-sim eco-sim-all eco-sim-random eco-xcheck eco-xcheck-final eco-check-floorplan \
+  eco-check-constraints eco-handoff-check
 signoff:
-	$(call run_steps,$(BUILD)/signoff/steps,$(SIGNOFF_STEPS))
+	$(call run_steps,$(BUILD)/signoff/steps,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS))
 
 # LAYOUT PICTURE
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -216,10 +223,11 @@ layout-image: $(IMAGE_DEF) $(SRAM_LEFS)
 # constraints as plain SDC and a timing model. The clock arrival at the port registers differs by
 # about 2 ns between ss and ff, so each corner has its own SDC. Each model is written in an OpenROAD
 # session of its own with one corner loaded, from its corner's SDC without the driving cells.
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
-VIEW_DEF := $(FLOW_RESULTS)/6_final.def
+VIEW_DEF ?= $(FLOW_RESULTS)/6_final.def
+VIEW_GDS ?= $(FLOW_RESULTS)/wryneck_im2c.gds
 VIEW_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 view_libs = $(SC_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)
@@ -246,13 +254,13 @@ define view_session
 endef
 
 .PHONY: handoff handoff-views
-handoff: $(VIEW_DEF) $(FLOW_RESULTS)/wryneck_im2c.gds $(SRAM_LIBS) $(SRAM_LEFS)
+handoff: $(VIEW_DEF) $(VIEW_GDS) $(SRAM_LIBS) $(SRAM_LEFS)
 	@$(MAKE) --no-print-directory -j $(THREADS) handoff-views
 	@ls $(HANDOFF_VIEWS)
 
 handoff-views: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/wryneck_im2c.gds: $(FLOW_RESULTS)/wryneck_im2c.gds
+$(HANDOFF)/wryneck_im2c.gds: $(VIEW_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
