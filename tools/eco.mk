@@ -73,13 +73,26 @@ $(ECO_RESULTS)/1_netlist.odb $(ECO_REPORTS)/changes.tsv &: $(ECO_START) $(ECO_DI
 	$(call eco_stage,ECO_START_ODB=$(ECO_START) ECO_MIRROR=$(ECO_DIR)/mirror.v ECO_CHANGES=$(ECO_REPORTS)/changes.tsv \
 	  ECO_OUTPUT=$(ECO_RESULTS)/1_netlist.odb,tools/eco_netlist.tcl,1_netlist)
 
-$(ECO_RESULTS)/2_place.odb $(ECO_REPORTS)/fill_changes.tsv &: $(ECO_RESULTS)/1_netlist.odb eco/place.tcl
-	$(call eco_stage,ECO_INPUT=$< ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_FILL_CHANGES=$(ECO_REPORTS)/fill_changes.tsv \
-	  ECO_OUTPUT=$(ECO_RESULTS)/2_place.odb,eco/place.tcl,2_place)
+# Placement repairs hold on placement estimates with this margin, in both modes at both corners.
+ECO_HOLD_MARGIN ?= 0.1
+$(ECO_DIR)/hold_margin.setting: FORCE
+	$(call write_if_changed,echo $(ECO_HOLD_MARGIN))
 
-$(ECO_RESULTS)/3_route.odb: $(ECO_RESULTS)/2_place.odb eco/route.tcl eco/clock_hold.tcl tools/eco_net_layers.tcl flow/pre_global_route.tcl
-	$(call eco_stage,ECO_INPUT=$< ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_OUTPUT=$@ \
+ECO_TIMING = ECO_FAST_LIBS="$(FAST_LIB) $(SRAM_LIBS)" ECO_FUNC_SDC=$(ROOT)/$(SDC_FUNC) ECO_SHIFT_SDC=$(ROOT)/$(SDC_SHIFT) \
+  ECO_SET_RC=$(PLATFORM_DIR)/setRC.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_TCL=$(ROOT)/tools/eco_repair.tcl
+$(ECO_RESULTS)/2_place.odb $(ECO_REPORTS)/fill_changes.tsv &: $(ECO_RESULTS)/1_netlist.odb $(ECO_DIR)/hold_margin.setting eco/place.tcl tools/eco_repair.tcl eco/load.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/1_netlist.odb ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_FILL_CHANGES=$(ECO_REPORTS)/fill_changes.tsv \
+	  $(ECO_TIMING) ECO_OUTPUT=$(ECO_RESULTS)/2_place.odb,eco/place.tcl,2_place)
+
+# Layers of the nets that the ECO routes or extends (tools/eco_net_layers.tcl)
+ECO_NET_LAYERS ?= met1-met2
+$(ECO_DIR)/net_layers.setting: FORCE
+	$(call write_if_changed,echo $(ECO_NET_LAYERS))
+
+$(ECO_RESULTS)/3_route.odb: $(ECO_DIR)/net_layers.setting $(ECO_RESULTS)/2_place.odb eco/route.tcl eco/clock_hold.tcl tools/eco_net_layers.tcl flow/pre_global_route.tcl
+	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/2_place.odb ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_OUTPUT=$@ \
 	  ECO_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pre_global_route.tcl ECO_NET_LAYERS_TCL=$(ROOT)/tools/eco_net_layers.tcl \
+	  ECO_NET_LAYERS=$(ECO_NET_LAYERS) \
 	  ECO_DRC_REPORT=$(ECO_REPORTS)/3_route_drc.rpt,eco/route.tcl,3_route)
 
 $(ECO_RESULTS)/3_route.def: $(ECO_RESULTS)/3_route.odb flow/write_def.tcl
@@ -178,3 +191,8 @@ eco-check-floorplan: $(ECO_FINAL_DEF) $(ECO_CHAINS) $(FLOW_RESULTS)/floorplan.de
 
 eco-check-constraints: $(ECO_FINAL_DEF)
 	@$(MAKE) --no-print-directory check-constraints CONSTRAINT_DEF=$(ECO_FINAL_DEF)
+
+# The ECO's bench and coverage through the sign-off command, for CI
+.PHONY: signoff-eco-function
+signoff-eco-function: $(ECO_SOURCE)/applied
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_eco_function

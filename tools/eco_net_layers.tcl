@@ -1,5 +1,5 @@
 # LAYERS OF THE ECO NETS (laypnr set_net_routing)
 # The rx_clk and hclk trunks run on met3 and met4, and a changed net beside a trunk added up to
 # 7 fF to it, so the nets that the ECO routes or extends keep to met1 and met2.
-set_net_routing -layers met1-met2 $eco_route_nets
-puts "eco net layers: [llength $eco_route_nets] nets kept to met1 and met2"
+set_net_routing -layers $::env(ECO_NET_LAYERS) $eco_route_nets
+puts "eco net layers: [llength $eco_route_nets] nets kept to $::env(ECO_NET_LAYERS)"
