@@ -171,7 +171,9 @@ define run_steps
 endef
 
 # CI
-CI_STEPS := signoff-function sim-all placement check-constraints equivalence signoff-early check-floorplan
+# Release 1.2's bench runs beside release 1.1's, on the patched copy of the sources.
+CI_STEPS := signoff-function sim-all signoff-eco-function eco-sim-all eco-sim-random placement check-constraints \
+  equivalence signoff-early check-floorplan
 .PHONY: ci placement
 placement: synth place early-def
 

@@ -46,25 +46,3 @@ proc release_clock_nets {held} {
   }
   puts "clock hold: [llength $held] clock nets released with their own wires"
 }
-
-# Wires of the ECO beside a clock wire add to its load, and the correction domain met its
-# insertion limit by 3 ps. The global router therefore gets no room for the ECO's nets in the
-# gcells that a held clock wire runs through, on that wire's layer, within AREA. Crossings on the
-# other layers stay free.
-proc clear_clock_gcells {block held area} {
-  lassign $area x0 y0 x1 y1
-  set regions 0
-  foreach entry $held {
-    set special [lindex $entry 2]
-    foreach box [$special getWires] {
-      if {[$box isVia]} continue
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-      set dbu [$block getDefUnits]
-      set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] \
-        -layer [[$box getTechLayer] getName] -adjustment 1.0
-      incr regions
-    }
-  }
-  puts "clock hold: $regions clock wires closed to the ECO's global routes"
-}

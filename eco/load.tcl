@@ -1,7 +1,18 @@
 # LIBRARIES OF THE ECO SESSIONS
+# Sessions that time the design read both corners, setup at ss and hold at ff.
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(ECO_LIBS) {
-  read_liberty $lib
+if {[info exists ::env(ECO_FAST_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(ECO_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+  }
 }

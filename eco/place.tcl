@@ -15,6 +15,47 @@ foreach line [split [read $changes] \n] {
 }
 close $changes
 
+# START PLACES
+# The netlist step puts a new cell next to its loads, which left a nor4_1 of the release driving
+# 50 um to a new inverter (1.4 ns of slew at ss). Each new cell starts at the mean place of the
+# other cells on its nets instead, drivers included.
+foreach name $added {
+  set inst [$block findInst $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [lsearch -exact $added [$cell getName]] >= 0} continue
+      lassign [$cell getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}] \
+      [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+  }
+}
+
+# REPAIR
+# Slew, capacitance and hold on the placement estimates, by the router's own step, with the
+# release's cells held; the cells that it adds join the new ones.
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
+source $::env(ECO_REPAIR_TCL)
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair [$inst getName]]} {
+    lappend added [$inst getName]
+    puts "eco placement: repair added [$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+
 # ROOM FOR THE NEW CELLS
 # A window of 10 um beside and two rows above and below each new cell
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -134,11 +134,5 @@ from = ["u_est_command.held_return", "u_cor_command.held_return"]
 reason = "returned words are held until the source has seen the acknowledge"
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models must be those that make handoff writes from this layout.
-[[rebuilt]]
-committed = "views/wryneck_im2c.lef"
-built = "$build/handoff/wryneck_im2c.lef"
-
-[[rebuilt]]
-committed = "views/wryneck_im2c_*.lib"
-built = "$build/handoff/wryneck_im2c_*.lib"
+# The committed views are those of release 1.2's ECO, which its own configuration compares with
+# its layout. Release 1.1's views are written by make handoff from a checkout of its commit.
