@@ -103,7 +103,8 @@ $(ECO_RESULTS)/3_route.def: $(ECO_RESULTS)/3_route.odb flow/write_def.tcl
 # than the tolerance, or the clock report fails its own limits. ECO_CLOCK_GATE=0 lets it go on to
 # fill and GDS with the miss on record, and eco-clock-check still fails on it.
 ECO_CLOCK_GATE ?= 1
-$(ECO_REPORTS)/clock_check.rpt: $(ECO_RESULTS)/3_route.def $(FLOW_RESULTS)/6_final.def scripts/clock_report.tcl eco/clock_compare.py
+# The release's DEF is read, not remade: its rule would call the flow again.
+$(ECO_REPORTS)/clock_check.rpt: $(ECO_RESULTS)/3_route.def $(ECO_START) scripts/clock_report.tcl eco/clock_compare.py
 	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FLOW_RESULTS)/6_final.def \
 	  BUILD=$(ECO_DIR)/release_clock > /dev/null 2>&1 || true
 	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/3_route.def BUILD=$(ECO_DIR)/routed_clock || true
@@ -186,7 +187,7 @@ eco-xcheck: $(ECO_SOURCE)/applied
 eco-xcheck-final: $(ECO_FINAL_NETLIST) $(ECO_SOURCE)/applied
 	@$(MAKE) --no-print-directory sim-xcheck-final $(ECO_SIM) XCHECK_NETLIST=$(ECO_FINAL_NETLIST)
 
-eco-check-floorplan: $(ECO_FINAL_DEF) $(ECO_CHAINS) $(FLOW_RESULTS)/floorplan.def
+eco-check-floorplan: $(ECO_FINAL_DEF) $(ECO_CHAINS)
 	@$(MAKE) --no-print-directory check-floorplan CHECKED_PLACEMENT=$(ECO_FINAL_DEF) CHECKED_CHAINS=$(ECO_CHAINS)
 
 eco-check-constraints: $(ECO_FINAL_DEF)
@@ -196,3 +197,13 @@ eco-check-constraints: $(ECO_FINAL_DEF)
 .PHONY: signoff-eco-function
 signoff-eco-function: $(ECO_SOURCE)/applied
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_eco_function
+
+# LAYOUT PICTURE OF THE ECO
+# The routed ECO with every cell that it added marked
+.PHONY: eco-image
+eco-image: $(ECO_FINAL_DEF)
+	@mkdir -p $(ECO_REPORTS)
+	grep -h '^added' $(ECO_REPORTS)/changes.tsv | cut -f2 > $(ECO_REPORTS)/marked.txt
+	grep -h 'eco placement: repair added' $(ECO_REPORTS)/logs/2_place.log | awk '{ print $$5 }' >> $(ECO_REPORTS)/marked.txt
+	@$(MAKE) --no-print-directory layout-image IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_FILE=$(ECO_REPORTS)/routed_eco.png \
+	  IMAGE_MARKS=$(ECO_REPORTS)/marked.txt
