@@ -171,8 +171,10 @@ define run_steps
 endef
 
 # CI
-# Release 1.2's bench runs beside release 1.1's, on the patched copy of the sources.
-CI_STEPS := signoff-function sim-all signoff-eco-function eco-sim-all eco-sim-random placement check-constraints \
+# Release 1.2's bench and coverage run beside release 1.1's through the sign-off command, on the
+# patched copy of the sources. Its runs with the design checks and from random starts are left to
+# make signoff, since that build of the bench takes about 14 minutes.
+CI_STEPS := signoff-function sim-all signoff-eco-function placement check-constraints \
   equivalence signoff-early check-floorplan
 .PHONY: ci placement
 placement: synth place early-def
@@ -217,7 +219,7 @@ IMAGE_DEF ?= $(FLOW_RESULTS)/placed.def
 IMAGE_FILE ?= $(BUILD)/reports/placed.png
 layout-image: $(IMAGE_DEF) $(SRAM_LEFS)
 	@mkdir -p $(dir $(IMAGE_FILE))
-	IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(IMAGE_FILE) \
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(IMAGE_FILE) IMAGE_MARKS=$(IMAGE_MARKS) \
 	IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEFS)" $(KLAYOUT_PYTHON) scripts/layout_image.py
 
 # HAND-OFF VIEWS

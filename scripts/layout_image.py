@@ -48,6 +48,14 @@ def main():
     outline = layout.layer(22, 0)
     patterns = [(re.compile(pattern), layers[name]) for name, pattern, _ in UNITS]
 
+    # Cells named in IMAGE_MARKS get a red square of 16 um, so that an ECO's few cells show
+    marked = layout.layer(23, 0)
+    marks = set()
+    if os.environ.get("IMAGE_MARKS"):
+        with open(os.environ["IMAGE_MARKS"]) as names:
+            marks = {line.strip().replace("\\", "") for line in names if line.strip()}
+    found = 0
+
     # DEF COMPONENTS
     units = 1000.0
     in_components = False
@@ -89,6 +97,9 @@ def main():
                 clean = name.replace("\\", "")
                 layer = next((index for pattern, index in patterns if pattern.search(clean)), other)
                 top.shapes(layer).insert(box)
+                if clean in marks:
+                    top.shapes(marked).insert(db.Box(box.center(), box.center()).enlarged(8000, 8000))
+                    found += 1
 
     # DRAWING
     view = lay.LayoutView()
@@ -110,6 +121,9 @@ def main():
     add(other, OTHER_COLOUR, 0)
     add(macro, MACRO_COLOUR, 2)
     add(outline, 0x000000, 0)
+    add(marked, 0xFF0000, 0)
+    if marks and found != len(marks):
+        sys.exit(f"layout image: {len(marks) - found} of {len(marks)} marked cells are not in {def_path}")
     view.max_hier()
     view.zoom_fit()
     box = top.dbbox()
