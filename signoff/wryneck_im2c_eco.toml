@@ -146,19 +146,21 @@ except = ["u_bus_command.held_return[32]$_DFF_P_", "_3331_", "u_ahb_front._092_"
 reason = "held_return[32] is the bus handshake's new error flag, a sink added to a leaf of the hclk tree, and the eight gates that the patched cones no longer use are removed"
 
 # ECO SIZE
-# From the patch: 29 cells added (the changed cones of the register file, bus front and bus
-# handshake, and the new flag flop), 8 removed, and about 100 nets routed anew or extended.
+# From the patch: 29 cells from the netlist step (the changed cones of the register file, bus
+# front and bus handshake with the new flag flop) and 12 from placement repair (hold cells in
+# shift and slew buffers), 8 gates removed, and 101 nets routed anew or extended. Each bound leaves
+# about a quarter in hand.
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 52
 
 [[goal]]
 figure = "cells_removed"
-max = 12
+max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 130
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models are the ECO's, which make handoff writes from its layout.
