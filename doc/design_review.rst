@@ -37,6 +37,14 @@ of r09 and r10, the flow scripts, the constraints and the SRAM abstracts. Its
 findings are rows D1 to D6. The revision was built as run r11, and the rows
 give what the routed layout of r11 shows.
 
+Revision 1.2 (a functional ECO on release 1.1's routed layout for bus
+transfers to a domain in reset and for the random start state) was reviewed
+by reading the requirements, the plan with its revision, the interface
+document, the verification plan's open points, the records of r11 and r12,
+the bus front, register file, handshake and capture RTL and the sign-off
+configuration. Its findings are rows E1 to E6, and the rows give what the
+ECO's build (run r13) shows.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 32 8 27 27
@@ -394,3 +402,81 @@ give what the routed layout of r11 shows.
      - minor
      - Fixed. ``scan_clk`` stays on the south edge with the test ports.
      - floorplan check (pin sides).
+   * - E1
+     - The revision kept ``FIFO_STATUS`` and the writes of ``CTRL`` and
+       ``LOADING`` in the register file, although it sends them to the
+       correction domain and the estimator. With ``cor_rst_n`` low a read of
+       ``FIFO_STATUS`` still returned 0 with OKAY, and a write of
+       ``CTRL.AUTO`` with ``est_rst_n`` low fell under two rules.
+     - serious
+     - Fixed. Only ``ID``, the reads of ``CTRL`` and ``LOADING`` and the
+       unmapped addresses stay with the register file. Every other register
+       belongs to the domain that serves it, and a transfer to it gets ERROR
+       while the register file sees that domain in reset, with the copies
+       unchanged (interface document, section *Transfers to a domain in
+       reset*).
+     - Bus case e, class trials: every register class read and written with
+       each domain alone and both in reset. They fail on release 1.1's RTL
+       and pass on the patched RTL.
+   * - E2
+     - A read forwarded before the register file saw the reset and then
+       withdrawn by the channel completed with OKAY and 0, for example a read
+       of ``SHADOW[3]`` with ``est_rst_n`` falling the cycle after its
+       address phase.
+     - serious
+     - Fixed. A withdrawn or refused read is answered with the error flag,
+       which the bus handshake carries back as a 33rd bit, and the front
+       gives the two-cycle ERROR. The interface document gives the window's
+       edges in terms of the register file's view of the reset, with the
+       measured pin edges beside them.
+     - Bus case e, reset edge sweep: a fall and a rise of each domain reset in
+       every ``hclk`` cycle of a read and a write, judged by the window rule.
+       It fails on release 1.1's RTL and passes on the patched RTL.
+   * - E3
+     - New flops of the ECO would stay off the scan chains, which the
+       floorplan and scan check fails.
+     - serious
+     - Fixed. The netlist mirror swaps the one new flop
+       (``u_bus_command.held_return[32]``) for its scan twin and puts it on
+       the control chain behind ``held_return[3]``, which shares its clock.
+       The chain report is written again, and placement repairs shift hold
+       on the ECO's cells.
+     - ``make eco-check-floorplan`` (chains traced in the ECO's layout
+       against its chain report), ``make eco-scan-sim`` on the ECO's final
+       netlist, shift hold in sign-off's slack check.
+   * - E4
+     - The incremental route can move clock trunks, which the frozen
+       clock-tree comparison does not see, while the correction domain met
+       its insertion limit by 3 ps.
+     - serious
+     - Still open, and listed. Every clock net is held as a special net
+       while the ECO routes, and comes back with its own wires (only the hclk
+       leaf that took the new flop is extended). The trunks do not move, but
+       the ECO's cells sit where the rx_clk trunk crosses the control block
+       on its way to the filter's total gate, and their wires add about 3 fF
+       of crossings to it. The correction domain's latest sink moves from
+       3.497 to 3.500 ns, just over the limit, and every other figure of
+       every domain stays within 3 ps of r12. Ten attempts are recorded in
+       run r13.
+     - ``make eco-clock-check``, the clock report of the routed ECO beside
+       release 1.1's, domain by domain, before fill.
+   * - E5
+     - One random start per test added to sign-off's bench would break both
+       of its bounds (twelve runs, 40 s).
+     - serious
+     - Fixed. Sign-off's bench keeps twelve entries, six of them from a
+       random start that failed before the bench fix, and every run goes
+       from eight random starts beside the zero start in the project's own
+       runs.
+     - ``make eco-sim-random`` (108 runs), sign-off's bench check of
+       release 1.2 (twelve runs, about 15 s).
+   * - E6
+     - Committed views replaced by the ECO's would fail release 1.1's
+       comparison of its views.
+     - minor
+     - Fixed. The comparison is in the ECO's configuration, against the
+       views that ``make eco-handoff`` writes. Release 1.1's configuration no
+       longer compares views, and its views are written by ``make handoff``
+       from a checkout of its commit.
+     - The ``rebuilt`` check of the ECO's configuration, and release 1.1's
+       run without it.

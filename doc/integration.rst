@@ -21,6 +21,34 @@ supply straps and the obstructions are as in release 1.0. Every other pin
 has moved, so the views of release 1.0 and revision 1.1 cannot be swapped at
 the chip.
 
+Release 1.2 is a functional ECO on release 1.1's routed layout (run r13). It
+keeps the outline, the pins and their order, the supply straps, the clock
+trees and the place of every cell of release 1.1, so its LEF and the chip's
+floorplan are those of release 1.1. The timing models change with the ECO's
+cells (section *Timing model*). The hand-off views in the repository are
+release 1.2's.
+
+Release 1.2 changes what software sees on the bus. A driver written for
+release 1.1 sees these differences:
+
+- A transfer to a register of the estimator (the writes of ``CTRL`` and
+  ``LOADING``, and ``STATUS``, ``UPDATES``, ``SWAP``, ``SHADOW``) or of the
+  correction domain (``CAPTURE_STAMP``, ``SWAP_STAMP``, ``FIFO_STATUS``,
+  ``ACTIVE``) while that domain is in reset ends with the two-cycle ERROR.
+  Release 1.1 answered OKAY, with 0 for a read.
+- A write of ``CTRL.AUTO`` or ``LOADING`` during an estimator reset no longer
+  changes the register file's copy, which release 1.1 wrote and sent to the
+  estimator after the reset. A driver must write both after the release.
+- A read that a domain reset withdraws on its way ends with ERROR, where
+  release 1.1 gave OKAY and 0.
+- ``ID`` and the reads of ``CTRL`` and ``LOADING`` are served in every state,
+  as before, and a stopped domain still answers.
+
+A driver that resets a domain therefore waits for its release before it
+touches the domain's registers, and treats ERROR from them as "in reset". The
+interface document gives the edges (section *Transfers to a domain in
+reset*).
+
 Every figure below is from run r11, the routed layout of revision 1.1, its
 hand-off views and its sign-off, unless another run is named. Figures still
 taken from r10, the layout of release 1.0 (commit ``510cb4f``), say so, and

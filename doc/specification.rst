@@ -1394,6 +1394,42 @@ At r12 (release 1.1) every target is met, the rx_clk insertion delay by 3 ps
 in the correction domain. Release 1.0 (r10) missed that one.
 The verification plan gives the runs and scripts behind each.
 
+Revision 1.2
+------------
+
+Release 1.2 changes the bus behaviour of the register file (interface
+document, section *Transfers to a domain in reset*) and the testbench's
+power-up, and is built as an ECO on release 1.1's routed layout, so that the
+clock trees, with the correction domain 3 ps under its insertion limit, are
+not built again. Release 1.1's RTL, constraints and flow stay as they are.
+
+- The RTL change is one flop and about 30 gates in the control domain. The
+  bus handshake's return word grows to 33 bits for the error flag
+  (``u_bus_command.held_return[32]``, on the ``hclk`` leaf of its return
+  gate), and the register file decodes the registers of each domain.
+- The patch in ``eco/`` holds the RTL, testbench, model and document
+  changes, and make applies it to a copy of the sources. The patched RTL is
+  synthesized as release 1.1's was.
+- A netlist mirror gives the patched netlist the scan chains, scan port
+  cells and register masters of release 1.1's routed database, so that the
+  netlist step, run on that database, brings in only the changed cones and
+  sweeps the dead gates. The new flop joins the control chain behind a flop
+  on its own clock net.
+- New cells start at the mean place of their nets, placement repairs hold
+  and slew on them, and they are legalized into room made from fill, with
+  every cell of the release locked.
+- The changed nets are routed on met1 and met2 with every clock net held as a
+  special net, so that no trunk moves. A clock net that gains a sink is
+  extended instead.
+- The clock report of the routed ECO is compared with release 1.1's, domain
+  by domain, before fill. Each figure may move by 5 ps at most.
+
+The insertion budget is the one open point of the revision: the ECO's cells
+lie in the control block, which the rx_clk trunk crosses on its way to the
+filter's total gate, and their wires add about 3 fF to it. The correction
+domain's latest sink moves from 3.497 to 3.500 ns and misses the limit by a
+fraction of a picosecond (run r13).
+
 References
 ----------
 
