@@ -7,10 +7,11 @@ self-checking testbench compares the design with it. Sign-off runs the
 testbench on the RTL, on the synthesized netlist and on the routed netlist.
 Project scripts cover the targets that sign-off does not measure.
 
-At commit ``50b6641`` (run r08) the full sign-off passes, gate-level runs
-included, and every project script passes except the clock report, which
-fails on the correction domain's insertion delay. The status table at the
-end gives each item.
+Release 1.1 (commit ``f26bf2a``, run r12) passes the full sign-off and every
+project script. Release 1.2 is a functional ECO on its routed layout. It
+changes what the bus answers while the estimator or the correction domain is
+in reset, and the testbench's power-up (sections *Release 1.2 bench* and
+*Random start states*). The status table at the end gives each item.
 
 Reference model
 ---------------
@@ -78,8 +79,9 @@ alignment*), for each envelope that enters tap 0.
        access in the first cycle after each reset ends, reads returning the
        value or 0
    * - ``test=random_start,seed=1``
-     - every reset released at its minimum length at power-up. On the RTL the
-       start state is not random, which the gate-level runs supply.
+     - every reset released at its minimum length at power-up. In release
+       1.1 the RTL run starts from zeros and the gate-level runs supply the
+       random start states. Release 1.2 runs it from ``+verilator+seed+3``.
      - register reset values, a manual swap, the corrected stream
    * - ``test=alignment,seed=1,tx_phase_ps=25``,
        ``test=alignment,seed=2,tx_phase_ps=10826``
@@ -582,6 +584,420 @@ which give read data 3 ns after the falling edge and print nothing.
 routed netlist is the one that the exit criteria name. Every run passes on
 both netlists at r08.
 
+Release 1.2 bench
+-----------------
+
+In release 1.2 a transfer to a register of the estimator or the correction
+domain, while the register file sees that domain in reset, gets the two-cycle
+ERROR and has no effect. So does a read that the register file forwarded and that the
+domain's reset then withdraws. The interface document of release 1.2 gives the
+rule and its edges (section *Transfers to a domain in reset*), and we use its
+names below. The register file decides a transfer on edge D, and sees the
+domain in reset from edge F up to and including edge L.
+
+The RTL, testbench, model and document changes of the release are one patch
+in ``eco/``, which ``make eco-source`` applies to a copy of the sources in
+``build/eco/source``. Release 1.1's sources stay as they are.
+``make eco-sim-all`` and ``make eco-sim-random`` build the patched bench with
+the design checks and probes and run it as ``make sim-all`` and
+``make sim-random`` do, and sign-off reads the copy's ``design.json`` through
+the ECO's own configuration. The patch also changes the bench's power-up and
+starts six of sign-off's twelve runs from a random state (section *Random
+start states*).
+
+Model and bench changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model has two new classes:
+
+- ``far_reset_view``, one for each of the two domains, follows ``hclk`` edge
+  by edge whether the register file sees the domain in reset, and gives the
+  answer that the interface document allows to a transfer decided on D.
+- ``control_copies`` holds the register file's copies of ``CTRL.AUTO`` and
+  ``LOADING``. A copy changes only with a write that completes with OKAY, and
+  both copies are sent to the estimator again after its reset.
+
+A read decided before F is forwarded, and it gets OKAY only if the domain's
+acknowledge is seen on or before F. No port shows that, so two new probes read
+the acknowledge synchronizer of each command channel
+(``u_est_command.u_acknowledge_sync.q`` and
+``u_cor_command.u_acknowledge_sync.q``). Like the other probes they are bound
+only in the project's own runs. Without them the model accepts either answer
+for such a read.
+
+The existing runs now follow the new rule:
+
+- ``test=resets`` judges each read across an estimator or correction reset by
+  D, F and L, including the edge on which its ERROR ends, and expects ERROR
+  for a read of a domain in reset. The first access after each estimator or
+  correction reset is decided on the edge after L and must complete with OKAY
+  (the release trial below).
+- Bus case d judges each command by the new rule, and a command refused for a
+  domain in reset must have no effect.
+
+New cases
+~~~~~~~~~
+
+Bus case e runs in ``test=bus`` by default after case d (``+bus_case=`` now
+takes the letters ``abcde``). It has four parts, and ``test=capture`` gains
+one trial.
+
+.. list-table:: Cases of release 1.2
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - case
+     - stimulus
+     - checks
+   * - e, class trials
+     - a read and a write of each of twelve register classes (``ID``,
+       ``CTRL``, ``LOADING``, ``STATUS``, ``UPDATES``, ``SWAP``,
+       ``SHADOW[2]``, ``CAPTURE_STAMP``, ``SWAP_STAMP``, ``FIFO_STATUS``,
+       ``ACTIVE[2]`` and an unmapped address) with the estimator alone, the
+       correction domain alone and both held in reset. Then ``CTRL.AUTO`` set,
+       an estimator reset and a write of 0 to it in the reset.
+     - OKAY from the register file's own registers and the rule's answer from
+       the others, the two-cycle ERROR and its end edge, the read word. After
+       the release the ``CTRL`` and ``LOADING`` copies, ``SHADOW[2]``,
+       ``ACTIVE[2]``, ``STATUS`` (0 after an estimator reset, so no
+       ``START``, ``SWAP`` or ``AUTO`` took effect and ``DROPPED`` is clear),
+       ``UPDATES``, the stamps and ``FIFO_STATUS`` against the model. ``AUTO``
+       survives the refused write, and updates run again after the release.
+   * - e, reset edge sweep
+     - ``est_rst_n`` or ``cor_rst_n`` falling in every ``hclk`` cycle from
+       c = -4, or rising from c = -6, up to the transfer's length plus one,
+       against a read of ``SHADOW[3]``, writes of ``SHADOW[3]`` and
+       ``LOADING``, a read of ``ACTIVE[1]`` and a write of ``FIFO_STATUS``,
+       ten sweeps in all
+     - each answer against D, F and L, the effect of each write (``SHADOW[3]``
+       old or new, the ``LOADING`` copy, the ``FIFO_STATUS`` clear), and with
+       the probes that a refused transfer sends nothing and that an estimator
+       release sends exactly the two copies. Each sweep prints its windows.
+   * - e, release trial
+     - the reset pin raised as late as it can be for the transfer to be
+       decided on L+1, and then for it to be decided on L, with a read and a
+       write of ``SHADOW[0]``, a read of ``CAPTURE_STAMP`` and a write of
+       ``FIFO_STATUS``. ``test=resets`` runs it too.
+     - decided on L+1, OKAY with the word or the effect (an estimator write
+       after the two copies). Decided on L, ERROR.
+   * - e, stopped domains
+     - the estimator stopped while ``SHADOW[1]`` and ``STATUS`` are read and
+       ``LOADING`` and ``SWAP`` written, then the correction domain stopped
+       while ``ACTIVE[1]``, ``SWAP_STAMP`` and ``FIFO_STATUS`` are read and
+       ``FIFO_STATUS`` is cleared
+     - every transfer is answered, the reads return their values, and the
+       clear made during the stop is seen after the restart
+   * - refused ``LOADING`` in ``test=capture``
+     - a write of ``LOADING`` 0x0400_0000 and a ``START``, both in an
+       estimator reset before the first update
+     - both refused, the ``LOADING`` copy still 0 and ``STATUS`` 0 after the
+       reset, and the first update solved with the ``LOADING`` of the last
+       write that got OKAY (0). The run prints what the refused value would
+       have given.
+
+Working through these cases settled points that the interface document of
+release 1.2 now states: D for a transfer that waits, ERROR for the read-only
+registers and the ``SWAP`` reads of a domain in reset, the edge that answers a
+withdrawn read, the end edges of refused transfers, and no read word on
+``hrdata`` with ERROR. The windows that the sweeps measured are given there
+too, and are not repeated here.
+
+Results on release 1.1's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the final bench of release 1.2 on release 1.1's RTL, with the design
+checks and probes. Every new case fails there except two, which are
+explained after the table.
+
+.. list-table:: Release 1.2's bench on release 1.1's RTL
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - run
+     - errors
+     - typical messages
+   * - ``test=bus``
+     - 252 (case d 12, case e 240)
+     - In case d, ``SWAP``, ``START``, shadow writes and ``FIFO_STATUS``
+       clears met by the destination's reset report ``OKAY, but the register
+       file saw the estimator domain in reset``. In case e the reads and
+       writes of every class in reset complete with OKAY, reads in reset
+       report ``OKAY with 00000000``, and the effects fail with ``CTRL copy
+       after a refused write``, ``STATUS reads 00000001`` (the refused
+       ``AUTO`` took effect) and ``the transfer decided on L completed``.
+   * - ``test=resets``
+     - 26
+     - ``SHADOW read with an estimator reset k cycles in: OKAY with
+       00000000``
+   * - ``test=capture``
+     - fails
+     - ``LOADING copy after a refused write reads 04000000, expected
+       00000000``, and then the first update differs from the model on 18
+       shadow values
+
+The release trial decided on L+1 and the stopped domains pass on release
+1.1's RTL by their nature, because that RTL answers more transfers than the
+rule allows. We saw each fail on a copy of the RTL with one change, kept
+outside the repository:
+
+.. list-table:: Cases that pass on release 1.1
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - case
+     - change in the copy
+     - result
+   * - release trial, decided on L+1
+     - the register file's view of the domain's reset one ``hclk`` edge
+       longer
+     - ``first transfer after the release got ERROR`` for all four transfers
+   * - stopped domains
+     - the far end of the correction channel on the gated clock
+     - ``transfer to 204 stalled``
+
+Results on the patched RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the patched RTL every case passes, in ``make eco-sim-all`` with the design
+checks and probes, and in sign-off's bench without them. The ERROR of a
+refused transfer ends on D+5 and that of a withdrawn read on F+5, as the
+interface document gives them. In sign-off's bench ``test=bus`` simulates
+about 1.7 ms against its watchdog of 2.17 ms.
+
+.. list-table:: ``make eco-sim-all``, release 1.2
+   :header-rows: 1
+   :widths: 75 25
+
+   * - run
+     - time
+   * - ``test=workload,seed=1``
+     - 0.93 s
+   * - ``test=stops,seed=1``
+     - 1.41 s
+   * - ``test=stops,seed=2,tx_phase_ps=30,verilator+seed+7,verilator+rand+reset+2``
+     - 1.24 s
+   * - ``test=resets,seed=1,verilator+seed+6,verilator+rand+reset+2``
+     - 1.00 s
+   * - ``test=random_start,seed=1,verilator+seed+3,verilator+rand+reset+2``
+     - 0.06 s
+   * - ``test=alignment,seed=1,tx_phase_ps=25``
+     - 0.30 s
+   * - ``test=alignment,seed=2,tx_phase_ps=10826,verilator+seed+3,verilator+rand+reset+2``
+     - 0.30 s
+   * - ``test=bus,seed=1``
+     - 3.96 s
+   * - ``test=swap,seed=1,verilator+seed+6,verilator+rand+reset+2``
+     - 1.83 s
+   * - ``test=capture,seed=1,verilator+seed+3,verilator+rand+reset+2``
+     - 0.96 s
+   * - ``test=idle,seed=1``
+     - 0.16 s
+   * - ``test=scan_clock,seed=1``
+     - 0.13 s
+
+The twelve runs take 12.3 s together, and the workload run prints the same
+three figures as before (section *Figures*). The simulator's build of this bench takes about 14 minutes on four
+threads of a loaded machine, most of it in the new tasks (the largest
+generated file is 11.6 MB).
+
+Random start states
+-------------------
+
+The requirements ask for the resets to be tested from a random start state,
+so every bench run also runs from random starts. ``make sim-random`` runs
+each entry of ``design.json`` from a start of zeros and from the starts
+``+verilator+seed+N +verilator+rand+reset+2`` with N = 1 to 8
+(``SIM_STARTS``), four at a time (``SIM_JOBS``), each pinned to a CPU of its
+own. It prints the run, the start, the time and the verdict of each, and
+fails on a failed run or design check, a crash, a time-out or a missing
+result. ``SIM_ROOT`` names the tree whose ``rtl/files.f``, ``design.json``
+and ``tb/`` the bench build reads, so ``make eco-sim-all`` and
+``make eco-sim-random`` run the same targets on release 1.2's copy
+(``SIM_ROOT=build/eco/source``, in a build folder of its own). With the
+default root ``make sim-all`` runs exactly as before.
+
+Cause of the failing starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.1's bench ``test=capture,seed=1`` fails from
+``+verilator+seed+3``, where a read of ``CAPTURE_STAMP`` at ``rx_clk`` edge
+664 names samples that the model has not seen. The cause is a fault of the
+testbench's power-up, not of the design.
+
+In a two-state simulation an ``always_ff @(posedge clk or negedge rst_n)``
+flop is reset only by an event, a fall of ``rst_n`` or a clock edge while it
+is low. From some starts the output of a reset synchronizer (``stage[1]`` of
+``reset_sync``) is 0 from time 0, so the domain's reset never falls. Flops on
+the domain clock are still reset at its first edge, but a flop behind a local
+clock gate that stays closed through reset keeps its start value. From seeds 3
+and 6 the correction domain's reset never falls, and four such registers keep
+their start values: ``sample_index`` (gate enabled by ``accept_pulse``),
+``capture_stamp`` and ``last_slot`` (enabled by ``wanted``) in
+``capture_ctrl``, and ``swap_stamp`` (enabled by ``copy_pulse``) in
+``coef_bank``. In silicon their asynchronous clear acts on the level of the
+reset, so they are cleared and the RTL needs no change. The four-state runs
+start from X, whose change to 0 is a falling edge, so they never showed this.
+
+The trace of the failing start (``+verilator+seed+3``, release 1.1's bench):
+
+.. code-block:: text
+
+         0.000 ns  dut.u_cor_reset.stage          0
+         0.000 ns  dut.u_capture.rst_n            0
+         0.000 ns  dut.u_capture.sample_index     2535267454
+         0.000 ns  dut.u_capture.capture_stamp    1752062251
+         0.000 ns  dut.u_coef_bank.swap_stamp     2185089045
+       245.504 ns  cor_rst_n                      1
+       265.850 ns  dut.u_capture.rst_n            1
+       493.721 ns  dut.u_capture.index_clk        1   (first edge of the index gate)
+       493.721 ns  dut.u_capture.sample_index     2535267455
+      7183.137 ns  hrdata                         1752062251   (CAPTURE_STAMP, rx_clk edge 664)
+
+and of a passing start (``+verilator+seed+1``):
+
+.. code-block:: text
+
+         0.000 ns  dut.u_cor_reset.stage          3
+         0.000 ns  dut.u_capture.rst_n            1
+         0.000 ns  dut.u_capture.sample_index     733819098
+         5.426 ns  dut.u_capture.rst_n            0   (first rx_clk edge)
+         5.426 ns  dut.u_capture.sample_index     0
+       265.850 ns  dut.u_capture.rst_n            1
+       493.721 ns  dut.u_capture.sample_index     1
+
+``index_clk``, ``capture_clk`` and ``set_clk`` have no edge between time 0
+and 493.721 ns in the failing start. With the same start and the fixed bench,
+the traced state at 260 ns, with every reset asserted, differs from that of
+release 1.1's bench in exactly these four registers, apart from port data and
+the output buffer's store, which have no reset. After the release the first
+of them to move is ``sample_index``, at the first accepted sample, and its
+start value runs into ``CAPTURE_STAMP`` and ``SWAP_STAMP``. The first complete
+capture reads 2535268432, the start value plus 978, where the start of zeros
+reads 978.
+
+From ``+verilator+seed+7`` every run stops at the first estimator edge
+(5.426 ns) on the divider's assertion (``solver_divider.sv`` line 85). There
+``est_rst_n`` is 0 from the start while ``u_est_reset.stage`` starts at 2, so
+the synchronizer is cleared only by that edge, and the assertion samples the
+start state (``u_divider.state`` 1, run) in the same edge. The assertion is
+right in silicon, where the reset would have acted since power-up.
+
+The FIFO read pointer check of the design checks also failed every random
+start at time 0, before any reset had acted, so the project's own runs stopped
+there on every random start.
+
+Fixes
+~~~~~
+
+Both fixes are in the testbench and are part of release 1.2's patch. No RTL
+changed and no register was added in any domain.
+
+- Testbench power-up. At time 0, before any clock edge, the bench raises
+  ``test_mode``, in which the reset synchronizers pass the pins straight
+  through, raises and then lowers every reset pin, and returns ``test_mode``
+  to 0 with the pins held low, as the interface document requires for every
+  change of ``test_mode``. Every reset then falls at every flop. Runs from a
+  start of zeros print exactly as before (``workload``, ``capture`` and
+  ``bus`` compared line by line).
+- Design checks. The FIFO read pointer check waits until the reference reset
+  has acted once. It still fails on the ``reset_age`` mutant (constant 4 in
+  place of 0, applied to a copy of the sources) in
+  ``test=alignment,seed=1,tx_phase_ps=25`` and ``test=bus,seed=1``, from each
+  of the starts tried (zeros, 1, 2 and 3). Without the wait the new power-up
+  fails the check at time 0 in 96 of the 108 runs.
+
+The four-state run (``make sim-xcheck``) passes with the new power-up.
+
+Results
+~~~~~~~
+
+``make sim-random`` on release 1.1's RTL, first with release 1.1's bench and
+the design check fix, and then with both fixes:
+
+.. list-table:: Runs from random start states
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - run
+     - release 1.1's bench, failing starts
+     - first error
+     - fixed bench, zeros and starts 1 to 8
+   * - ``test=workload,seed=1``
+     - 3, 6, 7
+     - ``CAPTURE_STAMP`` names samples the model has not seen (edge 686)
+     - 9 of 9 pass, 0.84 to 1.37 s
+   * - ``test=stops,seed=1``, ``test=stops,seed=2,tx_phase_ps=30``
+     - 3, 6, 7
+     - a sample before ``SWAP_STAMP`` 2535267759 did not use the old set
+     - 18 of 18 pass, 1.11 to 2.12 s
+   * - ``test=resets,seed=1``, ``test=swap,seed=1``, ``test=idle,seed=1``,
+       ``test=random_start,seed=1``
+     - 3, 6, 7
+     - as for ``stops``
+     - 36 of 36 pass, 0.04 to 2.07 s
+   * - ``test=alignment,seed=1,tx_phase_ps=25``,
+       ``test=alignment,seed=2,tx_phase_ps=10826``
+     - 3, 6, 7
+     - sample 0 corrected by the new set, placed by the model after the
+       ``SWAP_STAMP`` of the start value
+     - 18 of 18 pass, 0.17 to 0.32 s
+   * - ``test=bus,seed=1``
+     - 3, 6, 7
+     - ``CAPTURE_STAMP`` reads 686e592b, reset value 0
+     - 9 of 9 pass, 1.98 to 2.60 s
+   * - ``test=capture,seed=1``
+     - 3, 6, 7
+     - ``CAPTURE_STAMP`` 1752062251 names samples the model has not seen
+       (edge 664)
+     - 9 of 9 pass, 0.85 to 1.52 s
+   * - ``test=scan_clock,seed=1``
+     - 7
+     - the divider's assertion at 5 ns
+     - 9 of 9 pass, 0.08 to 0.13 s
+
+From seed 7 every run failed on the divider's assertion. From seeds 3 and 6
+the ``scan_clock`` run passed, because leaving its scan phase lowers the reset
+pins with ``test_mode`` high, which is the fixed power-up's own sequence. From
+the starts of zeros, 1, 2, 4, 5 and 8 every run passed. With
+``+verilator+seed+3`` alone, from a start of zeros, ``test=capture,seed=1``
+passes, so the seed's stimulus is not the cause. With both fixes 108 of 108
+runs pass in about 30 s, and ``make sim-all`` passes with the same figures as
+before.
+
+Random starts in sign-off's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's bench keeps its twelve entries (design review, finding E5), and
+every run from eight random starts is left to ``make sim-random``. A random
+start adds no measurable time to a run. Without the design checks and probes
+the twelve runs took 8.4 s together from zeros and 11.0 s with each run at its
+slowest of the nine starts, so any entry could take one. Release 1.2 starts the
+six entries below from random state, each from a start that failed on release
+1.1's bench. ``workload`` and ``idle`` stay at a start of zeros for their
+figures and power windows, ``bus`` for its directed edge cases, and
+``scan_clock`` because it enters ``test_mode`` itself. One entry each of
+``stops`` and ``alignment`` also stays at zeros.
+
+.. list-table:: Entries of ``design.json`` with a random start
+   :header-rows: 1
+
+   * - entry
+   * - ``+test=stops +seed=2 +tx_phase_ps=30 +verilator+seed+7 +verilator+rand+reset+2``
+   * - ``+test=resets +seed=1 +verilator+seed+6 +verilator+rand+reset+2``
+   * - ``+test=random_start +seed=1 +verilator+seed+3 +verilator+rand+reset+2``
+   * - ``+test=alignment +seed=2 +tx_phase_ps=10826 +verilator+seed+3 +verilator+rand+reset+2``
+   * - ``+test=swap +seed=1 +verilator+seed+6 +verilator+rand+reset+2``
+   * - ``+test=capture +seed=1 +verilator+seed+3 +verilator+rand+reset+2``
+
+Each of the six fails on release 1.1's bench. Sign-off's bench check passed
+with all twelve runs of release 1.2, in 69 s with the simulator's build and
+7.7 s of simulation, far under sign-off's bound. The run names now carry the
+start, as in the table of ``make eco-sim-all`` above. A random start also
+reseeds the bench's stimulus, so coverage was taken again with these entries
+(see the status table), and release 1.2's mutant step draws with them too.
+Sign-off's gate-level runs add their own three random starts and all ones on
+both netlists.
+
 Project scripts
 ---------------
 
@@ -792,6 +1208,9 @@ yet been timed inside CI. It runs each step whatever an earlier one gave:
 - the bench, the mutants and coverage through the sign-off command
   (``signoff run --only lock,design,bench,mutants,coverage``),
 - every bench run with the design checks (``make sim-all``),
+- release 1.2's bench and coverage through the sign-off command, with the
+  ECO's configuration on the patched copy of the sources
+  (``make signoff-eco-function``, ``--only lock,design,bench,coverage``),
 - synthesis and the flow through detailed placement, scan included,
 - the constraint check of both modes on the placed design,
 - equivalence checking of the synthesized and the placed netlists against
@@ -803,22 +1222,15 @@ Equivalence covers functional mode only, with ``test_mode`` and ``scan_en``
 held at 0, because the proof with them free gave no answer in 540 s.
 ``make signoff`` rebuilds the block from a clean checkout to GDS, checks the
 supplies' feed points, and runs sign-off and every project script, each step
-whatever an earlier one gave. It runs outside CI.
+whatever an earlier one gave. It then applies release 1.2's ECO to that
+layout and runs the same steps on the ECO's layout. It runs outside CI.
+Release 1.2's runs with the design checks and from random starts
+(``make eco-sim-all`` and ``make eco-sim-random``) are left to it, because
+their bench build takes about 14 minutes.
 
 Open points
 -----------
 
-- A transfer to a register of an estimator or correction domain that is in
-  reset completes with OKAY. A read returns 0 and a write has no effect, apart
-  from the register file's copies of ``CTRL.AUTO`` and ``LOADING``
-  (interface document, section *Bus behaviour*). The requirements say that no
-  port accepts a transfer while the logic behind it is in reset. The bus
-  front and the register file are out of reset and answer, but the
-  register's own domain is not, so under that reading the block does not meet
-  the requirement. A write that got OKAY is also lost when its destination is
-  reset after showing it and before taking it, as the command rule allows.
-  The RTL is frozen and behaves so. Refusing these transfers with ERROR would
-  need an RTL change.
 - The solution length check needs the probes, so it runs only in the
   project's own RTL runs. Sign-off's bench and mutant runs do not carry it,
   and sign-off still counts mutant 90 as a survivor.
@@ -826,13 +1238,25 @@ Open points
   clocks. The destination shows a write before its transfer completes only
   while two ``rx_clk`` edges take less than about four ``hclk`` cycles, and
   with ``rx_clk`` at 45 ns it does not.
+- The interface document does not say whether an estimator reset clears
+  ``UPDATES``, or when an ``OVERFLOW`` that arises during a correction stop
+  becomes visible. The class trials leave ``UPDATES`` unchecked after an
+  estimator reset, and the stopped-domain trial of case e only checks that
+  the ``FIFO_STATUS`` read of a stopped correction domain is answered.
+- A read decided before F gets OKAY only if the domain's acknowledge is seen
+  on or before F, and only the probes show that. Sign-off's bench accepts
+  either answer in that window, so only the project's own runs check it.
+- The random-start fix is in the testbench. In a two-state simulation in
+  which a domain's reset never falls, the four registers behind closed clock
+  gates (``sample_index``, ``capture_stamp``, ``last_slot`` and
+  ``swap_stamp``) still keep their start values. Silicon clears them on the
+  level of the reset, so the RTL is unchanged.
 
-- ``test=capture,seed=1`` fails on the unchanged RTL when it starts from
-  random values with ``+verilator+seed+3 +verilator+rand+reset+2`` (a read
-  of ``CAPTURE_STAMP`` at ``rx_clk`` edge 664 names samples that the model
-  has not seen), before and after ``f97f65b``. With ``+verilator+seed`` 1,
-  2, 4 and 5 it passes. Sign-off's gate-level runs passed at r10, and the
-  cause was not examined.
+Release 1.1 still answers a transfer to a register of an estimator or
+correction domain in reset with OKAY (a read returns 0 and a write has no
+effect), and release 1.2 settles this with the two-cycle ERROR. Release 1.1's
+bench still fails ``test=capture,seed=1`` from ``+verilator+seed+3``, and
+release 1.2's bench power-up settles this (section *Random start states*).
 
 Status
 ------
@@ -850,6 +1274,23 @@ Status
        with the front and channels of ``dfa0448`` merged. All twelve runs
        then pass in Verilator (14.6 s together, ``test=bus`` 3.4 s) and in
        the four-state simulator.
+   * - bench runs of release 1.2 on the patched RTL
+     - all twelve pass in ``make eco-sim-all``, 12.3 s together with the
+       design checks and probes, ``test=bus`` the longest at 3.96 s
+   * - bus cases of release 1.2
+     - fail on release 1.1's RTL (``test=bus`` 252 errors, ``test=resets``
+       26, ``test=capture`` fails) and pass on the patched RTL. The release
+       trial decided on L+1 and the stopped domains pass on release 1.1 and
+       fail on copies of the RTL with one change each.
+   * - random-start runs
+     - with release 1.1's bench ``make sim-random`` fails from starts 3, 6
+       and 7 (``scan_clock`` from 7 only). With both bench fixes 108 of 108
+       runs pass in about 30 s.
+   * - sign-off bench and coverage, release 1.2
+     - PASS through ``make signoff-eco-function`` (lock, design, bench,
+       coverage). All twelve runs pass, six from random starts, in 69 s with
+       the build and 7.7 s of simulation. Coverage 99.0% of lines and 98.3%
+       of branches, 72 s.
    * - design probes in sign-off runs
      - not run. Sign-off's bench has no probes, so it checks the command
        rule from the bus response only and leaves out the control gate
