@@ -484,7 +484,7 @@ proc plain {name} {
 }
 
 proc is_buffer {inst} {
-  regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+  regexp {__((clk)?(buf|inv|bufinv|bufbuf)|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]
 }
 
 proc output_of {inst} {
