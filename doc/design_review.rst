@@ -455,8 +455,8 @@ ECO's build (run r13) shows.
        the ECO's cells sit where the rx_clk trunk crosses the control block
        on its way to the filter's total gate, and their wires add about 3 fF
        of crossings to it. The correction domain's latest sink moves from
-       3.497 to 3.500 ns, just over the limit, and every other figure of
-       every domain stays within 3 ps of r12. Ten attempts are recorded in
+       3.497 to 3.502 ns, over the limit by 2 ps, and no figure of any
+       domain moves by more than 5 ps from r12. Ten attempts are recorded in
        run r13.
      - ``make eco-clock-check``, the clock report of the routed ECO beside
        release 1.1's, domain by domain, before fill.

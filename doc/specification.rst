@@ -1427,8 +1427,8 @@ not built again. Release 1.1's RTL, constraints and flow stay as they are.
 The insertion budget is the one open point of the revision: the ECO's cells
 lie in the control block, which the rx_clk trunk crosses on its way to the
 filter's total gate, and their wires add about 3 fF to it. The correction
-domain's latest sink moves from 3.497 to 3.500 ns and misses the limit by a
-fraction of a picosecond (run r13).
+domain's latest sink moves from 3.497 to 3.502 ns and misses the limit by 2
+ps (run r13).
 
 References
 ----------

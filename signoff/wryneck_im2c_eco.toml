@@ -147,7 +147,7 @@ reason = "held_return[32] is the bus handshake's new error flag, a sink added to
 
 # ECO SIZE
 # From the patch: 29 cells from the netlist step (the changed cones of the register file, bus
-# front and bus handshake with the new flag flop) and 12 from placement repair (hold cells in
+# front and bus handshake with the new flag flop) and 13 from placement repair (hold cells in
 # shift and slew buffers), 8 gates removed, and 101 nets routed anew or extended. Each bound leaves
 # about a quarter in hand.
 [[goal]]
