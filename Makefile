@@ -210,6 +210,7 @@ scan-sim-final: $(FINAL_NETLIST)
 ECO_SIGNOFF_STEPS := eco eco-handoff eco-signoff eco-clock-check eco-clock-report eco-clock-paths eco-timing-classes \
   eco-power-ratio eco-scan-sim eco-sim-all eco-sim-random eco-xcheck eco-xcheck-final eco-check-floorplan \
   eco-check-constraints eco-handoff-check
+signoff: export ECO_CLOCK_GATE = 0
 signoff:
 	$(call run_steps,$(BUILD)/signoff/steps,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS))
 
