@@ -19,3 +19,23 @@ wryneck_im2c,setup_slack_ns,0.978679
 wryneck_im2c,synth_cells,40081
 wryneck_im2c,timed_endpoints,37428
 wryneck_im2c,wire_length_um,2.61927e+06
+wryneck_im2c-eco,bench_cycles_per_sample,2
+wryneck_im2c-eco,bench_idle_end_ns,76244.6
+wryneck_im2c-eco,bench_idle_start_ns,11144.1
+wryneck_im2c-eco,bench_latency_cycles,7
+wryneck_im2c-eco,bench_update_cycles,17742
+wryneck_im2c-eco,bench_workload_end_ns,399854
+wryneck_im2c-eco,bench_workload_start_ns,4384.14
+wryneck_im2c-eco,cell_area_um2,575357
+wryneck_im2c-eco,core_area_um2,4.53864e+06
+wryneck_im2c-eco,die_area_um2,4.62881e+06
+wryneck_im2c-eco,excepted_endpoints,3690
+wryneck_im2c-eco,exceptions,18
+wryneck_im2c-eco,hold_slack_ns,0.062742
+wryneck_im2c-eco,max_delays_ns,50.851
+wryneck_im2c-eco,period_ns,10.851
+wryneck_im2c-eco,power_mw,132.074
+wryneck_im2c-eco,setup_slack_ns,0.978679
+wryneck_im2c-eco,synth_cells,40307
+wryneck_im2c-eco,timed_endpoints,37432
+wryneck_im2c-eco,wire_length_um,2.62287e+06
