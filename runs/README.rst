@@ -140,6 +140,17 @@ estimate from the placed cells, not a global route.
      - 50,723 placed
      - 575,140 placed
 
+   * - r13
+     - commit ``c7975cd`` (working tree), then a clean checkout of ``486cded``: release 1.2, functional ECO on r12
+     - GDS of the ECO, its sign-off SIGNOFF PASS; clock report misses by 2 ps (listed)
+     - +0.979 (func, ss)
+     - 0
+     - +0.111 (func, ff); +0.063 (shift, ff)
+     - not run (incremental route of 62 nets, 0 violations)
+     - 0 (router and DRC deck)
+     - 50,757 placed (42 added, 8 removed)
+     - 575,357 placed
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
@@ -156,3 +167,5 @@ Records:
 - ``r11_floorplan.rst``: the tree geometry of release 1.0, three macro arrangements, three held
   tops, and the side columns chosen for revision 1.1.
 - ``r12_release.rst``: the sign-off of release 1.1. The README's figures come from it.
+- ``r13_eco.rst``: release 1.2 as an ECO on r12, its sign-off, the clock report beside r12's and ten
+  attempts at the correction domain's insertion delay.
