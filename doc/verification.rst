@@ -1350,3 +1350,23 @@ Status
        6.7 ps at r12, against 10 ps), and both chip reads pass. Each check
        fails on its bad inputs, and the LEF check fails on the side-columns
        LEF checked as banded.
+   * - release 1.2, sign-off of the ECO
+     - SIGNOFF PASS (31 checks) in the working tree at ``c7975cd`` (r13):
+       gate-level runs on the patched synthesis and the ECO's final netlist,
+       mutants 26 of 30 and 17 of 20, equivalence of the ECO's netlist with
+       the patched synthesis, the rtl check, and the frozen check against
+       release 1.1's layout
+   * - release 1.2, scan shift and four-state run on the ECO's netlist
+     - both pass (r13). Chain 0 has 232 flops with the new flag flop, as the
+       ECO's chain report gives it.
+   * - release 1.2, clock check before fill
+     - fails (r13): no figure of any domain moves by more than 5 ps from
+       release 1.1, but the correction domain's latest sink is at 3.502 ns
+       against 3.5 ns (listed). The comparison marked moved figures on the
+       earlier ECO attempts of r13.
+   * - release 1.2, floorplan check on the routed ECO
+     - fails on the scan_en fanout (34 against 32), as on release 1.1's routed
+       layout; every chain traced as reported (listed)
+   * - release 1.2, power ratio, timing classes, constraints, hand-off checks
+     - 10.63% at ss; every class passes; both modes pass; LEF, model checks and
+       chip reads pass (r13)
