@@ -663,14 +663,14 @@ not rest on that view.
 Open items
 ----------
 
-- Sign-off of the r11 layout passes (30 checks, with IR drop, power and
-  the port-register arrivals above taken from it). The release sign-off run
-  of revision 1.1 (r12) has not been run yet, and these notes quote none of
-  its figures.
-- The clock report of r11 passes, but the correction domain's 3.497 ns is
-  only 3 ps under the specification's 3.5 ns, and both ``rx_clk`` domains
-  miss revision 1.1's aim of 3.30 ns (3.497 ns correction, 3.319 ns
-  estimator, ss with OCV).
+- Release 1.2 is not signed off: its correction domain's insertion delay is
+  3.502 ns against 3.5 ns at ss with OCV (run r13), 5 ps later than release
+  1.1's 3.497 ns, while its own sign-off configuration passes. The port
+  register arrivals of the rx_clk ports move by as much, which the timing
+  models carry.
+- Release 1.1 is signed off (run r12). Its views are written by
+  ``make handoff`` from a checkout of commit ``f26bf2a``, and must not be
+  mixed with release 1.2's, whose timing models differ.
 - Release 1.0's layout is rebuilt from commit ``510cb4f``. Its views (r10)
   are not kept beside those of revision 1.1, and a chip that still uses
   them must not mix them with these.
