@@ -665,9 +665,8 @@ Open items
 
 - Release 1.2 is not signed off: its correction domain's insertion delay is
   3.502 ns against 3.5 ns at ss with OCV (run r13), 5 ps later than release
-  1.1's 3.497 ns, while its own sign-off configuration passes. The port
-  register arrivals of the rx_clk ports move by as much, which the timing
-  models carry.
+  1.1's 3.497 ns, while its own sign-off configuration passes. The timing
+  models are written from the ECO's layout and carry its clock arrivals.
 - Release 1.1 is signed off (run r12). Its views are written by
   ``make handoff`` from a checkout of commit ``f26bf2a``, and must not be
   mixed with release 1.2's, whose timing models differ.
