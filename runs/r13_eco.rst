@@ -69,6 +69,13 @@ to eight threads):
            note: placement: frozen.except allows 8 changes
    figures: cells_added=42 cells_removed=8 cells_resized=0 cells_moved=0 nets_rerouted=124
 
+``signoff run --release`` on the same build and configuration, from the working
+tree at ``ed7eed5`` (no change to code since ``c7975cd``), passes too:
+
+.. code-block:: text
+
+   SIGNOFF PASS wryneck_im2c-eco: 32 passed; not applicable: levels, faults
+
 The frozen check keeps release 1.1's ports, pins, pin order, outline, clock
 trees and placement. Its exceptions are the new flop, which is a new sink of
 the hclk tree, and the eight gates that the netlist step removed. The goals
