@@ -70,7 +70,7 @@ to eight threads):
    figures: cells_added=42 cells_removed=8 cells_resized=0 cells_moved=0 nets_rerouted=124
 
 ``signoff run --release`` on the same build and configuration, from the working
-tree at ``ed7eed5`` (no change to code since ``c7975cd``), passes too:
+tree at ``486cded`` (no change to code since ``c7975cd``), passes too:
 
 .. code-block:: text
 
