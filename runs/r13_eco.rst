@@ -244,4 +244,53 @@ Not done or weak
   under units of their own (``eco_u_ahb_front`` and so on), a few µW.
 - The placement repair's hold margin also padded two release paths that met
   hold narrowly (carrier 3's input), which the ECO did not need.
-- The clean checkout's ``make signoff`` is recorded below once it has run.
+
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` on a clean checkout of commit ``486cded`` (113 min
+46 s, with the ECO's ``--release`` run and a CI run beside it for the first
+half hour) rebuilds release 1.1, runs its sign-off and checks, applies the
+ECO and runs the ECO's sign-off and checks:
+
+.. code-block:: text
+
+   pass  final                    148 s
+   pass  power-sources             26 s
+   pass  handoff                  183 s
+   pass  signoff-full            1500 s
+   pass  clock-report              42 s
+   pass  clock-paths               78 s
+   pass  timing-classes           129 s
+   pass  power-ratio              735 s
+   pass  scan-sim-final             1 s
+   pass  sim-xcheck                 0 s
+   pass  sim-xcheck-final           1 s
+   pass  check-floorplan           22 s
+   pass  check-constraints         13 s
+   pass  handoff-check            175 s
+   pass  eco                      121 s
+   pass  eco-handoff               76 s
+   pass  eco-signoff             1131 s
+   FAIL  eco-clock-check            0 s
+   FAIL  eco-clock-report          42 s
+   pass  eco-clock-paths           60 s
+   pass  eco-timing-classes       107 s
+   pass  eco-power-ratio         1179 s
+   pass  eco-scan-sim               2 s
+   pass  eco-sim-all              804 s
+   pass  eco-sim-random            26 s
+   pass  eco-xcheck                 1 s
+   pass  eco-xcheck-final           1 s
+   FAIL  eco-check-floorplan       44 s
+   pass  eco-check-constraints     27 s
+   pass  eco-handoff-check        151 s
+
+   SIGNOFF PASS wryneck_im2c: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS wryneck_im2c-eco: 31 passed; not applicable: lock, levels, faults
+
+Release 1.1's final DEF from this run has the same hash as r12's, and the
+ECO's final DEF and views equal those of the working tree. The three failing
+steps are the listed items. The lock check is not applicable in the clean
+checkout's folder; it passes in the working tree.
+
