@@ -16,3 +16,15 @@ if {[info exists ::env(ECO_FAST_LIBS)]} {
     read_liberty $lib
   }
 }
+
+# Names of one kind in the netlist step's list of changes (added, removed, extended)
+proc eco_changes {kind} {
+  set names {}
+  set changes [open $::env(ECO_CHANGES)]
+  foreach line [split [read $changes] \n] {
+    lassign [split $line \t] entry name
+    if {$entry eq $kind} { lappend names $name }
+  }
+  close $changes
+  return $names
+}

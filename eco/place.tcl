@@ -7,13 +7,7 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-set added {}
-set changes [open $::env(ECO_CHANGES)]
-foreach line [split [read $changes] \n] {
-  lassign [split $line \t] kind name
-  if {$kind eq "added"} { lappend added $name }
-}
-close $changes
+set added [eco_changes added]
 
 # START PLACES
 # The netlist step puts a new cell next to its loads, which left a nor4_1 of the release driving
@@ -144,7 +138,6 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-set moves {}
 foreach name $added {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y

@@ -8,27 +8,19 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
 # Nets without wires
-set unrouted 0
 set eco_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  incr unrouted
   lappend eco_nets $net
 }
-puts "eco route: $unrouted nets without wires"
+puts "eco route: [llength $eco_nets] nets without wires"
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 source $::env(ECO_GLOBAL_ROUTE_TCL)
 
 # Clock nets held, but for those that gained a sink
-set extended {}
-set changes [open $::env(ECO_CHANGES)]
-foreach line [split [read $changes] \n] {
-  lassign [split $line \t] kind name
-  if {$kind eq "extended"} { lappend extended $name }
-}
-close $changes
+set extended [eco_changes extended]
 set held [hold_clock_nets $block $extended]
 
 # Layers of the nets that the ECO routes or extends, by the router's own command
