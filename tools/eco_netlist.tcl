@@ -37,7 +37,6 @@ foreach net [$block getNets] {
 
 set changed_nets [update_netlist $::env(ECO_MIRROR)]
 
-set kept 0
 set extended_nets {}
 set rerouted 0
 set current {}
@@ -58,8 +57,6 @@ dict for {name entry} $detached {
   $wire attach $net
   if {[llength $new_pins] > [llength $old_pins]} {
     lappend extended_nets $name
-  } else {
-    incr kept
   }
 }
 set extended [llength $extended_nets]
