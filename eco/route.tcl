@@ -23,8 +23,10 @@ source $::env(ECO_GLOBAL_ROUTE_TCL)
 set extended [eco_changes extended]
 set held [hold_clock_nets $block $extended]
 
-# Layers of the nets that the ECO routes or extends, by the router's own command
-set eco_route_nets [concat [lmap net $eco_nets { $net getName }] $extended]
+# Layers of the nets that the ECO routes or extends, by the router's own command. The clock
+# branch's new net takes the clock layers instead.
+set branch_nets [lmap net $eco_nets { expr {[$net getSigType] eq "CLOCK" ? [$net getName] : [continue]} }]
+set eco_route_nets [concat [lmap net $eco_nets { expr {[$net getSigType] eq "CLOCK" ? [continue] : [$net getName]} }] $extended]
 source $::env(ECO_NET_LAYERS_TCL)
 
 # GLOBAL AND DETAILED ROUTES

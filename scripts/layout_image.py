@@ -56,6 +56,14 @@ def main():
             marks = {line.strip().replace("\\", "") for line in names if line.strip()}
     found = 0
 
+    # Wires of the nets named in IMAGE_NETS are drawn 4 um wide, so that a changed clock branch shows
+    wired = layout.layer(24, 0)
+    wire_nets = set()
+    if os.environ.get("IMAGE_NETS"):
+        with open(os.environ["IMAGE_NETS"]) as names:
+            wire_nets = {line.strip() for line in names if line.strip()}
+    drawn = set()
+
     # DEF COMPONENTS
     units = 1000.0
     in_components = False
@@ -73,6 +81,10 @@ def main():
             elif line.startswith("COMPONENTS"):
                 in_components = True
             elif line.startswith("END COMPONENTS"):
+                in_components = False
+                if not wire_nets:
+                    break
+            elif line.startswith("NETS") and wire_nets:
                 break
             elif in_components:
                 pending += line.strip() + " "
@@ -101,6 +113,39 @@ def main():
                     top.shapes(marked).insert(db.Box(box.center(), box.center()).enlarged(8000, 8000))
                     found += 1
 
+    # DEF NETS
+    if wire_nets:
+        point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+        current = None
+        with open(def_path) as text:
+            in_nets = False
+            for line in text:
+                if line.startswith("NETS"):
+                    in_nets = True
+                    continue
+                if line.startswith("END NETS"):
+                    break
+                if not in_nets:
+                    continue
+                header = re.match(r"^\s*-\s+(\S+)", line)
+                if header:
+                    current = header.group(1).replace("\\", "")
+                if current not in wire_nets:
+                    continue
+                drawn.add(current)
+                previous = None
+                for x, y in point.findall(line):
+                    x = previous[0] if x == "*" else int(x)
+                    y = previous[1] if y == "*" else int(y)
+                    if previous:
+                        scale = 1000.0 / units
+                        segment = db.Box(int(min(previous[0], x) * scale), int(min(previous[1], y) * scale),
+                                         int(max(previous[0], x) * scale), int(max(previous[1], y) * scale))
+                        top.shapes(wired).insert(segment.enlarged(2000, 2000))
+                    previous = (x, y)
+        if drawn != wire_nets:
+            sys.exit(f"layout image: nets {sorted(wire_nets - drawn)} are not in {def_path}")
+
     # DRAWING
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -122,6 +167,7 @@ def main():
     add(macro, MACRO_COLOUR, 2)
     add(outline, 0x000000, 0)
     add(marked, 0xFF0000, 0)
+    add(wired, 0x0000FF, 0)
     if marks and found != len(marks):
         sys.exit(f"layout image: {len(marks) - found} of {len(marks)} marked cells are not in {def_path}")
     view.max_hier()
