@@ -89,10 +89,27 @@ ECO_NET_LAYERS ?= met1-met2
 $(ECO_DIR)/net_layers.setting: FORCE
 	$(call write_if_changed,echo $(ECO_NET_LAYERS))
 
-$(ECO_RESULTS)/3_route.odb: $(ECO_DIR)/net_layers.setting $(ECO_RESULTS)/2_place.odb eco/route.tcl eco/clock_hold.tcl tools/eco_net_layers.tcl flow/pre_global_route.tcl
-	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/2_place.odb ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_OUTPUT=$@ \
+# CLOCK BRANCH
+# The branch to the filter's total gate (the correction domain's latest sinks) is taken off the
+# buffer that sends it out through the control block and back, and hung on a tap cell under the
+# trunk that passes 75 um from it, with its new net on the clock layers.
+ECO_BRANCH_SETTINGS := ECO_BRANCH_CELL=clkbuf_leaf_2__2756_ ECO_TAP_NET=clknet_leaf_0__2756_ \
+  ECO_ROOT_GATE=u_cor_clock.u_gate.u_cell ECO_TAP_MASTER=sky130_fd_sc_hd__clkbuf_4 \
+  ECO_TAP_NAME=clkbuf_tap_0__2756_ ECO_BRANCH_NET=clknet_tap_0__2756_ \
+  ECO_BRANCH_GATE=u_filter.u_total_gate.u_cell/CLK ECO_BRANCH_AIM=3.45 \
+  ECO_NEW_SINKS='u_bus_command.held_return[32]$$_DFF_P_/CLK'
+ECO_BRANCH_LAYERS ?= met3-met4
+$(ECO_DIR)/branch.setting: FORCE
+	$(call write_if_changed,echo $(ECO_BRANCH_SETTINGS) $(ECO_BRANCH_LAYERS))
+
+$(ECO_RESULTS)/2_branch.odb $(ECO_REPORTS)/branch.tsv $(ECO_REPORTS)/branch_fill.tsv &: $(ECO_RESULTS)/2_place.odb $(ECO_DIR)/branch.setting eco/branch.tcl eco/load.tcl
+	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/2_place.odb $(ECO_BRANCH_SETTINGS) ECO_BRANCH_FILE=$(ECO_REPORTS)/branch.tsv \
+	  ECO_BRANCH_FILL=$(ECO_REPORTS)/branch_fill.tsv ECO_OUTPUT=$(ECO_RESULTS)/2_branch.odb,eco/branch.tcl,2_branch)
+
+$(ECO_RESULTS)/3_route.odb: $(ECO_DIR)/net_layers.setting $(ECO_RESULTS)/2_branch.odb eco/route.tcl eco/clock_hold.tcl tools/eco_net_layers.tcl flow/pre_global_route.tcl
+	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/2_branch.odb ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_OUTPUT=$@ \
 	  ECO_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pre_global_route.tcl ECO_NET_LAYERS_TCL=$(ROOT)/tools/eco_net_layers.tcl \
-	  ECO_NET_LAYERS=$(ECO_NET_LAYERS) \
+	  ECO_NET_LAYERS=$(ECO_NET_LAYERS) ECO_BRANCH_LAYERS=$(ECO_BRANCH_LAYERS) \
 	  ECO_DRC_REPORT=$(ECO_REPORTS)/3_route_drc.rpt,eco/route.tcl,3_route)
 
 $(ECO_RESULTS)/3_route.def: $(ECO_RESULTS)/3_route.odb flow/write_def.tcl
@@ -116,7 +133,44 @@ eco-clock-check: $(ECO_REPORTS)/clock_check.rpt
 	@cat $<
 	@grep -q '^clock compare: PASS' $<
 
-$(ECO_RESULTS)/4_fill.odb: $(ECO_RESULTS)/3_route.odb $(ECO_REPORTS)/clock_check.rpt eco/fill.tcl
+# TIMING OF THE MOVED SINKS
+# The sinks of the clock branch and the other sinks of its old parent, on release 1.1's layout and
+# on the routed ECO before fill, extracted at ss for setup and at ff for hold, in both modes.
+ECO_MOVED_DIR := $(ECO_REPORTS)/moved_timing
+$(ECO_REPORTS)/moved_timing.rpt: $(ECO_RESULTS)/3_route.def $(ECO_REPORTS)/branch.tsv eco/moved_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(ECO_MOVED_DIR)
+	@rm -f $(ECO_MOVED_DIR)/*.rows
+	@session() { \
+	  MOVED_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" MOVED_LIBS="$$5 $(SRAM_LIBS)" MOVED_DEF=$$1 MOVED_SDC=$$3 \
+	  MOVED_MODE=$$4 MOVED_CHECK=$$6 MOVED_PARASITICS=$$7 MOVED_BRANCH=$(ECO_REPORTS)/branch.tsv \
+	  MOVED_ROWS=$(ECO_MOVED_DIR)/$$2_$$4_$$6.rows $(OPENROAD) -no_splash -threads 1 -exit eco/moved_timing.tcl \
+	    > $(ECO_MOVED_DIR)/$$2_$$4_$$6.log 2>&1; \
+	}; \
+	for layout in release:$(FLOW_RESULTS)/6_final.def eco:$(ECO_RESULTS)/3_route.def; do \
+	  name=$${layout%%:*}; def=$${layout#*:}; \
+	  session $$def $$name $(SDC_FUNC) func $(SLOW_LIB) setup $(CLASS_SS_PARASITICS) & \
+	  session $$def $$name $(SDC_SHIFT) shift $(SLOW_LIB) setup $(CLASS_SS_PARASITICS) & \
+	  session $$def $$name $(SDC_FUNC) func $(FAST_LIB) hold $(CLASS_FF_PARASITICS) & \
+	  session $$def $$name $(SDC_SHIFT) shift $(FAST_LIB) hold $(CLASS_FF_PARASITICS) & \
+	done; wait
+	@status=0; \
+	{ echo "Worst slack of the paths of the moved sinks (ns), setup at ss, hold at ff, before fill"; \
+	  printf "%-8s %-5s %-5s %-10s %-26s %4s %8s  %s\n" layout mode check group paths sinks slack "startpoint -> endpoint"; \
+	  for name in release eco; do for run in func_setup shift_setup func_hold shift_hold; do \
+	    rows=$(ECO_MOVED_DIR)/$${name}_$$run.rows; \
+	    if [ -s $$rows ]; then sed "s/^/$$(printf '%-8s ' $$name)/" $$rows; \
+	    else echo "FAIL $$name $$run wrote no rows: $$(grep -v '^\[' $(ECO_MOVED_DIR)/$${name}_$$run.log | tail -1)"; status=1; fi; \
+	  done; done; \
+	} > $@.new; \
+	if awk '$$1 == "eco" && $$7 != "none" && $$7 + 0 < 0 { found = 1 } END { exit !found }' $@.new; then status=1; fi; \
+	if [ $$status = 0 ]; then echo "moved timing: PASS" >> $@.new; else echo "moved timing: FAIL" >> $@.new; fi; \
+	cat $@.new; mv $@.new $@; if [ $(ECO_CLOCK_GATE) = 1 ]; then exit $$status; fi
+
+.PHONY: eco-moved-timing
+eco-moved-timing: $(ECO_REPORTS)/moved_timing.rpt
+	@grep -q '^moved timing: PASS' $<
+
+$(ECO_RESULTS)/4_fill.odb: $(ECO_RESULTS)/3_route.odb $(ECO_REPORTS)/clock_check.rpt $(ECO_REPORTS)/moved_timing.rpt eco/fill.tcl
 	$(call eco_stage,ECO_INPUT=$< ECO_OUTPUT=$@ ECO_FILL_CELLS="$(ECO_FILL_CELLS)",eco/fill.tcl,4_fill)
 
 # FINAL REPORT AND GDS
@@ -140,7 +194,7 @@ $(ECO_CHAINS): $(BUILD)/reports/scan_chains.rpt $(ECO_DIR)/mirror.rpt eco/chain_
 	$(PYTHON) eco/chain_report.py $(BUILD)/reports/scan_chains.rpt $(ECO_DIR)/mirror.rpt > $@.new && mv $@.new $@
 
 eco: $(ECO_FINAL_DEF) $(ECO_GDS) $(ECO_CHAINS)
-	@cat $(ECO_REPORTS)/changes.tsv $(ECO_REPORTS)/fill_changes.tsv | cut -f1 | sort | uniq -c
+	@cat $(ECO_REPORTS)/changes.tsv $(ECO_REPORTS)/fill_changes.tsv $(ECO_REPORTS)/branch_fill.tsv | cut -f1 | sort | uniq -c
 
 # HAND-OFF VIEWS AND CHECKS OF THE ECO
 # The release's recipes, on the ECO's layout and into the ECO's own folder

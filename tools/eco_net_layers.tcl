@@ -3,3 +3,5 @@
 # 7 fF to it, so the nets that the ECO routes or extends keep to met1 and met2.
 set_net_routing -layers $::env(ECO_NET_LAYERS) $eco_route_nets
 puts "eco net layers: [llength $eco_route_nets] nets kept to $::env(ECO_NET_LAYERS)"
+set_net_routing -layers $::env(ECO_BRANCH_LAYERS) $branch_nets
+puts "eco net layers: [llength $branch_nets] clock branch nets kept to $::env(ECO_BRANCH_LAYERS)"
