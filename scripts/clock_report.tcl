@@ -85,7 +85,7 @@ set domains {
 # input of a tree cell (buffer, inverter or clock gate), whose outputs are walked in turn. Each driver pin is a node,
 # with the node above it as its parent.
 proc walk {driver parent} {
-  upvar 1 sinks sinks parents parents children children
+  upvar 1 sinks sinks parents parents children children inputs inputs
   set parents($driver) $parent
   set children($driver) {}
   set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
@@ -114,6 +114,7 @@ proc walk {driver parent} {
       if {[info exists parents($next)]} {
         fail "the clock tree at $next is reached twice"
       }
+      set inputs($name) $driver
       lappend children($driver) $next
       walk $next $driver
     }
@@ -136,6 +137,26 @@ proc arrivals {pin} {
     return [list $late_rise [get_property $object arrival_min_rise]]
   }
   return [list $late_fall [get_property $object arrival_min_fall]]
+}
+
+# A register or macro takes the falling edge of its clock when the pin's late fall comes ahead of
+# its late rise, since the fall then comes from the clock's rising edge.
+proc inverted {pin} {
+  set object [get_pins $pin]
+  set late_rise [get_property $object arrival_max_rise]
+  set late_fall [get_property $object arrival_max_fall]
+  return [expr {$late_fall ne "" && ($late_rise eq "" || $late_fall < $late_rise)}]
+}
+
+# Driver pins from the root mux down to a node
+proc chain {node top} {
+  upvar 1 parents parents
+  set nodes [list $node]
+  while {$node ne $top && $parents($node) ne ""} {
+    set node $parents($node)
+    set nodes [linsert $nodes 0 $node]
+  }
+  return $nodes
 }
 
 # Skew with reconvergence credit: a pair of sinks that part at a node shares the path up to
@@ -166,6 +187,9 @@ proc subtree {node} {
 # MEASURE
 set rows {}
 set branch_lines {}
+set inverted_lines {}
+set inverted_total 0
+set listing {}
 set failed 0
 set covered {}
 foreach {domain root clock} $domains {
@@ -184,6 +208,7 @@ foreach {domain root clock} $domains {
   # Common path from the port to the root mux
   array unset parents
   array unset children
+  array unset inputs
   set sinks {}
   set node [get_full_name $mux_output]
   set path {}
@@ -245,8 +270,34 @@ foreach {domain root clock} $domains {
   set worst 0.0
   subtree $clock
 
+  # Sinks of the wrong clock sense
+  set wrong_sense {}
+  foreach sink $sinks {
+    if {[inverted $sink]} {
+      lappend wrong_sense $sink
+    }
+  }
+  incr inverted_total [llength $wrong_sense]
+  if {[llength $wrong_sense]} {
+    lappend inverted_lines [format "%-11s %d sinks take the falling edge of %s" $domain [llength $wrong_sense] $clock]
+    foreach sink [lrange [lsort -dictionary $wrong_sense] 0 9] {
+      lappend inverted_lines "  $sink"
+    }
+  }
+
+  # Sink listing
+  set top [get_full_name $mux_output]
+  foreach sink [lsort -dictionary $sinks] {
+    lappend listing [join [list sink $domain $sink [format %.4f [expr {$late($sink) - $pin_arrival}]] [join [chain $parents($sink) $top]]] "\t"]
+  }
+  foreach input [lsort -dictionary [array names inputs]] {
+    lassign [arrivals $input] input_late
+    lappend listing [join [list node $domain $input [format %.4f [expr {$input_late - $pin_arrival}]] \
+      [join [chain $inputs($input) $top]]] "\t"]
+  }
+
   set verdict PASS
-  if {$worst > $max_skew || $insertion_max > $max_insertion} {
+  if {$worst > $max_skew || $insertion_max > $max_insertion || [llength $wrong_sense]} {
     set verdict FAIL
     set failed 1
   }
@@ -319,6 +370,13 @@ foreach channel [list stdout $out] {
     puts $channel $line
   }
   puts $channel ""
+  if {$inverted_total} {
+    puts $channel "sinks clocked on the falling edge: $inverted_total"
+    foreach line $inverted_lines {
+      puts $channel $line
+    }
+    puts $channel ""
+  }
   puts $channel "register clock pins outside every domain tree: $stray"
   if {$stray} {
     foreach name [lrange [lsort [array names all]] 0 9] {
@@ -326,6 +384,14 @@ foreach channel [list stdout $out] {
     }
   }
   puts $channel [expr {$failed ? "clock report: FAIL" : "clock report: PASS"}]
+}
+close $out
+
+set sink_file [file rootname $report_file].sinks
+set out [open $sink_file w]
+puts $out [join {kind domain pin insertion chain} "\t"]
+foreach line $listing {
+  puts $out $line
 }
 close $out
 exit $failed
