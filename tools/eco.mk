@@ -17,8 +17,10 @@ ECO_GDS := $(ECO_RESULTS)/$(DESIGN_NAME).gds
 ECO_CHAINS := $(ECO_REPORTS)/scan_chains.rpt
 ECO_HANDOFF := $(ECO_DIR)/handoff
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
-# A domain of the ECO's clock report may differ from the release's by this much at any figure.
+# A sink outside the changed clock branch may differ from the release's by this much.
 ECO_CLOCK_TOLERANCE_NS ?= 0.005
+ECO_CLOCK_BRANCH := $(ECO_REPORTS)/branch.tsv
+ECO_CLOCK_NEW_SINKS ?= u_bus_command.held_return[32]$$_DFF_P_/CLK
 ECO_FILL_CELLS := $(addprefix sky130_fd_sc_hd__,fill_1 fill_2 fill_4 fill_8)
 
 ECO_SESSION = ECO_LOAD_TCL=$(ROOT)/eco/load.tcl ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
@@ -99,22 +101,46 @@ $(ECO_RESULTS)/3_route.def: $(ECO_RESULTS)/3_route.odb flow/write_def.tcl
 	DEF_SOURCE=$< DEF_OUTPUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 
 # CLOCK CHECK BEFORE FILL
-# The ECO stops here when a domain's insertion, skew or mean has moved from the release's by more
-# than the tolerance, or the clock report fails its own limits. ECO_CLOCK_GATE=0 lets it go on to
-# fill and GDS with the miss on record, and eco-clock-check still fails on it.
+# The ECO's clock report is compared with the release's sink by sink. The sinks below the new tap
+# are held to the aim in the branch file and to the insertion limit, the sinks under the old and
+# the new parent net to the shift that the load change gives them, and every other sink to the
+# tolerance. The ECO stops here on a miss, or when the clock report fails its own limits.
+# ECO_CLOCK_GATE=0 lets it go on to fill and GDS with the miss on record, and eco-clock-check
+# still fails on it.
 ECO_CLOCK_GATE ?= 1
+ECO_CLOCK_COMPARE = $(foreach sink,$(ECO_CLOCK_NEW_SINKS),--new-sink '$(sink)') \
+  $(ECO_DIR)/release_clock/reports/clock_report.rpt $(ECO_DIR)/routed_clock/reports/clock_report.rpt \
+  $(ECO_DIR)/release_clock/reports/clock_report.sinks $(ECO_DIR)/routed_clock/reports/clock_report.sinks \
+  $(ECO_CLOCK_BRANCH) $(ECO_CLOCK_TOLERANCE_NS)
 # The release's DEF is read, not remade: its rule would call the flow again.
-$(ECO_REPORTS)/clock_check.rpt: $(ECO_RESULTS)/3_route.def $(ECO_START) scripts/clock_report.tcl eco/clock_compare.py
+$(ECO_REPORTS)/clock_check.rpt: $(ECO_RESULTS)/3_route.def $(ECO_START) scripts/clock_report.tcl eco/clock_compare.py \
+  $(wildcard $(ECO_CLOCK_BRANCH))
 	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FLOW_RESULTS)/6_final.def \
 	  BUILD=$(ECO_DIR)/release_clock > /dev/null 2>&1 || true
 	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/3_route.def BUILD=$(ECO_DIR)/routed_clock || true
-	$(PYTHON) eco/clock_compare.py $(ECO_DIR)/release_clock/reports/clock_report.rpt \
-	  $(ECO_DIR)/routed_clock/reports/clock_report.rpt $(ECO_CLOCK_TOLERANCE_NS) > $@.new; \
+	$(PYTHON) eco/clock_compare.py $(ECO_CLOCK_COMPARE) > $@.new; \
 	  status=$$?; cat $@.new; mv $@.new $@; if [ $(ECO_CLOCK_GATE) = 1 ]; then exit $$status; fi
 
 eco-clock-check: $(ECO_REPORTS)/clock_check.rpt
 	@cat $<
 	@grep -q '^clock compare: PASS' $<
+
+# The clock check must reject a copy of the ECO's sinks with one sink outside the branch moved by
+# 6 ps, and the clock report must reject the release's layout with the buffer ahead of the total
+# gate swapped for an inverter. That layout is timed on placement estimates, because the
+# inverter's pins lie where the buffer's do not, so its routed nets would extract without them.
+ECO_CLOCK_PROBES := $(ECO_DIR)/clock_probes
+ECO_CLOCK_INVERTED ?= clkbuf_leaf_2__2756_
+.PHONY: eco-clock-check-probes
+eco-clock-check-probes: $(ECO_REPORTS)/clock_check.rpt eco/clock_probes.py
+	@mkdir -p $(ECO_CLOCK_PROBES)
+	$(PYTHON) eco/clock_probes.py shift $(ECO_CLOCK_PROBES) $(ECO_CLOCK_COMPARE)
+	$(PYTHON) eco/clock_probes.py invert $(FLOW_RESULTS)/6_final.def $(ECO_CLOCK_INVERTED) $(ECO_CLOCK_PROBES)/inverted.def
+	@if $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_CLOCK_PROBES)/inverted.def BUILD=$(ECO_CLOCK_PROBES) \
+	  CLOCK_PARASITICS=placement > $(ECO_CLOCK_PROBES)/inverted.log 2>&1; then echo "clock probe invert: FAIL: the clock report passed"; exit 1; fi
+	@grep -A3 '^sinks clocked on the falling edge: [1-9]' $(ECO_CLOCK_PROBES)/reports/clock_report.rpt \
+	  || { echo "clock probe invert: FAIL: the clock report failed without naming an inverted sink"; exit 1; }
+	@echo "clock probe invert: PASS (rejected)"
 
 $(ECO_RESULTS)/4_fill.odb: $(ECO_RESULTS)/3_route.odb $(ECO_REPORTS)/clock_check.rpt eco/fill.tcl
 	$(call eco_stage,ECO_INPUT=$< ECO_OUTPUT=$@ ECO_FILL_CELLS="$(ECO_FILL_CELLS)",eco/fill.tcl,4_fill)
