@@ -438,9 +438,9 @@ puts $out "old_parent\t[pin_name [driver_of $old_net]]"
 puts $out "new_parent\t[pin_name [driver_of $tap_net]]"
 puts $out "gate\t$::env(ECO_BRANCH_GATE)"
 puts $out "aim\t$::env(ECO_BRANCH_AIM)"
-puts $out "new_sink\t$::env(ECO_NEW_SINKS)"
-puts $out "cut\t[$old_net getName]\t[format %.1f [expr {double($cut_length) / $dbu}]]"
-puts $out "tapped\t[$tap_net getName]"
-puts $out "routed\t[$branch_net getName]"
+puts $out "cut_net\t[$old_net getName]"
+puts $out "cut_length_um\t[format %.1f [expr {double($cut_length) / $dbu}]]"
+puts $out "tap_net\t[$tap_net getName]"
+puts $out "branch_net\t[$branch_net getName]"
 close $out
 write_db $::env(ECO_OUTPUT)

@@ -18,6 +18,8 @@ ROW = re.compile(r"^(\w+)\s+(\w+)\s+(\d+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]
 MEAN = re.compile(r"^(\w+)\s+mean ([\d.]+) ns")
 LIMITS = re.compile(r"limits: skew ([\d.]+) ns, insertion ([\d.]+) ns")
 BRANCH_KEYS = ("branch_root", "old_parent", "new_parent", "gate", "aim")
+# Written by the branch stage for the run record, not read here
+RECORD_KEYS = ("branch_cell", "cut_net", "cut_length_um", "tap_net", "branch_net")
 MEAN_LIMIT = 0.1
 EPSILON = 1e-9
 
@@ -87,6 +89,8 @@ def read_branch(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
+        if len(fields) == 2 and fields[0] in RECORD_KEYS:
+            continue
         if len(fields) != 2 or fields[0] not in BRANCH_KEYS or fields[0] in branch:
             fail(f"{path} line {number} is not one of {', '.join(BRANCH_KEYS)} with a value")
         branch[fields[0]] = fields[1].strip()
