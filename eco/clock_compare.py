@@ -235,23 +235,37 @@ for pin, sink in eco_sinks.items():
     child = below(chain, branch[key]) or pin
     groups[key].setdefault(child, []).append(eco_sinks[pin]["insertion"] - release_sinks[pin]["insertion"])
     grouped.add(pin)
-for key, title, rule in (("old_parent", "Old parent", "later by at most"),
-                         ("new_parent", "New parent", "moved by at most")):
+# The new parent's load change moves each node on it by its own shift, which the sinks below
+# follow; a sink that moves further than its node by more than the tolerance has moved on its own.
+def node_shift(child):
+    cell = child.rsplit("/", 1)[0]
+    for pin, node in eco_nodes.items():
+        if pin.rsplit("/", 1)[0] == cell and pin in release_nodes:
+            return node["insertion"] - release_nodes[pin]["insertion"]
+    return None
+
+
+for key, title, rule in (("old_parent", "Old parent", "later by at most the tolerance"),
+                         ("new_parent", "New parent", "within the tolerance of their node's shift")):
     print()
-    print(f"{title} {branch[key]}: sinks {rule} {tolerance:.3f} ns")
+    print(f"{title} {branch[key]}: sinks {rule} ({tolerance:.3f} ns)")
     if not groups[key]:
         print("no sinks")
         continue
-    print(f"{'node below':<48} {'sinks':>6} {'min':>8} {'max':>8}")
+    print(f"{'node below':<48} {'sinks':>6} {'node':>8} {'min':>8} {'max':>8}")
     for child, shifts in sorted(groups[key].items()):
+        shift_at_node = node_shift(child)
         if key == "old_parent":
             bad = max(shifts) > tolerance + EPSILON
-        else:
+        elif shift_at_node is None:
             bad = max(abs(shift) for shift in shifts) > tolerance + EPSILON
+        else:
+            bad = max(abs(shift - shift_at_node) for shift in shifts) > tolerance + EPSILON
         mark = "  moved too far" if bad else ""
         if bad:
             failures.append(f"{title.lower()} {child}")
-        print(f"{child:<48} {len(shifts):6d} {min(shifts):+8.3f} {max(shifts):+8.3f}{mark}")
+        node_text = "-" if shift_at_node is None else f"{shift_at_node:+.3f}"
+        print(f"{child:<48} {len(shifts):6d} {node_text:>8} {min(shifts):+8.3f} {max(shifts):+8.3f}{mark}")
 
 # OTHER SINKS
 others = []
