@@ -28,3 +28,74 @@ proc eco_changes {kind} {
   close $changes
   return $names
 }
+
+# The unit of a new top-level cell is the one that most of the cells driving it and driven by it
+# belong to, so that the power report and the cell count by unit take it in. A cell whose
+# neighbours are all at top level (a tie cell into a gate of the flow's own) takes the unit of
+# theirs; cells left without one wait for a later pass, in which renamed neighbours count.
+proc eco_unit {inst {reach 2}} {
+  set counts {}
+  set top_level {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set drives [$iterm isOutputSignal]
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst || [$other isOutputSignal] == $drives} continue
+      set name [[$other getInst] getName]
+      set dot [string first . $name]
+      if {$dot > 0} {
+        dict incr counts [string range $name 0 [expr {$dot - 1}]]
+      } else {
+        lappend top_level [$other getInst]
+      }
+    }
+  }
+  if {![dict size $counts] && $reach > 1} {
+    foreach other $top_level {
+      set unit [eco_unit $other [expr {$reach - 1}]]
+      if {$unit ne ""} { dict incr counts $unit }
+    }
+  }
+  set best ""
+  set most 0
+  foreach unit [lsort [dict keys $counts]] {
+    if {[dict get $counts $unit] > $most} {
+      set best $unit
+      set most [dict get $counts $unit]
+    }
+  }
+  return $best
+}
+
+# Moves each named top-level cell into its unit and returns the pairs of old and new names
+proc eco_move_into_units {block names} {
+  set pending [lmap name $names { expr {[string first . $name] < 0 ? $name : [continue]} }]
+  set moved {}
+  while {[llength $pending]} {
+    set waiting {}
+    foreach name $pending {
+      set inst [$block findInst $name]
+      set unit [eco_unit $inst]
+      if {$unit eq ""} {
+        lappend waiting $name
+        continue
+      }
+      set leaf [expr {[string match eco* $name] ? $name : "eco_$name"}]
+      set new_name $unit.$leaf
+      for {set suffix 1} {[$block findInst $new_name] ne "NULL"} {incr suffix} {
+        set new_name $unit.${leaf}_$suffix
+      }
+      $inst rename $new_name
+      lappend moved $name $new_name
+    }
+    if {[llength $waiting] == [llength $pending]} {
+      foreach name $waiting {
+        puts "eco names: $name has no unit among its neighbours and stays at top level"
+      }
+      break
+    }
+    set pending $waiting
+  }
+  return $moved
+}

@@ -35,19 +35,144 @@ foreach name $added {
   }
 }
 
+# SCAN ENABLE TREE
+# The flow's repairs left a net of the scan_en tree with more loads than the plan's 32. Such a net
+# gives the cluster of loads around its load farthest from the driver, half of them or 32 at most,
+# to a new buffer at the cluster's centre. Both nets lose their wires and are routed with the
+# ECO's own nets.
+set enable_fanout 32
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc input_loads {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+proc lib_pin {iterm} {
+  lindex [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0
+}
+proc pin_load {iterms} {
+  set load 0.0
+  foreach iterm $iterms {
+    set pin [lib_pin $iterm]
+    if {$pin ne ""} { set load [expr {$load + [get_property $pin capacitance]}] }
+  }
+  return $load
+}
+proc distance {iterm x y} {
+  lassign [[$iterm getInst] getLocation] load_x load_y
+  expr {abs($load_x - $x) + abs($load_y - $y)}
+}
+
+# The tree's buffers are buf_16. A new one is the smallest buf_* whose drive resistance times its
+# pins' capacitance is no more than that of the split net's driver with all of its pins.
+set buffer_sizes {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^sky130_fd_sc_hd__buf_([0-9]+)$} [$master getName] -> strength]} {
+      set pin [lindex [get_lib_pins -quiet */[$master getName]/X] 0]
+      lappend buffer_sizes [list $strength $master [get_property $pin drive_resistance]]
+    }
+  }
+}
+set buffer_sizes [lsort -integer -index 0 $buffer_sizes]
+
+set tree [list [[$block findBTerm scan_en] getNet]]
+set split_buffers {}
+for {set index 0} {$index < [llength $tree]} {incr index} {
+  set net [lindex $tree $index]
+  set loads [input_loads $net]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {[llength $loads] > $enable_fanout && $driver ne "NULL"} {
+    set budget [expr {[get_property [lib_pin $driver] drive_resistance] * [pin_load $loads]}]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    while {[llength $loads] > $enable_fanout} {
+      set far [lindex [lsort -integer -decreasing -index 0 \
+        [lmap load $loads { list [distance $load $driver_x $driver_y] $load }]] 0 1]
+      lassign [[$far getInst] getLocation] far_x far_y
+      set count [expr {min(([llength $loads] + 1) / 2, $enable_fanout)}]
+      set cluster [lmap entry [lrange [lsort -integer -index 0 \
+        [lmap load $loads { list [distance $load $far_x $far_y] $load }]] 0 [expr {$count - 1}]] { lindex $entry 1 }]
+      set xs [lmap load $cluster { lindex [[$load getInst] getLocation] 0 }]
+      set ys [lmap load $cluster { lindex [[$load getInst] getLocation] 1 }]
+
+      set cluster_load [pin_load $cluster]
+      set master [lindex $buffer_sizes end 1]
+      foreach size $buffer_sizes {
+        if {[lindex $size 2] * $cluster_load <= $budget} {
+          set master [lindex $size 1]
+          break
+        }
+      }
+      set number [llength $split_buffers]
+      set buffer [odb::dbInst_create $block $master eco_scan_enable_buffer_$number]
+      set output [odb::dbNet_create $block eco_scan_enable_$number]
+      $output setSigType SIGNAL
+      foreach iterm [[$driver getInst] getITerms] {
+        set supply [$iterm getNet]
+        if {$supply ne "NULL" && [$supply getSigType] in {POWER GROUND}} {
+          [$buffer findITerm [[$iterm getMTerm] getName]] connect $supply
+        }
+      }
+      # The release holds the tree's cells and nets against change, so the hold is lifted here.
+      set net_held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      [$buffer findITerm A] connect $net
+      [output_of $buffer] connect $output
+      foreach load $cluster {
+        set held [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
+        $load disconnect
+        $load connect $output
+        [$load getInst] setDoNotTouch $held
+      }
+      $net setDoNotTouch $net_held
+      $buffer setLocation [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}] \
+        [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+      $buffer setPlacementStatus PLACED
+      puts "eco placement: [$net getName] gives $count of [llength $loads] loads to [$buffer getName] ([$master getName])"
+      lappend split_buffers [$buffer getName]
+      set loads [input_loads $net]
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[regexp {__((clk)?(buf|inv|bufinv|bufbuf)|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|dlymetal6s[0-9]s)_[0-9]+$} \
+        [[$inst getMaster] getName]]} {
+      set output [output_of $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend tree [$output getNet] }
+    }
+  }
+}
+set new_names [dict create {*}[eco_move_into_units $block $split_buffers]]
+foreach name $split_buffers {
+  if {[dict exists $new_names $name]} { set name [dict get $new_names $name] }
+  lappend added $name
+  puts "eco placement: scan_en added $name ([[[$block findInst $name] getMaster] getName])"
+}
+
 # REPAIR
 # Slew, capacitance and hold on the placement estimates, by the router's own step, with the
-# release's cells held; the cells that it adds join the new ones.
+# release's cells held; the cells that it adds join the new ones in their units.
 set before_repair {}
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] 1
 }
 source $::env(ECO_REPAIR_TCL)
-foreach inst [$block getInsts] {
-  if {![dict exists $before_repair [$inst getName]]} {
-    lappend added [$inst getName]
-    puts "eco placement: repair added [$inst getName] ([[$inst getMaster] getName])"
-  }
+set repaired [lmap inst [$block getInsts] {
+  expr {[dict exists $before_repair [$inst getName]] ? [continue] : [$inst getName]}
+}]
+set new_names [dict create {*}[eco_move_into_units $block $repaired]]
+foreach name $repaired {
+  if {[dict exists $new_names $name]} { set name [dict get $new_names $name] }
+  lappend added $name
+  puts "eco placement: repair added $name ([[[$block findInst $name] getMaster] getName])"
 }
 
 # ROOM FOR THE NEW CELLS

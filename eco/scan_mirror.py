@@ -200,12 +200,13 @@ def main():
 
     # Gate names of two syntheses do not match, and a gate of the database that pairs by name
     # with an unrelated one of the netlist would be rebuilt, so the netlist's own gates are renamed.
-    renamed = 0
+    # The new name stays in the gate's unit (u_ahb_front._094_ becomes u_ahb_front.eco__094_).
     for name in list(netlist.order):
-        if name in instances and ANONYMOUS.fullmatch(name.split(".")[-1]):
-            instances[f"eco_{name}"] = instances.pop(name)
-            netlist.order.append(f"eco_{name}")
-            renamed += 1
+        unit, dot, leaf = name.rpartition(".")
+        if name in instances and ANONYMOUS.fullmatch(leaf):
+            new_name = f"{unit}{dot}eco_{leaf}"
+            instances[new_name] = instances.pop(name)
+            netlist.order.append(new_name)
 
     open(output_path, "w").write(netlist.write())
     with open(report_path, "w") as out:

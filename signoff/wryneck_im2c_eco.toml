@@ -147,9 +147,9 @@ reason = "held_return[32] is the bus handshake's new error flag, a sink added to
 
 # ECO SIZE
 # From the patch: 29 cells from the netlist step (the changed cones of the register file, bus
-# front and bus handshake with the new flag flop) and 13 from placement repair (hold cells in
-# shift and slew buffers), 8 gates removed, and 101 nets routed anew or extended. Each bound leaves
-# about a quarter in hand.
+# front and bus handshake with the new flag flop), 10 from placement repair (a hold cell in shift
+# and nine slew buffers) and a scan_en buffer, 8 gates removed, and 91 nets routed anew or
+# extended. Each bound leaves about a quarter in hand.
 [[goal]]
 figure = "cells_added"
 max = 52
