@@ -11,6 +11,30 @@ foreach inst [$block getInsts] {
     lappend touchable $inst
   }
 }
+
+# Only nets that the ECO made or changed take repair cells: those of its new cells, those that it
+# extended and those that lost their wires. Every other net is held for the repair, since a 0.1 ns
+# margin over the whole design padded release paths that meet hold narrowly (carrier 3's input).
+set eco_nets {}
+foreach name $added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set eco_nets [$iterm getNet] 1 }
+  }
+}
+foreach name [eco_changes extended] {
+  dict set eco_nets [$block findNet $name] 1
+}
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} { dict set eco_nets $net 1 }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $eco_nets $net]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+puts "eco placement: [dict size $eco_nets] nets open to repair, [llength $held_nets] held"
+
 set ::clock_tree_built 1
 source $::env(ECO_SHIFT_SDC)
 source $::env(ECO_SET_RC)
@@ -22,4 +46,7 @@ estimate_parasitics -placement
 repair_design -match_cell_footprint -slew_margin 15
 foreach inst $touchable {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
