@@ -204,6 +204,6 @@ signoff-eco-function: $(ECO_SOURCE)/applied
 eco-image: $(ECO_FINAL_DEF)
 	@mkdir -p $(ECO_REPORTS)
 	grep -h '^added' $(ECO_REPORTS)/changes.tsv | cut -f2 > $(ECO_REPORTS)/marked.txt
-	grep -h 'eco placement: repair added' $(ECO_REPORTS)/logs/2_place.log | awk '{ print $$5 }' >> $(ECO_REPORTS)/marked.txt
+	grep -h 'eco placement: [a-z_]* added' $(ECO_REPORTS)/logs/2_place.log | awk '{ print $$5 }' >> $(ECO_REPORTS)/marked.txt
 	@$(MAKE) --no-print-directory layout-image IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_FILE=$(ECO_REPORTS)/routed_eco.png \
 	  IMAGE_MARKS=$(ECO_REPORTS)/marked.txt

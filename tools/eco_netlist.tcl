@@ -62,6 +62,12 @@ dict for {name entry} $detached {
 set extended [llength $extended_nets]
 puts "eco netlist: $extended nets keep their wires and gain pins, $rerouted lose pins and are routed anew"
 
+# New gates that update_netlist or the synthesis left at top level go into their unit.
+set new_names [lmap inst [$block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : [$inst getName]} }]
+foreach {old_name new_name} [eco_move_into_units $block $new_names] {
+  puts "eco netlist: $old_name is now $new_name"
+}
+
 set out [open $::env(ECO_CHANGES) w]
 set after {}
 set added 0
