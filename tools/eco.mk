@@ -285,5 +285,7 @@ eco-image: $(ECO_FINAL_DEF)
 	@mkdir -p $(ECO_REPORTS)
 	grep -h '^added' $(ECO_REPORTS)/changes.tsv | cut -f2 > $(ECO_REPORTS)/marked.txt
 	grep -h 'eco placement: [a-z_]* added' $(ECO_REPORTS)/logs/2_place.log | awk '{ print $$5 }' >> $(ECO_REPORTS)/marked.txt
+	awk -F '\t' '$$1 == "branch_root" { sub("/.*", "", $$2); print $$2 }' $(ECO_REPORTS)/branch.tsv >> $(ECO_REPORTS)/marked.txt
+	awk -F '\t' '$$1 == "branch_net" { print $$2 }' $(ECO_REPORTS)/branch.tsv > $(ECO_REPORTS)/drawn_nets.txt
 	@$(MAKE) --no-print-directory layout-image IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_FILE=$(ECO_REPORTS)/routed_eco.png \
-	  IMAGE_MARKS=$(ECO_REPORTS)/marked.txt
+	  IMAGE_MARKS=$(ECO_REPORTS)/marked.txt IMAGE_NETS=$(ECO_REPORTS)/drawn_nets.txt
