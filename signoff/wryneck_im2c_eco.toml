@@ -142,14 +142,16 @@ reason = "returned words are held until the source has seen the acknowledge"
 start = "$build/flow/results/sky130hd/wryneck_im2c/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_bus_command.held_return[32]$_DFF_P_", "_3331_", "u_ahb_front._092_", "u_ahb_front._097_",
-  "u_ahb_front._098_", "u_bus_command._142_", "u_bus_command._143_", "rebuffer9107", "rebuffer16412"]
-reason = "held_return[32] is the bus handshake's new error flag, a sink added to a leaf of the hclk tree, and the eight gates that the patched cones no longer use are removed"
+  "u_ahb_front._098_", "u_bus_command._142_", "u_bus_command._143_", "rebuffer9107", "rebuffer16412",
+  "clkbuf_tap_0__2756_", "clkbuf_leaf_2__2756_"]
+reason = "held_return[32] is the bus handshake's new error flag, a sink added to a leaf of the hclk tree, and the eight gates that the patched cones no longer use are removed. In the correction tree, the clkbuf_4 clkbuf_tap_0__2756_ is added under the trunk clknet_leaf_0__2756_ and clkbuf_leaf_2__2756_ (the buffer ahead of the filter's total gate, same cell and place) is taken off clknet_2_1__f__2756_ and hung on it, because the old branch ran 400 um out through the control block and back and left the total gate's 40 sum registers 3 ps under the insertion limit; clknet_2_1__f__2756_ loses that wire and clknet_leaf_0__2756_ gains the tap's via stack and stub, and only the new net clknet_tap_0__2756_ is routed"
 
 # ECO SIZE
 # From the patch: 29 cells from the netlist step (the changed cones of the register file, bus
 # front and bus handshake with the new flag flop), 10 from placement repair (a hold cell in shift
-# and nine slew buffers) and a scan_en buffer, 8 gates removed, and 91 nets routed anew or
-# extended. Each bound leaves about a quarter in hand.
+# and nine slew buffers), a scan_en buffer and the clock branch's tap, 8 gates removed, and 132
+# nets rerouted as sign-off counts them (the 91 signal nets routed anew or extended, the branch's
+# new net and the nets that its cut and tap change). Each bound leaves about a quarter in hand.
 [[goal]]
 figure = "cells_added"
 max = 52
@@ -160,7 +162,7 @@ max = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max = 130
+max = 165
 
 # HAND-OFF VIEWS
 # The committed abstract and timing models are the ECO's, which make handoff writes from its layout.
