@@ -245,8 +245,21 @@ def node_shift(child):
     return None
 
 
+# A leaf that took a new register carries its load too, so its other sinks are held to the shift
+# at the leaf driver's input in the same way.
+leaves = {eco_sinks[pin]["chain"][-1] for pin in arguments.new_sink if pin in eco_sinks and eco_sinks[pin]["chain"]}
+groups["new_sink_leaf"] = {}
+for pin, sink in eco_sinks.items():
+    if pin in grouped or pin not in release_sinks or not sink["chain"] or sink["chain"][-1] not in leaves:
+        continue
+    groups["new_sink_leaf"].setdefault(sink["chain"][-1], []).append(sink["insertion"] - release_sinks[pin]["insertion"])
+    grouped.add(pin)
+branch["new_sink_leaf"] = ", ".join(sorted(leaves)) or "none"
+
+
 for key, title, rule in (("old_parent", "Old parent", "later by at most the tolerance"),
-                         ("new_parent", "New parent", "within the tolerance of their node's shift")):
+                         ("new_parent", "New parent", "within the tolerance of their node's shift"),
+                         ("new_sink_leaf", "Leaf of a new register", "within the tolerance of their node's shift")):
     print()
     print(f"{title} {branch[key]}: sinks {rule} ({tolerance:.3f} ns)")
     if not groups[key]:
