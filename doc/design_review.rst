@@ -45,6 +45,11 @@ the bus front, register file, handshake and capture RTL and the sign-off
 configuration. Its findings are rows E1 to E6, and the rows give what the
 ECO's build (run r13) shows.
 
+Revision 1.2a (a clock change on the correction domain's latest branch, inside
+the same ECO) was reviewed by reading the requirements, the plan, run r13,
+release 1.1's clock records and the ECO's scripts and sign-off configuration.
+Its findings are rows F1 to F6, and the rows give what run r14 shows.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 32 8 27 27
@@ -449,17 +454,15 @@ ECO's build (run r13) shows.
        clock-tree comparison does not see, while the correction domain met
        its insertion limit by 3 ps.
      - serious
-     - Still open, and listed. Every clock net is held as a special net
-       while the ECO routes, and comes back with its own wires (only the hclk
-       leaf that took the new flop is extended). The trunks do not move, but
-       the ECO's cells sit where the rx_clk trunk crosses the control block
-       on its way to the filter's total gate, and their wires add about 3 fF
-       of crossings to it. The correction domain's latest sink moves from
-       3.497 to 3.502 ns, over the limit by 2 ps, and no figure of any
-       domain moves by more than 5 ps from r12. Ten attempts are recorded in
-       run r13.
-     - ``make eco-clock-check``, the clock report of the routed ECO beside
-       release 1.1's, domain by domain, before fill.
+     - Fixed for the limit, with a listed miss on the tolerance. Every clock
+       net is held as a special net while the ECO routes and comes back with
+       its own wires, and the branch to the filter's total gate is moved to
+       a nearer node of the tree (F1 to F6). The correction domain's latest
+       sink is 3.417 ns (a macro), the sum registers 3.375 ns. The clock check
+       compares sink by sink (F2). It passes for the branch, both parents and
+       the leaf of the new flop, and fails on 48 other sinks moved 5.3 to 10
+       ps by the functional ECO's wires, which is listed.
+     - ``make eco-clock-check`` in run r14.
    * - E5
      - One random start per test added to sign-off's bench would break both
        of its bounds (twelve runs, 40 s).
@@ -480,3 +483,64 @@ ECO's build (run r13) shows.
        from a checkout of its commit.
      - The ``rebuilt`` check of the ECO's configuration, and release 1.1's
        run without it.
+   * - F1
+     - Both ends of the changed branch sat on nets that the ECO holds, and the
+       ECO's layer rule would have put the branch on met1 and met2. The old
+       parent would keep the wire that lands on the branch's pin, and a tap
+       on a held net would stay open or be routed by the ECO.
+     - serious
+     - Fixed. The branch stage takes off the 10 shapes (402 um) that served
+       only the cut pin and writes the old parent's wire back, draws the tap
+       as a via, a 2.6 um met3 stub and a via stack into the trunk's own
+       wire, and leaves only the new net to the router, on met3 and met4 with
+       the clock rule. Both changed nets are held as special nets while the
+       ECO routes.
+     - The branch's stages in run r14 (new net 99 um, met3 85 um and met4
+       20 um), sign-off's LVS, and ``make eco-clock-paths``.
+   * - F2
+     - The ECO's clock check failed any domain whose figures moved by more
+       than 5 ps, so any fix of the branch would have stopped the ECO.
+     - serious
+     - Fixed. The check compares sinks one by one: the branch against the aim
+       and the limit, the old parent's sinks never later, the new parent's and
+       the new flop's leaf within 5 ps of their node's shift, every other
+       sink within 5 ps. It fails today on 48 other sinks (see E4).
+     - ``make eco-clock-check``, and ``make eco-clock-check-probes``, which
+       shows it failing on a sink outside the branch moved by 6 ps.
+   * - F3
+     - Every tap adds load to a node of the domain, and a tap on the root
+       gate's output would move every gated correction sink by about 24 ps.
+     - serious
+     - Fixed. The tap is a clkbuf_4 on the trunk two inversions below the
+       root gate, with the clkbuf_8 of the branch behind it. It adds 5 fF to
+       the trunk, and the sinks under it move 4 to 8 ps. The old parent loses
+       83 fF and its 8 sinks arrive 0.153 ns earlier. The rx_clk means are
+       0.083 ns apart.
+     - The clock check's lists, and ``make eco-timing-classes`` at ss and ff.
+   * - F4
+     - A branch of the wrong sense passed the clock report, which took the
+       earlier of the rise and fall arrivals at each pin.
+     - minor
+     - Fixed. The branch stage checks for an even number of inversions from
+       the root gate, and the clock report fails any sink whose rising edge
+       comes from the clock pin's falling edge. Release 1.1 has none.
+     - ``make eco-clock-check-probes`` (the branch buffer swapped for an
+       inverter gives 40 sinks on the falling edge), and sign-off's
+       gate-level stop and restart run.
+   * - F5
+     - The ECO's only hold repair ran at placement on estimates, before the
+       branch was routed.
+     - minor
+     - Fixed. The moved sinks' paths are timed on the routed and extracted
+       layout before fill, at ss and ff in both modes. The worst hold is
+       0.115 ns, so no second pass was needed.
+     - ``make eco-moved-timing``, ``make eco-timing-classes`` and sign-off's
+       slack check.
+   * - F6
+     - Adding or moving clock buffers contradicted "no cell of release 1.1
+       moves", and the exceptions named only added or resized cells.
+     - minor
+     - Fixed. No release cell moves or changes size. The tap goes into the
+       room of two fill cells, and the exceptions name it and the rewired
+       ``clkbuf_leaf_2__2756_``.
+     - Sign-off's frozen check (clock tree, placement).

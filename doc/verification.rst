@@ -1360,13 +1360,33 @@ Status
      - both pass (r13). Chain 0 has 232 flops with the new flag flop, as the
        ECO's chain report gives it.
    * - release 1.2, clock check before fill
-     - fails (r13): no figure of any domain moves by more than 5 ps from
-       release 1.1, but the correction domain's latest sink is at 3.502 ns
-       against 3.5 ns (listed). The comparison marked moved figures on the
-       earlier ECO attempts of r13.
+     - compares the routed ECO's clock report with release 1.1's sink by
+       sink: the branch below the tap against the aim of 3.45 ns and the
+       3.5 ns limit, the old parent's sinks never later than release 1.1 by
+       more than 5 ps, the new parent's sinks and those of the leaf that took
+       the new flop within 5 ps of their node's shift, every other sink within
+       5 ps, and the rx_clk means within 0.1 ns. At r14 the branch (3.366 to
+       3.375 ns), both parents and the leaf pass, and 48 other sinks fail,
+       moved 5.3 to 10 ps by the functional ECO's wires (listed). At r13 the
+       same rule finds 80 such sinks. ``make eco-clock-check-probes`` shows
+       the check failing on a copy of the sink listing with one sink outside
+       the branch moved by 6 ps.
+   * - clock report, falling edge
+     - fails any sink whose rising edge comes from the clock pin's falling
+       edge. Release 1.1 and r14 have none. It fails on release 1.1's layout
+       with ``clkbuf_leaf_2__2756_`` swapped for a clkinv_8 (40 sinks, on
+       placement estimates, in ``make eco-clock-check-probes``).
+   * - release 1.2, timing of the moved sinks
+     - ``make eco-moved-timing`` on release 1.1 and on the routed ECO before
+       fill: hold at ff of the paths that the 40 branch sinks and the old
+       parent's 8 other sinks launch (0.164 to 0.115 ns and 0.169 to
+       0.118 ns), setup at ss of the paths into them and of the total gate's
+       enable (1.312 to 1.194 ns, 1.528 to 1.413 ns), both modes (r14). It
+       fails on any negative slack of the ECO.
    * - release 1.2, floorplan check on the routed ECO
-     - fails on the scan_en fanout (34 against 32), as on release 1.1's routed
-       layout; every chain traced as reported (listed)
+     - passes at r14 with the scan_en split (fanout at most 29, every chain
+       traced as reported). At r13 it failed on a fanout of 34, as release
+       1.1's routed layout still does.
    * - release 1.2, power ratio, timing classes, constraints, hand-off checks
      - 10.63% at ss; every class passes; both modes pass; LEF, model checks and
        chip reads pass (r13)

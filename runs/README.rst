@@ -151,6 +151,17 @@ estimate from the placed cells, not a global route.
      - 50,757 placed (42 added, 8 removed)
      - 575,357 placed
 
+   * - r14
+     - working tree at the commit that records it: release 1.2, functional ECO on r12 with the clock branch moved
+     - GDS of the ECO, its sign-off SIGNOFF PASS; clock check fails on 48 sinks outside the branch (listed)
+     - +0.979 (func, ss)
+     - 0
+     - +0.110 (func, ff); +0.060 (shift, ff)
+     - not run (incremental route of 60 nets, 0 violations)
+     - 0 (router and DRC deck)
+     - 50,756 placed (41 added, 8 removed)
+     - 575,351 placed
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
@@ -169,3 +180,6 @@ Records:
 - ``r12_release.rst``: the sign-off of release 1.1. The README's figures come from it.
 - ``r13_eco.rst``: release 1.2 as an ECO on r12, its sign-off, the clock report beside r12's and ten
   attempts at the correction domain's insertion delay.
+- ``r14_branch.rst``: the clock branch to the filter's total gate moved to a tap under the trunk,
+  the sink-by-sink clock check, the moved sinks' timing and three attempts at the sinks that the
+  functional ECO moves.

@@ -116,3 +116,8 @@ and the plan's aim of 3.30 ns is missed. The layout came out the same at four
 and eight threads (run r11), and the clean checkout reproduced the working
 tree's figures exactly, but small floorplan changes moved the builder's tree
 by up to 0.4 ns. The SRAM-related figures rest on the typical-only view.
+
+Known miss, found later (run r13): the floorplan and scan check, written for
+the placed design and passing there, reads release 1.1's routed layout with a
+scan_en net of 34 loads against the plan's 32 per buffer, after the flow's
+repairs. Release 1.2 splits that net (run r14). Release 1.1 keeps it.
