@@ -181,5 +181,5 @@ Records:
 - ``r13_eco.rst``: release 1.2 as an ECO on r12, its sign-off, the clock report beside r12's and ten
   attempts at the correction domain's insertion delay.
 - ``r14_branch.rst``: the clock branch to the filter's total gate moved to a tap under the trunk,
-  the sink-by-sink clock check, the moved sinks' timing and three attempts at the sinks that the
+  the sink-by-sink clock check, the moved sinks' timing and four attempts at the sinks that the
   functional ECO moves.

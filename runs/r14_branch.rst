@@ -107,9 +107,10 @@ does the following, and writes ``branch.tsv`` for the clock check:
   to the pin. The site is the nearest one to the branch where none of these
   shapes comes within a layer's spacing of another net.
 - It hangs ``clkbuf_leaf_2__2756_`` on the tap through the new net
-  ``clknet_tap_0__2756_``. The routing stage routes that net alone on met3 and
-  met4 with the clock rule (CTS_NDR_0, double spacing), and holds every other
-  clock net, the cut and the tapped ones included, as special nets.
+  ``clknet_tap_0__2756_``. The routing stage routes that net on met3 and met4
+  with the clock rule (CTS_NDR_0, double spacing), beside the functional ECO's
+  nets on met1 and met2, and holds every other clock net, the cut and the
+  tapped ones included, as special nets.
 
 No cell of release 1.1 moves or changes size. The total gate and its leaves
 keep their cells, places and wires.
@@ -228,15 +229,24 @@ The check fails on 48 sinks outside them, which move 5.3 to 10 ps:
 - 7 control registers under ``clkbuf_leaf_11__2752_`` (+5.3 to +6 ps), for the
   same reason on an hclk leaf.
 
+The extracted coupling of ``clknet_leaf_0__2755_`` against release 1.1 names
+the nets: ``net16828`` (+3.0 fF) and ``net16829`` (+2.6 fF), the outputs of
+the placement repair's slew buffers ``u_bus_command.eco_load_slew18166`` and
+``eco_load_slew18167``, which run about 30 um beside the leaf's met1 to the new
+flop's D pin and to ``u_bus_command.eco__160_``, and ``eco_net16809``,
+``_2794_`` and ``net16827`` (+0.6 to +1.1 fF). ``net16829`` also adds 1.0 fF
+to ``clknet_leaf_11__2752_``. A next attempt would place those buffers, or the
+new flop's cone, off the leaf's row rather than route around it.
+
 These shifts are the functional ECO's and were in r13 too (80 sinks beyond
 5 ps there, 7 to 10 ps, hidden by the domain-figure rule that r13 used). The
-branch change does not cause them. Three attempts to remove them were made
-and are recorded below. None helped, so the check stays failed, and the row
+branch change does not cause them. Four attempts to remove them were made
+and are recorded below. None closed it, so the check stays failed, and the row
 ``eco_clock_check`` stays in ``signoff/pending``. The moved sinks are timed
 with everything else (below). The widest move is 10 ps, against 80 ps of
 margin to the insertion limit.
 
-.. list-table:: Attempts at the 48 sinks (correction latest stays 3.417 ns in each)
+.. list-table:: Attempts at the 48 sinks (correction latest 3.417 ns in each)
    :header-rows: 1
 
    * - attempt
@@ -257,6 +267,15 @@ margin to the insertion limit.
        clock wire, at three times the spacing
      - 48 sinks, up to +12 ps: the load comes from crossings, not from the
        parallel runs
+   * - 4
+     - a second route of the 14 nets that ran more than 5 um within 0.7 um of
+       a held clock wire on met1 or met2, on met2 and met3, after the
+       coupling above had named the repair's nets
+     - 41 sinks, up to +7 ps: ``net16830`` (+1.8 fF) and ``_2794_``
+       (+1.0 fF) remain on ``clknet_leaf_0__2755_``, and the branch's new net
+       adds 0.5 fF to ``clknet_0_u_cor_command__0001_``. Not taken into the
+       ECO: it came too late in the session to run sign-off and the project
+       steps on it again
 
 The clock check's own two probes (``make eco-clock-check-probes``) fail as
 they should: a copy of the ECO's sink listing with one sink outside the branch
@@ -397,6 +416,40 @@ RELEASE_EXCERPT
      - -
      - 3
      - 0
+
+Project steps
+-------------
+
+Each ECO step of ``make signoff`` was run on its own in the working tree, on
+the layout above (``ECO_CLOCK_GATE=0``, as ``make signoff`` sets it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``eco``, ``eco-handoff``, ``eco-signoff``
+     - built; SIGNOFF PASS (above)
+   * - ``eco-clock-check``
+     - **fails**: 48 other sinks moved (listed)
+   * - ``eco-clock-check-probes``
+     - passes: both probes rejected
+   * - ``eco-moved-timing``
+     - passes
+   * - ``eco-clock-report``, ``eco-clock-paths``
+     - pass: correction 3.232 to 3.417 ns, skew 0.443 ns; no sink on the falling edge
+   * - ``eco-timing-classes``
+     - pass, every class
+   * - ``eco-power-ratio``
+     - passes, 10.61%
+   * - ``eco-scan-sim``, ``eco-xcheck-final``
+     - pass: eight chains shift, four-state run of the final netlist
+   * - ``eco-check-floorplan``, ``eco-check-constraints``
+     - pass
+   * - ``eco-handoff-check``
+     - HANDOFF_RESULT
+   * - ``eco-sim-all``, ``eco-sim-random``, ``eco-xcheck``
+     - not run again: RTL runs of r13's patch, which did not change
 
 Not run or weak
 ---------------
