@@ -1388,5 +1388,5 @@ Status
        traced as reported). At r13 it failed on a fanout of 34, as release
        1.1's routed layout still does.
    * - release 1.2, power ratio, timing classes, constraints, hand-off checks
-     - 10.63% at ss; every class passes; both modes pass; LEF, model checks and
-       chip reads pass (r13)
+     - 10.61% at ss; every class passes; both modes pass; LEF, model checks and
+       chip reads pass (r14; r13 10.63% and the same passes)

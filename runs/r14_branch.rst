@@ -379,7 +379,14 @@ layout:
    placed_cells=50756 drc_violations=0 router_violations=0 ir_drop_pct=0.22
    lines_percent=99.0 branches_percent=98.3 mutants_percent=86.7 control_mutants_percent=85.0
 
-RELEASE_EXCERPT
+The run with ``--record`` (25 min 4 s) gave SIGNOFF PASS (31 checks, the
+record check writing instead of comparing), and ``signoff run --release`` on
+the same build afterwards (24 min 56 s):
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS wryneck_im2c-eco: 32 passed; not applicable: levels, faults
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -447,7 +454,7 @@ the layout above (``ECO_CLOCK_GATE=0``, as ``make signoff`` sets it):
    * - ``eco-check-floorplan``, ``eco-check-constraints``
      - pass
    * - ``eco-handoff-check``
-     - HANDOFF_RESULT
+     - passes: LEF equal to the GDS, four model checks, both chip reads; the rebuilt views equal the committed ones
    * - ``eco-sim-all``, ``eco-sim-random``, ``eco-xcheck``
      - not run again: RTL runs of r13's patch, which did not change
 
