@@ -152,7 +152,7 @@ estimate from the placed cells, not a global route.
      - 575,357 placed
 
    * - r14
-     - working tree at the commit that records it: release 1.2, functional ECO on r12 with the clock branch moved
+     - layout from commit ``0228835``, sign-off with the views of ``02ddaed``: release 1.2, functional ECO on r12 with the clock branch moved
      - GDS of the ECO, its sign-off SIGNOFF PASS; clock check fails on 48 sinks outside the branch (listed)
      - +0.979 (func, ss)
      - 0

@@ -7,9 +7,10 @@ total gate, at 3.502 ns against the 3.5 ns insertion limit. Run r14 adds a
 clock stage to the ECO (``eco/branch.tcl``, database ``2_branch.odb``) that
 moves the total gate's branch to a nearer node of the same tree, and it
 includes the scan_en split, the narrower hold repair and the unit names that
-the plan's revision 1.2a asks for. All figures are from the working tree at
-the commit that records this run, built in ``build/`` with ``make eco``
-(``THREADS=8``).
+the plan's revision 1.2a asks for. The layout was built in ``build/`` by
+``make eco`` (``THREADS=8``) on the code of commit ``0228835``, and sign-off
+and the project steps ran on it with the configuration and views of commit
+``02ddaed``.
 
 The branch in release 1.1
 -------------------------
