@@ -25,10 +25,13 @@ ECO_FILL_CELLS := $(addprefix sky130_fd_sc_hd__,fill_1 fill_2 fill_4 fill_8)
 
 ECO_SESSION = ECO_LOAD_TCL=$(ROOT)/eco/load.tcl ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
   ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)"
+# The stages run at a fixed thread count, since the router's result depends on it and the release
+# run must give the routing that was recorded.
+ECO_THREADS := 8
 # Runs an ECO stage, and shows the end of its log on a failure
 define eco_stage
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)/logs
-	$(ECO_SESSION) $(1) $(LAYPNR) -no_splash -threads $(THREADS) -exit $(2) > $(ECO_REPORTS)/logs/$(3).log 2>&1 \
+	$(ECO_SESSION) $(1) $(LAYPNR) -no_splash -threads $(ECO_THREADS) -exit $(2) > $(ECO_REPORTS)/logs/$(3).log 2>&1 \
 	  || { grep -v '^\[\|^read\|GRT-0250' $(ECO_REPORTS)/logs/$(3).log | tail -8; exit 1; }
 	@grep '^eco \|^clock hold' $(ECO_REPORTS)/logs/$(3).log || true
 endef
@@ -103,9 +106,11 @@ ECO_BRANCH_LAYERS ?= met3-met4
 $(ECO_DIR)/branch.setting: FORCE
 	$(call write_if_changed,echo $(ECO_BRANCH_SETTINGS) $(ECO_BRANCH_LAYERS))
 
-$(ECO_RESULTS)/2_branch.odb $(ECO_REPORTS)/branch.tsv $(ECO_REPORTS)/branch_fill.tsv &: $(ECO_RESULTS)/2_place.odb $(ECO_DIR)/branch.setting eco/branch.tcl eco/load.tcl
+$(ECO_RESULTS)/2_branch.odb $(ECO_REPORTS)/branch.tsv $(ECO_REPORTS)/branch_fill.tsv $(ECO_REPORTS)/branch_shapes.tsv &: \
+  $(ECO_RESULTS)/2_place.odb $(ECO_DIR)/branch.setting eco/branch.tcl eco/load.tcl
 	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/2_place.odb $(ECO_BRANCH_SETTINGS) ECO_BRANCH_FILE=$(ECO_REPORTS)/branch.tsv \
-	  ECO_BRANCH_FILL=$(ECO_REPORTS)/branch_fill.tsv ECO_OUTPUT=$(ECO_RESULTS)/2_branch.odb,eco/branch.tcl,2_branch)
+	  ECO_BRANCH_FILL=$(ECO_REPORTS)/branch_fill.tsv ECO_BRANCH_SHAPES=$(ECO_REPORTS)/branch_shapes.tsv \
+	  ECO_OUTPUT=$(ECO_RESULTS)/2_branch.odb,eco/branch.tcl,2_branch)
 
 $(ECO_RESULTS)/3_route.odb: $(ECO_DIR)/net_layers.setting $(ECO_RESULTS)/2_branch.odb eco/route.tcl eco/clock_hold.tcl tools/eco_net_layers.tcl flow/pre_global_route.tcl
 	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/2_branch.odb ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_OUTPUT=$@ \
@@ -115,6 +120,40 @@ $(ECO_RESULTS)/3_route.odb: $(ECO_DIR)/net_layers.setting $(ECO_RESULTS)/2_branc
 
 $(ECO_RESULTS)/3_route.def: $(ECO_RESULTS)/3_route.odb flow/write_def.tcl
 	DEF_SOURCE=$< DEF_OUTPUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+# BRANCH-ONLY REFERENCE
+# Release 1.1's routed database with only the clock branch stage applied, routed and extracted
+# as the ECO is. Its clock report is the reference for the functional change's own shifts.
+ECO_BRANCH_ONLY := $(ECO_DIR)/branch_only
+ECO_BRANCH_ONLY_RESULTS := $(ECO_RESULTS)/branch_only
+ECO_BRANCH_CLOCK := $(ECO_DIR)/branch_clock/reports
+$(ECO_BRANCH_ONLY)/changes.tsv:
+	@mkdir -p $(@D)
+	touch $@
+
+$(ECO_BRANCH_ONLY_RESULTS)/2_branch.odb $(ECO_BRANCH_ONLY)/branch.tsv $(ECO_BRANCH_ONLY)/branch_shapes.tsv &: \
+  $(ECO_START) $(ECO_DIR)/branch.setting eco/branch.tcl eco/load.tcl
+	@mkdir -p $(ECO_BRANCH_ONLY_RESULTS) $(ECO_BRANCH_ONLY)
+	$(call eco_stage,ECO_INPUT=$(ECO_START) $(ECO_BRANCH_SETTINGS) ECO_BRANCH_FILE=$(ECO_BRANCH_ONLY)/branch.tsv \
+	  ECO_BRANCH_FILL=$(ECO_BRANCH_ONLY)/branch_fill.tsv ECO_BRANCH_SHAPES=$(ECO_BRANCH_ONLY)/branch_shapes.tsv \
+	  ECO_OUTPUT=$(ECO_BRANCH_ONLY_RESULTS)/2_branch.odb,eco/branch.tcl,branch_only_2_branch)
+
+$(ECO_BRANCH_ONLY_RESULTS)/3_route.odb: $(ECO_BRANCH_ONLY_RESULTS)/2_branch.odb $(ECO_BRANCH_ONLY)/changes.tsv $(ECO_DIR)/net_layers.setting \
+  eco/route.tcl eco/clock_hold.tcl tools/eco_net_layers.tcl flow/pre_global_route.tcl
+	$(call eco_stage,ECO_INPUT=$< ECO_CHANGES=$(ECO_BRANCH_ONLY)/changes.tsv ECO_OUTPUT=$@ \
+	  ECO_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pre_global_route.tcl ECO_NET_LAYERS_TCL=$(ROOT)/tools/eco_net_layers.tcl \
+	  ECO_NET_LAYERS=$(ECO_NET_LAYERS) ECO_BRANCH_LAYERS=$(ECO_BRANCH_LAYERS) \
+	  ECO_DRC_REPORT=$(ECO_BRANCH_ONLY)/3_route_drc.rpt,eco/route.tcl,branch_only_3_route)
+
+$(ECO_BRANCH_ONLY_RESULTS)/3_route.def: $(ECO_BRANCH_ONLY_RESULTS)/3_route.odb flow/write_def.tcl
+	DEF_SOURCE=$< DEF_OUTPUT=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(ECO_BRANCH_CLOCK)/clock_report.sinks: $(ECO_BRANCH_ONLY_RESULTS)/3_route.def scripts/clock_report.tcl
+	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$< BUILD=$(ECO_DIR)/branch_clock || true
+	@test -s $@ || { echo "branch-only clock report wrote no sink listing"; exit 1; }
+
+.PHONY: eco-branch-only
+eco-branch-only: $(ECO_BRANCH_CLOCK)/clock_report.sinks
 
 # CLOCK CHECK BEFORE FILL
 # The ECO's clock report is compared with the release's sink by sink. The sinks below the new tap
