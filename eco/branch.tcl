@@ -16,7 +16,7 @@ set tap_master [[ord::get_db] findMaster $::env(ECO_TAP_MASTER)]
 foreach {name object} [list ECO_BRANCH_CELL $branch_cell ECO_TAP_NET $tap_net ECO_ROOT_GATE $root_gate ECO_TAP_MASTER $tap_master] {
   if {$object eq "NULL"} { error "eco branch: $name $::env($name) not found" }
 }
-set branch_input [lindex [lmap iterm [$branch_cell getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+set branch_input [eco_pin $branch_cell input]
 set old_net [$branch_input getNet]
 
 proc driver_of {net} {
@@ -40,8 +40,7 @@ while {1} {
   set cell [[driver_of $net] getInst]
   if {$cell eq $root_gate} break
   if {[string match *inv* [[$cell getMaster] getName]]} { incr inversions }
-  set input [lindex [lmap iterm [$cell getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-  set net [$input getNet]
+  set net [[eco_pin $cell input] getNet]
   if {[incr depth] > 20} { error "eco branch: [$tap_net getName] does not reach the root gate" }
 }
 if {$depth == 0} { error "eco branch: the tap net is the root gate's output" }
@@ -49,37 +48,16 @@ if {$inversions % 2} { error "eco branch: [$tap_net getName] is $inversions inve
 puts "eco branch: tap net [$tap_net getName], $depth cells and $inversions inversions below the root gate"
 
 # WIRE SHAPES AND THEIR REBUILDING
-# Each shape of a net's wire as {layer xMin yMin xMax yMax} for a segment, or {via name x y}.
+# The stage writes wires again from technology vias only.
 proc wire_items {wire} {
-  set items {}
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      lassign [$shape getViaXY] x y
-      if {[$shape getTechVia] eq "NULL"} { error "eco branch: block vias are not handled" }
-      lappend items [list via [[$shape getTechVia] getName] $x $y]
-    } else {
-      lappend items [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
+  set items [eco_wire_items $wire]
+  if {[lsearch -index 0 -exact $items block_via] >= 0} { error "eco branch: block vias are not handled" }
   return $items
 }
 
-# Metal boxes of an item, as {layer xMin yMin xMax yMax}
 proc item_boxes {item} {
-  global tech
-  if {[lindex $item 0] ne "via"} { return [list $item] }
-  lassign $item kind name x y
-  set boxes {}
-  foreach box [[$tech findVia $name] getBoxes] {
-    set layer [$box getTechLayer]
-    if {[$layer getType] ne "ROUTING"} continue
-    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-  }
-  return $boxes
+  global block
+  eco_item_boxes $block $item
 }
 
 proc touch {a b} {
@@ -152,6 +130,7 @@ proc at_pin {item pins} {
 }
 
 set cut_pin [pin_boxes $branch_input]
+set cut_pin_name [pin_name $branch_input]
 $branch_input disconnect
 set items [wire_items [$old_net getWire]]
 set count [llength $items]
@@ -241,6 +220,7 @@ foreach item $items {
   }
 }
 write_wire $old_net $kept
+set removed_items [lmap item $items { expr {[lsearch -exact $kept $item] < 0 ? $item : [continue]} }]
 puts "eco branch: [$branch_cell getName] cut from [$old_net getName], [expr {[llength $items] - [llength $kept]}] of [llength $items] shapes removed ([format %.1f [expr {double($cut_length) / $dbu}]] um)"
 
 # TAP SITE
@@ -306,6 +286,41 @@ foreach net [$block getNets] {
     }
   }
 }
+# Signal pins and obstructions of the cells near the trunk, on met1
+proc placed_box {inst shape} {
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  set x [$box xMin]
+  set y [$box yMin]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  switch -- [$inst getOrient] {
+    R0 { list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}] }
+    MX { list [expr {$x + [$shape xMin]}] [expr {$y + $height - [$shape yMax]}] [expr {$x + [$shape xMax]}] [expr {$y + $height - [$shape yMin]}] }
+    MY { list [expr {$x + $width - [$shape xMax]}] [expr {$y + [$shape yMin]}] [expr {$x + $width - [$shape xMin]}] [expr {$y + [$shape yMax]}] }
+    R180 { list [expr {$x + $width - [$shape xMax]}] [expr {$y + $height - [$shape yMax]}] [expr {$x + $width - [$shape xMin]}] [expr {$y + $height - [$shape yMin]}] }
+    default { error "eco branch: [$inst getName] has the orientation [$inst getOrient]" }
+  }
+}
+set pin_shapes 0
+lassign $window wx0 wy0 wx1 wy1
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] < $wx0 || [$box xMin] > $wx1 || [$box yMax] < $wy0 || [$box yMin] > $wy1} continue
+  set master [$inst getMaster]
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+  }
+  foreach shape $shapes {
+    set layer [$shape getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ne "met1"} continue
+    lappend obstacles [list met1 {*}[placed_box $inst $shape]]
+    incr pin_shapes
+  }
+}
+puts "eco branch: $pin_shapes met1 pin and obstruction shapes of cells near the trunk"
 puts "eco branch: [llength $obstacles] shapes on met1 to met3 near the trunk"
 
 proc clear {boxes} {
@@ -433,7 +448,7 @@ check_placement -verbose
 # BRANCH FILE FOR THE CLOCK CHECK
 set out [open $::env(ECO_BRANCH_FILE) w]
 puts $out "branch_root\t[$tap getName]/X"
-puts $out "branch_cell\t[pin_name [lindex [lmap iterm [$branch_cell getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]]"
+puts $out "branch_cell\t[pin_name [eco_pin $branch_cell output]]"
 puts $out "old_parent\t[pin_name [driver_of $old_net]]"
 puts $out "new_parent\t[pin_name [driver_of $tap_net]]"
 puts $out "gate\t$::env(ECO_BRANCH_GATE)"
@@ -442,5 +457,26 @@ puts $out "cut_net\t[$old_net getName]"
 puts $out "cut_length_um\t[format %.1f [expr {double($cut_length) / $dbu}]]"
 puts $out "tap_net\t[$tap_net getName]"
 puts $out "branch_net\t[$branch_net getName]"
+close $out
+
+# SHAPES THAT THE STAGE TOOK FROM OR DREW INTO HELD CLOCK NETS
+# One line a shape or pin, in the form of the clock shape listing with the change in front
+proc shape_line {change net item} {
+  if {[lindex $item 0] in {via block_via}} {
+    lassign $item kind name x y
+    return "$change\t$net\tvia\t$name\t$x $y"
+  }
+  lassign $item layer x0 y0 x1 y1
+  return "$change\t$net\twire\t$layer\t$x0 $y0 $x1 $y1"
+}
+set out [open $::env(ECO_BRANCH_SHAPES) w]
+puts $out "removed\t[$old_net getName]\tpin\t$cut_pin_name"
+foreach item $removed_items {
+  puts $out [shape_line removed [$old_net getName] $item]
+}
+puts $out "added\t[$tap_net getName]\tpin\t[$tap getName]/A"
+foreach item $tap_shapes {
+  puts $out [shape_line added [$tap_net getName] $item]
+}
 close $out
 write_db $::env(ECO_OUTPUT)

@@ -11,19 +11,13 @@ proc hold_clock_nets {block extended} {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set special [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        if {[$shape getTechVia] ne "NULL"} {
-          odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
-        } else {
-          odb::dbSBox_create $special [$shape getVia] $x $y NONE
-        }
+    foreach item [eco_wire_items $wire] {
+      if {[lindex $item 0] in {via block_via}} {
+        lassign $item kind name x y
+        odb::dbSBox_create $special [eco_item_via $block $item] $x $y NONE
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        lassign $item layer x0 y0 x1 y1
+        odb::dbSBox_create $special [[[$block getDb] getTech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
       }
     }
     $wire detach

@@ -99,3 +99,54 @@ proc eco_move_into_units {block names} {
   }
   return $moved
 }
+
+# WIRE SHAPES
+# Each shape of a net's wire as {LAYER xMin yMin xMax yMax} for a segment, {via NAME x y} for a
+# technology via and {block_via NAME x y} for a via of the block's own
+proc eco_wire_items {wire} {
+  set items {}
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      if {[$shape getTechVia] ne "NULL"} {
+        lappend items [list via [[$shape getTechVia] getName] $x $y]
+      } else {
+        lappend items [list block_via [[$shape getVia] getName] $x $y]
+      }
+    } else {
+      lappend items [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $items
+}
+
+proc eco_item_via {block item} {
+  lassign $item kind name
+  if {$kind eq "via"} { return [[[$block getDb] getTech] findVia $name] }
+  return [$block findVia $name]
+}
+
+# Metal boxes of an item on routing layers, as {LAYER xMin yMin xMax yMax}
+proc eco_item_boxes {block item} {
+  if {[lindex $item 0] ni {via block_via}} { return [list $item] }
+  lassign $item kind name x y
+  set boxes {}
+  foreach box [[eco_item_via $block $item] getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  return $boxes
+}
+
+# First signal pin of a cell in one direction (input or output), or NULL
+proc eco_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {$direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
