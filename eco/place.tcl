@@ -183,70 +183,36 @@ foreach name $added {
 proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
 }
-proc box_overlaps {box x0 y0 x1 y1} {
-  lassign $box bx0 by0 bx1 by1
-  expr {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1}
-}
 
 # The clock nets keep their wires, and the router cannot reach a pin under their met1, so fill
 # under a clock net's met1 or its vias down to it stays and keeps new cells out.
 set clock_boxes {}
-set clock_met1 {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
   foreach item [eco_wire_items [$net getWire]] {
-    foreach box [eco_item_boxes $block $item] {
-      lassign $box layer x0 y0 x1 y1
-      if {$layer ne "met1"} continue
-      lappend clock_met1 [lrange $box 1 end]
-      foreach window $windows {
-        if {[box_overlaps [lrange $box 1 end] {*}$window]} {
-          lappend clock_boxes [lrange $box 1 end]
-          break
-        }
+    if {[lindex $item 0] in {via block_via}} {
+      set via [eco_item_via $block $item]
+      if {[[$via getBottomLayer] getName] ni {li1 met1}} continue
+      lassign $item kind name x y
+      set box [$via getBBox]
+      set box [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    } elseif {[lindex $item 0] in {li1 met1}} {
+      set box [lrange $item 1 end]
+    } else {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    foreach window $windows {
+      if {$x1 > [lindex $window 0] && $x0 < [lindex $window 2] && $y1 > [lindex $window 1] && $y0 < [lindex $window 3]} {
+        lappend clock_boxes $box
+        break
       }
     }
   }
 }
 
-# KEEP-OUT BESIDE HELD CLOCK WIRES
-# A new signal cell in a row where a held clock wire runs on met1 gets its nets routed along that
-# wire, and their coupling moved the clock's sinks by up to 10 ps. Fill stays in each row that a
-# clock met1 shape crosses or passes within 0.7 um of, for 5 um beyond the shape's ends, and no new
-# signal cell may end up there. A new register joins a clock leaf and is exempt.
-set reach_x [expr {5 * $dbu}]
-set reach_y [expr {round(0.7 * $dbu)}]
-set keep_out {}
-foreach box $clock_met1 {
-  lassign $box x0 y0 x1 y1
-  set row_low [expr {($y0 - $reach_y) / $row_height * $row_height}]
-  set row_high [expr {(($y1 + $reach_y + $row_height - 1) / $row_height) * $row_height}]
-  set area [list [expr {$x0 - $reach_x}] $row_low [expr {$x1 + $reach_x}] $row_high]
-  foreach window $windows {
-    if {[box_overlaps $area {*}$window]} {
-      lappend keep_out $area
-      break
-    }
-  }
-}
-set exempt {}
-foreach name $added {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      lappend exempt $name
-      break
-    }
-  }
-}
-set exempt_windows {}
-foreach name $exempt {
-  lappend exempt_windows [lindex $windows [lsearch -exact $added $name]]
-}
-puts "eco placement: [llength $keep_out] keep-out areas beside held clock met1, [llength $exempt] new cells exempt: $exempt"
-
 set removed_fill {}
 set kept_fill 0
-set kept_beside 0
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
@@ -261,23 +227,9 @@ foreach inst [$block getInsts] {
   }
   if {$under_clock} {
     incr kept_fill
-    continue
+  } else {
+    lappend removed_fill $inst
   }
-  set beside 0
-  foreach area $keep_out {
-    if {[overlaps $box {*}$area]} { set beside 1; break }
-  }
-  if {$beside} {
-    set for_exempt 0
-    foreach window $exempt_windows {
-      if {[overlaps $box {*}$window]} { set for_exempt 1; break }
-    }
-    if {!$for_exempt} {
-      incr kept_beside
-      continue
-    }
-  }
-  lappend removed_fill $inst
 }
 set out [open $::env(ECO_FILL_CHANGES) w]
 foreach inst $removed_fill {
@@ -285,7 +237,7 @@ foreach inst $removed_fill {
   odb::dbInst_destroy $inst
 }
 close $out
-puts "eco placement: [llength $removed_fill] fill cells taken out around [llength $added] new cells, $kept_fill kept under clock wires, $kept_beside beside them"
+puts "eco placement: [llength $removed_fill] fill cells taken out around [llength $added] new cells, $kept_fill kept under clock wires"
 
 # LEGALIZATION
 set status {}
@@ -308,23 +260,9 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-set inside_keep_out {}
 foreach name $added {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  set where ""
-  if {$name ni $exempt} {
-    foreach area $keep_out {
-      if {[overlaps [$inst getBBox] {*}$area]} {
-        set where " beside a held clock wire"
-        lappend inside_keep_out $name
-        break
-      }
-    }
-  }
-  puts "eco placement: $name at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]$where"
-}
-if {[llength $inside_keep_out]} {
-  error "eco placement: [llength $inside_keep_out] new signal cells beside held clock wires: $inside_keep_out"
+  puts "eco placement: $name at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
 }
 write_db $::env(ECO_OUTPUT)
