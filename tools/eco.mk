@@ -160,41 +160,65 @@ eco-clock-check-probes: $(ECO_REPORTS)/clock_check.rpt eco/clock_probes.py
 
 
 # TIMING OF THE MOVED SINKS
-# The sinks of the clock branch and the other sinks of its old parent, on release 1.1's layout and
-# on the routed ECO before fill, extracted at ss for setup and at ff for hold, in both modes.
+# Every sink that the clock check lists as moved by more than 1 ps, on release 1.1's layout and on
+# the routed ECO before fill: the paths that it launches and those that it captures, setup at ss
+# and hold at ff in both modes. Each layout is extracted once per corner by its functional session,
+# whose SPEF the shift session reads, four sessions at a time on one thread each.
+ECO_MOVED_SINKS ?= $(ECO_REPORTS)/moved_sinks.tsv
+ECO_MOVED_CLASSES ?= branch old_parent new_parent
 ECO_MOVED_DIR := $(ECO_REPORTS)/moved_timing
-$(ECO_REPORTS)/moved_timing.rpt: $(ECO_RESULTS)/3_route.def $(ECO_REPORTS)/branch.tsv eco/moved_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	@mkdir -p $(ECO_MOVED_DIR)
-	@rm -f $(ECO_MOVED_DIR)/*.rows
+
+# Times the moved sinks into folder $(1) with the functional SDC $(2), reading the SPEFs that
+# folder $(3) holds, or extracting them when $(3) is empty, writes the report $(4), and fails on a
+# miss when $(5) is 1
+define eco_moved_timing
+	@mkdir -p $(1)
+	@rm -f $(1)/*.rows $(if $(3),,$(1)/*.spef)
 	@session() { \
-	  MOVED_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" MOVED_LIBS="$$5 $(SRAM_LIBS)" MOVED_DEF=$$1 MOVED_SDC=$$3 \
-	  MOVED_MODE=$$4 MOVED_CHECK=$$6 MOVED_PARASITICS=$$7 MOVED_BRANCH=$(ECO_REPORTS)/branch.tsv \
-	  MOVED_ROWS=$(ECO_MOVED_DIR)/$$2_$$4_$$6.rows $(OPENROAD) -no_splash -threads 1 -exit eco/moved_timing.tcl \
-	    > $(ECO_MOVED_DIR)/$$2_$$4_$$6.log 2>&1; \
+	  MOVED_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" MOVED_LIBS="$$5 $(SRAM_LIBS)" MOVED_LAYOUT=$$1 MOVED_DEF=$$2 \
+	  MOVED_MODE=$$3 MOVED_SDC=$$4 MOVED_CHECK=$$6 MOVED_PARASITICS=$$7 MOVED_SPEF=$(1)/$$1_$$6.spef \
+	  MOVED_SINKS=$(ECO_MOVED_SINKS) MOVED_BRANCH=$(ECO_REPORTS)/branch.tsv MOVED_ROWS=$(1)/$$1_$$3_$$6.rows \
+	  $(OPENROAD) -no_splash -threads 1 -exit eco/moved_timing.tcl > $(1)/$$1_$$3_$$6.log 2>&1; \
 	}; \
-	for layout in release:$(FLOW_RESULTS)/6_final.def eco:$(ECO_RESULTS)/3_route.def; do \
+	layouts="release:$(FLOW_RESULTS)/6_final.def eco:$(ECO_RESULTS)/3_route.def"; \
+	for layout in $$layouts; do \
 	  name=$${layout%%:*}; def=$${layout#*:}; \
-	  session $$def $$name $(SDC_FUNC) func $(SLOW_LIB) setup $(CLASS_SS_PARASITICS) & \
-	  session $$def $$name $(SDC_SHIFT) shift $(SLOW_LIB) setup $(CLASS_SS_PARASITICS) & \
-	  session $$def $$name $(SDC_FUNC) func $(FAST_LIB) hold $(CLASS_FF_PARASITICS) & \
-	  session $$def $$name $(SDC_SHIFT) shift $(FAST_LIB) hold $(CLASS_FF_PARASITICS) & \
+	  session $$name $$def func $(2) $(SLOW_LIB) setup $(if $(3),$(3)/$${name}_setup.spef,$(CLASS_SS_PARASITICS)) & \
+	  session $$name $$def func $(2) $(FAST_LIB) hold $(if $(3),$(3)/$${name}_hold.spef,$(CLASS_FF_PARASITICS)) & \
+	done; wait; \
+	for layout in $$layouts; do \
+	  name=$${layout%%:*}; def=$${layout#*:}; \
+	  session $$name $$def shift $(SDC_SHIFT) $(SLOW_LIB) setup $(or $(3),$(1))/$${name}_setup.spef & \
+	  session $$name $$def shift $(SDC_SHIFT) $(FAST_LIB) hold $(or $(3),$(1))/$${name}_hold.spef & \
 	done; wait
-	@status=0; \
-	{ echo "Worst slack of the paths of the moved sinks (ns), setup at ss, hold at ff, before fill"; \
-	  printf "%-8s %-5s %-5s %-10s %-26s %4s %8s  %s\n" layout mode check group paths sinks slack "startpoint -> endpoint"; \
-	  for name in release eco; do for run in func_setup shift_setup func_hold shift_hold; do \
-	    rows=$(ECO_MOVED_DIR)/$${name}_$$run.rows; \
-	    if [ -s $$rows ]; then sed "s/^/$$(printf '%-8s ' $$name)/" $$rows; \
-	    else echo "FAIL $$name $$run wrote no rows: $$(grep -v '^\[' $(ECO_MOVED_DIR)/$${name}_$$run.log | tail -1)"; status=1; fi; \
-	  done; done; \
-	} > $@.new; \
-	if awk '$$1 == "eco" && $$7 != "none" && $$7 + 0 < 0 { found = 1 } END { exit !found }' $@.new; then status=1; fi; \
-	if [ $$status = 0 ]; then echo "moved timing: PASS" >> $@.new; else echo "moved timing: FAIL" >> $@.new; fi; \
-	cat $@.new; mv $@.new $@; if [ $(ECO_CLOCK_GATE) = 1 ]; then exit $$status; fi
+	@$(PYTHON) eco/moved_report.py $(ECO_MOVED_SINKS) $(1) $(ECO_MOVED_CLASSES) > $(4).new; \
+	  status=$$?; mv $(4).new $(4); cat $(4); if [ $(5) = 1 ]; then exit $$status; fi
+endef
+
+$(ECO_REPORTS)/moved_timing.rpt: $(ECO_RESULTS)/3_route.def $(ECO_MOVED_SINKS) $(ECO_REPORTS)/branch.tsv eco/moved_timing.tcl \
+  eco/moved_report.py $(SDC_FUNC) $(SDC_SHIFT)
+	$(call eco_moved_timing,$(ECO_MOVED_DIR),$(SDC_FUNC),,$@,$(ECO_CLOCK_GATE))
 
 .PHONY: eco-moved-timing
 eco-moved-timing: $(ECO_REPORTS)/moved_timing.rpt
 	@grep -q '^moved timing: PASS' $<
+
+# The step must fail on the ECO with one moved sink's hold made negative: a copy of the functional
+# SDC adds 1 ns of hold uncertainty at that sink's clock pin. It reads the SPEFs of the step above.
+ECO_MOVED_PROBE_SINK ?= u_cor_command.held_return[0]$$_DFF_P_
+ECO_MOVED_PROBES := $(ECO_DIR)/moved_probe
+.PHONY: eco-moved-timing-probe
+eco-moved-timing-probe: $(ECO_REPORTS)/moved_timing.rpt
+	@mkdir -p $(ECO_MOVED_PROBES)
+	@{ cat $(SDC_FUNC); echo 'set_clock_uncertainty -hold 1.0 [get_pins {$(ECO_MOVED_PROBE_SINK)/CLK}]'; } \
+	  > $(ECO_MOVED_PROBES)/func.sdc
+	$(call eco_moved_timing,$(ECO_MOVED_PROBES),$(ECO_MOVED_PROBES)/func.sdc,$(ECO_MOVED_DIR),$(ECO_MOVED_PROBES)/moved_timing.rpt,0)
+	@report=$(ECO_MOVED_PROBES)/moved_timing.rpt; endpoint=$$(echo '$(ECO_MOVED_PROBE_SINK)' | sed 's/[$$]_[A-Z0-9_]*_$$//'); \
+	  if grep -q '^moved timing: PASS' $$report; then echo "moved timing probe: FAIL: the step passed"; exit 1; fi; \
+	  if grep -q '^failed: no ' $$report; then echo "moved timing probe: FAIL: rows are missing"; exit 1; fi; \
+	  grep -q '^failed: negative ECO slack for .* hold func captured' $$report && grep -qF -- "-> $$endpoint/" $$report \
+	    || { echo "moved timing probe: FAIL: no negative hold row into $$endpoint"; exit 1; }; \
+	  echo "moved timing probe: PASS (rejected)"
 
 $(ECO_RESULTS)/4_fill.odb: $(ECO_RESULTS)/3_route.odb $(ECO_REPORTS)/clock_check.rpt $(ECO_REPORTS)/moved_timing.rpt eco/fill.tcl
 	$(call eco_stage,ECO_INPUT=$< ECO_OUTPUT=$@ ECO_FILL_CELLS="$(ECO_FILL_CELLS)",eco/fill.tcl,4_fill)
