@@ -207,8 +207,8 @@ scan-sim-final: $(FINAL_NETLIST)
 
 # Release 1.1's steps, then the ECO of release 1.2 and the same checks on its layout. The ECO goes
 # on past its clock check, which is a step of its own.
-ECO_SIGNOFF_STEPS := eco eco-handoff eco-signoff eco-clock-check eco-clock-check-probes eco-moved-timing eco-clock-report \
-  eco-clock-paths eco-timing-classes \
+ECO_SIGNOFF_STEPS := eco eco-handoff eco-signoff eco-clock-check eco-clock-check-probes eco-moved-timing \
+  eco-moved-timing-probe eco-clock-report eco-clock-paths eco-timing-classes \
   eco-power-ratio eco-scan-sim eco-sim-all eco-sim-random eco-xcheck eco-xcheck-final eco-check-floorplan \
   eco-check-constraints eco-handoff-check
 signoff: export ECO_CLOCK_GATE = 0
