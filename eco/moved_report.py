@@ -24,10 +24,15 @@ def read_sinks(path):
         fields = line.split("\t")
         if len(fields) != 6:
             raise ValueError(f"not six fields: {line}")
-        klass, shift = fields[1], float(fields[5])
+        klass = fields[1]
         if klass not in CLASSES:
             raise ValueError(f"unknown class {klass}: {line}")
-        key = (klass, "later" if shift > 0 else "earlier")
+        # A sink of the ECO alone has no release arrival and no shift.
+        if fields[2] == "-" and fields[5] == "-":
+            key, shift = (klass, "new"), 0.0
+        else:
+            shift = float(fields[5])
+            key = (klass, "later" if shift > 0 else "earlier")
         count, low, high = groups.get(key, (0, shift, shift))
         groups[key] = (count + 1, min(low, shift), max(high, shift))
     return groups
@@ -69,7 +74,8 @@ def main():
     print("Worst slack of the moved sinks' paths (ns), release 1.1 and the routed ECO before fill")
     print(f"Setup at ss, hold at ff, each layout extracted once per corner. Sinks from {sinks_path}:")
     for (klass, direction), (count, low, high) in sorted(groups.items()):
-        print(f"  {klass:<13} {direction:<7} {count:5d} sinks, {low * 1000:+.1f} to {high * 1000:+.1f} ps")
+        moved = "in the ECO only" if direction == "new" else f"{low * 1000:+.1f} to {high * 1000:+.1f} ps"
+        print(f"  {klass:<13} {direction:<7} {count:5d} sinks, {moved}")
     print("A later sink loses hold on the paths that it captures and setup on those that it launches,")
     print("an earlier one the reverse (side marked *). The total gate's enable is timed as its own row.")
     print()
@@ -82,6 +88,8 @@ def main():
     for key in keys:
         klass, direction, check, mode, side = key
         found = {layout: rows.get(key + (layout,)) for layout in LAYOUTS}
+        if direction == "new" and found["release"] and found["release"][0] == "0":
+            found["release"] = ["0", "-", "-", "-", "-"]
         for layout, row in found.items():
             if row is None:
                 failures.append(f"no row for {layout} {' '.join(key)}")
@@ -91,15 +99,15 @@ def main():
             continue
         release, eco = found["release"], found["eco"]
         change = "-"
-        if release[1] != "none" and eco[1] != "none":
+        if eco[1] != "none" and float(eco[1]) < 0:
+            failures.append(f"negative ECO slack for {' '.join(key)}: {eco[1]} ns")
+        if release[1] not in ("none", "-") and eco[1] != "none":
             change = f"{float(eco[1]) - float(release[1]):+.3f}"
-            if float(eco[1]) < 0:
-                failures.append(f"negative ECO slack for {' '.join(key)}: {eco[1]} ns")
         marked = side + ("*" if LOSING.get((direction, check)) == side else "")
         sinks = eco[0] if eco[0] == release[0] else f"{release[0]}/{eco[0]}"
         print(f"{klass:<13} {direction:<7} {check:<5} {mode:<5} {marked:<9} {sinks:>5} "
               f"{release[1]:>8} {eco[1]:>8} {change:>7}  {eco[2]:<18} {eco[3]} -> {eco[4]}")
-        if (release[3], release[4]) != (eco[3], eco[4]) and release[1] != "none":
+        if (release[3], release[4]) != (eco[3], eco[4]) and release[1] not in ("none", "-"):
             print(f"{'':>75}  {release[2]:<18} {release[3]} -> {release[4]} (release)")
 
     print()

@@ -44,8 +44,14 @@ set sinks [open $::env(MOVED_SINKS)]
 foreach line [split [read $sinks] \n] {
   if {$line eq "" || [string match "pin\t*" $line] || [string match "#*" $line]} { continue }
   lassign [split $line \t] pin class release branch eco shift
-  if {![string is double -strict $shift]} { fail "no shift in the line: $line" }
-  dict lappend groups "$class [expr {$shift > 0 ? "later" : "earlier"}]" $pin
+  if {[string is double -strict $shift]} {
+    set direction [expr {$shift > 0 ? "later" : "earlier"}]
+  } elseif {$release eq "-"} {
+    set direction new
+  } else {
+    fail "no shift in the line: $line"
+  }
+  dict lappend groups "$class $direction" $pin
 }
 close $sinks
 if {![dict size $groups]} { fail "no sinks in $::env(MOVED_SINKS)" }
