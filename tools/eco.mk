@@ -17,7 +17,8 @@ ECO_GDS := $(ECO_RESULTS)/$(DESIGN_NAME).gds
 ECO_CHAINS := $(ECO_REPORTS)/scan_chains.rpt
 ECO_HANDOFF := $(ECO_DIR)/handoff
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
-# A sink outside the changed clock branch may differ from the release's by this much.
+# A sink may move by this much with no cause named: the functional ECO against the branch-only
+# layout, the branch stage against the release.
 ECO_CLOCK_TOLERANCE_NS ?= 0.005
 ECO_CLOCK_BRANCH := $(ECO_REPORTS)/branch.tsv
 ECO_CLOCK_NEW_SINKS ?= u_bus_command.held_return[32]$$_DFF_P_/CLK
@@ -156,40 +157,90 @@ $(ECO_BRANCH_CLOCK)/clock_report.sinks: $(ECO_BRANCH_ONLY_RESULTS)/3_route.def s
 eco-branch-only: $(ECO_BRANCH_CLOCK)/clock_report.sinks
 
 # CLOCK CHECK BEFORE FILL
-# The ECO's clock report is compared with the release's sink by sink. The sinks below the new tap
-# are held to the aim in the branch file and to the insertion limit, the sinks under the old and
-# the new parent net to the shift that the load change gives them, and every other sink to the
-# tolerance. The ECO stops here on a miss, or when the clock report fails its own limits.
-# ECO_CLOCK_GATE=0 lets it go on to fill and GDS with the miss on record, and eco-clock-check
-# still fails on it.
+# Clock reports of release 1.1, of release 1.1 with only the branch stage (its rule comes with
+# that stage) and of the routed ECO, compared sink by sink by class: the branch against its aim
+# and the insertion limit, the parents and the new register's leaf against the branch-only
+# layout, and every other shift of the functional ECO against the branch-only layout, as coupling
+# only where the clock path's extracted capacitance changed with it. The held clock nets' shapes
+# and pins are compared with the release's, less the branch stage's record. The ECO stops here on
+# a miss, or when a clock report fails its own limits. ECO_CLOCK_GATE=0 lets it go on to fill and
+# GDS with the miss on record, and eco-clock-check still fails on it.
 ECO_CLOCK_GATE ?= 1
-ECO_CLOCK_COMPARE = $(foreach sink,$(ECO_CLOCK_NEW_SINKS),--new-sink '$(sink)') \
-  $(ECO_DIR)/release_clock/reports/clock_report.rpt $(ECO_DIR)/routed_clock/reports/clock_report.rpt \
-  $(ECO_DIR)/release_clock/reports/clock_report.sinks $(ECO_DIR)/routed_clock/reports/clock_report.sinks \
-  $(ECO_CLOCK_BRANCH) $(ECO_CLOCK_TOLERANCE_NS)
-# The release's DEF is read, not remade: its rule would call the flow again.
-$(ECO_REPORTS)/clock_check.rpt: $(ECO_RESULTS)/3_route.def $(ECO_START) scripts/clock_report.tcl eco/clock_compare.py \
-  $(ECO_CLOCK_BRANCH)
+ECO_CLOCK_RELEASE := $(ECO_DIR)/release_clock/reports/clock_report
+ECO_CLOCK_BRANCH_ONLY := $(ECO_DIR)/branch_clock/reports/clock_report
+ECO_CLOCK_ROUTED := $(ECO_DIR)/routed_clock/reports/clock_report
+ECO_CLOCK_SHAPES := $(ECO_DIR)/release_shapes.tsv $(ECO_DIR)/branch_only/clock_shapes.tsv $(ECO_REPORTS)/clock_shapes.tsv
+ECO_CLOCK_RECORDS := $(ECO_DIR)/branch_only/branch_shapes.tsv $(ECO_REPORTS)/branch_shapes.tsv
+ECO_MOVED_SINKS := $(ECO_REPORTS)/moved_sinks.tsv
+ECO_CLOCK_INPUTS := $(addsuffix .sinks,$(ECO_CLOCK_RELEASE) $(ECO_CLOCK_BRANCH_ONLY) $(ECO_CLOCK_ROUTED)) \
+  $(ECO_CLOCK_SHAPES) $(ECO_CLOCK_RECORDS) $(ECO_CLOCK_BRANCH)
+ECO_CLOCK_COMPARE = $(foreach sink,$(ECO_CLOCK_NEW_SINKS),--new-sink '$(sink)') --tolerance $(ECO_CLOCK_TOLERANCE_NS) \
+  --wiring $(ECO_CLOCK_SHAPES) $(ECO_CLOCK_RECORDS) \
+  $(addsuffix .rpt,$(ECO_CLOCK_RELEASE) $(ECO_CLOCK_BRANCH_ONLY) $(ECO_CLOCK_ROUTED)) $(ECO_CLOCK_BRANCH)
+
+# A clock report that fails its limits still writes its listing, which the compare judges; one
+# that does not run leaves none. The release's DEF is read, not remade: its rule would call the
+# flow again.
+$(ECO_CLOCK_RELEASE).sinks: $(ECO_START) scripts/clock_report.tcl
+	@rm -f $@
 	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(FLOW_RESULTS)/6_final.def \
 	  BUILD=$(ECO_DIR)/release_clock > /dev/null 2>&1 || true
-	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_RESULTS)/3_route.def BUILD=$(ECO_DIR)/routed_clock || true
-	$(PYTHON) eco/clock_compare.py $(ECO_CLOCK_COMPARE) > $@.new; \
+	@test -s $@ || { echo "no clock listing of the release in $@"; exit 1; }
+
+$(ECO_CLOCK_ROUTED).sinks: $(ECO_RESULTS)/3_route.def scripts/clock_report.tcl
+	@rm -f $@
+	@$(MAKE) --no-print-directory clock-report CLOCK_DEF=$< BUILD=$(ECO_DIR)/routed_clock || true
+	@test -s $@ || { echo "no clock listing of the routed ECO in $@"; exit 1; }
+
+# Shapes and pins of every clock net
+define clock_shapes
+	@mkdir -p $(dir $(2))
+	SHAPES_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SHAPES_DEF=$(1) SHAPES_OUTPUT=$(2).new \
+	  $(LAYPNR) -no_splash -threads 1 -exit eco/clock_shapes.tcl > $(2:.tsv=.log) 2>&1 \
+	  || { tail -5 $(2:.tsv=.log); exit 1; }
+	mv $(2).new $(2)
+endef
+
+$(ECO_DIR)/release_shapes.tsv: $(ECO_START) eco/clock_shapes.tcl $(SRAM_LEFS)
+	$(call clock_shapes,$(FLOW_RESULTS)/6_final.def,$@)
+
+$(ECO_DIR)/branch_only/clock_shapes.tsv: $(ECO_RESULTS)/branch_only/3_route.def eco/clock_shapes.tcl $(SRAM_LEFS)
+	$(call clock_shapes,$<,$@)
+
+$(ECO_REPORTS)/clock_shapes.tsv: $(ECO_RESULTS)/3_route.def eco/clock_shapes.tcl $(SRAM_LEFS)
+	$(call clock_shapes,$<,$@)
+
+$(ECO_REPORTS)/clock_check.rpt $(ECO_MOVED_SINKS) &: $(ECO_CLOCK_INPUTS) eco/clock_compare.py eco/clock_wiring.py
+	$(PYTHON) eco/clock_compare.py $(ECO_CLOCK_COMPARE) --moved $(ECO_MOVED_SINKS) > $@.new; \
 	  status=$$?; cat $@.new; mv $@.new $@; if [ $(ECO_CLOCK_GATE) = 1 ]; then exit $$status; fi
 
 eco-clock-check: $(ECO_REPORTS)/clock_check.rpt
 	@cat $<
 	@grep -q '^clock compare: PASS' $<
 
-# The clock check must reject a copy of the ECO's sinks with one sink outside the branch moved by
-# 6 ps, and the clock report must reject the release's layout with the buffer ahead of the total
-# gate swapped for an inverter. That layout is timed on placement estimates, because the
-# inverter's pins lie where the buffer's do not, so its routed nets would extract without them.
+# Each probe must see the check reject a bad input. On copies of the ECO's sink listing: a sink
+# outside the branch given 6 ps on a clock path whose capacitance did not change, and a sink
+# given 16 ps on a path whose capacitance grew. On a copy of the ECO's DEF, a held clock leaf
+# lengthened by a few um. And release 1.1's layout with the buffer ahead of the total gate
+# swapped for an inverter, which the clock report must reject. That layout is timed on placement
+# estimates, because the inverter's pins lie where the buffer's do not, so its routed nets would
+# extract without them. The probes read the check's inputs, not its verdict, so they run when the
+# check fails.
 ECO_CLOCK_PROBES := $(ECO_DIR)/clock_probes
 ECO_CLOCK_INVERTED ?= clkbuf_leaf_2__2756_
+ECO_CLOCK_LENGTHENED ?= clknet_leaf_0__2755_
+ECO_CLOCK_LENGTHENED_UM ?= 3
 .PHONY: eco-clock-check-probes
-eco-clock-check-probes: $(ECO_REPORTS)/clock_check.rpt eco/clock_probes.py
+eco-clock-check-probes: $(ECO_CLOCK_INPUTS) eco/clock_compare.py eco/clock_wiring.py eco/clock_probes.py eco/clock_shapes.tcl
 	@mkdir -p $(ECO_CLOCK_PROBES)
 	$(PYTHON) eco/clock_probes.py shift $(ECO_CLOCK_PROBES) $(ECO_CLOCK_COMPARE)
+	$(PYTHON) eco/clock_probes.py coupling $(ECO_CLOCK_PROBES) $(ECO_CLOCK_COMPARE)
+	$(PYTHON) eco/clock_probes.py lengthen $(ECO_RESULTS)/3_route.def $(ECO_CLOCK_LENGTHENED) $(ECO_CLOCK_LENGTHENED_UM) \
+	  $(ECO_CLOCK_PROBES)/lengthened.def
+	$(call clock_shapes,$(ECO_CLOCK_PROBES)/lengthened.def,$(ECO_CLOCK_PROBES)/lengthened_shapes.tsv)
+	$(PYTHON) eco/clock_probes.py wiring $(ECO_DIR)/release_shapes.tsv $(ECO_CLOCK_PROBES)/lengthened_shapes.tsv \
+	  $(ECO_REPORTS)/branch_shapes.tsv $(ECO_CLOCK_LENGTHENED) \
+	  $$(awk -F '\t' '$$1 == "branch_net" { print $$2 }' $(ECO_CLOCK_BRANCH)) $(foreach sink,$(ECO_CLOCK_NEW_SINKS),'$(sink)')
 	$(PYTHON) eco/clock_probes.py invert $(FLOW_RESULTS)/6_final.def $(ECO_CLOCK_INVERTED) $(ECO_CLOCK_PROBES)/inverted.def
 	@if $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(ECO_CLOCK_PROBES)/inverted.def BUILD=$(ECO_CLOCK_PROBES) \
 	  CLOCK_PARASITICS=placement > $(ECO_CLOCK_PROBES)/inverted.log 2>&1; then echo "clock probe invert: FAIL: the clock report passed"; exit 1; fi
