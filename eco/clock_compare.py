@@ -245,7 +245,7 @@ def main():
     branch_domains, branch_limits, branch_verdict = read_report(arguments.branch_report)
     eco_domains, eco_limits, eco_verdict = read_report(arguments.eco_report)
     release_sinks, release_nodes = read_sinks(sibling(arguments.release_report, ".sinks"))
-    branch_sinks_all, branch_nodes = read_sinks(sibling(arguments.branch_report, ".sinks"))
+    branch_sinks, branch_nodes = read_sinks(sibling(arguments.branch_report, ".sinks"))
     eco_sinks, eco_nodes = read_sinks(sibling(arguments.eco_report, ".sinks"))
     branch = read_branch(arguments.branch_file)
     tolerance = arguments.tolerance
@@ -322,10 +322,10 @@ def main():
             children[pin] = chain[-1]
         else:
             classes[pin] = "other"
-    common = sorted(set(release_sinks) & set(branch_sinks_all) & set(eco_sinks), key=natural)
+    common = sorted(set(release_sinks) & set(branch_sinks) & set(eco_sinks), key=natural)
 
     # CAPACITANCE OF THE CLOCK PATHS
-    chains = [release_sinks, branch_sinks_all, eco_sinks]
+    chains = [release_sinks, branch_sinks, eco_sinks]
     wanted = {pin for listing in chains for pin in listing}
     wanted |= {driver for listing in chains for sink in listing.values() for driver in sink["chain"]}
     parasitics = {
@@ -335,18 +335,15 @@ def main():
     }
     path_cache = {}
 
-
     def path_nets(pin, sink, layout):
         key = (layout, pin)
         if key not in path_cache:
             path_cache[key] = clock_path(parasitics[layout], pin, sink["chain"])
         return path_cache[key]
 
-
     def cap_change(nets, before, after):
         changes = {net: parasitics[after].total.get(net, 0.0) - parasitics[before].total.get(net, 0.0) for net in nets}
         return sum(changes.values()), changes
-
 
     def aggressors(nets, before, after):
         # Coupling of the path's nets to every other net, after minus before; a net in one SPEF only
@@ -360,7 +357,6 @@ def main():
                     continue
                 changes[other] += new.get(other, 0.0) - old.get(other, 0.0)
         return {net: value for net, value in changes.items() if abs(value) >= CAP_STEP_FF - EPSILON}
-
 
     def aggressor_text(changes, before, after):
         listed = sorted(changes.items(), key=lambda item: -abs(item[1]))
@@ -376,12 +372,11 @@ def main():
             words.append(f"{len(listed) - AGGRESSORS_LISTED} more")
         return ", ".join(words) if words else "none"
 
-
     def judge(pin, shift, before, after, allowed=None):
         """Returns (verdict, path capacitance change, nets): pass, coupling or a failure reason."""
         if abs(shift) <= tolerance + EPSILON:
             return "pass", None, None
-        sink = eco_sinks[pin] if after == "eco" else branch_sinks_all[pin]
+        sink = eco_sinks[pin] if after == "eco" else branch_sinks[pin]
         nets = path_nets(pin, sink, after)
         total, _ = cap_change(nets, before, after)
         if abs(shift) > DETECTOR_LIMIT + EPSILON:
@@ -393,7 +388,6 @@ def main():
             if own * shift <= 0 or abs(own) < CAP_STEP_FF - EPSILON:
                 return "no coupling to the branch stage's nets", total, nets
         return "coupling", total, nets
-
 
     # BRANCH
     branch_pins = sorted((pin for pin, name in classes.items() if name == "branch"), key=natural)
@@ -420,7 +414,7 @@ def main():
     for pin in branch_pins:
         after = eco_sinks[pin]["insertion"]
         before = release_sinks[pin]["insertion"] if pin in release_sinks else None
-        middle = branch_sinks_all[pin]["insertion"] if pin in branch_sinks_all else None
+        middle = branch_sinks[pin]["insertion"] if pin in branch_sinks else None
         mark = ""
         if after > max_insertion + EPSILON:
             mark = "  over the insertion limit"
@@ -450,11 +444,10 @@ def main():
                 return node["insertion"] - release_nodes[pin]["insertion"]
         return None
 
-
     groups = {"old_parent": {}, "new_parent": {}, "new_sink_leaf": {}}
     for pin in common:
         if classes[pin] in groups:
-            shift = branch_sinks_all[pin]["insertion"] - release_sinks[pin]["insertion"]
+            shift = branch_sinks[pin]["insertion"] - release_sinks[pin]["insertion"]
             groups[classes[pin]].setdefault(children[pin], []).append(shift)
     branch["new_sink_leaf"] = ", ".join(sorted(new_leaves)) or "none"
     print()
@@ -491,7 +484,7 @@ def main():
     for pin in common:
         if classes[pin] != "other":
             continue
-        shift = branch_sinks_all[pin]["insertion"] - release_sinks[pin]["insertion"]
+        shift = branch_sinks[pin]["insertion"] - release_sinks[pin]["insertion"]
         branch_shifts.append(shift)
         verdict, total, nets = judge(pin, shift, "release", "branch", branch_nets)
         if verdict == "coupling":
@@ -520,7 +513,7 @@ def main():
         name = classes[pin]
         if name == "branch":
             continue
-        shift = eco_sinks[pin]["insertion"] - branch_sinks_all[pin]["insertion"]
+        shift = eco_sinks[pin]["insertion"] - branch_sinks[pin]["insertion"]
         functional.append(shift)
         verdict, total, nets = judge(pin, shift, "branch", "eco")
         if verdict == "coupling":
@@ -532,7 +525,7 @@ def main():
             far.append((pin, name, from_release))
     for pin in common:
         if release_sinks[pin]["domain"] != eco_sinks[pin]["domain"] or \
-                release_sinks[pin]["domain"] != branch_sinks_all[pin]["domain"]:
+                release_sinks[pin]["domain"] != branch_sinks[pin]["domain"]:
             functional_failed.append((pin, classes[pin], 0.0, f"in domain {eco_sinks[pin]['domain']}"))
     print()
     print(f"Functional ECO: ECO against the branch-only layout, every sink outside the branch "
@@ -540,7 +533,7 @@ def main():
           f"with the path capacitance changed by {CAP_STEP_FF:.1f} fF or more of the same sign)")
     print(f"{'class':<14} {'sinks':>6} {'min':>8} {'max':>8} {'coupling':>9} {'failed':>7}")
     for name in ("old_parent", "new_parent", "new_sink_leaf", "other"):
-        shifts = [eco_sinks[pin]["insertion"] - branch_sinks_all[pin]["insertion"]
+        shifts = [eco_sinks[pin]["insertion"] - branch_sinks[pin]["insertion"]
                   for pin in common if classes[pin] == name]
         if not shifts:
             print(f"{name:<14} {0:6d}")
@@ -607,7 +600,7 @@ def main():
               f"  {'new register' if allowed else 'not expected'}")
         if not allowed:
             failures.append(f"sink {pin} added")
-    branch_only = set(branch_sinks_all) ^ set(release_sinks)
+    branch_only = set(branch_sinks) ^ set(release_sinks)
     print(f"sinks in only one of the release and the branch-only listing: {len(branch_only)}")
     for pin in sorted(branch_only, key=natural):
         print(f"  {pin}")
@@ -662,7 +655,7 @@ def main():
             if name == "other" and (("eco", pin) in coupled or ("branch", pin) in coupled):
                 name = "coupling"
             rows.append(f"{pin}\t{name}\t{release_sinks[pin]['insertion']:.4f}\t"
-                        f"{branch_sinks_all[pin]['insertion']:.4f}\t{eco_sinks[pin]['insertion']:.4f}\t{shift:+.4f}\n")
+                        f"{branch_sinks[pin]['insertion']:.4f}\t{eco_sinks[pin]['insertion']:.4f}\t{shift:+.4f}\n")
         with open(arguments.moved, "w") as moved:
             moved.writelines(rows)
         counts = collections.Counter(row.split("\t")[1] for row in rows)
