@@ -157,20 +157,20 @@ $(ECO_BRANCH_CLOCK)/clock_report.sinks: $(ECO_BRANCH_ONLY_RESULTS)/3_route.def s
 eco-branch-only: $(ECO_BRANCH_CLOCK)/clock_report.sinks
 
 # CLOCK CHECK BEFORE FILL
-# Clock reports of release 1.1, of release 1.1 with only the branch stage (its rule comes with
-# that stage) and of the routed ECO, compared sink by sink by class: the branch against its aim
-# and the insertion limit, the parents and the new register's leaf against the branch-only
-# layout, and every other shift of the functional ECO against the branch-only layout, as coupling
-# only where the clock path's extracted capacitance changed with it. The held clock nets' shapes
+# Clock reports of release 1.1, of the branch-only reference and of the routed ECO, compared
+# sink by sink by class: the branch against its aim and the insertion limit, the parents and the
+# new register's leaf against the branch-only layout, and every other shift of the functional ECO
+# against the branch-only layout, as coupling only where the clock path's extracted capacitance
+# changed with it. The held clock nets' shapes
 # and pins are compared with the release's, less the branch stage's record. The ECO stops here on
 # a miss, or when a clock report fails its own limits. ECO_CLOCK_GATE=0 lets it go on to fill and
 # GDS with the miss on record, and eco-clock-check still fails on it.
 ECO_CLOCK_GATE ?= 1
 ECO_CLOCK_RELEASE := $(ECO_DIR)/release_clock/reports/clock_report
-ECO_CLOCK_BRANCH_ONLY := $(ECO_DIR)/branch_clock/reports/clock_report
+ECO_CLOCK_BRANCH_ONLY := $(ECO_BRANCH_CLOCK)/clock_report
 ECO_CLOCK_ROUTED := $(ECO_DIR)/routed_clock/reports/clock_report
-ECO_CLOCK_SHAPES := $(ECO_DIR)/release_shapes.tsv $(ECO_DIR)/branch_only/clock_shapes.tsv $(ECO_REPORTS)/clock_shapes.tsv
-ECO_CLOCK_RECORDS := $(ECO_DIR)/branch_only/branch_shapes.tsv $(ECO_REPORTS)/branch_shapes.tsv
+ECO_CLOCK_SHAPES := $(ECO_DIR)/release_shapes.tsv $(ECO_BRANCH_ONLY)/clock_shapes.tsv $(ECO_REPORTS)/clock_shapes.tsv
+ECO_CLOCK_RECORDS := $(ECO_BRANCH_ONLY)/branch_shapes.tsv $(ECO_REPORTS)/branch_shapes.tsv
 ECO_MOVED_SINKS := $(ECO_REPORTS)/moved_sinks.tsv
 ECO_CLOCK_INPUTS := $(addsuffix .sinks,$(ECO_CLOCK_RELEASE) $(ECO_CLOCK_BRANCH_ONLY) $(ECO_CLOCK_ROUTED)) \
   $(ECO_CLOCK_SHAPES) $(ECO_CLOCK_RECORDS) $(ECO_CLOCK_BRANCH)
@@ -204,7 +204,7 @@ endef
 $(ECO_DIR)/release_shapes.tsv: $(ECO_START) eco/clock_shapes.tcl $(SRAM_LEFS)
 	$(call clock_shapes,$(FLOW_RESULTS)/6_final.def,$@)
 
-$(ECO_DIR)/branch_only/clock_shapes.tsv: $(ECO_RESULTS)/branch_only/3_route.def eco/clock_shapes.tcl $(SRAM_LEFS)
+$(ECO_BRANCH_ONLY)/clock_shapes.tsv: $(ECO_BRANCH_ONLY_RESULTS)/3_route.def eco/clock_shapes.tcl $(SRAM_LEFS)
 	$(call clock_shapes,$<,$@)
 
 $(ECO_REPORTS)/clock_shapes.tsv: $(ECO_RESULTS)/3_route.def eco/clock_shapes.tcl $(SRAM_LEFS)
@@ -254,7 +254,6 @@ eco-clock-check-probes: $(ECO_CLOCK_INPUTS) eco/clock_compare.py eco/clock_wirin
 # the routed ECO before fill: the paths that it launches and those that it captures, setup at ss
 # and hold at ff in both modes. Each layout is extracted once per corner by its functional session,
 # whose SPEF the shift session reads, four sessions at a time on one thread each.
-ECO_MOVED_SINKS ?= $(ECO_REPORTS)/moved_sinks.tsv
 ECO_MOVED_CLASSES ?= branch old_parent new_parent
 ECO_MOVED_DIR := $(ECO_REPORTS)/moved_timing
 
