@@ -656,6 +656,10 @@ def main():
                 name = "coupling"
             rows.append(f"{pin}\t{name}\t{release_sinks[pin]['insertion']:.4f}\t"
                         f"{branch_sinks[pin]['insertion']:.4f}\t{eco_sinks[pin]['insertion']:.4f}\t{shift:+.4f}\n")
+        # A new register has no arrival to move from.
+        for pin in added:
+            if pin in arguments.new_sink:
+                rows.append(f"{pin}\tnew_sink_leaf\t-\t-\t{eco_sinks[pin]['insertion']:.4f}\t-\n")
         with open(arguments.moved, "w") as moved:
             moved.writelines(rows)
         counts = collections.Counter(row.split("\t")[1] for row in rows)
