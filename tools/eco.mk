@@ -17,6 +17,9 @@ ECO_GDS := $(ECO_RESULTS)/$(DESIGN_NAME).gds
 ECO_CHAINS := $(ECO_REPORTS)/scan_chains.rpt
 ECO_HANDOFF := $(ECO_DIR)/handoff
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)_eco.toml
+ECO_BRANCH_ONLY := $(ECO_DIR)/branch_only
+ECO_BRANCH_ONLY_RESULTS := $(ECO_RESULTS)/branch_only
+ECO_BRANCH_CLOCK := $(ECO_DIR)/branch_clock/reports
 # A sink may move by this much with no cause named: the functional ECO against the branch-only
 # layout, the branch stage against the release.
 ECO_CLOCK_TOLERANCE_NS ?= 0.005
@@ -86,8 +89,8 @@ $(ECO_DIR)/hold_margin.setting: FORCE
 
 ECO_TIMING = ECO_FAST_LIBS="$(FAST_LIB) $(SRAM_LIBS)" ECO_FUNC_SDC=$(ROOT)/$(SDC_FUNC) ECO_SHIFT_SDC=$(ROOT)/$(SDC_SHIFT) \
   ECO_SET_RC=$(PLATFORM_DIR)/setRC.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPAIR_TCL=$(ROOT)/tools/eco_repair.tcl
-$(ECO_RESULTS)/2_place.odb $(ECO_REPORTS)/fill_changes.tsv &: $(ECO_RESULTS)/1_netlist.odb $(ECO_DIR)/hold_margin.setting eco/place.tcl tools/eco_repair.tcl eco/load.tcl $(SDC_FUNC) $(SDC_SHIFT)
-	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/1_netlist.odb ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_FILL_CHANGES=$(ECO_REPORTS)/fill_changes.tsv \
+$(ECO_RESULTS)/2_place.odb $(ECO_REPORTS)/fill_changes.tsv &: $(ECO_RESULTS)/2_branch.odb $(ECO_DIR)/hold_margin.setting eco/place.tcl tools/eco_repair.tcl eco/load.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/2_branch.odb ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_FILL_CHANGES=$(ECO_REPORTS)/fill_changes.tsv \
 	  $(ECO_TIMING) ECO_OUTPUT=$(ECO_RESULTS)/2_place.odb,eco/place.tcl,2_place)
 
 # Layers of the nets that the ECO routes or extends (tools/eco_net_layers.tcl)
@@ -98,7 +101,9 @@ $(ECO_DIR)/net_layers.setting: FORCE
 # CLOCK BRANCH
 # The branch to the filter's total gate (the correction domain's latest sinks) is taken off the
 # buffer that sends it out through the control block and back, and hung on a tap cell under the
-# trunk that passes 75 um from it, with its new net on the clock layers.
+# trunk that passes 75 um from it, with its new net on the clock layers. The stage runs ahead of
+# the ECO's placement, at the tap site that the branch-only reference chose, so that the new
+# cells are legalized round the tap.
 ECO_BRANCH_SETTINGS := ECO_BRANCH_CELL=clkbuf_leaf_2__2756_ ECO_TAP_NET=clknet_leaf_0__2756_ \
   ECO_ROOT_GATE=u_cor_clock.u_gate.u_cell ECO_TAP_MASTER=sky130_fd_sc_hd__clkbuf_4 \
   ECO_TAP_NAME=clkbuf_tap_0__2756_ ECO_BRANCH_NET=clknet_tap_0__2756_ \
@@ -108,13 +113,14 @@ $(ECO_DIR)/branch.setting: FORCE
 	$(call write_if_changed,echo $(ECO_BRANCH_SETTINGS) $(ECO_BRANCH_LAYERS))
 
 $(ECO_RESULTS)/2_branch.odb $(ECO_REPORTS)/branch.tsv $(ECO_REPORTS)/branch_fill.tsv $(ECO_REPORTS)/branch_shapes.tsv &: \
-  $(ECO_RESULTS)/2_place.odb $(ECO_DIR)/branch.setting eco/branch.tcl eco/load.tcl
-	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/2_place.odb $(ECO_BRANCH_SETTINGS) ECO_BRANCH_FILE=$(ECO_REPORTS)/branch.tsv \
+  $(ECO_RESULTS)/1_netlist.odb $(ECO_BRANCH_ONLY)/branch.tsv $(ECO_DIR)/branch.setting eco/branch.tcl eco/load.tcl
+	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/1_netlist.odb $(ECO_BRANCH_SETTINGS) ECO_BRANCH_FILE=$(ECO_REPORTS)/branch.tsv \
+	  ECO_TAP_SITE=$(ECO_BRANCH_ONLY)/branch.tsv \
 	  ECO_BRANCH_FILL=$(ECO_REPORTS)/branch_fill.tsv ECO_BRANCH_SHAPES=$(ECO_REPORTS)/branch_shapes.tsv \
 	  ECO_OUTPUT=$(ECO_RESULTS)/2_branch.odb,eco/branch.tcl,2_branch)
 
-$(ECO_RESULTS)/3_route.odb: $(ECO_DIR)/net_layers.setting $(ECO_RESULTS)/2_branch.odb eco/route.tcl eco/clock_hold.tcl tools/eco_net_layers.tcl flow/pre_global_route.tcl
-	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/2_branch.odb ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_OUTPUT=$@ \
+$(ECO_RESULTS)/3_route.odb: $(ECO_DIR)/net_layers.setting $(ECO_RESULTS)/2_place.odb eco/route.tcl eco/clock_hold.tcl tools/eco_net_layers.tcl flow/pre_global_route.tcl
+	$(call eco_stage,ECO_INPUT=$(ECO_RESULTS)/2_place.odb ECO_CHANGES=$(ECO_REPORTS)/changes.tsv ECO_OUTPUT=$@ \
 	  ECO_GLOBAL_ROUTE_TCL=$(ROOT)/flow/pre_global_route.tcl ECO_NET_LAYERS_TCL=$(ROOT)/tools/eco_net_layers.tcl \
 	  ECO_NET_LAYERS=$(ECO_NET_LAYERS) ECO_BRANCH_LAYERS=$(ECO_BRANCH_LAYERS) \
 	  ECO_DRC_REPORT=$(ECO_REPORTS)/3_route_drc.rpt,eco/route.tcl,3_route)
@@ -125,9 +131,6 @@ $(ECO_RESULTS)/3_route.def: $(ECO_RESULTS)/3_route.odb flow/write_def.tcl
 # BRANCH-ONLY REFERENCE
 # Release 1.1's routed database with only the clock branch stage applied, routed and extracted
 # as the ECO is. Its clock report is the reference for the functional change's own shifts.
-ECO_BRANCH_ONLY := $(ECO_DIR)/branch_only
-ECO_BRANCH_ONLY_RESULTS := $(ECO_RESULTS)/branch_only
-ECO_BRANCH_CLOCK := $(ECO_DIR)/branch_clock/reports
 $(ECO_BRANCH_ONLY)/changes.tsv:
 	@mkdir -p $(@D)
 	touch $@

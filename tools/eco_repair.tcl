@@ -24,8 +24,9 @@ foreach name $added {
 foreach name [eco_changes extended] {
   dict set eco_nets [$block findNet $name] 1
 }
+# The clock branch's new net has no wire yet either, and stays with the tree.
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL"} { dict set eco_nets $net 1 }
+  if {[$net getWire] eq "NULL" && [$net getSigType] ne "CLOCK"} { dict set eco_nets $net 1 }
 }
 set held_nets {}
 foreach net [$block getNets] {
