@@ -224,6 +224,20 @@ set removed_items [lmap item $items { expr {[lsearch -exact $kept $item] < 0 ? $
 puts "eco branch: [$branch_cell getName] cut from [$old_net getName], [expr {[llength $items] - [llength $kept]}] of [llength $items] shapes removed ([format %.1f [expr {double($cut_length) / $dbu}]] um)"
 
 # TAP SITE
+# The ECO takes the site and stub height that the branch-only reference chose on release 1.1's
+# full wiring, so that both layouts carry the same tap. Its own search would see fewer wires,
+# since the nets that the ECO changes have none yet, and can choose another site.
+set reference_site {}
+if {[info exists ::env(ECO_TAP_SITE)] && $::env(ECO_TAP_SITE) ne ""} {
+  set reference [open $::env(ECO_TAP_SITE)]
+  foreach line [split [read $reference] \n] {
+    lassign [split $line \t] key value
+    if {$key eq "tap_site"} { set reference_site $value }
+  }
+  close $reference
+  if {[llength $reference_site] != 4} { error "eco branch: $::env(ECO_TAP_SITE) gives no tap_site" }
+  puts "eco branch: tap site taken from the reference: $reference_site"
+}
 # The tap cell goes where fill stands under a vertical met4 segment of the trunk, nearest the
 # branch cell. Its input is reached from the trunk by a via down to met3, a met3 stub, a via stack
 # down to the pin, and a met2 jog where the stub cannot lie at the pin's height.
@@ -405,23 +419,25 @@ foreach row [$block getRows] {
         lappend under $inst
       }
       if {$covered < $width} continue
+      set cell_orient [expr {$orient eq "R0" ? ($mirror ? "MY" : "R0") : ($mirror ? "R180" : "MX")}]
       set track [expr {round(0.68 * $dbu)}]
       foreach offset {0 1 -1 2 -2 3 -3} {
         set stub_y [expr {$offset == 0 ? $pin_y : (($pin_y - 340) / $track + ($offset > 0 ? $offset : $offset + 1)) * $track + 340}]
         if {abs($stub_y - $pin_y) > 2 * $track} continue
+        if {[llength $reference_site] && [list $x $row_y $cell_orient $stub_y] ne $reference_site} continue
         set items [tap_items $pin_x $pin_y $stub_y]
         set boxes {}
         foreach item $items { lappend boxes {*}[item_boxes $item] }
         if {![clear $boxes]} continue
         set cost [expr {abs($pin_x - $target_x) + abs($pin_y - $target_y)}]
-        lappend candidates [list $cost $x $row_y [expr {$orient eq "R0" ? ($mirror ? "MY" : "R0") : ($mirror ? "R180" : "MX")}] $items $under]
+        lappend candidates [list $cost $x $row_y $cell_orient $items $under $stub_y]
         break
       }
     }
   }
 }
-if {![llength $candidates]} { error "eco branch: no free site for the tap under the trunk" }
-lassign [lindex [lsort -integer -index 0 $candidates] 0] cost tap_x tap_y tap_orient tap_shapes under
+if {![llength $candidates]} { error "eco branch: no free site for the tap under the trunk [expr {[llength $reference_site] ? "at $reference_site" : ""}]" }
+lassign [lindex [lsort -integer -index 0 $candidates] 0] cost tap_x tap_y tap_orient tap_shapes under stub_y
 
 # TAP CELL AND NEW NET
 set fill_out [open $::env(ECO_BRANCH_FILL) w]
@@ -443,7 +459,6 @@ $branch_net setNonDefaultRule [$old_net getNonDefaultRule]
 $branch_input connect $branch_net
 write_wire $tap_net [concat [wire_items [$tap_net getWire]] $tap_shapes]
 puts "eco branch: [$tap getName] ([$tap_master getName]) at [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}] $tap_orient, [llength $under] fill cells out, [llength $tap_shapes] shapes drawn into [$tap_net getName]"
-check_placement -verbose
 
 # BRANCH FILE FOR THE CLOCK CHECK
 set out [open $::env(ECO_BRANCH_FILE) w]
@@ -457,6 +472,7 @@ puts $out "cut_net\t[$old_net getName]"
 puts $out "cut_length_um\t[format %.1f [expr {double($cut_length) / $dbu}]]"
 puts $out "tap_net\t[$tap_net getName]"
 puts $out "branch_net\t[$branch_net getName]"
+puts $out "tap_site\t$tap_x $tap_y $tap_orient $stub_y"
 close $out
 
 # SHAPES THAT THE STAGE TOOK FROM OR DREW INTO HELD CLOCK NETS

@@ -27,7 +27,7 @@ MEAN = re.compile(r"^(\w+)\s+mean ([\d.]+) ns")
 LIMITS = re.compile(r"limits: skew ([\d.]+) ns, insertion ([\d.]+) ns")
 BRANCH_KEYS = ("branch_root", "old_parent", "new_parent", "gate", "aim", "cut_net", "tap_net", "branch_net")
 # Written by the branch stage for the run record, not read here
-RECORD_KEYS = ("branch_cell", "cut_length_um")
+RECORD_KEYS = ("branch_cell", "cut_length_um", "tap_site")
 MEAN_LIMIT = 0.1
 # A detector limit for an ECO net laid along a clock wire, set above the 7 to 13 ps that r14's
 # routings gave outside the branch. It is not a timing margin: sign-off times every shift on the

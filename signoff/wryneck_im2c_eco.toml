@@ -148,10 +148,10 @@ reason = "held_return[32] is the bus handshake's new error flag, a sink added to
 
 # ECO SIZE
 # From the patch: 29 cells from the netlist step (the changed cones of the register file, bus
-# front and bus handshake with the new flag flop), 10 from placement repair (a hold cell in shift
-# and nine slew buffers), a scan_en buffer and the clock branch's tap, 8 gates removed, and 132
-# nets rerouted as sign-off counts them (the 91 signal nets routed anew or extended, the branch's
-# new net and the nets that its cut and tap change). Each bound leaves about a quarter in hand.
+# front and bus handshake with the new flag flop), 12 from placement repair (hold and slew
+# buffers), a scan_en buffer and the clock branch's tap, 8 gates removed, and the nets that the
+# ECO routes anew or extends with the branch's new net and the two nets that its cut and tap
+# change. Each bound leaves about a fifth in hand.
 [[goal]]
 figure = "cells_added"
 max = 52
