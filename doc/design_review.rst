@@ -50,6 +50,11 @@ the same ECO) was reviewed by reading the requirements, the plan, run r13,
 release 1.1's clock records and the ECO's scripts and sign-off configuration.
 Its findings are rows F1 to F6, and the rows give what run r14 shows.
 
+Revision 1.2b (the clock check split into changes of the tree and coupling of
+the ECO's own wires) was reviewed by reading the requirements, the plan, run
+r14's record, the ECO's clock compare script and the pending list. Its
+findings are rows G1 to G6, and the rows give what run r15 shows.
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 32 8 27 27
@@ -454,15 +459,18 @@ Its findings are rows F1 to F6, and the rows give what run r14 shows.
        clock-tree comparison does not see, while the correction domain met
        its insertion limit by 3 ps.
      - serious
-     - Fixed for the limit, with a listed miss on the tolerance. Every clock
-       net is held as a special net while the ECO routes and comes back with
-       its own wires, and the branch to the filter's total gate is moved to
-       a nearer node of the tree (F1 to F6). The correction domain's latest
-       sink is 3.417 ns (a macro), the sum registers 3.375 ns. The clock check
-       compares sink by sink (F2). It passes for the branch, both parents and
-       the leaf of the new flop, and fails on 48 other sinks moved 5.3 to 10
-       ps by the functional ECO's wires, which is listed.
-     - ``make eco-clock-check`` in run r14.
+     - Fixed. Every clock net is held as a special net while the ECO routes
+       and comes back with its own wires, and the branch to the filter's
+       total gate is moved to a nearer node of the tree (F1 to F6). The
+       correction domain's latest sink is 3.417 ns (a macro), the sum
+       registers 3.376 to 3.387 ns. The clock check judges sinks by class
+       (G1 to G5). In r14 it failed on 48 sinks moved 5.3 to 10 ps by the
+       functional ECO's wires, under a rule that did not tell coupling from
+       a change of the tree. In r15 the same 48 sinks move 7.1 to 9.3 ps
+       against the branch-only reference, each with its path's capacitance
+       up by 3.3 to 4.6 fF, and pass as coupling. No held clock net changes
+       beyond the branch stage's record and the new register's joint.
+     - ``make eco-clock-check`` in runs r14 and r15.
    * - E5
      - One random start per test added to sign-off's bench would break both
        of its bounds (twelve runs, 40 s).
@@ -544,3 +552,70 @@ Its findings are rows F1 to F6, and the rows give what run r14 shows.
        room of two fill cells, and the exceptions name it and the rewired
        ``clkbuf_leaf_2__2756_``.
      - Sign-off's frozen check (clock tree, placement).
+   * - G1
+     - A shift with no physical cause could pass as coupling, since the rule
+       listed aggressors without tying them to the shift. A sink given 6 ps
+       in a copy of the listing passed on a path with some coupling.
+     - serious
+     - Fixed. A branch-only reference (release 1.1 with only the branch
+       stage, routed and extracted as the ECO is) gives each sink's arrival
+       without the functional change. The functional ECO's shift is the ECO
+       arrival minus that, with its sign, and a shift over 5 ps passes as
+       coupling only when the extracted capacitance of the sink's clock path
+       changes by 0.1 fF or more with the same sign.
+     - Run r15: the branch-only layout is within 0.8 ps of r12 outside the
+       branch and its parents. ``make eco-clock-check-probes`` rejects a
+       sink given 6 ps on a path whose capacitance moved by 0.01 fF.
+   * - G2
+     - A rule that fails on any changed shape or pin of a held clock net
+       fails every correct ECO, and exempting the changed nets would leave
+       the 1.8 mm trunk and its 2,954 sinks unchecked.
+     - serious
+     - Fixed. Every clock net of the ECO and of the branch-only layout is
+       compared shape by shape and pin by pin with release 1.1, and may
+       differ only by the lines that the branch stage records (the cut pin,
+       ten removed shapes, the tap pin and five stub shapes) and by the new
+       register's pin with its joint. The second routing pass of run r15's
+       attempt kept off the tracks beside held clock wires.
+     - Run r15: no held clock net changed beyond the record, the joint is 5
+       shapes (14.5 um). The check rejects a held leaf lengthened by 3 um in
+       a copy of the layout.
+   * - G3
+     - 15 ps was given as a hold margin, which it is not, and as a bound it
+       sat inside the spread of routings (7 to 13 ps in r14, up to 19 ps in
+       r13), so the release would have passed or failed on routing noise.
+     - serious
+     - Fixed. 15 ps is written in the check and the verification plan as a
+       detector limit for an ECO net laid along a clock wire, and the timing
+       step guards hold and setup. The ECO's stages run at 8 threads
+       whatever the session's thread count, so that the release run gives
+       the recorded routing.
+     - Run r15's release run, whose clock check equals the recorded one.
+   * - G4
+     - The timing step checked hold only on the paths that moved sinks
+       launch, while a sink that moves later loses hold on the paths it
+       captures, its scan predecessor's included.
+     - minor
+     - Fixed. Every sink moved by more than 1 ps (3,117 in r15) has both
+       sides of its paths timed, hold at ff and setup at ss in both modes,
+       on release 1.1 and on the routed ECO before fill.
+     - ``make eco-moved-timing`` in run r15 (worst hold +0.098 ns, worst
+       setup +1.013 ns), and ``make eco-moved-timing-probe``, which shows it
+       failing on 1 ns of hold uncertainty at one moved sink.
+   * - G5
+     - A sink made earlier by a removed net had no aggressor and would have
+       failed as a change of the tree.
+     - minor
+     - Fixed. Removed nets count as aggressors, and every shift is judged
+       with its sign against the branch-only layout.
+     - The clock check's aggressor lists in run r15 (for example net9099,
+       removed, -0.38 fF on clknet_leaf_0__2755_).
+   * - G6
+     - A keep-out beside held clock wires cannot hold for the new
+       register's clock pin or the tap, which must join held clock wiring.
+     - minor
+     - Fixed in run r15's attempt, which applied the keep-out to the ECO's
+       signal cells and repair buffers only. The attempt did not lower the
+       shifts and was not kept (see the run record).
+     - Run r15's placement log of the attempt (209 keep-out areas, one
+       exempt register).

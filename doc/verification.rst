@@ -1360,29 +1360,56 @@ Status
      - both pass (r13). Chain 0 has 232 flops with the new flag flop, as the
        ECO's chain report gives it.
    * - release 1.2, clock check before fill
-     - compares the routed ECO's clock report with release 1.1's sink by
-       sink: the branch below the tap against the aim of 3.45 ns and the
-       3.5 ns limit, the old parent's sinks never later than release 1.1 by
-       more than 5 ps, the new parent's sinks and those of the leaf that took
-       the new flop within 5 ps of their node's shift, every other sink within
-       5 ps, and the rx_clk means within 0.1 ns. At r14 the branch (3.366 to
-       3.375 ns), both parents and the leaf pass, and 48 other sinks fail,
-       moved 5.3 to 10 ps by the functional ECO's wires (listed). At r13 the
-       same rule finds 80 such sinks. ``make eco-clock-check-probes`` shows
-       the check failing on a copy of the sink listing with one sink outside
-       the branch moved by 6 ps.
+     - compares the routed ECO's clock report sink by sink with release 1.1
+       (r12) and with a branch-only reference, which is release 1.1's
+       database with only the clock branch stage applied, routed and
+       extracted as the ECO is. The branch below the tap is held to the aim
+       of 3.45 ns and the 3.5 ns limit. The parents' sinks are judged in the
+       branch-only layout, since the branch stage alone moves them: the old
+       parent's never later by more than 5 ps, the new parent's and those of
+       the new register's leaf within 5 ps of their node's shift, and every
+       other sink within 5 ps of r12. The functional ECO's shift of a sink is
+       its ECO arrival minus its branch-only arrival, with its sign. Up to
+       5 ps passes. Over 5 ps and up to 15 ps passes as coupling only when
+       the extracted capacitance of the sink's clock path changes by 0.1 fF
+       or more with the same sign, and the report lists the nets made,
+       rerouted or removed beside the path with their fF. Any other shift
+       over 5 ps fails, and so do every shift over 15 ps and any sink outside
+       the branch and its parents more than 15 ps from r12. The 15 ps is a
+       detector limit for an ECO net laid along a clock wire, not a timing
+       margin, because sign-off and the moved sinks' timing time every shift
+       on the extracted layout. Every held clock net must keep release 1.1's
+       shapes and pins, but for the lines that the branch stage records and
+       the new register's pin with its joint. The rx_clk means stay within
+       0.1 ns.
+
+       The rule changed after r14, whose 5 ps bound on every other sink could
+       not tell a change of the tree from the coupling of the ECO's own
+       wires and failed on 48 sinks. At r15 the branch is at 3.376 to
+       3.387 ns, the branch-only layout is within 0.8 ps of r12 outside the
+       branch and its parents, and 80 sinks on 6 leaf nets pass as coupling
+       (+7.1 to +9.3 ps, 32 of them on the new register's leaf). No held
+       clock net changes beyond the record. ``make eco-clock-check-probes``
+       shows the check failing on a held leaf lengthened by 3 um in a copy
+       of the layout, a sink given 6 ps with no change of its path's
+       capacitance, a coupling shift of 16 ps, and an inverted branch.
    * - clock report, falling edge
      - fails any sink whose rising edge comes from the clock pin's falling
        edge. Release 1.1 and r14 have none. It fails on release 1.1's layout
        with ``clkbuf_leaf_2__2756_`` swapped for a clkinv_8 (40 sinks, on
        placement estimates, in ``make eco-clock-check-probes``).
    * - release 1.2, timing of the moved sinks
-     - ``make eco-moved-timing`` on release 1.1 and on the routed ECO before
-       fill: hold at ff of the paths that the 40 branch sinks and the old
-       parent's 8 other sinks launch (0.164 to 0.115 ns and 0.169 to
-       0.118 ns), setup at ss of the paths into them and of the total gate's
-       enable (1.312 to 1.194 ns, 1.528 to 1.413 ns), both modes (r14). It
-       fails on any negative slack of the ECO.
+     - ``make eco-moved-timing`` times every sink that the clock check lists
+       as moved by more than 1 ps, by class and direction, on release 1.1
+       and on the routed ECO before fill. It covers the paths that each sink
+       launches and those that it captures (its scan predecessor's in shift
+       mode), setup at ss and hold at ff in both modes, and the total gate's
+       enable. A later sink loses hold on what it captures and setup on what
+       it launches, an earlier one the reverse. It fails on any negative
+       slack of the ECO. At r15 (3,117 moved sinks) the worst ECO hold is
+       +0.098 ns (release +0.101 ns) and the worst setup +1.013 ns. ``make
+       eco-moved-timing-probe`` shows it failing with 1 ns of hold
+       uncertainty at one moved sink's clock pin.
    * - release 1.2, floorplan check on the routed ECO
      - passes at r14 with the scan_en split (fanout at most 29, every chain
        traced as reported). At r13 it failed on a fanout of 34, as release
