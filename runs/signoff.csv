@@ -26,16 +26,16 @@ wryneck_im2c-eco,bench_latency_cycles,7
 wryneck_im2c-eco,bench_update_cycles,17742
 wryneck_im2c-eco,bench_workload_end_ns,399854
 wryneck_im2c-eco,bench_workload_start_ns,4384.14
-wryneck_im2c-eco,cell_area_um2,575351
+wryneck_im2c-eco,cell_area_um2,575363
 wryneck_im2c-eco,core_area_um2,4.53864e+06
 wryneck_im2c-eco,die_area_um2,4.62881e+06
 wryneck_im2c-eco,excepted_endpoints,3690
 wryneck_im2c-eco,exceptions,18
-wryneck_im2c-eco,hold_slack_ns,0.060007
+wryneck_im2c-eco,hold_slack_ns,0.060221
 wryneck_im2c-eco,max_delays_ns,50.851
 wryneck_im2c-eco,period_ns,10.851
-wryneck_im2c-eco,power_mw,132.059
+wryneck_im2c-eco,power_mw,132.06
 wryneck_im2c-eco,setup_slack_ns,0.978679
 wryneck_im2c-eco,synth_cells,40307
 wryneck_im2c-eco,timed_endpoints,37432
-wryneck_im2c-eco,wire_length_um,2.62258e+06
+wryneck_im2c-eco,wire_length_um,2.62261e+06
