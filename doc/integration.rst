@@ -21,17 +21,18 @@ supply straps and the obstructions are as in release 1.0. Every other pin
 has moved, so the views of release 1.0 and revision 1.1 cannot be swapped at
 the chip.
 
-Release 1.2 is a functional ECO on release 1.1's routed layout (runs r13 and
-r14). It keeps the outline, the pins and their order, the supply straps and
+Release 1.2 is a functional ECO on release 1.1's routed layout (runs r13 to
+r15). It keeps the outline, the pins and their order, the supply straps and
 the place of every cell of release 1.1, so its LEF and the chip's floorplan
 are those of release 1.1. The clock trees are release 1.1's but for one
 branch of the correction tree: the filter's total gate hangs on a new tap
-buffer under the rx_clk trunk, so its 40 sum registers arrive 0.124 ns
+buffer under the rx_clk trunk, so its 40 sum registers arrive 0.110 ns
 earlier, and the eight other sinks of the buffer that it left (among them the
-capture registers of ``rx_tvalid``) 0.153 ns earlier. The correction domain's
+capture registers of ``rx_tvalid``) 0.152 ns earlier. The tap's load makes
+the 2,954 sinks under the trunk 6 to 8 ps later. The correction domain's
 insertion delay is 3.232 to 3.417 ns (release 1.1 3.232 to 3.497 ns). The
 timing models change with the ECO's cells and this branch (section *Timing
-model*). The hand-off views in the repository are release 1.2's (run r14).
+model*). The hand-off views in the repository are release 1.2's (run r15).
 
 Release 1.2 changes what software sees on the bus. A driver written for
 release 1.1 sees these differences:
@@ -668,9 +669,8 @@ not rest on that view.
 Open items
 ----------
 
-- Release 1.2 is not signed off: its correction domain's insertion delay is
-  3.502 ns against 3.5 ns at ss with OCV (run r13), 5 ps later than release
-  1.1's 3.497 ns, while its own sign-off configuration passes. The timing
+- Release 1.2 is signed off (run r15, commit ``b34ca2d``). Its correction
+  domain's insertion delay is 3.232 to 3.417 ns at ss with OCV. The timing
   models are written from the ECO's layout and carry its clock arrivals.
 - Release 1.1 is signed off (run r12). Its views are written by
   ``make handoff`` from a checkout of commit ``f26bf2a``, and must not be
