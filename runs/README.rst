@@ -161,6 +161,16 @@ estimate from the placed cells, not a global route.
      - 0 (router and DRC deck)
      - 50,756 placed (41 added, 8 removed)
      - 575,351 placed
+   * - r15
+     - release run: ``make signoff`` on a clean checkout of commit ``b34ca2d``: release 1.2 with the clock check by class
+     - GDS of both releases, SIGNOFF PASS for both configurations, ``--release`` passes, every project step passes
+     - +0.979 (func, ss)
+     - 0
+     - +0.111 (func, ff); +0.060 (shift, ff)
+     - not run (incremental route of 62 nets, 0 violations)
+     - 0 (router and DRC deck)
+     - 50,758 placed (43 added, 8 removed)
+     - 575,363 placed
 
 Records:
 
@@ -183,3 +193,6 @@ Records:
 - ``r14_branch.rst``: the clock branch to the filter's total gate moved to a tap under the trunk,
   the sink-by-sink clock check, the moved sinks' timing and four attempts at the sinks that the
   functional ECO moves.
+- ``r15_classes.rst``: one attempt at the coupling of the ECO's wires into held clock wires (not
+  kept), the branch-only reference, the clock check by class, both sides of the moved sinks'
+  timing, and the release run of release 1.2.
