@@ -575,8 +575,8 @@ findings are rows G1 to G6, and the rows give what run r15 shows.
        compared shape by shape and pin by pin with release 1.1, and may
        differ only by the lines that the branch stage records (the cut pin,
        ten removed shapes, the tap pin and five stub shapes) and by the new
-       register's pin with its joint. The second routing pass of run r15's
-       attempt kept off the tracks beside held clock wires.
+       register's pin with its joint. The ECO's own nets keep to met1 and
+       met2, so none takes a track beside a held met3 or met4 clock wire.
      - Run r15: no held clock net changed beyond the record, the joint is 5
        shapes (14.5 um). The check rejects a held leaf lengthened by 3 um in
        a copy of the layout.
