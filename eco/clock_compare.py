@@ -47,6 +47,13 @@ def fail(message):
     sys.exit(1)
 
 
+def open_or_fail(path):
+    try:
+        return open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+
+
 def sibling(report, extension):
     return os.path.splitext(report)[0] + extension
 
@@ -55,11 +62,7 @@ def read_report(path):
     domains = {}
     limits = None
     verdict = None
-    try:
-        report = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    with report:
+    with open_or_fail(path) as report:
         for line in report:
             found = LIMITS.search(line)
             if found:
@@ -82,11 +85,7 @@ def read_report(path):
 def read_sinks(path):
     sinks = {}
     nodes = {}
-    try:
-        listing = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    with listing:
+    with open_or_fail(path) as listing:
         for number, line in enumerate(listing, 1):
             fields = line.rstrip("\n").split("\t")
             if number == 1 and fields[0] == "kind":
@@ -103,10 +102,8 @@ def read_sinks(path):
 
 def read_branch(path):
     branch = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
+    with open_or_fail(path) as branch_file:
+        lines = branch_file.read().splitlines()
     for number, line in enumerate(lines, 1):
         if not line.strip() or line.startswith("#"):
             continue
@@ -126,10 +123,6 @@ def read_branch(path):
     return branch
 
 
-def unescape(name):
-    return re.sub(r"\\(.)", r"\1", name)
-
-
 class Parasitics:
     """Total capacitance of every net, the net on each instance pin, and the coupling of the nets
     on the given pins to every other net, all in fF, from a SPEF with a name map."""
@@ -145,17 +138,13 @@ class Parasitics:
         section = None
         net = None
         keep = False
-        try:
-            spef = open(path)
-        except OSError as error:
-            fail(f"cannot read {path}: {error.strerror}")
-        with spef:
+        with open_or_fail(path) as spef:
             for line in spef:
                 if line.startswith("*"):
                     word = line.split(None, 1)[0]
                     if word == "*D_NET":
                         _, key, total = line.split()[:3]
-                        net = unescape(names.get(key, key))
+                        net = clock_wiring.unescape(names.get(key, key))
                         self.total[net] = float(total) * scale
                         section = None
                         keep = False
@@ -178,7 +167,7 @@ class Parasitics:
                         raw_pins[node] = net
                         if word == "*I":
                             instance, pin = node.rsplit(":", 1)
-                            name = f"{unescape(names.get(instance, instance))}/{pin}"
+                            name = f"{clock_wiring.unescape(names.get(instance, instance))}/{pin}"
                             self.pin_net[name] = net
                             if name in pins:
                                 keep = True
@@ -194,16 +183,16 @@ class Parasitics:
         # Nodes of another net: its own internal nodes, its instance pins or a port
         by_key = {}
         for key, name in names.items():
-            by_key[key] = unescape(name)
+            by_key[key] = clock_wiring.unescape(name)
         for net, pairs in raw_coupling.items():
             couplings = collections.Counter()
             for node, value in pairs:
                 if node in raw_pins:
                     other = raw_pins[node]
                 elif ":" in node:
-                    other = by_key.get(node.rsplit(":", 1)[0], unescape(node.rsplit(":", 1)[0]))
+                    other = by_key.get(node.rsplit(":", 1)[0], clock_wiring.unescape(node.rsplit(":", 1)[0]))
                 else:
-                    other = by_key.get(node, unescape(node))
+                    other = by_key.get(node, clock_wiring.unescape(node))
                 couplings[other] += value
             self.coupling[net] = couplings
 

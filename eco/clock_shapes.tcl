@@ -1,7 +1,5 @@
 # Routed wire shapes and instance pins of every clock net, one line each, sorted
-foreach lef $::env(SHAPES_LEFS) {
-  read_lef $lef
-}
+source $::env(ECO_LOAD_TCL)
 read_def $::env(SHAPES_DEF)
 
 set lines {}
@@ -14,17 +12,13 @@ foreach net [[ord::get_db_block] getNets] {
 
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  set shape [odb::dbShape]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      lassign [$shape getViaXY] x y
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} { set via [$shape getVia] }
-      lappend lines "$name\tvia\t[$via getName]\t$x $y"
+  foreach item [eco_wire_items $wire] {
+    if {[lindex $item 0] in {via block_via}} {
+      lassign $item kind via x y
+      lappend lines "$name\tvia\t$via\t$x $y"
     } else {
-      lappend lines "$name\twire\t[[$shape getTechLayer] getName]\t[$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      lassign $item layer x0 y0 x1 y1
+      lappend lines "$name\twire\t$layer\t$x0 $y0 $x1 $y1"
     }
   }
 }
