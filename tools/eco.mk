@@ -198,19 +198,20 @@ $(ECO_CLOCK_ROUTED).sinks: $(ECO_RESULTS)/3_route.def scripts/clock_report.tcl
 # Shapes and pins of every clock net
 define clock_shapes
 	@mkdir -p $(dir $(2))
-	SHAPES_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SHAPES_DEF=$(1) SHAPES_OUTPUT=$(2).new \
+	ECO_LOAD_TCL=$(ROOT)/eco/load.tcl ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" ECO_LIBS= \
+	  SHAPES_DEF=$(1) SHAPES_OUTPUT=$(2).new \
 	  $(LAYPNR) -no_splash -threads 1 -exit eco/clock_shapes.tcl > $(2:.tsv=.log) 2>&1 \
 	  || { tail -5 $(2:.tsv=.log); exit 1; }
 	mv $(2).new $(2)
 endef
 
-$(ECO_DIR)/release_shapes.tsv: $(ECO_START) eco/clock_shapes.tcl $(SRAM_LEFS)
+$(ECO_DIR)/release_shapes.tsv: $(ECO_START) eco/clock_shapes.tcl eco/load.tcl $(SRAM_LEFS)
 	$(call clock_shapes,$(FLOW_RESULTS)/6_final.def,$@)
 
-$(ECO_BRANCH_ONLY)/clock_shapes.tsv: $(ECO_BRANCH_ONLY_RESULTS)/3_route.def eco/clock_shapes.tcl $(SRAM_LEFS)
+$(ECO_BRANCH_ONLY)/clock_shapes.tsv: $(ECO_BRANCH_ONLY_RESULTS)/3_route.def eco/clock_shapes.tcl eco/load.tcl $(SRAM_LEFS)
 	$(call clock_shapes,$<,$@)
 
-$(ECO_REPORTS)/clock_shapes.tsv: $(ECO_RESULTS)/3_route.def eco/clock_shapes.tcl $(SRAM_LEFS)
+$(ECO_REPORTS)/clock_shapes.tsv: $(ECO_RESULTS)/3_route.def eco/clock_shapes.tcl eco/load.tcl $(SRAM_LEFS)
 	$(call clock_shapes,$<,$@)
 
 $(ECO_REPORTS)/clock_check.rpt $(ECO_MOVED_SINKS) &: $(ECO_CLOCK_INPUTS) eco/clock_compare.py eco/clock_wiring.py
