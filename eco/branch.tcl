@@ -284,14 +284,14 @@ foreach net [$block getNets] {
   foreach special [$net getSWires] {
     foreach sbox [$special getWires] {
       if {[$sbox isVia]} {
-        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
         lassign [$sbox getViaXY] x y
-        foreach box [$via getBoxes] {
-          set layer [$box getTechLayer]
-          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-          set shifted [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          if {[in_window $shifted]} { lappend obstacles $shifted }
+        if {[$sbox getTechVia] ne "NULL"} {
+          set item [list via [[$sbox getTechVia] getName] $x $y]
+        } else {
+          set item [list block_via [[$sbox getBlockVia] getName] $x $y]
+        }
+        foreach box [item_boxes $item] {
+          if {[in_window $box]} { lappend obstacles $box }
         }
       } else {
         set box [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
