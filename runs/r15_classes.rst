@@ -245,6 +245,15 @@ The power ratio is 10.61% (5.09 / 47.97 mW at ss), every timing class passes,
 coverage is 99.0% of lines and 98.3% of branches, and the mutant scores are
 86.7% and 85.0%, as in r14.
 
+After the release run, commits ``aad4ea8``, ``118ffd5`` and ``08e82c5`` let the
+clock shapes listing, the clock compare and the branch stage's obstacle
+search use the shared shape and via procedures of ``eco/load.tcl``. ``make
+eco`` in the working tree then gave the ECO's final DEF (SHA-256
+``c0fbbd41...``) and the branch-only DEF byte for byte as the release run did,
+the same three shape listings, clock check report and moved-sink list, and
+``make eco-clock-check-probes`` still rejected all four inputs. The release
+run itself was not repeated on those commits.
+
 Before and after
 ----------------
 
