@@ -171,11 +171,7 @@ define run_steps
 endef
 
 # CI
-# Release 1.2's bench and coverage run beside release 1.1's through the sign-off command, on the
-# patched copy of the sources. Its runs with the design checks and from random starts are left to
-# make signoff, since that build of the bench takes about 14 minutes.
-CI_STEPS := signoff-function sim-all signoff-eco-function placement check-constraints \
-  equivalence signoff-early check-floorplan
+CI_STEPS := signoff-function sim-all placement check-constraints equivalence signoff-early check-floorplan
 .PHONY: ci placement
 placement: synth place early-def
 

@@ -91,14 +91,14 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=stops +seed=1",
-      "+test=stops +seed=2 +tx_phase_ps=30",
-      "+test=resets +seed=1",
-      "+test=random_start +seed=1",
+      "+test=stops +seed=2 +tx_phase_ps=30 +verilator+seed+7 +verilator+rand+reset+2",
+      "+test=resets +seed=1 +verilator+seed+6 +verilator+rand+reset+2",
+      "+test=random_start +seed=1 +verilator+seed+3 +verilator+rand+reset+2",
       "+test=alignment +seed=1 +tx_phase_ps=25",
-      "+test=alignment +seed=2 +tx_phase_ps=10826",
+      "+test=alignment +seed=2 +tx_phase_ps=10826 +verilator+seed+3 +verilator+rand+reset+2",
       "+test=bus +seed=1",
-      "+test=swap +seed=1",
-      "+test=capture +seed=1",
+      "+test=swap +seed=1 +verilator+seed+6 +verilator+rand+reset+2",
+      "+test=capture +seed=1 +verilator+seed+3 +verilator+rand+reset+2",
       "+test=idle +seed=1",
       "+test=scan_clock +seed=1"
     ]

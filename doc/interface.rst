@@ -588,7 +588,8 @@ Bus behaviour
 The bus front answers every transfer on ``hclk`` and passes each legal
 transfer to the register file as a command. The front is reset by
 ``hresetn`` alone and the register file by ``ctl_rst_n``. The two meet only
-through a four-phase handshake of their own (43 bits forward, 32 bits back),
+through a four-phase handshake of their own (43 bits forward, and 33 bits
+back: the read word and an error flag),
 so the front never looks at the control reset or stop as they change, only at
 what its own synchronizers show of them.
 
@@ -607,7 +608,9 @@ and keeps ``CTRL.AUTO`` and ``LOADING`` for those reads. Every other read and
 write goes to the domain that the register map names, through that domain's
 command channel, and a read waits for the domain's answer. Writes to
 read-only registers and to unmapped addresses stay in the register file and
-have no effect.
+have no effect. A transfer to a register that the estimator or the
+correction domain serves gets ERROR while the register file sees that
+domain in reset (section *Transfers to a domain in reset*).
 
 The register file answers a write on the edge on which it issues the write
 into the destination's channel, before the destination has taken it, and the
@@ -656,13 +659,109 @@ again before it ends, so they add no wait state. They add some only after a
 control or estimator reset, while the register file sends ``CTRL.AUTO`` and
 ``LOADING`` to the estimator again.
 
-A write to a domain that the register file sees in reset is answered on A4
-with nothing sent, and completes with OKAY. It has no effect, except that the
-register file's copy of ``CTRL.AUTO`` or ``LOADING`` is written and sent to
-the estimator after its reset. A read of such a domain completes with OKAY
-and returns 0. A stopped domain still answers, because its handshake ends are
-on the ungated clock, and a write to a stopped estimator wakes it for the
-cycles the write needs. ERROR responses follow section *Responses*.
+A stopped domain still answers, because its handshake ends are on the
+ungated clock, and a write to a stopped estimator wakes it for the cycles
+the write needs. ERROR responses follow section *Responses*.
+
+Transfers to a domain in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file sees the estimator or the correction domain in reset from
+edge F, the third ``hclk`` edge after the domain's reset pin falls, up to and
+including edge L, the second ``hclk`` edge after the domain's own reset is
+released (section *Cycle timing in simulation*). It decides a pending
+command on edge D, the edge of its gated clock on which it issues, answers
+or refuses the command. That is the first edge on which the command is
+pending and no read is forwarded, unless the command waits there for a busy
+channel or for the copies of ``CTRL.AUTO`` and ``LOADING`` after a reset, and
+then the edge on which the wait ends. With the bus idle before (the front's
+handshake back at idle too), D is A3 for a read and A4 for a write.
+
+Each register belongs to the domain that serves it in the register map. The
+estimator serves the writes of ``CTRL`` and ``LOADING`` and every access to
+``STATUS``, ``UPDATES``, ``SWAP`` and ``SHADOW``. The correction domain serves
+every access to ``CAPTURE_STAMP``, ``SWAP_STAMP``, ``FIFO_STATUS`` and
+``ACTIVE``. ``ID``, the reads of ``CTRL`` and ``LOADING`` and the unmapped
+addresses belong to the register file alone and are served in every state
+of the other domains. A write to a read-only register of a domain, or a read
+of ``SWAP``, has no effect and returns 0 while that domain runs, and gets
+ERROR while the register file sees it in reset.
+
+.. list-table:: Transfer to a register of the estimator or correction domain
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - register file decides on D
+     - read
+     - write
+   * - D before F
+     - forwarded, OKAY with the word if the domain's acknowledge is seen on
+       or before F, else ERROR
+     - issued and answered on D, OKAY (lost if the domain is reset before
+       it takes the write, section *Commands*)
+   * - F up to L
+     - ERROR, nothing sent
+     - ERROR, nothing sent, the register file's copies unchanged
+   * - D after L
+     - forwarded as usual
+     - issued as usual, after the copies of ``CTRL.AUTO`` and ``LOADING``
+       for an estimator write
+
+A transfer with ERROR has no effect anywhere. The register file's copies of
+``CTRL.AUTO`` and ``LOADING`` keep the last value that a transfer completed
+with OKAY, and the register file sends both to the estimator again after each
+estimator reset. The register file answers a refused transfer on D, as it
+answers a read of ``ID``, and the front then gives the two-cycle ERROR, so a
+refused read ends on A8 and a refused write on A9. A read forwarded on D and
+then withdrawn is answered on F, the edge on which the register file sees
+the reset, and ends on F+5. ``hrdata`` carries no read word with ERROR.
+
+The testbench measured the outcome of a reset pin edge in each ``hclk``
+cycle of a transfer that follows an idle bus. The pin changes in cycle c,
+between edges Ac and Ac+1. The correction domain gives the same edges for
+``ACTIVE[1]`` and ``FIFO_STATUS``, except that its reads after a release get
+OKAY one cycle earlier.
+
+.. list-table:: Measured outcomes of an estimator reset against one transfer
+   :header-rows: 1
+
+   * - transfer
+     - pin change in cycle c
+     - outcome
+   * - read of ``SHADOW[3]``
+     - falls, c = -4 to 0 (F on A-1 to A3)
+     - ERROR, refused
+   * -
+     - falls, c = 1 to 4 (F on A4 to A7)
+     - ERROR, withdrawn
+   * -
+     - falls, c = 5 or later (F on A8 or later)
+     - OKAY with the word
+   * -
+     - rises, c = -6 to 0 (L on A2 or earlier)
+     - OKAY with the word
+   * -
+     - rises, c = 1 to 12 (L on A4 or later)
+     - ERROR
+   * - write of ``SHADOW[3]`` or ``LOADING``
+     - falls, c = -4 to 1 (F on A4 or earlier)
+     - ERROR, no effect
+   * -
+     - falls, c = 2 to 4 (F on A5 to A7; A8 once for ``LOADING``)
+     - OKAY, lost in the reset
+   * -
+     - falls later
+     - OKAY, taken
+   * -
+     - rises, c = -6 to 1 (L on A3 or earlier)
+     - OKAY
+   * -
+     - rises later
+     - ERROR
+
+A transfer decided on L+1 completes normally. An estimator read or write
+decided there waits for the two copies, and ended on A28 (read) and A24
+(write) in simulation, against A11 and A8 for the correction domain.
 
 Wait states
 ~~~~~~~~~~~
@@ -721,8 +820,12 @@ edge,
 
 A transfer whose command is withdrawn, because the control domain was reset
 before the register file answered it, also completes with the two-cycle
-ERROR. Every other transfer completes with OKAY, and a read returns the word
-that the register file answered.
+ERROR. So does a transfer that the register file answers with its error
+flag: a transfer to a register of the estimator or correction domain while
+the register file sees that domain in reset, and a read forwarded to such a
+domain and withdrawn by its reset (section *Transfers to a domain in
+reset*). Every other transfer completes with OKAY, and a read returns the
+word that the register file answered.
 
 The edge rules follow. A pin changes between edges X0 and X1 of the table.
 
@@ -779,7 +882,8 @@ and for each the following holds.
   destination idle, which delays the first command by two edges of its clock.
 - A command that was withdrawn before the destination showed it, or that was
   issued while the source already saw the destination in reset, has no
-  effect. The source then answers 0 for a read and, at the bus front, ERROR.
+  effect. The register file then answers a read with ERROR. At the bus front
+  such a command gets ERROR whether it is a read or a write.
 
 At the bus front, both ends run on ``hclk``. A command issued on edge Hi is
 carried out exactly once if ``hresetn`` falls after edge Hi+1, and dropped if
@@ -861,7 +965,7 @@ specifies for HRESETn, with the timing of an AHB input.
 
 A command in flight when one end of its channel is reset follows the command
 rule (section *Bus behaviour*). An AHB read forwarded to the estimator or
-correction domain that is reset before it answers completes with 0 and OKAY.
+correction domain that is reset before it answers completes with ERROR.
 
 The command handshakes lengthen none of these minimum low times. A source
 end sees its far end's reset and withdraws its request within three edges of

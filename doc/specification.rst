@@ -654,12 +654,15 @@ command and response words are held under them.
   command is answered, and the four-phase return to idle adds edges between
   two commands.
 - ``ahb_regs`` takes a pending command on an edge of its gated clock. It
-  serves ``ID``, ``CTRL`` and ``LOADING`` at once and answers a write to the
-  estimator or the correction domain on the edge on which it issues the write
-  into that domain's channel, once the channel is idle. It answers a forwarded
-  read when the channel answers, and with 0 when the channel refuses it. The
-  interface document gives the edges of each class of write and the wait
-  states (section *Bus behaviour*).
+  serves ``ID`` and the reads of ``CTRL`` and ``LOADING`` at once and answers
+  a write to the estimator or the correction domain on the edge on which it
+  issues the write into that domain's channel, once the channel is idle. It
+  answers a forwarded read when the channel answers, and with its error flag
+  when the channel refuses or withdraws it. A transfer to a register of a
+  domain that it sees in reset gets the error flag at once, with nothing sent
+  and its own copies unchanged. The front turns the flag into the two-cycle
+  ERROR. The interface document gives the edges of each class of transfer and
+  the wait states (section *Bus behaviour*).
 - The control root gate opens while a bus command is pending and closes once
   none is pending or forwarded. The front refuses new transfers from the
   third edge after ``ctl_stop`` rises, so the domain stops under continuous
@@ -687,7 +690,7 @@ Crossings
      - envelope FIFOs
      - Gray pointers through two-flop synchronizers on the ungated clocks, FIFO words qualified, overflow flag held until acknowledged
    * - bus, control
-     - bus commands (43 bits forward, 32 bits back)
+     - bus commands (43 bits forward, 33 bits back)
      - four-phase handshake with held data, both ends on ungated ``hclk``, between the reset domains of ``hresetn`` and ``ctl_rst_n``
    * - control, estimator and correction
      - command channels (43 bits forward, 32 bits back)

@@ -23,7 +23,7 @@ module ahb_front (
   input  logic        busy,
   input  logic        answered,
   input  logic        refused,
-  input  logic [31:0] answer_data,
+  input  logic [32:0] answer_data,       // error flag, read word
   input  logic        far_reset
 );
 
@@ -89,10 +89,10 @@ module ahb_front (
       if (held && !busy) begin
         held <= 1'b0;
       end
-      if (answered) begin
+      if (answered && !answer_data[32]) begin
         hreadyout <= 1'b1;
         waiting <= 1'b0;
-      end else if (refused) begin
+      end else if (answered || refused) begin
         hresp <= 1'b1;
         waiting <= 1'b0;
         error_first <= 1'b1;
@@ -112,12 +112,16 @@ module ahb_front (
     end
   end
 
+  // An answer with the error flag starts the two-cycle ERROR.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   waiting && answered && answer_data[32] |=> hresp && !hreadyout && error_first);
+
   // READ DATA
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hrdata <= '0;
     end else if (answered) begin
-      hrdata <= answer_data;
+      hrdata <= answer_data[31:0];
     end
   end
 

@@ -11,7 +11,7 @@ module ahb_regs
   input  logic                     bus_pending,
   input  logic [COMMAND_WIDTH-1:0] bus_command,
   output logic                     bus_accept_pulse,
-  output logic [31:0]              bus_return,
+  output logic [BUS_RESPONSE_WIDTH-1:0] bus_return,  // {error, read word}
   output logic                     idle,
 
   // ESTIMATOR CHANNEL
@@ -56,6 +56,17 @@ module ahb_regs
     return word == ADDR_FIFO_STATUS;
   endfunction
 
+  // Registers of the estimator and correction domains
+  function automatic logic est_serves(input logic write, input logic [9:0] word);
+    return (write && ((word == ADDR_CTRL) || (word == ADDR_LOADING))) || (word == ADDR_STATUS)
+           || (word == ADDR_UPDATES) || (word == ADDR_SWAP) || in_set(word, ADDR_SHADOW_BASE);
+  endfunction
+
+  function automatic logic cor_serves(input logic [9:0] word);
+    return (word == ADDR_CAPTURE_STAMP) || (word == ADDR_SWAP_STAMP) || (word == ADDR_FIFO_STATUS)
+           || in_set(word, ADDR_ACTIVE_BASE);
+  endfunction
+
   // LOCAL REGISTERS
   logic        auto_update;
   logic [31:0] loading;
@@ -66,6 +77,7 @@ module ahb_regs
   logic [31:0] command_value;
   logic        target_est;
   logic        target_cor;
+  logic        owner_in_reset;
   logic        forwarding;
   logic        est_read_in_flight;
   logic        cor_read_in_flight;
@@ -74,6 +86,7 @@ module ahb_regs
   logic        bus_est_issue;
   logic        bus_cor_issue;
   logic        local_now;
+  logic        refuse_now;
   logic        write_now;
   logic [31:0] local_read_data;
 
@@ -88,9 +101,11 @@ module ahb_regs
   assign command_word = bus_command[32 +: WORD_ADDRESS_WIDTH];
   assign command_value = bus_command[31:0];
 
-  // A domain in reset is answered locally: a read returns 0 and a write is dropped.
+  // A transfer to a domain in reset is refused with the error flag, and nothing is sent.
   assign target_est = (command_write ? est_write(command_word) : est_read(command_word)) && !est_in_reset;
   assign target_cor = (command_write ? cor_write(command_word) : cor_read(command_word)) && !cor_in_reset;
+  assign owner_in_reset = (est_serves(command_write, command_word) && est_in_reset)
+                          || (cor_serves(command_word) && cor_in_reset);
   assign forwarding = est_read_in_flight || cor_read_in_flight;
 
   // ISSUE TO THE CHANNELS
@@ -100,7 +115,8 @@ module ahb_regs
 
   assign bus_est_issue = bus_pending && running && !forwarding && target_est && !est_busy && !resend_pending;
   assign bus_cor_issue = bus_pending && running && !forwarding && target_cor && !cor_busy;
-  assign local_now = bus_pending && running && !forwarding && !target_est && !target_cor;
+  assign local_now = bus_pending && running && !forwarding && !target_est && !target_cor && !owner_in_reset;
+  assign refuse_now = bus_pending && running && !forwarding && owner_in_reset;
   assign resend_issue = resend_pending && !est_busy && !bus_est_issue;
 
   assign est_request_pulse = bus_est_issue || resend_issue;
@@ -139,8 +155,8 @@ module ahb_regs
   end
 
   // READS IN FLIGHT
-  // These run on the ungated clock, as the channel answers do. A refused read
-  // returns 0.
+  // These run on the ungated clock, as the channel answers do. A read that the
+  // channel refuses or withdraws is answered with the error flag.
   assign est_done = est_answered || est_refused;
   assign cor_done = cor_answered || cor_refused;
 
@@ -163,19 +179,19 @@ module ahb_regs
   end
 
   // ANSWER TO THE BUS
-  assign bus_accept_pulse = write_now || (!command_write && local_now)
+  assign bus_accept_pulse = write_now || (!command_write && local_now) || refuse_now
                             || (est_read_in_flight && est_done)
                             || (cor_read_in_flight && cor_done);
 
   always_comb begin
     if (est_read_in_flight) begin
-      bus_return = est_return;
+      bus_return = {est_refused, est_return};
     end else if (cor_read_in_flight) begin
-      bus_return = cor_return;
+      bus_return = {cor_refused, cor_return};
     end else if (command_write) begin
-      bus_return = 32'd0;
+      bus_return = {owner_in_reset, 32'd0};
     end else begin
-      bus_return = local_read_data;
+      bus_return = {owner_in_reset, local_read_data};
     end
   end
 
@@ -184,6 +200,10 @@ module ahb_regs
   // A request never meets a busy channel, where it would be dropped.
   assert property (@(posedge clk_free) disable iff (!rst_n) est_request_pulse |-> !est_busy);
   assert property (@(posedge clk_free) disable iff (!rst_n) cor_request_pulse |-> !cor_busy);
+
+  // A refused transfer leaves the copies of CTRL.AUTO and LOADING as they were.
+  assert property (@(posedge clk_free) disable iff (!rst_n)
+                   refuse_now |=> $stable(auto_update) && $stable(loading));
 
   // RESEND FLAGS
   // These run on the ungated clock, so that an estimator reset seen while the

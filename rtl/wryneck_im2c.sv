@@ -204,12 +204,12 @@ module wryneck_im2c
   logic                      bus_busy;
   logic                      bus_answered;
   logic                      bus_refused;
-  logic [RESPONSE_WIDTH-1:0] bus_return;
+  logic [BUS_RESPONSE_WIDTH-1:0] bus_return;
   logic                      bus_reset_seen;
   logic                      bus_pending;
   logic [COMMAND_WIDTH-1:0]  bus_command_data;
   logic                      bus_accept_pulse;
-  logic [RESPONSE_WIDTH-1:0] bus_accept_return;
+  logic [BUS_RESPONSE_WIDTH-1:0] bus_accept_return;
   logic                      regs_idle;
 
   // REFERENCE DOMAIN ROOT
@@ -800,7 +800,7 @@ module wryneck_im2c
   // reset. Each sees the other only through this handshake, both ends on ungated hclk.
   cdc_handshake #(
     .FORWARD_WIDTH(COMMAND_WIDTH),
-    .RETURN_WIDTH (RESPONSE_WIDTH)
+    .RETURN_WIDTH (BUS_RESPONSE_WIDTH)
   ) u_bus_command (
     .scan_en          (scan_en),
     .src_clk          (ctl_clk_free),

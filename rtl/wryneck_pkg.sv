@@ -12,6 +12,7 @@ package wryneck_pkg;
   parameter int WORD_ADDRESS_WIDTH = 10;       // haddr[11:2]
   parameter int COMMAND_WIDTH = 1 + WORD_ADDRESS_WIDTH + 32; // {write, word address, wdata}
   parameter int RESPONSE_WIDTH = 32;
+  parameter int BUS_RESPONSE_WIDTH = 1 + RESPONSE_WIDTH; // {error, read word}
 
   // REGISTER WORD ADDRESSES
   parameter logic [9:0] ADDR_ID = 10'h000;

@@ -76,7 +76,15 @@ module design_checks
 
   // READ POINTER STEPS
   // Outside the write side's view of a reset, the read pointer moves one entry at a time, so
-  // that its Gray code never changes by more than one bit while the write side compares.
+  // that its Gray code never changes by more than one bit while the write side compares. From a
+  // random start the pointer and both reset views hold arbitrary values, so the check waits
+  // until the reference reset has acted once.
+  bit reference_reset_seen = 0;
+
+  always @(posedge cor_clk_free)
+    if (ref_rst_n === 1'b0)
+      reference_reset_seen = 1;
+
   for (genvar n = 0; n < 4; n++) begin : g_fifo
     logic [3:0] last_gray;
 
@@ -84,7 +92,7 @@ module design_checks
       last_gray = read_gray[n];
 
     always @(read_gray[n]) begin
-      if (ref_rst_n === 1'b1 && write_sees_reset[n] === 1'b0
+      if (reference_reset_seen && ref_rst_n === 1'b1 && write_sees_reset[n] === 1'b0
           && gray_to_binary(read_gray[n]) != gray_to_binary(last_gray) + 4'd1)
         $error("DESIGN CHECK: FIFO %0d read pointer went from %0d to %0d while the write side compares", n,
                gray_to_binary(last_gray), gray_to_binary(read_gray[n]));

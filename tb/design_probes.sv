@@ -11,6 +11,12 @@ module design_probes;
   always @(wryneck_tb.dut.u_cor_command.u_request_sync.q)
     correction_request_shown = wryneck_tb.dut.u_cor_command.u_request_sync.q === 1'b1;
 
+  always @(wryneck_tb.dut.u_est_command.u_acknowledge_sync.q)
+    estimator_acknowledge_shown = wryneck_tb.dut.u_est_command.u_acknowledge_sync.q === 1'b1;
+
+  always @(wryneck_tb.dut.u_cor_command.u_acknowledge_sync.q)
+    correction_acknowledge_shown = wryneck_tb.dut.u_cor_command.u_acknowledge_sync.q === 1'b1;
+
   always @(posedge wryneck_tb.dut.u_ctl_clock.clk_gated)
     control_gated_edges++;
 

@@ -402,6 +402,8 @@ package im2c_model_pkg;
   bit probes_bound;
   bit estimator_request_shown;                 // request synchronizer output at the estimator end
   bit correction_request_shown;                // and at the correction end
+  bit estimator_acknowledge_shown;             // acknowledge synchronizer output in the register file
+  bit correction_acknowledge_shown;
   longint control_gated_edges;                 // rising edges of the control domain's gated clock
   int solution_length [int];                   // estimator cycles of each solution, by UPDATES value
 
@@ -518,6 +520,174 @@ package im2c_model_pkg;
         return $sformatf("%s: no effect in the %s domain, but %s", what, channel, detail);
       end
       return "";
+    endfunction
+  endclass
+
+  // REGISTER FILE VIEW OF A DOMAIN RESET
+  // The estimator or correction domain's reset as the register file sees it, edge by hclk
+  // edge. The domain's own reset is released on the second edge of its free clock after the
+  // pin rises, and two hclk flops, held at "running" while the control domain is in reset,
+  // carry it to the register file. It therefore sees the reset from edge F, the third hclk
+  // edge after the pin falls, up to and including edge L, the second after the own release.
+  typedef enum int {ANSWER_OKAY, ANSWER_ERROR, ANSWER_EITHER} answer_t;
+
+  class far_reset_view;
+    string name;
+    bit release_first;
+    bit released;
+    realtime released_at;
+    bit first;
+    bit second;
+    bit first_unsure;
+    bit second_unsure;
+    bit seen [longint];                        // in reset as seen on the edge
+    bit unsure [longint];                      // an hclk edge met the own release in one time step
+    bit acknowledge [longint];                 // acknowledge synchronizer output on the edge, probed
+    longint decided;                           // D, F and L of the last judged transfer
+    longint fall_edge;
+    longint last_edge;
+
+    function new(string domain);
+      name = domain;
+      release_first = 0;
+      released = 0;
+      released_at = 0;
+      control_reset();
+    endfunction
+
+    function void pin_fall();
+      release_first = 0;
+      released = 0;
+      released_at = $realtime;
+    endfunction
+
+    // Free clock edge of the domain, with the reset pin as it stands
+    function void domain_edge(bit reset_pin_n);
+      if (!reset_pin_n)
+        return;
+      if (release_first && !released) begin
+        released = 1;
+        released_at = $realtime;
+      end
+      release_first = 1;
+    endfunction
+
+    function void control_reset();
+      first = 0;
+      second = 0;
+      first_unsure = 0;
+      second_unsure = 0;
+    endfunction
+
+    function void hclk_edge(longint edge_number, bit control_in_reset);
+      seen[edge_number] = second;
+      unsure[edge_number] = second_unsure;
+      if (control_in_reset) begin
+        control_reset();
+        return;
+      end
+      second = first;
+      second_unsure = first_unsure;
+      first = !released;
+      first_unsure = released_at == $realtime;
+    endfunction
+
+    function void acknowledge_edge(longint edge_number, bit shown);
+      acknowledge[edge_number] = shown;
+    endfunction
+
+    function bit seen_on(longint edge_number);
+      return seen.exists(edge_number) && seen[edge_number];
+    endfunction
+
+    function bit unsure_on(longint edge_number);
+      return unsure.exists(edge_number) && unsure[edge_number];
+    endfunction
+
+    // Sets fall_edge and last_edge to the run of reset edges around the decision edge: the
+    // run that holds it, or else the run before it (last_edge) and the one after it
+    // (fall_edge, searched up to the given edge). -1 where there is none.
+    function void locate(longint decide, longint search_to);
+      decided = decide;
+      fall_edge = -1;
+      last_edge = -1;
+      if (seen_on(decide)) begin
+        fall_edge = decide;
+        while (seen_on(fall_edge - 1))
+          fall_edge--;
+        last_edge = decide;
+        while (seen.exists(last_edge + 1) && seen[last_edge + 1])
+          last_edge++;
+        if (!seen.exists(last_edge + 1))
+          last_edge = -1;
+        return;
+      end
+      for (longint e = decide - 1; e > decide - 64 && seen.exists(e); e--)
+        if (seen[e]) begin
+          last_edge = e;
+          break;
+        end
+      for (longint e = decide + 1; e <= search_to; e++)
+        if (seen_on(e)) begin
+          fall_edge = e;
+          break;
+        end
+    endfunction
+
+    // Answer that the interface allows to a transfer to a register of this domain that the
+    // register file decides on edge decide and that ends on edge response. A read decided
+    // before F is forwarded, and gets OKAY only if the domain's acknowledge is seen on or
+    // before F, which only the probes show. Without them either answer is allowed.
+    function answer_t allowed(longint decide, bit write, longint response, bit probed);
+      locate(decide, response);
+      if (unsure_on(decide))
+        return ANSWER_EITHER;
+      if (seen_on(decide))
+        return ANSWER_ERROR;
+      if (write || fall_edge < 0)
+        return ANSWER_OKAY;
+      if (unsure_on(fall_edge) || !probed)
+        return ANSWER_EITHER;
+      for (longint e = decide + 1; e <= fall_edge; e++)
+        if (acknowledge.exists(e) && acknowledge[e])
+          return ANSWER_OKAY;
+      return ANSWER_ERROR;
+    endfunction
+  endclass
+
+  // REGISTER FILE COPIES
+  // CTRL.AUTO and LOADING as the register file keeps them, and as the estimator uses them. A
+  // copy changes only with a write that completes with OKAY, and the estimator takes both
+  // again after its own reset and after a control reset.
+  class control_copies;
+    bit auto_update;
+    logic [31:0] loading;
+    bit estimator_auto;
+    logic [31:0] estimator_loading;
+
+    function new(logic [31:0] loading_reset);
+      reset(loading_reset);
+    endfunction
+
+    function void reset(logic [31:0] loading_reset);
+      auto_update = 0;
+      loading = loading_reset;
+      resend();
+    endfunction
+
+    function void write_okay(bit is_ctrl, logic [31:0] value);
+      if (is_ctrl) begin
+        auto_update = value[0];
+        estimator_auto = value[0];
+      end else begin
+        loading = value;
+        estimator_loading = value;
+      end
+    endfunction
+
+    function void resend();
+      estimator_auto = auto_update;
+      estimator_loading = loading;
     endfunction
   endclass
 

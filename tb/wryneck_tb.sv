@@ -17,6 +17,7 @@ module wryneck_tb;
   localparam logic [31:0] ID_BASE = 32'h494D_0100;
   localparam logic [31:0] LOADING_RESET = 32'h0001_0000;
   localparam logic [31:0] HELD_LOADING = 32'h0000_1000;  // held update of test=capture
+  localparam logic [31:0] REFUSED_LOADING = 32'h0400_0000;
   localparam int UPDATE_LIMIT = 36000;
   localparam int CONTROL_FIRST_OKAY = 5;       // edges after ctl_rst_n rises
   localparam int STOP_LAST_OKAY = 2;           // edges after ctl_stop rises
@@ -118,6 +119,9 @@ module wryneck_tb;
   longint limit_edges;
   reference_model model;
   domain_view control_view;
+  far_reset_view estimator_view;
+  far_reset_view correction_view;
+  control_copies copies;
 
   // CLOCK STATE
   longint rx_count;
@@ -159,6 +163,8 @@ module wryneck_tb;
   command_crossing estimator_crossing;
   command_crossing correction_crossing;
   int update_worst;
+  logic [31:0] contrast_loading;               // loading that a refused write would have given
+  bit contrast_pending;
   int error_limit;
   bit scan_phase;                              // every domain on scan_clk, model idle
   bit scan_carriers;
@@ -285,6 +291,8 @@ module wryneck_tb;
   always @(posedge hclk) begin
     if (model != null && !scan_phase) begin
       control_view.look();
+      estimator_view.hclk_edge(hclk_count, control_view.in_reset);
+      correction_view.hclk_edge(hclk_count, control_view.in_reset);
       control_view.advance(ctl_rst_n, ctl_stop, 1'b1);
       if (hclk_count > 2) begin
         if ($isunknown({hreadyout, hresp}))
@@ -303,6 +311,20 @@ module wryneck_tb;
     end
   end
 
+  always @(negedge hclk) begin
+    if (model != null && !scan_phase) begin
+      estimator_view.acknowledge_edge(hclk_count + 1, estimator_acknowledge_shown);
+      correction_view.acknowledge_edge(hclk_count + 1, correction_acknowledge_shown);
+    end
+  end
+
+  always @(posedge rx_clk) begin
+    if (model != null && !scan_phase) begin
+      estimator_view.domain_edge(est_rst_n === 1'b1);
+      correction_view.domain_edge(cor_rst_n === 1'b1);
+    end
+  end
+
   // The request synchronizers are read after the rx_clk edge that moves them.
   always @(negedge rx_clk) begin
     if (model != null && !scan_phase) begin
@@ -317,15 +339,23 @@ module wryneck_tb;
   end
 
   always @(negedge cor_rst_n) begin
-    if (model != null && !scan_phase)
+    if (model != null && !scan_phase) begin
       model.correction_reset_fall(est_rst_n === 1'b1);
+      correction_view.pin_fall();
+    end
   end
 
   always @(negedge est_rst_n) begin
     if (model != null && !scan_phase) begin
       model.estimator_reset_fall();
       estimator_crossing.destination_reset();
+      estimator_view.pin_fall();
     end
+  end
+
+  always @(posedge est_rst_n) begin
+    if (model != null && !scan_phase)
+      copies.resend();
   end
 
   always @(negedge cor_rst_n) begin
@@ -335,8 +365,12 @@ module wryneck_tb;
 
   always @(negedge ctl_rst_n) begin
     control_fall_edge = hclk_count;
-    if (control_view != null && !scan_phase)
+    if (control_view != null && !scan_phase) begin
       control_view.hold_reset();
+      estimator_view.control_reset();
+      correction_view.control_reset();
+      copies.reset(LOADING_RESET);
+    end
   end
 
   // CARRIER SOURCES
@@ -524,6 +558,11 @@ module wryneck_tb;
     #1;
     data_phase_open = 0;
     hwdata = 0;
+
+    // A write that completed before any control reset fell in it is in the copies.
+    if (write && !error && !transfer_abandoned && control_fall_edge < address_edge &&
+        (address == ADDRESS_CTRL || address == ADDRESS_LOADING))
+      copies.write_okay(address == ADDRESS_CTRL, data);
   endtask
 
   task automatic bus_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -708,6 +747,7 @@ module wryneck_tb;
     logic [31:0] swap_value;
     solution predictions [$];
     solution result;
+    solution contrast;
     capture_block block;
     longint last_edge;
     longint swap_edge;
@@ -729,6 +769,13 @@ module wryneck_tb;
         block = model.capture_at(longint'(value));
         if (block != null) begin
           result = estimate(block, loading);
+          if (contrast_pending) begin
+            contrast = estimate(block, contrast_loading);
+            $display("capture: block %0d solved with loading %h gives c[0][0] %0d, with %h it would give %0d%s",
+                     value, loading, $signed(result.values[0]), contrast_loading, $signed(contrast.values[0]),
+                     contrast.values == result.values ? ", the same set" : "");
+            contrast_pending = 0;
+          end
           predictions.push_back(result);
           if (!model.has_pending)
             model.begin_pending(result.values);
@@ -1187,13 +1234,18 @@ module wryneck_tb;
     check_fifo_status("after the stops");
   endtask
 
-  // Each reset alone in mid-traffic, then an access in the first cycle after it ends.
+  // Each reset alone in mid-traffic, then an access in the first cycle after it ends. For the
+  // estimator and the correction domain that access is decided on the edge after L, and for
+  // the estimator a write follows it.
   task automatic single_reset(int which);
     logic [31:0] data;
     bit error;
     longint address_edge;
     longint rise_edge;
     longint first_edge;
+    if (which == 1 || which == 2)
+      for (int kind = which == 2 ? 0 : 2; kind < (which == 2 ? 2 : 3); kind++)
+        release_trial(kind, 1);
     case (which)
       0: begin
         pulse_reset(0, int'($urandom_range(0, 5)));
@@ -1206,17 +1258,6 @@ module wryneck_tb;
         settle_set(3000, 0);
       end
       2: begin
-        bus_acquire();
-        fork
-          pulse_reset(2, int'($urandom_range(0, 5)));
-          begin
-            @(posedge est_rst_n);
-            ahb_transfer(0, ADDRESS_SHADOW, 0, 3'd2, data, error, address_edge);
-            if (error || (data !== 0 && data !== extend(model.shadow_set[0])))
-              fail($sformatf("first read after the estimator reset: error %0b data %h", error, data));
-          end
-        join
-        bus_release();
         wait_rx(100);
         for (int i = 0; i < set_size; i++)
           expect_read(ADDRESS_SHADOW + 12'(4 * i), extend(model.shadow_set[i]), "SHADOW after estimator reset");
@@ -1296,6 +1337,7 @@ module wryneck_tb;
     // Estimator and control resets at each cycle of a command crossing
     for (int k = 0; k < 8; k++) begin
       bus_acquire();
+      wait_channels_quiet();
       fork
         ahb_transfer(0, ADDRESS_SHADOW + 12'd8, 0, 3'd2, data, error, address_edge);
         begin
@@ -1303,8 +1345,8 @@ module wryneck_tb;
           pulse_reset(2, 0);
         end
       join
-      if (error || (data !== 0 && data !== extend(model.shadow_set[2])))
-        fail($sformatf("SHADOW read across an estimator reset: error %0b data %h", error, data));
+      void'(judge_transfer(2, 0, $sformatf("SHADOW read with an estimator reset %0d cycles in", k), address_edge,
+                           response_edge, error, data, extend(model.shadow_set[2])));
       bus_release();
       wait_rx(60);
       expect_read(ADDRESS_SHADOW + 12'd8, extend(model.shadow_set[2]), "SHADOW after a reset in flight");
@@ -1340,6 +1382,7 @@ module wryneck_tb;
     for (int k = 0; k < 8; k++) begin
       expected = extend(model.active_set()[1]);
       bus_acquire();
+      wait_channels_quiet();
       fork
         ahb_transfer(0, ADDRESS_ACTIVE + 12'd4, 0, 3'd2, data, error, address_edge);
         begin
@@ -1347,8 +1390,8 @@ module wryneck_tb;
           pulse_reset(1, 0);
         end
       join
-      if (error || (data !== 0 && data !== expected))
-        fail($sformatf("ACTIVE read across a correction reset: error %0b data %h, set value %h", error, data, expected));
+      void'(judge_transfer(1, 0, $sformatf("ACTIVE read with a correction reset %0d cycles in", k), address_edge,
+                           response_edge, error, data, expected));
       bus_release();
       wait_rx(150);
       settle_set(3000, 0);
@@ -1363,8 +1406,8 @@ module wryneck_tb;
           wait_hclk(6);
           ahb_transfer(0, which == 1 ? ADDRESS_SWAP_STAMP : ADDRESS_SHADOW + 12'd8, 0, 3'd2, data, error,
                        address_edge);
-          if (error || data !== 0)
-            fail($sformatf("read during reset %0d: error %0b data %h", which, error, data));
+          if (!error)
+            fail($sformatf("read during reset %0d: OKAY with %h", which, data));
         end
       join
       bus_release();
@@ -2163,6 +2206,7 @@ module wryneck_tb;
     logic [11:0] mask;
     bit error;
     bit seen;
+    bit refused;
     longint address_edge;
     longint base;
     longint fall_edge;
@@ -2176,6 +2220,7 @@ module wryneck_tb;
     reset_outcome_t outcome;
     crossing = kind == 3 ? correction_crossing : estimator_crossing;
     what = $sformatf("%s with %s reset in half cycle %0d", command_name(kind), reset_name(which), step);
+    refused = 0;
 
     // Set-up
     case (kind)
@@ -2251,8 +2296,8 @@ module wryneck_tb;
         fail($sformatf("%s: OKAY, but its command never reached the %s domain", what, crossing.channel));
       while (hclk_count < rise_edge + CONTROL_FIRST_OKAY - 1)
         @(posedge hclk);
-    end else if (error)
-      fail($sformatf("%s: ERROR, though the control domain was not reset", what));
+    end else
+      refused = judge_transfer(which, 1, what, address_edge, response_edge, error, 0, 0) == "refused";
     bus_release();
     wait_rx(40);
 
@@ -2322,6 +2367,8 @@ module wryneck_tb;
     message = crossing.check(outcome, seen, what);
     if (message != "")
       fail(message);
+    if (refused && seen)
+      fail($sformatf("%s: refused with ERROR, but took effect", what));
   endtask
 
   task automatic case_commands();
@@ -2348,6 +2395,695 @@ module wryneck_tb;
     settle_set(200, 1);
   endtask
 
+  // CASE E: TRANSFERS TO A DOMAIN IN RESET
+  // The register file decides a transfer on edge D, A3 for a read and A4 for a write after an
+  // idle bus. It answers a refused transfer there, as it answers a read of ID, so the first
+  // ERROR cycle comes ANSWER_TO_END edges later.
+  localparam int READ_DECIDE = 3;
+  localparam int WRITE_DECIDE = 4;
+  localparam int LOCAL_READ_WAITS = 6;
+  localparam int ANSWER_TO_END = LOCAL_READ_WAITS + 1 - READ_DECIDE;
+
+  function automatic far_reset_view view_of(int which);
+    if (which == 1)
+      return correction_view;
+    return estimator_view;
+  endfunction
+
+  function automatic string reset_pin_name(int which);
+    if (which == 1)
+      return "cor_rst_n";
+    return "est_rst_n";
+  endfunction
+
+  function automatic string edge_name(longint edge_number, longint address_edge);
+    if (edge_number < 0)
+      return "none";
+    return $sformatf("A%0d", edge_number - address_edge);
+  endfunction
+
+  // Judges a transfer to a register of the correction (1) or estimator (2) domain, made after
+  // an idle bus, against the rule for a domain in reset. Returns "refused", "withdrawn",
+  // "okay", or "ERROR" for one that the rule does not explain.
+  function automatic string judge_transfer(int which, bit write, string what, longint address_edge, longint end_edge,
+                                           bit error, logic [31:0] data, logic [31:0] expected);
+    far_reset_view view;
+    answer_t rule;
+    longint decide;
+    string place;
+    view = view_of(which);
+    decide = address_edge + (write ? WRITE_DECIDE : READ_DECIDE);
+    rule = view.allowed(decide, write, end_edge, probes_bound);
+    place = $sformatf("D %s, F %s, L %s", edge_name(decide, address_edge), edge_name(view.fall_edge, address_edge),
+                      view.seen_on(decide) && view.last_edge < 0 ? "still to come"
+                                                                  : edge_name(view.last_edge, address_edge));
+    if (rule == ANSWER_ERROR && !error)
+      fail($sformatf("%s: OKAY, but the register file saw the %s domain in reset (%s)", what, view.name, place));
+    if (rule == ANSWER_OKAY && error)
+      fail($sformatf("%s: ERROR, but the %s domain was not in reset for it (%s)", what, view.name, place));
+    if (!error && !write && data !== expected)
+      fail($sformatf("%s: OKAY with %h, register holds %h (%s)", what, data, expected, place));
+    if (!error)
+      return "okay";
+    if (view.seen_on(decide)) begin
+      if (end_edge != decide + ANSWER_TO_END + 1)
+        fail($sformatf("%s: refused ERROR ended on %s, not on %s (%s)", what, edge_name(end_edge, address_edge),
+                       edge_name(decide + ANSWER_TO_END + 1, address_edge), place));
+      return "refused";
+    end
+    if (view.fall_edge < 0 || write)
+      return "ERROR";
+    if (end_edge != view.fall_edge + ANSWER_TO_END + 1)
+      fail($sformatf("%s: withdrawn read ended on %s, not on %s (%s)", what, edge_name(end_edge, address_edge),
+                     edge_name(view.fall_edge + ANSWER_TO_END + 1, address_edge), place));
+    return "withdrawn";
+  endfunction
+
+  task automatic hold_reset_since(int which, longint rx_start, longint tx_start, longint hclk_start);
+    while (rx_count - rx_start < 16 || (which == 1 && tx_count - tx_start < 16) ||
+           (which == 2 && hclk_count - hclk_start < 8))
+      #0.5;
+  endtask
+
+  // After a correction reset with the shadow set complete, the set is installed again.
+  task automatic settle_reinstall(string what);
+    logic [31:0] data;
+    longint deadline;
+    if (!model.has_pending)
+      return;
+    deadline = rx_count + 3000;
+    forever begin
+      reg_read(ADDRESS_ACTIVE + 12'd4, data);
+      if (data === extend(model.pending_set[1])) begin
+        reg_read(ADDRESS_SWAP_STAMP, data);
+        model.resolve_swap(longint'(data));
+        return;
+      end
+      if (rx_count > deadline) begin
+        fail($sformatf("%s: the shadow set was not installed again after the correction reset", what));
+        model.resolve_none();
+        return;
+      end
+      wait_rx(20);
+    end
+  endtask
+
+  // SWEEP OF ONE RESET EDGE OVER A TRANSFER
+  // Kind 0 reads SHADOW[3], 1 writes SHADOW[3], 2 writes LOADING, 3 reads ACTIVE[1] and 4
+  // writes FIFO_STATUS. The pin changes in cycle c of the transfer, between edges A(c) and
+  // A(c+1) counted from the address phase A0.
+  function automatic string sweep_name(int kind);
+    case (kind)
+      0: return "read of SHADOW[3]";
+      1: return "write of SHADOW[3]";
+      2: return "write of LOADING";
+      3: return "read of ACTIVE[1]";
+      default: return "write of FIFO_STATUS";
+    endcase
+  endfunction
+
+  task automatic domain_reset_against(int kind, bit at_release, int cycle, output string outcome, output int mark);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    bit write;
+    bit error;
+    bit seen;
+    int which;
+    int shows;
+    longint base;
+    longint address_edge;
+    longint end_edge;
+    longint rx_start;
+    longint tx_start;
+    longint hclk_start;
+    string what;
+    string message;
+    command_crossing crossing;
+    far_reset_view view;
+    which = kind <= 2 ? 2 : 1;
+    write = kind == 1 || kind == 2 || kind == 4;
+    crossing = which == 1 ? correction_crossing : estimator_crossing;
+    view = view_of(which);
+    what = $sformatf("%s with %s %s in cycle %0d", sweep_name(kind), reset_pin_name(which),
+                     at_release ? "rising" : "falling", cycle);
+    value = 0;
+    expected = 0;
+    old_value = 0;
+    case (kind)
+      0: address = ADDRESS_SHADOW + 12'd12;
+      1: begin
+        address = ADDRESS_SHADOW + 12'd12;
+        old_value = extend(model.shadow_set[3]);
+        value = extend(model.shadow_set[3] ^ 16'h2D2D ^ 16'(cycle + 32 * at_release));
+      end
+      2: begin
+        address = ADDRESS_LOADING;
+        old_value = copies.loading;
+        value = 32'h0004_0000 + 32'(cycle + 16) + (at_release ? 32'h100 : 32'h0);
+      end
+      3: address = ADDRESS_ACTIVE + 12'd4;
+      default: begin
+        address = ADDRESS_FIFO_STATUS;
+        value = 32'h0000_0FF0;
+      end
+    endcase
+
+    bus_acquire();
+    wait_channels_quiet();
+    if (at_release) begin
+      pin_slot();
+      set_reset_pin(which, 0);
+      hold_reset_pin(which);
+    end
+    expected = kind == 3 ? extend(model.active_set()[1]) : extend(model.shadow_set[3]);
+    base = hclk_count + 8;
+    crossing.open();
+    fork
+      begin
+        while (hclk_count < base - 1)
+          @(posedge hclk);
+        ahb_transfer(write, address, value, 3'd2, data, error, address_edge);
+        end_edge = response_edge;
+        crossing.source_answered(!error);
+      end
+      begin
+        at_hclk_slot(base + cycle);
+        set_reset_pin(which, at_release);
+        rx_start = rx_count;
+        tx_start = tx_count;
+        hclk_start = hclk_count;
+      end
+    join
+
+    // The crossing is closed before the release after a fall, so that the copies that follow
+    // an estimator release stay out of it, and after them otherwise.
+    if (!at_release) begin
+      wait_hclk(2);
+      crossing.close();
+      hold_reset_since(which, rx_start, tx_start, hclk_start);
+      pin_slot();
+      set_reset_pin(which, 1);
+      wait_rx(30);
+    end else begin
+      wait_rx(30);
+      crossing.close();
+    end
+    outcome = judge_transfer(which, write, what, address_edge, end_edge, error, data, expected);
+    view.locate(address_edge + (write ? WRITE_DECIDE : READ_DECIDE), address_edge + 64);
+    mark = int'((at_release ? view.last_edge : view.fall_edge) - address_edge);
+    if (outcome == "okay" && write && probes_bound && !at_release && crossing.shown == 0)
+      outcome = "lost";
+
+    // Nothing is sent for a refused transfer, and an estimator release sends both copies.
+    if (probes_bound) begin
+      if (at_release) begin
+        shows = (which == 2 ? 2 : 0) + (error ? 0 : 1);
+        if (crossing.shown != shows)
+          fail($sformatf("%s: %0d commands shown at the %s domain, expected %0d", what, crossing.shown,
+                         crossing.channel, shows));
+      end else if (outcome == "refused" && crossing.shown != 0)
+        fail($sformatf("%s: refused, but its command reached the %s domain", what, crossing.channel));
+    end
+    bus_release();
+
+    // Effect of a write
+    case (kind)
+      1: begin
+        reg_read(address, data);
+        seen = data === value;
+        if (!seen && data !== old_value)
+          fail($sformatf("%s: SHADOW[3] %h is neither the old %h nor the new %h", what, data, old_value, value));
+        if (error && seen)
+          fail($sformatf("%s: ERROR, but SHADOW[3] took the write", what));
+        if (!error && !at_release) begin
+          message = crossing.check(EFFECT_KEPT, seen, what);
+          if (message != "")
+            fail(message);
+        end
+        if (!error && at_release && !seen)
+          fail($sformatf("%s: OKAY after the release, but SHADOW[3] kept %h", what, data));
+        model.shadow_set[3] = data[15:0];
+        if (seen)
+          model.shadow_complete = 0;
+      end
+      2: begin
+        reg_read(ADDRESS_LOADING, data);
+        if (data !== (error ? old_value : value))
+          fail($sformatf("%s: LOADING copy %h after %s, expected %h", what, data, response_name(error),
+                         error ? old_value : value));
+      end
+      3: begin
+        wait_rx(100);
+        settle_reinstall(what);
+      end
+      4: begin
+        if (!error && !at_release) begin
+          message = crossing.check(EFFECT_ERASED, 0, what);
+          if (message != "")
+            fail(message);
+        end
+        wait_rx(100);
+        settle_reinstall(what);
+        expect_fifo_status(what);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Runs one sweep and prints its windows, the cycles grouped by outcome.
+  task automatic sweep_reset_edge(int kind, bit at_release, int first_cycle, int last_cycle);
+    string outcome;
+    string group;
+    int mark;
+    int mark_low;
+    int mark_high;
+    int start;
+    string title;
+    title = $sformatf("%s %s in cycle c of a %s", reset_pin_name(kind <= 2 ? 2 : 1), at_release ? "rises" : "falls",
+                      sweep_name(kind));
+    group = "";
+    start = first_cycle;
+    for (int cycle = first_cycle; cycle <= last_cycle + 1; cycle++) begin
+      if (cycle <= last_cycle)
+        domain_reset_against(kind, at_release, cycle, outcome, mark);
+      if (cycle > last_cycle || outcome != group) begin
+        if (group != "")
+          $display("window: %s: c %0d to %0d %s, %s A%0d to A%0d", title, start, cycle - 1, group,
+                   at_release ? "L" : "F", mark_low, mark_high);
+        group = outcome;
+        start = cycle;
+        mark_low = mark;
+        mark_high = mark;
+      end
+      if (mark < mark_low)
+        mark_low = mark;
+      if (mark > mark_high)
+        mark_high = mark;
+    end
+  endtask
+
+  // FIRST TRANSFER AFTER A RELEASE
+  // The hclk edge L that a reset pin rising at the given moment gives, the second hclk edge
+  // after the second rx_clk edge that follows the pin.
+  function automatic longint predicted_last(realtime moment, output bit unsure);
+    real period;
+    realtime release_at;
+    realtime next_edge;
+    longint steps;
+    period = real'(period_ps) / 1000.0;
+    steps = longint'($floor((moment - rx_rise) / period)) + 2;
+    release_at = rx_rise + real'(steps) * period;
+    steps = longint'($floor((release_at - hclk_rise) / 20.0)) + 1;
+    next_edge = hclk_rise + real'(steps) * 20.0;
+    unsure = next_edge - release_at < 0.002 || release_at - (next_edge - 20.0) < 0.002;
+    return hclk_count + steps + 1;
+  endfunction
+
+  // The pin rises as late as it can for the transfer to be decided on L + 1 (first set) or
+  // on L. Kind 0 reads SHADOW[0], 1 writes SHADOW[0], 2 reads CAPTURE_STAMP and 3 writes
+  // FIFO_STATUS.
+  task automatic release_trial(int kind, bit first);
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] later;
+    logic [31:0] old_value;
+    bit write;
+    bit error;
+    bit unsure;
+    bit found;
+    int which;
+    int shows;
+    longint base;
+    longint decide;
+    longint target;
+    longint address_edge;
+    longint end_edge;
+    realtime moment;
+    string what;
+    string outcome;
+    command_crossing crossing;
+    far_reset_view view;
+    which = kind <= 1 ? 2 : 1;
+    write = kind == 1 || kind == 3;
+    crossing = which == 1 ? correction_crossing : estimator_crossing;
+    view = view_of(which);
+    address = kind <= 1 ? ADDRESS_SHADOW : (kind == 2 ? ADDRESS_CAPTURE_STAMP : ADDRESS_FIFO_STATUS);
+    old_value = extend(model.shadow_set[0]);
+    value = kind == 1 ? extend(model.shadow_set[0] ^ 16'h1E1E ^ 16'(first)) : 32'h0000_0FF0;
+    what = $sformatf("%s of %s decided on %s after %s rose", write ? "write" : "read",
+                     kind <= 1 ? "SHADOW[0]" : (kind == 2 ? "CAPTURE_STAMP" : "FIFO_STATUS"), first ? "L + 1" : "L",
+                     reset_pin_name(which));
+
+    bus_acquire();
+    wait_channels_quiet();
+    pin_slot();
+    set_reset_pin(which, 0);
+    hold_reset_pin(which);
+    base = hclk_count + 8;
+    decide = base + (write ? WRITE_DECIDE : READ_DECIDE);
+    target = first ? decide - 1 : decide;
+    found = 0;
+    moment = hclk_rise + 20.0 * real'(target - hclk_count);
+    while (moment > $realtime + 0.5) begin
+      if (quiet_at(moment) && predicted_last(moment, unsure) == target && !unsure) begin
+        found = 1;
+        break;
+      end
+      moment -= 0.125;
+    end
+    if (!found)
+      fail($sformatf("%s: no moment for the pin gives L on %s", what, edge_name(target, base)));
+    crossing.open();
+    fork
+      begin
+        while (hclk_count < base - 1)
+          @(posedge hclk);
+        ahb_transfer(write, address, value, 3'd2, data, error, address_edge);
+        end_edge = response_edge;
+      end
+      begin
+        #(moment - $realtime);
+        set_reset_pin(which, 1);
+      end
+    join
+    wait_rx(30);
+    crossing.close();
+    bus_release();
+
+    // The word, and the effect of a write once the copies are sent
+    if (kind == 2)
+      reg_read(ADDRESS_CAPTURE_STAMP, later);
+    else
+      later = old_value;
+    outcome = judge_transfer(which, write, what, address_edge, end_edge, error, data, later);
+    if (view.last_edge != target && !(first && view.last_edge < 0))
+      fail($sformatf("%s: the pin was placed for L on %s, but L is on %s", what, edge_name(target, address_edge),
+                     edge_name(view.last_edge, address_edge)));
+    if (first && error)
+      fail($sformatf("%s: the first transfer after the release got ERROR", what));
+    if (!first && !error)
+      fail($sformatf("%s: the transfer decided on L completed", what));
+    if (probes_bound) begin
+      shows = (which == 2 ? 2 : 0) + (error ? 0 : 1);
+      if (crossing.shown != shows)
+        fail($sformatf("%s: %0d commands shown at the %s domain, expected %0d", what, crossing.shown, crossing.channel,
+                       shows));
+    end
+    if (kind == 1) begin
+      reg_read(ADDRESS_SHADOW, data);
+      if (data !== (error ? old_value : value))
+        fail($sformatf("%s: SHADOW[0] %h after %s, expected %h", what, data, response_name(error),
+                       error ? old_value : value));
+      model.shadow_set[0] = data[15:0];
+      if (!error)
+        model.shadow_complete = 0;
+    end
+    if (which == 1) begin
+      wait_rx(100);
+      settle_reinstall(what);
+      expect_fifo_status(what);
+    end
+    $display("bus: %s: %s on %s", what, outcome, edge_name(end_edge, address_edge));
+  endtask
+
+  // EACH REGISTER CLASS WITH DOMAINS IN RESET
+  task automatic class_access(bit write, logic [11:0] address, logic [31:0] value, int owner, logic [31:0] expected,
+                              bit check_word, string state, string name, output bit error, inout string summary);
+    logic [31:0] data;
+    longint address_edge;
+    string what;
+    string outcome;
+    what = $sformatf("%s of %s with %s", write ? "write" : "read", name, state);
+    bus_acquire();
+    wait_channels_quiet();
+    ahb_transfer(write, address, value, 3'd2, data, error, address_edge);
+    bus_release();
+    if (owner == 0) begin
+      if (error)
+        fail($sformatf("%s: ERROR from a register that the register file serves alone", what));
+      else if (!write && data !== expected)
+        fail($sformatf("%s: reads %h, expected %h", what, data, expected));
+      outcome = "okay";
+    end else
+      outcome = judge_transfer(owner, write, what, address_edge, response_edge, error, data,
+                               check_word ? expected : data);
+    summary = $sformatf("%s %s %s %s,", summary, write ? "write" : "read", name, outcome);
+  endtask
+
+  // One read and one write of every class while the estimator, the correction domain or both
+  // are held in reset, and then what the transfers left behind. Owner 0 is the register file
+  // alone, 1 the correction domain and 2 the estimator, which also serves the writes of CTRL
+  // and LOADING.
+  task automatic class_trials(bit estimator_reset, bit correction_reset);
+    logic [11:0] address [12];
+    string name [12];
+    int owner [12];
+    logic [31:0] word [12];
+    bit check [12];
+    logic [31:0] status_before;
+    logic [31:0] updates_before;
+    logic [31:0] capture_before;
+    logic [31:0] stamp_before;
+    logic [31:0] loading_before;
+    logic [15:0] changed;
+    bit auto_before;
+    bit error;
+    string state;
+    string summary;
+    state = estimator_reset ? (correction_reset ? "both domains in reset" : "the estimator in reset")
+                            : "the correction domain in reset";
+    address = '{ADDRESS_ID, ADDRESS_CTRL, ADDRESS_LOADING, ADDRESS_STATUS, ADDRESS_UPDATES, ADDRESS_SWAP,
+                ADDRESS_SHADOW + 12'd8, ADDRESS_CAPTURE_STAMP, ADDRESS_SWAP_STAMP, ADDRESS_FIFO_STATUS,
+                ADDRESS_ACTIVE + 12'd8, 12'h0};
+    address[11] = unmapped_address(1);
+    name = '{"ID", "CTRL", "LOADING", "STATUS", "UPDATES", "SWAP", "SHADOW[2]", "CAPTURE_STAMP", "SWAP_STAMP",
+             "FIFO_STATUS", "ACTIVE[2]", "an unmapped address"};
+    owner = '{0, 0, 0, 2, 2, 2, 2, 1, 1, 1, 1, 0};
+
+    // A shadow value that differs from the active one shows a swap that slipped through, and
+    // an underflow shows a clear.
+    changed = model.active_set()[2] ^ 16'h0F0F;
+    reg_write(ADDRESS_SHADOW + 12'd8, extend(changed));
+    model.shadow_set[2] = changed;
+    model.shadow_complete = 0;
+    if ((model.fifo_status() & 12'hF00) == 0) begin
+      reference_stop(40);
+      wait_rx(120);
+    end
+    expect_fifo_status($sformatf("before the classes with %s", state));
+    for (int k = 3; k < 9; k++)
+      if (k != 5 && k != 6)
+        reg_read(address[k], word[k]);
+    status_before = word[3];
+    updates_before = word[4];
+    capture_before = word[7];
+    stamp_before = word[8];
+    auto_before = copies.auto_update;
+    loading_before = copies.loading;
+
+    pin_slot();
+    if (estimator_reset)
+      est_rst_n = 0;
+    if (correction_reset)
+      cor_rst_n = 0;
+    wait_hclk(4);
+
+    // Reads
+    word = '{32'h0, 32'h0, copies.loading, status_before, updates_before, 32'h0, 32'h0, capture_before,
+             stamp_before, 32'h0, 32'h0, 32'h0};
+    word[0] = id_value();
+    word[1] = {31'd0, copies.auto_update};
+    word[6] = extend(model.shadow_set[2]);
+    word[9] = {20'd0, model.fifo_status()};
+    word[10] = extend(model.active_set()[2]);
+    summary = "";
+    for (int k = 0; k < 12; k++)
+      class_access(0, address[k], 0, owner[k], word[k], k != 5, state, name[k], error, summary);
+    $display("class: reads with %s:%s", state, summary.substr(0, summary.len() - 2));
+
+    // Writes, each of which would leave a mark if it took effect
+    word = '{32'hFFFF_FFFF, 32'h0, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+             32'h0000_0FF0, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    word[1] = estimator_reset ? {30'd0, 1'b1, !copies.auto_update} : {31'd0, copies.auto_update};
+    word[2] = copies.loading ^ 32'h00FF_0000;
+    word[5] = {31'd0, estimator_reset};
+    word[6] = extend(changed ^ 16'h3030);
+    summary = "";
+    for (int k = 0; k < 12; k++) begin
+      class_access(1, address[k], word[k], k == 1 || k == 2 ? 2 : owner[k], 0, 0, state, name[k], error, summary);
+      if (!error && k == 6) begin
+        model.shadow_set[2] = word[6][15:0];
+        model.shadow_complete = 0;
+      end
+      if (!error && k == 9)
+        model.clear_sticky(12'hFF0);
+    end
+    $display("class: writes with %s:%s", state, summary.substr(0, summary.len() - 2));
+
+    pin_slot();
+    est_rst_n = 1;
+    cor_rst_n = 1;
+    wait_rx(150);
+
+    // What is left once both run. Every estimator write of the list is refused with the
+    // estimator in reset, whatever the responses said.
+    if (estimator_reset) begin
+      copies.auto_update = auto_before;
+      copies.loading = loading_before;
+      copies.resend();
+      model.shadow_set[2] = changed;
+    end
+    word = '{32'h0, 32'h0, copies.loading, estimator_reset ? 32'h0 : status_before, updates_before, 32'h0,
+             32'h0, capture_before, stamp_before, 32'h0, 32'h0, 32'h0};
+    word[0] = id_value();
+    word[1] = {31'd0, copies.auto_update};
+    word[6] = extend(model.shadow_set[2]);
+    word[10] = extend(model.active_set()[2]);
+    check = '{1, 1, 1, 1, !estimator_reset, 0, 1, !correction_reset, !correction_reset, 0, 1, 1};
+    state = $sformatf("after the classes with %s", state);
+    for (int k = 0; k < 12; k++)
+      if (check[k])
+        expect_read(address[k], word[k], {name[k], " ", state});
+    expect_fifo_status(state);
+  endtask
+
+  // CTRL.AUTO set with OKAY before an estimator reset reaches the estimator again after it,
+  // and a write refused during the reset changes neither copy.
+  task automatic auto_kept_trial();
+    logic [31:0] data;
+    bit error;
+    longint address_edge;
+    string outcome;
+    reg_write(ADDRESS_CTRL, 32'h1);
+    wait_rx(100);
+    reg_read(ADDRESS_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("STATUS %h: no update with CTRL.AUTO set", data));
+    bus_acquire();
+    wait_channels_quiet();
+    pin_slot();
+    est_rst_n = 0;
+    wait_hclk(4);
+    ahb_transfer(1, ADDRESS_CTRL, 32'h0, 3'd2, data, error, address_edge);
+    outcome = judge_transfer(2, 1, "write of CTRL.AUTO = 0 in an estimator reset", address_edge, response_edge, error,
+                             0, 0);
+    hold_reset_pin(2);
+    pin_slot();
+    est_rst_n = 1;
+    bus_release();
+    wait_rx(100);
+    expect_read(ADDRESS_CTRL, 32'h1, "CTRL copy after a refused write");
+    reg_read(ADDRESS_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("STATUS %h after an estimator reset: no update, so the estimator did not get AUTO again", data));
+    reg_write(ADDRESS_CTRL, 32'h0);
+    abandon_update();
+    expect_read(ADDRESS_STATUS, 32'h0, "STATUS with AUTO cleared");
+  endtask
+
+  // A STOPPED DOMAIN STILL ANSWERS
+  task automatic stopped_domains_answer();
+    logic [31:0] status;
+    logic [31:0] stamp;
+    logic [31:0] value;
+    reg_read(ADDRESS_STATUS, status);
+    pin_slot();
+    est_stop = 1;
+    wait_rx(30);
+    expect_read(ADDRESS_SHADOW + 12'd4, extend(model.shadow_set[1]), "SHADOW[1] of a stopped estimator");
+    expect_read(ADDRESS_STATUS, status, "STATUS of a stopped estimator");
+    value = copies.loading ^ 32'h0000_0300;
+    reg_write(ADDRESS_LOADING, value);
+    expect_read(ADDRESS_LOADING, value, "LOADING written to a stopped estimator");
+    reg_write(ADDRESS_SWAP, 32'h0);
+    pin_slot();
+    est_stop = 0;
+    wait_rx(20);
+
+    if ((model.fifo_status() & 12'hF00) == 0) begin
+      reference_stop(40);
+      wait_rx(120);
+    end
+    reg_read(ADDRESS_SWAP_STAMP, stamp);
+    pin_slot();
+    cor_stop = 1;
+    while (model.correction.running)
+      @(posedge rx_clk);
+    wait_rx(10);
+    expect_read(ADDRESS_ACTIVE + 12'd4, extend(model.active_set()[1]), "ACTIVE[1] of a stopped correction domain");
+    expect_read(ADDRESS_SWAP_STAMP, stamp, "SWAP_STAMP of a stopped correction domain");
+
+    // The stickies of a stopped domain may still wait for its clock, so only the answer counts.
+    reg_read(ADDRESS_FIFO_STATUS, value);
+    reg_write(ADDRESS_FIFO_STATUS, 32'h0000_0FF0);
+    model.clear_sticky(12'hFF0);
+    pin_slot();
+    cor_stop = 0;
+    wait_rx(150);
+    expect_fifo_status("FIFO_STATUS cleared while the correction domain was stopped");
+  endtask
+
+  // A set that differs from the given one in every value and holds no zero, so that a read
+  // of any value tells it from a cleared set
+  function automatic coef_set_t nonzero_set(coef_set_t base);
+    coef_set_t set;
+    set = other_set(base);
+    for (int i = 0; i < set_size; i++)
+      if (set[i] == 0)
+        set[i] = base[i] == 16'h0101 ? 16'h0102 : 16'h0101;
+    return set;
+  endfunction
+
+  task automatic case_domain_resets();
+    int length;
+    int read_length;
+    int write_length;
+    int kind;
+    bit at_release;
+    reg_write(ADDRESS_CTRL, 32'h0);
+    reg_write(ADDRESS_LOADING, LOADING_RESET);
+    for (int k = 0; k < 2; k++) begin
+      wait_channels_quiet();
+      measure_transfer(k, ADDRESS_SHADOW + 12'd12, extend(model.shadow_set[3]), length);
+      if (k == 0)
+        read_length = length;
+      else
+        write_length = length;
+    end
+    model.shadow_complete = 0;
+    $display("bus: read of SHADOW[3] takes %0d edges, write %0d", read_length, write_length);
+
+    // Each reset edge over every cycle of a transfer, with a set installed that holds no zero.
+    // The correction falls run with the set complete, so that each reset installs it again and
+    // an OKAY read has a value to return. The rises run with the flag cleared, so that ACTIVE
+    // stays at zero after the reset.
+    for (int sweep = 0; sweep < 10; sweep++) begin
+      kind = sweep < 6 ? sweep / 2 : 3 + sweep % 2;
+      at_release = sweep < 6 ? sweep % 2 : sweep >= 8;
+      if (sweep == 0 || sweep == 6) begin
+        load_set(nonzero_set(model.active_set()));
+        settle_set(2000, 0);
+      end
+      if (sweep == 8)
+        abandon_update();
+      sweep_reset_edge(kind, at_release, at_release ? -6 : -4,
+                       (kind == 0 || kind == 3 ? read_length : write_length) + 1);
+    end
+
+    // The first transfer after each release, and the last one refused
+    for (int trial = 0; trial < 8; trial++)
+      release_trial(trial / 2, trial % 2 == 0);
+
+    for (int state = 1; state < 4; state++)
+      class_trials(state[0], state[1]);
+    auto_kept_trial();
+    stopped_domains_answer();
+  endtask
+
   task automatic test_bus();
     logic [31:0] data;
     bit error;
@@ -2358,7 +3094,7 @@ module wryneck_tb;
     bit all_cases;
     all_cases = !$value$plusargs("bus_case=%s", selection);
     if (all_cases)
-      selection = "abcd";
+      selection = "abcde";
     if (!$value$plusargs("bus_step_ps=%d", step_ps))
       step_ps = 1000;
     start_carriers();
@@ -2424,6 +3160,7 @@ module wryneck_tb;
         "b": case_bus_reset();
         "c": case_control_stop();
         "d": case_commands();
+        "e": case_domain_resets();
         default: fail($sformatf("unknown bus case %s", selection.substr(k, k)));
       endcase
       $display("bus case %s: %0d errors in %0.1f us", selection.substr(k, k), model.errors - errors_before,
@@ -2611,6 +3348,37 @@ module wryneck_tb;
       end
   endtask
 
+  // A LOADING write and a START refused in an estimator reset. The solver must then use the
+  // loading of the last write that completed, which the register file sends again after the
+  // reset.
+  task automatic refused_loading_trial();
+    logic [31:0] data;
+    bit error;
+    longint address_edge;
+    bus_acquire();
+    wait_channels_quiet();
+    pin_slot();
+    est_rst_n = 0;
+    wait_hclk(4);
+    for (int k = 0; k < 2; k++) begin
+      wait_hclk(8);
+      ahb_transfer(1, k == 0 ? ADDRESS_LOADING : ADDRESS_CTRL, k == 0 ? REFUSED_LOADING : 32'h2, 3'd2, data, error,
+                   address_edge);
+      void'(judge_transfer(2, 1, k == 0 ? "LOADING write in an estimator reset" : "START in an estimator reset",
+                           address_edge, response_edge, error, 0, 0));
+    end
+    hold_reset_pin(2);
+    pin_slot();
+    est_rst_n = 1;
+    bus_release();
+    wait_rx(100);
+    for (int k = 0; k < 2; k++)
+      expect_read(k == 0 ? ADDRESS_LOADING : ADDRESS_STATUS, 32'h0,
+                  k == 0 ? "LOADING copy after a refused write" : "STATUS after a refused START");
+    contrast_loading = REFUSED_LOADING;
+    contrast_pending = 1;
+  endtask
+
   // Capture restarts, pivot drops and estimator stops on one update, then carrier shutdown
   task automatic test_capture();
     logic [31:0] data;
@@ -2622,6 +3390,7 @@ module wryneck_tb;
     sink_mode = 0;
     wait_rx(300);
     reg_write(ADDRESS_LOADING, 32'h0);
+    refused_loading_trial();
     reg_write(ADDRESS_CTRL, 32'h2);
     fork
       begin
@@ -2771,18 +3540,26 @@ module wryneck_tb;
     hwrite = 0;
     hsize = 3'd2;
     hwdata = 0;
-    hresetn = 0;
-    ref_rst_n = 0;
-    cor_rst_n = 0;
-    est_rst_n = 0;
-    ctl_rst_n = 0;
     ref_stop = 0;
     cor_stop = 0;
     est_stop = 0;
     ctl_stop = 0;
-    test_mode = 0;
     scan_en = 0;
     scan_in = 0;
+
+    // RESET AT THE START
+    // A two-state start can leave a reset synchronizer's output low from time 0, so that it
+    // never falls, and a flop whose local clock gate stays closed through reset then keeps its
+    // start value (sample_index behind its gate). With test_mode high the synchronizers pass
+    // the pins straight through, so the pins fall there once, before any clock edge, and stay
+    // asserted across the change back to functional mode.
+    test_mode = 1;
+    {hresetn, ref_rst_n, cor_rst_n, est_rst_n, ctl_rst_n} = '1;
+    #0;
+    {hresetn, ref_rst_n, cor_rst_n, est_rst_n, ctl_rst_n} = '0;
+    #0;
+    test_mode = 0;
+
     rx_count = 0;
     tx_count = 0;
     hclk_count = 0;
@@ -2808,6 +3585,8 @@ module wryneck_tb;
     check_regular_accepts = 0;
     last_accept_edge = 0;
     update_worst = 0;
+    contrast_loading = 0;
+    contrast_pending = 0;
     for (int c = 0; c < CARRIERS; c++) begin
       carrier_mode[c] = 0;
       carrier_skip[c] = 0;
@@ -2840,6 +3619,9 @@ module wryneck_tb;
       limit_edges = test_name == "bus" ? 200000 : 120000;
     model = new();
     control_view = new();
+    estimator_view = new("estimator");
+    correction_view = new("correction");
+    copies = new(LOADING_RESET);
     estimator_crossing = new("estimator");
     correction_crossing = new("correction");
     if ($value$plusargs("error_limit=%d", error_limit))
