@@ -7,6 +7,8 @@
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_root.sv",
+    "rtl/clock_buffer.sv",
+    "rtl/clock_branch.sv",
     "rtl/stop_ctrl.sv",
     "rtl/cdc_handshake.sv",
     "rtl/sram_256x32.sv",

@@ -4,6 +4,8 @@ rtl/reset_sync.sv
 rtl/clock_mux.sv
 rtl/clock_gate.sv
 rtl/clock_root.sv
+rtl/clock_buffer.sv
+rtl/clock_branch.sv
 rtl/stop_ctrl.sv
 rtl/cdc_handshake.sv
 rtl/sram_256x32.sv

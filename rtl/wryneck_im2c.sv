@@ -68,6 +68,8 @@ module wryneck_im2c
   logic ref_running;
   logic ref_in_reset;
 
+  logic rx_clk_root;
+
   logic cor_clk_free;
   logic cor_clk;
   logic cor_rst;
@@ -243,11 +245,18 @@ module wryneck_im2c
     .running      (ref_running)
   );
 
+  // RX_CLK ROOT
+  // One scan clock mux serves both rx_clk domains, each with its own root gate and ungated head.
+  clock_mux u_rx_clock_mux (
+    .clk_functional(rx_clk),
+    .clk_scan      (scan_clk),
+    .select        (test_mode),
+    .clk_out       (rx_clk_root)
+  );
+
   // CORRECTION DOMAIN ROOT
-  clock_root u_cor_clock (
-    .clk_pin  (rx_clk),
-    .scan_clk (scan_clk),
-    .test_mode(test_mode),
+  clock_branch u_cor_clock (
+    .clk_root (rx_clk_root),
     .scan_en  (scan_en),
     .enable   (cor_enable),
     .clk_free (cor_clk_free),
@@ -277,10 +286,8 @@ module wryneck_im2c
   );
 
   // ESTIMATOR DOMAIN ROOT
-  clock_root u_est_clock (
-    .clk_pin  (rx_clk),
-    .scan_clk (scan_clk),
-    .test_mode(test_mode),
+  clock_branch u_est_clock (
+    .clk_root (rx_clk_root),
     .scan_en  (scan_en),
     .enable   (est_enable),
     .clk_free (est_clk_free),
