@@ -1,11 +1,10 @@
 DESIGN_NAME := wryneck_im2c
 BUILD ?= build
 THREADS ?= 8
-# A build folder keeps the floorplan and clock top that it was first made with.
+# A build folder keeps the floorplan that it was first made with.
 FLOORPLAN ?= $(or $(shell cat $(BUILD)/floorplan.setting 2>/dev/null),side_columns)
-CLOCK_TOP ?= $(or $(shell cat $(BUILD)/clock_top.setting 2>/dev/null),builder)
-export FLOORPLAN CLOCK_TOP
-$(shell mkdir -p $(BUILD) && echo $(FLOORPLAN) > $(BUILD)/floorplan.setting && echo $(CLOCK_TOP) > $(BUILD)/clock_top.setting)
+export FLOORPLAN
+$(shell mkdir -p $(BUILD) && echo $(FLOORPLAN) > $(BUILD)/floorplan.setting)
 
 .PHONY: all synth floorplan place cts grt grt-def route final early-def check-floorplan report-place report-cts report-grt report-route clock-report timing-classes layout-image handoff
 all: place

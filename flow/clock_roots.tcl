@@ -1,7 +1,7 @@
 # CLOCK ROOTS BESIDE THEIR PINS
 # Global placement pulls each root mux towards test_mode and scan_clk in the south-east, so the
 # functional clock first runs across the die and the tree comes back, which costs the insertion
-# delay its margin. Each mux and root gate is moved beside its clock pin, and the legalizer
+# delay its margin. Each mux, root gate and head is moved beside its clock pin, and the legalizer
 # puts them on the nearest free sites.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -16,25 +16,28 @@ proc pin_centre {block name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Root, clock pin, and the step from the pin into the core (um)
+# Root cell, its clock pin, and its step from the pin into the core (um). The rx_clk mux sits at
+# the pin, with the correction domain's gate and head west of it towards the filter and the
+# estimator's east towards the solver.
 set roots {
-  u_cor_clock rx_clk {12 6}
-  u_est_clock rx_clk {12 -6}
-  u_ref_clock tx_clk {0 -12}
-  u_ctl_clock hclk {0 12}
+  u_rx_clock_mux.u_cell rx_clk {0 6}
+  u_cor_clock.u_gate.u_cell rx_clk {-14 12}
+  u_cor_clock.u_head.u_cell rx_clk {-7 12}
+  u_est_clock.u_gate.u_cell rx_clk {7 12}
+  u_est_clock.u_head.u_cell rx_clk {14 12}
+  u_ref_clock.u_mux.u_cell tx_clk {0 -12}
+  u_ref_clock.u_gate.u_cell tx_clk {4 -12}
+  u_ctl_clock.u_mux.u_cell hclk {0 12}
+  u_ctl_clock.u_gate.u_cell hclk {4 12}
 }
-foreach {root pin step} $roots {
+foreach {cell pin step} $roots {
   lassign [pin_centre $block $pin] x y
   set x [expr {min(max($x, [$core xMin]), [$core xMax]) + round([lindex $step 0] * $dbu)}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax]) + round([lindex $step 1] * $dbu)}]
-  set offset 0
-  foreach cell {u_mux.u_cell u_gate.u_cell} {
-    set inst [$block findInst $root.$cell]
-    if {$inst eq "NULL"} {
-      error "clock roots: no instance $root.$cell"
-    }
-    $inst setLocation [expr {$x + $offset}] $y
-    $inst setPlacementStatus PLACED
-    set offset [expr {$offset + round(4 * $dbu)}]
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    error "clock roots: no instance $cell"
   }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }

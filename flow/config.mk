@@ -70,11 +70,6 @@ export PRE_DETAIL_PLACE_TCL = $(BLOCK_ROOT)/flow/padding.tcl
 # Port budgets count from the built tree, so timing repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_ROOT)/flow/pre_cts.tcl
-# The designed top of the rx_clk trees, for the floorplans of revision 1.1
-CLOCK_TOP ?= builder
-ifeq ($(CLOCK_TOP),designed)
-export CLOCK_TOP_TCL = $(BLOCK_ROOT)/flow/clock_top.tcl
-endif
 export POST_CTS_TCL = $(BLOCK_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -2,48 +2,46 @@ source [file join [file dirname [info script]] padding.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set roots [get_cells -quiet {u_*_clock.u_mux.u_cell u_*_clock.u_gate.u_cell}]
-if {[llength $roots] != 8} {
-  error "clock roots: found [llength $roots] of the 8 root cells"
+set roots [get_cells -quiet {u_rx_clock_mux.u_cell u_*_clock.u_mux.u_cell u_*_clock.u_gate.u_cell u_*_clock.u_head.u_cell}]
+if {[llength $roots] != 9} {
+  error "clock roots: found [llength $roots] of the 9 root cells"
 }
 
-# RX_CLK PORT BUFFER
-# rx_clk feeds both of its roots, and a port that meets more than one cell needs a buffer of its
-# own, which sits between the two muxes.
-set x 0.0
-set y 0.0
-foreach root {u_cor_clock u_est_clock} {
-  set box [[$block findInst $root.u_mux.u_cell] getBBox]
-  set x [expr {$x + ([$box xMin] + [$box xMax]) / 4.0 / $dbu}]
-  set y [expr {$y + ([$box yMin] + [$box yMax]) / 4.0 / $dbu}]
+# RX_CLK PIN TO ITS MUX
+# The pin drives the one rx_clk mux directly. Left free, that net got a clkbuf_4 of its own from
+# the tree builder in r09 (0.21 ns at ss), ahead of every rx_clk sink, so it is held.
+set pin_net [get_nets -of_objects [get_ports rx_clk]]
+if {[llength [get_pins -of_objects $pin_net -filter "direction==input"]] != 1} {
+  error "clock roots: rx_clk drives more than its mux"
 }
-set held [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-  -load_pins [get_pins {u_cor_clock.u_mux.u_cell/A0 u_est_clock.u_mux.u_cell/A0}] \
-  -location [list $x $y] -buffer_name rx_clk_port -net_name rx_clk_roots]
+set_dont_touch $pin_net
 
-# Left free, the net to the two muxes got a clkbuf_4 of its own from the tree builder (0.21 ns at
-# ss on the first build of the bus front's handshake), ahead of every rx_clk sink. It is held as
-# inserted, as in r08, where the builder had left it alone.
-set_dont_touch [get_nets -of_objects [get_pins [$held getName]/X]]
+# The mux drives the two root gates and the two heads over a few microns. The builder padded the
+# heads' side of that net with three buffers (0.73 ns) to balance the domains, so it is held too.
+set root_net [get_nets -of_objects [get_pins u_rx_clock_mux.u_cell/X]]
+if {[llength [get_pins -of_objects $root_net -filter "direction==input"]] != 4} {
+  error "clock roots: the rx_clk mux drives more than the two gates and two heads"
+}
+set_dont_touch $root_net
 
 # SCAN_CLK BALANCE IN SHIFT
 # In shift every domain runs on scan_clk through its own root mux, and the tester times its ports
 # against the mean arrival at their registers. The control and reference trees are about 1.4 and
-# 1.2 ns shorter than the rx_clk trees, and scan_clk reaches the control mux 1.7 ns before the
-# others from the south pins, so delay cells of about 0.85 ns each at ss go ahead of those two
-# muxes: three for control, one for reference. Four for control put its registers 0.59 ns after
-# the mean of the port registers (5.58 ns at ss).
-set scan_delays {u_ctl_clock 3 u_ref_clock 1}
+# 1.2 ns shorter than the rx_clk trees, so delay cells of about 0.85 ns each at ss go ahead of
+# their muxes.
+set scan_delays {u_ctl_clock.u_mux.u_cell 3 u_ref_clock.u_mux.u_cell 1}
+set held {}
 if {[info exists ::env(ARRANGEMENT_TCL)]} {
   source [file join [file dirname [info script]] cluster_floorplan.tcl]
 }
-foreach {root count} $scan_delays {
-  set box [[$block findInst $root.u_mux.u_cell] getBBox]
+foreach {mux count} $scan_delays {
+  set box [[$block findInst $mux] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set name [lindex [split $mux .] 0]
   for {set index 0} {$index < $count} {incr index} {
     lappend held [insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 \
-      -load_pins [get_pins $root.u_mux.u_cell/A1] -location $location \
-      -buffer_name ${root}_scan_delay -net_name ${root}_scan]
+      -load_pins [get_pins $mux/A1] -location $location \
+      -buffer_name ${name}_scan_delay -net_name ${name}_scan]
   }
 }
 
@@ -72,9 +70,26 @@ set_dont_touch $scan_nets
 set_dont_touch $scan_cells
 puts "scan_clk: [llength $scan_nets] nets and [llength $scan_cells] cells held"
 
-if {[info exists ::env(CLOCK_TOP_TCL)] && $::env(CLOCK_TOP_TCL) ne ""} {
-  source $::env(CLOCK_TOP_TCL)
-} elseif {![info exists ::env(ARRANGEMENT_TCL)]} {
+# UNGATED BRANCHES
+# Each rx_clk domain's ungated branch (reset and stop synchronizers, handshake receivers, FIFO read
+# sides) leaves its head cell one stage below the mux, while its gated sinks sit behind the root
+# gate and a deeper tree. Left to the tree builder, the branch arrived up to 1.9 ns early or was
+# padded with chains of single-load buffers. A held delay cell below each head stands in for that
+# difference, and the branch's own tree is built below it after the main tree (flow/post_cts.tcl).
+# The cells are sized from the clock paths at global routing: with clkdlybuf4s50_2 on both, the
+# correction branch came 0.3 ns after its gated mean and the estimator's 0.1 ns.
+set ungated_delays {u_cor_clock sky130_fd_sc_hd__clkdlybuf4s25_2 u_est_clock sky130_fd_sc_hd__clkdlybuf4s25_1}
+foreach {root master} $ungated_delays {
+  set head [get_pins $root.u_head.u_cell/X]
+  set loads [get_pins -of_objects [get_nets -of_objects $head] -filter "direction==input"]
+  set box [[$block findInst $root.u_head.u_cell] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 3}]]
+  set_dont_touch [get_nets -of_objects $head]
+  lappend held [insert_buffer -buffer_cell $master -load_pins $loads -location $location \
+    -buffer_name ${root}_free_delay -net_name ${root}_free]
+}
+
+if {![info exists ::env(ARRANGEMENT_TCL)]} {
   # ESTIMATOR BRANCH NORTH OF THE CARRIER-MEMORY ROW
   # The shadow set and the receive memory's read port lie north of the carrier-memory row, across it
   # from the estimator's other sinks. Left to the tree builder, their branch climbed the row's middle
@@ -82,9 +97,10 @@ if {[info exists ::env(CLOCK_TOP_TCL)] && $::env(CLOCK_TOP_TCL) ne ""} {
   # estimator root net drives these sinks through a buffer of its own at the west end of the row's
   # north edge, so that their branch runs from the pin along the correction band.
   source [file join [file dirname [info script]] floorplan.tcl]
-  foreach {pin name} {u_est_clock.u_gate.u_cell/GCLK est_gated_north u_est_clock.u_mux.u_cell/X est_free_north} {
+  set free_net [get_nets -of_objects [lindex $loads 0]]
+  foreach {net name} [list [get_nets -of_objects [get_pins u_est_clock.u_gate.u_cell/GCLK]] est_gated_north $free_net est_free_north] {
     set north {}
-    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==input"] {
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
       set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
       if {[$box yMin] > $carrier_top * $dbu} {
         lappend north $load

@@ -57,9 +57,9 @@ set fences [list \
 set builder_strip_y0 [expr {max([lindex $west_rows 3] + $small_sram_height, [lindex $east_rows 3] + $small_sram_height) + 20}]
 
 # SCAN_CLK BALANCE IN SHIFT
-# scan_clk enters beside the rx_clk roots, so in shift the rx_clk trees came 1.5 ns before the
+# scan_clk enters beside the rx_clk root, so in shift the rx_clk trees came 1.5 ns before the
 # reference tree, whose mux lies 2 mm away at the north edge, and the port hold repair put 5 ns of
 # delay cells on the carrier inputs. Delay cells of about 0.85 ns each at ss go ahead of the muxes:
-# one for each rx_clk domain, none for the reference domain and two for the control domain, which
-# puts every domain within about 0.3 ns of the mean arrival.
-set scan_delays {u_cor_clock 1 u_est_clock 1 u_ref_clock 0 u_ctl_clock 2}
+# one for the rx_clk mux, which serves both rx_clk domains, none for the reference domain and two
+# for the control domain.
+set scan_delays {u_rx_clock_mux.u_cell 1 u_ref_clock.u_mux.u_cell 0 u_ctl_clock.u_mux.u_cell 2}
