@@ -65,8 +65,8 @@ proc is_gate {cell} {
 }
 
 # TREE WALK
-# Every sink records its path as a list of driver pins from the mux output down, and the clock
-# gate that it lies behind.
+# Every sink records its path as a list of driver pins from the root mux output down, and the
+# clock gate that it lies behind.
 proc walk {driver path gate} {
   upvar 1 sink_path sink_path sink_gate sink_gate
   set net [get_nets -of_objects [get_pins $driver]]
@@ -155,11 +155,20 @@ foreach channel [list stdout $out] {
 }
 set origin [port_location rx_clk]
 set all_sinks {}
+
+# Both rx_clk domains of a release 2.0 layout hang below one shared mux, which heads each path
+# as a domain's own mux did before.
+set shared [lmap pin [get_pins -quiet u_rx_clock_mux.u_cell/X] { get_full_name $pin }]
 foreach {domain root} {correction u_cor_clock estimator u_est_clock} {
   array unset sink_path
   array unset sink_gate
-  set mux [get_full_name [get_pins $root.u_mux.u_cell/X]]
-  walk $mux {} ""
+  if {[catch {domain_roots $root} roots]} {
+    fail $roots
+  }
+  foreach start $roots {
+    set cell [get_cells -of_objects $start]
+    walk [get_full_name $start] $shared [expr {[is_gate $cell] ? [get_full_name $cell] : ""}]
+  }
   if {![array size sink_path]} {
     fail "$domain has no sinks"
   }
@@ -185,7 +194,7 @@ foreach {domain root} {correction u_cor_clock estimator u_est_clock} {
     dict lappend groups $key $sink
   }
   foreach channel [list stdout $out] {
-    puts $channel "\n=== $domain, rx_clk pin at [format {(%.0f, %.0f)} {*}$origin] um"
+    puts $channel "\n=== $domain from [join [lmap pin $roots { get_full_name $pin }] { and }], rx_clk pin at [format {(%.0f, %.0f)} {*}$origin] um"
     puts $channel $header
     if {[catch {puts $channel [group_row "all sinks" [array names sink_path] $origin $start]} message]} { puts $::errorInfo; exit 1 }
     foreach key [lsort -dictionary [dict keys $groups]] {
