@@ -59,8 +59,10 @@ if {[file extension $parasitics] eq ".spef"} {
 
 # DOMAINS
 # Each domain's registers, macro clock pins and clock gates are found by walking its tree from
-# the root mux, through the root gate and the unit gates below it. Correction and estimator share
-# rx_clk and are told apart here by their roots.
+# its roots, through the root gate and the unit gates below it. Correction and estimator share
+# rx_clk and are told apart here by their roots, which lie below the shared mux.
+source [file join [file dirname [info script]] clock_common.tcl]
+
 proc walk {driver domain} {
   global sink_domain gate_domain
   set net [get_nets -quiet -of_objects [get_pins $driver]]
@@ -84,11 +86,17 @@ proc walk {driver domain} {
 
 set domains {reference u_ref_clock correction u_cor_clock estimator u_est_clock control u_ctl_clock}
 foreach {domain root} $domains {
-  set mux_output [get_pins -quiet $root.u_mux.u_cell/X]
-  if {$mux_output eq ""} {
-    fail "no root mux under $root"
+  if {[catch {domain_roots $root} roots]} {
+    fail $roots
   }
-  walk [get_full_name $mux_output] $domain
+  # A walk that starts at a root gate's output never meets that gate, so its enable is taken here.
+  foreach start $roots {
+    set cell [get_cells -of_objects $start]
+    if {[string match *lclkp_* [get_property $cell ref_name]]} {
+      set gate_domain([get_full_name $cell]) $domain
+    }
+    walk [get_full_name $start] $domain
+  }
 }
 
 set async_pins [all_registers -async_pins]
