@@ -389,20 +389,33 @@ if {abs($x - $centre) <= 0.02 * [$die dx]} {
   fail "tx_clk enters at x = [format %.1f [microns $block $x]] um, away from the centre"
 }
 
-# Each clock root sits beside its clock pin
-foreach {root pin} {u_cor_clock rx_clk u_est_clock rx_clk u_ref_clock tx_clk u_ctl_clock hclk} {
-  lassign [dict get $position $pin] x y
-  foreach cell {u_mux.u_cell u_gate.u_cell} {
-    set inst [$block findInst $root.$cell]
-    if {$inst eq "NULL"} {
-      fail "clock root $root.$cell is missing"
-      continue
-    }
-    set box [$inst getBBox]
-    set distance [microns $block [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]]
-    set text "clock root $root.$cell lies [format %.0f $distance] um from $pin, planned within 60 um"
-    if {$distance <= 60} { pass $text } else { fail $text }
+# Each clock root sits beside its clock pin. The rx_clk domains of a release 2.0 layout share one
+# mux, below which each has its root gate and its head.
+if {[$block findInst u_cor_clock.u_head.u_cell] ne "NULL"} {
+  set clock_cells {
+    u_rx_clock_mux.u_cell rx_clk
+    u_cor_clock.u_gate.u_cell rx_clk u_cor_clock.u_head.u_cell rx_clk
+    u_est_clock.u_gate.u_cell rx_clk u_est_clock.u_head.u_cell rx_clk
   }
+} else {
+  set clock_cells {
+    u_cor_clock.u_mux.u_cell rx_clk u_cor_clock.u_gate.u_cell rx_clk
+    u_est_clock.u_mux.u_cell rx_clk u_est_clock.u_gate.u_cell rx_clk
+  }
+}
+lappend clock_cells u_ref_clock.u_mux.u_cell tx_clk u_ref_clock.u_gate.u_cell tx_clk
+lappend clock_cells u_ctl_clock.u_mux.u_cell hclk u_ctl_clock.u_gate.u_cell hclk
+foreach {cell pin} $clock_cells {
+  lassign [dict get $position $pin] x y
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    fail "clock root $cell is missing"
+    continue
+  }
+  set box [$inst getBBox]
+  set distance [microns $block [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]]
+  set text "clock root $cell lies [format %.0f $distance] um from $pin, planned within 60 um"
+  if {$distance <= 60} { pass $text } else { fail $text }
 }
 
 # Placement regions hold their registers, and where the plan names their units, every cell of them
@@ -532,25 +545,28 @@ proc scan_loads {net enable_nets} {
   return $loads
 }
 
-proc clock_root {inst roots} {
+# A flop's clock is traced back through clock gates and buffers to the first root cell of a domain,
+# which gives its wrapper. The trace never passes the root gate or head of an rx_clk domain, so
+# it never reaches the mux that both rx_clk domains share.
+proc clock_root {inst root_cells} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "NULL"} { return "" }
-    set root [lindex [split [plain [$driver getName]] .] 0]
-    if {$root in $roots} { return $root }
+    if {$driver eq "NULL"} { return "no clock root" }
+    set name [plain [$driver getName]]
+    if {[dict exists $root_cells $name]} { return [dict get $root_cells $name] }
     if {[$driver findITerm CLK] ne "NULL"} {
       set net [[$driver findITerm CLK] getNet]
     } elseif {[is_buffer $driver]} {
       set net [lindex [lmap it [$driver getITerms] { expr {[$it isInputSignal] ? [$it getNet] : [continue]} }] 0]
     } else {
-      return ""
+      return "$name, which is no domain root"
     }
   }
-  return ""
+  return "no clock root"
 }
 
 if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
@@ -603,7 +619,17 @@ if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
   }
 
   # Chains from port to port
-  set roots [lsort -unique [lmap {bit domain root} $planned_chains { set root }]]
+  source [file join [file dirname [info script]] clock_common.tcl]
+  set root_cells {}
+  foreach root [lsort -unique [lmap {bit domain root} $planned_chains { set root }]] {
+    if {[catch {domain_roots $root} pins]} {
+      fail "scan chains: $pins"
+      continue
+    }
+    foreach pin $pins {
+      dict set root_cells [plain [get_full_name [get_cells -of_objects $pin]]] $root
+    }
+  }
   set chained {}
   set lengths {}
   foreach {bit domain root} $planned_chains {
@@ -633,9 +659,9 @@ if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
       }
       dict set chained $name $bit
       lappend names $name
-      set flop_root [clock_root $object $roots]
+      set flop_root [clock_root $object $root_cells]
       if {$flop_root ne $root} {
-        fail "scan chain $bit ($domain): $name is clocked from [expr {$flop_root eq "" ? "no clock root" : $flop_root}], not $root"
+        fail "scan chain $bit ($domain): $name is clocked from $flop_root, not $root"
       }
       if {[string match $synchronizer_pattern $name]} {
         fail "scan chain $bit: synchronizer stage $name is on the chain"
