@@ -25,7 +25,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/wryneck_im2c.gds
 grt-def: $(FLOW_RESULTS)/grt.def
 early-def: $(FLOW_RESULTS)/placed.def
-check-floorplan: $(FLOW_RESULTS)/floorplan.def $(FLOW_RESULTS)/placed.def
+check-floorplan: $(CHECKED_FLOORPLAN) $(CHECKED_PLACEMENT)
 	$(CHECK_FLOORPLAN)
 report-place: $(BUILD)/reports/placed_slack.rpt
 report-cts: $(BUILD)/reports/cts_slack.rpt
