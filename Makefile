@@ -32,6 +32,33 @@ report-cts: $(BUILD)/reports/cts_slack.rpt
 report-grt: $(BUILD)/reports/grt_slack.rpt
 report-route: $(BUILD)/reports/route_slack.rpt
 
+# FLOORPLAN CHECK PROBE (OpenROAD)
+# A copy of the placed design and its chain report trades an estimator scan flop, one of its
+# ungated branch where there is one, for a correction scan flop between two chains. The probe
+# passes only when the floorplan check fails on exactly those two flops' domains.
+PROBE_DIR := $(BUILD)/reports/floorplan_probe
+.PHONY: check-floorplan-probe
+check-floorplan-probe: $(CHECKED_FLOORPLAN) $(CHECKED_PLACEMENT)
+	@mkdir -p $(PROBE_DIR)
+	@rm -f $(PROBE_DIR)/*
+	@eval "$$($(call flow_settings,TECH_LEF SC_LEF ADDITIONAL_LEFS SCAN_CHAIN_REPORT))" && \
+	PROBE_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" PROBE_DEF=$(CHECKED_PLACEMENT) \
+	PROBE_CHAINS=$(or $(CHECKED_CHAINS),$$SCAN_CHAIN_REPORT) PROBE_DIR=$(PROBE_DIR) \
+	$(OPENROAD) -no_splash -exit scripts/floorplan_probe.tcl > $(PROBE_DIR)/probe.log 2>&1; \
+	status=$$?; grep '^floorplan probe' $(PROBE_DIR)/probe.log; exit $$status
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan CHECKED_PLACEMENT=$(PROBE_DIR)/placed.def \
+	  CHECKED_CHAINS=$(PROBE_DIR)/scan_chains.rpt > $(PROBE_DIR)/check.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(PROBE_DIR)/check.log | sort > $(PROBE_DIR)/failures.txt; \
+	sort $(PROBE_DIR)/expected.txt > $(PROBE_DIR)/expected_sorted.txt; \
+	cat $(PROBE_DIR)/failures.txt; \
+	if [ $$status != 0 ] && cmp -s $(PROBE_DIR)/expected_sorted.txt $(PROBE_DIR)/failures.txt; then \
+	  echo "floorplan probe: PASS, the check failed on the two moved flops and nothing else"; \
+	else \
+	  echo "floorplan probe: FAIL, the check ended with status $$status, expected exactly:"; \
+	  cat $(PROBE_DIR)/expected_sorted.txt; exit 1; \
+	fi
+
 # CLOCK SKEW AND INSERTION DELAY (OpenROAD)
 # The limits are the specification's, at ss with OCV. A scratch run may pass a lower one, or
 # another CLOCK_DEF, to see the check fail.
