@@ -65,7 +65,7 @@ proc head_of {inst} {
     }
     if {$driver eq "NULL"} { return "" }
     set master [[$driver getMaster] getName]
-    if {![regexp {__(clk)?(buf|dlybuf4s[0-9]+)_[0-9]+$} $master] || [string match *.u_head.* [$driver getName]]} {
+    if {![regexp {__((clk)?(buf|inv)|clkdlybuf4s[0-9]+)_[0-9]+$} $master] || [string match *.u_head.* [$driver getName]]} {
       return [$driver getName]
     }
     set net [[$driver findITerm A] getNet]
