@@ -13,7 +13,6 @@ include tools/flow.mk
 include tools/equivalence.mk
 -include tools/sim.mk
 include tools/power.mk
-include tools/eco.mk
 
 # FLOW
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells_by_unit.rpt
@@ -227,15 +226,8 @@ signoff-full: $(FLOW_RESULTS)/6_final.def
 scan-sim-final: $(FINAL_NETLIST)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)
 
-# Release 1.1's steps, then the ECO of release 1.2 and the same checks on its layout. The ECO goes
-# on past its clock check, which is a step of its own.
-ECO_SIGNOFF_STEPS := eco eco-handoff eco-signoff eco-clock-check eco-clock-check-probes eco-moved-timing \
-  eco-moved-timing-probe eco-clock-report eco-clock-paths eco-timing-classes \
-  eco-power-ratio eco-scan-sim eco-sim-all eco-sim-random eco-xcheck eco-xcheck-final eco-check-floorplan \
-  eco-check-constraints eco-handoff-check
-signoff: export ECO_CLOCK_GATE = 0
 signoff:
-	$(call run_steps,$(BUILD)/signoff/steps,$(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS))
+	$(call run_steps,$(BUILD)/signoff/steps,$(SIGNOFF_STEPS))
 
 # LAYOUT PICTURE
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

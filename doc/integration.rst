@@ -672,6 +672,8 @@ Open items
 - Release 1.2 is signed off (run r15, commit ``b34ca2d``). Its correction
   domain's insertion delay is 3.232 to 3.417 ns at ss with OCV. The timing
   models are written from the ECO's layout and carry its clock arrivals.
+  The ECO is no longer part of the mainline. ``make signoff`` in a checkout
+  of commit ``b34ca2d`` rebuilds release 1.1 and the ECO, views included.
 - Release 1.1 is signed off (run r12). Its views are written by
   ``make handoff`` from a checkout of commit ``f26bf2a``, and must not be
   mixed with release 1.2's, whose timing models differ.

@@ -1410,8 +1410,8 @@ not built again. Release 1.1's RTL, constraints and flow stay as they are.
   bus handshake's return word grows to 33 bits for the error flag
   (``u_bus_command.held_return[32]``, on the ``hclk`` leaf of its return
   gate), and the register file decodes the registers of each domain.
-- The patch in ``eco/`` holds the RTL, testbench, model and document
-  changes, and make applies it to a copy of the sources. The patched RTL is
+- The patch in ``eco/`` of commit ``b34ca2d`` holds the RTL, testbench,
+  model and document changes, and make applies it to a copy of the sources. The patched RTL is
   synthesized as release 1.1's was.
 - A netlist mirror gives the patched netlist the scan chains, scan port
   cells and register masters of release 1.1's routed database, so that the

@@ -605,6 +605,11 @@ the ECO's own configuration. The patch also changes the bench's power-up and
 starts six of sign-off's twelve runs from a random state (section *Random
 start states*).
 
+The patch is now applied to the mainline's sources, where ``make sim-all`` and
+``make sim-random`` run release 1.2's bench. The ``eco/`` folder and the
+``eco-*`` targets named in this plan are those of commit ``b34ca2d``, where
+``make signoff`` rebuilds releases 1.1 and 1.2.
+
 Model and bench changes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1208,9 +1213,6 @@ yet been timed inside CI. It runs each step whatever an earlier one gave:
 - the bench, the mutants and coverage through the sign-off command
   (``signoff run --only lock,design,bench,mutants,coverage``),
 - every bench run with the design checks (``make sim-all``),
-- release 1.2's bench and coverage through the sign-off command, with the
-  ECO's configuration on the patched copy of the sources
-  (``make signoff-eco-function``, ``--only lock,design,bench,coverage``),
 - synthesis and the flow through detailed placement, scan included,
 - the constraint check of both modes on the placed design,
 - equivalence checking of the synthesized and the placed netlists against
@@ -1222,11 +1224,11 @@ Equivalence covers functional mode only, with ``test_mode`` and ``scan_en``
 held at 0, because the proof with them free gave no answer in 540 s.
 ``make signoff`` rebuilds the block from a clean checkout to GDS, checks the
 supplies' feed points, and runs sign-off and every project script, each step
-whatever an earlier one gave. It then applies release 1.2's ECO to that
-layout and runs the same steps on the ECO's layout. It runs outside CI.
-Release 1.2's runs with the design checks and from random starts
-(``make eco-sim-all`` and ``make eco-sim-random``) are left to it, because
-their bench build takes about 14 minutes.
+whatever an earlier one gave. It runs outside CI. For releases 1.1 and 1.2
+it also applied release 1.2's ECO to that layout and ran the same steps on the
+ECO's layout, release 1.2's runs with the design checks and from random starts
+among them (``make eco-sim-all`` and ``make eco-sim-random``). That flow is
+kept in commit ``b34ca2d``.
 
 Open points
 -----------

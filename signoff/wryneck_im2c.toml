@@ -134,5 +134,6 @@ from = ["u_est_command.held_return", "u_cor_command.held_return"]
 reason = "returned words are held until the source has seen the acknowledge"
 
 # HAND-OFF VIEWS
-# The committed views are those of release 1.2's ECO, which its own configuration compares with
-# its layout. Release 1.1's views are written by make handoff from a checkout of its commit.
+# The committed views are those of release 1.2's ECO, which the configuration of commit b34ca2d
+# compares with its layout. Release 1.1's views are written by make handoff from a checkout of
+# its commit.
