@@ -147,7 +147,7 @@ $(BUILD)/stamps/place.sha: FORCE
 # Later stages hash their scripts and the values that the flow gives their settings, so that an
 # edit elsewhere in the configuration leaves them be.
 stage_inputs = { sha256sum $(1); $(ORFS) $(addprefix print-,$(2)) | grep -v '^make'; }
-CTS_SETTINGS = CORNERS CTS_ARGS CLOCK_TOP_TCL CLOCK_REPAIR_TCL CASE_PORTS_TCL SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
+CTS_SETTINGS = CORNERS CTS_ARGS CLOCK_REPAIR_TCL CASE_PORTS_TCL SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FUNC_SDC_FILE SHIFT_SDC_FILE
 GRT_SETTINGS = CORNERS CASE_PORTS_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR \
@@ -159,7 +159,7 @@ ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS 
 FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 
 $(BUILD)/stamps/cts.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl $(wildcard flow/clock_top.tcl) flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl \
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl \
 	  tools/case_ports.tcl tools/clock_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi
 
