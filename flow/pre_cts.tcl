@@ -84,9 +84,9 @@ foreach {root master} $ungated_delays {
   set loads [get_pins -of_objects [get_nets -of_objects $head] -filter "direction==input"]
   set box [[$block findInst $root.u_head.u_cell] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 3}]]
-  set_dont_touch [get_nets -of_objects $head]
   lappend held [insert_buffer -buffer_cell $master -load_pins $loads -location $location \
     -buffer_name ${root}_free_delay -net_name ${root}_free]
+  set_dont_touch [get_nets -of_objects $head]
 }
 
 if {![info exists ::env(ARRANGEMENT_TCL)]} {
