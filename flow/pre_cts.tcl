@@ -76,9 +76,9 @@ puts "scan_clk: [llength $scan_nets] nets and [llength $scan_cells] cells held"
 # gate and a deeper tree. Left to the tree builder, the branch arrived up to 1.9 ns early or was
 # padded with chains of single-load buffers. A held delay cell below each head stands in for that
 # difference, and the branch's own tree is built below it after the main tree (flow/post_cts.tcl).
-# The cells are sized from the clock paths at global routing: with clkdlybuf4s50_2 on both, the
-# correction branch came 0.3 ns after its gated mean and the estimator's 0.1 ns.
-set ungated_delays {u_cor_clock sky130_fd_sc_hd__clkdlybuf4s25_2 u_est_clock sky130_fd_sc_hd__clkdlybuf4s25_1}
+# The cells are sized from the routed clock paths: with clkdlybuf4s25_2 and clkdlybuf4s25_1 the
+# correction and estimator branches came about 0.2 ns before their gated means (run r16).
+set ungated_delays {u_cor_clock sky130_fd_sc_hd__clkdlybuf4s25_1 u_est_clock sky130_fd_sc_hd__clkdlybuf4s50_2}
 foreach {root master} $ungated_delays {
   set head [get_pins $root.u_head.u_cell/X]
   set loads [get_pins -of_objects [get_nets -of_objects $head] -filter "direction==input"]
