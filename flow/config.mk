@@ -74,6 +74,9 @@ export POST_CTS_TCL = $(BLOCK_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
+# The stock repair on the global routes pads every end within the hold margin, so the routing
+# hook repairs slew, setup and the ends that miss hold in its place.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_ROOT)/flow/post_global_route.tcl
 # Antennas are repaired by the hook above, with a margin that the stock repair lacks.

@@ -81,6 +81,10 @@ if {[info exists ::env(CASE_PORTS_TCL)] && $::env(CASE_PORTS_TCL) ne ""} {
 }
 source [file join [file dirname [info script]] test_nets.tcl]
 
-repair_timing_helper
+source [file join [file dirname [info script]] hold_pads.tcl]
+set before [hold_snapshot]
+repair_timing_helper {*}[hold_repair_args]
+hold_record cts func $before
+set ::hold_stage cts
 source [file join [file dirname [info script]] shift_hold.tcl]
 detailed_placement

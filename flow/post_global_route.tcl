@@ -153,7 +153,11 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: $rebuffered ports given a buffer again"
 
 # The buffers of the repairs above cost up to 1.2 ns of setup, so timing is repaired behind them.
-repair_timing_helper
+source [file join [file dirname [info script]] hold_pads.tcl]
+set before [hold_snapshot]
+repair_timing_helper {*}[hold_repair_args]
+hold_record grt func $before
+set ::hold_stage grt
 source [file join [file dirname [info script]] shift_hold.tcl]
 detailed_placement
 global_route -end_incremental

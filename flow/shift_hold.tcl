@@ -12,8 +12,10 @@ proc hold_cells {} {
 }
 set earlier [hold_cells]
 
+set before [hold_snapshot]
 source $::env(SHIFT_SDC_FILE)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[hold_repair_args]
+hold_record $::hold_stage shift $before
 
 set added 0
 foreach inst [hold_cells] {
