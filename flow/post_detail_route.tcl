@@ -21,6 +21,11 @@ while {[check_antennas] && $passes < 4} {
 # functional ones are read again against the built tree first.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
+source [file join [file dirname [info script]] hold_pads.tcl]
 if {[info exists ::env(ROUTED_REPAIR_TCL)] && $::env(ROUTED_REPAIR_TCL) ne ""} {
   source $::env(ROUTED_REPAIR_TCL)
 }
+
+# UNIT NAMES
+# Cells that the flow added for one unit move into that unit's hierarchy, after the last repair.
+source [file join [file dirname [info script]] unit_names.tcl]
