@@ -118,6 +118,10 @@ ORFS += CLOCK_REPAIR_TCL=$(ROOT)/tools/clock_repair.tcl
 # (tools/case_ports.tcl)
 ORFS += CASE_PORTS_TCL=$(ROOT)/tools/case_ports.tcl
 
+# Hold repair mends only the ends that miss hold (flow/hold_pads.tcl lists what it adds). With the
+# margin alone it padded 110 functional ends of release 1.1 that met hold.
+ORFS += HOLD_REPAIR_ARGS=-hold_missed_only
+
 # Repair on extracted wires after detailed routing (tools/routed_repair.tcl)
 ORFS += ROUTED_REPAIR_TCL=$(ROOT)/tools/routed_repair.tcl
 
@@ -148,28 +152,28 @@ $(BUILD)/stamps/place.sha: FORCE
 # edit elsewhere in the configuration leaves them be.
 stage_inputs = { sha256sum $(1); $(ORFS) $(addprefix print-,$(2)) | grep -v '^make'; }
 CTS_SETTINGS = CORNERS CTS_ARGS CLOCK_REPAIR_TCL CASE_PORTS_TCL SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
-  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN FUNC_SDC_FILE SHIFT_SDC_FILE
+  HOLD_SLACK_MARGIN HOLD_REPAIR_ARGS SETUP_SLACK_MARGIN FUNC_SDC_FILE SHIFT_SDC_FILE
 GRT_SETTINGS = CORNERS CASE_PORTS_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
   PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR \
-  SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN RECOVER_POWER \
+  SKIP_ANTENNA_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN HOLD_REPAIR_ARGS SETUP_SLACK_MARGIN RECOVER_POWER \
   FUNC_SDC_FILE SHIFT_SDC_FILE
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
   SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED FILL_CELLS PRE_FILLCELL_TCL \
-  FUNC_SDC_FILE SHIFT_SDC_FILE ROUTE_RC_RULES ROUTED_REPAIR_TCL
+  FUNC_SDC_FILE SHIFT_SDC_FILE ROUTE_RC_RULES ROUTED_REPAIR_TCL HOLD_REPAIR_ARGS
 FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 
 $(BUILD)/stamps/cts.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl \
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl flow/hold_pads.tcl \
 	  tools/case_ports.tcl tools/clock_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi
 
 $(BUILD)/stamps/grt.sha: FORCE
 	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/test_nets.tcl \
-	  flow/shift_hold.tcl tools/case_ports.tcl $(SDC_FUNC) $(SDC_SHIFT),$(GRT_SETTINGS)))
+	  flow/shift_hold.tcl flow/hold_pads.tcl tools/case_ports.tcl $(SDC_FUNC) $(SDC_SHIFT),$(GRT_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then rm -f $(FLOW_RESULTS)/5_1_grt.odb; fi
 
 $(BUILD)/stamps/route.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/post_detail_route.tcl tools/routed_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS)))
+	$(call write_if_changed,$(call stage_inputs,flow/post_detail_route.tcl flow/hold_pads.tcl flow/unit_names.tcl tools/routed_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/5_2_route.odb ]; then rm -f $(FLOW_RESULTS)/5_2_route.odb; fi
 
 $(BUILD)/stamps/final.sha: FORCE

@@ -6,12 +6,11 @@
 define_process_corner -ext_model_index 0 X
 set extraction [list -ext_model_file $::env(ROUTE_RC_RULES)]
 
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [hold_snapshot]
 source $::env(SHIFT_SDC_FILE)
-repair_routed_timing -extract_args $extraction -route_args $::all_args -hold_margin 0.02 -skip_design
+repair_routed_timing -extract_args $extraction -route_args $::all_args -hold_margin 0.02 -hold_args [hold_repair_args] \
+  -skip_design
+hold_record route shift $before
 delete_clock [get_clocks scan_clk]
 source $::env(FUNC_SDC_FILE)
 set held 0
@@ -23,4 +22,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "routed shift repair: $held cells added and held"
 
-repair_routed_timing -extract_args $extraction -route_args $::all_args -hold_margin 0.05
+set before [hold_snapshot]
+repair_routed_timing -extract_args $extraction -route_args $::all_args -hold_margin 0.05 -hold_args [hold_repair_args]
+hold_record route func $before
