@@ -75,6 +75,28 @@ clock-report: $(SRAM_LIBS) $(SRAM_LEFS)
 	$(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $(BUILD)/reports/clock_report.log 2>&1; \
 	status=$$?; grep -v '^\[' $(BUILD)/reports/clock_report.log | tail -12; exit $$status
 
+# SPREAD OF THE CLOCK TREES
+# The kept layout is built again three times, each perturbed as a later change would perturb it:
+# a register added on a correction leaf, the rx_clk synchronizer region one row higher, and
+# another placement start. Each is routed and its clock report set beside the kept layout's
+# (run make clock-report first). The kept layout must reach both rx_clk domains' latest sinks by
+# the aim, and no spread build by the limit.
+SPREAD_CASES := register rows seed
+SPREAD_AIM := 3.30
+SPREAD_LIMIT := 3.40
+SPREAD_THREADS := 4
+.PHONY: spread
+spread:
+	@for case in $(SPREAD_CASES); do \
+	  mkdir -p $(BUILD)/spread/$$case; \
+	  cp -a $(BUILD)/synth $(BUILD)/views $(BUILD)/spread/$$case/; \
+	  { $(MAKE) --no-print-directory final BUILD=$(BUILD)/spread/$$case PERTURB=$$case THREADS=$(SPREAD_THREADS) && \
+	    $(MAKE) --no-print-directory clock-report BUILD=$(BUILD)/spread/$$case; } > $(BUILD)/spread/$$case.log 2>&1 & \
+	done; wait
+	$(PYTHON) scripts/spread_table.py $(SPREAD_AIM) $(SPREAD_LIMIT) kept=$(BUILD)/reports/clock_report.rpt \
+	  $(foreach case,$(SPREAD_CASES),$(case)=$(BUILD)/spread/$(case)/reports/clock_report.rpt) > $(BUILD)/reports/spread.rpt; \
+	  status=$$?; cat $(BUILD)/reports/spread.rpt; exit $$status
+
 # CLOCK PATHS
 # Stage by stage, the clock paths of the earliest, latest and farthest sinks of each domain, on the
 # parasitics that the clock report extracted (run make clock-report first), or on placement

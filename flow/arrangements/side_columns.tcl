@@ -51,8 +51,10 @@ lappend pins south {cor_rst_n cor_stop est_rst_n est_stop scan_clk test_mode sca
 # The rx_clk reset and stop synchronizers sit beside the pin, on the ungated branch. Each
 # reference builder stays under its carrier's quarter of the north edge, since the FIFO write
 # sides would otherwise pull it into the rx_clk logic, 1.5 mm from its ports.
+# A spread build (make spread) moves that region up by one row.
+set synchronizer_y [expr {$core_y0 + 20 + ([info exists ::env(PERTURB)] && $::env(PERTURB) eq "rows" ? 2.72 : 0)}]
 set fences [list \
-  rx_synchronizers [list [expr {$centre + 40}] [expr {$core_y0 + 20}] [expr {$centre + 80}] [expr {$core_y0 + 40}]] \
+  rx_synchronizers [list [expr {$centre + 40}] $synchronizer_y [expr {$centre + 80}] [expr {$synchronizer_y + 20}]] \
     {u_cor_reset.* u_est_reset.* u_cor_stop.u_stop_sync.* u_est_stop.u_stop_sync.*}]
 set builder_strip_y0 [expr {max([lindex $west_rows 3] + $small_sram_height, [lindex $east_rows 3] + $small_sram_height) + 20}]
 
