@@ -86,3 +86,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(BLOCK_ROOT)/flow/post_detail_route.tcl
 # Slow-corner wire values for the repair on routed wires, as sign-off reads them at ss
 export ROUTE_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# Fast-corner wire values for the shift-mode repair, whose only binding check is hold at ff, where
+# sign-off reads the minimum rules. Read with the slow values, nine crossings into synchronizers
+# that met the margin there missed shift hold at sign-off by up to 0.023 ns.
+export ROUTE_RC_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
