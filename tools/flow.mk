@@ -122,6 +122,15 @@ ORFS += CASE_PORTS_TCL=$(ROOT)/tools/case_ports.tcl
 # margin alone it padded 110 functional ends of release 1.1 that met hold.
 ORFS += HOLD_REPAIR_ARGS=-hold_missed_only
 
+# Spread builds (make spread): the register and rows perturbations are made by the flow's hooks,
+# the seed one by the placer's own seed.
+ifneq ($(PERTURB),)
+ORFS += PERTURB=$(PERTURB)
+endif
+ifeq ($(PERTURB),seed)
+ORFS += GLOBAL_PLACEMENT_ARGS='-random_seed 2'
+endif
+
 # Repair on extracted wires after detailed routing (tools/routed_repair.tcl)
 ORFS += ROUTED_REPAIR_TCL=$(ROOT)/tools/routed_repair.tcl
 
@@ -140,12 +149,12 @@ $(BUILD)/stamps/floorplan.sha: FORCE
 	$(call write_if_changed,{ sha256sum flow/config.mk flow/floorplan.tcl flow/floorplan_grid.tcl flow/pins.tcl flow/pin_sides.tcl flow/macro_place.tcl \
 	  flow/macro_common.tcl flow/fence.tcl \
 	  flow/regions.tcl flow/cluster_*.tcl $(wildcard flow/arrangements/$(FLOORPLAN).tcl) flow/post_floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl \
-	  flow/pdn.tcl flow/post_pdn.tcl; echo FLOORPLAN=$(FLOORPLAN); })
+	  flow/pdn.tcl flow/post_pdn.tcl; echo FLOORPLAN=$(FLOORPLAN) PERTURB=$(PERTURB); })
 	@if [ $@ -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
 
 $(BUILD)/stamps/place.sha: FORCE
-	$(call write_if_changed,sha256sum flow/config.mk flow/padding.tcl flow/post_global_place.tcl flow/clock_roots.tcl \
-	  flow/scan_stitch.tcl flow/test_nets.tcl tools/pnr_parts.tcl)
+	$(call write_if_changed,{ sha256sum flow/config.mk flow/padding.tcl flow/post_global_place.tcl flow/clock_roots.tcl \
+	  flow/scan_stitch.tcl flow/test_nets.tcl tools/pnr_parts.tcl; echo PERTURB=$(PERTURB); })
 	@if [ $@ -nt $(FLOW_RESULTS)/3_3_place_gp.odb ]; then rm -f $(FLOW_RESULTS)/3_3_place_gp.odb; fi
 
 # Later stages hash their scripts and the values that the flow gives their settings, so that an
@@ -159,7 +168,7 @@ GRT_SETTINGS = CORNERS CASE_PORTS_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CL
   FUNC_SDC_FILE SHIFT_SDC_FILE
 ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
   SKIP_ANTENNA_REPAIR_POST_DRT MAX_REPAIR_ANTENNAS_ITER_DRT OR_SEED FILL_CELLS PRE_FILLCELL_TCL \
-  FUNC_SDC_FILE SHIFT_SDC_FILE ROUTE_RC_RULES ROUTED_REPAIR_TCL HOLD_REPAIR_ARGS
+  FUNC_SDC_FILE SHIFT_SDC_FILE ROUTE_RC_RULES ROUTE_RC_RULES_FAST ROUTED_REPAIR_TCL HOLD_REPAIR_ARGS
 FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 
 $(BUILD)/stamps/cts.sha: FORCE

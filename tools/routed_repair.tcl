@@ -8,8 +8,8 @@ set extraction [list -ext_model_file $::env(ROUTE_RC_RULES)]
 
 set before [hold_snapshot]
 source $::env(SHIFT_SDC_FILE)
-repair_routed_timing -extract_args $extraction -route_args $::all_args -hold_margin 0.02 -hold_args [hold_repair_args] \
-  -skip_design
+repair_routed_timing -extract_args [list -ext_model_file $::env(ROUTE_RC_RULES_FAST)] -route_args $::all_args \
+  -hold_margin 0.02 -hold_args [hold_repair_args] -skip_design
 hold_record route shift $before
 delete_clock [get_clocks scan_clk]
 source $::env(FUNC_SDC_FILE)
