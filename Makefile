@@ -342,12 +342,14 @@ HANDOFF_CHECK := $(HANDOFF)/check
 MODEL_TOLERANCE_NS ?= 0.010
 CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 MODEL_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CHECK_CORNERS),$(HANDOFF_CHECK)/model_$(mode)_$(corner).rpt))
-.PHONY: handoff-check check-lef-gds check-models check-chip-read
+.PHONY: handoff-check check-lef-gds check-models check-chip-read check-port-shift
 handoff-check: handoff
 	@mkdir -p $(HANDOFF_CHECK)
-	@$(MAKE) --no-print-directory -k -j $(THREADS) check-lef-gds check-models check-chip-read > $(HANDOFF_CHECK)/checks.log 2>&1; \
-	status=$$?; cd $(HANDOFF_CHECK) && grep -h '^FAIL\|CHECK PASSED\|CHECK FAILED\|CHIP READ\|figures compared' \
-	  lef_gds.log model_*.log chip_*.log; exit $$status
+	@$(MAKE) --no-print-directory -k -j $(THREADS) check-lef-gds check-models check-chip-read check-port-shift \
+	  > $(HANDOFF_CHECK)/checks.log 2>&1; \
+	status=$$?; cd $(HANDOFF_CHECK) && grep -h '^FAIL\|CHECK PASSED\|CHECK FAILED\|CHIP READ\|PORT SHIFT\|figures compared' \
+	  lef_gds.log model_*.log chip_*.log port_shift.log; \
+	if [ -f port_shift.rpt ]; then cat port_shift.rpt; fi; exit $$status
 
 check-lef-gds: $(HANDOFF)/wryneck_im2c.lef $(HANDOFF)/wryneck_im2c.gds
 	@mkdir -p $(HANDOFF_CHECK)
@@ -379,6 +381,23 @@ $(HANDOFF_CHECK)/model_$(1)_$(2).rpt: $(HANDOFF_CHECK)/block_$(1)_$(2).txt $(HAN
 	  || { grep -v '^\[' $(HANDOFF_CHECK)/model_$(1)_$(2).log | tail -12; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call model_check,$(mode),$(corner)))))
+
+# PORT TIMING BEFORE AND AFTER
+# The port budgets count from the mean clock arrival at the port registers, so a shift of the whole
+# rx_clk tree passes them unseen and shows only in the model's arcs to the clock pin. The functional
+# models of every corner are set beside those of release 1.2, read from git at its signed-off commit.
+# The report judges no shift, which sign-off's port budgets do, and fails only where a figure is
+# missing for a bit.
+SHIFT_BASE ?= b34ca2d
+SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/func_$(corner).sdc \
+  $(HANDOFF)/wryneck_im2c_func_$(corner).lib $(HANDOFF)/wryneck_im2c_func_$(corner)_early.lib)
+check-port-shift: $(SHIFT_MODELS) scripts/port_shift.py FORCE
+	@mkdir -p $(HANDOFF_CHECK)
+	@rm -f $(HANDOFF_CHECK)/port_shift.rpt
+	$(PYTHON) scripts/port_shift.py --repository $(CURDIR) --revision $(SHIFT_BASE) --before-dir views \
+	  --after-dir $(HANDOFF) --sdc-dir $(HANDOFF) --mode func --corners $(VIEW_CORNERS) \
+	  --report $(HANDOFF_CHECK)/port_shift.rpt > $(HANDOFF_CHECK)/port_shift.log 2>&1 \
+	  || { cat $(HANDOFF_CHECK)/port_shift.log; exit 1; }
 
 check-chip-read: $(foreach mode,$(VIEW_MODES),$(HANDOFF_CHECK)/chip_$(mode).log)
 
