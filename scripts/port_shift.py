@@ -262,7 +262,6 @@ def main():
                              f"{worst_after:8.3f} {low[1]:7.3f}..{high[1]:<7.3f} {worst_after - worst_before:+8.3f}")
         except (Unreadable, ValueError) as error:
             failures.append(str(error))
-            print(f"FAIL {error}")
 
     header = [
         f"# {options.mode} mode: port timing in ns of the models before ({options.revision}:{options.before_dir}) "
@@ -276,15 +275,13 @@ def main():
         f"{'corner':<14} {'port':<11} {'figure':<26} {'bits':>4} {'before':>8} {'range before':<16} "
         f"{'after':>8} {'range after':<16} {'difference':>10}",
     ]
-    text = "\n".join(header + lines + [f"FAIL {failure}" for failure in failures] + [""])
+    footer = ["", "Models read:"] + [f"  {source}" for source in sources]
+    text = "\n".join(header + lines + [f"FAIL {failure}" for failure in failures] + footer + [""])
     with open(options.report, "w") as out:
         out.write(text)
     print(text, end="")
-    print("sources:")
-    for source in sources:
-        print(f"  {source}")
     if failures:
-        print(f"PORT SHIFT FAILED: {len(failures)} figures could not be read")
+        print(f"PORT SHIFT FAILED: {len(failures)} of {len(options.corners)} corners could not be read")
         sys.exit(1)
     print(f"PORT SHIFT PASSED: {len(lines)} figures read at {len(options.corners)} corners, every bit in both models")
 
