@@ -345,11 +345,13 @@ MODEL_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CHECK_CORNERS),$
 .PHONY: handoff-check check-lef-gds check-models check-chip-read check-port-shift
 handoff-check: handoff
 	@mkdir -p $(HANDOFF_CHECK)
+	@rm -f $(HANDOFF_CHECK)/port_shift.*
 	@$(MAKE) --no-print-directory -k -j $(THREADS) check-lef-gds check-models check-chip-read check-port-shift \
 	  > $(HANDOFF_CHECK)/checks.log 2>&1; \
-	status=$$?; cd $(HANDOFF_CHECK) && grep -h '^FAIL\|CHECK PASSED\|CHECK FAILED\|CHIP READ\|PORT SHIFT\|figures compared' \
-	  lef_gds.log model_*.log chip_*.log port_shift.log; \
-	if [ -f port_shift.rpt ]; then cat port_shift.rpt; fi; exit $$status
+	status=$$?; cd $(HANDOFF_CHECK) && grep -h '^FAIL\|CHECK PASSED\|CHECK FAILED\|CHIP READ\|figures compared' \
+	  lef_gds.log model_*.log chip_*.log; \
+	if [ -f port_shift.log ]; then echo; cat port_shift.log; else echo "PORT SHIFT FAILED: the report did not run"; fi; \
+	exit $$status
 
 check-lef-gds: $(HANDOFF)/wryneck_im2c.lef $(HANDOFF)/wryneck_im2c.gds
 	@mkdir -p $(HANDOFF_CHECK)
@@ -393,7 +395,7 @@ SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/func_$(corner).sdc \
   $(HANDOFF)/wryneck_im2c_func_$(corner).lib $(HANDOFF)/wryneck_im2c_func_$(corner)_early.lib)
 check-port-shift: $(SHIFT_MODELS) scripts/port_shift.py FORCE
 	@mkdir -p $(HANDOFF_CHECK)
-	@rm -f $(HANDOFF_CHECK)/port_shift.rpt
+	@rm -f $(HANDOFF_CHECK)/port_shift.*
 	$(PYTHON) scripts/port_shift.py --repository $(CURDIR) --revision $(SHIFT_BASE) --before-dir views \
 	  --after-dir $(HANDOFF) --sdc-dir $(HANDOFF) --mode func --corners $(VIEW_CORNERS) \
 	  --report $(HANDOFF_CHECK)/port_shift.rpt > $(HANDOFF_CHECK)/port_shift.log 2>&1 \
