@@ -206,6 +206,7 @@ def main():
     options = parser.parse_args()
 
     lines = []
+    load_values = set()
     failures = []
     sources = []
     for corner in options.corners:
@@ -215,6 +216,7 @@ def main():
             if len(loads) != 1:
                 raise Unreadable(f"{sdc}: {len(loads)} set_load lines on all outputs, expected one")
             load = float(loads[0])
+            load_values.add(loads[0])
 
             table = []
             for side in ("before", "after"):
@@ -267,7 +269,8 @@ def main():
         f"# {options.mode} mode: port timing in ns of the models before ({options.revision}:{options.before_dir}) "
         f"and after ({options.after_dir})",
         "# Setup and hold are to the rx_clk pin at the worse edge. Clock-to-output is from the rx_clk pin at "
-        "the constraints' output load, the latest from each corner's model and the earliest from its early model.",
+        f"the constraints' output load ({', '.join(sorted(load_values)) or 'not read'} pF), the latest from each "
+        "corner's model and the earliest from its early model.",
         "# Insertion is the clock's arrival at any register, from the clock pin's tree arcs.",
         "# Worst is the largest figure over bits, or the smallest for the earliest figures; "
         "difference is after less before.",
