@@ -110,6 +110,16 @@ dict for {inst -} $candidates {
   dict set members $group [list $cells [dict keys $units] [dict keys $outside]]
 }
 
+# UNITS IN PLACEMENT REGIONS
+# A unit held in a region keeps every cell of its name inside it, and the flow's cells that serve
+# it are placed outside, so they stay at the top level.
+set fenced {}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    dict set fenced [unit_of $inst] 1
+  }
+}
+
 # RENAMING
 set renamed {}
 set left {}
@@ -123,6 +133,11 @@ dict for {group entry} $members {
     continue
   }
   set unit [lindex $units 0]
+  if {[dict exists $fenced $unit]} {
+    dict incr left fenced [llength $cells]
+    incr left_cells [llength $cells]
+    continue
+  }
   foreach cell $cells {
     set new_name $unit.[$cell getName]
     if {[$block findInst $new_name] ne "NULL" || ![$cell rename $new_name]} {
@@ -142,11 +157,12 @@ foreach unit [lsort [dict keys $renamed]] {
   incr total [dict get $renamed $unit]
 }
 lappend lines "unit names: $total cells renamed into [dict size $renamed] units, $left_cells left at the top level"
-foreach reason {port top_cell units no_unit name_taken} {
+foreach reason {port top_cell units no_unit fenced name_taken} {
   if {[dict exists $left $reason]} {
     lappend lines [format "unit names: %6d left, %s" [dict get $left $reason] [dict get {
       port "group reaches a port" top_cell "group reaches a top-level cell" units "group reaches several units"
-      no_unit "group reaches no unit" name_taken "new name already taken"} $reason]]
+      no_unit "group reaches no unit" fenced "its unit is held in a placement region"
+      name_taken "new name already taken"} $reason]]
   }
 }
 foreach line $lines {
