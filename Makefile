@@ -26,6 +26,10 @@ grt-def: $(FLOW_RESULTS)/grt.def
 early-def: $(FLOW_RESULTS)/placed.def
 check-floorplan: $(CHECKED_FLOORPLAN) $(CHECKED_PLACEMENT)
 	$(CHECK_FLOORPLAN)
+# The routed layout is checked as well, since repairs after placement load the scan_en buffers.
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(CHECKED_FLOORPLAN) $(FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory check-floorplan CHECKED_PLACEMENT=$(FLOW_RESULTS)/6_final.def
 report-place: $(BUILD)/reports/placed_slack.rpt
 report-cts: $(BUILD)/reports/cts_slack.rpt
 report-grt: $(BUILD)/reports/grt_slack.rpt
@@ -230,8 +234,9 @@ ci:
 # every check, and the project's own checks on the final layout, netlist and views. The views come
 # before the sign-off command, which compares the committed ones with them.
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
-SIGNOFF_STEPS := final power-sources handoff signoff-full clock-report clock-paths timing-classes power-ratio \
-  scan-sim-final sim-xcheck sim-xcheck-final check-floorplan check-constraints handoff-check
+SIGNOFF_STEPS := final power-sources handoff signoff-full clock-report clock-paths spread timing-classes power-ratio \
+  scan-sim-final sim-random sim-xcheck sim-xcheck-final check-floorplan check-floorplan-routed check-floorplan-probe check-constraints \
+  handoff-check
 .PHONY: signoff power-sources signoff-full scan-sim-final
 
 # The committed feed points must be those of the layout just built, since sign-off reads them
