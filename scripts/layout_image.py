@@ -17,6 +17,14 @@ UNITS = [
 ]
 OTHER_COLOUR = 0x9A9A9A
 MACRO_COLOUR = 0x505050
+NET_COLOUR = 0x0000FF
+
+# CLOCK NET CLASSES
+NET_CLASSES = [
+    ("root", 0xFFD800),
+    ("trunk", 0x0000FF),
+    ("ungated", 0xFF00FF),
+]
 
 
 def lef_sizes(paths):
@@ -56,12 +64,22 @@ def main():
             marks = {line.strip().replace("\\", "") for line in names if line.strip()}
     found = 0
 
-    # Wires of the nets named in IMAGE_NETS are drawn 4 um wide, so that a changed clock branch shows
+    # Wires of the nets named in IMAGE_NETS are drawn 4 um wide, so that a changed clock branch shows.
+    # A second word on a line names the net's class, which has a colour of its own.
     wired = layout.layer(24, 0)
-    wire_nets = set()
+    class_layers = {name: layout.layer(25 + index, 0) for index, (name, _) in enumerate(NET_CLASSES)}
+    net_layers = {}
     if os.environ.get("IMAGE_NETS"):
         with open(os.environ["IMAGE_NETS"]) as names:
-            wire_nets = {line.strip() for line in names if line.strip()}
+            for line in names:
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) > 2 or (len(words) == 2 and words[1] not in class_layers):
+                    sys.exit(f"layout image: {line.strip()!r} in {os.environ['IMAGE_NETS']} is not a net "
+                             f"and one of the classes {', '.join(class_layers)}")
+                net_layers[words[0].replace("\\", "")] = class_layers[words[1]] if len(words) == 2 else wired
+    wire_nets = set(net_layers)
     drawn = set()
 
     # DEF COMPONENTS
@@ -141,7 +159,7 @@ def main():
                         scale = 1000.0 / units
                         segment = db.Box(int(min(previous[0], x) * scale), int(min(previous[1], y) * scale),
                                          int(max(previous[0], x) * scale), int(max(previous[1], y) * scale))
-                        top.shapes(wired).insert(segment.enlarged(2000, 2000))
+                        top.shapes(net_layers[current]).insert(segment.enlarged(2000, 2000))
                     previous = (x, y)
         if drawn != wire_nets:
             sys.exit(f"layout image: nets {sorted(wire_nets - drawn)} are not in {def_path}")
@@ -167,7 +185,9 @@ def main():
     add(macro, MACRO_COLOUR, 2)
     add(outline, 0x000000, 0)
     add(marked, 0xFF0000, 0)
-    add(wired, 0x0000FF, 0)
+    add(wired, NET_COLOUR, 0)
+    for name, colour in reversed(NET_CLASSES):
+        add(class_layers[name], colour, 0)
     if marks and found != len(marks):
         sys.exit(f"layout image: {len(marks) - found} of {len(marks)} marked cells are not in {def_path}")
     view.max_hier()
