@@ -6,7 +6,7 @@ FLOORPLAN ?= $(or $(shell cat $(BUILD)/floorplan.setting 2>/dev/null),side_colum
 export FLOORPLAN
 $(shell mkdir -p $(BUILD) && echo $(FLOORPLAN) > $(BUILD)/floorplan.setting)
 
-.PHONY: all synth floorplan place cts grt grt-def route final early-def check-floorplan report-place report-cts report-grt report-route clock-report timing-classes layout-image handoff
+.PHONY: all synth floorplan place cts grt grt-def route final early-def check-floorplan report-place report-cts report-grt report-route clock-report timing-classes layout-image layout-image-clocks handoff
 all: place
 
 include tools/flow.mk
@@ -264,6 +264,20 @@ layout-image: $(IMAGE_DEF) $(SRAM_LEFS)
 	@mkdir -p $(dir $(IMAGE_FILE))
 	IMAGE_DEF=$(IMAGE_DEF) IMAGE_FILE=$(IMAGE_FILE) IMAGE_MARKS=$(IMAGE_MARKS) IMAGE_NETS=$(IMAGE_NETS) \
 	IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEFS)" $(KLAYOUT_PYTHON) scripts/layout_image.py
+
+# The routed layout with the rx_clk root, the top levels of both gated trees and the ungated
+# branches drawn by class, and the mux, root gates, heads and held delay cells marked. The final
+# DEF is read as it stands, so that a picture never starts the flow.
+CLOCK_MARKS := $(BUILD)/reports/clock_marks.txt
+CLOCK_NETS := $(BUILD)/reports/clock_nets.txt
+layout-image-clocks: $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(BUILD)/reports
+	MARKS_DEF=$(FLOW_RESULTS)/6_final.def MARKS_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	MARKS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" MARKS_CELLS=$(CLOCK_MARKS) MARKS_NETS=$(CLOCK_NETS) \
+	$(OPENROAD) -no_splash -exit scripts/clock_marks.tcl > $(BUILD)/reports/clock_marks.log 2>&1; \
+	status=$$?; grep -v '^\[' $(BUILD)/reports/clock_marks.log; exit $$status
+	IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(BUILD)/reports/routed_clocks.png IMAGE_MARKS=$(CLOCK_MARKS) \
+	IMAGE_NETS=$(CLOCK_NETS) IMAGE_LEFS="$(CELL_LEF) $(SRAM_LEFS)" $(KLAYOUT_PYTHON) scripts/layout_image.py
 
 # HAND-OFF VIEWS
 # GDS, LEF, the final and logic netlists, SPEF at each corner, and for each mode and corner the
