@@ -41,12 +41,18 @@ foreach lib $libs {
 read_def $def
 set ::clock_tree_built 1
 read_sdc $sdc
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+source [file join [file dirname [info script]] clock_common.tcl]
 
-# Routed layouts are extracted with the kit's maximum rules, as for sign-off at ss. A placed
-# layout (with parasitics = placement) takes the platform's wire estimates instead.
+# Routed layouts are extracted with the kit's maximum rules, as for sign-off at ss, unless a SPEF
+# extracted before is given. A placed layout (with parasitics = placement) takes the platform's
+# wire estimates instead.
 if {$parasitics eq "placement"} {
   source [existing [setting CLOCK_SET_RC]]
   estimate_parasitics -placement
+} elseif {[file extension $parasitics] eq ".spef"} {
+  read_spef [existing $parasitics]
 } else {
   define_process_corner -ext_model_index 0 slow
   extract_parasitics -ext_model_file [existing $parasitics]
@@ -71,8 +77,8 @@ foreach line [lrange $lines 1 end] {
   }
 }
 
-# Root, clock and port of each domain. The ungated branch leaves the root mux ahead of the
-# root gate and is counted in its own domain.
+# Wrapper, clock and port of each domain. The ungated branch starts at the head cell of an rx_clk
+# domain, or leaves the root mux ahead of the root gate, and is counted in its own domain.
 set domains {
   reference u_ref_clock tx_clk
   correction u_cor_clock rx_clk
@@ -85,7 +91,7 @@ set domains {
 # input of a tree cell (buffer, inverter or clock gate), whose outputs are walked in turn. Each driver pin is a node,
 # with the node above it as its parent.
 proc walk {driver parent} {
-  upvar 1 sinks sinks parents parents children children inputs inputs
+  upvar 1 sinks sinks parents parents children children inputs inputs entry entry
   set parents($driver) $parent
   set children($driver) {}
   set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
@@ -115,6 +121,7 @@ proc walk {driver parent} {
         fail "the clock tree at $next is reached twice"
       }
       set inputs($name) $driver
+      set entry($next) $name
       lappend children($driver) $next
       walk $next $driver
     }
@@ -148,11 +155,11 @@ proc inverted {pin} {
   return [expr {$late_fall ne "" && ($late_rise eq "" || $late_fall < $late_rise)}]
 }
 
-# Driver pins from the root mux down to a node
-proc chain {node top} {
+# Driver pins from a domain root, or from the clock port, down to a node
+proc chain {node tops} {
   upvar 1 parents parents
   set nodes [list $node]
-  while {$node ne $top && $parents($node) ne ""} {
+  while {$node ni $tops && $parents($node) ne ""} {
     set node $parents($node)
     set nodes [linsert $nodes 0 $node]
   }
@@ -184,47 +191,105 @@ proc subtree {node} {
   return [list $latest $earliest]
 }
 
+# Input pin of a cell that carries the clock
+proc clock_input {cell clock} {
+  foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+    if {$clock in [lmap found [get_property $input clocks] { get_full_name $found }]} {
+      return $input
+    }
+  }
+  fail "no input of [get_full_name $cell] carries $clock"
+}
+
+proc master_name {pin} {
+  string map {sky130_fd_sc_hd__ ""} [get_name [get_lib_cells -of_objects [get_cells -of_objects [get_pins $pin]]]]
+}
+
+# Routed length and direct distance of one stage, from a driver pin to the path's own load
+proc stage {driver load} {
+  global stage_figures routed_layout
+  set key "$driver $load"
+  if {![info exists stage_figures($key)]} {
+    set routed [routed_length $driver $load]
+    if {$routed eq "unreached" || ($routed eq "unrouted" && $routed_layout)} {
+      fail "no routed length from $driver to $load ($routed)"
+    }
+    set stage_figures($key) [list $routed [distance [pin_location $driver] [pin_location $load]]]
+  }
+  return $stage_figures($key)
+}
+
+proc length_text {length} {
+  if {[string is double -strict $length]} {
+    return [format %.0f $length]
+  }
+  return -
+}
+
 # MEASURE
+# The detour rule takes the 50 latest sinks of each domain. A path whose direct steps, summed from
+# the first cell after the pin down to the sink, exceed the sink's distance from the pin by more
+# than 500 um has gone out and back.
+set detour_paths 50
+set detour_margin 500.0
+set routed_layout [expr {$parasitics ne "placement"}]
 set rows {}
 set branch_lines {}
 set inverted_lines {}
 set inverted_total 0
 set listing {}
+set detour_listing {}
+set detour_lines {}
+set detour_total 0
 set failed 0
 set covered {}
 foreach {domain root clock} $domains {
   if {[llength [get_clocks -quiet $clock]] != 1} {
     fail "no clock $clock in $sdc"
   }
-  set mux_output [get_pins -quiet $root.u_mux.u_cell/X]
-  set gate [get_pins -quiet $root.u_gate.u_cell/GCLK]
-  if {$mux_output eq "" || $gate eq ""} {
-    fail "no root mux or root gate under $root"
+  if {[catch {domain_roots $root} roots]} {
+    fail $roots
   }
-  if {[lsearch -exact [lmap found [get_property $mux_output clocks] { get_full_name $found }] $clock] < 0} {
-    fail "clock $clock does not reach $root"
+  set roots [lmap pin $roots { get_full_name $pin }]
+  set gate [get_pins -quiet $root.u_gate.u_cell/GCLK]
+  if {$gate eq ""} {
+    fail "no root gate under $root"
+  }
+  foreach top $roots {
+    if {[lsearch -exact [lmap found [get_property [get_pins $top] clocks] { get_full_name $found }] $clock] < 0} {
+      fail "clock $clock does not reach $top"
+    }
   }
 
-  # Common path from the port to the root mux
+  # Common path from the port to the domain's roots
   array unset parents
   array unset children
   array unset inputs
+  array unset entry
   set sinks {}
-  set node [get_full_name $mux_output]
-  set path {}
-  set pin [get_pins $root.u_mux.u_cell/A0]
-  while {1} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {$driver eq ""} {
-      set first_load [get_full_name $pin]
-      break
+  set common ""
+  foreach top $roots {
+    set pin [clock_input [get_cells -of_objects [get_pins $top]] $clock]
+    set entry($top) [get_full_name $pin]
+    set path {}
+    while {1} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {$driver eq ""} {
+        set first_load [get_full_name $pin]
+        break
+      }
+      set path [linsert $path 0 [get_full_name $driver]]
+      set pin [clock_input [get_cells -of_objects $driver] $clock]
+      set entry([get_full_name $driver]) [get_full_name $pin]
     }
-    set path [linsert $path 0 [get_full_name $driver]]
-    set pin [lindex [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"] 0]
+    set path [linsert $path 0 $clock]
+    if {$common ne "" && $path ne $common} {
+      fail "the roots of $domain have different paths from $clock"
+    }
+    set common $path
   }
-  set path [linsert $path 0 $clock]
   set parent ""
-  foreach step $path {
+  foreach step $common {
     set parents($step) $parent
     set children($step) {}
     if {$parent ne ""} {
@@ -232,8 +297,10 @@ foreach {domain root clock} $domains {
     }
     set parent $step
   }
-  lappend children($parent) $node
-  walk $node $parent
+  foreach top $roots {
+    lappend children($parent) $top
+    walk $top $parent
+  }
 
   if {![llength $sinks]} {
     fail "$domain has no register or macro clock pin"
@@ -286,14 +353,59 @@ foreach {domain root clock} $domains {
   }
 
   # Sink listing
-  set top [get_full_name $mux_output]
   foreach sink [lsort -dictionary $sinks] {
-    lappend listing [join [list sink $domain $sink [format %.4f [expr {$late($sink) - $pin_arrival}]] [join [chain $parents($sink) $top]]] "\t"]
+    lappend listing [join [list sink $domain $sink [format %.4f [expr {$late($sink) - $pin_arrival}]] [join [chain $parents($sink) $roots]]] "\t"]
   }
   foreach input [lsort -dictionary [array names inputs]] {
     lassign [arrivals $input] input_late
     lappend listing [join [list node $domain $input [format %.4f [expr {$input_late - $pin_arrival}]] \
-      [join [chain $inputs($input) $top]]] "\t"]
+      [join [chain $inputs($input) $roots]]] "\t"]
+  }
+
+  # Detours on the latest paths
+  set origin [port_location $clock]
+  set domain_detours 0
+  set worst_excess -1e9
+  set groups {}
+  set latest_first [lsort -real -decreasing -index 1 [lmap sink $sinks { list $sink $late($sink) }]]
+  foreach item [lrange $latest_first 0 [expr {$detour_paths - 1}]] {
+    set sink [lindex $item 0]
+    set nodes [lrange [chain $parents($sink) {}] 1 end]
+    set loads [concat [lmap node [lrange $nodes 1 end] { set entry($node) }] [list $sink]]
+    set stage_lines {}
+    set steps 0.0
+    foreach driver $nodes load $loads {
+      lassign [stage $driver $load] routed direct
+      set steps [expr {$steps + $direct}]
+      lappend stage_lines [format "    %-52s %-14s %8s %7.0f  to %s" $driver [master_name $driver] [length_text $routed] $direct $load]
+    }
+    set reach [distance $origin [pin_location $sink]]
+    set excess [expr {$steps - $reach}]
+    set verdict [expr {$excess > $detour_margin ? "detour" : "ok"}]
+    set summary [format "steps %.0f um, sink %.0f um from %s, excess %.0f um: %s" $steps $reach $clock $excess $verdict]
+    lappend detour_listing "$domain [get_full_name [get_pins $sink]] [format %.3f [expr {$late($sink) - $pin_arrival}]] ns"
+    lappend detour_listing [format "    %-52s %-14s %8s %7s" "stage driver" cell routed direct] {*}$stage_lines "    $summary"
+    if {$excess > $worst_excess} {
+      set worst_excess $excess
+      set worst_path $sink
+    }
+    if {$verdict eq "detour"} {
+      incr domain_detours
+      dict lappend groups [lrange $stage_lines 0 end-1] [list $sink [lindex $stage_lines end] $summary [expr {$late($sink) - $pin_arrival}]]
+    }
+  }
+  incr detour_total $domain_detours
+  if {$domain_detours} {
+    set failed 1
+  }
+  lappend detour_lines [format "%-11s %d latest sinks: %d detours, largest excess %.0f um (%s)" $domain \
+    [expr {min($detour_paths, [llength $sinks])}] $domain_detours $worst_excess $worst_path]
+  dict for {shared members} $groups {
+    lappend detour_lines "  detour through:" {*}$shared
+    foreach member $members {
+      lassign $member sink last summary insertion
+      lappend detour_lines [format "  %s %.3f ns" $sink $insertion] $last "      $summary"
+    }
   }
 
   set verdict PASS
@@ -303,18 +415,16 @@ foreach {domain root clock} $domains {
   }
   lappend rows [list $domain $clock [llength $sinks] $macros $insertion_min $insertion_max $worst $verdict $latest_sink]
 
-  # Ungated branch: the sinks whose path leaves the mux ahead of the root gate, with the domain's
-  # mean arrival over its registers
+  # Ungated branch: below the head cell of an rx_clk domain, or else the sinks whose path leaves
+  # the mux ahead of the root gate, with the domain's mean arrival over its registers
   set gate_node [get_full_name $gate]
+  set branch_root [lindex $roots end]
   set free {}
   set total 0.0
   set registers 0
   foreach sink $sinks {
-    set node $parents($sink)
-    while {$node ne "" && $node ne $gate_node} {
-      set node $parents($node)
-    }
-    if {$node eq ""} {
+    set path [chain $parents($sink) {}]
+    if {([llength $roots] > 1 && $branch_root in $path) || ([llength $roots] == 1 && $gate_node ni $path)} {
       lappend free $sink
     }
     if {![string match *u_macro/* $sink]} {
@@ -323,6 +433,7 @@ foreach {domain root clock} $domains {
     }
   }
   set branch_line [format "%-11s mean %.3f ns over %d registers" $domain [expr {$total / max(1, $registers)}] $registers]
+  set cell_lines {}
   if {[llength $free]} {
     set first [lindex $free 0]
     set last $first
@@ -332,8 +443,40 @@ foreach {domain root clock} $domains {
     }
     append branch_line [format "; ungated branch %d sinks, earliest %.3f ns (%s), latest %.3f ns (%s)" [llength $free] \
       [expr {$late($first) - $pin_arrival}] $first [expr {$late($last) - $pin_arrival}] $last]
+
+    # Delay and padding cells: a delay cell, or a cell that drives one load only, which is
+    # padding when that load lies within 30 um along the wire
+    set branch_cells {}
+    foreach sink $free {
+      set path [chain $parents($sink) {}]
+      foreach node [lrange $path [lsearch -exact $path $branch_root] end] {
+        dict set branch_cells $node 1
+      }
+    }
+    set padding 0
+    set delay_total 0.0
+    foreach node [lsort -dictionary [dict keys $branch_cells]] {
+      set master [master_name $node]
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $node]] -filter "direction==input"]
+      set delay_cell [expr {[string match clkdlybuf* $master] || [string match dlygate* $master] || [string match dlymetal* $master]}]
+      if {!$delay_cell && [llength $loads] != 1} {
+        continue
+      }
+      set delay [expr {$late($node) - [lindex [arrivals $entry($node)] 0]}]
+      set delay_total [expr {$delay_total + $delay}]
+      set note [format "%d loads" [llength $loads]]
+      if {[llength $loads] == 1} {
+        set load [get_full_name $loads]
+        lassign [stage $node $load] routed direct
+        set near [expr {[string is double -strict $routed] ? $routed : $direct}]
+        set note [format "one load %s um routed, %.0f um direct%s" [length_text $routed] $direct [expr {$near < 30.0 ? ", padding" : ""}]]
+      }
+      lappend cell_lines [format "    %-52s %-16s %.3f ns  %s" [get_full_name [get_cells -of_objects [get_pins $node]]] $master $delay $note]
+    }
+    set cell_lines [linsert $cell_lines 0 [format "  branch root %s: %d delay or padding cells, %.3f ns in all" \
+      $branch_root [llength $cell_lines] $delay_total]]
   }
-  lappend branch_lines $branch_line
+  lappend branch_lines $branch_line {*}$cell_lines
   array unset late
   array unset early
 }
@@ -370,6 +513,12 @@ foreach channel [list stdout $out] {
     puts $channel $line
   }
   puts $channel ""
+  puts $channel "Detours on the $detour_paths latest paths of each domain (stage: driver, routed length to the path's own load, direct distance, in um)"
+  foreach line $detour_lines {
+    puts $channel $line
+  }
+  puts $channel "paths with a detour: $detour_total"
+  puts $channel ""
   if {$inverted_total} {
     puts $channel "sinks clocked on the falling edge: $inverted_total"
     foreach line $inverted_lines {
@@ -385,6 +534,10 @@ foreach channel [list stdout $out] {
   }
   puts $channel [expr {$failed ? "clock report: FAIL" : "clock report: PASS"}]
 }
+close $out
+
+set out [open [file rootname $report_file].detours w]
+puts $out [join $detour_listing "\n"]
 close $out
 
 set sink_file [file rootname $report_file].sinks
