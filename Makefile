@@ -101,6 +101,33 @@ spread:
 	  $(foreach case,$(SPREAD_CASES),$(case)=$(BUILD)/spread/$(case)/reports/clock_report.rpt) > $(BUILD)/reports/spread.rpt; \
 	  status=$$?; cat $(BUILD)/reports/spread.rpt; exit $$status
 
+# CLOCK DETOUR PROBE
+# The clock report must fail on release 1.1's routed layout and its extracted SPEF, where the
+# latest correction path goes out along the trunk and back to the total gate's sum registers,
+# while the skew, insertion, clock sense and coverage checks pass there. Both files are required.
+DETOUR_PROBE_DIR := $(BUILD)/detour_probe
+.PHONY: clock-detour-probe
+clock-detour-probe:
+	@test -f "$(DETOUR_PROBE_DEF)" -a -f "$(DETOUR_PROBE_SPEF)" || \
+	  { echo "clock detour probe: FAIL: set DETOUR_PROBE_DEF and DETOUR_PROBE_SPEF to release 1.1's routed DEF and its SPEF"; exit 1; }
+	@if $(MAKE) --no-print-directory clock-report BUILD=$(DETOUR_PROBE_DIR) CLOCK_DEF=$(DETOUR_PROBE_DEF) \
+	  CLOCK_PARASITICS=$(DETOUR_PROBE_SPEF) > $(BUILD)/detour_probe.log 2>&1; then \
+	  echo "clock detour probe: FAIL: the clock report passed"; exit 1; fi
+	@report=$(DETOUR_PROBE_DIR)/reports/clock_report.rpt; \
+	grep -q '^clock report: FAIL' $$report || { echo "clock detour probe: FAIL: the clock report did not finish"; exit 1; }; \
+	awk '/^domain /{table=1; next} table && /^$$/{exit} table && $$8 != "PASS" {bad=1} END {exit bad}' $$report \
+	  || { echo "clock detour probe: FAIL: a skew, insertion or sense check failed as well"; exit 1; }; \
+	grep -q '^register clock pins outside every domain tree: 0$$' $$report \
+	  || { echo "clock detour probe: FAIL: sinks outside the domain trees"; exit 1; }; \
+	latest=$$(awk '$$1 == "correction" && $$2 == "rx_clk" {print $$9; exit}' $$report); \
+	awk -v sink="$$latest" '/^correction  [0-9]+ latest sinks/ {on=1; next} on && /^[a-z]/ {exit} \
+	  on && /detour through:/ {gate=0} on && /u_filter.u_total_gate.u_cell\/GCLK/ {gate=1} \
+	  on && gate && $$1 == sink {found=1} END {exit !found}' $$report \
+	  || { echo "clock detour probe: FAIL: the latest correction sink $$latest is not a detour through the total gate"; exit 1; }; \
+	grep -F -A2 "  $$latest " $$report; \
+	grep '^paths with a detour' $$report; \
+	echo "clock detour probe: PASS (rejected on $$latest)"
+
 # CLOCK PATHS
 # Stage by stage, the clock paths of the earliest, latest and farthest sinks of each domain, on the
 # parasitics that the clock report extracted (run make clock-report first), or on placement
