@@ -1,8 +1,9 @@
 # CLOCK PATHS OF THE EARLIEST AND LATEST SINKS
 # Run by openroad on the routed DEF with the slow Liberty, the functional constraints and the
 # parasitics that the clock report extracted. Prints each stage of the two paths in every domain,
-# with its cell and wire delay, the routed length against the straight distance, and the farthest
-# sink from the clock pin. A missing input, clock, root or arrival fails the run.
+# with its cell and wire delay, the routed length from the stage's driver to the path's own load
+# against the straight distance, and the farthest sink from the clock pin. A missing input, clock,
+# root or arrival fails the run.
 proc fail {message} {
   puts "clock paths: FAIL: $message"
   exit 1
@@ -47,28 +48,20 @@ set dbu [expr {double([$block getDefUnits])}]
 
 source [file join [file dirname [info script]] clock_common.tcl]
 
-proc location {pin} {
-  global block dbu
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-}
-
-# Routed length of a net, as the router reports it.
-proc routed_length {net} {
-  if {[setting PATHS_SPEF] eq "placement"} {
-    return 0
+# Routed length from a driver to one load, shown as - on an unrouted layout
+proc load_length {driver load} {
+  set length [routed_length [get_full_name $driver] [get_full_name $load]]
+  if {$length eq "unreached" || ($length eq "unrouted" && [setting PATHS_SPEF] ne "placement")} {
+    fail "no routed length from [get_full_name $driver] to [get_full_name $load] ($length)"
   }
-  utl::redirectStringBegin
-  report_wire_length -net [[sta::sta_to_db_net $net] getName] -detailed_route
-  set text [utl::redirectStringEnd]
-  if {![regexp {wire length: ([0-9.]+)um} $text -> length]} {
-    fail "no routed length of [get_full_name $net]"
+  if {$length eq "unrouted"} {
+    return -
   }
-  return $length
+  return [format %.0f $length]
 }
 
 # Stages from the clock port to a register clock pin, as input and output pins of each cell.
-proc stages {sink} {
+proc stages {sink clock} {
   set chain {}
   set pin [get_pins $sink]
   while {1} {
@@ -83,7 +76,7 @@ proc stages {sink} {
     set inputs [get_pins -of_objects $cell -filter "direction==input"]
     set next ""
     foreach input $inputs {
-      if {[get_property $input is_clock] || [llength [get_property $input clocks]]} {
+      if {$clock in [lmap found [get_property $input clocks] { get_full_name $found }]} {
         set next $input
         break
       }
@@ -95,14 +88,14 @@ proc stages {sink} {
   }
 }
 
-proc show_path {title sink} {
-  set chain [stages $sink]
+proc show_path {title sink clock} {
+  set chain [stages $sink $clock]
   set first [lindex $chain 0]
   set port [lindex $first 1]
   set start [late_arrival [lindex $first 3]]
   set origin [port_location $port]
   puts "\n$title [get_full_name [get_pins $sink]]"
-  puts [format "  %-62s %-26s %8s %8s %8s %7s %7s" stage cell "in" cell wire route "direct"]
+  puts [format "  %-62s %-26s %8s %8s %8s %7s %7s" stage cell "in" cell wire routed "direct"]
   set previous [lindex $first 3]
   set previous_location $origin
   set cell_total 0.0
@@ -117,23 +110,24 @@ proc show_path {title sink} {
     set load_arrival [late_arrival $load]
     set cell_delay [expr {$output_arrival - $input_arrival}]
     set wire_delay [expr {$load_arrival - $output_arrival}]
-    set here [location $driver]
-    set there [location $load]
+    set here [pin_location [get_full_name $driver]]
+    set there [pin_location [get_full_name $load]]
     set cell_total [expr {$cell_total + $cell_delay}]
     set wire_total [expr {$wire_total + $wire_delay}]
     incr tree_cells
     puts [format "  %-62s %-26s %8.3f %8.3f %8.3f %7.0f %7.0f" [get_full_name $driver] [string map {sky130_fd_sc_hd__ ""} $master] \
-      [expr {$input_arrival - $start}] $cell_delay $wire_delay [routed_length [get_nets -of_objects $driver]] [distance $here $there]]
+      [expr {$input_arrival - $start}] $cell_delay $wire_delay [load_length $driver $load] [distance $here $there]]
     set previous $load
   }
   set total [expr {[late_arrival [get_pins $sink]] - $start}]
   set first_wire [expr {[late_arrival [lindex $first 3]] - $start}]
   puts [format "  insertion %.3f ns: %d cells %.3f ns, wires %.3f ns; sink %.0f um from %s" \
-    $total $tree_cells $cell_total [expr {$wire_total + $first_wire}] [distance $origin [location [get_pins $sink]]] $port]
+    $total $tree_cells $cell_total [expr {$wire_total + $first_wire}] [distance $origin [pin_location $sink]] $port]
 }
 
 # DOMAINS
-# Each domain's sinks are the register clock pins whose clock path passes its root mux.
+# Each domain's sinks are the register clock pins below its roots: the root gate and head cell of
+# an rx_clk domain, or the root mux of the others and of a release 1.x layout.
 set domains {
   reference u_ref_clock tx_clk
   correction u_cor_clock rx_clk
@@ -141,9 +135,12 @@ set domains {
   control u_ctl_clock hclk
 }
 foreach {domain root clock} $domains {
-  set mux [get_full_name [get_pins $root.u_mux.u_cell/X]]
+  if {[catch {domain_roots $root} roots]} {
+    fail $roots
+  }
+  set roots [lmap pin $roots { get_full_name $pin }]
   set sinks {}
-  set pending [list $mux]
+  set pending $roots
   while {[llength $pending]} {
     set driver [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -178,16 +175,19 @@ foreach {domain root clock} $domains {
       set earliest $sink
       set earliest_arrival $arrival
     }
-    set reach [distance $origin [location [get_pins $sink]]]
+    set reach [distance $origin [pin_location $sink]]
     if {$reach > $far} {
       set far $reach
       set farthest $sink
     }
   }
   puts "\n=== $domain ([llength $sinks] sinks): farthest sink [format %.0f $far] um from $clock ($farthest)"
+  set first_cell [get_cells -of_objects [lindex [lindex [stages $latest $clock] 1] 1]]
+  puts "  first cell after $clock: [get_full_name $first_cell] ([get_name [get_lib_cells -of_objects $first_cell]])"
 
-  # Branches: the sinks behind the root gate, and the free-running rest
-  set start [late_arrival [lindex [lindex [stages $latest] 0] 3]]
+  # Branches: the sinks behind the root gate, and the free-running rest below the head cell or
+  # the root mux
+  set start [late_arrival [lindex [lindex [stages $latest $clock] 0] 3]]
   foreach branch {gated free} {
     set count($branch) 0
     set low($branch) 1e9
@@ -195,7 +195,7 @@ foreach {domain root clock} $domains {
   }
   foreach sink $sinks {
     set branch free
-    foreach step [lrange [stages $sink] 1 end] {
+    foreach step [lrange [stages $sink $clock] 1 end] {
       if {[get_full_name [lindex $step 1]] eq "$root.u_gate.u_cell/GCLK"} {
         set branch gated
       }
@@ -217,13 +217,18 @@ foreach {domain root clock} $domains {
     set ys {}
     set cells {}
     foreach sink $free_sinks($domain) {
-      lassign [location [get_pins $sink]] x y
+      lassign [pin_location $sink] x y
       lappend xs $x
       lappend ys $y
-      foreach step [lrange [stages $sink] 1 end] {
+      set below 0
+      foreach step [lrange [stages $sink $clock] 1 end] {
         set driver [lindex $step 1]
-        if {[string match "$root.*" [get_full_name $driver]]} continue
-        dict set cells [get_full_name $driver] [list $driver [get_nets -of_objects $driver]]
+        if {$below} {
+          dict set cells [get_full_name $driver] [list $driver [get_nets -of_objects $driver]]
+        }
+        if {[get_full_name $driver] in $roots} {
+          set below 1
+        }
       }
     }
     set padding 0
@@ -231,7 +236,14 @@ foreach {domain root clock} $domains {
     dict for {name objects} $cells {
       lassign $objects pin net
       set loads [get_pins -of_objects $net -filter "direction==input"]
-      if {[llength $loads] == 1 && [routed_length $net] < 30.0} {
+      if {[llength $loads] != 1} {
+        continue
+      }
+      set length [load_length $pin $loads]
+      if {$length eq "-"} {
+        set length [distance [pin_location [get_full_name $pin]] [pin_location [get_full_name $loads]]]
+      }
+      if {$length < 30.0} {
         incr padding
         set input ""
         foreach candidate [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
@@ -249,12 +261,12 @@ foreach {domain root clock} $domains {
       puts [format "  %-6s branch %5d sinks, insertion %.3f - %.3f ns" $branch $count($branch) $low($branch) $high($branch)]
     }
   }
-  show_path "latest" $latest
-  show_path "earliest" $earliest
-  show_path "farthest" $farthest
+  show_path "latest" $latest $clock
+  show_path "earliest" $earliest $clock
+  show_path "farthest" $farthest $clock
   foreach branch {gated free} {
     if {$count($branch) && $branch_latest($branch) ne $latest} {
-      show_path "latest of the $branch branch" $branch_latest($branch)
+      show_path "latest of the $branch branch" $branch_latest($branch) $clock
     }
   }
   array unset branch_latest
