@@ -377,14 +377,14 @@ foreach {domain root clock} $domains {
     foreach driver $nodes load $loads {
       lassign [stage $driver $load] routed direct
       set steps [expr {$steps + $direct}]
-      lappend stage_lines [format "    %-52s %-14s %8s %7.0f  to %s" $driver [master_name $driver] [length_text $routed] $direct $load]
+      lappend stage_lines [format "    %-52s %-16s %8s %7.0f  to %s" $driver [master_name $driver] [length_text $routed] $direct $load]
     }
     set reach [distance $origin [pin_location $sink]]
     set excess [expr {$steps - $reach}]
     set verdict [expr {$excess > $detour_margin ? "detour" : "ok"}]
     set summary [format "steps %.0f um, sink %.0f um from %s, excess %.0f um: %s" $steps $reach $clock $excess $verdict]
     lappend detour_listing "$domain [get_full_name [get_pins $sink]] [format %.3f [expr {$late($sink) - $pin_arrival}]] ns"
-    lappend detour_listing [format "    %-52s %-14s %8s %7s" "stage driver" cell routed direct] {*}$stage_lines "    $summary"
+    lappend detour_listing [format "    %-52s %-16s %8s %7s" "stage driver" cell routed direct] {*}$stage_lines "    $summary"
     if {$excess > $worst_excess} {
       set worst_excess $excess
       set worst_path $sink
