@@ -30,6 +30,26 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# The input of a tree cell that carries the clock, found once per cell
+proc clock_input {cell clock} {
+  global clock_inputs
+  set name [get_full_name $cell]
+  set key "$name $clock"
+  if {![info exists clock_inputs($key)]} {
+    set clock_inputs($key) ""
+    foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+      if {$clock in [lmap found [get_property $input clocks] { get_full_name $found }]} {
+        set clock_inputs($key) $input
+        break
+      }
+    }
+    if {$clock_inputs($key) eq ""} {
+      fail "no clock input on $name"
+    }
+  }
+  return $clock_inputs($key)
+}
+
 # DOMAIN ROOTS
 # Each rx_clk domain starts below the shared root mux at its own root gate and ungated head, so
 # the two domains stay apart there. The tx_clk and hclk domains, and the rx_clk domains of a

@@ -72,19 +72,7 @@ proc stages {sink clock} {
       return [linsert $chain 0 [list port [get_full_name $port] [get_full_name $net] $pin]]
     }
     set chain [linsert $chain 0 [list cell $driver [get_full_name $net] $pin]]
-    set cell [get_cells -of_objects $driver]
-    set inputs [get_pins -of_objects $cell -filter "direction==input"]
-    set next ""
-    foreach input $inputs {
-      if {$clock in [lmap found [get_property $input clocks] { get_full_name $found }]} {
-        set next $input
-        break
-      }
-    }
-    if {$next eq ""} {
-      fail "no clock input on [get_full_name $cell]"
-    }
-    set pin $next
+    set pin [clock_input [get_cells -of_objects $driver] $clock]
   }
 }
 

@@ -191,16 +191,6 @@ proc subtree {node} {
   return [list $latest $earliest]
 }
 
-# Input pin of a cell that carries the clock
-proc clock_input {cell clock} {
-  foreach input [get_pins -quiet -of_objects $cell -filter "direction==input"] {
-    if {$clock in [lmap found [get_property $input clocks] { get_full_name $found }]} {
-      return $input
-    }
-  }
-  fail "no input of [get_full_name $cell] carries $clock"
-}
-
 proc master_name {pin} {
   string map {sky130_fd_sc_hd__ ""} [get_name [get_lib_cells -of_objects [get_cells -of_objects [get_pins $pin]]]]
 }
