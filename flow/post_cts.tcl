@@ -27,14 +27,12 @@ proc ungated_sinks {net} {
 
 set rebuilt {}
 foreach root {u_cor_clock u_est_clock} {
-  set net [[$block findInst $root.u_head.u_cell] findITerm X]
-  set net [$net getNet]
-  while {1} {
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    set next [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match ${root}_free_delay* [$next getName]]} break
-    set net [[$next findITerm X] getNet]
+  set delay [lmap inst [$block getInsts] { expr {[string match ${root}_free_delay* [$inst getName]] ? $inst : [continue]} }]
+  if {[llength $delay] != 1} {
+    error "ungated branch: found [llength $delay] delay cells of $root"
   }
+  set net [[lindex $delay 0] findITerm X]
+  set net [$net getNet]
   set taken {}
   set sinks {}
   ungated_sinks $net

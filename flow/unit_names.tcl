@@ -27,7 +27,7 @@ proc layout_only {master} {
 }
 
 proc clock_cell {inst} {
-  if {[regexp {^(clkbuf_|clkload|clknet|u_cor_clock_free_delay|u_est_clock_free_delay)} [$inst getName]]} {
+  if {[regexp {^(clkbuf_|clkload|clknet|u_(cor|est|ref|ctl)_clock_|u_rx_clock_mux_)} [$inst getName]]} {
     return 1
   }
   foreach iterm [$inst getITerms] {
