@@ -500,23 +500,51 @@ update past 36,000 cycles.
 Clock roots
 ~~~~~~~~~~~
 
-Each domain root is a scan clock mux (``u_mux``, sky130_fd_sc_hd__mux2_4,
-select ``test_mode``) followed by a root gate (``u_gate``,
-sky130_fd_sc_hd__sdlclkp_4, test enable ``scan_en``), both inside
-``clock_root`` (instances ``u_ref_clock``, ``u_cor_clock``, ``u_est_clock``,
-``u_ctl_clock``). The correction and estimator roots both hang on ``rx_clk``.
+``rx_clk`` drives one scan clock mux at the top level (``u_rx_clock_mux``,
+sky130_fd_sc_hd__mux2_4, select ``test_mode``), which serves both rx_clk
+domains. The pin meets that mux only, 2.3 fF at its ``A0`` input, with no
+port buffer. Below the mux each rx_clk domain has a root of its own,
+``clock_branch`` (instances ``u_cor_clock`` and ``u_est_clock``), which holds
+the domain's root gate (``u_gate``, sky130_fd_sc_hd__sdlclkp_4, test enable
+``scan_en``) and the head of its ungated branch (``u_head``,
+sky130_fd_sc_hd__clkbuf_4). The ``tx_clk`` and ``hclk`` domains keep a root of
+the older form, ``clock_root`` (``u_ref_clock``, ``u_ctl_clock``): a mux
+(``u_mux``, mux2_4) followed by a root gate (``u_gate``, sdlclkp_4).
 
 Each tree has two branches. The gated branch feeds the domain's flops and
-macro clock pins. The ungated branch leaves the mux ahead of the gate and
-feeds the reset synchronizer, the stop controller and the receiving ends of the
-handshakes, so that they can answer while the domain is stopped. The clock
-tree balances the ungated branch with the gated sinks, so that removal
-holds at ff on reset trees of thousands of flops.
+macro clock pins. The ungated branch feeds the reset synchronizer, the stop
+controller and the receiving ends of the handshakes, so that they can answer
+while the domain is stopped. In the tx_clk and hclk domains it leaves the mux
+ahead of the gate, and the tree builder balances it with the gated sinks. In
+the rx_clk domains it leaves the head, so that nothing below the shared mux
+joins the two domains, and every script that walks a domain starts from its
+root gate and head.
+
+The rx_clk mux drives the two root gates and the two heads over about 50 um.
+Its load is four pins and the wire (about 20 fF), which mux2_4 drives in 0.35
+ns at ss (run r16). The pin's net and the mux's net are held through the
+layout, because the tree builder otherwise pads them (a clkbuf_4 of 0.21 ns
+ahead of the muxes in r09, three buffers ahead of the heads in r16).
+
+In shift mode ``test_mode`` selects ``scan_clk`` at every mux, the rx_clk one
+included, so both rx_clk domains shift on one mux as well. One delay cell
+(clkdlybuf4s50_2, about 0.85 ns at ss) stands ahead of the rx_clk mux's
+``A1`` input and two ahead of the control mux, so that the four domains' port
+registers see ``scan_clk`` within the tester's budget.
+
+An ungated branch of an rx_clk domain has few sinks near the pin and a few
+groups across the domain, while its gated sinks sit behind the root gate and
+a tree of 3,000 sinks. Its delay is therefore designed. A held delay cell below
+each head (clkdlybuf4s25_1 in the correction domain, clkdlybuf4s50_2 in the
+estimator) stands in for the root gate and the gated tree's extra depth, and
+after the main tree the builder grows the branch's own tree below that cell
+with nothing to balance it against. The cells are sized from the routed clock
+paths so that the branch lands within its domain's skew.
 
 Global placement pulls each root mux toward ``test_mode`` and ``scan_clk`` in
 the south-east, so the functional clock would first cross the die. After
-global placement the flow therefore moves each root's mux and gate beside its
-clock pin, and the floorplan check holds them within 60 um of it.
+global placement the flow therefore moves each mux, root gate and head beside
+its clock pin, and the floorplan check holds them within 60 um of it.
 
 The stop controller's enable register is clocked on the ungated branch at
 nearly the full insertion delay and drives the root gate, whose clock arrives
