@@ -55,6 +55,19 @@ the ECO's own wires) was reviewed by reading the requirements, the plan, run
 r14's record, the ECO's clock compare script and the pending list. Its
 findings are rows G1 to G6, and the rows give what run r15 shows.
 
+Revision 2.0 (a new layout of release 1.2's function, with one ``rx_clk`` mux
+in place of the port buffer and the two domain muxes, to leave room under the
+insertion limit) was reviewed by reading the requirements, the plan with its
+revision, this review, the records of runs r09 to r15, the clock root RTL, the
+constraints, the clock scripts and the scan stitching. Its findings are rows
+H1 to H7. The rows give what run r16 shows, mostly its kept layout (b3), which
+is not a release run. The mainline now carries release 1.2's function and the
+new root, but release 2.0 is not signed off, and release 1.2 (run r15, commit
+``b34ca2d``) stays the current release with its committed views. On b3 both
+``rx_clk`` domains end under the 3.30 ns aim (3.080 and 3.040 ns), skew and
+sign-off slack pass, but the detour rule finds 26 paths (H1) and a perturbed
+build reaches 3.424 ns (H4).
+
 .. list-table:: Findings
    :header-rows: 1
    :widths: 6 32 8 27 27
@@ -374,13 +387,26 @@ findings are rows G1 to G6, and the rows give what run r15 shows.
        and releases resets early at ff, or is padded with chains of
        single-load cells as in r08.
      - serious
-     - Still open in part. The ungated branch arrives within its domain's
-       range (3.232 to 3.356 ns correction, 3.286 to 3.319 ns estimator, r11),
-       but still through the builder's padding (five to ten single-load cells
-       of about 0.2 ns). Two held delay cells in place of the gate stages
-       (attempt v3) did not stop the padding and put the branch at 4.10 ns.
-     - The clock report names each domain's ungated earliest and latest sink;
-       removal at ff in ``make timing-classes``.
+     - Still open in part. In release 1.1 the ungated branch arrives within
+       its domain's range (3.232 to 3.356 ns correction, 3.286 to 3.319 ns
+       estimator, r11), but through the builder's padding (five to ten
+       single-load cells of about 0.2 ns). Two held delay cells in place of
+       the gate stages (attempt v3) did not stop the padding and put the
+       branch at 4.10 ns.
+
+       Revision 2.0 designs the branch (H2). A held delay cell stands below
+       each head, and the branch gets a tree of its own below that cell after
+       the main tree, so that no padding is left on it. In layout b3 of run
+       r16 both branches land within their domain's range. Two points stay
+       open. The delay cells are fixed while the gated trees move from build
+       to build, so in the perturbed builds of ``make spread`` the correction
+       skew reaches 0.88 to 0.98 ns (H4). The four estimator synchronizers
+       beside the pin are reached through the ungated tree's first node,
+       450 um north, and are detour paths (H1).
+     - The clock report names each domain's ungated earliest and latest sink
+       and every delay or padding cell on the branch (run r16, layout b3 and
+       the spread builds). Removal at ff in ``make timing-classes``, on the
+       routed layout only in the release run, which has not run.
    * - D3
      - The 3.30 ns aim is 0.2 ns under the limit, while single builder runs
        moved by up to 0.3 ns, so arrangements compared once each cannot be
@@ -619,3 +645,202 @@ findings are rows G1 to G6, and the rows give what run r15 shows.
        shifts and was not kept (see the run record).
      - Run r15's placement log of the attempt (209 keep-out areas, one
        exempt register).
+   * - H1
+     - The detour rule compared each driver's whole routed net with the step
+       to its next load. r12's trunk ``clknet_leaf_0__2756_`` (1,822 um of
+       net against a 138 um step) read as a detour although it serves 2,954
+       sinks, while the 400 um net in r14 that fed only the total gate's
+       branch, 75 um from the trunk, read 793 against 421 um and passed.
+     - serious
+     - Open. The clock report now measures each stage from its driver to the
+       path's own load, and over the 50 latest sinks of each domain it fails a
+       path whose summed direct steps exceed the sink's distance from the pin
+       by more than 500 um. On r12 it rejects the latest correction path
+       (``u_filter.total[1]``, 1,906 um of steps to a sink 764 um from the
+       pin, 1,672 um of them up to the total gate) and not the trunk's own
+       stage (142 um routed against 142 um direct). It rejects 91 of r12's
+       200 paths.
+
+       Layout b3 of run r16 fails the rule on 26 paths, none in the control
+       domain:
+
+       - reference, 4: ``u_env_fifo2`` write entries, 535 to 563 um over,
+       - correction, 10: seven sum registers behind the total gate (510 to
+         643 um) and three capture request synchronizer registers (565 to
+         616 um),
+       - estimator, 12: the four ungated synchronizers beside the pin (868
+         to 921 um), reached through the ungated tree's first node 450 um
+         north, and eight ``gram_acc.ref_read_data`` registers (1,598 to
+         1,655 um).
+
+       The builder starts every tree at the middle of its sinks. The
+       correction trunk runs 631 um north of the pin before it branches, the
+       estimator's 703 um and then 423 and 1,065 um. Sinks between the pin and
+       that node, and sinks clustered with far ones, pay for the trunk twice.
+
+       Tried in r16 and not kept: a held clkbuf_16 feeding the correction
+       domain's 14 local gates (b5, the builder put two inverters ahead of it
+       and the domain ended at 3.504 ns), a held chain of two delay cells from
+       each head to the four synchronizers (b6, the whole tree changed, skew
+       0.817 ns and 45 detours), regional feeds with the builder growing each
+       region alone (b8 and b9, 104 detours, correction skew 1.558 ns, because
+       each region's tree again starts at its centre), and moving each
+       detour's branch onto an earlier node after the tree (b10, 96 moves,
+       correction 5.98 ns, since the moved branches were not buffered again).
+       The next step is a designed top for the ``rx_clk`` gated trees, with
+       buffered feeds from the pin to regions shallow enough that no region's
+       tree can turn back by 500 um, each balanced by held delay at the pin,
+       and the builder growing only the regions' leaves.
+     - ``make clock-report`` (detour lines) on r12 and on layout b3, and
+       ``make clock-detour-probe``, which passes (the report fails on r12
+       with the total gate's path as a detour).
+   * - H2
+     - The ungated branch is not as deep as the gated tree. With the port
+       buffer gone, a tied-on clock gate would bring the ``rx_clk``
+       synchronizers, 40 to 80 um from the pin, in at about 1.1 ns against
+       gated means of about 3.08 and 3.00 ns, 1.9 ns early under a 0.6 ns skew
+       limit, and the builder padded on top of held cells before (r09 A5,
+       r11 v3).
+     - serious
+     - Fixed in design. A held delay cell below each head stands for the root
+       gate and the gated tree's extra depth (correction clkdlybuf4s25_1,
+       0.575 ns, estimator clkdlybuf4s50_2, 0.974 ns), sized from the routed
+       clock paths. The first sizes put the branches about 0.2 ns before
+       their gated means, and two clkdlybuf4s50_2 each put them 0.9 ns late.
+       After the main tree the builder's cells on the ungated branch are taken
+       out and the branch's tree is built alone below the delay cell, because
+       the builder counted each held cell as one level and padded below it
+       with detours of up to 2.1 ns. In layout b3 the correction branch's 94
+       sinks arrive at 2.880 to 2.921 ns (gated mean 2.902 ns) and the
+       estimator's 42 at 2.997 to 3.040 ns (domain mean 2.858 ns).
+     - The clock report's ungated-branch lines (layout b3). Removal at ff is
+       covered by ``make timing-classes``, which times it from the ungated
+       branches' synchronizers (on the clock-tree stage of the new layout,
+       0.109 ns on the correction reset tree and 0.481 ns on the
+       estimator's). The routed figure comes from the release run, which has
+       not run.
+   * - H3
+     - With one mux for both ``rx_clk`` domains, nothing on an ungated path
+       told the domains apart. The estimator's latest sink at r12
+       (``u_est_command.held_return[4]``, 3.319 ns, ungated) would trace back
+       only to the shared mux, so walks started at each wrapper's mux would
+       fail, a walk from the shared mux would take the estimator into the
+       correction domain, and scan stitching could put that flop on a
+       correction chain.
+     - serious
+     - Fixed. Each ``rx_clk`` wrapper holds its root gate and a head of its
+       own below the shared mux. ``domain_roots`` in the clock scripts gives
+       every walk those two pins (the mux output for the other domains and on
+       a release 1.x layout), and the clock report, clock paths, clock
+       geometry, timing classes and floorplan check start from them. Scan
+       stitching stops at the first cell inside a wrapper, the gate or the
+       head, and never reaches the shared mux. On the new layout's tree the
+       walks find 3,096 correction and 2,661 estimator sinks, 94 and 42 of
+       them ungated, and every register clock pin lies on a domain tree.
+     - ``make check-floorplan-probe``: on run r16's placed design, a copy
+       with ``u_est_command.acknowledge`` (ungated estimator) on correction
+       chain 2 and a correction flop on chain 5 fails the floorplan check on
+       exactly those two flops.
+   * - H4
+     - A second thread count measures no spread, since r11 and r12 came out
+       the same at four and eight threads, while small floorplan changes moved
+       the correction domain by 0.4 ns (r12) and a larger synchronizer region
+       by 0.6 ns (r09).
+     - serious
+     - Open. ``make spread`` builds the kept layout again three times (a
+       register added on a correction leaf, the ``rx_clk`` synchronizer
+       region one row higher, another placement start), routes each and sets
+       the four clock reports side by side (table below). Layout b3 meets the
+       aim, but the register build ends at 3.424 ns in the correction domain
+       (``u_env_fifo1.u_read.reset_age[0]``), over 3.40 ns. There the builder
+       put the domain's 14 local gates at the fifth to seventh level of its
+       tree instead of the second, their clock pins 0.55 ns later, and the
+       whole tree three levels deeper. The ``tx_clk`` tree, whose sinks did
+       not change, moved by 0.2 ns as well. The perturbed builds have 77,
+       65 and 84 detour paths. The cause and next step are those of H1.
+     - ``make spread`` on layout b3 (fails), and the spread table in the
+       release record.
+   * - H5
+     - The aim's base did not add up. Release 1.2 less the port buffer gives
+       3.185 and 3.087 ns, but a new layout has no ECO tap, so the total
+       gate's branch starts from r12's 3.497 ns, 3.265 ns without the buffer,
+       35 ps under the aim, and the ungated sinks do not share the gated root.
+     - minor
+     - Bases given. In release 1.2 every gated ``rx_clk`` sink started with
+       1.013 ns of root (port buffer 0.232 ns, mux 0.317 ns, root gate
+       0.464 ns), and the new root has no port buffer. In layout b3 the
+       ``rx_clk`` domains end at 3.080 ns (correction,
+       ``u_capture.ref_mem_csb0[1]``) and 3.040 ns (estimator, the ungated
+       ``u_est_command.engaged``) against release 1.2's 3.417 and 3.319 ns.
+       Their means are 2.902 and 2.858 ns, 0.044 ns apart. The total gate's
+       branch is no longer the latest, but seven of its sum registers are
+       detour paths, so it stays tied to H1.
+     - ``make clock-report`` and ``make clock-paths`` on layout b3 against
+       r12 and r15.
+   * - H6
+     - The block's port checks count every ``rx_clk`` budget from the mean
+       arrival at the port registers, so a uniform shift of the tree cancels
+       there. It shows only in the hand-off model, where setup of
+       ``rx_tdata`` to the pin grows and clock-to-output of ``cor_tdata``
+       shrinks by about the port buffer's 0.23 ns.
+     - minor
+     - Fixed. The hand-off check sets the functional models of every corner
+       beside release 1.2's, read from commit ``b34ca2d``: ``rx_clk``
+       insertion, setup and hold of ``rx_tdata`` and ``rx_tvalid``, and
+       clock-to-output of ``cor_tdata`` and ``cor_tvalid``. It judges no
+       shift, which sign-off's port budgets do, and fails on a missing
+       figure. From layout b2 of run r16 at ss, the latest ``rx_clk``
+       insertion goes from 3.495 to 3.092 ns, setup of ``rx_tdata`` grows by
+       0.445 ns and clock-to-output of ``cor_tdata`` shrinks by 0.316 ns
+       (tt +0.229 and -0.164 ns, ff +0.156 and -0.117 ns). The shift is larger
+       than the port buffer because the new tree is about 0.4 ns shorter at
+       ss. The integration notes give the table.
+     - The hand-off check's port shift report (layout b2).
+   * - H7
+     - The flow held only the port buffer's output net, which goes with the
+       buffer, and r09 found the builder adding a clkbuf_4 of 0.210 ns on a
+       free net into the muxes.
+     - minor
+     - Fixed. The pin's net to the mux and the mux's net to the two root
+       gates and two heads are both held before the tree is built. With only
+       the pin's net held, run r16's first build got three buffers (0.73 ns)
+       from the builder ahead of the heads. The mux
+       (0.35 ns at ss on four pins and about 50 um) is the first cell after
+       the pin on every ``rx_clk`` path.
+     - ``make clock-paths`` on layout b3 (the mux first on every ``rx_clk``
+       path).
+
+.. list-table:: Spread of layout b3, run r16 (insertion max / skew, ns, ss with OCV)
+   :header-rows: 1
+
+   * - domain
+     - kept
+     - register
+     - rows
+     - seed
+   * - correction
+     - 3.080 / 0.444
+     - 3.424 / 0.983
+     - 3.332 / 0.881
+     - 3.093 / 0.520
+   * - estimator
+     - 3.040 / 0.537
+     - 3.286 / 0.598
+     - 3.378 / 0.655
+     - 3.124 / 0.584
+   * - reference
+     - 2.265 / 0.456
+     - 2.459 / 0.428
+     - 2.616 / 0.462
+     - 2.443 / 0.480
+   * - control
+     - 2.031 / 0.162
+     - 1.905 / 0.149
+     - 2.112 / 0.210
+     - 1.885 / 0.142
+
+The kept layout must end both ``rx_clk`` domains by 3.30 ns and no perturbed
+build by 3.40 ns. The spread table judges insertion only. The correction skew
+of the register and rows builds (0.983 and 0.881 ns) is over the 0.6 ns limit
+as well, because the ungated branch's delay cell stays fixed while the gated
+tree moves (D2), and so is the rows build's estimator skew (0.655 ns).
