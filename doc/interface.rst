@@ -29,7 +29,9 @@ Ports
      - in
      - 1
      -
-     - receive clock, 92.16 MHz
+     - receive clock, 92.16 MHz. Its only load in the block is the ``A0``
+       input of one scan clock mux (sky130_fd_sc_hd__mux2_4, 2.3 fF), so the
+       chip sees one cell input on it.
    * - ``tx_clk``
      - in
      - 1
