@@ -34,6 +34,11 @@ insertion delay is 3.232 to 3.417 ns (release 1.1 3.232 to 3.497 ns). The
 timing models change with the ECO's cells and this branch (section *Timing
 model*). The hand-off views in the repository are release 1.2's (run r15).
 
+The mainline now carries release 1.2's function in its RTL and the clock
+root of release 2.0, a new layout of the same function without the
+``rx_clk`` port buffer (section *Clocks*). Release 2.0 is not signed off,
+and release 1.2 stays the current release.
+
 Release 1.2 changes what software sees on the bus. A driver written for
 release 1.1 sees these differences:
 
@@ -258,8 +263,9 @@ Clocks
      - 92.16 MHz
      - south edge, centre (x 1,127.2)
      - The edge point nearest the middle of the sinks of both its domains.
-       The port buffer, both root muxes and both root gates are placed
-       beside it.
+       The one ``rx_clk`` mux, both root gates and both heads are placed
+       beside it, with no port buffer. In release 1.2 the port buffer, a
+       root mux for each domain and both root gates sit there.
    * - ``tx_clk``
      - 92.16 MHz
      - north edge, centre (x 1,127.2)
@@ -375,6 +381,50 @@ than the chip's own flops.
 Each domain stops and restarts at its own root gate inside the block. The
 chip keeps all clocks running, because the ungated branches must answer AHB
 requests and release resets while a domain is stopped.
+
+The mainline carries the root of release 2.0, which is not yet signed off.
+``rx_clk`` drives one scan clock mux (``u_rx_clock_mux``, mux2_4) directly,
+and the pin sees that mux's input only (interface document, section *Ports*).
+The mux drives the root gate of each ``rx_clk`` domain and the head of each
+domain's ungated branch. In shift mode ``test_mode`` selects ``scan_clk`` at
+this mux, so ``scan_clk`` reaches both ``rx_clk`` domains through one delay
+cell (clkdlybuf4s50_2) and the one mux, where release 1.2 had a delay cell
+ahead of each of its two muxes. The ``tx_clk`` and ``hclk`` roots are
+unchanged. On layout b3 of run r16 sign-off's slack check passes in both
+modes (setup +0.422 ns, hold +0.039 ns at ff).
+
+The new ``rx_clk`` tree is about 0.4 ns shorter at ss, more than the
+0.232 ns of the port buffer that it drops. The block's port budgets count
+from the mean arrival at the port registers, so they do not show the shift,
+but the chip will see it in the timing model. The hand-off check sets the functional
+models beside release 1.2's. On layout b2 of run r16, which is not a release,
+the latest ``rx_clk`` insertion at ss falls from 3.495 to 3.092 ns.
+
+.. list-table:: Port shift that release 2.0 will bring, layout b2 of run r16 against release 1.2, func (ns)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, ss
+     - layout b2, ss
+     - change, ss
+     - change, tt
+     - change, ff
+   * - ``rx_tdata`` setup to the pin, worst bit
+     - -0.884
+     - -0.439
+     - +0.445
+     - +0.229
+     - +0.156
+   * - ``cor_tdata`` clock-to-output, latest
+     - 4.946
+     - 4.630
+     - -0.316
+     - -0.164
+     - -0.117
+
+Until release 2.0 is signed off, the committed views stay release 1.2's, and
+so do the insertion and arrival tables of these notes (r11, with release
+1.2's branch change given at the top).
 
 Resets and stops
 ----------------
@@ -669,6 +719,12 @@ not rest on that view.
 Open items
 ----------
 
+- Release 2.0 is not signed off, and release 1.2 stays the current release.
+  On layout b3 of run r16 both ``rx_clk`` domains end at 3.080 and 3.040 ns
+  against the 3.30 ns aim, with skew and sign-off slack passing, but 26 of
+  the latest clock paths still turn back by more than 500 um, and a
+  perturbed build reaches 3.424 ns, over the 3.40 ns allowed for a later
+  change (*WRYNECK-IM2C design review*, rows H1 and H4).
 - Release 1.2 is signed off (run r15, commit ``b34ca2d``). Its correction
   domain's insertion delay is 3.232 to 3.417 ns at ss with OCV. The timing
   models are written from the ECO's layout and carry its clock arrivals.
