@@ -1035,8 +1035,22 @@ fails.
      - ``make clock-report``, on the routed database with extracted
        parasitics at ss with 5% OCV, the latency from each clock pin to each
        sink of each domain, the ungated branch and the macro clock pins
-       included
-     - insertion at most 3.5 ns and skew at most 0.6 ns in each domain
+       included. Each domain is walked from its roots (the root gate and
+       head of an ``rx_clk`` domain, the mux of the others), and its ungated
+       branch is listed with every delay or padding cell on it. For the 50
+       latest sinks of each domain every stage is listed with its routed
+       length to the path's own load and its direct step.
+     - insertion at most 3.5 ns and skew at most 0.6 ns in each domain, and
+       no detour: on none of the listed paths do the direct steps, summed
+       from the first cell after the pin, exceed the sink's distance from the
+       pin by more than 500 um
+   * - clock detour probe
+     - ``make clock-detour-probe``, the clock report on release 1.1's routed
+       layout (r12) and its extracted SPEF, given as ``DETOUR_PROBE_DEF`` and
+       ``DETOUR_PROBE_SPEF``
+     - the report fails, its skew, insertion, sense and coverage checks pass,
+       and the latest correction sink is listed as a detour through the
+       filter's total gate
    * - power ratio
      - ``make power-ratio``, standard-cell power of the final netlist with
        parasitics at ss, from the gate-level activity of ``test=idle`` and
@@ -1044,7 +1058,9 @@ fails.
      - idle power at most 15% of full-load power, with activity on at least
        90% of the pins
    * - floorplan check
-     - ``make check-floorplan``, on the placed DEF and the flow's settings
+     - ``make check-floorplan``, on the placed DEF and the flow's settings,
+       and ``make check-floorplan-routed``, the same check on the routed
+       DEF, since repairs after placement load the ``scan_en`` buffers
      - utilization 46% and aspect 1.1 at the floorplan, macro places,
        orientations, keep-outs and channels, pin sides, the ``rx_clk`` and
        ``tx_clk`` pins, clock roots within 60 um of their pins, the
@@ -1059,7 +1075,22 @@ fails.
        ``side_columns`` keeps both columns 40 um from the west, east and
        south core edges with channels of 50 um or more under soft blockages, ``rx_clk`` within 2%
        of the south centre, and all cells of the synchronizers and of each
-       reference builder in their regions.
+       reference builder in their regions. Each scan flop's clock is traced
+       to its domain's roots, and the shared ``rx_clk`` mux, both root gates
+       and both heads must lie within 60 um of ``rx_clk``.
+   * - floorplan check probe
+     - ``make check-floorplan-probe``, on a copy of the placed design and its
+       chain report in which an ungated estimator scan flop and a correction
+       scan flop change chains
+     - the floorplan check fails on exactly those two flops
+   * - spread
+     - ``make spread``, after ``make clock-report``: the kept layout is built
+       again with a register added on a correction leaf, with the ``rx_clk``
+       synchronizer region one row higher and from another placement start,
+       each routed and reported, and the four clock reports are tabled side
+       by side
+     - both ``rx_clk`` domains of the kept layout end by 3.30 ns, and those
+       of every perturbed build by 3.40 ns
    * - constraint check
      - ``make check-constraints``, each mode's SDC on the placed design at ss
      - the SDC reads without a warning (a pattern that matches nothing
@@ -1137,7 +1168,7 @@ Hand-off checks
 ~~~~~~~~~~~~~~~
 
 ``make handoff-check`` holds the views that ``make handoff`` writes to the
-routed layout they came from. It runs three scripts:
+routed layout they came from. It runs four scripts:
 
 - ``scripts/check_lef_gds.py`` compares the LEF with the GDS: outline, pin
   shapes layer by layer, pin labels, the planned side and layer of every pin,
@@ -1152,6 +1183,14 @@ routed layout they came from. It runs three scripts:
   three corners as a chip would, with the block placed twice. Pins must
   match in netlist, LEF and Liberty, every pin must have its arcs, and both
   instances must be fully connected.
+- ``scripts/port_shift.py`` sets the functional models of every corner beside
+  release 1.2's, read from commit ``b34ca2d``, and prints the ``rx_clk``
+  insertion, the setup and hold of ``rx_tdata`` and ``rx_tvalid`` and the
+  clock-to-output of ``cor_tdata`` and ``cor_tvalid`` before and after, at
+  the constraints' output load. A uniform shift of the ``rx_clk`` tree
+  cancels in the port budgets, which count from the mean arrival at the port
+  registers, and shows only here. The report judges no shift and fails only
+  when the old models cannot be read or a bit lacks a figure.
 
 Each was seen to fail on the bad inputs below, made from copies of the r10
 views in a scratch folder outside the checkout. None of them was committed.
@@ -1202,6 +1241,46 @@ LEF check printed its pass line for the pin names beside a failed label.
 It now prints it only when every label lies on its own pin. With both fixes
 the unchanged r10 views pass every check again.
 
+Checks of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair in the flow now works only on ends that miss hold, and the flow
+lists every cell it adds with the ends that the cell feeds, one file for each
+stage and mode (``reports/hold_pads_STAGE_MODE.tsv``, with STAGE ``cts``,
+``grt`` or ``route`` and MODE ``func`` or ``shift``). The listing is not a
+check.
+
+The new checks have run only on the layouts of run r16, which is not a
+release run. The release run of release 2.0 (``make signoff`` from a clean
+checkout) has not run, so nothing below is a release figure.
+
+- On r12's routed layout the clock report's skew, insertion, sense and
+  coverage checks pass, and the detour rule rejects 91 of the 200 listed
+  paths (reference 28, correction 44, estimator 18, control 1).
+  ``make clock-detour-probe`` passes there, with ``u_filter.total[1]``
+  rejected. The probe is in neither CI nor ``make signoff``, and takes release
+  1.1's routed DEF and SPEF as given files.
+- On layout b3 the clock report passes skew and insertion in every domain
+  (``rx_clk`` domains at 3.080 and 3.040 ns) and fails on 26 detour paths
+  (*WRYNECK-IM2C design review*, row H1).
+- ``make spread`` on layout b3 fails. Its register build ends the correction
+  domain at 3.424 ns, over 3.40 ns (*WRYNECK-IM2C design review*, row H4,
+  which gives the table).
+- ``make check-floorplan-probe`` passes on run r16's placed design, where the
+  floorplan check names ``u_est_command.acknowledge`` on correction chain 2
+  and the correction flop on chain 5 and nothing else.
+- On the routed layout b3 no ``scan_en`` buffer drives more than 29 loads.
+  Release 1.1's routed layout fails the check with a buffer of 34 loads.
+- The port shift report ran on the views of layout b2 against release 1.2's
+  (*WRYNECK-IM2C integration*, section *Clocks*).
+- On layout b3 hold repair added 92 cells after the tree and 5 on the global
+  routes in func, and 153 after the tree and 20 after routing in shift. It
+  added none on the global routes in shift or after routing in func. Release 1.1's flow padded about 110 functional ends
+  that already met hold.
+- Sign-off's slack and electrical checks pass on layout b3 (setup
+  +0.422 ns, hold +0.039 ns at ff), and its placement, electrical, antenna,
+  power, clocks (16 of 16), routing and IR checks pass on layout b2.
+
 Continuous integration
 ----------------------
 
@@ -1224,7 +1303,10 @@ Equivalence covers functional mode only, with ``test_mode`` and ``scan_en``
 held at 0, because the proof with them free gave no answer in 540 s.
 ``make signoff`` rebuilds the block from a clean checkout to GDS, checks the
 supplies' feed points, and runs sign-off and every project script, each step
-whatever an earlier one gave. It runs outside CI. For releases 1.1 and 1.2
+whatever an earlier one gave. It runs outside CI. Its steps include the
+spread builds, the random starts on the mainline's bench
+(``make sim-random``, which ran only in the ECO's steps before), the
+floorplan check on the routed layout and the floorplan check probe. For releases 1.1 and 1.2
 it also applied release 1.2's ECO to that layout and ran the same steps on the
 ECO's layout, release 1.2's runs with the design checks and from random starts
 among them (``make eco-sim-all`` and ``make eco-sim-random``). That flow is
@@ -1332,7 +1414,9 @@ Status
        3.562 ns against 3.5 ns, skew 0.513 ns, and at r10 on both rx_clk
        domains. Passes at r12 (correction 3.497 ns, estimator 3.319 ns,
        skew 0.524 ns worst), where it also gives each domain's mean and
-       ungated branch
+       ungated branch. With the detour rule of release 2.0 it fails at r12
+       on 91 paths, as ``make clock-detour-probe`` expects, and at run
+       r16's layout b3 on 26 (section *Checks of release 2.0*)
    * - power-ratio script
      - 10.75% at ss (5.19 / 48.30 mW) at r08, 10.51% at r12. It fails with the limit set to
        1% and with the workload's activity given for idle.
@@ -1419,3 +1503,8 @@ Status
    * - release 1.2, power ratio, timing classes, constraints, hand-off checks
      - 10.61% at ss; every class passes; both modes pass; LEF, model checks and
        chip reads pass (r14; r13 10.63% and the same passes)
+   * - release 2.0
+     - not signed off, and its release run has not run. The new checks ran on
+       the layouts of run r16 only (section *Checks of release 2.0*), where
+       the detour rule and ``make spread`` fail. Release 1.2 (r15) stays the
+       current release.
