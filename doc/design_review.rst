@@ -396,7 +396,7 @@ build reaches 3.424 ns (H4).
 
        Revision 2.0 designs the branch (H2). A held delay cell stands below
        each head, and the branch gets a tree of its own below that cell after
-       the main tree, so that no padding is left on it. In layout b3 of run
+       the main tree. In layout b3 of run
        r16 both branches land within their domain's range. Two points stay
        open. The delay cells are fixed while the gated trees move from build
        to build, so in the perturbed builds of ``make spread`` the correction
@@ -650,7 +650,8 @@ build reaches 3.424 ns (H4).
        to its next load. r12's trunk ``clknet_leaf_0__2756_`` (1,822 um of
        net against a 138 um step) read as a detour although it serves 2,954
        sinks, while the 400 um net in r14 that fed only the total gate's
-       branch, 75 um from the trunk, read 793 against 421 um and passed.
+       branch, with the gate 75 um from the trunk, read 793 against 421 um
+       and passed.
      - serious
      - Open. The clock report now measures each stage from its driver to the
        path's own load, and over the 50 latest sinks of each domain it fails a
