@@ -53,9 +53,7 @@ foreach root {u_cor_clock u_est_clock} {
   puts "$root: ungated branch [$net getName], [llength $sinks] sinks, [llength $taken] builder cells taken out"
   lappend rebuilt [$net getName]
 }
-source [file join [file dirname [info script]] clock_regions.tcl]
-clock_tree_synthesis -clk_nets [concat $rebuilt $feed_nets $region_nets] {*}$::env(CTS_ARGS)
-balance_regions
+clock_tree_synthesis -clk_nets $rebuilt {*}$::env(CTS_ARGS)
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again
 # once the tree exists, and setup and hold are repaired against them.
