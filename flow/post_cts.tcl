@@ -1,59 +1,15 @@
 set block [ord::get_db_block]
 
-# UNGATED BRANCHES BUILT ALONE
-# The builder balances every branch against the gated tree by its count of levels, and counted
-# each held delay cell as one level, so below them it padded the ungated branch with detours of
-# its own (up to 2.1 ns for 94 sinks). Its cells there are taken out, the sinks (registers and the
-# handshake return gates) go back onto the last held net, and that net gets a tree of its own,
-# with nothing to balance against. The held cells above it set the branch's arrival.
-proc ungated_sinks {net} {
-  upvar 1 taken taken sinks sinks
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {__(clkbuf|clkinv|buf|inv)_\d+$} $master] && ![$inst isDoNotTouch]} {
-      lappend taken $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          ungated_sinks [$output getNet]
-        }
-      }
-    } else {
-      lappend sinks $iterm
-    }
-  }
-}
-
-set rebuilt {}
-foreach root {u_cor_clock u_est_clock} {
-  set delay [lmap inst [$block getInsts] { expr {[string match ${root}_free_delay* [$inst getName]] ? $inst : [continue]} }]
-  if {[llength $delay] != 1} {
-    error "ungated branch: found [llength $delay] delay cells of $root"
-  }
-  set net [[lindex $delay 0] findITerm X]
-  set net [$net getNet]
-  set taken {}
-  set sinks {}
-  ungated_sinks $net
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  foreach inst $taken {
-    foreach iterm [$inst getITerms] {
-      set inner [$iterm getNet]
-      if {$inner ne "NULL" && $inner ne $net && [$iterm isOutputSignal]} {
-        $iterm disconnect
-        odb::dbNet_destroy $inner
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  puts "$root: ungated branch [$net getName], [llength $sinks] sinks, [llength $taken] builder cells taken out"
-  lappend rebuilt [$net getName]
-}
-clock_tree_synthesis -clk_nets $rebuilt {*}$::env(CTS_ARGS)
+# TREES BY REGION
+# The builder's trees of the rx_clk domains, both their ungated branches, the reference domain's
+# gated tree and the control domain are grown again by region (flow/clock_regions.tcl) and
+# balanced on placement estimates, with the constraints read against the built tree.
+source [file join [file dirname [info script]] clock_regions.tcl]
+set region_nets [regions_build]
+clock_tree_synthesis -clk_nets $region_nets {*}$::env(CTS_ARGS)
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+regions_balance {estimate_parasitics -placement}
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again
 # once the tree exists, and setup and hold are repaired against them.

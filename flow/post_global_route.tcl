@@ -1,9 +1,16 @@
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# CLOCK REGIONS
+# The regions' balance is set again on the global routes, which read about 0.1 ns closer to the
+# routed layout than the placement estimates after the tree.
+source [file join [file dirname [info script]] clock_regions.tcl]
+regions_balance {estimate_parasitics -global_routing}
+
 # NETS UNDER CASE ANALYSIS
 # The nets of test_mode and scan_en reach every root gate and scan flop across the die. Their
 # slew at ss came out up to 1.3 ns on routed wires after the repair on placed estimates, so they
 # are repaired again on the global routes.
-estimate_parasitics -global_routing
-global_route -start_incremental
 if {[info exists ::env(CASE_PORTS_TCL)] && $::env(CASE_PORTS_TCL) ne ""} {
   source $::env(CASE_PORTS_TCL)
 }

@@ -74,11 +74,11 @@ puts "scan_clk: [llength $scan_nets] nets and [llength $scan_cells] cells held"
 # Each rx_clk domain's ungated branch (reset and stop synchronizers, handshake receivers, FIFO read
 # sides) leaves its head cell one stage below the mux, while its gated sinks sit behind the root
 # gate and a deeper tree. Left to the tree builder, the branch arrived up to 1.9 ns early or was
-# padded with chains of single-load buffers. A held delay cell below each head stands in for that
-# difference, and the branch's own tree is built below it after the main tree (flow/post_cts.tcl).
-# The cells are sized from the routed clock paths: with clkdlybuf4s25_2 and clkdlybuf4s25_1 the
-# correction and estimator branches came about 0.2 ns before their gated means (run r16).
-set ungated_delays {u_cor_clock sky130_fd_sc_hd__clkdlybuf4s25_1 u_est_clock sky130_fd_sc_hd__clkdlybuf4s50_2}
+# padded with chains of single-load buffers. A held buffer below each head starts the branch, which
+# is grown by region after the main tree and balanced with the gated sinks by held delay cells
+# (flow/clock_regions.tcl). Sized by hand instead (clkdlybuf4s25_1 and clkdlybuf4s50_2 on layout
+# b3 of run r16), the cells stayed fixed while the gated trees moved by up to 0.35 ns.
+set ungated_delays {u_cor_clock sky130_fd_sc_hd__clkbuf_4 u_est_clock sky130_fd_sc_hd__clkbuf_4}
 foreach {root master} $ungated_delays {
   set head [get_pins $root.u_head.u_cell/X]
   set loads [get_pins -of_objects [get_nets -of_objects $head] -filter "direction==input"]

@@ -1,0 +1,303 @@
+# CLOCK TREES BY REGION
+# The builder starts every tree at the middle of its sinks, so sinks between the pin and that node
+# were reached out along the trunk and back (26 detours of 500 to 1,650 um on the latest paths of
+# layout b3, run r16), and its depth moved by 0.35 ns with one added register. Below each start
+# listed here the builder's tree is taken down again. Every clock gate gets a feed from a driver
+# beside the start cell, the other sinks are split into regions (k-means on their places), each
+# fed from such a driver through a clkbuf_16 at its centre, and the builder grows only the feeds
+# and the regions' trees. Delay cells ahead of the drivers then balance every group to one target,
+# the latest head that has no delay cell; the two rx_clk domains and their ungated branches form
+# one group, so their means stay together.
+#   key                root        start  regions
+set ::region_plan {
+  u_cor_clock_gated    u_cor_clock gate   4
+  u_est_clock_gated    u_est_clock gate   20
+  u_cor_clock_free     u_cor_clock free   6
+  u_est_clock_free     u_est_clock free   2
+  u_ref_clock_gated    u_ref_clock gate   8
+  u_ctl_clock_all      u_ctl_clock mux    4
+}
+set ::region_groups {
+  {u_cor_clock_gated u_est_clock_gated u_cor_clock_free u_est_clock_free}
+  {u_ref_clock_gated}
+  {u_ctl_clock_all}
+}
+# Delay cells and their delay at ss on a short net (ns), largest first
+set ::region_delays {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.80
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.40
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.30
+  sky130_fd_sc_hd__clkbuf_2 0.14
+}
+
+proc take_down {net} {
+  upvar 1 taken taken sinks sinks
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clkbuf|clkinv|buf|inv)_\d+$} $master] && ![$inst isDoNotTouch]} {
+      lappend taken $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          take_down [$output getNet]
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+}
+
+proc centre_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc regions {points count} {
+  set centres [list [lindex $points 0]]
+  while {[llength $centres] < $count} {
+    set best -1
+    set best_point {}
+    foreach point $points {
+      set near 1e18
+      foreach centre $centres {
+        set near [expr {min($near, abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]))}]
+      }
+      if {$near > $best} { set best $near; set best_point $point }
+    }
+    lappend centres $best_point
+  }
+  for {set round 0} {$round < 25} {incr round} {
+    set assign {}
+    foreach point $points {
+      set best 1e18
+      set which 0
+      for {set c 0} {$c < $count} {incr c} {
+        set centre [lindex $centres $c]
+        set d [expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1])}]
+        if {$d < $best} { set best $d; set which $c }
+      }
+      lappend assign $which
+    }
+    set sums [lrepeat $count {0.0 0.0 0}]
+    foreach point $points which $assign {
+      lassign [lindex $sums $which] sx sy n
+      lset sums $which [list [expr {$sx + [lindex $point 0]}] [expr {$sy + [lindex $point 1]}] [expr {$n + 1}]]
+    }
+    set centres [lmap sum $sums { lassign $sum sx sy n; expr {$n ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : [list 0 0]} }]
+  }
+  return [list $assign $centres]
+}
+
+proc start_net {root start} {
+  set block [ord::get_db_block]
+  switch $start {
+    mux { set inst [$block findInst $root.u_mux.u_cell]; set term X }
+    gate { set inst [$block findInst $root.u_gate.u_cell]; set term GCLK }
+    free {
+      set inst [lindex [lmap i [$block getInsts] { expr {[string match ${root}_free_delay* [$i getName]] ? $i : [continue]} }] 0]
+      set term X
+    }
+  }
+  list $inst [[$inst findITerm $term] getNet]
+}
+
+# Returns the nets that the builder grows.
+proc regions_build {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set nets {}
+  foreach {key root start count} $::region_plan {
+    if {$start eq "mux"} { unset_dont_touch [get_cells $root.u_gate.u_cell] }
+    lassign [start_net $root $start] anchor net
+    set taken {}
+    set sinks {}
+    take_down $net
+    foreach iterm $sinks {
+      if {[$iterm getNet] ne $net} { $iterm disconnect; $iterm connect $net }
+    }
+    foreach inst $taken {
+      foreach iterm [$inst getITerms] {
+        set inner [$iterm getNet]
+        if {$inner ne "NULL" && $inner ne $net && [$iterm isOutputSignal]} { $iterm disconnect; odb::dbNet_destroy $inner }
+      }
+      odb::dbInst_destroy $inst
+    }
+    set box [$anchor getBBox]
+    set ax [expr {double([$box xMin]) / $dbu}]
+    set ay [expr {double([$box yMax]) / $dbu + 4}]
+    set slot 0
+    set rest {}
+    foreach iterm $sinks {
+      if {![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} { lappend rest $iterm; continue }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
+        -location [list [expr {$ax + 5 * ($slot % 8)}] [expr {$ay + 3 * ($slot / 8)}]] -buffer_name ${key}_region_driver -net_name ${key}_region_feed]
+      incr slot
+      set_dont_touch [get_cells [$driver getName]]
+      lappend nets [get_full_name [get_nets -of_objects [get_pins [$driver getName]/X]]]
+    }
+    set count [expr {min($count, [llength $rest])}]
+    if {$count > 0} {
+      lassign [regions [lmap iterm $rest { centre_of $iterm }] $count] assign centres
+      for {set c 0} {$c < $count} {incr c} {
+        set pins {}
+        foreach iterm $rest which $assign {
+          if {$which == $c} { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+        }
+        if {![llength $pins]} continue
+        lassign [lindex $centres $c] cx cy
+        set feed [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
+          -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] -buffer_name ${key}_region_feed -net_name ${key}_region]
+        set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [$feed getName]/A] \
+          -location [list [expr {$ax + 5 * ($slot % 8)}] [expr {$ay + 3 * ($slot / 8)}]] -buffer_name ${key}_region_driver -net_name ${key}_region_feed]
+        incr slot
+        set_dont_touch [get_cells [list [$feed getName] [$driver getName]]]
+        lappend nets [get_full_name [get_nets -of_objects [get_pins [$feed getName]/X]]]
+        lappend nets [get_full_name [get_nets -of_objects [get_pins [$driver getName]/X]]]
+      }
+    }
+    set_dont_touch [get_nets [$net getName]]
+    if {$start eq "mux"} { set_dont_touch [get_cells $root.u_gate.u_cell] }
+    puts "regions $key: [llength $taken] builder cells taken out, [llength $sinks] sinks, $slot drivers"
+  }
+  return $nets
+}
+
+# The head of each driver: the region feed or clock gate at the end of its line
+proc region_heads {key} {
+  set heads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ${key}_region_driver* [$inst getName]]} continue
+    set pin [get_pins [$inst getName]/X]
+    while {1} {
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+      set cell [get_cells -of_objects [lindex $loads 0]]
+      set name [get_full_name $cell]
+      if {[llength $loads] != 1 || [string match *_region_feed* $name] || [string match *dlclkp* [get_name [get_lib_cells -of_objects $cell]]]} break
+      set pin [get_pins -of_objects $cell -filter "direction==output"]
+    }
+    lappend heads [list $name [$inst getName]]
+  }
+  return $heads
+}
+
+proc head_latest {head} {
+  set latest -1e9
+  set pending [get_pins -of_objects [get_cells $head] -filter "direction==output"]
+  while {[llength $pending]} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+      if {[get_property $load is_register_clock]} {
+        set arrival [get_property $load arrival_max_rise]
+        if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+        continue
+      }
+      foreach out [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction==output"] { lappend pending $out }
+    }
+  }
+  return $latest
+}
+
+proc driver_delays {driver} {
+  set delays {}
+  set pin [get_pins $driver/A]
+  while {1} {
+    set source [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set cell [get_cells -of_objects $source]
+    if {![string match *_region_delay* [get_full_name $cell]]} break
+    lappend delays [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+  return $delays
+}
+
+# Takes a delay cell out of its line: its loads go onto its input net.
+proc drop_delay {cell} {
+  set inst [sta::sta_to_db_inst [get_cells $cell]]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  $input setDoNotTouch 0
+  $output setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    [$iterm getInst] setDoNotTouch 1
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $input setDoNotTouch 1
+}
+
+proc set_held {cells nets held} {
+  foreach cell $cells { if {$held} { set_dont_touch [get_cells $cell] } else { unset_dont_touch [get_cells $cell] } }
+  foreach net $nets { if {$held} { set_dont_touch $net } else { unset_dont_touch $net } }
+}
+
+# A head later than the target steps one delay cell down a size, or drops its smallest one, and an
+# earlier one gains a cell. The estimate command is the stage's own (placement or global routes).
+proc regions_balance {estimate} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set masters [dict keys $::region_delays]
+  foreach group $::region_groups {
+    for {set round 0} {$round < 10} {incr round} {
+      {*}$estimate
+      set entries {}
+      foreach key $group {
+        foreach head [region_heads $key] {
+          lassign $head name driver
+          lappend entries [list $name $driver [head_latest $name] [driver_delays $driver] $key]
+        }
+      }
+      set natural [lmap entry $entries { expr {[llength [lindex $entry 3]] ? [continue] : [lindex $entry 2]} }]
+      set target [expr {[llength $natural] ? [tcl::mathfunc::max {*}$natural] : [tcl::mathfunc::max {*}[lmap e $entries { lindex $e 2 }]]}]
+      set changed 0
+      foreach entry $entries {
+        lassign $entry name driver latest delays key
+        if {$latest > $target + 0.03 && [llength $delays]} {
+          # smallest step down: the last delay cell to a smaller master, or out if it is the smallest
+          set cell [lindex $delays 0]
+          set index -1
+          foreach candidate $delays {
+            set at [lsearch -exact $masters [get_name [get_lib_cells -of_objects [get_cells $candidate]]]]
+            if {$at >= 0 && $at + 1 < [llength $masters]} { set cell $candidate; set index $at; break }
+          }
+          if {$index < 0} {
+            drop_delay $cell
+          } else {
+            set nets [list [get_nets -of_objects [get_pins $cell/X]] [get_nets -of_objects [get_pins $cell/A]]]
+            set_held [list $cell] $nets 0
+            replace_cell [get_cells $cell] [lindex $masters [expr {$index + 1}]]
+            set_held [list $cell] $nets 1
+          }
+          incr changed
+          continue
+        }
+        set need [expr {$target - $latest - 0.02}]
+        foreach {master delay} $::region_delays {
+          if {$delay > $need} continue
+          set input [get_pins $driver/A]
+          set net [get_nets -of_objects $input]
+          set_held [list $driver] [list $net] 0
+          set box [[sta::sta_to_db_inst [get_cells $driver]] getBBox]
+          set cell [insert_buffer -buffer_cell $master -load_pins $input \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 3}]] \
+            -buffer_name ${key}_region_delay -net_name ${key}_region_delay]
+          set_held [list [$cell getName] $driver] [list $net [get_nets -of_objects [get_pins [$cell getName]/X]]] 1
+          incr changed
+          break
+        }
+      }
+      detailed_placement
+      puts "region balance $group round $round: target [format %.3f $target], $changed changes"
+      if {!$changed} break
+    }
+    foreach entry $entries { puts [format "  %-44s %.3f  %d delay cells" [lindex $entry 0] [lindex $entry 2] [llength [lindex $entry 3]]] }
+  }
+}
