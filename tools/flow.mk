@@ -172,12 +172,12 @@ ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS 
 FINAL_SETTINGS = USE_FILL ADDITIONAL_GDS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL
 
 $(BUILD)/stamps/cts.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/test_nets.tcl flow/shift_hold.tcl flow/hold_pads.tcl \
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/clock_regions.tcl flow/test_nets.tcl flow/shift_hold.tcl flow/hold_pads.tcl \
 	  tools/case_ports.tcl tools/clock_repair.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then rm -f $(FLOW_RESULTS)/4_1_cts.odb; fi
 
 $(BUILD)/stamps/grt.sha: FORCE
-	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/test_nets.tcl \
+	$(call write_if_changed,$(call stage_inputs,flow/padding.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/clock_regions.tcl flow/test_nets.tcl \
 	  flow/shift_hold.tcl flow/hold_pads.tcl tools/case_ports.tcl $(SDC_FUNC) $(SDC_SHIFT),$(GRT_SETTINGS)))
 	@if [ $@ -nt $(FLOW_RESULTS)/5_1_grt.odb ]; then rm -f $(FLOW_RESULTS)/5_1_grt.odb; fi
 
