@@ -532,14 +532,26 @@ included, so both rx_clk domains shift on one mux as well. One delay cell
 ``A1`` input and two ahead of the control mux, so that the four domains' port
 registers see ``scan_clk`` within the tester's budget.
 
-An ungated branch of an rx_clk domain has few sinks near the pin and a few
-groups across the domain, while its gated sinks sit behind the root gate and
-a tree of 3,000 sinks. Its delay is therefore designed. A held delay cell below
-each head (clkdlybuf4s25_1 in the correction domain, clkdlybuf4s50_2 in the
-estimator) stands in for the root gate and the gated tree's extra depth, and
-after the main tree the builder grows the branch's own tree below that cell
-with nothing to balance it against. The cells are sized from the routed clock
-paths so that the branch lands within its domain's skew.
+The tree builder starts every tree at the middle of its sinks. Sinks between
+the pin and that node are then reached out along the trunk and back, and the
+tree's depth jumps by whole levels from one placement to the next (0.35 ns
+with one register added, run r16). The block's trees are therefore grown by
+region below designed feeds. After the builder's first tree, its cells are
+taken out below the rx_clk root gates, below the rx_clk heads, below the
+reference root gate and below the control mux. Every clock gate below such a
+start gets a feed of its own from a driver beside the start cell. The other
+sinks are split into regions by their places (4 for the correction domain's
+gated sinks, 20 for the estimator's, 6 and 2 for the two ungated branches, 8
+for the reference domain and 4 for the control domain), and each region is fed
+from such a driver through a clkbuf_16 at its centre. The builder grows only
+the feeds and the regions' own trees.
+
+Held delay cells ahead of the drivers then balance each group of feeds to its
+latest one without delay, first on placement estimates after the tree and
+again on the global routes. Both rx_clk domains and their ungated branches form
+one group, so the two domains' means stay within 0.1 ns of each other and the
+ungated branch lands within its domain's skew. A feed that comes late steps a
+delay cell down a size or drops it.
 
 Global placement pulls each root mux toward ``test_mode`` and ``scan_clk`` in
 the south-east, so the functional clock would first cross the die. After
