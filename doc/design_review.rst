@@ -60,13 +60,14 @@ in place of the port buffer and the two domain muxes, to leave room under the
 insertion limit) was reviewed by reading the requirements, the plan with its
 revision, this review, the records of runs r09 to r15, the clock root RTL, the
 constraints, the clock scripts and the scan stitching. Its findings are rows
-H1 to H7. The rows give what run r16 shows, mostly its kept layout (b3), which
-is not a release run. The mainline now carries release 1.2's function and the
+H1 to H7. The rows give what run r16 shows, on layout b3 (the builder's own
+tree) and layout b20 (the trees by region that the flow now grows), neither of
+them a release run. The mainline now carries release 1.2's function and the
 new root, but release 2.0 is not signed off, and release 1.2 (run r15, commit
-``b34ca2d``) stays the current release with its committed views. On b3 both
-``rx_clk`` domains end under the 3.30 ns aim (3.080 and 3.040 ns), skew and
-sign-off slack pass, but the detour rule finds 26 paths (H1) and a perturbed
-build reaches 3.424 ns (H4).
+``b34ca2d``) stays the current release with its committed views. On b20 both
+``rx_clk`` domains end under the 3.30 ns aim (3.232 and 3.282 ns), skew and
+sign-off slack pass, but the detour rule still finds 6 paths (H1, 26 on b3)
+and the spread build from another placement start reaches 3.465 ns (H4).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -394,15 +395,14 @@ build reaches 3.424 ns (H4).
        the gate stages (attempt v3) did not stop the padding and put the
        branch at 4.10 ns.
 
-       Revision 2.0 designs the branch (H2). A held delay cell stands below
-       each head, and the branch gets a tree of its own below that cell after
-       the main tree. In layout b3 of run
-       r16 both branches land within their domain's range. Two points stay
-       open. The delay cells are fixed while the gated trees move from build
-       to build, so in the perturbed builds of ``make spread`` the correction
-       skew reaches 0.88 to 0.98 ns (H4). The four estimator synchronizers
-       beside the pin are reached through the ungated tree's first node,
-       450 um north, and are detour paths (H1).
+       Revision 2.0 designs the branch (H2). On layout b3 a held delay cell
+       below each head set its delay, but it stayed fixed while the gated
+       trees moved, so the perturbed builds' correction skew reached 0.88 to
+       0.98 ns. The flow now grows the branch by region below a held buffer
+       and balances it with the gated feeds of both ``rx_clk`` domains by held
+       delay cells (layout b20: skews 0.567 and 0.548 ns, 0.54 to 0.63 ns in
+       the perturbed builds). The seed build's estimator skew of 0.628 ns
+       stays open under H4.
      - The clock report names each domain's ungated earliest and latest sink
        and every delay or padding cell on the branch (run r16, layout b3 and
        the spread builds). Removal at ff in ``make timing-classes``, on the
@@ -688,12 +688,20 @@ build reaches 3.424 ns (H4).
        each region's tree again starts at its centre), and moving each
        detour's branch onto an earlier node after the tree (b10, 96 moves,
        correction 5.98 ns, since the moved branches were not buffered again).
-       The next step is a designed top for the ``rx_clk`` gated trees, with
-       buffered feeds from the pin to regions shallow enough that no region's
-       tree can turn back by 500 um, each balanced by held delay at the pin,
-       and the builder growing only the regions' leaves.
-     - ``make clock-report`` (detour lines) on r12 and on layout b3, and
-       ``make clock-detour-probe``, which passes (the report fails on r12
+       The flow now grows the trees by region (layout b20): below each root
+       gate, each ``rx_clk`` head, the reference root gate and the control
+       mux, the builder's tree is taken down, every clock gate and every
+       k-means region of the other sinks is fed from a driver beside the
+       start, the builder grows only the feeds and the regions, and held delay
+       cells at the drivers balance them. The reference, estimator and control
+       domains have no detour path left. Still open: six correction paths to
+       the capture block's request synchronizer and ``ref_mem_csb0``
+       registers, 789 to 870 um over, whose feeds the builder buffered with
+       two hops of 800 to 950 um that do not head for the region's feed.
+       Held repeater lines every 450 um in their place (b14, b21) were slower
+       (4.07 ns).
+     - ``make clock-report`` (detour lines) on r12 and on layouts b3 and
+       b20, and ``make clock-detour-probe``, which passes (the report fails on r12
        with the total gate's path as a detour).
    * - H2
      - The ungated branch is not as deep as the gated tree. With the port
@@ -703,17 +711,23 @@ build reaches 3.424 ns (H4).
        limit, and the builder padded on top of held cells before (r09 A5,
        r11 v3).
      - serious
-     - Fixed in design. A held delay cell below each head stands for the root
-       gate and the gated tree's extra depth (correction clkdlybuf4s25_1,
-       0.575 ns, estimator clkdlybuf4s50_2, 0.974 ns), sized from the routed
-       clock paths. The first sizes put the branches about 0.2 ns before
+     - Fixed in design. First, on layout b3, a held delay cell below each
+       head stood for the root gate and the gated tree's extra depth
+       (correction clkdlybuf4s25_1, 0.575 ns, estimator clkdlybuf4s50_2,
+       0.974 ns), sized from the routed clock paths. The first sizes put the branches about 0.2 ns before
        their gated means, and two clkdlybuf4s50_2 each put them 0.9 ns late.
        After the main tree the builder's cells on the ungated branch are taken
        out and the branch's tree is built alone below the delay cell, because
        the builder counted each held cell as one level and padded below it
        with detours of up to 2.1 ns. In layout b3 the correction branch's 94
        sinks arrive at 2.880 to 2.921 ns (gated mean 2.902 ns) and the
-       estimator's 42 at 2.997 to 3.040 ns (domain mean 2.858 ns).
+       estimator's 42 at 2.997 to 3.040 ns (domain mean 2.858 ns). The cells
+       stayed fixed while the gated trees moved in the perturbed builds, so
+       the flow now grows each ungated branch by region below a held buffer
+       and balances it in one group with both domains' gated feeds. On b20
+       the correction branch arrives at 3.068 ns and later (domain mean
+       3.061 ns) and the estimator's at 3.079 ns and later (3.138 ns), and the
+       perturbed builds' skews stay at 0.54 to 0.63 ns.
      - The clock report's ungated-branch lines (layout b3). Removal at ff is
        covered by ``make timing-classes``, which times it from the ungated
        branches' synchronizers (on the clock-tree stage of the new layout,
@@ -758,9 +772,13 @@ build reaches 3.424 ns (H4).
        tree instead of the second, their clock pins 0.55 ns later, and the
        whole tree three levels deeper. The ``tx_clk`` tree, whose sinks did
        not change, moved by 0.2 ns as well. The perturbed builds have 77,
-       65 and 84 detour paths. The cause and next step are those of H1.
-     - ``make spread`` on layout b3 (fails), and the spread table in the
-       release record.
+       65 and 84 detour paths. With the trees by region (b20, second table
+       below) the register and rows builds end by 3.263 ns with their skews
+       under 0.6 ns, but the other placement start puts the estimator at
+       3.465 ns (``u_solver.u_core.u_multiplier.partial_high[25]``), so the
+       spread still fails.
+     - ``make spread`` on layouts b3 and b20 (both fail), and the spread
+       tables below and in run r16's record.
    * - H5
      - The aim's base did not add up. Release 1.2 less the port buffer gives
        3.185 and 3.087 ns, but a new layout has no ECO tap, so the total
@@ -775,9 +793,11 @@ build reaches 3.424 ns (H4).
        ``u_est_command.engaged``) against release 1.2's 3.417 and 3.319 ns.
        Their means are 2.902 and 2.858 ns, 0.044 ns apart. The total gate's
        branch is no longer the latest, but seven of its sum registers are
-       detour paths, so it stays tied to H1.
-     - ``make clock-report`` and ``make clock-paths`` on layout b3 against
-       r12 and r15.
+       detour paths, so it stays tied to H1. With the trees by region (b20)
+       the domains end at 3.232 and 3.282 ns, their means 3.061 and 3.138 ns,
+       and the total gate's registers are no detour paths.
+     - ``make clock-report`` and ``make clock-paths`` on layouts b3 and b20
+       against r12 and r15.
    * - H6
      - The block's port checks count every ``rx_clk`` budget from the mean
        arrival at the port registers, so a uniform shift of the tree cancels
@@ -845,3 +865,32 @@ build by 3.40 ns. The spread table judges insertion only. The correction skew
 of the register and rows builds (0.983 and 0.881 ns) is over the 0.6 ns limit
 as well, because the ungated branch's delay cell stays fixed while the gated
 tree moves (D2), and so is the rows build's estimator skew (0.655 ns).
+
+.. list-table:: Spread of layout b20, run r16 (insertion max / skew, ns, ss with OCV)
+   :header-rows: 1
+
+   * - domain
+     - kept
+     - register
+     - rows
+     - seed
+   * - correction
+     - 3.232 / 0.567
+     - 3.181 / 0.542
+     - 3.195 / 0.568
+     - 3.372 / 0.562
+   * - estimator
+     - 3.282 / 0.548
+     - 3.263 / 0.569
+     - 3.250 / 0.552
+     - 3.465 / 0.628
+   * - reference
+     - 2.516 / 0.521
+     - 2.471 / 0.317
+     - 2.551 / 0.471
+     - 2.526 / 0.434
+   * - control
+     - 1.857 / 0.287
+     - 1.825 / 0.290
+     - 1.888 / 0.289
+     - 1.784 / 0.303
