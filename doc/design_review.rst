@@ -405,8 +405,8 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        stays open under H4.
      - The clock report names each domain's ungated earliest and latest sink
        and every delay or padding cell on the branch (run r16, layout b3 and
-       the spread builds). Removal at ff in ``make timing-classes``, on the
-       routed layout only in the release run, which has not run.
+       the spread builds). Removal at ff in ``make timing-classes`` (+0.108
+       and +0.312 ns on the routed candidate b20).
    * - D3
      - The 3.30 ns aim is 0.2 ns under the limit, while single builder runs
        moved by up to 0.3 ns, so arrangements compared once each cannot be
@@ -728,12 +728,12 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        the correction branch arrives at 3.068 ns and later (domain mean
        3.061 ns) and the estimator's at 3.079 ns and later (3.138 ns), and the
        perturbed builds' skews stay at 0.54 to 0.63 ns.
-     - The clock report's ungated-branch lines (layout b3). Removal at ff is
-       covered by ``make timing-classes``, which times it from the ungated
-       branches' synchronizers (on the clock-tree stage of the new layout,
-       0.109 ns on the correction reset tree and 0.481 ns on the
-       estimator's). The routed figure comes from the release run, which has
-       not run.
+     - The clock report's ungated-branch lines (layouts b3 and b20). Removal
+       at ff is covered by ``make timing-classes``, which times it from the
+       ungated branches' synchronizers: on the routed candidate b20 (clean
+       ``make signoff`` of commit ``c4b2b4e``) it passes with +0.108 ns on
+       the correction reset tree and +0.312 ns on the estimator's. The
+       release run has not run.
    * - H3
      - With one mux for both ``rx_clk`` domains, nothing on an ungated path
        told the domains apart. The estimator's latest sink at r12

@@ -171,6 +171,16 @@ estimate from the placed cells, not a global route.
      - 0 (router and DRC deck)
      - 50,758 placed (43 added, 8 removed)
      - 575,363 placed
+   * - r16
+     - release 1.2's function with one rx_clk mux; ``make signoff`` on clean clones of ``0473c7d`` (builder's tree, b3) and ``c4b2b4e`` (trees by region, b20), and 20 exploratory layouts
+     - GDS; b20: sign-off fails clocks (slew at tt, 1.15 ps over) and record, clock report (6 detours) and spread (3.465 ns) fail; not a release
+     - +0.453 (b20); +0.422 (b3)
+     - 0
+     - +0.025 (b20); +0.039 (b3)
+     - not run
+     - 0 (router and DRC deck)
+     - 40,043 logic cells (b20)
+     - 558,430 (b20)
 
 Records:
 
@@ -196,3 +206,6 @@ Records:
 - ``r15_classes.rst``: one attempt at the coupling of the ECO's wires into held clock wires (not
   kept), the branch-only reference, the clock check by class, both sides of the moved sinks'
   timing, and the release run of release 1.2.
+- ``r16_root.rst``: one rx_clk root mux for release 1.2's function, the builder's tree against
+  trees grown by region below designed feeds, the detour rule, the spread builds and the two
+  candidates' clean ``make signoff`` runs.
