@@ -1251,8 +1251,11 @@ stage and mode (``reports/hold_pads_STAGE_MODE.tsv``, with STAGE ``cts``,
 check.
 
 The new checks have run only on the layouts of run r16, which is not a
-release run. The release run of release 2.0 (``make signoff`` from a clean
-checkout) has not run, so nothing below is a release figure.
+release run. Two candidate layouts went through ``make signoff`` on clean
+clones: the builder's own tree (layout b3, commit ``0473c7d``, 73 min 33 s)
+and the trees by region that the flow now grows (layout b20, commit
+``c4b2b4e``, which built b20 again byte for byte). Nothing below is a release
+figure.
 
 - On r12's routed layout the clock report's skew, insertion, sense and
   coverage checks pass, and the detour rule rejects 91 of the 200 listed
@@ -1260,26 +1263,32 @@ checkout) has not run, so nothing below is a release figure.
   ``make clock-detour-probe`` passes there, with ``u_filter.total[1]``
   rejected. The probe is in neither CI nor ``make signoff``, and takes release
   1.1's routed DEF and SPEF as given files.
-- On layout b3 the clock report passes skew and insertion in every domain
-  (``rx_clk`` domains at 3.080 and 3.040 ns) and fails on 26 detour paths
-  (*WRYNECK-IM2C design review*, row H1).
-- ``make spread`` on layout b3 fails. Its register build ends the correction
-  domain at 3.424 ns, over 3.40 ns (*WRYNECK-IM2C design review*, row H4,
-  which gives the table).
-- ``make check-floorplan-probe`` passes on run r16's placed design, where the
-  floorplan check names ``u_est_command.acknowledge`` on correction chain 2
-  and the correction flop on chain 5 and nothing else.
-- On the routed layout b3 no ``scan_en`` buffer drives more than 29 loads.
-  Release 1.1's routed layout fails the check with a buffer of 34 loads.
-- The port shift report ran on the views of layout b2 against release 1.2's
-  (*WRYNECK-IM2C integration*, section *Clocks*).
-- On layout b3 hold repair added 92 cells after the tree and 5 on the global
-  routes in func, and 153 after the tree and 20 after routing in shift. It
-  added none on the global routes in shift or after routing in func. Release 1.1's flow padded about 110 functional ends
-  that already met hold.
-- Sign-off's slack and electrical checks pass on layout b3 (setup
-  +0.422 ns, hold +0.039 ns at ff), and its placement, electrical, antenna,
-  power, clocks (16 of 16), routing and IR checks pass on layout b2.
+- The clock report fails on b3 (26 detour paths) and on b20 (6, all in the
+  correction domain). Both pass skew and insertion in every domain
+  (*WRYNECK-IM2C design review*, rows H1 and H5).
+- ``make spread`` fails on both: b3's register build ends the correction
+  domain at 3.424 ns, b20's seed build the estimator at 3.465 ns, over
+  3.40 ns (*WRYNECK-IM2C design review*, row H4, which gives both tables).
+- ``make check-floorplan-probe`` passes on both candidates, where the
+  floorplan check names the moved estimator flop and the correction flop and
+  nothing else.
+- ``make check-floorplan-routed`` passes on b3. No ``scan_en`` buffer there
+  drives more than 29 loads. Release 1.1's routed layout fails the check with
+  a buffer of 34 loads.
+- The hand-off check and its port shift report pass on b3 (every bit of
+  ``rx_tdata``, ``rx_tvalid``, ``cor_tdata`` and ``cor_tvalid`` read in both
+  models at three corners).
+- The sign-off command passes every check on b3 but ``record``, which
+  compares the figures with release 1.2's. On b20 the clock check fails as
+  well: 11 of 7,525 clock pins reach 151.15 ps of slew at tt against 150 ps.
+  Both rows are in the sign-off's list of open items.
+- ``sim-random``, the scan shift on the final netlist and the four-state runs
+  on the RTL and the final netlist pass on b3.
+- Hold repair added 92 cells after the tree and 5 on the global routes in
+  func, and 153 after the tree and 20 after routing in shift, on b3 (97, 17,
+  43 and 20 on b20). It added none on the global routes in shift or after
+  routing in func. Release 1.1's flow padded about 110 functional ends that
+  already met hold.
 
 Continuous integration
 ----------------------
