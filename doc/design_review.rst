@@ -810,13 +810,15 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        insertion, setup and hold of ``rx_tdata`` and ``rx_tvalid``, and
        clock-to-output of ``cor_tdata`` and ``cor_tvalid``. It judges no
        shift, which sign-off's port budgets do, and fails on a missing
-       figure. From layout b2 of run r16 at ss, the latest ``rx_clk``
-       insertion goes from 3.495 to 3.092 ns, setup of ``rx_tdata`` grows by
-       0.445 ns and clock-to-output of ``cor_tdata`` shrinks by 0.316 ns
-       (tt +0.229 and -0.164 ns, ff +0.156 and -0.117 ns). The shift is larger
-       than the port buffer because the new tree is about 0.4 ns shorter at
-       ss. The integration notes give the table.
-     - The hand-off check's port shift report (layout b2).
+       figure. On the candidate b20 of run r16 at ss, the latest ``rx_clk``
+       insertion goes from 3.495 to 3.286 ns, setup of ``rx_tdata`` grows by
+       0.478 ns and clock-to-output of ``cor_tdata`` shrinks by 0.128 ns
+       (tt +0.254 and -0.059 ns, ff +0.154 and -0.043 ns). The insertion falls
+       by 0.21 to 0.24 ns, and the rest of the setup change comes from the
+       new layout's port paths, which the report does not split (on layout
+       b2 setup grew by 0.445 ns). The integration notes give
+       the table.
+     - The hand-off check's port shift report (layouts b2 and b20).
    * - H7
      - The flow held only the port buffer's output net, which goes with the
        buffer, and r09 found the builder adding a clkbuf_4 of 0.210 ns on a

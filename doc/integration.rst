@@ -390,37 +390,54 @@ domain's ungated branch. In shift mode ``test_mode`` selects ``scan_clk`` at
 this mux, so ``scan_clk`` reaches both ``rx_clk`` domains through one delay
 cell (clkdlybuf4s50_2) and the one mux, where release 1.2 had a delay cell
 ahead of each of its two muxes. The ``tx_clk`` and ``hclk`` roots are
-unchanged. On layout b3 of run r16 sign-off's slack check passes in both
-modes (setup +0.422 ns, hold +0.039 ns at ff).
+unchanged. On the candidate layout of run r16 (b20, built again by a clean
+``make signoff`` of commit ``c4b2b4e``) sign-off's slack check passes in both
+modes (setup +0.453 ns, hold +0.025 ns).
 
-The new ``rx_clk`` tree is about 0.4 ns shorter at ss, more than the
-0.232 ns of the port buffer that it drops. The block's port budgets count
-from the mean arrival at the port registers, so they do not show the shift,
-but the chip will see it in the timing model. The hand-off check sets the functional
-models beside release 1.2's. On layout b2 of run r16, which is not a release,
-the latest ``rx_clk`` insertion at ss falls from 3.495 to 3.092 ns.
+The candidate's ``rx_clk`` tree is about 0.2 ns shorter at ss. The block's
+port budgets count from the mean arrival at the port registers, so they do
+not show the shift, but the chip will see it in the timing model. The hand-off
+check sets the functional models beside release 1.2's. On the candidate the
+``rx_clk`` insertion in the ss model falls from 2.932 to 2.692 ns (earliest)
+and from 3.495 to 3.286 ns (latest).
 
-.. list-table:: Port shift that release 2.0 will bring, layout b2 of run r16 against release 1.2, func (ns)
+.. list-table:: Port shift of release 2.0's candidate (run r16, b20) against release 1.2, func (ns)
    :header-rows: 1
 
    * - figure
      - release 1.2, ss
-     - layout b2, ss
+     - candidate, ss
      - change, ss
      - change, tt
      - change, ff
    * - ``rx_tdata`` setup to the pin, worst bit
      - -0.884
-     - -0.439
-     - +0.445
-     - +0.229
-     - +0.156
+     - -0.405
+     - +0.478
+     - +0.254
+     - +0.154
+   * - ``rx_tdata`` hold to the pin, worst bit
+     - 2.194
+     - 1.864
+     - -0.330
+     - -0.207
+     - -0.161
    * - ``cor_tdata`` clock-to-output, latest
      - 4.946
-     - 4.630
-     - -0.316
-     - -0.164
-     - -0.117
+     - 4.818
+     - -0.128
+     - -0.059
+     - -0.043
+   * - ``cor_tdata`` clock-to-output, earliest
+     - 4.129
+     - 4.029
+     - -0.100
+     - -0.063
+     - -0.057
+
+The candidate's models differ from timing of the routed block by 12.2 ps on
+the fall of ``cor_tdata[5]`` at ss in both modes, over the hand-off check's
+10 ps, so they are not views to use yet.
 
 Until release 2.0 is signed off, the committed views stay release 1.2's, and
 so do the insertion and arrival tables of these notes (r11, with release

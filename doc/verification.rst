@@ -1254,7 +1254,7 @@ The new checks have run only on the layouts of run r16, which is not a
 release run. Two candidate layouts went through ``make signoff`` on clean
 clones: the builder's own tree (layout b3, commit ``0473c7d``, 73 min 33 s)
 and the trees by region that the flow now grows (layout b20, commit
-``c4b2b4e``, which built b20 again byte for byte). Nothing below is a release
+``c4b2b4e``, 71 min 49 s, which built b20 again byte for byte). Nothing below is a release
 figure.
 
 - On r12's routed layout the clock report's skew, insertion, sense and
@@ -1272,18 +1272,22 @@ figure.
 - ``make check-floorplan-probe`` passes on both candidates, where the
   floorplan check names the moved estimator flop and the correction flop and
   nothing else.
-- ``make check-floorplan-routed`` passes on b3. No ``scan_en`` buffer there
-  drives more than 29 loads. Release 1.1's routed layout fails the check with
+- ``make check-floorplan-routed`` passes on b3 and b20. No ``scan_en``
+  buffer on b3 drives more than 29 loads. Release 1.1's routed layout fails the check with
   a buffer of 34 loads.
 - The hand-off check and its port shift report pass on b3 (every bit of
   ``rx_tdata``, ``rx_tvalid``, ``cor_tdata`` and ``cor_tvalid`` read in both
-  models at three corners).
+  models at three corners). On b20 the port shift report passes, but the
+  model check fails on the fall of ``cor_tdata[5]`` at ss in both modes, where
+  model and routed block differ by 12.2 ps against 10 ps.
 - The sign-off command passes every check on b3 but ``record``, which
   compares the figures with release 1.2's. On b20 the clock check fails as
   well: 11 of 7,525 clock pins reach 151.15 ps of slew at tt against 150 ps.
   Both rows are in the sign-off's list of open items.
-- ``sim-random``, the scan shift on the final netlist and the four-state runs
-  on the RTL and the final netlist pass on b3.
+- ``sim-random``, the scan shift on the final netlist, the four-state runs on
+  the RTL and the final netlist, timing classes and the power ratio pass on
+  both (b20: 11.75%, removal at ff +0.108 and +0.312 ns on the rx_clk reset
+  trees).
 - Hold repair added 92 cells after the tree and 5 on the global routes in
   func, and 153 after the tree and 20 after routing in shift, on b3 (97, 17,
   43 and 20 on b20). It added none on the global routes in shift or after

@@ -251,12 +251,17 @@ hash).
    * - spread
      - fails, 3.424 ns
      - fails, 3.465 ns
+   * - hand-off check
+     - passes
+     - fails: the models differ from the routed block's timing by 12.2 ps on
+       the fall of ``cor_tdata[5]`` at ss in both modes (10 ps allowed); the
+       port shift report passes
    * - every other project step
      - passes
-     - see below
+     - passes
    * - time
      - 73 min 33 s
-     - see below
+     - 71 min 49 s
 
 The ``record`` check compares the figures with release 1.2's recorded ones
 (on b20: cell area 558,430 against 575,140 um2, setup slack +0.453 against
@@ -299,8 +304,11 @@ Before and after
    * - hold slack (ns)
      - +0.060 (shift, ff)
      - +0.025
+   * - idle power over full load at ss
+     - 10.61%
+     - 11.75%
    * - cell area (um2)
-     - 575,140
+     - 575,363
      - 558,430
    * - sign-off
      - SIGNOFF PASS
@@ -310,6 +318,7 @@ What is open
 ------------
 
 - Six detour paths in the correction domain of b20 (H1).
-- Clock slew at tt on b20, 1.15 ps over on 11 pins.
+- Clock slew at tt on b20, 1.15 ps over on 11 pins, and the hand-off models'
+  12.2 ps on ``cor_tdata[5]``.
 - The seed build's estimator at 3.465 ns (H4).
 - No release run has been made, so release 1.2 stays the current release.
