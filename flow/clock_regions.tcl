@@ -261,7 +261,7 @@ proc regions_balance {estimate} {
       foreach entry $entries {
         lassign $entry name driver latest delays key
         if {$latest > $target + 0.03 && [llength $delays]} {
-          # smallest step down: the last delay cell to a smaller master, or out if it is the smallest
+          # The nearest delay cell that has a smaller size takes it, or the nearest one goes
           set cell [lindex $delays 0]
           set index -1
           foreach candidate $delays {

@@ -1,5 +1,3 @@
-set block [ord::get_db_block]
-
 # TREES BY REGION
 # The builder's trees of the rx_clk domains, both their ungated branches, the reference domain's
 # gated tree and the control domain are grown again by region (flow/clock_regions.tcl) and
