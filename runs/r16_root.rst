@@ -263,11 +263,30 @@ hash).
      - 73 min 33 s
      - 71 min 49 s
 
+Lines of the sign-off report of ``c4b2b4e``'s run::
+
+    PASS  slack        45 of 45 items passed, 329 s
+    FAIL  clocks       14 of 16 items passed, 467 s
+            fail slew/func/tt_025C_1v80: 151.15 ps (at most 150), u_filter.g_lane[1].u_lane.part_low[62]$_DFF_P_/CLK; 11 of 7525 pins over
+    PASS  lvs          11 of 11 items passed, 781 s
+    PASS  drc          3 of 3 items passed, 1311 s
+    FAIL  record       19 of 22 items passed, 0 s
+    SIGNOFF FAIL wryneck_im2c (not signed off): 27 passed; failed: clocks, record
+
+and of its clock report and spread::
+
+    correction  rx_clk    3096      5      2.876      3.232    0.567 PASS  u_ref_mem3.u_macro/clk0
+    estimator   rx_clk    2661     11      2.911      3.282    0.548 PASS  u_solver.u_core.multiplicand[29]$_DFF_P_/CLK
+    correction  50 latest sinks: 6 detours, largest excess 870 um (u_capture.u_request_sync.stage[0]$_DFF_PP0_/CLK)
+    over: seed estimator 3.465 ns over 3.40 ns (u_solver.u_core.u_multiplier.partial_high[25]$_DFF_P_/CLK)
+
 The ``record`` check compares the figures with release 1.2's recorded ones
 (on b20: cell area 558,430 against 575,140 um2, setup slack +0.453 against
 +0.979 ns, 3,686 excepted ends against 3,690). On b20 the ``clocks`` check
 fails on slew at tt: 11 of 7,525 clock pins, behind the filter's lane gates,
-reach 151.15 ps against 150 ps. Both rows are in ``signoff/pending``.
+reach 151.15 ps against 150 ps. Both rows are in ``signoff/pending``, with
+the clock report's detours, the spread and the hand-off models as the
+project's own rows.
 Timing classes pass at ss and ff in both modes on b20, with removal at ff
 +0.108 ns on the correction reset tree and +0.312 ns on the estimator's.
 
