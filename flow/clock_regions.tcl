@@ -5,9 +5,10 @@
 # listed here the builder's tree is taken down again. Every clock gate gets a feed from a driver
 # beside the start cell, the other sinks are split into regions (k-means on their places), each
 # fed from such a driver through a clkbuf_16 at its centre, and the builder grows only the feeds
-# and the regions' trees. Delay cells ahead of the drivers then balance every group to one target,
-# the latest head that has no delay cell; the two rx_clk domains and their ungated branches form
-# one group, so their means stay together.
+# and the regions' trees. Below a root gate, one clkbuf_16 trunk drives the drivers. Delay cells
+# ahead of the drivers then balance every group to one target, the latest head that has no delay
+# cell; the two rx_clk domains and their ungated branches form one group, so their means stay
+# together. Builder nets with too much slew are split in two (clock_split).
 #   key                root        start  regions
 set ::region_plan {
   u_cor_clock_gated    u_cor_clock gate   4
@@ -22,14 +23,16 @@ set ::region_groups {
   {u_ref_clock_gated}
   {u_ctl_clock_all}
 }
-# Delay cells and their delay at ss on a short net (ns), largest first
+# Delay cells that the balance may use, largest first, with their delay at ss on a short net (ns).
+# The two smallest steps (clkdlybuf4s15_2, clkbuf_4) let a late head step down by 0.02 to 0.06 ns.
 set ::region_delays {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.80
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.40
   sky130_fd_sc_hd__clkdlybuf4s18_2 0.30
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.24
   sky130_fd_sc_hd__clkbuf_2 0.14
+  sky130_fd_sc_hd__clkbuf_4 0.12
 }
-
 proc take_down {net} {
   upvar 1 taken taken sinks sinks
   foreach iterm [$net getITerms] {
@@ -90,6 +93,33 @@ proc regions {points count} {
   return [list $assign $centres]
 }
 
+# Every feed's driver is a clkbuf_16: a clkbuf_8 was 0.52 ns slower into the first cell of its line,
+# a clkinv_16 that the builder put 174 um away (run r17, layout e4).
+set ::region_driver sky130_fd_sc_hd__clkbuf_16
+# Slew split (clock_split below): the limit on a builder net's driver at ss on placement estimates,
+# and the slew that the net above must keep to take one more load (ns).
+set ::region_split_limit 0.30
+set ::region_split_parent 0.15
+
+proc group_centre {group} {
+  set sx 0.0
+  set sy 0.0
+  foreach entry $group { set sx [expr {$sx + [lindex $entry 1]}]; set sy [expr {$sy + [lindex $entry 2]}] }
+  list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+}
+
+# Splits entries {iterm x y} into count groups by k-means on their places
+proc region_groups_of {entries count} {
+  lassign [regions [lmap entry $entries { lrange $entry 1 2 }] $count] assign centres
+  set groups {}
+  for {set c 0} {$c < $count} {incr c} {
+    set group {}
+    foreach entry $entries which $assign { if {$which == $c} { lappend group $entry } }
+    if {[llength $group]} { lappend groups $group }
+  }
+  return $groups
+}
+
 proc start_net {root start} {
   set block [ord::get_db_block]
   switch $start {
@@ -140,17 +170,13 @@ proc regions_build {} {
     }
     set count [expr {min($count, [llength $rest])}]
     if {$count > 0} {
-      lassign [regions [lmap iterm $rest { centre_of $iterm }] $count] assign centres
-      for {set c 0} {$c < $count} {incr c} {
-        set pins {}
-        foreach iterm $rest which $assign {
-          if {$which == $c} { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
-        }
-        if {![llength $pins]} continue
-        lassign [lindex $centres $c] cx cy
+      set groups [region_groups_of [lmap iterm $rest { list $iterm {*}[centre_of $iterm] }] $count]
+      foreach group $groups {
+        set pins [lmap entry $group { set iterm [lindex $entry 0]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+        lassign [group_centre $group] cx cy
         set feed [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pins \
           -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] -buffer_name ${key}_region_feed -net_name ${key}_region]
-        set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins [$feed getName]/A] \
+        set driver [insert_buffer -buffer_cell $::region_driver -load_pins [get_pins [$feed getName]/A] \
           -location [list [expr {$ax + 5 * ($slot % 8)}] [expr {$ay + 3 * ($slot / 8)}]] -buffer_name ${key}_region_driver -net_name ${key}_region_feed]
         incr slot
         set_dont_touch [get_cells [list [$feed getName] [$driver getName]]]
@@ -158,9 +184,25 @@ proc regions_build {} {
         lappend nets [get_full_name [get_nets -of_objects [get_pins [$driver getName]/X]]]
       }
     }
+    # TRUNK
+    # A root gate (sdlclkp_4) took 0.60 to 0.69 ns into the inputs of some twenty drivers and their
+    # wires, with 0.5 ns of slew that slowed each driver by 0.24 ns (layout b20, run r16). One held
+    # clkbuf_16 beside the gate drives them instead, so the gate sees a single input: both rx_clk
+    # domains came out about 0.1 ns earlier (run r17, layout x1 against b20).
+    if {$start eq "gate"} {
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]} }]
+      set held [get_cells -of_objects $loads]
+      set held [lmap cell $held { expr {[[sta::sta_to_db_inst $cell] isDoNotTouch] ? $cell : [continue]} }]
+      unset_dont_touch $held
+      set trunk [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads \
+        -location [list [expr {$ax - 8}] $ay] -buffer_name ${key}_region_trunk -net_name ${key}_region_trunk]
+      set_dont_touch $held
+      set_dont_touch [get_cells [$trunk getName]]
+      set_dont_touch [get_nets -of_objects [get_pins [$trunk getName]/X]]
+    }
     set_dont_touch [get_nets [$net getName]]
     if {$start eq "mux"} { set_dont_touch [get_cells $root.u_gate.u_cell] }
-    puts "regions $key: [llength $taken] builder cells taken out, [llength $sinks] sinks, $slot drivers"
+    puts "regions $key: [llength $taken] builder cells taken out, [llength $sinks] sinks, $slot drivers, [expr {$count > 0 ? [llength $groups] : 0}] regions"
   }
   return $nets
 }
@@ -300,4 +342,63 @@ proc regions_balance {estimate} {
     }
     foreach entry $entries { puts [format "  %-44s %.3f  %d delay cells" [lindex $entry 0] [lindex $entry 2] [llength [lindex $entry 3]]] }
   }
+}
+
+# SLEW SPLIT
+# The builder's trees below the local gates are kept from the first build, and one of them came out
+# with an inv_16 driving five clkinv_16 leaves (0.27 pF, 0.37 ns of slew at ss on routed wires),
+# which put eleven of the leaves' registers at 151 ps of slew at tt (layout b20, run r16). A
+# builder net whose driver's slew at ss exceeds the limit on placement estimates gets a second
+# driver of the same cell on the same input, which takes the half of the loads (k-means of two)
+# farther from the first; both halves keep the net's polarity and level. The new driver loads the
+# net above, so a net is split only where that net's driver is a buffer or inverter with slew to
+# spare: split without that guard, the first stages below the local gates slowed the gates, and
+# two of three perturbed builds went over 3.40 ns (run r17, layout x2).
+proc clock_split {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  set seen {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst isDoNotTouch]} continue
+    set master [$inst getMaster]
+    if {![regexp {__(clkbuf|clkinv|buf|inv)_\d+$} [$master getName]]} continue
+    set output NULL
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output $iterm }
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] < 2} continue
+    set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lappend seen [list $slew [$inst getName] [llength $loads]]
+    if {$slew <= $limit} continue
+    set parent NULL
+    foreach candidate [[$input getNet] getITerms] { if {[$candidate isOutputSignal]} { set parent $candidate } }
+    if {$parent eq "NULL" || ![regexp {__(clkbuf|clkinv|buf|inv)_\d+$} [[[$parent getInst] getMaster] getName]]} continue
+    set parent_pin [get_pins "[[$parent getInst] getName]/[[$parent getMTerm] getName]"]
+    if {max([get_property $parent_pin slew_max_rise], [get_property $parent_pin slew_max_fall]) > $::region_split_parent} continue
+    lassign [regions [lmap iterm $loads { centre_of $iterm }] 2] assign centres
+    set moved [lmap iterm $loads which $assign { expr {$which == 1 ? $iterm : [continue]} }]
+    if {![llength $moved] || [llength $moved] == [llength $loads]} continue
+    set clone [odb::dbInst_create $block $master "[$inst getName]_split"]
+    set clone_net [odb::dbNet_create $block "[$net getName]_split"]
+    $clone_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $clone_net setNonDefaultRule [$net getNonDefaultRule] }
+    [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
+    foreach iterm $moved { $iterm disconnect; $iterm connect $clone_net }
+    lassign [lindex $centres 1] cx cy
+    $clone setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $clone setPlacementStatus PLACED
+    incr split
+    puts [format "clock split: %s (%s, %d loads, %.3f ns) shares %d loads with %s" [$inst getName] \
+      [string map {sky130_fd_sc_hd__ ""} [$master getName]] [llength $loads] $slew [llength $moved] [$clone getName]]
+  }
+  global_connect
+  set seen [lsort -real -decreasing -index 0 $seen]
+  puts "clock split: $split nets split over [format %.2f $limit] ns; slowest before: [lmap e [lrange $seen 0 4] { format {%s %.3f (%d)} [lindex $e 1] [lindex $e 0] [lindex $e 2] }]"
 }

@@ -7,6 +7,9 @@ set region_nets [regions_build]
 clock_tree_synthesis -clk_nets $region_nets {*}$::env(CTS_ARGS)
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
+estimate_parasitics -placement
+clock_split $::region_split_limit
+detailed_placement
 regions_balance {estimate_parasitics -placement}
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again
