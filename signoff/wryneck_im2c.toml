@@ -134,6 +134,12 @@ from = ["u_est_command.held_return", "u_cor_command.held_return"]
 reason = "returned words are held until the source has seen the acknowledge"
 
 # HAND-OFF VIEWS
-# The committed views are those of release 1.2's ECO, which the configuration of commit b34ca2d
-# compares with its layout. Release 1.1's views are written by make handoff from a checkout of
-# its commit.
+# The committed views are compared with the ones that make handoff writes from this layout.
+# Releases 1.1 and 1.2 are rebuilt from commit b34ca2d (see the README).
+[[rebuilt]]
+committed = "views/wryneck_im2c.lef"
+built = "$build/handoff/wryneck_im2c.lef"
+
+[[rebuilt]]
+committed = "views/wryneck_im2c_*.lib"
+built = "$build/handoff/wryneck_im2c_*.lib"
