@@ -97,7 +97,6 @@ add_net $root_net root
 set root_loads [lmap pin [input_loads $root_net] { get_full_name $pin }]
 
 # Both domains start below the mux, at a root gate for the gated tree and a head for the ungated branch
-set trunk_levels 2  ;# buffer levels below the gate's own net
 foreach domain {u_cor_clock u_est_clock} {
   if {[catch {domain_roots $domain} roots]} {
     fail $roots
@@ -115,27 +114,27 @@ foreach domain {u_cor_clock u_est_clock} {
   set counts($domain) [dict create trunk 0 ungated 0 delay 0]
 
   # TRUNK
-  # The gate's own net and the nets of the buffers and inverters of the levels below it
-  set level [list [get_nets -quiet -of_objects $gate_output]]
-  if {![llength [lindex $level 0]]} {
+  # The gate's own net and every net below it through buffers, inverters and delay cells down to
+  # the held feed at a region's centre or a local gate: the trunk buffer, the delay cells and the
+  # drivers beside the root, and each feed line that the builder buffered on its way out
+  set pending [list [get_nets -quiet -of_objects $gate_output]]
+  if {![llength [lindex $pending 0]]} {
     fail "no net on [get_full_name $gate_output]"
   }
-  for {set depth 0} {$depth <= $trunk_levels} {incr depth} {
-    set next {}
-    foreach net $level {
-      add_net $net trunk
-      dict incr counts($domain) trunk
-      foreach load [input_loads $net] {
-        set cell [get_cells -of_objects $load]
-        if {[is_repeater $cell]} {
-          set below [driven_net $cell]
-          if {[llength $below]} {
-            lappend next $below
-          }
-        }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    add_net $net trunk
+    dict incr counts($domain) trunk
+    foreach load [input_loads $net] {
+      set cell [get_cells -of_objects $load]
+      if {![is_repeater $cell] || [regexp {^u_\w+_region_feed\d+$} [cell_name $cell]]} {
+        continue
+      }
+      set below [driven_net $cell]
+      if {[llength $below]} {
+        lappend pending $below
       }
     }
-    set level $next
   }
 
   # UNGATED BRANCH
