@@ -97,8 +97,10 @@ proc regions {points count} {
 # a clkinv_16 that the builder put 174 um away (run r17, layout e4).
 set ::region_driver sky130_fd_sc_hd__clkbuf_16
 # Slew split (clock_split below): the limit on a builder net's driver at ss on placement estimates,
-# and the slew that the net above must keep to take one more load (ns).
-set ::region_split_limit 0.30
+# and the slew that the net above must keep to take one more load (ns). At 0.35 ns three nets are
+# split, the tt slew miss's among them; at 0.30 ns seven were, and with the halved correction
+# regions the build from another placement start then went to 3.433 ns (run r17, z2 against z1).
+set ::region_split_limit 0.35
 set ::region_split_parent 0.15
 
 proc group_centre {group} {
@@ -106,6 +108,45 @@ proc group_centre {group} {
   set sy 0.0
   foreach entry $group { set sx [expr {$sx + [lindex $entry 1]}]; set sy [expr {$sy + [lindex $entry 2]}] }
   list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+}
+
+# NEAR-SIDE SINKS
+# A region's tree starts at its centre, so a sink on the near side of the centre, seen from the
+# start cell, is reached out and back: six of the correction domain's latest paths ran 789 to 882
+# um over the clock report's 500 um (layouts b20 and x7, runs r16 and r17), in a region of 350 x
+# 395 um whose centre lay 290 um beyond them. In the domains listed here a region is halved
+# (k-means of two) until no sink's estimate, the path from the start through the centre to the
+# sink less its direct distance from the start, exceeds region_excess um. At 350 um the estimator's
+# regions and its spread suffered as well (run r17, y2); at 450 um the correction domain has 8
+# regions and its largest excess on the latest paths is 298 um (z1).
+set ::region_split_keys {u_cor_clock_gated}
+set ::region_excess 450.0
+
+proc group_excess {anchor group} {
+  lassign $anchor px py
+  lassign [group_centre $group] cx cy
+  set feed [expr {abs($cx - $px) + abs($cy - $py)}]
+  set worst 0.0
+  foreach entry $group {
+    lassign $entry iterm x y
+    set worst [expr {max($worst, $feed + abs($x - $cx) + abs($y - $cy) - abs($x - $px) - abs($y - $py))}]
+  }
+  expr {$worst / [[ord::get_db_block] getDefUnits]}
+}
+
+proc region_split {anchor groups} {
+  set done {}
+  while {[llength $groups]} {
+    set groups [lassign $groups group]
+    if {[llength $group] < 2 || [group_excess $anchor $group] <= $::region_excess} {
+      lappend done $group
+      continue
+    }
+    set halves [region_groups_of $group 2]
+    if {[llength $halves] < 2} { lappend done $group; continue }
+    lappend groups {*}$halves
+  }
+  return $done
 }
 
 # Splits entries {iterm x y} into count groups by k-means on their places
@@ -171,6 +212,9 @@ proc regions_build {} {
     set count [expr {min($count, [llength $rest])}]
     if {$count > 0} {
       set groups [region_groups_of [lmap iterm $rest { list $iterm {*}[centre_of $iterm] }] $count]
+      if {$key in $::region_split_keys} {
+        set groups [region_split [list [expr {$ax * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0}]] $groups]
+      }
       foreach group $groups {
         set pins [lmap entry $group { set iterm [lindex $entry 0]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
         lassign [group_centre $group] cx cy

@@ -183,5 +183,67 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
+
+# SCAN_EN FANOUT
+# The plan bounds every net of the scan_en tree to 32 loads. The slew repairs above split long
+# scan_en nets by their own measure, and on release 2.0's layout one of their buffers came out
+# with 35 loads on the routed layout (run r17). A net over the bound has its loads halved by
+# place (k-means of two) until each part is within it, and each part gets a held buf_16 at its
+# centre; the driver then drives those buffers.
+proc test_fanout_halves {pins} {
+  if {[llength $pins] <= 32} { return [list $pins] }
+  set points [lmap pin $pins { pin_location $pin }]
+  set centres [list [lindex $points 0] [lindex $points end]]
+  for {set round 0} {$round < 20} {incr round} {
+    set parts [list {} {}]
+    set sums [list {0.0 0.0 0} {0.0 0.0 0}]
+    foreach pin $pins point $points {
+      lassign $point x y
+      set d {}
+      foreach centre $centres { lappend d [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}] }
+      set which [expr {[lindex $d 1] < [lindex $d 0] ? 1 : 0}]
+      lset parts $which [concat [lindex $parts $which] [list $pin]]
+      lassign [lindex $sums $which] sx sy n
+      lset sums $which [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+    }
+    set centres [lmap sum $sums { lassign $sum sx sy n; expr {$n ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : [list 0 0]} }]
+  }
+  if {![llength [lindex $parts 0]] || ![llength [lindex $parts 1]]} {
+    set half [expr {[llength $pins] / 2}]
+    set parts [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]]
+  }
+  concat [test_fanout_halves [lindex $parts 0]] [test_fanout_halves [lindex $parts 1]]
+}
+set pending [list [get_nets -of_objects [get_ports scan_en]]]
+set bounded 0
+set fanout_buffers {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  if {[llength $loads] > 32} {
+    foreach part [test_fanout_halves $loads] {
+      set sx 0.0
+      set sy 0.0
+      foreach pin $part { lassign [pin_location $pin] x y; set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}] }
+      set location [list [expr {$sx / [llength $part] / $dbu}] [expr {$sy / [llength $part] / $dbu}]]
+      set held [lmap cell [get_cells -of_objects $part] { expr {[[sta::sta_to_db_inst $cell] isDoNotTouch] ? $cell : [continue]} }]
+      if {[llength $held]} { unset_dont_touch $held }
+      set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $part -location $location \
+        -buffer_name test_fanout -net_name test_fanout]
+      if {[llength $held]} { set_dont_touch $held }
+      lappend fanout_buffers [get_cells [$buffer getName]]
+    }
+    incr bounded
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+  }
+  foreach load $loads {
+    set cell [get_cells -of_objects $load]
+    if {[regexp {__((clk)?(buf|inv|bufinv|bufbuf)|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|dlymetal6s[0-9]s)_[0-9]+$} [get_name [get_lib_cells -of_objects $cell]]]} {
+      lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+    }
+  }
+}
+if {[llength $fanout_buffers]} { set_dont_touch $fanout_buffers }
+puts "scan_en fanout: $bounded nets over 32 loads, [llength $fanout_buffers] buffers added"
 detailed_placement
 global_route -end_incremental
