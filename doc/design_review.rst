@@ -60,14 +60,15 @@ in place of the port buffer and the two domain muxes, to leave room under the
 insertion limit) was reviewed by reading the requirements, the plan with its
 revision, this review, the records of runs r09 to r15, the clock root RTL, the
 constraints, the clock scripts and the scan stitching. Its findings are rows
-H1 to H7. The rows give what run r16 shows, on layout b3 (the builder's own
-tree) and layout b20 (the trees by region that the flow now grows), neither of
-them a release run. The mainline now carries release 1.2's function and the
-new root, but release 2.0 is not signed off, and release 1.2 (run r15, commit
-``b34ca2d``) stays the current release with its committed views. On b20 both
-``rx_clk`` domains end under the 3.30 ns aim (3.232 and 3.282 ns), skew and
-sign-off slack pass, but the detour rule still finds 6 paths (H1, 26 on b3)
-and the spread build from another placement start reaches 3.465 ns (H4).
+H1 to H7. The rows give what runs r16 and r17 show: run r16 on layout b3 (the
+builder's own tree) and layout b20 (the trees by region), run r17 on its
+release run, whose layout (z1) adds a trunk buffer below each root gate,
+halves the correction domain's larger regions and splits the builder's three
+slowest nets. Release 2.0 is that layout. Its ``make signoff`` on a clean clone
+of commit ``faab6e3`` (run r17) ends both ``rx_clk`` domains at 3.138 and
+3.216 ns, with no detour on the 50 latest paths of any domain and the three
+perturbed builds by 3.364 ns. The two domains' means lie 0.108 ns apart,
+8 ps over the plan's 0.1 ns (row H5).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -388,7 +389,7 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        and releases resets early at ff, or is padded with chains of
        single-load cells as in r08.
      - serious
-     - Still open in part. In release 1.1 the ungated branch arrives within
+     - Fixed in release 2.0 (run r17). In release 1.1 the ungated branch arrives within
        its domain's range (3.232 to 3.356 ns correction, 3.286 to 3.319 ns
        estimator, r11), but through the builder's padding (five to ten
        single-load cells of about 0.2 ns). Two held delay cells in place of
@@ -401,12 +402,16 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        0.98 ns. The flow now grows the branch by region below a held buffer
        and balances it with the gated feeds of both ``rx_clk`` domains by held
        delay cells (layout b20: skews 0.567 and 0.548 ns, 0.54 to 0.63 ns in
-       the perturbed builds). The seed build's estimator skew of 0.628 ns
-       stays open under H4.
+       the perturbed builds). In release 2.0 the correction branch's 94
+       sinks arrive at 2.962 to 3.138 ns (domain mean 2.955 ns) and the
+       estimator's 42 at 2.925 to 3.012 ns (3.063 ns), with no padding of the
+       builder's on the branch; the domains' skews are 0.552 and 0.556 ns.
+       Release 1.1 and 1.2 keep the padding.
      - The clock report names each domain's ungated earliest and latest sink
        and every delay or padding cell on the branch (run r16, layout b3 and
        the spread builds). Removal at ff in ``make timing-classes`` (+0.108
-       and +0.312 ns on the routed candidate b20).
+       and +0.312 ns on the routed candidate b20, +0.104 and +0.293 ns in
+       run r17's release run).
    * - D3
      - The 3.30 ns aim is 0.2 ns under the limit, while single builder runs
        moved by up to 0.3 ns, so arrangements compared once each cannot be
@@ -653,8 +658,8 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        branch, with the gate 75 um from the trunk, read 793 against 421 um
        and passed.
      - serious
-     - Open. The clock report now measures each stage from its driver to the
-       path's own load, and over the 50 latest sinks of each domain it fails a
+     - Fixed in run r17. The clock report now measures each stage from its
+       driver to the path's own load, and over the 50 latest sinks of each domain it fails a
        path whose summed direct steps exceed the sink's distance from the pin
        by more than 500 um. On r12 it rejects the latest correction path
        (``u_filter.total[1]``, 1,906 um of steps to a sink 764 um from the
@@ -700,9 +705,29 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        two hops of 800 to 950 um that do not head for the region's feed.
        Held repeater lines every 450 um in their place (b14, b21) were slower
        (4.07 ns).
-     - ``make clock-report`` (detour lines) on r12 and on layouts b3 and
-       b20, and ``make clock-detour-probe``, which passes (the report fails on r12
-       with the total gate's path as a detour).
+
+       Run r17 found the six paths on the near side of one large region
+       (350 x 395 um, its centre 290 um north of the capture request
+       synchronizer), with straight feed lines. Halving such regions removed
+       them but added heads and moved the latest sinks later (layouts e2 to
+       e5, x3). A layout with a trunk buffer below each root gate and no
+       halved regions (x4) passed the rule only because those paths were just
+       earlier than the 50 latest, and a small later change brought four back
+       (x7, 882 um). Release 2.0's layout (z1) halves the correction domain's
+       gated regions where the estimate from start through centre to sink
+       exceeds 450 um (8 regions in place of 4). Its 50 latest paths of every
+       domain pass the rule, the largest excess 298 um (correction), 370 um
+       (reference), 310 um (estimator) and 291 um (control). Weak point: over
+       every sink, not only the 50 latest, 396 paths still run more than 500 um
+       over (204 correction, up to 1,480 um to the receive memory's
+       ``clk0``; 106 estimator; 86 reference), near-side sinks and macro
+       pins among them; they arrive earlier than the 50 latest (a scratch
+       copy of the report, run r17).
+     - ``make clock-report`` (detour lines) on r12, on layouts b3 and b20
+       and in run r17's release run, and ``make clock-detour-probe``, which
+       passes (the report fails on r12 with the total gate's path as a
+       detour). A scratch copy of the report over every sink (run r17) gave
+       the count of the weak point.
    * - H2
      - The ungated branch is not as deep as the gated tree. With the port
        buffer gone, a tied-on clock gate would bring the ``rx_clk``
@@ -732,8 +757,10 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        at ff is covered by ``make timing-classes``, which times it from the
        ungated branches' synchronizers: on the routed candidate b20 (clean
        ``make signoff`` of commit ``c4b2b4e``) it passes with +0.108 ns on
-       the correction reset tree and +0.312 ns on the estimator's. The
-       release run has not run.
+       the correction reset tree and +0.312 ns on the estimator's, and in
+       run r17's release run with +0.104 and +0.293 ns. There the correction
+       branch arrives at 2.962 to 3.138 ns (domain mean 2.955 ns) and the
+       estimator's at 2.925 to 3.012 ns (3.063 ns).
    * - H3
      - With one mux for both ``rx_clk`` domains, nothing on an ungated path
        told the domains apart. The estimator's latest sink at r12
@@ -762,8 +789,8 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        the correction domain by 0.4 ns (r12) and a larger synchronizer region
        by 0.6 ns (r09).
      - serious
-     - Open. ``make spread`` builds the kept layout again three times (a
-       register added on a correction leaf, the ``rx_clk`` synchronizer
+     - Fixed in run r17. ``make spread`` builds the kept layout again three
+       times (a register added on a correction leaf, the ``rx_clk`` synchronizer
        region one row higher, another placement start), routes each and sets
        the four clock reports side by side (table below). Layout b3 meets the
        aim, but the register build ends at 3.424 ns in the correction domain
@@ -777,15 +804,29 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        under 0.6 ns, but the other placement start puts the estimator at
        3.465 ns (``u_solver.u_core.u_multiplier.partial_high[25]``), so the
        spread still fails.
-     - ``make spread`` on layouts b3 and b20 (both fail), and the spread
-       tables below and in run r16's record.
+
+       In the perturbed builds of r17's first layouts the balance target was
+       set by the capture gate's tree from the builder's first run, 3.04 ns in
+       one placement and 3.33 to 3.53 ns in others. Splitting every slow
+       builder net loaded the first stages below the local gates and made it
+       worse (layouts x2 and e6, up to 3.67 ns). With the trunk buffer and the
+       split only on the three slowest nets, release 2.0's perturbed builds
+       end at 3.249, 3.144 and 3.364 ns (correction) and 3.252, 3.218 and
+       3.302 ns (estimator), and ``make spread`` passes. The seed build's
+       correction skew is 0.639 ns; the spread table judges insertion only,
+       as the plan sets it, and the kept layout's skews are 0.552 and
+       0.556 ns.
+     - ``make spread`` on layouts b3 and b20 (both fail) and in run r17's
+       release run (passes), and the spread tables below and in runs r16's
+       and r17's records.
    * - H5
      - The aim's base did not add up. Release 1.2 less the port buffer gives
        3.185 and 3.087 ns, but a new layout has no ECO tap, so the total
        gate's branch starts from r12's 3.497 ns, 3.265 ns without the buffer,
        35 ps under the aim, and the ungated sinks do not share the gated root.
      - minor
-     - Bases given. In release 1.2 every gated ``rx_clk`` sink started with
+     - Bases given; the plan's bound of 0.1 ns between the two ``rx_clk``
+       means is missed by 8 ps in release 2.0 and stays open. In release 1.2 every gated ``rx_clk`` sink started with
        1.013 ns of root (port buffer 0.232 ns, mux 0.317 ns, root gate
        0.464 ns), and the new root has no port buffer. In layout b3 the
        ``rx_clk`` domains end at 3.080 ns (correction,
@@ -795,9 +836,20 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        branch is no longer the latest, but seven of its sum registers are
        detour paths, so it stays tied to H1. With the trees by region (b20)
        the domains end at 3.232 and 3.282 ns, their means 3.061 and 3.138 ns,
-       and the total gate's registers are no detour paths.
+       and the total gate's registers are no detour paths. Release 2.0 (run
+       r17) ends them at 3.138 ns (correction, the ungated
+       ``u_env_fifo2.u_read.g_write_sync[3].u_sync.stage[0]``) and 3.216 ns
+       (estimator, ``u_solver.u_core.multiplicand[29]``), means 2.955 and
+       3.063 ns, 0.108 ns apart: 8 ps over the plan's 0.1 ns, which is not
+       met. The balance aligns each feed's latest sink, and the estimator's
+       regions are deeper on average than the correction lanes' trees. The
+       port budgets that the bound protects pass in sign-off (rx_clk port
+       registers within 0.172 ns of their mean, limit 0.5 ns), and so does
+       hold at ff. The root to the trunk buffer's output takes 1.03
+       to 1.06 ns (mux 0.358, root gate 0.347 to 0.353, trunk 0.325 to
+       0.346 ns).
      - ``make clock-report`` and ``make clock-paths`` on layouts b3 and b20
-       against r12 and r15.
+       and in run r17's release run, against r12 and r15.
    * - H6
      - The block's port checks count every ``rx_clk`` budget from the mean
        arrival at the port registers, so a uniform shift of the tree cancels
@@ -816,9 +868,13 @@ and the spread build from another placement start reaches 3.465 ns (H4).
        (tt +0.254 and -0.059 ns, ff +0.154 and -0.043 ns). The insertion falls
        by 0.21 to 0.24 ns, and the rest of the setup change comes from the
        new layout's port paths, which the report does not split (on layout
-       b2 setup grew by 0.445 ns). The integration notes give
-       the table.
-     - The hand-off check's port shift report (layouts b2 and b20).
+       b2 setup grew by 0.445 ns). In release 2.0 (run r17) the latest
+       insertion goes from 3.495 to 3.266 ns, setup of ``rx_tdata`` grows by
+       0.650 ns, and the latest ``cor_tdata`` bit leaves 0.170 ns later
+       (the earliest 0.154 ns earlier), since the new layout's output paths
+       differ. The integration notes give the table.
+     - The hand-off check's port shift report (layouts b2 and b20, and run
+       r17's release run).
    * - H7
      - The flow held only the port buffer's output net, which goes with the
        buffer, and r09 found the builder adding a clkbuf_4 of 0.210 ns on a
@@ -896,3 +952,32 @@ tree moves (D2), and so is the rows build's estimator skew (0.655 ns).
      - 1.825 / 0.290
      - 1.888 / 0.289
      - 1.784 / 0.303
+
+.. list-table:: Spread of release 2.0, run r17's release run (insertion max / skew, ns, ss with OCV)
+   :header-rows: 1
+
+   * - domain
+     - kept
+     - register
+     - rows
+     - seed
+   * - correction
+     - 3.138 / 0.552
+     - 3.249 / 0.548
+     - 3.144 / 0.554
+     - 3.364 / 0.639
+   * - estimator
+     - 3.216 / 0.556
+     - 3.252 / 0.549
+     - 3.218 / 0.505
+     - 3.302 / 0.591
+   * - reference
+     - 2.674 / 0.462
+     - 2.613 / 0.453
+     - 2.565 / 0.358
+     - 2.670 / 0.571
+   * - control
+     - 1.923 / 0.378
+     - 1.834 / 0.270
+     - 1.911 / 0.307
+     - 1.793 / 0.297

@@ -32,12 +32,17 @@ capture registers of ``rx_tvalid``) 0.152 ns earlier. The tap's load makes
 the 2,954 sinks under the trunk 6 to 8 ps later. The correction domain's
 insertion delay is 3.232 to 3.417 ns (release 1.1 3.232 to 3.497 ns). The
 timing models change with the ECO's cells and this branch (section *Timing
-model*). The hand-off views in the repository are release 1.2's (run r15).
+model*). Release 1.2's views are at commit ``b34ca2d`` (run r15).
 
-The mainline now carries release 1.2's function in its RTL and the clock
-root of release 2.0, a new layout of the same function without the
-``rx_clk`` port buffer (section *Clocks*). Release 2.0 is not signed off,
-and release 1.2 stays the current release.
+Release 2.0 (run r17) is a new layout of release 1.2's function with one
+``rx_clk`` mux and no port buffer (section *Clocks*), and it is the current
+release: the hand-off views in the repository are release 2.0's. It keeps
+the outline, the pins and their order, the supply straps and the
+obstructions of release 1.1, so the chip's floorplan stays as it is, but
+every timing model changes, and the chip's clock trees must be balanced
+again against release 2.0's insertion delays (tables below). Release 1.2's
+views must not be mixed with release 2.0's. Release 1.2's bus behaviour
+below is release 2.0's too.
 
 Release 1.2 changes what software sees on the bus. A driver written for
 release 1.1 sees these differences:
@@ -281,7 +286,7 @@ Clocks
      - south edge, in the group east of ``rx_clk`` (x 1,224.3)
      - With the test ports on the south edge, as in release 1.0.
 
-.. list-table:: Clock insertion delay in the timing model, r11 (ns, rising edge, no OCV)
+.. list-table:: Clock insertion delay in the timing model, release 2.0 (run r17; ns, rising edge, no OCV)
    :header-rows: 1
 
    * - clock
@@ -289,21 +294,25 @@ Clocks
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``rx_clk``
-     - 2.932 to 3.284
-     - 1.616 to 1.752
-     - 1.081 to 1.161
+     - 2.661 to 3.038
+     - 1.431 to 1.649
+     - 0.950 to 1.098
    * - ``tx_clk``
-     - 2.154 to 2.475
-     - 1.166 to 1.351
-     - 0.782 to 0.902
+     - 2.271 to 2.521
+     - 1.231 to 1.348
+     - 0.806 to 0.889
    * - ``hclk``
-     - 1.863 to 2.006
-     - 0.984 to 1.059
-     - 0.652 to 0.700
+     - 1.552 to 1.804
+     - 0.826 to 0.977
+     - 0.546 to 0.651
    * - ``scan_clk`` (shift)
-     - 4.261 to 4.997
-     - 2.344 to 2.697
-     - 1.558 to 1.769
+     - 4.144 to 4.710
+     - 2.267 to 2.571
+     - 1.480 to 1.700
+
+In release 1.1 (r11) the same figures were ``rx_clk`` 2.932 to 3.284 ns at ss,
+``tx_clk`` 2.154 to 2.475 ns, ``hclk`` 1.863 to 2.006 ns and ``scan_clk``
+4.261 to 4.997 ns.
 
 These are the earliest and latest arrivals at the block's registers and
 macro clock pins, written into each model as its min and max clock tree
@@ -313,8 +322,46 @@ arrivals were 3.209 to 3.557 ns at ss. ``scan_clk`` now enters beside the
 to 6.908 ns at r10.
 
 The specification limits insertion delay to 3.5 ns at ss with 5% OCV, and
-revision 1.1 aimed at 3.30 ns for both ``rx_clk`` domains. The clock report
-of r11 measures the routed trees with OCV. Every domain is within the limit,
+revisions 1.1 and 2.0 aim at 3.30 ns for both ``rx_clk`` domains. Release
+2.0's clock report (run r17) measures its routed trees with OCV:
+
+.. list-table:: Clock report, release 2.0 (run r17), ss with OCV (ns)
+   :header-rows: 1
+
+   * - domain
+     - clock
+     - insertion
+     - skew
+     - mean
+     - ungated branch
+   * - reference
+     - ``tx_clk``
+     - 2.415 to 2.674
+     - 0.462
+     - 2.522
+     - 2.481 to 2.674
+   * - correction
+     - ``rx_clk``
+     - 2.823 to 3.138
+     - 0.552
+     - 2.955
+     - 2.962 to 3.138
+   * - estimator
+     - ``rx_clk``
+     - 2.828 to 3.216
+     - 0.556
+     - 3.063
+     - 2.925 to 3.012
+   * - control
+     - ``hclk``
+     - 1.661 to 1.923
+     - 0.378
+     - 1.793
+     - 1.661 to 1.923
+
+Both ``rx_clk`` domains meet the aim. Their means lie 0.108 ns apart, 8 ps
+over the plan's 0.1 ns; the port budgets below, which that bound protects,
+pass in sign-off. The clock report of r11 measured release 1.1's trees. Every domain is within the limit,
 the correction domain by 3 ps, and both ``rx_clk`` domains miss the aim
 (3.497 ns correction, 3.319 ns estimator).
 
@@ -371,10 +418,10 @@ between the two instances in functional mode.
 What the chip must hold is the skew between each clock pin and its own
 registers on that interface. The port budgets below count from the clock's
 arrival at the block's port registers. Sign-off puts the mean of that
-arrival at 3.196 ns for ``rx_clk`` (411 port registers), 2.273 ns for
-``tx_clk`` (140) and 2.007 ns for ``hclk`` (100) at ss, with every port
-register within 0.129 ns of it (r11, against 3.551, 2.169 and 2.271 ns and
-0.089 ns at r10). A chip register on an interface should see its clock at
+arrival at 2.902 ns for ``rx_clk`` (411 port registers), 2.441 ns for
+``tx_clk`` (140) and 1.751 ns for ``hclk`` (100) at ss, with every port
+register within 0.172 ns of it (release 2.0, run r17; release 1.1 at r11:
+3.196, 2.273 and 2.007 ns, within 0.129 ns). A chip register on an interface should see its clock at
 about the same time, so the clock reaches the block pin that much earlier
 than the chip's own flops.
 
@@ -382,66 +429,75 @@ Each domain stops and restarts at its own root gate inside the block. The
 chip keeps all clocks running, because the ungated branches must answer AHB
 requests and release resets while a domain is stopped.
 
-The mainline carries the root of release 2.0, which is not yet signed off.
-``rx_clk`` drives one scan clock mux (``u_rx_clock_mux``, mux2_4) directly,
+Release 2.0's root: ``rx_clk`` drives one scan clock mux (``u_rx_clock_mux``, mux2_4) directly,
 and the pin sees that mux's input only (interface document, section *Ports*).
 The mux drives the root gate of each ``rx_clk`` domain and the head of each
 domain's ungated branch. In shift mode ``test_mode`` selects ``scan_clk`` at
 this mux, so ``scan_clk`` reaches both ``rx_clk`` domains through one delay
 cell (clkdlybuf4s50_2) and the one mux, where release 1.2 had a delay cell
 ahead of each of its two muxes. The ``tx_clk`` and ``hclk`` roots are
-unchanged. On the candidate layout of run r16 (b20, built again by a clean
-``make signoff`` of commit ``c4b2b4e``) sign-off's slack check passes in both
-modes (setup +0.453 ns, hold +0.025 ns).
+unchanged. Release 2.0's sign-off slack check passes in both modes (setup
++0.742 ns, hold +0.033 ns, run r17).
 
-The candidate's ``rx_clk`` tree is about 0.2 ns shorter at ss. The block's
-port budgets count from the mean arrival at the port registers, so they do
-not show the shift, but the chip will see it in the timing model. The hand-off
-check sets the functional models beside release 1.2's. On the candidate the
-``rx_clk`` insertion in the ss model falls from 2.932 to 2.692 ns (earliest)
-and from 3.495 to 3.286 ns (latest).
+The ``rx_clk`` tree is shorter at ss than release 1.2's. The block's port
+budgets count from the mean arrival at the port registers, so they do not
+show the shift, but the chip sees it in the timing model. The hand-off check
+sets the functional models beside release 1.2's: the ``rx_clk`` insertion in
+the ss model falls from 2.932 to 2.661 ns (earliest) and from 3.495 to 3.266
+ns (latest), and the port figures move as follows.
 
-.. list-table:: Port shift of release 2.0's candidate (run r16, b20) against release 1.2, func (ns)
+.. list-table:: Port shift of release 2.0 (run r17) against release 1.2, func (ns)
    :header-rows: 1
 
    * - figure
      - release 1.2, ss
-     - candidate, ss
+     - release 2.0, ss
      - change, ss
      - change, tt
      - change, ff
    * - ``rx_tdata`` setup to the pin, worst bit
      - -0.884
-     - -0.405
-     - +0.478
-     - +0.254
-     - +0.154
+     - -0.234
+     - +0.650
+     - +0.344
+     - +0.209
    * - ``rx_tdata`` hold to the pin, worst bit
      - 2.194
-     - 1.864
-     - -0.330
-     - -0.207
-     - -0.161
+     - 1.750
+     - -0.444
+     - -0.250
+     - -0.191
+   * - ``rx_tvalid`` setup to the pin
+     - 0.863
+     - 1.246
+     - +0.383
+     - +0.142
+     - +0.090
    * - ``cor_tdata`` clock-to-output, latest
      - 4.946
-     - 4.818
-     - -0.128
-     - -0.059
-     - -0.043
+     - 5.116
+     - +0.170
+     - +0.110
+     - +0.072
    * - ``cor_tdata`` clock-to-output, earliest
      - 4.129
-     - 4.029
-     - -0.100
-     - -0.063
-     - -0.057
+     - 3.975
+     - -0.154
+     - -0.077
+     - -0.061
+   * - ``cor_tvalid`` clock-to-output, latest
+     - 5.313
+     - 4.787
+     - -0.526
+     - -0.282
+     - -0.170
 
-The candidate's models differ from timing of the routed block by 12.2 ps on
-the fall of ``cor_tdata[5]`` at ss in both modes, over the hand-off check's
-10 ps, so they are not views to use yet.
-
-Until release 2.0 is signed off, the committed views stay release 1.2's, and
-so do the insertion and arrival tables of these notes (r11, with release
-1.2's branch change given at the top).
+The figures count the whole port path, not only the tree: the latest
+``cor_tdata`` bit leaves 0.170 ns later at ss although the insertion is
+0.23 ns shorter, because the new layout's output paths differ, and its
+earliest bit leaves 0.154 ns earlier. The chip must take the new models
+whole. The models match STA of the routed block within 10 ps at ss and ff in
+both modes (hand-off check).
 
 Resets and stops
 ----------------
@@ -736,12 +792,11 @@ not rest on that view.
 Open items
 ----------
 
-- Release 2.0 is not signed off, and release 1.2 stays the current release.
-  On layout b3 of run r16 both ``rx_clk`` domains end at 3.080 and 3.040 ns
-  against the 3.30 ns aim, with skew and sign-off slack passing, but 26 of
-  the latest clock paths still turn back by more than 500 um, and a
-  perturbed build reaches 3.424 ns, over the 3.40 ns allowed for a later
-  change (*WRYNECK-IM2C design review*, rows H1 and H4).
+- Release 2.0 (run r17) is signed off and current. Its two ``rx_clk``
+  domains' means lie 0.108 ns apart, 8 ps over the plan's 0.1 ns; the port
+  budgets pass in sign-off. Over every sink, 396 clock paths turn back by
+  more than 500 um, none of them among each domain's 50 latest
+  (*WRYNECK-IM2C design review*, rows H1 and H5).
 - Release 1.2 is signed off (run r15, commit ``b34ca2d``). Its correction
   domain's insertion delay is 3.232 to 3.417 ns at ss with OCV. The timing
   models are written from the ECO's layout and carry its clock arrivals.

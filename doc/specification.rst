@@ -543,14 +543,24 @@ start gets a feed of its own from a driver beside the start cell. The other
 sinks are split into regions by their places (4 for the correction domain's
 gated sinks, 20 for the estimator's, 6 and 2 for the two ungated branches, 8
 for the reference domain and 4 for the control domain), and each region is fed
-from such a driver through a clkbuf_16 at its centre. The builder grows only
-the feeds and the regions' own trees.
+from such a driver through a clkbuf_16 at its centre. Below each root gate one
+held clkbuf_16, the trunk, drives the drivers, so that the gate (sdlclkp_4)
+sees one input in place of some twenty (0.60 to 0.69 ns in the gate with 0.5
+ns of slew without it, run r16). The builder grows only the feeds and the
+regions' own trees. A local gate keeps the tree that the builder's first run
+grew below it. Where a net of the builder's has more than 0.30 ns of slew at
+ss on placement estimates and the net above it has 0.15 ns or less, a second
+driver of the same cell on the same input takes half of its loads (run r17).
+The correction domain's gated regions are halved further where a sink on the
+near side of a region's centre would be reached out and back by more than
+450 um (8 regions in release 2.0).
 
 Held delay cells ahead of the drivers then balance each group of feeds to its
 latest one without delay, first on placement estimates after the tree and
 again on the global routes. Both rx_clk domains and their ungated branches form
-one group, so the two domains' means stay within 0.1 ns of each other and the
-ungated branch lands within its domain's skew. A feed that comes late steps a
+one group, so the two domains' means stay close (0.108 ns apart in release
+2.0, against the plan's 0.1 ns) and the ungated branch lands within its
+domain's skew. A feed that comes late steps a
 delay cell down a size or drops it.
 
 Global placement pulls each root mux toward ``test_mode`` and ``scan_clk`` in
@@ -619,6 +629,50 @@ the common mean. The ungated branch (reset and stop synchronizers, handshake
 receivers, FIFO read sides) arrives within its domain's range: 3.232 to 3.356
 ns in the correction domain and 3.286 to 3.319 ns in the estimator.
 
+Release 2.0 (run r17) has no port buffer, one rx_clk mux, a trunk below each
+root gate and the trees by region. Its routed trees measure as follows.
+
+.. list-table:: Clock trees at ss with OCV, release 2.0 (run r17)
+   :header-rows: 1
+
+   * - domain
+     - clock
+     - insertion (ns)
+     - skew (ns)
+     - mean over registers (ns)
+   * - reference
+     - ``tx_clk``
+     - 2.415 to 2.674
+     - 0.462
+     - 2.522
+   * - correction
+     - ``rx_clk``
+     - 2.823 to 3.138
+     - 0.552
+     - 2.955
+   * - estimator
+     - ``rx_clk``
+     - 2.828 to 3.216
+     - 0.556
+     - 3.063
+   * - control
+     - ``hclk``
+     - 1.661 to 1.923
+     - 0.378
+     - 1.793
+
+Both rx_clk domains meet the plan's aim of 3.30 ns, with 0.362 and 0.284 ns
+under the limit. Their means lie 0.108 ns apart, 8 ps over the plan's 0.1 ns:
+the estimator's regions are deeper on average than the correction domain's
+lane trees, and the balance aligns the latest sink of each feed, not the
+means. The port budgets that the plan's bound protects pass in sign-off
+(rx_clk port registers within 0.172 ns of their mean at ss, limit 0.5 ns),
+and so does hold at ff. The ungated branches arrive at 2.962 to 3.138 ns
+(correction, 94 sinks) and 2.925 to 3.012 ns (estimator, 42 sinks). Three
+perturbed builds of the same flow (a register added on a correction leaf, the
+rx_clk synchronizer region one row higher, another placement start) end both
+rx_clk domains by 3.364 ns (run r17).
+
 .. list-table:: Insertion budget for rx_clk at ss (planning figures)
    :header-rows: 1
 
@@ -643,6 +697,9 @@ The figures are read from the routed trees of r11. The port buffer is there
 because ``rx_clk`` meets two root muxes, and sign-off wants a buffer at a port
 that meets more than one cell. One root mux feeding both root gates would save
 it (0.23 ns), at the cost of an RTL change that revision 1.1 does not make.
+Release 2.0 makes that change: its root is the one mux (0.35 ns), the root
+gate (0.35 ns at one load) and the trunk buffer (0.32 to 0.35 ns), and the regions' feeds
+and trees follow (run r17's clock paths).
 
 Reset rules
 ~~~~~~~~~~~

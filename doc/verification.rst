@@ -1294,6 +1294,34 @@ figure.
   routing in func. Release 1.1's flow padded about 110 functional ends that
   already met hold.
 
+Release 2.0's release run (run r17) made every check above on its own
+layout (z1), from a clean clone of commit ``faab6e3``:
+
+- The clock report passes in every domain: skew, insertion, sense and
+  coverage, and the detour rule finds no path over 500 um among each
+  domain's 50 latest (largest excess 310 um). Over every sink, a scratch
+  copy of the report counts 396 such paths, all earlier than the 50 latest;
+  that count is no project check.
+- ``make spread`` passes: the perturbed builds end by 3.364 ns (table in the
+  design review, row H4).
+- ``make check-floorplan-routed`` passes: the flow now bounds every
+  ``scan_en`` net to 32 loads after its last slew repair. The first release
+  run (commit ``fb767b5``) failed this check on a buffer of 35 loads, the
+  only step it failed.
+- The hand-off check passes at ss and ff in both modes, and its port shift
+  report reads every bit (integration notes, section *Clocks*).
+- Every other step of ``make signoff`` passes as well (18 of 18, 75 min 51 s):
+  timing classes (removal at ff +0.104 and +0.293 ns on the rx_clk reset
+  trees), power ratio (12.57%), the scan shift on the final netlist, random
+  starts, the four-state runs and the constraint checks. The sign-off
+  command passed 28 checks there, with the record and the views open until
+  release 2.0's were committed; ``signoff run --record`` then passed 29, and
+  ``signoff run --release`` passed 31 (SIGNOFF PASS).
+
+No project check measures the two ``rx_clk`` domains' means; release 2.0's
+lie 0.108 ns apart against the plan's 0.1 ns, read from the clock report's
+mean lines.
+
 Continuous integration
 ----------------------
 

@@ -181,6 +181,16 @@ estimate from the placed cells, not a global route.
      - 0 (router and DRC deck)
      - 40,043 logic cells (b20)
      - 558,430 (b20)
+   * - r17
+     - release 2.0: a trunk buffer below each root gate, a guarded slew split, halved correction regions, scan_en nets bounded to 32 loads; ``make signoff`` on clean clones of ``fb767b5`` (x4, failed the routed floorplan check) and ``faab6e3`` (z1, the release), and 21 exploratory layouts
+     - GDS, full sign-off; SIGNOFF PASS with ``--release`` (release 2.0)
+     - +0.742
+     - 0
+     - +0.033 (shift, ff); +0.089 (func, ff)
+     - not run
+     - 0 (router and DRC deck)
+     - 51,131 placed, 40,043 logic cells
+     - 569,541
 
 Records:
 
@@ -209,3 +219,6 @@ Records:
 - ``r16_root.rst``: one rx_clk root mux for release 1.2's function, the builder's tree against
   trees grown by region below designed feeds, the detour rule, the spread builds and the two
   candidates' clean ``make signoff`` runs.
+- ``r17_trunk.rst``: release 2.0, the trunk buffer, the slew split and the halved correction
+  regions against 21 exploratory layouts, each judged with three perturbed builds, the first
+  release run's floorplan miss, and the release run.
