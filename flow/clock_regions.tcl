@@ -203,7 +203,7 @@ proc regions_build {} {
     foreach iterm $sinks {
       if {![string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} { lappend rest $iterm; continue }
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
+      set driver [insert_buffer -buffer_cell $::region_driver -load_pins $pin \
         -location [list [expr {$ax + 5 * ($slot % 8)}] [expr {$ay + 3 * ($slot / 8)}]] -buffer_name ${key}_region_driver -net_name ${key}_region_feed]
       incr slot
       set_dont_touch [get_cells [$driver getName]]

@@ -188,26 +188,13 @@ repair_design_helper
 # The plan bounds every net of the scan_en tree to 32 loads. The slew repairs above split long
 # scan_en nets by their own measure, and on release 2.0's layout one of their buffers came out
 # with 35 loads on the routed layout (run r17). A net over the bound has its loads halved by
-# place (k-means of two) until each part is within it, and each part gets a held buf_16 at its
+# place (k-means of two, the clock regions' own) until each part is within it, and each part gets a held buf_16 at its
 # centre; the driver then drives those buffers.
 proc test_fanout_halves {pins} {
   if {[llength $pins] <= 32} { return [list $pins] }
-  set points [lmap pin $pins { pin_location $pin }]
-  set centres [list [lindex $points 0] [lindex $points end]]
-  for {set round 0} {$round < 20} {incr round} {
-    set parts [list {} {}]
-    set sums [list {0.0 0.0 0} {0.0 0.0 0}]
-    foreach pin $pins point $points {
-      lassign $point x y
-      set d {}
-      foreach centre $centres { lappend d [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}] }
-      set which [expr {[lindex $d 1] < [lindex $d 0] ? 1 : 0}]
-      lset parts $which [concat [lindex $parts $which] [list $pin]]
-      lassign [lindex $sums $which] sx sy n
-      lset sums $which [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
-    }
-    set centres [lmap sum $sums { lassign $sum sx sy n; expr {$n ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : [list 0 0]} }]
-  }
+  lassign [regions [lmap pin $pins { pin_location $pin }] 2] assign centres
+  set parts [list {} {}]
+  foreach pin $pins which $assign { lset parts $which [concat [lindex $parts $which] [list $pin]] }
   if {![llength [lindex $parts 0]] || ![llength [lindex $parts 1]]} {
     set half [expr {[llength $pins] / 2}]
     set parts [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]]
