@@ -7,6 +7,7 @@ module corr_filter
   input  logic                                  scan_en,
   input  logic                                  running,
   input  logic                                  stopping,
+  input  logic                                  restart_pulse,
   input  logic                                  room,
   // RECEIVE STREAM
   input  logic [31:0]                           rx_tdata,
@@ -49,7 +50,9 @@ module corr_filter
     else
       out_of_reset <= 1'b1;
 
-  assign rx_tready = out_of_reset && running && !stopping && !valid[0] && room;
+  // The restart edge clears the delay lines, so a sample taken on it would see the taps from
+  // before the stop. The first accept after a restart is on the edge after it.
+  assign rx_tready = out_of_reset && running && !restart_pulse && !stopping && !valid[0] && room;
   assign accept_pulse = rx_tvalid && rx_tready;
 
   // LANE GATES

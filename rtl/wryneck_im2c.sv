@@ -498,6 +498,7 @@ module wryneck_im2c
     .scan_en     (scan_en),
     .running     (cor_running),
     .stopping    (cor_stopping),
+    .restart_pulse(cor_restart_pulse),
     .room        (room),
     .rx_tdata    (rx_tdata),
     .rx_tvalid   (rx_tvalid),
