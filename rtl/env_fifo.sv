@@ -12,6 +12,7 @@ module env_fifo (
   // CORRECTION SIDE
   input  logic        rd_clk,
   input  logic        rd_clk_free,
+  input  logic        rd_gate_enable,
   input  logic        rd_rst_n,
   input  logic        rd_restart_pulse,
   input  logic        rd_far_reset,      // reference domain in reset, asynchronous
@@ -50,6 +51,7 @@ module env_fifo (
   env_fifo_read u_read (
     .clk             (rd_clk),
     .clk_free        (rd_clk_free),
+    .gate_enable     (rd_gate_enable),
     .rst_n           (rd_rst_n),
     .restart_pulse   (rd_restart_pulse),
     .far_reset       (rd_far_reset),

@@ -2,6 +2,7 @@
 module env_fifo_read (
   input  logic             clk,
   input  logic             clk_free,         // ungated receive clock, for the synchronizers
+  input  logic             gate_enable,      // a gated edge follows where high
   input  logic             rst_n,
   input  logic             restart_pulse,
   input  logic             far_reset,        // reference domain in reset, asynchronous
@@ -135,7 +136,9 @@ module env_fifo_read (
   // READ POINTER
   // The pointer has no asynchronous reset. While the write side is in reset, or in this
   // side's own reset from its fourth cycle, when the write side already sees it, the
-  // pointer takes the write pointer in one step.
+  // pointer takes the write pointer in one step. It runs on the ungated clock with the root
+  // gate's enable, so that the step is taken early in a reference reset even while this
+  // domain is stopped, before the write side compares again.
   logic [3:0] reset_age;             // ones shifted in while in reset
   logic [3:0] read_next;
 
@@ -159,9 +162,10 @@ module env_fifo_read (
     else
       read_next = read_pointer + 4'(advance);
 
-  always_ff @(posedge clk) begin
-    read_pointer <= read_next;
-    read_gray <= read_next ^ (read_next >> 1);
-  end
+  always_ff @(posedge clk_free)
+    if (gate_enable || far_seen) begin
+      read_pointer <= read_next;
+      read_gray <= read_next ^ (read_next >> 1);
+    end
 
 endmodule
