@@ -3,6 +3,7 @@ module env_fifo (
   // REFERENCE SIDE
   input  logic        wr_clk,
   input  logic        wr_clk_free,
+  input  logic        wr_gate_enable,
   input  logic        wr_rst_n,
   input  logic        wr_restart_pulse,
   input  logic [15:0] envelope,
@@ -35,6 +36,7 @@ module env_fifo (
   env_fifo_write u_write (
     .clk            (wr_clk),
     .clk_free       (wr_clk_free),
+    .gate_enable    (wr_gate_enable),
     .rst_n          (wr_rst_n),
     .restart_pulse  (wr_restart_pulse),
     .envelope       (envelope),

@@ -2,6 +2,7 @@
 module env_fifo_write (
   input  logic             clk,
   input  logic             clk_free,         // ungated reference clock, for the synchronizers
+  input  logic             gate_enable,      // a gated edge follows where high
   input  logic             rst_n,
   input  logic             restart_pulse,
   input  logic [15:0]      envelope,
@@ -30,8 +31,8 @@ module env_fifo_write (
   );
 
   sync_bit u_ack_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
+    .clk   (clk_free),
+    .rst_n (1'b1),
     .d     (overflow_ack),
     .q     (ack_seen)
   );
@@ -115,19 +116,19 @@ module env_fifo_write (
 
   // OVERFLOW HANDSHAKE
   // A level held until the read side acknowledges, so an overflow during a correction stop is not lost.
+  // Only the correction reset clears it, since that reset clears OVERFLOW. It runs on the ungated
+  // clock with the root gate's enable, so that it survives a reference reset and is cleared by a
+  // correction reset while this domain is stopped.
   logic overflow_waiting;
   logic raise;
 
   assign raise = !overflow_flag && !ack_seen && (overflow_waiting || drop);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk_free)
+    if (far_seen) begin
       overflow_flag <= 1'b0;
       overflow_waiting <= 1'b0;
-    end else if (far_seen) begin
-      overflow_flag <= 1'b0;
-      overflow_waiting <= 1'b0;
-    end else begin
+    end else if (gate_enable) begin
       if (raise)
         overflow_flag <= 1'b1;
       else if (overflow_flag && ack_seen)

@@ -398,6 +398,7 @@ module wryneck_im2c
   env_fifo u_env_fifo0 (
     .wr_clk          (ref_clk),
     .wr_clk_free     (ref_clk_free),
+    .wr_gate_enable  (ref_enable),
     .wr_rst_n        (ref_rst),
     .wr_restart_pulse(ref_restart_pulse),
     .envelope        (envelope[0]),
@@ -423,6 +424,7 @@ module wryneck_im2c
   env_fifo u_env_fifo1 (
     .wr_clk          (ref_clk),
     .wr_clk_free     (ref_clk_free),
+    .wr_gate_enable  (ref_enable),
     .wr_rst_n        (ref_rst),
     .wr_restart_pulse(ref_restart_pulse),
     .envelope        (envelope[1]),
@@ -448,6 +450,7 @@ module wryneck_im2c
   env_fifo u_env_fifo2 (
     .wr_clk          (ref_clk),
     .wr_clk_free     (ref_clk_free),
+    .wr_gate_enable  (ref_enable),
     .wr_rst_n        (ref_rst),
     .wr_restart_pulse(ref_restart_pulse),
     .envelope        (envelope[2]),
@@ -473,6 +476,7 @@ module wryneck_im2c
   env_fifo u_env_fifo3 (
     .wr_clk          (ref_clk),
     .wr_clk_free     (ref_clk_free),
+    .wr_gate_enable  (ref_enable),
     .wr_rst_n        (ref_rst),
     .wr_restart_pulse(ref_restart_pulse),
     .envelope        (envelope[3]),
