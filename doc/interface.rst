@@ -162,6 +162,7 @@ and ``rx_tready`` are both high. ``rx_tready`` is high when all of these hold:
 
 - the correction domain is out of reset and running (not stopped, not draining
   for a stop),
+- the next edge is not a restart edge (section *Stops*),
 - no receive transfer took place on the previous edge,
 - the output buffer has room for the new sample and all samples in flight.
 
@@ -182,6 +183,10 @@ absorbed with ``rx_tready`` staying high between accepts. A longer stall lowers
 While the correction domain is in reset or stopped, ``rx_tready`` and
 ``cor_tvalid`` are low. After a correction reset, the first receive transfer
 can take place on the fourth rising ``rx_clk`` edge after ``cor_rst_n`` rises.
+After a correction restart it can take place on the edge after the restart
+edge, the fifth rising ``rx_clk`` edge after ``cor_stop`` falls. The restart
+edge clears the delay lines, so every sample after a restart is corrected with
+the taps that the carriers build from then on.
 
 Correction
 ----------
@@ -264,11 +269,20 @@ same edge, when:
   the synchronized write pointer in one step. After either, the flush goes on
   as after a restart.
 
+The read pointer runs on the ungated ``rx_clk``, so it takes that step while
+the correction domain is stopped as well. A reference reset during a
+correction stop thus empties the FIFO early in the reset, while the write side
+is still in reset, and the write side has room for 8 envelopes after its
+release. The rest of the read side waits for the restart and flushes there.
+
 A flush steps the pointer rather than loading it, so the pointer's Gray code
 never changes by more than one bit while the write side compares against it.
 
 The write side drops a sample when the FIFO is full (overflow, sticky flag set)
-and marks the next envelope. It judges fullness from the read pointer as
+and marks the next envelope. The overflow reaches the read side through a
+handshake that only the correction reset clears. A reference reset keeps an
+overflow that the read side has not yet taken, and the write side clears it
+on a correction reset even while the reference domain is stopped. It judges fullness from the read pointer as
 synchronized into ``tx_clk`` (two edges), so a sample is dropped when 8
 entries are in the FIFO by that view. On every edge on which the write side
 acts on the correction reset, it drops nothing and marks the next envelope that
@@ -299,7 +313,12 @@ it.
 - A stop pin is synchronized in two edges of its domain's free clock. A
   correction stop lowers ``rx_tready`` from the second ``rx_clk`` edge after
   ``cor_stop`` rises. After ``cor_stop`` falls, the first gated edge, on which
-  the FIFO read sides flush, is the fourth ``rx_clk`` edge.
+  the FIFO read sides flush, is the fourth ``rx_clk`` edge, and the first
+  receive transfer can take place on the fifth.
+- The third ``tx_clk`` edge after ``ref_stop`` rises is the reference
+  domain's last gated edge, so carrier samples on the first three are taken.
+  After ``ref_stop`` falls, the first gated edge is the fourth ``tx_clk``
+  edge.
 - A reset pin is released through two flops, so the domain's first active edge
   is the third edge of its clock after the pin rises. ``hresetn`` has no
   synchronizer, and the bus front's first active edge is the first ``hclk``
@@ -324,7 +343,8 @@ accepted exactly two cycles after the one before. For block sample ``n``
 carrier. It also keeps the taps 1 to ``TAPS-1`` of sample 0. The block is
 discarded and capture starts again with the next accepted sample when:
 
-- an accepted sample is not consecutive with the one before,
+- an accepted sample is not consecutive with the one before. That sample
+  becomes block sample 0 of the new block.
 - the correction domain stops or is reset,
 - a carrier enters or leaves the primed state.
 
@@ -559,11 +579,11 @@ and ignore writes.
      - RO, W1C
      - correction
      - 0
-     - bits 3:0 ``PRIMED`` per carrier (live), bits 7:4 ``OVERFLOW`` (sticky), bits 11:8 ``UNDERFLOW`` (sticky); writing 1 to a sticky bit clears it
+     - bits 3:0 ``PRIMED`` per carrier (live), bits 7:4 ``OVERFLOW`` (sticky), bits 11:8 ``UNDERFLOW`` (sticky); writing 1 to a sticky bit clears it. An overflow while the correction domain is stopped shows from its restart
    * - 0x020
      - ``SWAP``
      - WO
-     - estimator
+     - estimator, reads register file
      -
      - write bit 0 = 1 to set the shadow set's complete flag (manual swap)
    * - 0x100 + 4i
@@ -605,8 +625,8 @@ cycle, which the master holds through the wait states as AHB-Lite requires.
 A command is issued only once the handshake has returned to idle after the
 previous one.
 
-The register file serves ``ID`` and the reads of ``CTRL`` and ``LOADING``,
-and keeps ``CTRL.AUTO`` and ``LOADING`` for those reads. Every other read and
+The register file serves ``ID`` and the reads of ``CTRL``, ``LOADING`` and
+``SWAP``, and keeps ``CTRL.AUTO`` and ``LOADING`` for those reads. Every other read and
 write goes to the domain that the register map names, through that domain's
 command channel, and a read waits for the domain's answer. Writes to
 read-only registers and to unmapped addresses stay in the register file and
@@ -680,14 +700,15 @@ then the edge on which the wait ends. With the bus idle before (the front's
 handshake back at idle too), D is A3 for a read and A4 for a write.
 
 Each register belongs to the domain that serves it in the register map. The
-estimator serves the writes of ``CTRL`` and ``LOADING`` and every access to
-``STATUS``, ``UPDATES``, ``SWAP`` and ``SHADOW``. The correction domain serves
+estimator serves the writes of ``CTRL``, ``LOADING`` and ``SWAP`` and every
+access to ``STATUS``, ``UPDATES`` and ``SHADOW``. The correction domain serves
 every access to ``CAPTURE_STAMP``, ``SWAP_STAMP``, ``FIFO_STATUS`` and
 ``ACTIVE``. ``ID``, the reads of ``CTRL`` and ``LOADING`` and the unmapped
 addresses belong to the register file alone and are served in every state
-of the other domains. A write to a read-only register of a domain, or a read
-of ``SWAP``, has no effect and returns 0 while that domain runs, and gets
-ERROR while the register file sees it in reset.
+of the other domains. A write to a read-only register of a domain has no effect
+while that domain runs, and gets ERROR while the register file sees it in
+reset. So does a read of ``SWAP``, which the register file answers with 0,
+and which follows the estimator's reset.
 
 .. list-table:: Transfer to a register of the estimator or correction domain
    :header-rows: 1
@@ -784,7 +805,7 @@ alone and back to back.
    * - access
      - single
      - back to back
-   * - read of ``ID``, ``CTRL``, ``LOADING`` or an unmapped address
+   * - read of ``ID``, ``CTRL``, ``LOADING``, ``SWAP`` or an unmapped address
      - 6
      - 11
    * - write, any address
@@ -800,9 +821,12 @@ alone and back to back.
      - 1, then the second ERROR cycle
      - 1
 
-A few cases add to these. The first transfer after ``hresetn`` rises waits
-two more cycles when its address phase is on the first edge, and one more on
-the second. A transfer served while the control domain is stopping waits one
+A few cases add to these. After ``hresetn`` rises, a read waits two more
+cycles when its address phase is on the first edge and one more on the
+second, and a write one more on the first edge and none on the second. A
+transfer refused for size or alignment waits no more, and one that ends in
+ERROR because the control domain is in reset waits up to three more on the
+first edge and up to two more on the second. A transfer served while the control domain is stopping waits one
 more while the root gate opens for it. Reads from a stopped estimator take
 one more. After a control reset the register file first sends ``CTRL.AUTO``
 and ``LOADING`` to the estimator again, and a write to the estimator waits
@@ -846,6 +870,12 @@ The edge rules follow. A pin changes between edges X0 and X1 of the table.
      - address phases on S1 and S2 are served, and from S3 on they get ERROR
    * - ``ctl_stop`` falls (T0, T1)
      - address phases up to T2 get ERROR, and from T3 on they are served
+
+The ``ctl_rst_n`` rows hold with ``hresetn`` high. When ``hresetn`` rises,
+the front's view of the control reset starts as released, so an address
+phase on H1 or H2 is taken even while the control domain is in reset. It
+completes with ERROR if the register file is still in reset when the command
+is issued, and is served otherwise, possibly before R5.
 
 Behind the ``ctl_rst_n`` rows, ``u_ctl_reset`` releases the register file on
 R2, the front's synchronizer shows the release on R4, and the front decides
@@ -922,8 +952,14 @@ others run:
   return to priming, and the delay lines are cleared. The first envelope
   after the restart carries a run mark.
 - correction: ``rx_tready`` falls at once. The gate closes once every sample
-  in flight and in the output buffer has been sent. On restart the FIFO read
-  sides flush and prime again, and any capture starts again.
+  in flight and in the output buffer has been sent. The last gated edge is the
+  edge after the last corrected transfer, and never earlier than the third
+  ``rx_clk`` edge after ``cor_stop`` rises. On restart the FIFO read sides
+  flush and prime again, and any capture starts again. The first gated edge
+  after the gate has closed is the restart edge, and ``rx_tready`` stays low
+  in the cycle before it. If ``cor_stop`` falls before the gate has closed,
+  the domain resumes without a restart. Nothing is flushed then, and the delay
+  lines keep their contents.
 - estimator: only while no update is in progress. A request held for later
   waits until the restart.
 - control: once no bus command is pending in the register file and no read
@@ -960,10 +996,15 @@ specifies for HRESETn, with the timing of an AHB input.
      - builders empty, FIFO write sides restart (next envelope marked), read sides flush
    * - ``cor_rst_n``
      - 16 ``rx_clk`` cycles and 16 ``tx_clk`` cycles
-     - pipeline, output buffer and active set cleared, sample index 0, FIFO read sides flush, capture abandoned, write sides mark the next envelope, a command not yet taken dropped
+     - pipeline, output buffer and active set cleared, sample index 0, FIFO read sides flush, capture abandoned (also a complete block that the estimator is still reading, so the update captures a new block after the reset, while a block already read is kept), write sides mark the next envelope, a command not yet taken dropped
    * - ``est_rst_n``
      - 16 ``rx_clk`` cycles and 8 ``hclk`` cycles
      - update abandoned, complete flag cleared, held request dropped, a command not yet taken dropped, shadow values kept, ``LOADING`` copy and ``AUTO`` taken again from the control domain
+
+A correction reset clears the domain's view of ``cor_stop``. With
+``cor_stop`` held high, the domain leaves reset running, can accept one sample
+on the fourth ``rx_clk`` edge after ``cor_rst_n`` rises, and then stops as
+after a rise of ``cor_stop``.
 
 A command in flight when one end of its channel is reset follows the command
 rule (section *Bus behaviour*). An AHB read forwarded to the estimator or

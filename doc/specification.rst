@@ -137,8 +137,8 @@ four stages later. A set-select bit travels with each sample, and ``coef_bank``
 keeps the DC terms of the two latest sets, so each output uses one set for both
 terms.
 
-``rx_tready`` is high only while the domain runs and is not stopping, no sample
-was accepted on the previous edge, and ``out_buffer`` has room for the new
+``rx_tready`` is high only while the domain runs and is not stopping, the next
+edge is not a restart edge, no sample was accepted on the previous edge, and ``out_buffer`` has room for the new
 sample and all samples in flight. So at most one sample is accepted every two
 cycles, and a source that holds ``rx_tvalid`` high sees its second sample taken
 one cycle later. The workload run measures 2.000 cycles per sample (commit
@@ -153,6 +153,12 @@ synchronizer in the south strip and missed the 4.9 ns output budget at the
 west pin by 0.054 ns. The local register adds one edge before the first
 receive transfer after a correction reset, which the interface document
 states (section *Receive and corrected-out streams*).
+
+The restart edge, the first gated edge after the root gate was closed, flushes
+the FIFO read sides and clears the delay lines. A sample accepted on it would
+take the taps that froze when the gate closed, so ``rx_tready`` also holds the
+restart pulse of ``u_cor_stop`` low, and the first transfer after a restart is
+on the edge after it.
 
 Reference path
 ~~~~~~~~~~~~~~
@@ -200,12 +206,25 @@ when:
 - no envelope is visible at a delivery edge (underflow).
 - the correction domain restarts after a stop, is reset, or sees the reference
   reset. The FIFO is then flushed. After a restart the read pointer steps
-  forward one entry per cycle until at most one entry is ahead of it. In its
-  own reset, and while the reference reset is seen, it takes the synchronized
-  write pointer in one step.
+  forward one entry per cycle while the synchronized write pointer is ahead of
+  it, and the flush ends on the edge on which at most one entry was ahead. In
+  its own reset, and while the reference reset is seen, it takes the
+  synchronized write pointer in one step.
 
 Stepping during a flush keeps the read pointer's Gray code from changing by
-more than one bit while the write side compares against it.
+more than one bit while the write side compares against it. The one-step
+load must therefore come while the write side is still in reset. The read
+pointer runs on the ungated ``rx_clk`` with the root gate's enable, and also
+loads while the reference reset is seen, so the load comes early in the
+reset even while the correction domain is stopped. The rest of the read side
+stays on the gated clock and flushes at the restart.
+
+Each write side raises an overflow flag that it holds until the read side
+acknowledges it. Only the correction reset, which clears ``OVERFLOW``, clears
+the flag, so an overflow that the read side has not yet taken survives a
+reference reset and shows after the correction restart. The flag runs on the
+ungated ``tx_clk`` with the root gate's enable, so a correction reset clears
+it while the reference domain is stopped too.
 
 Flushing on each correction restart covers short stops, which neither mark
 nor overflow (the second review, case 4). Clearing the delay line on the
@@ -715,7 +734,9 @@ Reset rules
   pointers have no asynchronous reset, which keeps the reset tree out of their
   data paths. The write pointer only steps forward
   and is cleared only while both sides are in reset, and a read side in reset,
-  or seeing the reference reset, takes the synchronized write pointer.
+  or seeing the reference reset, takes the synchronized write pointer. The
+  read pointer does this on the ungated clock, so a stopped correction domain
+  follows a reference reset too.
 - A reset of either end of a handshake drives only its own levels low, so it
   can withdraw a request but never raise one. A command that the destination
   has already shown stays with the destination until it is taken, and only
@@ -808,8 +829,9 @@ Crossings
 The capture request is held until the estimator has read the block, and
 capture done is held until the request drops. A reset of either end then
 re-runs or abandons a capture but never invents one. The FIFO pointer and
-reset synchronizers run on the ungated clocks, so what they show is current
-on the first edge after a stop.
+reset synchronizers, the overflow acknowledge synchronizer of each write side
+and the read pointers themselves run on the ungated clocks, so what they show
+is current on the first edge after a stop.
 
 Correction and estimator share ``rx_clk`` and are timed as one clock. Each
 control signal between them still passes a synchronizer, because each asserts
