@@ -116,11 +116,13 @@ proc group_centre {group} {
 # um over the clock report's 500 um (layouts b20 and x7, runs r16 and r17), in a region of 350 x
 # 395 um whose centre lay 290 um beyond them. In the domains listed here a region is halved
 # (k-means of two) until no sink's estimate, the path from the start through the centre to the
-# sink less its direct distance from the start, exceeds region_excess um. At 350 um the estimator's
-# regions and its spread suffered as well (run r17, y2); at 450 um the correction domain has 8
-# regions and its largest excess on the latest paths is 298 um (z1).
-set ::region_split_keys {u_cor_clock_gated}
-set ::region_excess 450.0
+# sink less its direct distance from the start, exceeds that domain's limit in um. At 350 um the
+# estimator's regions and its spread suffered as well (run r17, y2); at 450 um the correction
+# domain has 8 regions and its largest excess on the latest paths is 298 um (z1). The estimator
+# kept its 20 regions until a Gram memory's clock pin came 671 um out of the way (run r18, a1).
+# At 450 um it got 30 regions, whose latest head moved both rx_clk domains 0.3 ns later; at 600
+# um it gets 24 and no detour.
+set ::region_excess {u_cor_clock_gated 450.0 u_est_clock_gated 600.0}
 
 proc group_excess {anchor group} {
   lassign $anchor px py
@@ -134,14 +136,16 @@ proc group_excess {anchor group} {
   expr {$worst / [[ord::get_db_block] getDefUnits]}
 }
 
-proc region_split {anchor groups} {
+proc region_split {anchor groups limit} {
   set done {}
   while {[llength $groups]} {
     set groups [lassign $groups group]
-    if {[llength $group] < 2 || [group_excess $anchor $group] <= $::region_excess} {
+    set excess [group_excess $anchor $group]
+    if {[llength $group] < 2 || $excess <= $limit} {
       lappend done $group
       continue
     }
+    puts [format "region split: %d sinks, estimated excess %.0f um" [llength $group] $excess]
     set halves [region_groups_of $group 2]
     if {[llength $halves] < 2} { lappend done $group; continue }
     lappend groups {*}$halves
@@ -212,8 +216,9 @@ proc regions_build {} {
     set count [expr {min($count, [llength $rest])}]
     if {$count > 0} {
       set groups [region_groups_of [lmap iterm $rest { list $iterm {*}[centre_of $iterm] }] $count]
-      if {$key in $::region_split_keys} {
-        set groups [region_split [list [expr {$ax * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0}]] $groups]
+      if {[dict exists $::region_excess $key]} {
+        set groups [region_split [list [expr {$ax * $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0}]] $groups \
+          [dict get $::region_excess $key]]
       }
       foreach group $groups {
         set pins [lmap entry $group { set iterm [lindex $entry 0]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
