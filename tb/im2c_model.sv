@@ -1117,14 +1117,15 @@ package im2c_model_pkg;
 
       // Receive handshake rules
       // The first receive transfer after a correction reset is on the fourth edge after
-      // the pin rises, one edge after the domain's first active edge.
+      // the pin rises, one edge after the domain's first active edge, and the first after a
+      // restart is on the edge after the restart edge.
       must_low = correction.in_reset || reset_before || !correction.running || correction.stopping ||
-                 accepted_before;
+                 correction.restart || accepted_before;
       if (rx_edges >= check_from_edge) begin
         if (rx_tready && must_low)
-          fail($sformatf("rx_tready high (reset %0b first active edge %0b running %0b stopping %0b accepted before %0b)",
+          fail($sformatf("rx_tready high (reset %0b first active edge %0b running %0b stopping %0b restart %0b accepted before %0b)",
                          correction.in_reset, reset_before && !correction.in_reset, correction.running,
-                         correction.stopping, accepted_before));
+                         correction.stopping, correction.restart, accepted_before));
         if (!must_low && outstanding.size() <= 3 && !rx_tready)
           fail($sformatf("rx_tready low with %0d samples outstanding", outstanding.size()));
         if (cor_tvalid && (correction.in_reset || !correction.running))
@@ -1133,11 +1134,13 @@ package im2c_model_pkg;
       end
 
       // Accepted sample
+      // The restart edge clears the delay lines, so a sample taken there, against the rule
+      // above, is judged with zero taps and not with the taps frozen at the stop.
       if (rx_tvalid && rx_tready && !correction.in_reset) begin
         record.index = next_index;
         record.edge_number = rx_edges;
         record.data = rx_tdata;
-        record.regressors = current_regressors();
+        record.regressors = correction.restart ? regressors_t'('0) : current_regressors();
         outstanding.push_back(record);
         history.push_back(record);
         next_index++;
