@@ -862,6 +862,16 @@ package im2c_model_pkg;
         flushing = 0;
     endfunction
 
+    // While the reference reset is seen and the correction domain is stopped, only the read
+    // pointer moves, to the synchronized write pointer. The rest of the read side waits for
+    // the restart edge.
+    function void follow_write();
+      if (trace && read_pointer != write_seen)
+        $display("trace carrier %0d: read pointer follows the reference reset from %0d to %0d", number,
+                 read_pointer, write_seen);
+      read_pointer = write_seen;
+    endfunction
+
     function void note(longint rx_edges);
       for (int t = 0; t < tap_count; t++)
         tap_history[rx_edges % 64][t] = taps[t];
@@ -1194,6 +1204,8 @@ package im2c_model_pkg;
             carriers[c].restart_flush();
           else
             carriers[c].read_edge(rx_edges);
+        end else if (reference_reset_in_rx.seen) begin
+          carriers[c].follow_write();
         end
       end
       for (int c = 0; c < CARRIERS; c++) begin
