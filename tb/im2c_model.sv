@@ -721,7 +721,10 @@ package im2c_model_pkg;
     bit flushing;
     int phase;
     logic [15:0] taps [MAX_TAPS];
-    bit overflow;
+    bit overflow;                              // sticky bit of FIFO_STATUS
+    bit overflow_flag;                         // write side, held until the read side takes it
+    bit overflow_first;                        // read side synchronizer
+    bit overflow_second;
     bit underflow;
     int prime_changes;
 
@@ -740,6 +743,9 @@ package im2c_model_pkg;
       read_seen_first = 0;
       read_seen = 0;
       overflow = 0;
+      overflow_flag = 0;
+      overflow_first = 0;
+      overflow_second = 0;
       underflow = 0;
       prime_changes = 0;
       align_min = 1 << 30;
@@ -782,6 +788,12 @@ package im2c_model_pkg;
     function void tx_edge(bit in_reset, bit gated, bit restart, bit far_reset_seen, bit valid,
                           logic [31:0] data, longint rx_edges);
       int slot;
+
+      // Only the write side's view of the correction reset clears the flag, on every edge,
+      // whether the reference domain is in reset, stopped or running.
+      if (far_reset_seen)
+        overflow_flag = 0;
+
       if (in_reset) begin
         builder_reset();
       end else if (gated) begin
@@ -794,7 +806,7 @@ package im2c_model_pkg;
           if (write_pointer - read_seen >= FIFO_DEPTH && !far_reset_seen) begin
             if (trace)
               $display("trace carrier %0d: overflow", number);
-            overflow = 1;
+            overflow_flag = 1;
             pending_mark = 1;
           end else begin
             slot = int'(write_pointer % RING);
@@ -860,6 +872,27 @@ package im2c_model_pkg;
         read_pointer++;
       if (ahead <= 1)
         flushing = 0;
+    endfunction
+
+    // The read side takes the flag through two gated edges and sets the sticky bit on the
+    // third, so an overflow during a correction stop shows from the restart. The flag falls
+    // here at once, where the design holds it until the acknowledge has crossed back, so a
+    // drop in those few cycles sets the bit a little later in the design.
+    function void overflow_edge();
+      if (overflow_second) begin
+        overflow = 1;
+        overflow_flag = 0;
+        overflow_first = 0;
+        overflow_second = 0;
+      end else begin
+        overflow_second = overflow_first;
+        overflow_first = overflow_flag;
+      end
+    endfunction
+
+    function void overflow_reset();
+      overflow_first = 0;
+      overflow_second = 0;
     endfunction
 
     // While the reference reset is seen and the correction domain is stopped, only the read
@@ -1195,9 +1228,11 @@ package im2c_model_pkg;
 
       // Read sides
       for (int c = 0; c < CARRIERS; c++) begin
-        if (correction.in_reset)
+        if (correction.in_reset) begin
           carriers[c].flush();
-        else if (correction.gated) begin
+          carriers[c].overflow_reset();
+        end else if (correction.gated) begin
+          carriers[c].overflow_edge();
           if (reference_reset_in_rx.seen)
             carriers[c].flush();
           else if (correction.restart)
