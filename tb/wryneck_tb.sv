@@ -1232,6 +1232,9 @@ module wryneck_tb;
     wait_rx(300);
     settle_set(1000, 0);
     check_fifo_status("after the stops");
+
+    // Restarts under a continuous stream
+    restart_series();
   endtask
 
   // Each reset alone in mid-traffic, then an access in the first cycle after it ends. For the
@@ -1516,6 +1519,78 @@ module wryneck_tb;
         wait_rx(80);
         check_fifo_status($sformatf("after a reference stop of %0d cycles", cycles));
       end
+  endtask
+
+  // CORRECTION RESTARTS UNDER A CONTINUOUS STREAM
+  // cor_stop is high across the given number of rx_clk edges and falls between edges E0 and
+  // E1. A stop that outlasted the drain restarts on E4, and with rx_tvalid and cor_tready held
+  // high the first receive transfer after it must be on E5.
+  task automatic restart_stop(int cycles, inout int restarts, inout int resumed);
+    longint fall_edge;
+    longint restart_edge;
+    longint first_accept;
+    pin_slot();
+    cor_stop = 1;
+    wait_rx(cycles - 1);
+    pin_slot();
+    cor_stop = 0;
+    fall_edge = rx_count;
+    restart_edge = -1;
+    first_accept = -1;
+    while (rx_count < fall_edge + 8) begin
+      @(negedge rx_clk);
+      if (model.correction.restart)
+        restart_edge = rx_count;
+      if (model.accepted_now && first_accept < 0)
+        first_accept = rx_count;
+    end
+    if (restart_edge < 0) begin
+      resumed++;
+      return;
+    end
+    restarts++;
+    if (first_accept < 0)
+      fail($sformatf("stop of %0d cycles: no receive transfer by E8 after the restart on E%0d", cycles,
+                     restart_edge - fall_edge));
+    else if (first_accept != restart_edge + 1)
+      fail($sformatf("stop of %0d cycles: first receive transfer on E%0d, restart edge E%0d", cycles,
+                     first_accept - fall_edge, restart_edge - fall_edge));
+  endtask
+
+  // One stop of 248 cycles, then stops of 1 to 300 cycles, each from a primed stream. The
+  // carriers run and a set is installed.
+  task automatic restart_series();
+    int restarts;
+    int resumed;
+    int cycles;
+    rx_mode = 1;
+    sink_mode = 0;
+    restarts = 0;
+    resumed = 0;
+    for (int k = 0; k < 25; k++) begin
+      wait_rx(int'($urandom_range(150, 300)));
+      if (k == 0)
+        cycles = 248;
+      else if ($urandom_range(0, 1) == 0)
+        cycles = int'($urandom_range(1, 12));
+      else
+        cycles = int'($urandom_range(13, 300));
+      restart_stop(cycles, restarts, resumed);
+    end
+    $display("correction stops: %0d of 25 restarted, %0d resumed without a restart", restarts, resumed);
+    if (restarts == 0 || resumed == 0)
+      fail("the stops gave no restart or no resumption without one");
+    wait_rx(300);
+    check_fifo_status("after the restarts");
+  endtask
+
+  task automatic test_correction_restarts();
+    start_carriers();
+    rx_mode = 1;
+    wait_rx(200);
+    load_set(random_set(2500, 1500));
+    settle_set(2000, 0);
+    restart_series();
   endtask
 
   // TRANSFERS AROUND CONTROL RESET AND STOP
@@ -3663,6 +3738,7 @@ module wryneck_tb;
       "capture": test_capture();
       "idle": test_idle();
       "scan_clock": test_scan_clock();
+      "correction_restarts": test_correction_restarts();
       "model": test_model();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
