@@ -1233,8 +1233,9 @@ module wryneck_tb;
     settle_set(1000, 0);
     check_fifo_status("after the stops");
 
-    // Restarts under a continuous stream
+    // Restarts under a continuous stream, and resets during a stop
     restart_series();
+    stop_reset_trials();
   endtask
 
   // Each reset alone in mid-traffic, then an access in the first cycle after it ends. For the
@@ -1591,6 +1592,123 @@ module wryneck_tb;
     load_set(random_set(2500, 1500));
     settle_set(2000, 0);
     restart_series();
+  endtask
+
+  // RESETS DURING A CORRECTION STOP
+  // Holds the correction domain stopped until every write side has dropped samples for about
+  // 100 cycles.
+  task automatic stop_until_full();
+    pin_slot();
+    cor_stop = 1;
+    while (model.correction.running)
+      @(posedge rx_clk);
+    wait_rx(100);
+    for (int c = 0; c < CARRIERS; c++)
+      if (!model.carriers[c].overflow_flag)
+        fail($sformatf("carrier %0d dropped nothing during the correction stop", c));
+  endtask
+
+  // Drops during a correction stop, then a correction reset of minimum length with the
+  // reference domain stopped. cor_stop falls inside the reset, so that the domain runs after it.
+  // The read side takes a drop only on its gated clock, so OVERFLOW must still be clear in the
+  // stop.
+  task automatic correction_reset_in_reference_stop();
+    longint rx_start;
+    longint tx_start;
+    stop_until_full();
+    expect_fifo_status("FIFO_STATUS during a correction stop with drops");
+    pin_slot();
+    ref_stop = 1;
+    wait_rx(20);
+    pin_slot();
+    cor_rst_n = 0;
+    rx_start = rx_count;
+    tx_start = tx_count;
+    wait_rx(4);
+    pin_slot();
+    cor_stop = 0;
+    hold_reset_since(1, rx_start, tx_start, 0);
+    pin_slot();
+    cor_rst_n = 1;
+    wait_rx(100);
+    check_fifo_status("after a correction reset with the reference domain stopped");
+    settle_set(3000, 0);
+    pin_slot();
+    ref_stop = 0;
+    wait_rx(300);
+    check_fifo_status("after the reference restart that followed");
+  endtask
+
+  // A reference reset during a correction stop, with the restart on the given edge from the
+  // reference release: edge 0 is the last rx_clk edge before ref_rst_n rises and edge 1 the
+  // first after it. cor_stop therefore falls 4 - offset cycles before ref_rst_n rises. The
+  // reset is held across 17 rx_clk edges, so that it also spans 16 tx_clk cycles.
+  task automatic reference_reset_in_stop(int offset);
+    logic [31:0] data;
+    longint stop_edge;
+    longint release_edge;
+    int lead;
+    string what;
+    lead = 4 - offset;
+    stop_until_full();
+    pin_slot();
+    ref_rst_n = 0;
+    if (lead > 0) begin
+      wait_rx(16 - lead);
+      pin_slot();
+      cor_stop = 0;
+      stop_edge = rx_count;
+      wait_rx(lead - 1);
+      pin_slot();
+      ref_rst_n = 1;
+      release_edge = rx_count;
+    end else begin
+      wait_rx(16);
+      pin_slot();
+      ref_rst_n = 1;
+      release_edge = rx_count;
+      if (lead < 0) begin
+        wait_rx(-lead - 1);
+        pin_slot();
+      end
+      cor_stop = 0;
+      stop_edge = rx_count;
+    end
+    what = $sformatf("restart on edge %0d from the reference release", stop_edge + 4 - release_edge);
+
+    // Every carrier primed again, and OVERFLOW set for the samples dropped before the reset
+    while (rx_count < stop_edge + 304)
+      @(posedge rx_clk);
+    reg_read(ADDRESS_FIFO_STATUS, data);
+    $display("reference reset in a correction stop, %s: FIFO_STATUS %h", what, data[11:0]);
+    if (data[11:0] !== model.fifo_status())
+      fail($sformatf("%s: FIFO_STATUS %h, model %h", what, data[11:0], model.fifo_status()));
+    if (model.fifo_status() !== 12'h0FF)
+      fail($sformatf("%s: the model gives FIFO_STATUS %h, the trial expects 0FF", what, model.fifo_status()));
+    reg_write(ADDRESS_FIFO_STATUS, 32'h0000_0FF0);
+    model.clear_sticky(12'hFF0);
+  endtask
+
+  // The carriers run and a set is installed.
+  task automatic stop_reset_trials();
+    rx_mode = 1;
+    sink_mode = 0;
+    wait_rx(200);
+    check_fifo_status("before the resets during stops");
+    correction_reset_in_reference_stop();
+    for (int offset = -4; offset <= 6; offset++) begin
+      wait_rx(100);
+      reference_reset_in_stop(offset);
+    end
+  endtask
+
+  task automatic test_resets_during_stops();
+    start_carriers();
+    rx_mode = 1;
+    wait_rx(200);
+    load_set(random_set(2500, 1500));
+    settle_set(2000, 0);
+    stop_reset_trials();
   endtask
 
   // TRANSFERS AROUND CONTROL RESET AND STOP
@@ -3739,6 +3857,7 @@ module wryneck_tb;
       "idle": test_idle();
       "scan_clock": test_scan_clock();
       "correction_restarts": test_correction_restarts();
+      "resets_during_stops": test_resets_during_stops();
       "model": test_model();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
