@@ -66,9 +66,11 @@ alignment*), for each envelope that enters tap 0.
      - 100 stops and restarts within 50,000 cycles (30 reference, 30
        correction, 20 estimator, 20 control), many of the correction stops 1
        to 12 cycles long, random receive source and sink, a manual swap
-       halfway
+       halfway, then the restart and reset series of *Restarts and resets
+       during a stop*
      - no sample mismatch, the stopped control domain answering with ERROR
-       and the first read after its restart, ``FIFO_STATUS``
+       and the first read after its restart, ``FIFO_STATUS``, and the checks
+       of those series
    * - ``test=resets,seed=1``
      - each reset alone at its minimum length in mid-traffic, reference and
        correction resets in each cycle of an envelope crossing, estimator,
@@ -126,6 +128,54 @@ alignment*), for each envelope that enters tap 0.
        on ``scan_clk``, then functional traffic
      - samples corrected on ``scan_clk``, ``FIFO_STATUS`` and ``STATUS``,
        shadow values kept through the resets that leave the phase
+
+Restarts and resets during a stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both ``stops`` runs end with three series on a stream that always has a
+sample waiting (``rx_tvalid`` and ``cor_tready`` held high), four regular
+carriers and a set installed by a manual swap. The series also run alone in
+``make sim`` as ``test=correction_restarts`` (the first) and
+``test=resets_during_stops`` (the other two). They have no entries of their
+own in ``design.json``, because sign-off's bench takes twelve runs at most.
+
+.. list-table:: Series at the end of ``test=stops``
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - series
+     - stimulus
+     - checks
+   * - correction restarts
+     - one correction stop of 248 cycles, then 24 of 1 to 12 or 13 to 300
+       cycles, each from a primed stream. Stops that end before the domain
+       has drained resume without a restart.
+     - with ``cor_stop`` falling between edges E0 and E1, the first receive
+       transfer after a restart on E5, the edge after the restart edge, and
+       every sample against the model. A sample accepted on the restart
+       edge would be judged with zero taps, since that edge clears the delay
+       lines.
+   * - correction reset in a reference stop
+     - a correction stop until every write side has dropped samples for
+       about 100 cycles, then ``ref_stop`` high and ``cor_rst_n`` low for its
+       minimum, with ``cor_stop`` falling inside the reset
+     - ``FIFO_STATUS`` during the stop, after the reset and after the
+       reference restart, with no ``OVERFLOW`` at any of them
+   * - reference reset in a stop
+     - the same stop, then ``ref_rst_n`` low across 17 ``rx_clk`` edges
+       (so also 16 ``tx_clk`` cycles), with the restart edge swept from 4
+       cycles before to 6 cycles after the release, eleven trials
+     - ``FIFO_STATUS`` 0x0FF 300 cycles after the restart (every carrier
+       primed again, ``OVERFLOW`` kept for the drops before the reset), and
+       the design check of read pointer steps through the reset
+
+An ``OVERFLOW`` that arises during a correction stop shows from the restart,
+because the read side takes the write side's flag on its gated clock. The
+model sets the bit on the third gated edge after the flag rises, and the
+read during the stop checks that it is not yet set. While the correction
+domain is stopped, the model moves only the read pointer across a reference
+reset, to the synchronized write pointer. Priming, flushing and the delay
+lines wait for the restart edge.
 
 Bus front and command cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1364,10 +1414,8 @@ Open points
   while two ``rx_clk`` edges take less than about four ``hclk`` cycles, and
   with ``rx_clk`` at 45 ns it does not.
 - The interface document does not say whether an estimator reset clears
-  ``UPDATES``, or when an ``OVERFLOW`` that arises during a correction stop
-  becomes visible. The class trials leave ``UPDATES`` unchecked after an
-  estimator reset, and the stopped-domain trial of case e only checks that
-  the ``FIFO_STATUS`` read of a stopped correction domain is answered.
+  ``UPDATES``, and the class trials leave it unchecked after an estimator
+  reset.
 - A read decided before F gets OKAY only if the domain's acknowledge is seen
   on or before F, and only the probes show that. Sign-off's bench accepts
   either answer in that window, so only the project's own runs check it.
@@ -1407,6 +1455,15 @@ Status
        26, ``test=capture`` fails) and pass on the patched RTL. The release
        trial decided on L+1 and the stopped domains pass on release 1.1 and
        fail on copies of the RTL with one change each.
+   * - restart and reset series at the end of ``test=stops``
+     - pass with the mended RTL of commit ``030615c``: all twelve runs in
+       ``make sim-all`` (14.4 s together, ``stops`` 2.4 s each), 108 of 108
+       runs in ``make sim-random``, and ``test=correction_restarts`` and
+       ``test=resets_during_stops`` alone at seeds 1 to 9, at ``tx_clk``
+       phases of 25, 30, 5400 and 10826 ps and from a random start. On
+       release 2.0's RTL (``82f704b``) the two tests fail at every seed, and
+       so do ``stops``, ``alignment``, ``bus``, ``swap`` and ``capture``,
+       whose correction restarts meet a waiting sample.
    * - random-start runs
      - with release 1.1's bench ``make sim-random`` fails from starts 3, 6
        and 7 (``scan_clock`` from 7 only). With both bench fixes 108 of 108
