@@ -44,6 +44,20 @@ again against release 2.0's insertion delays (tables below). Release 1.2's
 views must not be mixed with release 2.0's. Release 1.2's bus behaviour
 below is release 2.0's too.
 
+Release 2.1 mends three faults of release 2.0's RTL at the correction restart
+and the reference FIFOs. The chip sees these differences at the ports:
+
+- After a correction restart (``cor_stop`` falling after the root gate has
+  closed), the first receive transfer can take place on the fifth ``rx_clk``
+  edge after the fall, one edge later than in release 2.0. A sample waiting
+  at the port is no longer corrected with envelopes from before the stop.
+- A reference reset during a correction stop empties the carrier FIFOs while
+  the reference domain is still in reset, so the write sides have room for
+  8 envelopes after the release.
+- An ``OVERFLOW`` of samples dropped before a reference reset is still
+  reported after it, and one from before a correction reset is never
+  reported after that reset, also while the reference domain is stopped.
+
 Release 1.2 changes what software sees on the bus. A driver written for
 release 1.1 sees these differences:
 
