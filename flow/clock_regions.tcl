@@ -8,7 +8,9 @@
 # and the regions' trees. Below a root gate, one clkbuf_16 trunk drives the drivers. Delay cells
 # ahead of the drivers then balance every group to one target, the latest head that has no delay
 # cell; the two rx_clk domains and their ungated branches form one group, so their means stay
-# together. Builder nets with too much slew are split in two (clock_split).
+# together. Builder nets with too much slew are split in two (clock_split), a deep tree below a
+# region of a few sinks is taken down (region_flatten), and feed lines get the largest cells
+# (feed_upsize).
 #   key                root        start  regions
 set ::region_plan {
   u_cor_clock_gated    u_cor_clock gate   4
@@ -393,13 +395,83 @@ proc regions_balance {estimate} {
   }
 }
 
+# SMALL REGIONS
+# For a region of a few sinks spread between SRAM clock pins and registers the builder can grow a
+# deep tree: seven levels below four sinks, whose head then set the balance target 0.2 ns above
+# the kept layout's (run r18, seed build of a4). Such a tree is taken down again, and the region
+# feed drives its sinks directly.
+set ::region_flat_sinks 8
+set ::region_flat_levels 3
+
+proc tree_levels {net} {
+  set deepest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {__(clkbuf|clkinv|buf|inv)_\d+$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set deepest [expr {max($deepest, 1 + [tree_levels [$output getNet]])}]
+      }
+    }
+  }
+  return $deepest
+}
+
+proc region_flatten {} {
+  set block [ord::get_db_block]
+  set feeds [lmap inst [$block getInsts] {
+    expr {[string match *_region_feed* [$inst getName]] && ![string match clkbuf_* [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach inst $feeds {
+    set net [[$inst findITerm X] getNet]
+    set levels [tree_levels $net]
+    if {$levels <= $::region_flat_levels} continue
+    set taken {}
+    set sinks {}
+    take_down $net
+    if {[llength $sinks] > $::region_flat_sinks} continue
+    foreach iterm $sinks {
+      if {[$iterm getNet] ne $net} { $iterm disconnect; $iterm connect $net }
+    }
+    foreach cell $taken {
+      foreach iterm [$cell getITerms] {
+        set inner [$iterm getNet]
+        if {$inner ne "NULL" && $inner ne $net && [$iterm isOutputSignal]} { $iterm disconnect; odb::dbNet_destroy $inner }
+      }
+      odb::dbInst_destroy $cell
+    }
+    puts "region flatten: [$inst getName], [llength $sinks] sinks below $levels levels of [llength $taken] cells"
+  }
+}
+
+# FEED LINES
+# The builder buffers each line from a driver to its region feed or local gate with inverters of
+# its own choosing: clkinv_4 pairs took 0.39 ns a stage on an 800 um line where clkinv_8 and
+# clkinv_4 took 0.28 and 0.30 (run r18, seed build of a4). Every cell on a feed line is made the
+# largest of its kind, so that a line's delay follows its length.
+proc feed_upsize {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_.*_region_feed\d+$} [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__(?:clkinv|clkbuf))_(\d+)$} $master -> kind size] || $size == 16} continue
+    replace_cell [get_cells [$inst getName]] ${kind}_16
+    incr count
+  }
+  puts "feed lines: $count cells made the largest of their kind"
+}
+
 # SLEW SPLIT
 # The builder's trees below the local gates are kept from the first build, and one of them came out
 # with an inv_16 driving five clkinv_16 leaves (0.27 pF, 0.37 ns of slew at ss on routed wires),
 # which put eleven of the leaves' registers at 151 ps of slew at tt (layout b20, run r16). A
 # builder net whose driver's slew at ss exceeds the limit on placement estimates gets a second
 # driver of the same cell on the same input, which takes the half of the loads (k-means of two)
-# farther from the first; both halves keep the net's polarity and level. The new driver loads the
+# farther from the first; both halves keep the net's polarity and level. The new driver stands beside
+# the first, since one placed among its loads drew an 823 um wire from the net above and set the
+# balance target of a perturbed build (run r18, rows build of a4). The new driver loads the
 # net above, so a net is split only where that net's driver is a buffer or inverter with slew to
 # spare: split without that guard, the first stages below the local gates slowed the gates, and
 # two of three perturbed builds went over 3.40 ns (run r17, layout x2).
@@ -440,8 +512,8 @@ proc clock_split {limit} {
     [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
     [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
     foreach iterm $moved { $iterm disconnect; $iterm connect $clone_net }
-    lassign [lindex $centres 1] cx cy
-    $clone setLocation [expr {int($cx)}] [expr {int($cy)}]
+    set box [$inst getBBox]
+    $clone setLocation [$box xMin] [expr {[$box yMax] + 2720}]
     $clone setPlacementStatus PLACED
     incr split
     puts [format "clock split: %s (%s, %d loads, %.3f ns) shares %d loads with %s" [$inst getName] \

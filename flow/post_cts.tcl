@@ -5,6 +5,8 @@
 source [file join [file dirname [info script]] clock_regions.tcl]
 set region_nets [regions_build]
 clock_tree_synthesis -clk_nets $region_nets {*}$::env(CTS_ARGS)
+region_flatten
+feed_upsize
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
