@@ -180,7 +180,38 @@ proc start_net {root start} {
   list $inst [[$inst findITerm $term] getNet]
 }
 
+# SRAM CLOCK PINS
+# Sign-off's antenna check read a met4 piece at a capture SRAM's clk1 pin at a side-area ratio of
+# 1,190 against 400, with no diffusion on it: the net's only driver joined that pin through a met4
+# jog, and a diode beside the pin gave no credit there (run r18, layouts a13 and a14). Every SRAM
+# clock pin gets a clkbuf_8 of its own just outside the macro edge that the pin lies on, so that
+# the pin's wire is short and starts at a driver.
+proc sram_buffer {key iterm} {
+  set inst [$iterm getInst]
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} { return $iterm }
+  set dbu [[ord::get_db_block] getDefUnits]
+  set macro [$inst getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set edges [list [expr {$y - [$macro yMin]}] bottom [expr {[$macro yMax] - $y}] top \
+    [expr {$x - [$macro xMin]}] left [expr {[$macro xMax] - $x}] right]
+  switch [lindex [lsort -real -stride 2 -index 0 $edges] 1] {
+    bottom { set y [expr {[$macro yMin] - 6 * $dbu}] }
+    top { set y [expr {[$macro yMax] + 3 * $dbu}] }
+    left { set x [expr {[$macro xMin] - 6 * $dbu}] }
+    right { set x [expr {[$macro xMax] + 3 * $dbu}] }
+  }
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${key}_sram_buffer -net_name ${key}_sram_pin]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  lappend ::sram_buffers [$buffer getName]
+  return [$buffer findITerm A]
+}
+
 # Returns the nets that the builder grows.
+set ::sram_buffers {}
 proc regions_build {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -201,6 +232,7 @@ proc regions_build {} {
       }
       odb::dbInst_destroy $inst
     }
+    set sinks [lmap iterm $sinks { sram_buffer $key $iterm }]
     set box [$anchor getBBox]
     set ax [expr {double([$box xMin]) / $dbu}]
     set ay [expr {double([$box yMax]) / $dbu + 4}]
@@ -252,6 +284,7 @@ proc regions_build {} {
       set_dont_touch [get_nets -of_objects [get_pins [$trunk getName]/X]]
     }
     set_dont_touch [get_nets [$net getName]]
+    if {[llength $::sram_buffers]} { set_dont_touch [get_cells $::sram_buffers] }
     if {$start eq "mux"} { set_dont_touch [get_cells $root.u_gate.u_cell] }
     puts "regions $key: [llength $taken] builder cells taken out, [llength $sinks] sinks, $slot drivers, [expr {$count > 0 ? [llength $groups] : 0}] regions"
   }
