@@ -544,7 +544,13 @@ proc clock_split {limit} {
     if {[$net getNonDefaultRule] ne "NULL"} { $clone_net setNonDefaultRule [$net getNonDefaultRule] }
     [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
     [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
-    foreach iterm $moved { $iterm disconnect; $iterm connect $clone_net }
+    foreach iterm $moved {
+      set held [[$iterm getInst] isDoNotTouch]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $clone_net
+      [$iterm getInst] setDoNotTouch $held
+    }
     set box [$inst getBBox]
     $clone setLocation [$box xMin] [expr {[$box yMax] + 2720}]
     $clone setPlacementStatus PLACED
