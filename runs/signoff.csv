@@ -6,19 +6,19 @@ wryneck_im2c,bench_latency_cycles,7
 wryneck_im2c,bench_update_cycles,17742
 wryneck_im2c,bench_workload_end_ns,399854
 wryneck_im2c,bench_workload_start_ns,4384.14
-wryneck_im2c,cell_area_um2,569541
+wryneck_im2c,cell_area_um2,578683
 wryneck_im2c,core_area_um2,4.53864e+06
 wryneck_im2c,die_area_um2,4.62881e+06
-wryneck_im2c,excepted_endpoints,3686
+wryneck_im2c,excepted_endpoints,3654
 wryneck_im2c,exceptions,18
-wryneck_im2c,hold_slack_ns,0.032596
+wryneck_im2c,hold_slack_ns,0.03468
 wryneck_im2c,max_delays_ns,50.851
 wryneck_im2c,period_ns,10.851
-wryneck_im2c,power_mw,135.779
-wryneck_im2c,setup_slack_ns,0.741703
-wryneck_im2c,synth_cells,40277
-wryneck_im2c,timed_endpoints,37430
-wryneck_im2c,wire_length_um,2.65353e+06
+wryneck_im2c,power_mw,137.61
+wryneck_im2c,setup_slack_ns,0.894604
+wryneck_im2c,synth_cells,40748
+wryneck_im2c,timed_endpoints,37462
+wryneck_im2c,wire_length_um,2.60774e+06
 wryneck_im2c-eco,bench_cycles_per_sample,2
 wryneck_im2c-eco,bench_idle_end_ns,76244.6
 wryneck_im2c-eco,bench_idle_start_ns,11144.1
