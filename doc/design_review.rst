@@ -826,7 +826,8 @@ perturbed builds by 3.364 ns. The two domains' means lie 0.108 ns apart,
        35 ps under the aim, and the ungated sinks do not share the gated root.
      - minor
      - Bases given; the plan's bound of 0.1 ns between the two ``rx_clk``
-       means is missed by 8 ps in release 2.0 and stays open. In release 1.2 every gated ``rx_clk`` sink started with
+       means, missed by 8 ps in release 2.0, is met in release 2.1 (0.052
+       ns, run r18). In release 1.2 every gated ``rx_clk`` sink started with
        1.013 ns of root (port buffer 0.232 ns, mux 0.317 ns, root gate
        0.464 ns), and the new root has no port buffer. In layout b3 the
        ``rx_clk`` domains end at 3.080 ns (correction,
@@ -847,9 +848,11 @@ perturbed builds by 3.364 ns. The two domains' means lie 0.108 ns apart,
        registers within 0.172 ns of their mean, limit 0.5 ns), and so does
        hold at ff. The root to the trunk buffer's output takes 1.03
        to 1.06 ns (mux 0.358, root gate 0.347 to 0.353, trunk 0.325 to
-       0.346 ns).
+       0.346 ns). Release 2.1 (run r18) ends them at 3.044 and 3.037 ns,
+       means 2.902 and 2.954 ns, with every builder cell on a feed line
+       made the largest of its kind.
      - ``make clock-report`` and ``make clock-paths`` on layouts b3 and b20
-       and in run r17's release run, against r12 and r15.
+       and in the release runs of r17 and r18, against r12 and r15.
    * - H6
      - The block's port checks count every ``rx_clk`` budget from the mean
        arrival at the port registers, so a uniform shift of the tree cancels
@@ -981,3 +984,32 @@ tree moves (D2), and so is the rows build's estimator skew (0.655 ns).
      - 1.834 / 0.270
      - 1.911 / 0.307
      - 1.793 / 0.297
+
+.. list-table:: Spread of release 2.1, run r18's release run (insertion max / skew, ns, ss with OCV)
+   :header-rows: 1
+
+   * - domain
+     - kept
+     - register
+     - rows
+     - seed
+   * - correction
+     - 3.044 / 0.458
+     - 3.231 / 0.490
+     - 3.215 / 0.535
+     - 3.240 / 0.533
+   * - estimator
+     - 3.037 / 0.442
+     - 3.269 / 0.496
+     - 3.239 / 0.496
+     - 3.222 / 0.533
+   * - reference
+     - 2.484 / 0.372
+     - 2.566 / 0.462
+     - 2.513 / 0.386
+     - 2.500 / 0.371
+   * - control
+     - 1.807 / 0.276
+     - 1.868 / 0.325
+     - 1.823 / 0.291
+     - 1.869 / 0.306

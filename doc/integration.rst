@@ -34,18 +34,19 @@ insertion delay is 3.232 to 3.417 ns (release 1.1 3.232 to 3.497 ns). The
 timing models change with the ECO's cells and this branch (section *Timing
 model*). Release 1.2's views are at commit ``b34ca2d`` (run r15).
 
-Release 2.0 (run r17) is a new layout of release 1.2's function with one
-``rx_clk`` mux and no port buffer (section *Clocks*), and it is the current
-release: the hand-off views in the repository are release 2.0's. It keeps
-the outline, the pins and their order, the supply straps and the
-obstructions of release 1.1, so the chip's floorplan stays as it is, but
-every timing model changes, and the chip's clock trees must be balanced
-again against release 2.0's insertion delays (tables below). Release 1.2's
-views must not be mixed with release 2.0's. Release 1.2's bus behaviour
-below is release 2.0's too.
+Release 2.0 (run r17) was a new layout of release 1.2's function with one
+``rx_clk`` mux and no port buffer (section *Clocks*). Release 1.2's bus
+behaviour below is release 2.0's and release 2.1's too.
 
-Release 2.1 mends three faults of release 2.0's RTL at the correction restart
-and the reference FIFOs. The chip sees these differences at the ports:
+Release 2.1 (run r18) is the current release: the hand-off views in the
+repository are release 2.1's, and release 2.0's are at commit ``cc88e86``. It
+is a new layout from synthesis that keeps the outline, the pins and their
+order, the supply straps and the obstructions of release 1.1, so the chip's
+floorplan stays as it is, but every timing model changes, and the chip's
+clock trees must be balanced again against release 2.1's insertion delays
+(tables below). Views of different releases must not be mixed. Release 2.1
+mends three faults of release 2.0's RTL at the correction restart and the
+reference FIFOs. The chip sees these differences at the ports:
 
 - After a correction restart (``cor_stop`` falling after the root gate has
   closed), the first receive transfer can take place on the fifth ``rx_clk``
@@ -300,7 +301,7 @@ Clocks
      - south edge, in the group east of ``rx_clk`` (x 1,224.3)
      - With the test ports on the south edge, as in release 1.0.
 
-.. list-table:: Clock insertion delay in the timing model, release 2.0 (run r17; ns, rising edge, no OCV)
+.. list-table:: Clock insertion delay in the timing model, release 2.1 (run r18; ns, rising edge, no OCV)
    :header-rows: 1
 
    * - clock
@@ -308,23 +309,25 @@ Clocks
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``rx_clk``
-     - 2.661 to 3.038
-     - 1.431 to 1.649
-     - 0.950 to 1.098
+     - 2.591 to 2.874
+     - 1.397 to 1.584
+     - 0.926 to 1.069
    * - ``tx_clk``
-     - 2.271 to 2.521
-     - 1.231 to 1.348
-     - 0.806 to 0.889
+     - 2.164 to 2.340
+     - 1.184 to 1.276
+     - 0.804 to 0.864
    * - ``hclk``
-     - 1.552 to 1.804
-     - 0.826 to 0.977
-     - 0.546 to 0.651
+     - 1.530 to 1.687
+     - 0.808 to 0.940
+     - 0.533 to 0.635
    * - ``scan_clk`` (shift)
-     - 4.144 to 4.710
-     - 2.267 to 2.571
-     - 1.480 to 1.700
+     - 3.887 to 4.911
+     - 2.111 to 2.684
+     - 1.387 to 1.778
 
-In release 1.1 (r11) the same figures were ``rx_clk`` 2.932 to 3.284 ns at ss,
+In release 2.0 (r17) the same figures were ``rx_clk`` 2.661 to 3.038 ns at
+ss, ``tx_clk`` 2.271 to 2.521 ns, ``hclk`` 1.552 to 1.804 ns and ``scan_clk``
+4.144 to 4.710 ns. In release 1.1 (r11) they were ``rx_clk`` 2.932 to 3.284 ns at ss,
 ``tx_clk`` 2.154 to 2.475 ns, ``hclk`` 1.863 to 2.006 ns and ``scan_clk``
 4.261 to 4.997 ns.
 
@@ -337,9 +340,9 @@ to 6.908 ns at r10.
 
 The specification limits insertion delay to 3.5 ns at ss with 5% OCV, and
 revisions 1.1 and 2.0 aim at 3.30 ns for both ``rx_clk`` domains. Release
-2.0's clock report (run r17) measures its routed trees with OCV:
+2.1's clock report (run r18) measures its routed trees with OCV:
 
-.. list-table:: Clock report, release 2.0 (run r17), ss with OCV (ns)
+.. list-table:: Clock report, release 2.1 (run r18), ss with OCV (ns)
    :header-rows: 1
 
    * - domain
@@ -350,32 +353,31 @@ revisions 1.1 and 2.0 aim at 3.30 ns for both ``rx_clk`` domains. Release
      - ungated branch
    * - reference
      - ``tx_clk``
-     - 2.415 to 2.674
-     - 0.462
-     - 2.522
-     - 2.481 to 2.674
+     - 2.302 to 2.484
+     - 0.372
+     - 2.397
+     - 2.430 to 2.484
    * - correction
      - ``rx_clk``
-     - 2.823 to 3.138
-     - 0.552
-     - 2.955
-     - 2.962 to 3.138
+     - 2.750 to 3.044
+     - 0.458
+     - 2.902
+     - 2.867 to 2.934
    * - estimator
      - ``rx_clk``
-     - 2.828 to 3.216
-     - 0.556
-     - 3.063
-     - 2.925 to 3.012
+     - 2.755 to 3.037
+     - 0.442
+     - 2.954
+     - 2.921 to 2.963
    * - control
      - ``hclk``
-     - 1.661 to 1.923
-     - 0.378
-     - 1.793
-     - 1.661 to 1.923
+     - 1.644 to 1.807
+     - 0.276
+     - 1.763
+     - 1.644 to 1.807
 
-Both ``rx_clk`` domains meet the aim. Their means lie 0.108 ns apart, 8 ps
-over the plan's 0.1 ns; the port budgets below, which that bound protects,
-pass in sign-off. The clock report of r11 measured release 1.1's trees. Every domain is within the limit,
+Both ``rx_clk`` domains meet the aim, and their means lie 0.052 ns apart
+(plan 0.1 ns). The clock report of r11 measured release 1.1's trees. Every domain is within the limit,
 the correction domain by 3 ps, and both ``rx_clk`` domains miss the aim
 (3.497 ns correction, 3.319 ns estimator).
 
@@ -432,10 +434,10 @@ between the two instances in functional mode.
 What the chip must hold is the skew between each clock pin and its own
 registers on that interface. The port budgets below count from the clock's
 arrival at the block's port registers. Sign-off puts the mean of that
-arrival at 2.902 ns for ``rx_clk`` (411 port registers), 2.441 ns for
-``tx_clk`` (140) and 1.751 ns for ``hclk`` (100) at ss, with every port
-register within 0.172 ns of it (release 2.0, run r17; release 1.1 at r11:
-3.196, 2.273 and 2.007 ns, within 0.129 ns). A chip register on an interface should see its clock at
+arrival at 2.828 ns for ``rx_clk`` (412 port registers), 2.321 ns for
+``tx_clk`` (140) and 1.734 ns for ``hclk`` (100) at ss, with every port
+register within 0.100 ns of it (release 2.1, run r18; release 2.0 at r17:
+2.902, 2.441 and 1.751 ns, within 0.172 ns). A chip register on an interface should see its clock at
 about the same time, so the clock reaches the block pin that much earlier
 than the chip's own flops.
 
@@ -450,67 +452,65 @@ domain's ungated branch. In shift mode ``test_mode`` selects ``scan_clk`` at
 this mux, so ``scan_clk`` reaches both ``rx_clk`` domains through one delay
 cell (clkdlybuf4s50_2) and the one mux, where release 1.2 had a delay cell
 ahead of each of its two muxes. The ``tx_clk`` and ``hclk`` roots are
-unchanged. Release 2.0's sign-off slack check passes in both modes (setup
-+0.742 ns, hold +0.033 ns, run r17).
+unchanged. Release 2.1's sign-off slack check passes in both modes (setup
++0.895 ns, hold +0.035 ns, run r18).
 
 The ``rx_clk`` tree is shorter at ss than release 1.2's. The block's port
 budgets count from the mean arrival at the port registers, so they do not
 show the shift, but the chip sees it in the timing model. The hand-off check
 sets the functional models beside release 1.2's: the ``rx_clk`` insertion in
-the ss model falls from 2.932 to 2.661 ns (earliest) and from 3.495 to 3.266
-ns (latest), and the port figures move as follows.
+the ss model falls from 2.932 to 2.591 ns (earliest) and from 3.495 to 3.302
+ns (latest), and the port figures move as follows (release 2.0 at r17: 2.661
+and 3.266 ns).
 
-.. list-table:: Port shift of release 2.0 (run r17) against release 1.2, func (ns)
+.. list-table:: Port shift of release 2.1 (run r18) against release 1.2, func (ns)
    :header-rows: 1
 
    * - figure
      - release 1.2, ss
-     - release 2.0, ss
+     - release 2.1, ss
      - change, ss
      - change, tt
      - change, ff
    * - ``rx_tdata`` setup to the pin, worst bit
      - -0.884
-     - -0.234
-     - +0.650
-     - +0.344
-     - +0.209
+     - -0.448
+     - +0.436
+     - +0.235
+     - +0.135
    * - ``rx_tdata`` hold to the pin, worst bit
      - 2.194
-     - 1.750
-     - -0.444
-     - -0.250
-     - -0.191
+     - 1.712
+     - -0.482
+     - -0.290
+     - -0.212
    * - ``rx_tvalid`` setup to the pin
      - 0.863
-     - 1.246
-     - +0.383
-     - +0.142
-     - +0.090
+     - 0.952
+     - +0.089
+     - +0.165
+     - +0.001
    * - ``cor_tdata`` clock-to-output, latest
      - 4.946
-     - 5.116
-     - +0.170
-     - +0.110
-     - +0.072
+     - 4.684
+     - -0.261
+     - -0.123
+     - -0.084
    * - ``cor_tdata`` clock-to-output, earliest
      - 4.129
-     - 3.975
-     - -0.154
-     - -0.077
-     - -0.061
+     - 3.765
+     - -0.364
+     - -0.210
+     - -0.141
    * - ``cor_tvalid`` clock-to-output, latest
      - 5.313
-     - 4.787
-     - -0.526
-     - -0.282
-     - -0.170
+     - 4.772
+     - -0.542
+     - -0.333
+     - -0.210
 
-The figures count the whole port path, not only the tree: the latest
-``cor_tdata`` bit leaves 0.170 ns later at ss although the insertion is
-0.23 ns shorter, because the new layout's output paths differ, and its
-earliest bit leaves 0.154 ns earlier. The chip must take the new models
-whole. The models match STA of the routed block within 10 ps at ss and ff in
+The figures count the whole port path, not only the tree, and the chip must
+take the new models whole. The models match STA of the routed block within 10 ps at ss and ff in
 both modes (hand-off check).
 
 Resets and stops
@@ -806,11 +806,14 @@ not rest on that view.
 Open items
 ----------
 
-- Release 2.0 (run r17) is signed off and current. Its two ``rx_clk``
-  domains' means lie 0.108 ns apart, 8 ps over the plan's 0.1 ns; the port
-  budgets pass in sign-off. Over every sink, 396 clock paths turn back by
-  more than 500 um, none of them among each domain's 50 latest
-  (*WRYNECK-IM2C design review*, rows H1 and H5).
+- Release 2.1 (run r18) is current and its views are the committed ones,
+  but it is not signed off: the sign-off lock holds release 2.0's testbench
+  and model, which expect the faults that release 2.1 mends, and the lock
+  check fails on them. Every other sign-off check and project step passes.
+- Release 2.0 (run r17, commit ``cc88e86``) is the last release with
+  SIGNOFF PASS. Its two ``rx_clk`` domains' means lie 0.108 ns apart, 8 ps
+  over the plan's 0.1 ns, and its RTL has the three faults that release 2.1
+  mends (section at the top).
 - Release 1.2 is signed off (run r15, commit ``b34ca2d``). Its correction
   domain's insertion delay is 3.232 to 3.417 ns at ss with OCV. The timing
   models are written from the ECO's layout and carry its clock arrivals.

@@ -533,7 +533,11 @@ the older form, ``clock_root`` (``u_ref_clock``, ``u_ctl_clock``): a mux
 Each tree has two branches. The gated branch feeds the domain's flops and
 macro clock pins. The ungated branch feeds the reset synchronizer, the stop
 controller and the receiving ends of the handshakes, so that they can answer
-while the domain is stopped. In the tx_clk and hclk domains it leaves the mux
+while the domain is stopped, and in the correction and reference domains the
+FIFO read pointers and the write sides' overflow handshakes, which take the
+root gate's enable. Each SRAM clock pin is driven by a clkbuf_8 of its own
+just outside the macro edge, so that the pin's wire starts at a driver
+(antenna rule on met4, run r18). In the tx_clk and hclk domains it leaves the mux
 ahead of the gate, and the tree builder balances it with the gated sinks. In
 the rx_clk domains it leaves the head, so that nothing below the shared mux
 joins the two domains, and every script that walks a domain starts from its
@@ -567,18 +571,22 @@ held clkbuf_16, the trunk, drives the drivers, so that the gate (sdlclkp_4)
 sees one input in place of some twenty (0.60 to 0.69 ns in the gate with 0.5
 ns of slew without it, run r16). The builder grows only the feeds and the
 regions' own trees. A local gate keeps the tree that the builder's first run
-grew below it. Where a net of the builder's has more than 0.30 ns of slew at
+grew below it. Where a net of the builder's has more than 0.35 ns of slew at
 ss on placement estimates and the net above it has 0.15 ns or less, a second
 driver of the same cell on the same input takes half of its loads (run r17).
-The correction domain's gated regions are halved further where a sink on the
-near side of a region's centre would be reached out and back by more than
-450 um (8 regions in release 2.0).
+The gated regions are halved further where a sink on the near side of a
+region's centre would be reached out and back by more than 450 um in the
+correction domain and 600 um in the estimator (8 and 22 regions in release
+2.1). A tree of more than three levels below a region of eight sinks or fewer
+is taken down again, and the region's feed drives those sinks. Every cell that
+the builder puts on a feed line is made the largest of its kind (clkinv_16 or
+clkbuf_16), and a split's second driver stands beside the first (run r18).
 
 Held delay cells ahead of the drivers then balance each group of feeds to its
 latest one without delay, first on placement estimates after the tree and
 again on the global routes. Both rx_clk domains and their ungated branches form
-one group, so the two domains' means stay close (0.108 ns apart in release
-2.0, against the plan's 0.1 ns) and the ungated branch lands within its
+one group, so the two domains' means stay close (0.052 ns apart in release
+2.1, against the plan's 0.1 ns) and the ungated branch lands within its
 domain's skew. A feed that comes late steps a
 delay cell down a size or drops it.
 
@@ -648,10 +656,10 @@ the common mean. The ungated branch (reset and stop synchronizers, handshake
 receivers, FIFO read sides) arrives within its domain's range: 3.232 to 3.356
 ns in the correction domain and 3.286 to 3.319 ns in the estimator.
 
-Release 2.0 (run r17) has no port buffer, one rx_clk mux, a trunk below each
+Release 2.1 (run r18) has no port buffer, one rx_clk mux, a trunk below each
 root gate and the trees by region. Its routed trees measure as follows.
 
-.. list-table:: Clock trees at ss with OCV, release 2.0 (run r17)
+.. list-table:: Clock trees at ss with OCV, release 2.1 (run r18)
    :header-rows: 1
 
    * - domain
@@ -661,36 +669,32 @@ root gate and the trees by region. Its routed trees measure as follows.
      - mean over registers (ns)
    * - reference
      - ``tx_clk``
-     - 2.415 to 2.674
-     - 0.462
-     - 2.522
+     - 2.302 to 2.484
+     - 0.372
+     - 2.397
    * - correction
      - ``rx_clk``
-     - 2.823 to 3.138
-     - 0.552
-     - 2.955
+     - 2.750 to 3.044
+     - 0.458
+     - 2.902
    * - estimator
      - ``rx_clk``
-     - 2.828 to 3.216
-     - 0.556
-     - 3.063
+     - 2.755 to 3.037
+     - 0.442
+     - 2.954
    * - control
      - ``hclk``
-     - 1.661 to 1.923
-     - 0.378
-     - 1.793
+     - 1.644 to 1.807
+     - 0.276
+     - 1.763
 
-Both rx_clk domains meet the plan's aim of 3.30 ns, with 0.362 and 0.284 ns
-under the limit. Their means lie 0.108 ns apart, 8 ps over the plan's 0.1 ns:
-the estimator's regions are deeper on average than the correction domain's
-lane trees, and the balance aligns the latest sink of each feed, not the
-means. The port budgets that the plan's bound protects pass in sign-off
-(rx_clk port registers within 0.172 ns of their mean at ss, limit 0.5 ns),
-and so does hold at ff. The ungated branches arrive at 2.962 to 3.138 ns
-(correction, 94 sinks) and 2.925 to 3.012 ns (estimator, 42 sinks). Three
-perturbed builds of the same flow (a register added on a correction leaf, the
-rx_clk synchronizer region one row higher, another placement start) end both
-rx_clk domains by 3.364 ns (run r17).
+Both rx_clk domains meet the plan's aim of 3.30 ns, with 0.456 and 0.463 ns
+under the limit, and their means lie 0.052 ns apart (plan 0.1 ns). The
+ungated branches hold 126 sinks in the correction domain, the FIFO read
+pointers among them, and 42 in the estimator. Three perturbed builds of the
+same flow (a register added on a correction leaf, the rx_clk synchronizer
+region one row higher, another placement start) end both rx_clk domains by
+3.269 ns (run r18).
 
 .. list-table:: Insertion budget for rx_clk at ss (planning figures)
    :header-rows: 1
@@ -716,9 +720,9 @@ The figures are read from the routed trees of r11. The port buffer is there
 because ``rx_clk`` meets two root muxes, and sign-off wants a buffer at a port
 that meets more than one cell. One root mux feeding both root gates would save
 it (0.23 ns), at the cost of an RTL change that revision 1.1 does not make.
-Release 2.0 makes that change: its root is the one mux (0.35 ns), the root
-gate (0.35 ns at one load) and the trunk buffer (0.32 to 0.35 ns), and the regions' feeds
-and trees follow (run r17's clock paths).
+Release 2.0 made that change: its root is the one mux (0.35 ns), the root
+gate (0.35 ns at one load) and the trunk buffer (0.32 to 0.35 ns), and the
+regions' feeds and trees follow (runs r17 and r18, clock paths).
 
 Reset rules
 ~~~~~~~~~~~

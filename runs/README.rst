@@ -192,6 +192,17 @@ estimate from the placed cells, not a global route.
      - 51,131 placed, 40,043 logic cells
      - 569,541
 
+   * - r18
+     - release 2.1: three RTL mends, tests for them, a new layout with estimator regions halved at 600 um, small regions' deep trees taken down, feed lines of the largest cells, a buffer at every SRAM clock pin and a routed repair to 0.62 ns of slew; ``make signoff`` on clean clones of ``97ec8fd`` (a13, failed the antenna check) and ``6ba7f4f`` (a15, the release), and 14 exploratory layouts
+     - GDS, full sign-off; ``--release`` fails the lock alone (release 2.0's bench and model are locked), not signed off
+     - +0.895
+     - 0
+     - +0.035 (shift, ff); +0.084 (func, ff)
+     - not run
+     - 0 (router and DRC deck)
+     - 52,107 placed, 40,495 logic cells
+     - 578,683
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
@@ -222,3 +233,6 @@ Records:
 - ``r17_trunk.rst``: release 2.0, the trunk buffer, the slew split and the halved correction
   regions against 21 exploratory layouts, each judged with three perturbed builds, the first
   release run's floorplan miss, and the release run.
+- ``r18_respin.rst``: release 2.1, the three RTL faults and their tests, 15 layouts judged with the
+  clock report and three perturbed builds, the routed repair's slew and shift hold, the first
+  release run's antenna miss, and the release run.
