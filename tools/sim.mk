@@ -13,7 +13,9 @@ SIM_RTL = $(addprefix $(SIM_SOURCE),$(shell cat $(SIM_SOURCE)rtl/files.f))
 SIM_MODELS = $(wildcard $(SIM_SOURCE)tb/models/*.v)
 # The design probes and checks are bound in only for the project's own RTL runs, because the
 # sign-off bench may not reach inside the design and the netlists keep no hierarchy.
-SIM_BENCH = $(SIM_SOURCE)tb/im2c_model.sv $(SIM_SOURCE)tb/wryneck_tb.sv
+# The project's runs take the bench and model in tests/bench, which expect release 2.1's mended
+# restart, FIFO and overflow behaviour. The sign-off bench in tb/ is locked at release 2.0's.
+SIM_BENCH = $(SIM_SOURCE)tests/bench/im2c_model.sv $(SIM_SOURCE)tests/bench/wryneck_tb.sv
 SIM_BOUND = $(SIM_SOURCE)tb/design_probes.sv $(SIM_SOURCE)tb/design_checks.sv
 SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_BOUND)
 SIM_BINARY = $(SIM_BUILD)/verilator/Vwryneck_tb
