@@ -807,9 +807,10 @@ Open items
 ----------
 
 - Release 2.1 (run r18) is current and its views are the committed ones,
-  but it is not signed off: the sign-off lock holds release 2.0's testbench
-  and model, which expect the faults that release 2.1 mends, and the lock
-  check fails on them. Every other sign-off check and project step passes.
+  but it is not signed off: the sign-off lock holds release 2.0's bench and
+  model, which expect a receive transfer on the correction restart edge, so
+  sign-off's bench fails on the mended RTL. Every check of the layout and
+  every project step passes.
 - Release 2.0 (run r17, commit ``cc88e86``) is the last release with
   SIGNOFF PASS. Its two ``rx_clk`` domains' means lie 0.108 ns apart, 8 ps
   over the plan's 0.1 ns, and its RTL has the three faults that release 2.1

@@ -132,12 +132,14 @@ alignment*), for each envelope that enters tap 0.
 Restarts and resets during a stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both ``stops`` runs end with three series on a stream that always has a
-sample waiting (``rx_tvalid`` and ``cor_tready`` held high), four regular
-carriers and a set installed by a manual swap. The series also run alone in
-``make sim`` as ``test=correction_restarts`` (the first) and
-``test=resets_during_stops`` (the other two). They have no entries of their
-own in ``design.json``, because sign-off's bench takes twelve runs at most.
+In the project's bench (``tests/bench``), both ``stops`` runs end with three
+series on a stream that always has a sample waiting (``rx_tvalid`` and
+``cor_tready`` held high), four regular carriers and a set installed by a
+manual swap. The series also run alone in ``make sim`` as
+``test=correction_restarts`` (the first) and ``test=resets_during_stops``
+(the other two). Sign-off's bench in ``tb/`` is locked at release 2.0's and
+has neither the series nor the mended model, so it fails on release 2.1's
+RTL at the first correction restart (see the README's open points).
 
 .. list-table:: Series at the end of ``test=stops``
    :header-rows: 1

@@ -194,7 +194,7 @@ estimate from the placed cells, not a global route.
 
    * - r18
      - release 2.1: three RTL mends, tests for them, a new layout with estimator regions halved at 600 um, small regions' deep trees taken down, feed lines of the largest cells, a buffer at every SRAM clock pin and a routed repair to 0.62 ns of slew; ``make signoff`` on clean clones of ``97ec8fd`` (a13, failed the antenna check) and ``6ba7f4f`` (a15, the release), and 14 exploratory layouts
-     - GDS, full sign-off; ``--release`` fails the lock alone (release 2.0's bench and model are locked), not signed off
+     - GDS, full sign-off; ``--release`` fails the lock alone; with the locked bench and model restored, the sign-off bench fails on the mended RTL; not signed off
      - +0.895
      - 0
      - +0.035 (shift, ff); +0.084 (func, ff)

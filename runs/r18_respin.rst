@@ -229,8 +229,16 @@ of the repository beside the lock folder, on commit ``fb6b84e``, gave
 SIGNOFF FAIL on the lock alone, 30 checks passing, in 23 min 54 s. The lock
 holds release 2.0's bench and model, which expect the faults that this
 release mends: ``2 of 8 locked files are missing or changed:
-tb/im2c_model.sv, tb/wryneck_tb.sv``. Release 2.1 is therefore not signed off,
-and the lock stands open in ``signoff/pending``.
+tb/im2c_model.sv, tb/wryneck_tb.sv``. The lock can't be left open in
+``signoff/pending``. Commit ``494f21d`` restored the two files to their
+locked form and moved the project's bench to ``tests/bench``. On commit
+``c80657b`` with the release run's build, sign-off's lock and design checks
+pass, and its bench, gate-level, coverage and mutant checks fail on the
+mended RTL: 7 of 12 bench runs (``stops``, ``alignment``, ``bus``, ``swap``,
+``capture``) stop at ``rx_tready low with 0 samples outstanding``, the locked
+model's expectation of a transfer on the correction restart edge. Those
+items stand in ``signoff/pending`` with that reason, and release 2.1 is not
+signed off.
 
 .. code-block:: text
 
