@@ -284,10 +284,10 @@ proc regions_build {} {
       set_dont_touch [get_nets -of_objects [get_pins [$trunk getName]/X]]
     }
     set_dont_touch [get_nets [$net getName]]
-    if {[llength $::sram_buffers]} { set_dont_touch [get_cells $::sram_buffers] }
     if {$start eq "mux"} { set_dont_touch [get_cells $root.u_gate.u_cell] }
     puts "regions $key: [llength $taken] builder cells taken out, [llength $sinks] sinks, $slot drivers, [expr {$count > 0 ? [llength $groups] : 0}] regions"
   }
+  if {[llength $::sram_buffers]} { set_dont_touch [get_cells $::sram_buffers] }
   return $nets
 }
 
