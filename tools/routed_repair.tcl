@@ -6,22 +6,25 @@
 define_process_corner -ext_model_index 0 X
 set extraction [list -ext_model_file $::env(ROUTE_RC_RULES)]
 
-set before [hold_snapshot]
-source $::env(SHIFT_SDC_FILE)
-repair_routed_timing -extract_args [list -ext_model_file $::env(ROUTE_RC_RULES_FAST)] -route_args $::all_args \
-  -hold_margin 0.02 -hold_args [hold_repair_args] -skip_design
-hold_record route shift $before
-delete_clock [get_clocks scan_clk]
-source $::env(FUNC_SDC_FILE)
-
-set held 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr held
+proc shift_hold_repair {stage} {
+  set before [hold_snapshot]
+  source $::env(SHIFT_SDC_FILE)
+  repair_routed_timing -extract_args [list -ext_model_file $::env(ROUTE_RC_RULES_FAST)] -route_args $::all_args \
+    -hold_margin 0.02 -hold_args [hold_repair_args] -skip_design
+  hold_record route $stage $before
+  delete_clock [get_clocks scan_clk]
+  source $::env(FUNC_SDC_FILE)
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
   }
+  puts "routed $stage repair: $held cells added and held"
 }
-puts "routed shift repair: $held cells added and held"
+
+shift_hold_repair shift
 
 # Metal fill comes after this repair and adds to every long net's capacitance. A port buffer's
 # 537 um wire that this repair read within the slew limit came out at 0.80 ns at sign-off against
@@ -37,14 +40,4 @@ hold_record route func $before
 # 15% more wire capacitance through the fill share (a11), one sped up a control-to-correction
 # path and left shift hold at ff 0.049 ns short (run r18, a12). Shift hold alone is repaired once
 # more, and what it adds is held as well (a13).
-set before [hold_snapshot]
-source $::env(SHIFT_SDC_FILE)
-repair_routed_timing -extract_args [list -ext_model_file $::env(ROUTE_RC_RULES_FAST)] -route_args $::all_args \
-  -hold_margin 0.02 -hold_args [hold_repair_args] -skip_design
-hold_record route shift_after_func $before
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![dict exists $before [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-delete_clock [get_clocks scan_clk]
-set ::clock_tree_built 1
-source $::env(FUNC_SDC_FILE)
+shift_hold_repair shift_after_func
