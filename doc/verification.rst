@@ -132,7 +132,8 @@ alignment*), for each envelope that enters tap 0.
 Restarts and resets during a stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the project's bench (``tests/bench``), both ``stops`` runs end with three
+In the project's bench (the locked bench and model with the patches in
+``tests/bench``), both ``stops`` runs end with three
 series on a stream that always has a sample waiting (``rx_tvalid`` and
 ``cor_tready`` held high), four regular carriers and a set installed by a
 manual swap. The series also run alone in ``make sim`` as

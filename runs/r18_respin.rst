@@ -231,7 +231,8 @@ holds release 2.0's bench and model, which expect the faults that this
 release mends: ``2 of 8 locked files are missing or changed:
 tb/im2c_model.sv, tb/wryneck_tb.sv``. The lock can't be left open in
 ``signoff/pending``. Commit ``494f21d`` restored the two files to their
-locked form and moved the project's bench to ``tests/bench``. On commit
+locked form and moved the project's bench to ``tests/bench`` (kept there as
+patches on the locked files since). On commit
 ``c80657b`` with the release run's build, sign-off's lock and design checks
 pass, and its bench, gate-level, coverage and mutant checks fail on the
 mended RTL: 7 of 12 bench runs (``stops``, ``alignment``, ``bus``, ``swap``,
