@@ -721,7 +721,10 @@ package im2c_model_pkg;
     bit flushing;
     int phase;
     logic [15:0] taps [MAX_TAPS];
-    bit overflow;
+    bit overflow;                              // sticky bit of FIFO_STATUS
+    bit overflow_flag;                         // write side, held until the read side takes it
+    bit overflow_first;                        // read side synchronizer
+    bit overflow_second;
     bit underflow;
     int prime_changes;
 
@@ -740,6 +743,9 @@ package im2c_model_pkg;
       read_seen_first = 0;
       read_seen = 0;
       overflow = 0;
+      overflow_flag = 0;
+      overflow_first = 0;
+      overflow_second = 0;
       underflow = 0;
       prime_changes = 0;
       align_min = 1 << 30;
@@ -782,6 +788,12 @@ package im2c_model_pkg;
     function void tx_edge(bit in_reset, bit gated, bit restart, bit far_reset_seen, bit valid,
                           logic [31:0] data, longint rx_edges);
       int slot;
+
+      // Only the write side's view of the correction reset clears the flag, on every edge,
+      // whether the reference domain is in reset, stopped or running.
+      if (far_reset_seen)
+        overflow_flag = 0;
+
       if (in_reset) begin
         builder_reset();
       end else if (gated) begin
@@ -794,7 +806,7 @@ package im2c_model_pkg;
           if (write_pointer - read_seen >= FIFO_DEPTH && !far_reset_seen) begin
             if (trace)
               $display("trace carrier %0d: overflow", number);
-            overflow = 1;
+            overflow_flag = 1;
             pending_mark = 1;
           end else begin
             slot = int'(write_pointer % RING);
@@ -860,6 +872,37 @@ package im2c_model_pkg;
         read_pointer++;
       if (ahead <= 1)
         flushing = 0;
+    endfunction
+
+    // The read side takes the flag through two gated edges and sets the sticky bit on the
+    // third, so an overflow during a correction stop shows from the restart. The flag falls
+    // here at once, where the design holds it until the acknowledge has crossed back, so a
+    // drop in those few cycles sets the bit a little later in the design.
+    function void overflow_edge();
+      if (overflow_second) begin
+        overflow = 1;
+        overflow_flag = 0;
+        overflow_first = 0;
+        overflow_second = 0;
+      end else begin
+        overflow_second = overflow_first;
+        overflow_first = overflow_flag;
+      end
+    endfunction
+
+    function void overflow_reset();
+      overflow_first = 0;
+      overflow_second = 0;
+    endfunction
+
+    // While the reference reset is seen and the correction domain is stopped, only the read
+    // pointer moves, to the synchronized write pointer. The rest of the read side waits for
+    // the restart edge.
+    function void follow_write();
+      if (trace && read_pointer != write_seen)
+        $display("trace carrier %0d: read pointer follows the reference reset from %0d to %0d", number,
+                 read_pointer, write_seen);
+      read_pointer = write_seen;
     endfunction
 
     function void note(longint rx_edges);
@@ -1117,14 +1160,15 @@ package im2c_model_pkg;
 
       // Receive handshake rules
       // The first receive transfer after a correction reset is on the fourth edge after
-      // the pin rises, one edge after the domain's first active edge.
+      // the pin rises, one edge after the domain's first active edge, and the first after a
+      // restart is on the edge after the restart edge.
       must_low = correction.in_reset || reset_before || !correction.running || correction.stopping ||
-                 accepted_before;
+                 correction.restart || accepted_before;
       if (rx_edges >= check_from_edge) begin
         if (rx_tready && must_low)
-          fail($sformatf("rx_tready high (reset %0b first active edge %0b running %0b stopping %0b accepted before %0b)",
+          fail($sformatf("rx_tready high (reset %0b first active edge %0b running %0b stopping %0b restart %0b accepted before %0b)",
                          correction.in_reset, reset_before && !correction.in_reset, correction.running,
-                         correction.stopping, accepted_before));
+                         correction.stopping, correction.restart, accepted_before));
         if (!must_low && outstanding.size() <= 3 && !rx_tready)
           fail($sformatf("rx_tready low with %0d samples outstanding", outstanding.size()));
         if (cor_tvalid && (correction.in_reset || !correction.running))
@@ -1133,11 +1177,13 @@ package im2c_model_pkg;
       end
 
       // Accepted sample
+      // The restart edge clears the delay lines, so a sample taken there, against the rule
+      // above, is judged with zero taps and not with the taps frozen at the stop.
       if (rx_tvalid && rx_tready && !correction.in_reset) begin
         record.index = next_index;
         record.edge_number = rx_edges;
         record.data = rx_tdata;
-        record.regressors = current_regressors();
+        record.regressors = correction.restart ? regressors_t'('0) : current_regressors();
         outstanding.push_back(record);
         history.push_back(record);
         next_index++;
@@ -1182,15 +1228,19 @@ package im2c_model_pkg;
 
       // Read sides
       for (int c = 0; c < CARRIERS; c++) begin
-        if (correction.in_reset)
+        if (correction.in_reset) begin
           carriers[c].flush();
-        else if (correction.gated) begin
+          carriers[c].overflow_reset();
+        end else if (correction.gated) begin
+          carriers[c].overflow_edge();
           if (reference_reset_in_rx.seen)
             carriers[c].flush();
           else if (correction.restart)
             carriers[c].restart_flush();
           else
             carriers[c].read_edge(rx_edges);
+        end else if (reference_reset_in_rx.seen) begin
+          carriers[c].follow_write();
         end
       end
       for (int c = 0; c < CARRIERS; c++) begin

@@ -1232,6 +1232,10 @@ module wryneck_tb;
     wait_rx(300);
     settle_set(1000, 0);
     check_fifo_status("after the stops");
+
+    // Restarts under a continuous stream, and resets during a stop
+    restart_series();
+    stop_reset_trials();
   endtask
 
   // Each reset alone in mid-traffic, then an access in the first cycle after it ends. For the
@@ -1516,6 +1520,195 @@ module wryneck_tb;
         wait_rx(80);
         check_fifo_status($sformatf("after a reference stop of %0d cycles", cycles));
       end
+  endtask
+
+  // CORRECTION RESTARTS UNDER A CONTINUOUS STREAM
+  // cor_stop is high across the given number of rx_clk edges and falls between edges E0 and
+  // E1. A stop that outlasted the drain restarts on E4, and with rx_tvalid and cor_tready held
+  // high the first receive transfer after it must be on E5.
+  task automatic restart_stop(int cycles, inout int restarts, inout int resumed);
+    longint fall_edge;
+    longint restart_edge;
+    longint first_accept;
+    pin_slot();
+    cor_stop = 1;
+    wait_rx(cycles - 1);
+    pin_slot();
+    cor_stop = 0;
+    fall_edge = rx_count;
+    restart_edge = -1;
+    first_accept = -1;
+    while (rx_count < fall_edge + 8) begin
+      @(negedge rx_clk);
+      if (model.correction.restart)
+        restart_edge = rx_count;
+      if (model.accepted_now && first_accept < 0)
+        first_accept = rx_count;
+    end
+    if (restart_edge < 0) begin
+      resumed++;
+      return;
+    end
+    restarts++;
+    if (first_accept < 0)
+      fail($sformatf("stop of %0d cycles: no receive transfer by E8 after the restart on E%0d", cycles,
+                     restart_edge - fall_edge));
+    else if (first_accept != restart_edge + 1)
+      fail($sformatf("stop of %0d cycles: first receive transfer on E%0d, restart edge E%0d", cycles,
+                     first_accept - fall_edge, restart_edge - fall_edge));
+  endtask
+
+  // One stop of 248 cycles, then stops of 1 to 300 cycles, each from a primed stream. The
+  // carriers run and a set is installed.
+  task automatic restart_series();
+    int restarts;
+    int resumed;
+    int cycles;
+    rx_mode = 1;
+    sink_mode = 0;
+    restarts = 0;
+    resumed = 0;
+    for (int k = 0; k < 25; k++) begin
+      wait_rx(int'($urandom_range(150, 300)));
+      if (k == 0)
+        cycles = 248;
+      else if ($urandom_range(0, 1) == 0)
+        cycles = int'($urandom_range(1, 12));
+      else
+        cycles = int'($urandom_range(13, 300));
+      restart_stop(cycles, restarts, resumed);
+    end
+    $display("correction stops: %0d of 25 restarted, %0d resumed without a restart", restarts, resumed);
+    if (restarts == 0 || resumed == 0)
+      fail("the stops gave no restart or no resumption without one");
+    wait_rx(300);
+    check_fifo_status("after the restarts");
+  endtask
+
+  task automatic test_correction_restarts();
+    start_carriers();
+    rx_mode = 1;
+    wait_rx(200);
+    load_set(random_set(2500, 1500));
+    settle_set(2000, 0);
+    restart_series();
+  endtask
+
+  // RESETS DURING A CORRECTION STOP
+  // Holds the correction domain stopped until every write side has dropped samples for about
+  // 100 cycles.
+  task automatic stop_until_full();
+    pin_slot();
+    cor_stop = 1;
+    while (model.correction.running)
+      @(posedge rx_clk);
+    wait_rx(100);
+    for (int c = 0; c < CARRIERS; c++)
+      if (!model.carriers[c].overflow_flag)
+        fail($sformatf("carrier %0d dropped nothing during the correction stop", c));
+  endtask
+
+  // Drops during a correction stop, then a correction reset of minimum length with the
+  // reference domain stopped. cor_stop falls inside the reset, so that the domain runs after it.
+  // The read side takes a drop only on its gated clock, so OVERFLOW must still be clear in the
+  // stop.
+  task automatic correction_reset_in_reference_stop();
+    longint rx_start;
+    longint tx_start;
+    stop_until_full();
+    expect_fifo_status("FIFO_STATUS during a correction stop with drops");
+    pin_slot();
+    ref_stop = 1;
+    wait_rx(20);
+    pin_slot();
+    cor_rst_n = 0;
+    rx_start = rx_count;
+    tx_start = tx_count;
+    wait_rx(4);
+    pin_slot();
+    cor_stop = 0;
+    hold_reset_since(1, rx_start, tx_start, 0);
+    pin_slot();
+    cor_rst_n = 1;
+    wait_rx(100);
+    check_fifo_status("after a correction reset with the reference domain stopped");
+    settle_set(3000, 0);
+    pin_slot();
+    ref_stop = 0;
+    wait_rx(300);
+    check_fifo_status("after the reference restart that followed");
+  endtask
+
+  // A reference reset during a correction stop, with the restart on the given edge from the
+  // reference release: edge 0 is the last rx_clk edge before ref_rst_n rises and edge 1 the
+  // first after it. cor_stop therefore falls 4 - offset cycles before ref_rst_n rises. The
+  // reset is held across 17 rx_clk edges, so that it also spans 16 tx_clk cycles.
+  task automatic reference_reset_in_stop(int offset);
+    logic [31:0] data;
+    longint stop_edge;
+    longint release_edge;
+    int lead;
+    string what;
+    lead = 4 - offset;
+    stop_until_full();
+    pin_slot();
+    ref_rst_n = 0;
+    if (lead > 0) begin
+      wait_rx(16 - lead);
+      pin_slot();
+      cor_stop = 0;
+      stop_edge = rx_count;
+      wait_rx(lead - 1);
+      pin_slot();
+      ref_rst_n = 1;
+      release_edge = rx_count;
+    end else begin
+      wait_rx(16);
+      pin_slot();
+      ref_rst_n = 1;
+      release_edge = rx_count;
+      if (lead < 0) begin
+        wait_rx(-lead - 1);
+        pin_slot();
+      end
+      cor_stop = 0;
+      stop_edge = rx_count;
+    end
+    what = $sformatf("restart on edge %0d from the reference release", stop_edge + 4 - release_edge);
+
+    // Every carrier primed again, and OVERFLOW set for the samples dropped before the reset
+    while (rx_count < stop_edge + 304)
+      @(posedge rx_clk);
+    reg_read(ADDRESS_FIFO_STATUS, data);
+    $display("reference reset in a correction stop, %s: FIFO_STATUS %h", what, data[11:0]);
+    if (data[11:0] !== model.fifo_status())
+      fail($sformatf("%s: FIFO_STATUS %h, model %h", what, data[11:0], model.fifo_status()));
+    if (model.fifo_status() !== 12'h0FF)
+      fail($sformatf("%s: the model gives FIFO_STATUS %h, the trial expects 0FF", what, model.fifo_status()));
+    reg_write(ADDRESS_FIFO_STATUS, 32'h0000_0FF0);
+    model.clear_sticky(12'hFF0);
+  endtask
+
+  // The carriers run and a set is installed.
+  task automatic stop_reset_trials();
+    rx_mode = 1;
+    sink_mode = 0;
+    wait_rx(200);
+    check_fifo_status("before the resets during stops");
+    correction_reset_in_reference_stop();
+    for (int offset = -4; offset <= 6; offset++) begin
+      wait_rx(100);
+      reference_reset_in_stop(offset);
+    end
+  endtask
+
+  task automatic test_resets_during_stops();
+    start_carriers();
+    rx_mode = 1;
+    wait_rx(200);
+    load_set(random_set(2500, 1500));
+    settle_set(2000, 0);
+    stop_reset_trials();
   endtask
 
   // TRANSFERS AROUND CONTROL RESET AND STOP
@@ -3663,6 +3856,8 @@ module wryneck_tb;
       "capture": test_capture();
       "idle": test_idle();
       "scan_clock": test_scan_clock();
+      "correction_restarts": test_correction_restarts();
+      "resets_during_stops": test_resets_during_stops();
       "model": test_model();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
