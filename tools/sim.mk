@@ -13,9 +13,7 @@ SIM_RTL = $(addprefix $(SIM_SOURCE),$(shell cat $(SIM_SOURCE)rtl/files.f))
 SIM_MODELS = $(wildcard $(SIM_SOURCE)tb/models/*.v)
 # The design probes and checks are bound in only for the project's own RTL runs, because the
 # sign-off bench may not reach inside the design and the netlists keep no hierarchy.
-# The project's runs take the locked sign-off bench and model of tb/ with the patches in tests/bench,
-# which expect release 2.1's mended restart, FIFO and overflow behaviour and add its fault tests.
-SIM_BENCH = $(SIM_BUILD)/bench/im2c_model.sv $(SIM_BUILD)/bench/wryneck_tb.sv
+SIM_BENCH = $(SIM_SOURCE)tb/im2c_model.sv $(SIM_SOURCE)tb/wryneck_tb.sv
 SIM_BOUND = $(SIM_SOURCE)tb/design_probes.sv $(SIM_SOURCE)tb/design_checks.sv
 SIM_SOURCES = $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_BOUND)
 SIM_BINARY = $(SIM_BUILD)/verilator/Vwryneck_tb
@@ -28,10 +26,6 @@ SIM_CELLS = -DFUNCTIONAL -DUNIT_DELAY= $(SIM_CELL_DIR)/primitives.v -v $(SIM_CEL
 SIM_RUN_LIST = python3 -c 'import json; print("\n".join(json.load(open("$(SIM_SOURCE)design.json"))["bench"]["plusargs"]))'
 
 .PHONY: sim sim-build sim-all sim-random sim-poppy sim-poppy-all sim-xcheck
-
-$(SIM_BUILD)/bench/%.sv: $(SIM_SOURCE)tb/%.sv $(SIM_SOURCE)tests/bench/%.patch
-	@mkdir -p $(@D)
-	patch -s -o - $< $(SIM_SOURCE)tests/bench/$*.patch > $@.new && mv $@.new $@
 
 # A source copy older than the binary would not rebuild it, so the root is a prerequisite too.
 $(SIM_BUILD)/verilator/root.setting: FORCE
