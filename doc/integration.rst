@@ -806,15 +806,12 @@ not rest on that view.
 Open items
 ----------
 
-- Release 2.1 (run r18) is current and its views are the committed ones,
-  but it is not signed off: the sign-off lock holds release 2.0's bench and
-  model, which expect a receive transfer on the correction restart edge, so
-  sign-off's bench fails on the mended RTL. Every check of the layout and
-  every project step passes.
-- Release 2.0 (run r17, commit ``cc88e86``) is the last release with
-  SIGNOFF PASS. Its two ``rx_clk`` domains' means lie 0.108 ns apart, 8 ps
-  over the plan's 0.1 ns, and its RTL has the three faults that release 2.1
-  mends (section at the top).
+- Release 2.1 (layout of run r18, signed off in run r19) is current and its
+  views are the committed ones.
+- Release 2.0 (run r17, commit ``cc88e86``) is signed off. Its two
+  ``rx_clk`` domains' means lie 0.108 ns apart, 8 ps over the plan's 0.1 ns,
+  and its RTL has the three faults that release 2.1 mends (section at the
+  top).
 - Release 1.2 is signed off (run r15, commit ``b34ca2d``). Its correction
   domain's insertion delay is 3.232 to 3.417 ns at ss with OCV. The timing
   models are written from the ECO's layout and carry its clock arrivals.

@@ -203,6 +203,17 @@ estimate from the placed cells, not a global route.
      - 52,107 placed, 40,495 logic cells
      - 578,683
 
+   * - r19
+     - release 2.1 with the locked bench and model that expect its mends in ``tb/`` and ``signoff/pending`` empty; ``make signoff`` on a clean clone of ``b12df3d``, which rebuilt r18's layout a15 byte for byte
+     - GDS, full sign-off; SIGNOFF PASS with ``--release`` (release 2.1)
+     - +0.895
+     - 0
+     - +0.035 (shift, ff); +0.084 (func, ff)
+     - not run
+     - 0 (router and DRC deck)
+     - 52,107 placed, 40,495 logic cells
+     - 578,683
+
 Records:
 
 - ``r01_first_synthesis.rst``: first synthesis and placement at full size, the
@@ -236,3 +247,5 @@ Records:
 - ``r18_respin.rst``: release 2.1, the three RTL faults and their tests, 15 layouts judged with the
   clock report and three perturbed builds, the routed repair's slew and shift hold, the first
   release run's antenna miss, and the release run.
+- ``r19_signoff.rst``: the sign-off of release 2.1 with the locked bench and
+  model that expect its mends.
