@@ -139,7 +139,8 @@ Both ``stops`` runs end with three series on a stream that always has a
 sample waiting (``rx_tvalid`` and ``cor_tready`` held high), four regular
 carriers and a set installed by a manual swap. The series also run alone in
 ``make sim`` as ``test=correction_restarts`` (the first) and
-``test=resets_during_stops`` (the other two).
+``test=resets_during_stops`` (the other two). They have no entries of their
+own in ``design.json``, because sign-off's bench takes twelve runs at most.
 
 .. list-table:: Series at the end of ``test=stops``
    :header-rows: 1
